@@ -1,0 +1,402 @@
+Ylivieska-BTAG specification
+============================
+
+Ylivieska-BTAG tags beam kaons in the trigger chip of a fixed-target kaon
+beam line. Eight octant hit streams from the differential Cherenkov counter
+are calibrated, put in time order and clustered. A cluster with hits in five
+or more of the eight octants inside a programmable window of 1 to 3 ns
+becomes a candidate. The candidate waits for late tracks and is then tagged
+with the nearest pixel-tracker track, or split between two tracks that
+overlap. The block is one flat level, ``btag``, on sky130hd at 104 MHz, with
+twelve SRAM macros. Its ports and registers are in the interface
+description, and the review of this plan is in the design review table.
+
+We keep one sizing parameter, ``W``: the number of hits in the clusterer's
+history and the number of tracks in the matcher's window. It is chosen from
+16 to 48 in steps of 8 at the first synthesis.
+
+Time format
+-----------
+
+Every time in the block is a 16-bit count of 1/64 of a core cycle
+(150.24 ps), so bits 15:6 count core cycles modulo 1024. Times are compared
+through their difference modulo 2^16, read as a signed number. This is right
+for two times less than 512 cycles apart, and every stored time is retired
+well before that age (see `Validity by age`_).
+
+The block has no port that carries the detector's time base. Each hit and
+track is also stamped with the core cycle in which it was sampled at the
+pins (its arrival cycle, 8 bits), and all ages and the output latency count
+in these cycles.
+
+Input contract
+--------------
+
+We state the contract in terms of the data, and check what can be checked.
+
+- Each octant stream and the track stream arrive in non-decreasing time
+  order (corrected time for hits, see `Calibration`_).
+- No hit arrives more than ``D`` = 4 cycles after a hit with a later
+  corrected time. The order unit holds each hit for ``D`` cycles, so within
+  this bound every hit still finds its place.
+- At most 16 hits of one octant wait in the order unit at any time.
+- A track arrives at most 64 cycles after, and at most 16 cycles before,
+  the earliest hit of its kaon.
+- Hits and tracks are only accepted while the control bit ``run`` is set.
+
+What falls outside the contract is dropped and counted, never processed:
+
+=========================================  ==================================
+case                                       action
+=========================================  ==================================
+hit earlier than the last accepted hit of  dropped, ``LATE_COUNT`` + 1
+its octant
+hit earlier than the newest hit already    dropped, ``LATE_COUNT`` + 1
+released to the clusterer
+hit into a full octant queue (16 waiting)  dropped, ``FULL_COUNT`` + 1
+track earlier than the last accepted track dropped, ``TRACK_DROP_COUNT`` + 1
+track into a full track buffer (512)       dropped, ``TRACK_DROP_COUNT`` + 1
+candidate with no free output slot         dropped, ``CAND_DROP_COUNT`` + 1
+=========================================  ==================================
+
+Each order reference has a valid bit. It is cleared by reset, by ``run``
+going low, and after 256 cycles in which the reference was not updated.
+While it is clear, the next hit (or track) is accepted and loads it. A beam
+gap of any length therefore costs no hits, and the first hit after reset has
+nothing to be compared with.
+
+Pipeline
+--------
+
+The data flow runs west to east. Cycle counts are from the register at the
+input of a unit to the register at its output.
+
+=================  ====  =====================================================
+unit               cyc.  function
+=================  ====  =====================================================
+btag_hit_in (x8)   1     input register at the west pins, arrival stamp
+btag_calib (x8)    4     CAL read, corrected time
+transport          1     register between the CAL rows and the order unit
+btag_order         1+D   per-octant queues, late checks, release in time order
+btag_merge         3     odd-even merge sort of the released lanes, invalid
+                         lanes last
+btag_cluster       2+    history of ``W`` hits, window sums, candidate choice
+btag_cand_buf            256-slot delay buffer (CB0, CB1) addressed by output
+                         cycle
+btag_trk_in        1     track input register at the west pins, order check
+btag_trk_buf             512-entry ring of tracks (TB0 to TB3)
+btag_match         5     track window, nearest track, overlap split, output
+                         register at the east pins
+=================  ====  =====================================================
+
+The latency is fixed so that the trigger can align on it. A candidate is
+presented on ``cand_valid``/``cand_data`` exactly 93 cycles after the
+earliest-arriving of its hits was sampled at the pins, or up to 3 cycles
+later when that output cycle was already taken (`Candidate buffer`_). The
+bound is therefore 96 cycles, the requirement's maximum.
+
+Nominally a hit is in the clusterer's history 15 cycles after it was
+sampled: 1 + 4 + 1 in front of the order unit, 1 + ``D`` in the order unit,
+3 in the merge network. A candidate closes at most ``S`` = 8 cycles after
+its earliest hit entered the history and is written to the candidate buffer
+a few cycles later, about 30 cycles after its first hit. It is read back at
+the fixed cycle 88 and matched in the last 5 cycles. Because the read cycle
+is fixed, a candidate that was delayed in the order unit or in the clusterer
+still leaves on time, as long as it is written before cycle 86.
+
+Tracks reach the buffer 3 cycles after the pins. A track that arrives 64
+cycles after its kaon's first hit is in the buffer by cycle 67, well before
+the matcher needs it at cycle 88.
+
+Calibration
+-----------
+
+Each octant has a table of 256 words in the CAL memories, one per channel.
+The word holds a 16-bit signed offset (bits 15:0) and a 16-bit signed slew
+coefficient (bits 31:16) in units of 1/256 time unit per time-over-threshold
+count. The corrected time is
+
+    t = lead - offset - ((slew * tot) >>> 8)    (modulo 2^16)
+
+where ``lead`` is the hit's 16-bit leading time, ``tot`` its unsigned 8-bit
+time over threshold, and ``>>>`` an arithmetic shift of the 24-bit signed
+product. Octants 2m and 2m+1 share CAL m, which holds octant 2m in words 0
+to 255 and octant 2m+1 in words 256 to 511. Octant 2m reads port 0, octant
+2m+1 reads port 1, so the address is {octant parity, channel}.
+
+Port 0 also serves the table access from the bus. The tables can be read
+and written only while ``run`` is low. An access while ``run`` is high ends
+with an ERROR response and changes nothing.
+
+Order unit
+----------
+
+The clusterer needs its hits in time order, so that the hits of one window
+are consecutive in its history. The order unit makes that order exact across
+cycles.
+
+Each octant has a queue of 16 hits. A calibrated hit is checked against the
+octant's last accepted time and against the newest time released, and is
+dropped as late if it is earlier than either (while the reference is valid).
+Otherwise it joins its queue. In each cycle the unit releases the head of
+every queue that meets all of:
+
+- it has waited at least ``D`` cycles in the queue;
+- its time is no later than the second entry of every queue;
+- its time is no later than the head of every queue that has waited less
+  than ``D`` cycles.
+
+The released heads are the earliest hits in the unit, and nothing later can
+overtake them: a hit that arrives afterwards with an earlier time breaks the
+contract and is dropped. Up to eight hits, one an octant, are released in a
+cycle. The merge network sorts them by time (invalid lanes last), and ties
+keep octant order. In steady traffic with one hit an octant each cycle, every
+head is released after exactly ``D`` cycles. An octant that delivers several
+hits of one kaon releases them one a cycle, and the other octants wait for
+it, so the hits of that kaon stay together in the history.
+
+The clusterer may hold the release for a cycle (`Clusterer`_). The hit then
+waits longer, and the queues absorb it.
+
+Clusterer
+---------
+
+The clusterer keeps the last ``W`` released hits as its history. A hit in the
+history is a seed, whose window holds the seed and every hit after it in time
+order with a time of at most seed + ``w``, where ``w`` is the ``WINDOW``
+register (7 to 20 units, 1.05 to 3.0 ns). Each new hit is compared with all
+``W`` history entries and with the other new hits of its cycle. Every seed
+keeps these sums over its window:
+
+- octant mask (8 bits) and hit count;
+- offset sum, the sum of (t - seed time) over its hits;
+- profile, the hit count in four bins, where a hit falls in bin
+  floor(4 d / (w + 1)) with d = t - seed time;
+- the arrival cycle of the earliest-arriving hit.
+
+A seed is complete when a hit later than seed + ``w`` enters the history
+(nothing can join it after that, as such a hit was released in time order),
+or when it has been in the history for ``S`` = 8 cycles. Complete seeds are
+judged in time order:
+
+- a seed with five or more octants in its mask becomes a candidate, and
+  every hit in its window is used: those hits are removed as seeds and
+  count for nothing else;
+- any other seed is removed.
+
+At most one candidate is chosen in a cycle. Complete seeds behind it wait
+for the next cycle. Because seeds are judged in time order and a candidate
+takes its whole window, no earlier seed can later claim the same hits. A
+candidate that straddles the wrap of the 16-bit time is summed from signed
+offsets, so its mean is exact.
+
+The history holds ``W`` hits. When fewer than eight history entries are free,
+the clusterer holds the order unit's release for that cycle. A seed whose
+window holds more hits than fit therefore closes by age with the hits that
+fit, so a candidate counts at most ``W`` hits.
+
+The candidate's mean time is seed time + floor(offset sum / count), modulo
+2^16. Its hit count is the sum of the profile.
+
+Candidate buffer
+----------------
+
+CB0 and CB1 form a 256 x 64 buffer addressed by output cycle modulo 256. A
+candidate whose earliest hit arrived in cycle ``a`` is due out in cycle
+``a`` + 93. It is written to that cycle's slot, or, if the slot is taken, to
+the first free slot of the next three. If all four are taken, or the
+candidate comes too late for its slot, it is dropped and ``CAND_DROP_COUNT``
+counts it. Candidates are written in the order in which the clusterer chose
+them. The slot valid bits are flip-flops cleared by reset, so a reset never
+replays an old candidate.
+
+A buffer word holds the mean time (15:0), the seed offset floor(offset
+sum / count) (20:16), the octant mask (28:21) and the four 6-bit profile
+counts (52:29). Bits 63:53 are written as zero.
+
+Track buffer and matcher
+------------------------
+
+Accepted tracks go in arrival order into a 512-entry ring built from TB0 to
+TB3: TB0 and TB1 hold the even entries, TB2 and TB3 the odd ones, so the
+matcher can read two consecutive tracks in one cycle. An entry holds the
+track time, the 13-bit track identifier (``trk_data[28:16]``) and the 16-bit
+arrival cycle. Bits 63:29 of a track word are not used by the block.
+
+The matcher keeps a window of up to ``W`` tracks in time order. It learns
+of each candidate when the candidate is written to the candidate buffer,
+about 60 cycles before the candidate is due, and keeps these times in a
+schedule queue. Let T_next be the time of the oldest scheduled candidate
+that is not yet matched. The matcher then:
+
+- takes tracks from the buffer in order, up to two a cycle, while there is
+  room in the window and the next track's time is at most the newest
+  scheduled time plus ``MATCH_DIST``;
+- discards buffered tracks, and evicts window tracks, whose time is earlier
+  than T_next - ``MATCH_DIST``, since no later candidate can use them;
+- discards every track, buffered or in the window, that arrived 128 cycles
+  or more before the current cycle. Such a track is older than any
+  candidate still to be matched can use, given the track contract below.
+
+The track contract is that a track arrives at most 64 cycles after, and at
+most 16 cycles before, the earliest hit of its kaon. Under it, and with at
+most ``W`` tracks within 2 ``MATCH_DIST`` plus 32 cycles of one another,
+the window holds every track that a candidate can be matched to when the
+candidate is compared.
+
+For each candidate of mean time T:
+
+- the nearest track A is the window entry with the least |t - T| among those
+  with |t - T| <= ``MATCH_DIST``; ties go to the earlier track;
+- the second track B is the nearest of the others under the same rule;
+- the candidate is split when B exists and |t_B - T| - |t_A - T| <=
+  ``SPLIT_MARGIN``. Each profile bin b has the centre c_b = seed time +
+  floor((2b + 1)(w + 1) / 8). A bin goes to B when |c_b - t_B| < |c_b - t_A|,
+  else to A. The hits of the bins that go to B are counted.
+
+The output word is:
+
+===========  ================================================================
+bits         field
+===========  ================================================================
+15:0         mean time
+21:16        hit count
+29:22        octant mask
+31:30        match code: 00 no track, 01 track A, 10 split between A and B
+44:32        track A identifier (zero with code 00)
+57:45        track B identifier (zero unless code 10)
+63:58        hits that go to B (zero unless code 10)
+===========  ================================================================
+
+The code is 10 only when the split leaves at least one hit on each track;
+otherwise the candidate goes to A alone with code 01.
+
+Validity by age
+---------------
+
+Every stored time carries a valid bit that clears by age in core cycles:
+history entries close within ``S`` cycles, order references after 256 idle
+cycles, buffered and window tracks 128 cycles after their arrival. No time lives long enough
+to alias across the 16-bit wrap (1,024 cycles), and ``run`` going low clears
+them all.
+
+Status log
+----------
+
+The status log follows the record layout of the error FIFO in "Design and
+verification of an FPGA-based bit error rate tester" (section 3, table 1). A
+record is 64 bits:
+
+=======  ================================================================
+bits     field
+=======  ================================================================
+47:0     core cycle counter when the event was seen
+56:48    source mask: bits 0 to 7 the octant streams, bit 8 the track stream
+59:57    event code: 010 link locked, 011 link lost, 100 buffer full,
+         101 buffer ready
+63:60    zero
+=======  ================================================================
+
+SL0 holds the low words and SL1 the high words of a 256-record ring.
+
+Each of the nine input streams is locked once a valid word arrives while
+``run`` is high, and lost once ``LINK_TIMEOUT`` cycles pass without one. A
+lock or loss is an event. Events of one code in one cycle share one record,
+whose mask names every stream. The two codes can fall in one cycle, so a
+three-entry queue holds records waiting for the single write port. A record
+that finds the queue full is dropped.
+
+The log keeps its last free slot for the buffer-full record. When a record
+fills all but that slot, the buffer-full record follows and the log stops
+recording. It starts again, with a buffer-ready record, once a quarter of the
+ring (64 records) is free. The fabric side reads the oldest record through
+``LOG_LO`` and ``LOG_HI``.
+
+The core side writes through SL port 0 on ``core_clk``, the fabric side
+reads through SL port 1 on ``fab_clk``. The write pointer crosses to the
+fabric side and the read pointer to the core side as 9-bit Gray codes through
+three-stage synchronizers. Both pointers are held at zero while either side
+is in reset, so neither side can see records that the other has lost.
+
+Registers and the bus
+---------------------
+
+The AHB-Lite slave runs on ``fab_clk``. Its outputs are registered. Every
+OKAY transfer has at least one wait state. Core registers and the CAL tables
+are reached through a toggle handshake: the fabric side holds the address,
+write flag and write data and toggles a request; the core side performs the
+access, holds the read data and error flag and toggles an acknowledge. The
+held address, write data, write flag and read data have no reset. They
+change only when a new transfer starts, so that a reset of the other side
+cannot tear a word that is already in flight. The register map and the
+outcome of every colliding request are in the interface description.
+
+Clocks, resets and modes
+------------------------
+
+============  ===================  ===============================  ==========
+clock         port                 func                             shift
+============  ===================  ===============================  ==========
+core_clk      core_clk             9.615 ns, setup uncertainty      40 ns
+                                   0.3 ns
+fab_clk       fab_clk (HCLK)       20 ns, asynchronous to           40 ns
+                                   core_clk, uncertainty 0.6 ns
+============  ===================  ===============================  ==========
+
+Hold uncertainty is 50 ps everywhere. The modes are ``func`` (``scan_en`` =
+0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1).
+
+Resets are active low and asserted asynchronously.
+
+- ``fab_rst_n`` is the bus's HRESETn. It is released in step with HCLK, so it
+  drives the fabric flip-flops directly, with timed recovery and removal. A
+  synchronizer there would let the first transfer after reset end OKAY while
+  the slave still ignores it.
+- ``core_rst_n`` is released through btag_reset_sync, two core_clk stages.
+  ``test_mode`` bypasses it.
+- Each side learns of the other's reset through a flag in a two-stage
+  synchronizer, while the request and acknowledge toggles and the Gray
+  pointers cross through three stages. The flag always arrives first and
+  overrides them.
+
+Each reset alone returns its own domain to idle:
+
+- ``core_rst_n`` clears ``run``, every queue, history, buffer valid bit and
+  counter of the core side. A bus transfer to a core resource during the
+  reset, or one that was waiting for the core when it began, ends with ERROR.
+  Hits and tracks are ignored until software sets ``run`` again.
+- ``fab_rst_n`` returns the slave to idle and empties the fabric side of the
+  log. A core access that was in flight completes on the core side with its
+  held address and data, and its acknowledge is ignored.
+
+Each reset must stay low for at least 4 cycles of each clock (80 ns at the
+functional clocks), so that both synchronizer chains have seen it. A bus
+transfer may start in the first cycle after ``fab_rst_n`` rises. A transfer
+to a core resource started within 3 fab_clk cycles after ``core_rst_n``
+rises may end with ERROR, because the fabric side still sees the core in
+reset.
+
+Crossings: the register handshake, the log's Gray pointers and the two reset
+flags. Nothing else crosses.
+
+Test
+----
+
+Full scan: eight balanced chains in the core_clk domain and one in the
+fab_clk domain (``scan_in[8:0]``, ``scan_out[8:0]``), stitched by placement,
+none ending on a synchronizer's first stage. Clock gates are sdlclkp cells
+with the test enable on ``scan_en``, instantiated through btag_clock_gate for
+the history entries, the track window and the candidate buffer's valid bits.
+``scan_en`` is buffered as a tree.
+
+Kit-update ECO
+--------------
+
+After sign-off a kit release bans every _16 drive, every mux4 and
+dlygate4sd1_1, and adds 12% to wire capacitance on met1 to met4. The ECO is a
+script on the frozen routed database and may change at most 4% of the placed
+instances. A mux4 becomes three mux2, four changed instances, so mux4 is kept
+out of the frozen design from the first synthesis. The _16 drives and
+dlygate4sd1_1 have like-for-like replacements and stay available to the
+frozen flow. Every synthesis and layout report counts the cells that the
+release will ban.

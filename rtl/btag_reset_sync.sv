@@ -1,0 +1,22 @@
+// Core reset synchronizer, asserted at once and released after two edges.
+module btag_reset_sync (
+    input  logic clk,
+    input  logic rst_n_in,
+    input  logic test_mode,
+    output logic rst_n_out
+);
+
+    logic [1:0] stage;
+
+    always_ff @(posedge clk or negedge rst_n_in) begin
+        if (!rst_n_in) begin
+            stage <= 2'b00;
+        end else begin
+            stage <= {stage[0], 1'b1};
+        end
+    end
+
+    // Scan needs direct control of the reset
+    assign rst_n_out = test_mode ? rst_n_in : stage[1];
+
+endmodule

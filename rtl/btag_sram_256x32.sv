@@ -1,0 +1,56 @@
+// Buffer memory wrapper with capture registers at the read pins.
+module btag_sram_256x32 (
+    input  logic        clk0,
+    input  logic        en0,
+    input  logic        we0,
+    input  logic [7:0]  addr0,
+    input  logic [31:0] wdata0,
+    output logic [31:0] rdata0,
+    input  logic        clk1,
+    input  logic        en1,
+    input  logic [7:0]  addr1,
+    output logic [31:0] rdata1
+);
+
+    logic [31:0] dout0;
+    logic [31:0] dout1;
+    logic        read0;
+    logic        read1;
+
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+        .clk0   (clk0),
+        .csb0   (~en0),
+        .web0   (~we0),
+        .wmask0 (4'b1111),
+        .addr0  (addr0),
+        .din0   (wdata0),
+        .dout0  (dout0),
+        .clk1   (clk1),
+        .csb1   (~en1),
+        .addr1  (addr1),
+        .dout1  (dout1)
+    );
+
+    // Read data is valid after the falling edge, so the capture
+    // register takes it on the next rising edge and only after a read.
+    always_ff @(posedge clk0) begin
+        read0 <= en0 & ~we0;
+    end
+
+    always_ff @(posedge clk0) begin
+        if (read0) begin
+            rdata0 <= dout0;
+        end
+    end
+
+    always_ff @(posedge clk1) begin
+        read1 <= en1;
+    end
+
+    always_ff @(posedge clk1) begin
+        if (read1) begin
+            rdata1 <= dout1;
+        end
+    end
+
+endmodule
