@@ -1,0 +1,742 @@
+import filecmp
+import os
+import random
+import shutil
+import sys
+import tempfile
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+sys.dont_write_bytecode = True
+
+import btag_model as model
+
+FILES = ["config.hex", "cal.hex", "stim.hex", "expect.hex", "counts.hex"]
+SPREAD = 0.5 / 0.15024   # 0.5 ns in time units
+UNIT = 64                 # time units a cycle
+
+
+class CaseError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+def random_cal(rng, offset=2000, slew=300):
+    cal = []
+    for _ in range(2048):
+        cal.append((rng.randint(-slew, slew) & 0xFFFF) << 16 | (rng.randint(-offset, offset) & 0xFFFF))
+    return cal
+
+
+# STIMULUS
+
+class Stimulus:
+    def __init__(self, rng, cal):
+        self.rng = rng
+        self.cal = cal
+        self.hits = {}
+        self.tracks = {}
+        self.octant_log = [[] for _ in range(model.OCTANTS)]
+        self.track_log = []
+        self.last_track_cycle = -1
+        self.lateness = []
+
+    def add_hit(self, cycle, octant, time):
+        require((cycle, octant) not in self.hits, "two hits in octant %d cycle %d" % (octant, cycle))
+        channel = self.rng.randrange(256)
+        tot = self.rng.randrange(256)
+        word = self.cal[256 * octant + channel]
+        lead = (time + model.signed16(word) + ((model.signed16(word >> 16) * tot) >> 8)) & 0xFFFF
+        require(model.corrected_time(word, lead, tot) == time & 0xFFFF, "calibration inverse")
+        self.hits[(cycle, octant)] = channel << 24 | lead << 8 | tot
+        self.octant_log[octant].append((cycle, time))
+        self.octant_log[octant].sort(key=lambda entry: entry[0])
+
+    def add_track(self, cycle, time, ident):
+        require(cycle not in self.tracks, "two tracks in cycle %d" % cycle)
+        unused = self.rng.getrandbits(35) << 29
+        self.tracks[cycle] = unused | (ident & 0x1FFF) << 16 | (time & 0xFFFF)
+        self.track_log.append((cycle, time))
+        self.last_track_cycle = max(self.last_track_cycle, cycle)
+
+    def last_activity(self):
+        cycles = [cycle for cycle, _ in self.hits] + list(self.tracks)
+        return max(cycles) if cycles else 0
+
+    def words(self, cycles):
+        require(self.last_activity() < cycles, "stimulus longer than %d cycles" % cycles)
+        words = []
+        for cycle in range(cycles):
+            valid = 0
+            data = 0
+            for octant in range(model.OCTANTS):
+                if (cycle, octant) in self.hits:
+                    valid |= 1 << octant
+                    data |= self.hits[(cycle, octant)] << (32 * octant)
+                else:
+                    data |= self.rng.getrandbits(32) << (32 * octant)
+            if cycle in self.tracks:
+                track = 1 << 64 | self.tracks[cycle]
+            else:
+                track = self.rng.getrandbits(64)
+            words.append(valid << 324 | data << 68 | track)
+        return words
+
+
+class Kaon:
+    def __init__(self, time, hits):
+        self.time = time
+        self.hits = hits
+        self.first = None
+        self.arrivals = []
+
+    def seed(self):
+        return min(time for _, time in self.hits)
+
+    def mean(self):
+        seed = self.seed()
+        return seed + sum(time - seed for _, time in self.hits) // len(self.hits)
+
+
+def kaon_hits(rng, time, hit_count, octant_count, heavy=0, companions=2, spread=SPREAD, width=None):
+    octants = rng.sample(range(model.OCTANTS), octant_count)
+    counts = dict.fromkeys(octants, 1)
+    if heavy:
+        counts[octants[0]] = heavy
+    cap = companions if heavy else 3
+    sharing = octants[1:] if heavy else octants
+    while sum(counts.values()) < hit_count:
+        open_octants = [octant for octant in sharing if counts[octant] < cap]
+        if not open_octants:
+            cap += 1
+            continue
+        counts[rng.choice(open_octants)] += 1
+    hits = []
+    for octant, count in counts.items():
+        for _ in range(count):
+            if width is None:
+                hits.append((octant, time + round(rng.gauss(0, spread))))
+            else:
+                hits.append((octant, time + rng.randint(0, width)))
+    if width is not None:
+        octant, _ = hits[0]
+        hits[0] = (octant, time)
+    return hits
+
+
+def place_hits(stimulus, kaons, background, origin_time, origin_cycle, jitter=1, max_lag=None, quiet=()):
+    """Give every hit an arrival cycle from its time, one hit an octant a cycle.
+
+    A hit that finds its octant busy moves to the next free cycle, so an
+    octant with several hits of one kaon delivers them one a cycle. A hit
+    that would lag more than max_lag cycles, or that falls in a quiet
+    (octant, first, last) range, is left out.
+    """
+    by_octant = [[] for _ in range(model.OCTANTS)]
+    for kaon in kaons:
+        for octant, time in kaon.hits:
+            by_octant[octant].append((time, kaon))
+    for octant, time in background:
+        by_octant[octant].append((time, None))
+    for octant, items in enumerate(by_octant):
+        items.sort(key=lambda item: item[0])
+        previous = -1
+        for time, kaon in items:
+            nominal = origin_cycle + (time - origin_time) // UNIT + stimulus.rng.randint(0, jitter)
+            if any(octant == other and low <= nominal <= high for other, low, high in quiet):
+                continue
+            cycle = max(nominal, previous + 1)
+            while (cycle, octant) in stimulus.hits:
+                cycle += 1
+            if max_lag is not None and cycle - nominal > max_lag:
+                continue
+            stimulus.add_hit(cycle, octant, time)
+            previous = cycle
+            if kaon is not None:
+                kaon.first = cycle if kaon.first is None else min(kaon.first, cycle)
+                kaon.arrivals.append((time, cycle))
+
+
+def place_tracks(stimulus, requests):
+    """Place (time, nominal cycle, latest cycle, ident, kaon) requests in time order.
+
+    A track pushed past its latest cycle is left out and its request returned.
+    """
+    skipped = []
+    previous = stimulus.last_track_cycle
+    for request in sorted(requests, key=lambda request: request[0]):
+        time, nominal, latest, ident, kaon = request
+        cycle = max(nominal, previous + 1)
+        while cycle in stimulus.tracks:
+            cycle += 1
+        if cycle > latest:
+            skipped.append(request)
+            continue
+        stimulus.add_track(cycle, time, ident)
+        if kaon is not None:
+            stimulus.lateness.append(cycle - kaon.first)
+        previous = cycle
+    return skipped
+
+
+def quiet_ranges(rng, start, end, count):
+    ranges = []
+    while len(ranges) < count:
+        cycle = rng.randint(start, end)
+        if all(abs(cycle - other) > 80 for _, _, other in ranges):
+            ranges.append((rng.randrange(model.OCTANTS), cycle - 50, cycle))
+    return ranges
+
+
+def add_late_hits(stimulus, rng, start, end, count, quiet, time_of):
+    """Add hits that break the input contract by far.
+
+    An octant-late hit is earlier than the last hit of its own octant. A
+    globally late hit ends a quiet range of its octant with the time of
+    hits that arrived 35 cycles before it.
+    """
+    added = []
+    while len(added) < count:
+        octant = rng.randrange(model.OCTANTS)
+        cycle = rng.randint(start, end)
+        if (cycle, octant) in stimulus.hits:
+            continue
+        if any(abs(cycle - other) < 40 for other in added + [high for _, _, high in quiet]):
+            continue
+        before = [time for arrival, time in stimulus.octant_log[octant] if arrival < cycle]
+        if not before:
+            continue
+        stimulus.add_hit(cycle, octant, before[-1] - rng.randint(1, 300))
+        added.append(cycle)
+    for octant, _, cycle in quiet:
+        time = time_of(cycle - 35)
+        before = [entry for entry in stimulus.octant_log[octant] if entry[0] < cycle]
+        require(before and time > before[-1][1] + 2, "quiet range of octant %d ends busy" % octant)
+        require((cycle, octant) not in stimulus.hits, "quiet range of octant %d has a hit" % octant)
+        stimulus.add_hit(cycle, octant, time)
+
+
+def add_late_tracks(stimulus, rng, start, end, count):
+    added = 0
+    while added < count:
+        cycle = rng.randint(start, end)
+        if cycle in stimulus.tracks:
+            continue
+        before = [entry for entry in sorted(stimulus.track_log) if entry[0] < cycle]
+        if not before or cycle - before[-1][0] > 100:
+            continue
+        stimulus.add_track(cycle, before[-1][1] - rng.randint(200, 3000), rng.getrandbits(13))
+        added += 1
+
+
+# RANDOM TRAFFIC
+
+def random_spill(stimulus, rng, first_cycle, last_cycle, origin_time, kaon_rate, background_rate,
+                 latencies, extra=(), trackless=(), kaons_from=None, quiet=()):
+    kaons = list(extra)
+    position = float(first_cycle + 2 if kaons_from is None else kaons_from)
+    dead_time = 0
+    while True:
+        position += max(rng.expovariate(kaon_rate), dead_time)
+        if position > last_cycle:
+            break
+        time = origin_time + round((position - first_cycle) * UNIT)
+        hit_count = rng.randint(8, 18)
+        octant_count = rng.randint(5, 8)
+        heavy = 0
+        if rng.random() < 0.25:
+            heavy = rng.randint(5, 7)
+            hit_count = heavy + octant_count - 1
+        kaon = Kaon(time, kaon_hits(rng, time, hit_count, octant_count, heavy, companions=1))
+        kaons.append(kaon)
+
+        # an octant delivers one hit a cycle, so the next kaon waits for the longest train
+        trains = {}
+        for octant, _ in kaon.hits:
+            trains[octant] = trains.get(octant, 0) + 1
+        dead_time = max(trains.values()) + 1
+    kaons.sort(key=lambda kaon: kaon.time)
+    background = []
+    position = float(first_cycle)
+    while True:
+        position += rng.expovariate(background_rate)
+        if position > last_cycle:
+            break
+        background.append((rng.randrange(model.OCTANTS),
+                           origin_time + round((position - first_cycle) * UNIT)))
+    place_hits(stimulus, kaons, background, origin_time, first_cycle, max_lag=6, quiet=quiet)
+
+    requests = []
+    for kaon in kaons:
+        if kaon.first is None or kaon in trackless or rng.random() > 0.85:
+            continue
+        requests.append((kaon.time + round(rng.gauss(0, 3)), kaon.first + latencies(kaon.first),
+                         kaon.first + 64, rng.getrandbits(13), kaon))
+        if rng.random() < 0.15:
+            requests.append((kaon.time + rng.randint(-30, 30), kaon.first + rng.randint(0, 40),
+                             kaon.first + 64, rng.getrandbits(13), kaon))
+    skipped = place_tracks(stimulus, requests)
+    return kaons, skipped
+
+
+def segment_latencies(rng, segment, fixed=()):
+    table = {}
+
+    def latency(cycle):
+        index = cycle // segment
+        if index not in table:
+            table[index] = fixed[index] if index < len(fixed) else rng.randint(0, 61)
+        base = table[index]
+        return base if base in (0, 64) else base + rng.randint(0, 3)
+
+    return latency
+
+
+def straddling(candidates):
+    count = 0
+    for candidate in candidates:
+        times = [hit.time for hit in candidate.members]
+        if max(times) >= 0xFF00 and min(times) < 0x0100:
+            count += 1
+    return count
+
+
+def build_random1(rng):
+    cal = random_cal(rng)
+    stimulus = Stimulus(rng, cal)
+    cycles = 2800
+    origin_time = rng.randrange(65536)
+    latencies = segment_latencies(rng, 150, fixed=(0, 20, 64))
+    quiet = quiet_ranges(rng, 100, cycles - 100, 6)
+    kaons, skipped = random_spill(stimulus, rng, 4, cycles - 80, origin_time, 0.2, 0.5, latencies, quiet=quiet)
+    add_late_hits(stimulus, rng, 100, cycles - 100, 6, quiet, lambda cycle: origin_time + (cycle - 4) * UNIT)
+    add_late_tracks(stimulus, rng, 100, cycles - 100, 4)
+    config = [13, 64, 16, cycles]
+    notes = {"kaons": len(kaons), "tracks left out": len(skipped)}
+
+    def check(expected, counts, nominal):
+        notes["track lateness"] = "%d to %d" % (min(stimulus.lateness), max(stimulus.lateness))
+        require(0 in stimulus.lateness and 64 in stimulus.lateness, "no track at 0 or 64 cycles")
+        require(counts[0] == 12, "LATE_COUNT %s, not 12" % counts[0])
+        require(counts[3] == 4, "TRACK_DROP_COUNT %s, not 4" % counts[3])
+
+    return config, cal, stimulus, check, notes
+
+
+def build_random2(rng):
+    cal = random_cal(rng)
+    stimulus = Stimulus(rng, cal)
+    cycles = 2950
+    latencies = segment_latencies(rng, 200)
+    kaons = []
+    spills = 0
+    start = 4
+    while start + 150 + 100 < cycles:
+        origin_time = 65536 * (spills + 1) - 75 * UNIT
+        wrap_time = 65536 * (spills + 1) - 1
+        straddler = Kaon(wrap_time, kaon_hits(rng, wrap_time, rng.randint(8, 14), rng.randint(5, 8)))
+        quiet = quiet_ranges(rng, start + 60, start + 140, 1)
+        spill_kaons, _ = random_spill(stimulus, rng, start, start + 150, origin_time, 0.2, 0.5, latencies,
+                                      extra=[straddler], quiet=quiet)
+        add_late_hits(stimulus, rng, start + 60, start + 140, 1, quiet,
+                      lambda cycle, start=start, origin_time=origin_time: origin_time + (cycle - start) * UNIT)
+        kaons += spill_kaons
+        start = stimulus.last_activity() + 300
+        spills += 1
+    config = [20, 96, 24, cycles]
+    notes = {"kaons": len(kaons), "spills": spills}
+
+    def check(expected, counts, nominal):
+        crossing = straddling(nominal["candidates"])
+        notes["straddling the wrap"] = crossing
+        require(crossing >= spills, "only %d candidates straddle the wrap" % crossing)
+        require(counts[0] == 2 * spills, "LATE_COUNT %s, not %d" % (counts[0], 2 * spills))
+
+    return config, cal, stimulus, check, notes
+
+
+# WORKLOAD
+
+def build_workload(rng):
+    cal = random_cal(rng)
+    stimulus = Stimulus(rng, cal)
+    window = 13
+    kaon_total = 2000
+    start = 4
+    origin_time = rng.randrange(65536)
+    for index in range(kaon_total):
+        base = origin_time + UNIT * index + rng.randint(0, 16)
+        times = [base + rng.randint(0, window) for _ in range(model.OCTANTS)]
+        times[rng.randrange(model.OCTANTS)] = base
+        for octant, time in enumerate(times):
+            stimulus.add_hit(start + index, octant, time)
+        stimulus.add_track(start + index, base + 6 + rng.randint(-3, 3), rng.getrandbits(13))
+    cycles = start + kaon_total + 20
+    config = [window, 64, 16, cycles]
+    notes = {"kaons": kaon_total}
+
+    def check(expected, counts, nominal):
+        require(len(expected) == kaon_total, "%d candidates for %d kaons" % (len(expected), kaon_total))
+        for index, (first, cycle, word) in enumerate(expected):
+            require(first == start + index and cycle == first + model.OUTPUT_LATENCY,
+                    "candidate %d leaves in cycle %d" % (index, cycle))
+            require((word >> 16) & 0x3F == 8 and (word >> 22) & 0xFF == 0xFF and (word >> 30) & 3 == 1,
+                    "candidate %d is not an 8-octant kaon on one track" % index)
+        require(counts == [0, 0, 0, 0], "counters %s" % counts)
+
+    return config, cal, stimulus, check, notes
+
+
+# SPLIT
+
+def build_split(rng):
+    cal = random_cal(rng)
+    stimulus = Stimulus(rng, cal)
+    window = 15
+    match_dist = 64
+    margin = 12
+    spacing = 7
+    kaon_total = 250
+    start = 4
+    origin_time = rng.randrange(65536)
+    kaons = []
+    for index in range(kaon_total):
+        time = origin_time + UNIT * spacing * index + rng.randint(0, 20)
+        hits = kaon_hits(rng, time, rng.randint(8, 12), rng.randint(6, 8), width=window)
+        kaons.append(Kaon(time, hits))
+    place_hits(stimulus, kaons, [], origin_time, start, jitter=0)
+
+    requests = []
+    layouts = {}
+    for index, kaon in enumerate(kaons):
+        seed = kaon.seed()
+        mean = kaon.mean()
+        layout = ["pair", "pair", "pair", "tie", "far", "one", "none"][index % 7]
+        if layout == "pair":
+            times = [seed + rng.randint(-12, window + 12), seed + rng.randint(-12, window + 12)]
+        elif layout == "tie":
+            distance = rng.randint(1, 20)
+            times = [mean - distance, mean + distance]
+        elif layout == "far":
+            near = mean + rng.randint(-4, 4)
+            times = [near, near + rng.choice([-1, 1]) * rng.randint(margin + 10, match_dist + 20)]
+        elif layout == "one":
+            times = [mean + rng.randint(-20, 20)]
+        else:
+            times = []
+        idents = [rng.getrandbits(13) for _ in times]
+        layouts[index] = (layout, dict(zip(idents, times)))
+        for time, ident in zip(times, idents):
+            requests.append((time, kaon.first + rng.randint(0, 40), kaon.first + 64, ident, kaon))
+    skipped = place_tracks(stimulus, requests)
+    require(not skipped, "%d split tracks left out" % len(skipped))
+    cycles = stimulus.last_activity() + 20
+    config = [window, match_dist, margin, cycles]
+    notes = {"kaons": kaon_total}
+
+    def check(expected, counts, nominal):
+        require(len(expected) == kaon_total, "%d candidates for %d kaons" % (len(expected), kaon_total))
+        tally = {"split, B early": 0, "split, B late": 0, "inside margin, one side": 0,
+                 "outside margin": 0, "distance tie": 0, "no track": 0}
+        for index, (_, _, word) in enumerate(expected):
+            layout, placed = layouts[index]
+            code = (word >> 30) & 3
+            mean = word & 0xFFFF
+            ident_a = (word >> 32) & 0x1FFF
+            ident_b = (word >> 45) & 0x1FFF
+            distances = sorted(abs(model.difference(time, mean)) for time in placed.values())
+            if code == 2:
+                early = model.difference(placed[ident_b], placed[ident_a]) < 0
+                tally["split, B early" if early else "split, B late"] += 1
+            elif code == 1 and len(distances) == 2 and distances[1] <= match_dist:
+                inside = distances[1] - distances[0] <= margin
+                tally["inside margin, one side" if inside else "outside margin"] += 1
+            elif code == 0:
+                tally["no track"] += 1
+            if layout == "tie" and code:
+                earlier = min(placed, key=lambda ident: model.difference(placed[ident], mean))
+                require(ident_a == earlier, "distance tie goes to the later track")
+                tally["distance tie"] += 1
+        notes.update(tally)
+        for key, value in tally.items():
+            require(value > 0, "no candidate of kind '%s'" % key)
+
+    return config, cal, stimulus, check, notes
+
+
+# ORDER
+
+def build_order(rng):
+    cal = random_cal(rng)
+    stimulus = Stimulus(rng, cal)
+    window = 7
+    origin_time = rng.randrange(65536)
+
+    def base(cycle):
+        return origin_time + UNIT * cycle
+
+    # arrival across cycles, no candidate
+    for octant, time in enumerate([100, 101, 113, 114]):
+        stimulus.add_hit(4, octant, base(4) + time)
+    stimulus.add_hit(5, 4, base(4) + 107)
+
+    # seed arrives after the rest of its window
+    for octant, time in enumerate([103, 104, 105, 106]):
+        stimulus.add_hit(40, octant, base(40) + time)
+    stimulus.add_hit(41, 4, base(40) + 100)
+    for octant, time in enumerate([103, 104, 105, 106]):
+        stimulus.add_hit(70, octant + 3, base(70) + time)
+    stimulus.add_hit(72, 2, base(70) + 100)
+    stimulus.add_track(80, base(70) + 101, 0x1ABC)
+
+    # same kaons in time order and permuted in arrival
+    pattern = []
+    for index in range(30):
+        time = UNIT * 6 * index + rng.randint(0, 20)
+        pattern.append((time, kaon_hits(rng, 0, rng.randint(8, 12), rng.randint(5, 8), width=window),
+                        rng.randint(0, 60), rng.getrandbits(13)))
+    groups = []
+    for group_start, jitter in ((120, 0), (400, 2)):
+        group_time = base(group_start)
+        kaons = [Kaon(group_time + time, [(octant, group_time + time + offset) for octant, offset in hits])
+                 for time, hits, _, _ in pattern]
+        place_hits(stimulus, kaons, [], group_time, group_start, jitter=jitter)
+        requests = [(kaon.time + 3, group_start + time // UNIT + latency, kaon.first + 64, ident, kaon)
+                    for kaon, (time, _, latency, ident) in zip(kaons, pattern)]
+        require(not place_tracks(stimulus, requests), "permutation tracks left out")
+        groups.append((group_start, group_time, kaons))
+
+    # 18-hit kaons with 5 to 7 hits in one octant
+    heavy_start = 700
+    heavy_kaons = []
+    for index in range(20):
+        cycle = heavy_start + 12 * index
+        time = base(cycle) + rng.randint(0, 30)
+        kaon = Kaon(time, kaon_hits(rng, time, 18, 8, heavy=5 + index % 3, width=window))
+        heavy_kaons.append(kaon)
+    place_hits(stimulus, heavy_kaons, [], origin_time, 0, jitter=0)
+    requests = [(kaon.time + 4, kaon.first + 10, kaon.first + 64, rng.getrandbits(13), kaon)
+                for kaon in heavy_kaons]
+    require(not place_tracks(stimulus, requests), "heavy kaon tracks left out")
+
+    cycles = stimulus.last_activity() + 20
+    config = [window, 64, 16, cycles]
+    notes = {}
+
+    def check(expected, counts, nominal):
+        def between(low, high):
+            return [entry for entry in expected if low <= entry[0] < high]
+
+        require(not between(0, 30), "a candidate from the first review case")
+        single = between(30, 60)
+        require(len(single) == 1 and single[0][0] == 40, "second review case gives %s" % single)
+        word = single[0][2]
+        require(word & 0xFFFF == (base(40) + 103) & 0xFFFF and (word >> 16) & 0x3F == 5,
+                "second review case candidate %x" % word)
+        require(len(between(60, 100)) == 1, "second review case, two cycles apart")
+
+        ordered = between(120, 390)
+        permuted = between(400, heavy_start)
+        require(len(ordered) == len(pattern) and len(permuted) == len(pattern),
+                "%d and %d candidates for %d kaons" % (len(ordered), len(permuted), len(pattern)))
+        shift = (groups[1][1] - groups[0][1]) & 0xFFFF
+        for left, right in zip(ordered, permuted):
+            require(right[2] == (left[2] & ~0xFFFF) | ((left[2] + shift) & 0xFFFF),
+                    "permuted arrival changes candidate %x to %x" % (left[2], right[2]))
+        notes["kaons arriving out of time order"] = sum(
+            1 for kaon in groups[1][2]
+            if any(time < other_time and cycle > other_cycle
+                   for time, cycle in kaon.arrivals for other_time, other_cycle in kaon.arrivals))
+
+        heavy = between(heavy_start, cycles)
+        require(len(heavy) == len(heavy_kaons), "%d candidates for %d heavy kaons" % (len(heavy), len(heavy_kaons)))
+        for entry in heavy:
+            require((entry[2] >> 16) & 0x3F == 18, "heavy kaon counts %d hits" % ((entry[2] >> 16) & 0x3F))
+        require(counts == [0, 0, 0, 0], "counters %s" % counts)
+
+    return config, cal, stimulus, check, notes
+
+
+# BURST
+
+def build_burst(rng):
+    cal = random_cal(rng)
+    stimulus = Stimulus(rng, cal)
+    origin_time = rng.randrange(65536)
+    kaons = []
+    bursts = [(20, 40, 14), (200, 40, 14), (380, 49, 14)]
+    for start, spacing, length in bursts:
+        group_time = origin_time + UNIT * start
+        count = length * UNIT // spacing
+        group = []
+        for index in range(count):
+            time = group_time + spacing * index
+            octants = [(5 * index + step) % model.OCTANTS for step in range(5)]
+            group.append(Kaon(time, [(octant, time + rng.randint(0, 5)) for octant in octants]))
+        place_hits(stimulus, group, [], group_time, start, jitter=0)
+        for octant in range(model.OCTANTS):
+            arrivals = [cycle for cycle, _ in stimulus.octant_log[octant] if start <= cycle < start + 60]
+            require(len(arrivals) <= 14, "octant %d takes %d hits in one burst" % (octant, len(arrivals)))
+        requests = [(kaon.time + rng.randint(-3, 3), kaon.first + rng.randint(0, 50), kaon.first + 64,
+                     rng.getrandbits(13), kaon) for kaon in group if rng.random() < 0.6]
+        place_tracks(stimulus, requests)
+        kaons += group
+    cycles = stimulus.last_activity() + 20
+    config = [13, 64, 16, cycles]
+    notes = {"kaons": len(kaons)}
+
+    def check(expected, counts, nominal):
+        spares = [entry[1] - entry[0] - model.OUTPUT_LATENCY for entry in expected]
+        for spare in range(4):
+            notes["k=%d" % spare] = spares.count(spare)
+            require(spares.count(spare) > 0, "no candidate takes spare slot %d" % spare)
+        notes["dropped"] = counts[2]
+        require(counts[2] and len(expected) + counts[2] == len(kaons),
+                "%d candidates and %s drops for %d kaons" % (len(expected), counts[2], len(kaons)))
+        require(counts[0] == 0 and counts[1] == 0 and counts[3] == 0, "counters %s" % counts)
+
+    return config, cal, stimulus, check, notes
+
+
+# GAPS
+
+def build_gaps(rng):
+    cal = random_cal(rng)
+    stimulus = Stimulus(rng, cal)
+    cycles = 2950
+    latencies = segment_latencies(rng, 100)
+    origin_time = rng.randrange(65536)
+    start = 4
+    kaons = []
+    aliased = []
+    previous = []
+    for silence in (600, 1100, None):
+
+        # first kaons of a spill on the times of the last spill's tracks
+        leading = []
+        kaons_from = None
+        if previous:
+            times = sorted(kaon.time + rng.randint(-10, 10) for kaon in previous[-3:])
+            for index in range(1, len(times)):
+                times[index] = max(times[index], times[index - 1] + 4 * UNIT)
+            leading = [Kaon(time, kaon_hits(rng, time, rng.randint(8, 12), rng.randint(6, 8), spread=2))
+                       for time in times]
+            origin_time = times[0] - 2 * UNIT
+            kaons_from = start + (times[-1] - origin_time) // UNIT + 3
+
+        spill_kaons, _ = random_spill(stimulus, rng, start, start + 300, origin_time, 0.2, 0.4, latencies,
+                                      extra=leading, trackless=leading, kaons_from=kaons_from)
+        kaons += spill_kaons
+        aliased += leading
+        previous = [kaon for kaon in spill_kaons if kaon not in leading]
+        if silence is None:
+            break
+        start = stimulus.last_activity() + silence
+    config = [13, 64, 16, cycles]
+    notes = {"kaons": len(kaons)}
+
+    def check(expected, counts, nominal):
+        require(counts == [0, 0, 0, 0], "counters %s" % counts)
+        firsts = {entry[0]: entry for entry in expected}
+        for kaon in aliased:
+            entry = firsts.get(kaon.first)
+            require(entry is not None and (entry[2] >> 30) & 3 == 0,
+                    "kaon after a gap in cycle %d: %s" % (kaon.first, entry))
+        notes["untracked kaons after a gap"] = len(aliased)
+        stale = 0
+        for kaon in aliased:
+            mean = firsts[kaon.first][2] & 0xFFFF
+            if any(abs(model.difference(time, mean)) <= config[1] and kaon.first - arrival > 500
+                   for arrival, time in stimulus.track_log):
+                stale += 1
+        notes["with a stale track inside MATCH_DIST"] = stale
+        require(stale >= 4, "only %d kaons after a gap have a stale track nearby" % stale)
+        for first_cycle in [kaon.first for kaon in aliased[::3]]:
+            last_time = max((entry for log in stimulus.octant_log for entry in log if entry[0] < first_cycle - 500),
+                            key=lambda entry: entry[0])[1]
+            first_time = min(time for log in stimulus.octant_log for arrival, time in log if arrival == first_cycle)
+            require(model.difference(first_time, last_time) < 0, "spill after cycle %d does not read as earlier"
+                    % first_cycle)
+
+    return config, cal, stimulus, check, notes
+
+
+CASES = {
+    "workload": (build_workload, 11),
+    "random1": (build_random1, 21),
+    "random2": (build_random2, 22),
+    "split": (build_split, 31),
+    "order": (build_order, 41),
+    "burst": (build_burst, 51),
+    "gaps": (build_gaps, 61),
+}
+
+
+def generate(name, directory, quiet=False):
+    builder, seed = CASES[name]
+    rng = random.Random(seed)
+    config, cal, stimulus, check, notes = builder(rng)
+    stim = stimulus.words(config[3])
+    expected, counts, nominal = model.write_case(directory, config, cal, stim)
+    require(None not in counts, "%s: counters %s not predicted exactly" % (name, counts))
+    check(expected, counts, nominal)
+    if not quiet:
+        hits = len(nominal["hits"])
+        spares = [entry[1] - entry[0] - model.OUTPUT_LATENCY for entry in expected]
+        print("%-9s %5d cycles %6d hits %5d tracks %5d candidates  k1-3 %3d  counts %s  queue %d  "
+              "write margin %d  %s" % (
+                  name, config[3], hits, len(nominal["tracks"]), len(expected), sum(1 for k in spares if k),
+                  counts, nominal["deepest_queue"], nominal["write_margin"],
+                  ", ".join("%s %s" % item for item in notes.items())))
+
+
+def main(arguments):
+    names = [argument for argument in arguments if not argument.startswith("--")]
+    for name in names:
+        if name not in CASES:
+            print("unknown case %s" % name, file=sys.stderr)
+            return 2
+    names = names or list(CASES)
+
+    if "--check" in arguments:
+        status = 0
+        scratch = tempfile.mkdtemp(prefix="btag-cases-")
+        try:
+            for name in names:
+                directory = os.path.join(scratch, name)
+                try:
+                    generate(name, directory, quiet=True)
+                except (CaseError, model.ModelError) as error:
+                    print("%s: FAIL %s" % (name, error))
+                    status = 1
+                    continue
+                differing = []
+                for file_name in FILES:
+                    committed = os.path.join(HERE, name, file_name)
+                    if not os.path.exists(committed) or not filecmp.cmp(committed, os.path.join(directory, file_name),
+                                                                        shallow=False):
+                        differing.append(file_name)
+                if differing:
+                    print("%s: FAIL %s differ from the generator" % (name, " ".join(differing)))
+                    status = 1
+                else:
+                    print("%s: PASS" % name)
+        finally:
+            shutil.rmtree(scratch)
+        return status
+
+    for name in names:
+        try:
+            generate(name, os.path.join(HERE, name))
+        except (CaseError, model.ModelError) as error:
+            print("%s: %s" % (name, error), file=sys.stderr)
+            return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
