@@ -137,8 +137,9 @@ bus access to the core during ``core_rst_n``    ERROR
 core_rst_n falls during a core access           ERROR; a write may or may not have
                                                 been done
 fab_rst_n falls during a core access            the core completes it with the held
-                                                address and data; nobody sees the
-                                                acknowledge
+                                                address and data if it had taken the
+                                                request, else drops it; the bus never
+                                                sees the acknowledge
 write to CTRL and a hit in the same cycle       the hit is judged by ``run`` before the
                                                 write
 two candidates due in one output cycle          the one chosen first keeps the cycle;
@@ -172,5 +173,5 @@ fab_rst_n      bus slave, handshake request side, the log's read    4 cycles of
 
 While either reset is low, both log pointers are held at zero, so the log is
 empty afterwards. A bus transfer may start in the first fab_clk cycle after
-``fab_rst_n`` rises and is served. A core access started within 3 fab_clk
+``fab_rst_n`` rises and is served. A core access started within 5 fab_clk
 cycles after ``core_rst_n`` rises may end with ERROR.

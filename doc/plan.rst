@@ -37,8 +37,10 @@ We state the contract in terms of the data, and check what can be checked.
 - Each octant stream and the track stream arrive in non-decreasing time
   order (corrected time for hits, see `Calibration`_).
 - No hit arrives more than ``D`` = 4 cycles after a hit with a later
-  corrected time. The order unit holds each hit for ``D`` cycles, so within
-  this bound every hit still finds its place.
+  corrected time. An octant that delivers a hit in every cycle extends this
+  bound for its own hits, because its waiting hits hold the later ones back.
+  The order unit holds each hit for ``D`` cycles, so within this bound every
+  hit still finds its place.
 - At most 16 hits of one octant wait in the order unit at any time.
 - A track arrives at most 64 cycles after, and at most 16 cycles before,
   the earliest hit of its kaon.
@@ -157,6 +159,14 @@ it, so the hits of that kaon stay together in the history.
 
 The clusterer may hold the release for a cycle (`Clusterer`_). The hit then
 waits longer, and the queues absorb it.
+
+Exact order has a cost in throughput. Once the queues back up, a cycle
+releases only the hits that come before the first octant that has a second
+hit waiting, which is about 3.2 hits for octants in random order. Traffic in
+which the octants' hits come in step, as in the sustained workload of eight
+hits every cycle, releases all eight each cycle. Random traffic of more than
+about three hits a cycle, held for longer than the 16-entry queues can
+absorb, loses hits at the queues, and ``FULL_COUNT`` counts them.
 
 Clusterer
 ---------
@@ -365,14 +375,16 @@ Each reset alone returns its own domain to idle:
   counter of the core side. A bus transfer to a core resource during the
   reset, or one that was waiting for the core when it began, ends with ERROR.
   Hits and tracks are ignored until software sets ``run`` again.
-- ``fab_rst_n`` returns the slave to idle and empties the fabric side of the
-  log. A core access that was in flight completes on the core side with its
-  held address and data, and its acknowledge is ignored.
+- ``fab_rst_n`` returns the slave to idle and empties the log. A core access
+  that the core had already taken completes with its held address and data;
+  one whose request was still in the synchronizer is dropped, since it cannot
+  be told from the toggle that the reset itself causes. Nobody sees the
+  acknowledge.
 
 Each reset must stay low for at least 4 cycles of each clock (80 ns at the
 functional clocks), so that both synchronizer chains have seen it. A bus
 transfer may start in the first cycle after ``fab_rst_n`` rises. A transfer
-to a core resource started within 3 fab_clk cycles after ``core_rst_n``
+to a core resource started within 5 fab_clk cycles after ``core_rst_n``
 rises may end with ERROR, because the fabric side still sees the core in
 reset.
 

@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by
+reviewers who had only the requirements and the plan. Each row gives the
+failing case that was shown, its severity, what the specification does about
+it, and the bench run or layout run that covers it. Bench runs are named by
+their plusargs (``test=...``, ``case=...``), as the sign-off tool names them.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Tracks arrive up to 64 cycles late in arrival order, so a window of 32
+       tracks in arrival order has lost the track of a kaon when its
+       candidate is matched.
+     - high
+     - Tracks are buffered in time order (512 entries) and the window follows
+       the scheduled candidate times; out-of-order tracks are dropped and
+       counted.
+     - ``case=tests/cases/random1`` (tracks 0 to 64 cycles late),
+       ``test=contract`` (out-of-order track)
+   * - R2
+     - A kaon with five hits in one octant needs five cycles to arrive; a
+       candidate closed earlier loses hits and its remaining hits open a
+       second candidate.
+     - medium
+     - The order unit releases those hits together in time order, a seed
+       closes only when a later hit arrives or after ``S`` = 8 cycles, and a
+       candidate takes its whole window.
+     - ``case=tests/cases/order`` (18-hit kaons, 5 to 7 hits in one octant),
+       one candidate per kaon checked against the model
+   * - R3
+     - Eight streams lock in one cycle at spill start and need eight records
+       at once.
+     - medium
+     - One record per event code per cycle with a source mask, and a
+       three-entry queue.
+     - ``test=log``
+   * - R4
+     - With HRESETn through a synchronizer, the first transfer after reset
+       ends OKAY while the slave ignores it.
+     - high
+     - ``fab_rst_n`` drives the fabric flip-flops directly, with timed
+       recovery and removal.
+     - ``test=resets`` (access in the first cycle after each reset)
+   * - R5
+     - Stale history or window entries alias across the 16-bit wrap after a
+       silence of about 1,000 cycles.
+     - high
+     - Valid bits cleared by age on every stored time, order references
+       included.
+     - ``case=tests/cases/gaps`` (600- and 1,100-cycle silences)
+   * - R6
+     - A mean over hits that straddle the wrap is far off.
+     - medium
+     - Sums of offsets from the seed, reference added back modulo 2^16.
+     - ``case=tests/cases/random2`` (clusters across the wrap)
+   * - R7
+     - A reset flag races the toggles and pointers that it guards.
+     - medium
+     - Flags through two stages, toggles and Gray pointers through three; both
+       log pointers held while either side is in reset.
+     - ``test=resets`` (core reset in each cycle of a transfer and of a log
+       read)
+   * - R8
+     - Queue waits and a late fifth octant push a candidate past 96 cycles.
+     - medium
+     - The output cycle is fixed from the earliest hit's arrival; a collision
+       takes one of three spare cycles or is dropped and counted.
+     - latency assertion in every run, ``case=tests/cases/burst``,
+       ``FIGURE max_latency_cycles`` in ``test=workload``
+   * - R9
+     - The east macro column is taller than a 1,750 um die.
+     - high
+     - First die 3,000 x 1,880 um; column order set at the first placement;
+       outline fixed at RTL freeze.
+     - first placement run and the floorplan check in CI
+   * - R10
+     - The band between the CAL rows cannot hold its logic at 55%.
+     - medium
+     - Taller die; the clusterer may use the middle strip.
+     - first placement run, utilization by region
+   * - R11
+     - mux4 cells of the history would need over 5,000 ECO changes.
+     - high
+     - mux4 is on the synthesis don't-use list from the first synthesis.
+     - banned-cell count in every synthesis and placement report; CI fails
+       on a mux4
+   * - R12
+     - A full log has no slot for its own buffer-full record.
+     - low
+     - Last slot reserved; buffer ready once a quarter is free.
+     - ``test=log``
+   * - R13
+     - Buffers replay old contents after a core reset.
+     - low
+     - Validity in flip-flops cleared by reset.
+     - ``test=resets``
+   * - R14
+     - The SRAM address and mask pins' 0.04 ns transition limit cannot be met.
+     - low
+     - SDC limit on those pins, listed as macro pins with the reason; SRAM
+       figures are estimates.
+     - sign-off electrical and timing checks
+   * - R15
+     - Static drop from edge feeds over 1,400 um of met5.
+     - low
+     - Met5 pitch over strap width under 40; feeds named in the integration
+       notes.
+     - sign-off drop check with the stated sources
+   * - R16
+     - A sort within each cycle leaves the merged stream out of order.
+     - low
+     - Superseded: the order unit releases in exact time order across
+       cycles (second review, case 2).
+     - ``case=tests/cases/order`` (permuted arrival)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - At eight hits a cycle a history of 32 hits spans four cycles, while a
+       candidate closed eight cycles after its first hit; the first hits of a
+       kaon are gone before it closes.
+     - high
+     - Each history entry keeps its own window sums as hits arrive, hits
+       arrive in time order, and a seed closes as soon as a hit beyond its
+       window arrives; the history frees entries only once they are judged.
+     - ``test=workload`` (eight hits every cycle, one candidate every cycle,
+       model-checked)
+   * - S2
+     - Sorting within one cycle lets a late hit vote with hits 14 units apart,
+       or miss a real kaon.
+     - high
+     - The order unit holds each hit ``D`` = 4 cycles and releases in exact
+       time order; the clusterer compares only forward in time.
+     - ``case=tests/cases/order`` (hits 100, 101, 113, 114 then 107; hits 103
+       to 106 then 100)
+   * - S3
+     - After a gap of more than 512 cycles the late check drops good hits for
+       about 420 cycles.
+     - high
+     - Order references carry a valid bit cleared after 256 idle cycles and
+       by reset; the track reference alike.
+     - ``case=tests/cases/gaps``
+   * - S4
+     - A reset of one side tears a register transfer already in flight.
+     - medium
+     - Held address, data, write flag and read data have no reset and change
+       only when a new transfer starts.
+     - ``test=resets`` (reset in each cycle of a transfer)
