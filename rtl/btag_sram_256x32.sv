@@ -1,5 +1,7 @@
 // Buffer memory wrapper with capture registers at the read pins.
-module btag_sram_256x32 (
+module btag_sram_256x32 #(
+    parameter bit PORT0_READ = 1'b1
+) (
     input  logic        clk0,
     input  logic        en0,
     input  logic        we0,
@@ -33,14 +35,20 @@ module btag_sram_256x32 (
 
     // Read data is valid after the falling edge, so the capture
     // register takes it on the next rising edge and only after a read.
-    always_ff @(posedge clk0) begin
-        read0 <= en0 & ~we0;
-    end
-
-    always_ff @(posedge clk0) begin
-        if (read0) begin
-            rdata0 <= dout0;
+    if (PORT0_READ) begin : g_read0
+        always_ff @(posedge clk0) begin
+            read0 <= en0 & ~we0;
         end
+
+        always_ff @(posedge clk0) begin
+            if (read0) begin
+                rdata0 <= dout0;
+            end
+        end
+    end else begin : g_write_only0
+        // port 0 only writes here, so its read data is not captured
+        assign read0 = 1'b0;
+        assign rdata0 = '0;
     end
 
     always_ff @(posedge clk1) begin
