@@ -16,7 +16,6 @@ module btag_sram_256x32 #(
 
     logic [31:0] dout0;
     logic [31:0] dout1;
-    logic        read0;
     logic        read1;
 
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
@@ -36,6 +35,8 @@ module btag_sram_256x32 #(
     // Read data is valid after the falling edge, so the capture
     // register takes it on the next rising edge and only after a read.
     if (PORT0_READ) begin : g_read0
+        logic read0;
+
         always_ff @(posedge clk0) begin
             read0 <= en0 & ~we0;
         end
@@ -47,7 +48,9 @@ module btag_sram_256x32 #(
         end
     end else begin : g_write_only0
         // port 0 only writes here, so its read data is not captured
-        assign read0 = 1'b0;
+        logic unused_dout0;
+
+        assign unused_dout0 = ^dout0;
         assign rdata0 = '0;
     end
 
