@@ -136,10 +136,11 @@ CAL access while ``run`` is set                 ERROR, table unchanged
 bus access to the core during ``core_rst_n``    ERROR
 core_rst_n falls during a core access           ERROR; a write may or may not have
                                                 been done
-fab_rst_n falls during a core access            the core completes it with the held
-                                                address and data if it had taken the
-                                                request, else drops it; the bus never
-                                                sees the acknowledge
+fab_rst_n falls during a core access            a write whose data was sampled 2 or
+                                                more fab_clk cycles before the reset
+                                                is done; one closer to it may or may
+                                                not be done, but never in part; the
+                                                bus never sees the acknowledge
 write to CTRL and a hit in the same cycle       the hit is judged by ``run`` before the
                                                 write
 two candidates due in one output cycle          the one chosen first keeps the cycle;

@@ -378,8 +378,9 @@ Each reset alone returns its own domain to idle:
 - ``fab_rst_n`` returns the slave to idle and empties the log. A core access
   that the core had already taken completes with its held address and data;
   one whose request was still in the synchronizer is dropped, since it cannot
-  be told from the toggle that the reset itself causes. Nobody sees the
-  acknowledge.
+  be told from the toggle that the reset itself causes. The core has taken
+  every request whose data was sampled 2 fab_clk cycles before the reset.
+  Nobody sees the acknowledge.
 
 Each reset must stay low for at least 4 cycles of each clock (80 ns at the
 functional clocks), so that both synchronizer chains have seen it. A bus
