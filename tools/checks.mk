@@ -1,0 +1,97 @@
+# PROJECT CHECKS
+# CHECK_STAGE names the layout stage that is judged, such as place before
+# the layout is routed. Its stage writes the DEF beside the database, so the
+# checks wait for the database. A check leaves its pass file only when the
+# last line of its log says PASS.
+POPPY ?= poppy
+CHECK_STAGE ?= final
+CHECK_DIR := $(BUILD_DIR)/checks
+CHECK_DEF := $(BUILD_DIR)/$(CHECK_STAGE)/btag.def
+CHECK_LAYOUT ?= $(BUILD_DIR)/$(CHECK_STAGE)/btag.odb
+CHECK_NETLIST := $(CHECK_DIR)/$(CHECK_STAGE)/btag.v
+CHAINS_REPORT := $(BUILD_DIR)/scan_stitch/chains.txt
+CHAINS_LAYOUT ?= $(BUILD_DIR)/scan_stitch/btag.odb
+CLOCK_PARASITICS ?= extracted
+
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODELS := $(SRAMS:%=tb/models/%.v)
+SRAM_LEFS := $(SRAMS:%=$(LAYOUT_DIR)/kit/%.lef)
+GATE_SIM := $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads $(THREADS)
+
+.PHONY: checks scan_shift four_state four_state_netlist clock_tree layout_targets layout_banned
+
+checks: scan_shift four_state four_state_netlist clock_tree layout_targets layout_banned fpcheck
+
+# LAYOUT NETLIST
+$(CHECK_NETLIST): $(CHECK_LAYOUT) scripts/write_netlist.tcl $(SRAM_LEFS)
+	mkdir -p $(@D)
+	NETLIST_DEF=$(CHECK_DEF) NETLIST_OUT=$@ NETLIST_LEFS="$(SRAM_LEFS)" \
+		$(LAYPNR) -exit scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+		|| (tail -20 $(@D)/netlist.log; rm -f $@; exit 1)
+
+# SCAN SHIFT
+# The chain lengths come from the report that the stitching stage writes
+# beside its database, and the netlist of the judged stage must shift each
+# pattern bit out after exactly that many edges.
+scan_shift: $(CHECK_DIR)/$(CHECK_STAGE)/scan_shift.pass
+$(CHECK_DIR)/$(CHECK_STAGE)/scan_shift.pass: $(CHECK_NETLIST) $(CHAINS_LAYOUT) scripts/scan_lengths.py tb/scan_shift_tb.sv $(SRAM_MODELS)
+	rm -f $@
+	$(PYTHON) scripts/scan_lengths.py $(CHAINS_REPORT) > $(@D)/scan_lengths.f
+	$(GATE_SIM) --top scan_shift_tb -f $(@D)/scan_lengths.f tb/scan_shift_tb.sv $(CHECK_NETLIST) $(SRAM_MODELS) \
+		$(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v > $(@D)/scan_shift.log 2>&1 \
+		|| (grep -v warning $(@D)/scan_shift.log | tail -30; exit 1)
+	grep -E '^(chain [0-9]|SCAN SHIFT)' $(@D)/scan_shift.log
+	grep -v warning $(@D)/scan_shift.log | tail -1 | grep -q '^SCAN SHIFT PASS'
+	touch $@
+
+# FOUR-STATE RESET
+# The simulator starts every register and memory word unknown. The RTL run
+# takes the kit's clock gate model; the netlist run takes every cell's.
+four_state: $(CHECK_DIR)/rtl/four_state.pass
+$(CHECK_DIR)/rtl/four_state.pass: $(RTL) tb/four_state_tb.sv $(SRAM_MODELS)
+	mkdir -p $(@D)
+	rm -f $@
+	$(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= --threads $(THREADS) --top four_state_tb tb/four_state_tb.sv $(RTL) $(SRAM_MODELS) \
+		-v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v > $(@D)/four_state.log 2>&1 \
+		|| (grep -v warning $(@D)/four_state.log | tail -30; exit 1)
+	grep -v warning $(@D)/four_state.log | grep -A20 '^core outputs judged'
+	grep -v warning $(@D)/four_state.log | tail -1 | grep -q '^FOUR STATE PASS'
+	touch $@
+
+four_state_netlist: $(CHECK_DIR)/$(CHECK_STAGE)/four_state.pass
+$(CHECK_DIR)/$(CHECK_STAGE)/four_state.pass: $(CHECK_NETLIST) tb/four_state_tb.sv $(SRAM_MODELS)
+	rm -f $@
+	$(GATE_SIM) --top four_state_tb tb/four_state_tb.sv $(CHECK_NETLIST) $(SRAM_MODELS) \
+		$(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v > $(@D)/four_state.log 2>&1 \
+		|| (grep -v warning $(@D)/four_state.log | tail -30; exit 1)
+	grep -v warning $(@D)/four_state.log | grep -A20 '^core outputs judged'
+	grep -v warning $(@D)/four_state.log | tail -1 | grep -q '^FOUR STATE PASS'
+	touch $@
+
+# CLOCK TREE
+# Arrival, skew and sink slew of each clock at every corner and mode, from
+# parasitics extracted on the routed layout. The script asks the timer's own
+# Tcl layer for each pin's arrival, which laypnr lacks, so it runs in OpenROAD.
+CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+clock_tree: $(CLOCK_RUNS:%=$(CHECK_DIR)/$(CHECK_STAGE)/clock_%.pass)
+$(CHECK_DIR)/$(CHECK_STAGE)/clock_%.pass: $(CHECK_LAYOUT) scripts/clock_tree.tcl $(wildcard constraints/*.sdc) $(SRAM_LEFS) $(SRAM_LIBS)
+	mkdir -p $(@D)
+	rm -f $@
+	CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
+	CLOCK_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc CLOCK_DEF=$(CHECK_DEF) CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+	CLOCK_SRAM_LEFS="$(SRAM_LEFS)" CLOCK_SRAM_LIBS="$(SRAM_LIBS)" THREADS=$(THREADS) \
+		$(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl > $(@D)/clock_$*.log 2>&1 \
+		|| (grep -v '^\[' $(@D)/clock_$*.log | tail -40; exit 1)
+	sed -n '/^clock_tree:/,$$p' $(@D)/clock_$*.log | grep -v '^\['
+	grep -v '^\[' $(@D)/clock_$*.log | tail -1 | grep -q '^PASS'
+	touch $@
+
+# OUTLINE, GRID AND BANNED CELLS
+layout_targets: $(CHECK_LAYOUT) scripts/layout_targets.py
+	$(PYTHON) scripts/layout_targets.py --def $(CHECK_DEF)
+
+# An ECO configuration passes BANNED_FLAGS=--none, since no banned cell may
+# remain after the kit update.
+BANNED_FLAGS ?=
+layout_banned: $(CHECK_LAYOUT) scripts/banned_cells.py
+	$(PYTHON) scripts/banned_cells.py $(BANNED_FLAGS) $(CHECK_DEF)
