@@ -1,0 +1,97 @@
+W ?= 32
+THREADS ?= 4
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+BUILD ?= build
+BUILD_DIR := $(BUILD)/btag
+LAYOUT_DIR := $(BUILD_DIR)
+LAYOUT_THREADS := $(THREADS)
+
+RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+SYNTH_DIR := $(BUILD_DIR)/synth
+NETLIST := $(SYNTH_DIR)/btag.v
+SYNTH_SDC := constraints/btag_flow.sdc constraints/btag_common.sdc
+PLACED_DEF := $(BUILD_DIR)/place/btag.def
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+SIGNOFF_RUN := $(SIGNOFF) run signoff/btag.toml -D build=$(BUILD) -j $(THREADS)
+
+include tools/layout.mk
+SRAM_LIBS := $(SRAMS:%=$(LAYOUT_DIR)/kit/%_TT_1p8V_25C.lib)
+include tools/flow.mk
+include tools/checks.mk
+
+.PHONY: synth early banned sources bench ci signoff clean FORCE
+
+# SYNTHESIS
+# Settings that are not files go into a file that changes only with them.
+$(SYNTH_DIR)/settings: FORCE
+	@mkdir -p $(@D)
+	@printf 'W=%s\nRTL=%s\n' '$(W)' '$(RTL)' | cmp -s - $@ || printf 'W=%s\nRTL=%s\n' '$(W)' '$(RTL)' > $@
+
+$(NETLIST): $(SYNTH_DIR)/done ;
+
+$(SYNTH_DIR)/banned.txt: $(NETLIST) scripts/banned_cells.py
+	$(PYTHON) scripts/banned_cells.py $< > $@ || (cat $@; rm -f $@; exit 1)
+
+$(SYNTH_DIR)/report.txt: $(SYNTH_DIR)/done $(SYNTH_DIR)/banned.txt
+	cat $(SYNTH_DIR)/run/summary.txt $(SYNTH_DIR)/run/estimate_note.txt $(SYNTH_DIR)/banned.txt > $@
+
+synth: $(SYNTH_DIR)/report.txt
+	cat $<
+
+# LAYOUT FILES
+# The flow constraints source the shared part, which the layout must follow too.
+$(BUILD_DIR)/floorplan/btag.odb: constraints/btag_common.sdc
+
+# Each stage writes these beside its database.
+$(PLACED_DEF): $(BUILD_DIR)/place/btag.odb ;
+$(BUILD_DIR)/pdn/sources.toml: $(BUILD_DIR)/pdn/btag.odb ;
+
+# CHECKS
+$(BUILD_DIR)/place/banned.txt: $(PLACED_DEF) scripts/banned_cells.py
+	$(PYTHON) scripts/banned_cells.py $< > $@ || (cat $@; rm -f $@; exit 1)
+
+banned: $(SYNTH_DIR)/banned.txt $(BUILD_DIR)/place/banned.txt
+	cat $^
+
+# The power sources of the sign-off configuration are the grid's feed points.
+sources: $(BUILD_DIR)/pdn/sources.toml scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py signoff/btag.toml $<
+
+early: $(PLACED_DEF)
+	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
+
+bench:
+	$(SIGNOFF_RUN) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+
+# CI
+# Each step counts once, and a step whose input failed fails too. The flow
+# runs at full size through detailed routing, and the last netlist of the
+# flow is the routed one.
+CI_STEPS := synth place banned fpcheck sources early finish $(EQUIVALENCE) bench four_state scan_shift
+CI_NETLIST := $(BUILD_DIR)/final/btag.v
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step EQUIV_NETLIST=$(CI_NETLIST); then \
+			passed=$$((passed + 1)); echo "=== $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff: synth layout banned sources
+	$(MAKE) $(EQUIVALENCE) EQUIV_NETLIST=$(CI_NETLIST)
+	$(SIGNOFF_RUN) --out $(SIGNOFF_DIR)/full
+	$(MAKE) checks
+
+# build/ itself may be a link to a cache, so it stays.
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,59 @@
+{
+  "top": "btag",
+  "files": [
+    "rtl/btag_sync.sv",
+    "rtl/btag_reset_sync.sv",
+    "rtl/btag_clock_gate.sv",
+    "rtl/btag_sram_512x32.sv",
+    "rtl/btag_sram_256x32.sv",
+    "rtl/btag_hit_in.sv",
+    "rtl/btag_calib.sv",
+    "rtl/btag_order.sv",
+    "rtl/btag_merge.sv",
+    "rtl/btag_cluster.sv",
+    "rtl/btag_cand_buf.sv",
+    "rtl/btag_trk_in.sv",
+    "rtl/btag_trk_buf.sv",
+    "rtl/btag_match.sv",
+    "rtl/btag_ahb.sv",
+    "rtl/btag_regs.sv",
+    "rtl/btag_status.sv",
+    "rtl/btag.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 9.615, "target_ns": 9.615},
+    {"port": "fab_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "fab_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "btag_tb",
+    "files": ["tb/btag_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +case=tests/cases/workload",
+      "+test=random +case=tests/cases/random1",
+      "+test=random +case=tests/cases/random2",
+      "+test=random +case=tests/cases/split",
+      "+test=random +case=tests/cases/order",
+      "+test=random +case=tests/cases/burst",
+      "+test=random +case=tests/cases/gaps",
+      "+test=tables",
+      "+test=log",
+      "+test=resets",
+      "+test=contract"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/btag_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "Makefile", "sdc": ["constraints/btag_flow.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": ["Design and verification of an FPGA-based bit error rate tester"]}
+}

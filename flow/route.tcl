@@ -1,0 +1,54 @@
+set corners {slow fast}
+set ::clock_tree_built 1
+set from_stage global_route
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/report.tcl
+
+# DETAILED ROUTE
+# The thread count is pinned, because the router's result depends on it.
+set_thread_count 8
+detailed_route \
+    -output_drc $build_dir/route/drc.rpt \
+    -bottom_routing_layer met1 \
+    -top_routing_layer met4 \
+    -verbose 1
+
+# TIMING REPAIR
+# Repairs on the extracted wires of the slow rules, each round routed
+# again. A last plain route brings back the router's patches, which
+# extraction drops.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+repair_routed_timing \
+    -setup_margin 0.05 \
+    -hold_margin 0.05 \
+    -extract_args [list -ext_model_file $rules_dir/rules.openrcx.sky130A.max.calibre]
+detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
+
+# CHECKS
+set channel [open $build_dir/route/drc.rpt r]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "route: $violations routing violations"
+if {$violations != 0} {
+    error "route: $violations routing violations left"
+}
+set faults [check_wiring]
+if {$faults != 0} {
+    error "route: $faults wiring faults"
+}
+check_antennas -report_file $build_dir/route/antenna.rpt
+
+# The database is written ahead of extraction, which drops the router's
+# patches.
+write_db $build_dir/route/btag.odb
+
+# PARASITICS
+# Each corner gets the kit's extraction rules for its own wire load.
+foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $build_dir/route/btag_$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/route/btag_$corner.spef
+}
+stage_report route
