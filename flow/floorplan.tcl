@@ -11,7 +11,7 @@ link_design btag
 read_sdc $::env(SDC_FILE)
 
 # OUTLINE
-set die_width 2870.0
+set die_width 2930.0
 set die_height 1836.0
 set core_margin_x 2.76   ;# six sites
 set core_margin_y 2.72   ;# one row
