@@ -137,6 +137,6 @@ $(LAYOUT_DIR)/final/btag.png: $(LAYOUT_DIR)/final/btag.odb flow/picture.tcl
 layout: gds views route_picture
 
 fpcheck: $(LAYOUT_DIR)/place/btag.odb scripts/fpcheck.py
-	$(PYTHON) scripts/fpcheck.py --def $(LAYOUT_DIR)/place/btag.def --flow flow \
+	$(PYTHON) scripts/fpcheck.py --def $(LAYOUT_DIR)/place/btag.def --flow flow --pending signoff/pending \
 		--lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 		$(SRAMS:%=--lef $(LAYOUT_DIR)/kit/%.lef)
