@@ -392,6 +392,60 @@ reset.
 Crossings: the register handshake, the log's Gray pointers and the two reset
 flags. Nothing else crosses.
 
+Floorplan
+---------
+
+The twelve memories set the outline. Their LEFs block met1 to met3 over the
+whole macro, and each has pins on its bottom edge (port 0 data), top edge
+(port 1 data and clock) and sides (control), so every macro needs placeable
+channels on both data edges.
+
+==========================  ============================================
+item                        size
+==========================  ============================================
+CAL (512x32)                683.1 x 416.5 um, four
+TB, CB, SL (256x32)         479.8 x 397.5 um, eight
+buffer column height        4 x 397.5 + 3 x 51 + 2 x 40 = 1,823 um
+die                         2,930 x 1,836 um (5.38 mm2, 1.60:1)
+core less memories, halos   2.46 mm2
+cells at placement          1.18 mm2, 48.1% of that (target 55%)
+==========================  ============================================
+
+- CAL0 and CAL1 sit in a row along the north edge (R0, port 0 facing
+  south), CAL2 and CAL3 along the south edge (MX, port 0 facing north). The
+  band between them holds the hit inputs at the west pins, the calibration
+  pipelines beside their CAL ports, the order unit, the merge network and the
+  clusterer.
+- East of the band, CB0, CB1, SL0 and SL1 form a column beside the clusterer
+  that writes them, with the log memories at the south end near the bus
+  pins. The matcher strip follows, then the TB column, then the candidate
+  output strip along the east edge. With the TB column west instead, the
+  matcher's output paths missed by 0.9 to 2.2 ns at the first placement.
+- Memories are found by master and instance path, keep an orientation whose
+  data edges face their logic, sit on the manufacturing grid with their top
+  edges 0.8 um above a multiple of 6.9 um, and carry a 10 um routing halo.
+  The channel mouths between memories have soft placement blockages.
+- The buffer columns set the height. The specification's 55% utilization
+  would need about 5.0 mm2, which the columns cannot fit at 1.6:1 with
+  channels that route. A 2,870 um width reached 50.5% but missed setup by
+  0.48 ns after routing, in the matcher strip, so the width is 2,930 um and
+  utilization at placement is 48.1%. This miss is listed as open.
+
+Power
+-----
+
+The supplies are VPWR and VGND, and the memories' vccd1 and vssd1 join them.
+Standard-cell rails run on met1, vertical straps on met4 (1.6 um every
+27.14 um) and horizontal straps on met5 (3.2 um every 100 um) over the whole
+die. The met5 straps cross the memories and reach their met4 rings through
+vias. Signals use met1 to met4 only.
+
+The block is fed at both ends of every met5 strap, on the west and east
+edges. At about 180 mW, 1,465 um of met5 lie between the die centre and a
+feed. A pitch over width of 31 keeps the met5 share of the drop to about half
+of the 3% limit (54 mV), which leaves the other half for met4, met1 and the
+vias. The sign-off drop check uses exactly these feed points.
+
 Test
 ----
 

@@ -139,6 +139,17 @@ from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the core reset synchronizer so that the tester controls the reset while the chains shift"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: the slave treats SEQ as NONSEQ and IDLE as BUSY (neither starts a transfer), so HTRANS[0] carries nothing it needs"
+
+[[allow]]
+what = "unread_input"
+names = ["trk_data[29]", "trk_data[30]", "trk_data[31]", "trk_data[32]", "trk_data[33]", "trk_data[34]", "trk_data[35]", "trk_data[36]", "trk_data[37]", "trk_data[38]", "trk_data[39]", "trk_data[40]", "trk_data[41]", "trk_data[42]", "trk_data[43]", "trk_data[44]", "trk_data[45]", "trk_data[46]", "trk_data[47]", "trk_data[48]", "trk_data[49]", "trk_data[50]", "trk_data[51]", "trk_data[52]", "trk_data[53]", "trk_data[54]", "trk_data[55]", "trk_data[56]", "trk_data[57]", "trk_data[58]", "trk_data[59]", "trk_data[60]", "trk_data[61]", "trk_data[62]", "trk_data[63]"]
+reason = "the track word's bits 63:29 are the tracker's payload, which the specification leaves unused by the block"
+
 # POWER
 # The block is fed at the west and east end of every met5 strap. The power
 # grid script writes the same points to build/btag/pdn/sources.toml, and this
