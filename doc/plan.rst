@@ -12,8 +12,9 @@ twelve SRAM macros. Its ports and registers are in the interface
 description, and the review of this plan is in the design review table.
 
 We keep one sizing parameter, ``W``: the number of hits in the clusterer's
-history and the number of tracks in the matcher's window. It is chosen from
-16 to 48 in steps of 8 at the first synthesis.
+history and the number of tracks in the matcher's window. It was chosen from
+16 to 48 in steps of 8 at the first synthesis and is ``W`` = 32, whose cell
+count came nearest 90,000.
 
 Time format
 -----------
@@ -104,7 +105,12 @@ its earliest hit entered the history and is written to the candidate buffer
 a few cycles later, about 30 cycles after its first hit. It is read back at
 the fixed cycle 88 and matched in the last 5 cycles. Because the read cycle
 is fixed, a candidate that was delayed in the order unit or in the clusterer
-still leaves on time, as long as it is written before cycle 86.
+still leaves on time, as long as it is written before cycle 86. The matcher
+learns of a candidate only when it is written, so a candidate written very
+late may leave without its track: a bench probe with a candidate written 80
+cycles after its first hit, held back by one octant's burst of 52 cycles,
+gave match code 00, while the same probe with a 40-cycle burst, which the
+bench keeps, matched every candidate.
 
 Tracks reach the buffer 3 cycles after the pins. A track that arrives 64
 cycles after its kaon's first hit is in the buffer by cycle 67, well before

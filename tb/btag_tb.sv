@@ -194,6 +194,24 @@ class Planner;
     return mean;
   endfunction
 
+  // candidate of hits placed one by one; a negative identifier means no track
+  function void cluster(int first, logic [15:0] seed, int count, int offset_sum, logic [7:0] mask,
+                        int identifier = -1);
+    candidate_t expected;
+    expected.first = base + first;
+    expected.cycle = base + first + 93;
+    expected.data = '0;
+    expected.data[15:0] = seed + 16'(offset_sum / count);
+    expected.data[21:16] = 6'(count);
+    expected.data[29:22] = mask;
+    if (identifier >= 0) begin
+      expected.data[31:30] = 2'b01;
+      expected.data[44:32] = 13'(identifier);
+    end
+    expected.optional = 1'b0;
+    candidates.push_back(expected);
+  endfunction
+
   function logic [7:0] random_mask(int octants, logic [7:0] allowed);
     logic [7:0] mask;
     int bit_index;
@@ -1358,6 +1376,27 @@ module btag_tb;
     if (loss_stamp - stamp !== 48'(1 + link_delay))
       fail($sformatf("loss %0d cycles after the lock with LINK_TIMEOUT 0", int'(loss_stamp - stamp)));
     expect_register(LOG_COUNT, 32'd0, "log read out");
+
+    // run set while all nine streams deliver in every cycle: they lock in
+    // one cycle and later are lost in one cycle. Windows hold two octants
+    // at most, so no candidate forms.
+    write_register(CTRL, 32'h0);
+    write_register(LINK_TIMEOUT, timeout);
+    begin_plan(160);
+    for (int cycle = 0; cycle < 150; cycle++) begin
+      for (int octant = 0; octant < 8; octant++)
+        plan.hit(cycle, octant, plan.time_of(cycle) + 16'(8 * octant));
+      plan.track(cycle, plan.time_of(cycle), 13'(cycle));
+    end
+    start_plan();
+    core_wait(40);
+    fab_wait(1);
+    write_register(CTRL, 32'h1);
+    finish_plan(timeout + 20);
+    wait_register(LOG_COUNT, 32'd2, 20, "records of a start in traffic");
+    expect_record(3'b010, 9'h1FF, stamp);
+    expect_record(3'b011, 9'h1FF, loss_stamp);
+    expect_register(LOG_COUNT, 32'd0, "log read out");
   endtask
 
   logic [47:0] fill_first_stamp;
@@ -1613,7 +1652,11 @@ module btag_tb;
     logic [15:0] mean;
     logic [15:0] track_time;
     logic [15:0] last_time;
+    logic [15:0] reference;
+    logic [7:0] mask;
     int cycle;
+    int probes;
+    int octant;
     int late;
     int full;
     int track_drop;
@@ -1678,6 +1721,103 @@ module btag_tb;
     start_plan();
     finish_plan(120);
     check_counters(late, full, 0, track_drop);
+
+    // one unit behind the newest released time, which has bit 3 set
+    begin_plan(60);
+    reference = plan.time_of(10);
+    reference[3:0] = 4'hA;
+    plan.hit(10, 0, reference);
+    plan.hit(30, 1, reference - 16'd1);
+    late++;
+    plan.hit(40, 2, reference);
+    start_plan();
+    finish_plan(20);
+    check_counters(late, full, 0, track_drop);
+
+    // one unit after it, with bit 3 clear
+    begin_plan(60);
+    reference = plan.time_of(10);
+    reference[3:0] = 4'h2;
+    plan.hit(10, 3, reference);
+    plan.hit(30, 4, reference + 16'd1);
+    start_plan();
+    finish_plan(20);
+    check_counters(late, full, 0, track_drop);
+
+    // one unit behind the last hit of its own octant, in the next cycle
+    begin_plan(180);
+    for (octant = 0; octant < 8; octant++) begin
+      cycle = 10 + 20 * octant;
+      plan.hit(cycle, octant, plan.time_of(cycle));
+      plan.hit(cycle + 1, octant, plan.time_of(cycle) - 16'd1);
+      late++;
+    end
+    start_plan();
+    finish_plan(20);
+    check_counters(late, full, 0, track_drop);
+
+    // deep queues: one octant delivers a hit in every cycle and holds the
+    // kaons behind it until fourteen hits of each other octant wait
+    begin_plan(160);
+    for (int round = 0; round < 2; round++) begin
+      cycle = 10 + 60 * round;
+      for (int i = 0; i < 18; i++)
+        plan.hit(cycle + i, round == 0 ? 1 : 6, plan.time_of(cycle) - 16'd640 + 16'(i));
+      for (int i = 0; i < 14; i++)
+        mean = plan.kaon(cycle + i, round == 0 ? 8'hFD : 8'hBF, 1, -100);
+    end
+    start_plan();
+    finish_plan(120);
+    check_counters(late, full, 0, track_drop);
+
+    // Seeds whose low five time bits wrap inside their window, each followed
+    // two cycles later by lone hits 69 to 75 units after it. Over the 160
+    // periods the seeds take lanes 0 to 4 and every history slot. With four
+    // lone hits in front, the last hit of a seed comes in the next cycle.
+    begin_plan(340);
+    reference = plan.time_of(10);
+    plan.origin = plan.origin + (((reference + 16'd2560 + 16'h3FFF) & 16'hC000) - 16'd2560 - reference);
+    for (int period = 0; period < 160; period++) begin
+      cycle = 10 + 2 * period;
+      reference = plan.time_of(cycle) + 16'd28;
+      probes = period % 5;
+      for (int i = 0; i < probes; i++)
+        plan.hit(cycle, i, reference - 16'd59 + 16'(2 * i));
+      mask = '0;
+      for (int i = 0; i < 5; i++) begin
+        octant = (probes + i) % 8;
+        plan.hit(probes + i < 8 ? cycle : cycle + 1, octant, reference + 16'(i < 2 ? 2 * i : i + 2));
+        mask[octant] = 1'b1;
+      end
+      plan.cluster(cycle, reference, 5, 17, mask);
+    end
+    start_plan();
+    finish_plan(120);
+    check_counters(late, full, 0, track_drop);
+
+    // Tracks in 15 of every 16 cycles, each 16 cycles ahead of its kaon, and
+    // no candidate for 300 cycles. The kaons that follow are held back by a
+    // busy octant and written late, and each must still find its track
+    // behind the backlog. The gaps keep at most 32 tracks within 2 MATCH_DIST
+    // plus 32 cycles.
+    write_register(MATCH_DIST, 32'd20);
+    begin_plan(520);
+    for (int i = 0; i < 480; i++)
+      if (i % 16 != 1 || (i >= 284 && (i - 284) % 3 == 0))
+        plan.track(i, plan.time_of(i + 16) + 16'd32, 13'(i));
+    cycle = 300;
+    for (int i = 0; i < 40; i++)
+      plan.hit(cycle + i, 7, plan.time_of(cycle) - 16'd640 + 16'(i));
+    for (int i = 0; i < 36; i += 3) begin
+      reference = plan.time_of(cycle + i) + 16'd30;
+      for (octant = 0; octant < 6; octant++)
+        plan.hit(cycle + i, octant, reference + 16'(octant));
+      plan.cluster(cycle + i, reference, 6, 15, 8'h3F, cycle + i - 16);
+    end
+    start_plan();
+    finish_plan(120);
+    check_counters(late, full, 0, track_drop);
+    write_register(MATCH_DIST, 32'd64);
 
     // nothing is accepted while run is low
     write_register(CTRL, 32'h0);
