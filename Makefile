@@ -65,7 +65,7 @@ early: $(PLACED_DEF)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
 
 bench:
-	$(SIGNOFF_RUN) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/bench
 
 # CI
 # Each step counts once, and a step whose input failed fails too. The flow

@@ -11,6 +11,10 @@ overlap. The block is one flat level, ``btag``, on sky130hd at 104 MHz, with
 twelve SRAM macros. Its ports and registers are in the interface
 description, and the review of this plan is in the design review table.
 
+The RTL is frozen at commit b3ac4fa, after the first whole sign-off run
+found no fault in it that needs an RTL change; later changes to it go
+through an ECO.
+
 We keep one sizing parameter, ``W``: the number of hits in the clusterer's
 history and the number of tracks in the matcher's window. It was chosen from
 16 to 48 in steps of 8 at the first synthesis and is ``W`` = 32, whose cell

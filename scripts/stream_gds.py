@@ -51,6 +51,24 @@ def main(arguments):
     if empty:
         fail(f"{len(empty)} cells without layout, such as {', '.join(empty[:5])}")
 
+    # MIRRORED MEMORIES
+    # The reader mirrors a memory taken from its GDS about its origin, not
+    # about its outline, so a flipped memory lands one height below its DEF
+    # place. A DEF place is the lower left corner of the placed outline, and
+    # every memory is moved back to it.
+    memories = [cell.name for cell in layout.each_cell() if cell.name.startswith("sky130_sram_")]
+    moved = 0
+    for inst in list(top.each_inst()):
+        if inst.cell.name not in memories:
+            continue
+        box = inst.dbbox()
+        place = inst.dcplx_trans.disp
+        if abs(box.left - place.x) > 1e-4 or abs(box.bottom - place.y) > 1e-4:
+            shift = pya.DCplxTrans(place.x - box.left, place.y - box.bottom)
+            inst.transform(shift)
+            moved += 1
+    print(f"stream_gds: {moved} mirrored memories moved onto their DEF places")
+
     # PINS
     # The block's pin shapes must be metal too, or a wire of the level above
     # can end on a shape that the decks do not count. What lies on the pin
