@@ -53,18 +53,18 @@ We state the contract in terms of the data, and check what can be checked.
 
 What falls outside the contract is dropped and counted, never processed:
 
-=========================================  ==================================
-case                                       action
-=========================================  ==================================
-hit earlier than the last accepted hit of  dropped, ``LATE_COUNT`` + 1
+============================================  ==================================
+case                                          action
+============================================  ==================================
+hit earlier than the last accepted hit of     dropped, ``LATE_COUNT`` + 1
 its octant
-hit earlier than the newest hit already    dropped, ``LATE_COUNT`` + 1
+hit earlier than the newest hit already       dropped, ``LATE_COUNT`` + 1
 released to the clusterer
-hit into a full octant queue (16 waiting)  dropped, ``FULL_COUNT`` + 1
-track earlier than the last accepted track dropped, ``TRACK_DROP_COUNT`` + 1
-track into a full track buffer (512)       dropped, ``TRACK_DROP_COUNT`` + 1
-candidate with no free output slot         dropped, ``CAND_DROP_COUNT`` + 1
-=========================================  ==================================
+hit into a full octant queue (16 waiting)     dropped, ``FULL_COUNT`` + 1
+track earlier than the last accepted track    dropped, ``TRACK_DROP_COUNT`` + 1
+track into a full track buffer (512)          dropped, ``TRACK_DROP_COUNT`` + 1
+candidate with no free output slot            dropped, ``CAND_DROP_COUNT`` + 1
+============================================  ==================================
 
 Each order reference has a valid bit. It is cleared by reset, by ``run``
 going low, and after 256 cycles in which the reference was not updated.
@@ -266,13 +266,13 @@ candidate is compared.
 
 For each candidate of mean time T:
 
-- the nearest track A is the window entry with the least |t - T| among those
-  with |t - T| <= ``MATCH_DIST``; ties go to the earlier track;
+- the nearest track A is the window entry with the least ``|t - T|`` among
+  those with ``|t - T| <= MATCH_DIST``; ties go to the earlier track;
 - the second track B is the nearest of the others under the same rule;
-- the candidate is split when B exists and |t_B - T| - |t_A - T| <=
-  ``SPLIT_MARGIN``. Each profile bin b has the centre c_b = seed time +
-  floor((2b + 1)(w + 1) / 8). A bin goes to B when |c_b - t_B| < |c_b - t_A|,
-  else to A. The hits of the bins that go to B are counted.
+- the candidate is split when B exists and
+  ``|t_B - T| - |t_A - T| <= SPLIT_MARGIN``. Each profile bin b has the
+  centre ``c_b = seed time + floor((2b + 1)(w + 1) / 8)``. A bin goes to B
+  when ``|c_b - t_B| < |c_b - t_A|``, else to A. The hits of the bins that go to B are counted.
 
 The output word is:
 
