@@ -45,7 +45,8 @@ height below its DEF place::
 
 The reader mirrors a macro taken from its own GDS about the cell origin. The
 merge now moves each memory so that its outline's lower left corner is on
-its DEF place, and printed "6 mirrored memories moved" on this layout.
+its DEF place, and printed "6 mirrored memories moved" on this layout. LVS
+then passed on the corrected GDS (11 of 11 items, run on its own with DRC).
 
 Repairs tried
 -------------
