@@ -27,7 +27,7 @@ electrical                fail    33 trunk pins at 0.653 ns against 0.5 ns; 34
                                   ports without a buffer
 antenna                   fail    6 nets over the ratio
 lvs                       fail    six mirrored memories one height low in the GDS
-drc                       --      stopped
+drc                       fail    47 npc.2 markers (run on its own)
 ========================  ======  ===============================================
 
 Sign-off's antenna check read ratios on six long met3 and met4 nets that the
@@ -47,6 +47,14 @@ The reader mirrors a macro taken from its own GDS about the cell origin. The
 merge now moves each memory so that its outline's lower left corner is on
 its DEF place, and printed "6 mirrored memories moved" on this layout. LVS
 then passed on the corrected GDS (11 of 11 items, run on its own with DRC).
+DRC on that GDS took 36 minutes and found 47 npc.2 markers and nothing
+else::
+
+    rule/npc.2: 47 of 'npc.2 : min. npc spacing, should be manually merged if
+    less than : 0.27um' at (45.16, 1143.56) in btag, (540.12, 561.48) in btag
+
+The first lies where o21ai_0, and2_0 and and2b_1 abut, with no tie cell
+near; the cause was not found in this session.
 
 Repairs tried
 -------------
