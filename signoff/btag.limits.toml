@@ -93,3 +93,9 @@ min = 1000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 96
+
+# Outline at 55% starting utilization: 2.92 mm2 of memories, halos and core
+# margin, and 1.18 mm2 of placed cells over 55%
+[[goal]]
+figure = "die_area_um2"
+max = 5065000
