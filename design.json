@@ -46,7 +46,8 @@
       "+test=tables",
       "+test=log",
       "+test=resets",
-      "+test=contract"
+      "+test=contract",
+      "+test=late"
     ]
   },
   "spec": "doc/plan.rst",

@@ -168,3 +168,27 @@ Second review
      - Held address, data, write flag and read data have no reset and change
        only when a new transfer starts.
      - ``test=resets`` (reset in each cycle of a transfer)
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - One octant's burst of 52 cycles holds a kaon in the order unit until
+       its candidate is written 11 cycles before its read. The matcher needs
+       12 cycles after that write to bring the kaon's track into its window,
+       so the candidate leaves with match code 00.
+     - high
+     - The matcher compares a candidate only once it has examined every track
+       that can reach it, and otherwise drops it and counts it in
+       ``CAND_DROP_COUNT``. A candidate written by cycle 73 after its first
+       hit is always matched.
+     - ``test=late`` (bursts of 40 to 64 cycles)

@@ -157,6 +157,8 @@ LOG_LO and LOG_HI order                         free; only the LOG_HI read remov
                                                 the record
 read of a counter in the cycle that it counts   the read returns the value before that
                                                 cycle's count
+candidate compared before the matcher has       the candidate is dropped and
+examined its tracks                             ``CAND_DROP_COUNT`` counts it
 ==============================================  ==========================================
 
 Resets

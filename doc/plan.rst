@@ -64,6 +64,8 @@ hit into a full octant queue (16 waiting)     dropped, ``FULL_COUNT`` + 1
 track earlier than the last accepted track    dropped, ``TRACK_DROP_COUNT`` + 1
 track into a full track buffer (512)          dropped, ``TRACK_DROP_COUNT`` + 1
 candidate with no free output slot            dropped, ``CAND_DROP_COUNT`` + 1
+candidate compared before its tracks are      dropped, ``CAND_DROP_COUNT`` + 1
+examined
 ============================================  ==================================
 
 Each order reference has a valid bit. It is cleared by reset, by ``run``
@@ -110,11 +112,13 @@ a few cycles later, about 30 cycles after its first hit. It is read back at
 the fixed cycle 88 and matched in the last 5 cycles. Because the read cycle
 is fixed, a candidate that was delayed in the order unit or in the clusterer
 still leaves on time, as long as it is written before cycle 86. The matcher
-learns of a candidate only when it is written, so a candidate written very
-late may leave without its track: a bench probe with a candidate written 80
-cycles after its first hit, held back by one octant's burst of 52 cycles,
-gave match code 00, while the same probe with a 40-cycle burst, which the
-bench keeps, matched every candidate.
+learns of a candidate only when it is written and then needs up to 15 cycles
+to examine the tracks that can reach it (`Track buffer and matcher`_). A
+candidate written by cycle 73 after its first hit, plus its spare slot, is
+therefore always matched. One written later is matched if the matcher is
+ready in time, and is otherwise dropped and counted. It never leaves with the
+wrong match code. One octant's burst of 52 cycles holds the first kaon behind it
+until 11 cycles before its read, and that candidate is dropped.
 
 Tracks reach the buffer 3 cycles after the pins. A track that arrives 64
 cycles after its kaon's first hit is in the buffer by cycle 67, well before
@@ -290,6 +294,19 @@ bits         field
 
 The code is 10 only when the split leaves at least one hit on each track;
 otherwise the candidate goes to A alone with code 01.
+
+A candidate is compared with the window in its read cycle. It goes on only
+if the fetch has examined every track written to the track buffer four cycles
+earlier, or if the next track still to be examined lies more than
+``MATCH_DIST`` after the candidate's mean time. Otherwise a track that can
+reach it may still be on its way to the window, so the candidate is dropped
+and ``CAND_DROP_COUNT`` counts it. From a candidate's write the matcher needs
+2 cycles to load its bounds, one to skip ahead, 4 to refill the fetch path
+and up to 8 to discard the tracks that a skip mark leaves in front of the
+first useful one, 15 cycles in all. A track is written to the buffer three
+cycles after it is sampled, so the check covers every track sampled seven or
+more cycles before the read, which includes every track that the track
+contract lets a candidate use.
 
 Validity by age
 ---------------

@@ -9,7 +9,15 @@ QUEUE_DEPTH = 16
 REFERENCE_AGE = 256
 OUTPUT_LATENCY = 93
 SPARE_SLOTS = 3
-WRITE_DEADLINE = 86
+# A candidate is matched only once the matcher has examined every track that
+# can reach it, which takes up to 15 cycles from its write to the candidate
+# buffer. One written later than WRITE_DEADLINE cycles after its first hit
+# (plus its spare slot) is dropped and counted, either by the buffer or by the
+# matcher, and never leaves with a partial match. Between the matcher's lead
+# and the buffer's own limit the outcome rests on cycle timing, which this
+# model does not follow, so predict() refuses a case with a candidate within
+# WRITE_MARGIN cycles of the deadline.
+WRITE_DEADLINE = 74
 COUNTER_LIMIT = 0xFFFF
 UNPREDICTED = 0xFFFFFFFF
 END_MARKER = (1 << 128) - 1

@@ -77,6 +77,7 @@ module btag #(
     logic [3:0]  late_count;
     logic [3:0]  full_count;
     logic        cand_drop;
+    logic        match_drop;
     logic        trk_order_drop;
     logic        trk_full_drop;
 
@@ -130,6 +131,7 @@ module btag #(
         .late_count     (late_count),
         .full_count     (full_count),
         .cand_drop      (cand_drop),
+        .match_drop     (match_drop),
         .trk_order_drop (trk_order_drop),
         .trk_full_drop  (trk_full_drop),
         .link_status    (link_status),
@@ -412,7 +414,8 @@ module btag #(
         .trk_rd_data_even (trk_rd_data_even),
         .trk_rd_data_odd  (trk_rd_data_odd),
         .cand_valid       (cand_valid),
-        .cand_data        (cand_data)
+        .cand_data        (cand_data),
+        .drop_o           (match_drop)
     );
 
     // SCAN

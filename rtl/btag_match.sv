@@ -26,7 +26,8 @@ module btag_match #(
     input  logic [44:0] trk_rd_data_even,
     input  logic [44:0] trk_rd_data_odd,
     output logic        cand_valid,
-    output logic [63:0] cand_data
+    output logic [63:0] cand_data,
+    output logic        drop_o
 );
 
     localparam int TAIL_BITS   = $clog2(W);
@@ -613,6 +614,33 @@ module btag_match #(
         end
     end
 
+    // LOAD CHECK
+    // A candidate goes on only if the fetch has examined every track written
+    // to the buffer four cycles before, or its next track lies beyond the
+    // candidate's reach. A late candidate can otherwise be compared while its
+    // track still waits in the fetch path, so it is dropped and counted.
+    logic [3:0][9:0] written_ptr;
+    logic [9:0]  examined_ptr;
+    logic [9:0]  unexamined;
+    logic signed [15:0] next_ahead;
+    logic        loaded;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            written_ptr <= '0;
+        end else if (!run) begin
+            written_ptr <= '0;
+        end else begin
+            written_ptr <= {trk_wr_ptr, written_ptr[3:1]};
+        end
+    end
+
+    assign examined_ptr = fetch_ptr - {6'd0, fifo_count} - {8'd0, flight1_count} - {8'd0, flight2_count};
+    assign unexamined   = written_ptr[0] - examined_ptr;
+    assign next_ahead   = entry0[15:0] - cand_time;
+    assign loaded       = unexamined[9] | (unexamined == 10'd0)
+                        | (entry0_valid & (next_ahead > $signed({6'd0, match_dist_i})));
+
     // PIPELINE VALID
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -620,8 +648,10 @@ module btag_match #(
             stage2_valid <= 1'b0;
             stage3_valid <= 1'b0;
             stage4_valid <= 1'b0;
+            drop_o       <= 1'b0;
         end else begin
-            stage1_valid <= rd_valid_i & run;
+            stage1_valid <= rd_valid_i & run & loaded;
+            drop_o       <= rd_valid_i & run & ~loaded;
             stage2_valid <= stage1_valid & run;
             stage3_valid <= stage2_valid & run;
             stage4_valid <= stage3_valid & run;

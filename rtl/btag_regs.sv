@@ -24,6 +24,7 @@ module btag_regs (
     input  logic [3:0]  late_count,
     input  logic [3:0]  full_count,
     input  logic        cand_drop,
+    input  logic        match_drop,
     input  logic        trk_order_drop,
     input  logic        trk_full_drop,
     input  logic [8:0]  link_status,
@@ -147,7 +148,7 @@ module btag_regs (
 
     assign late_sum  = (write_hit & (index == 6'd5) ? 17'd0 : {1'b0, late_total})  + {13'd0, late_count};
     assign full_sum  = (write_hit & (index == 6'd6) ? 17'd0 : {1'b0, full_total})  + {13'd0, full_count};
-    assign cand_sum  = (write_hit & (index == 6'd7) ? 17'd0 : {1'b0, cand_total})  + {16'd0, cand_drop};
+    assign cand_sum  = (write_hit & (index == 6'd7) ? 17'd0 : {1'b0, cand_total})  + {16'd0, cand_drop} + {16'd0, match_drop};
     assign track_sum = (write_hit & (index == 6'd8) ? 17'd0 : {1'b0, track_total}) + {15'd0, trk_order_drop} + {15'd0, trk_full_drop};
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -917,7 +917,8 @@ module btag_tb;
     for (int i = 0; i < plan.length; i++)
       stim_word[i] = plan.word[i];
     foreach (plan.candidates[i])
-      expect_candidate(plan.candidates[i].first, plan.candidates[i].cycle, plan.candidates[i].data, 1'b0);
+      expect_candidate(plan.candidates[i].first, plan.candidates[i].cycle, plan.candidates[i].data,
+                       plan.candidates[i].optional);
     plan.candidates.delete();
     stim_base = plan.base;
     stim_length = plan.length;
@@ -1839,6 +1840,67 @@ module btag_tb;
     finish_plan(120);
   endtask
 
+  // LATE CANDIDATES
+  // Tracks in 15 of every 16 cycles, each 16 cycles ahead of its kaon. One
+  // octant delivers a hit in every cycle for burst cycles and holds the
+  // kaons behind it in the order unit, so they are written late. A kaon
+  // that leaves must carry its track; one that does not is counted.
+  task automatic late_burst(int burst, int kaons, int must_leave);
+    logic [15:0] reference;
+    logic [31:0] dropped;
+    int cycle;
+    int seen;
+    int planned;
+
+    begin_plan(560);
+    for (int i = 0; i < 520; i++)
+      if (i % 16 != 1 || (i >= 284 && (i - 284) % 3 == 0))
+        plan.track(i, plan.time_of(i + 16) + 16'd32, 13'(i));
+    cycle = 300;
+    for (int i = 0; i < burst; i++)
+      plan.hit(cycle + i, 7, plan.time_of(cycle) - 16'd640 + 16'(i));
+    planned = 0;
+    for (int i = 0; i < 3 * kaons; i += 3) begin
+      reference = plan.time_of(cycle + i) + 16'd30;
+      for (int octant = 0; octant < 6; octant++)
+        plan.hit(cycle + i, octant, reference + 16'(octant));
+      plan.cluster(cycle + i, reference, 6, 15, 8'h3F, cycle + i - 16);
+      planned++;
+    end
+    // a late candidate may take any of its four output cycles
+    for (int i = 0; i < planned; i++) begin
+      candidate_t entry;
+      entry = plan.candidates[i];
+      entry.optional = 1'b1;
+      plan.candidates[i] = entry;
+      for (int spare = 1; spare <= 3; spare++) begin
+        entry.cycle++;
+        plan.candidates.push_back(entry);
+      end
+    end
+    seen = candidates_seen;
+    start_plan();
+    finish_plan(120);
+    seen = candidates_seen - seen;
+    read_register(CAND_DROP_COUNT, dropped);
+    $display("burst of %0d cycles: %0d of %0d candidates leave, %0d dropped", burst, seen, planned, dropped);
+    if (int'(dropped) + seen != planned)
+      fail($sformatf("burst of %0d cycles: %0d of %0d candidates leave, CAND_DROP_COUNT %0d", burst,
+                     seen, planned, dropped));
+    if (seen < must_leave)
+      fail($sformatf("burst of %0d cycles: only %0d candidates leave", burst, seen));
+    write_register(CAND_DROP_COUNT, 32'h0);
+  endtask
+
+  task automatic test_late();
+    make_directed_cal();
+    load_cal();
+    write_register(MATCH_DIST, 32'd20);
+    write_register(CTRL, 32'h1);
+    for (int burst = 40; burst <= 64; burst += 4)
+      late_burst(burst, 12, burst <= 44 ? 12 : 1);
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1890,6 +1952,7 @@ module btag_tb;
       "log": test_log();
       "resets": test_resets();
       "contract": test_contract();
+      "late": test_late();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
