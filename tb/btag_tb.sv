@@ -1838,6 +1838,41 @@ module btag_tb;
     plan.traffic(20, 100, 8'hFF);
     start_plan();
     finish_plan(120);
+    contract_wrap();
+  endtask
+
+  // Track order and distance across the wrap of the 16-bit time, after the
+  // order reference has lapsed. Steps of +32767 units are accepted and steps
+  // of -1 and -32768 units are dropped. The kaon straddles the wrap and its
+  // nearest track lies on the other side of it.
+  task automatic contract_wrap();
+    logic [15:0] seed;
+    logic [15:0] mean;
+    logic [15:0] near;
+    logic [15:0] far;
+
+    write_register(TRACK_DROP_COUNT, 32'h0);
+    write_register(CAND_DROP_COUNT, 32'h0);
+    core_wait(300);
+    begin_plan(200);
+    seed = plan.time_of(30);
+    plan.origin = plan.origin + (16'hFFFD - seed);
+    seed = plan.time_of(30);
+    mean = seed + 16'd2;
+    near = mean + 16'd5;
+    plan.track(20, mean - 16'd100, 13'd1001);
+    plan.track(21, mean - 16'd101, 13'd1002);
+    plan.track(22, near, 13'd1003);
+    for (int octant = 0; octant < 6; octant++)
+      plan.hit(30, octant, seed + 16'(octant));
+    plan.cluster(30, seed, 6, 15, 8'h3F, 1003);
+    far = near + 16'h7FFF;
+    plan.track(60, far, 13'd1004);
+    plan.track(61, far + 16'h8000, 13'd1005);
+    plan.track(62, far + 16'd1, 13'd1006);
+    start_plan();
+    finish_plan(120);
+    check_counters(32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, 32'd2);
   endtask
 
   // LATE CANDIDATES
