@@ -26,3 +26,5 @@ no endpoint misses.
 
 - ``outline.rst``: runs 1 to 5, the outline and the column order.
 - ``w_sizing.rst``: the choice of W from trial synthesis.
+- ``late_candidate.rst``: the late candidate without its track, and the
+  surviving mutants (bench runs).
