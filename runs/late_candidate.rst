@@ -109,8 +109,25 @@ matched to the track on the other side. An unsigned order check fails it.
 Survivors 92 and 108 keep a complete seed in the clusterer from taking more
 hits. They were not worked on here.
 
-Not run
--------
+Probes and what was not run
+---------------------------
 
-Coverage, netlist simulation and the layout were not run on these commits.
-The bench now has twelve runs, the most that the sign-off command accepts.
+To look for candidates that the load check drops in ordinary traffic, the
+case generator was run with seeds 1000 to 1003 for random1, random2, split,
+order, burst and gaps. Three random2 seeds gave cases that the model refuses.
+The other 21 cases were run on the bench and not committed. 19 passed. Two
+failed with the same candidate on the RTL of 0b8e10d and of 4725eae, so the
+load check is not their cause:
+
+- gaps with seed 1003: one candidate counts 14 hits where the model counts
+  15 (``0000093c5fce0535`` against ``0000093c5fcf0535``);
+- random1 with seed 1001: one candidate differs in mean time, hit count and
+  mask (``000001667ccbc308`` against ``000001667dcdc309``).
+
+Both lie in the order unit or the clusterer and were not looked into
+further. They stay open.
+
+The coverage check on f3a3874 passed (99.2% of lines, 98.1% of branches).
+Netlist simulation and the layout were not run on these commits, so the
+routed layout of run 5 does not hold the load check. The bench now has
+twelve runs, the most that the sign-off command accepts.

@@ -1877,7 +1877,7 @@ module btag_tb;
 
   // LATE CANDIDATES
   // Tracks in 15 of every 16 cycles, each 16 cycles ahead of its kaon. One
-  // octant delivers a hit in every cycle for burst cycles and holds the
+  // octant delivers a hit in every cycle of the burst and holds the
   // kaons behind it in the order unit, so they are written late. A kaon
   // that leaves must carry its track; one that does not is counted.
   task automatic late_burst(int burst, int kaons, int must_leave);
