@@ -9,8 +9,12 @@ set_wire_rc -clock -layer met3
 set_dont_use {*mux4* *probe* *lpflow*}
 global_placement -timing_driven -density 0.6 -random_seed 1
 
+# PORT BUFFERS
+# Every port gets a buffer at its pin before the design repair, so that the
+# repair sizes it with the rest and the wire to the logic is the buffer's.
+buffer_ports -inputs -outputs
+
 # DESIGN REPAIR
-# Ports keep their own drivers from the block around it, so no port buffers.
 estimate_parasitics -placement
 repair_design
 
