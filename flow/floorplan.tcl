@@ -11,8 +11,9 @@ link_design btag
 read_sdc $::env(SDC_FILE)
 
 # OUTLINE
-set die_width 2930.0
-set die_height 1836.0
+# Whole rows and whole sites, at 1.6:1 (see the specification, Floorplan).
+set die_width 2846.94
+set die_height 1778.88
 set core_margin_x 2.76   ;# six sites
 set core_margin_y 2.72   ;# one row
 initialize_floorplan -site unithd \
@@ -79,7 +80,11 @@ set tap_min_row 14.0
 proc snap_top {top direction} {
     global sram_grid sram_grid_offset
     set steps [expr {($top - $sram_grid_offset) / $sram_grid}]
-    set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    switch -- $direction {
+        up { set steps [expr {ceil($steps - 1e-6)}] }
+        down { set steps [expr {floor($steps + 1e-6)}] }
+        default { set steps [expr {round($steps)}] }
+    }
     return [expr {$steps * $sram_grid + $sram_grid_offset}]
 }
 
@@ -134,10 +139,10 @@ set band_y1 [lindex $box(cal0) 1]
 
 # BUFFER COLUMNS
 # Each column stacks four macros as R0, MX, R0, MX from the south, so the
-# read ports (top edge in R0) of each pair face one shared channel. Tops
-# step by a whole number of grid pitches with at least the macro gap.
-# The candidate buffer and log column lies west, beside the clusterer that
-# writes it, and the track buffer column east, beside the candidate strip.
+# read ports (top edge in R0) of each pair share one channel and the write
+# ports of the middle pair another. The candidate buffer and log column lies
+# west, beside the clusterer that writes it, and the track buffer column
+# east, beside the candidate strip.
 # Both orders gave alike congestion at the channel mouths at the first
 # placement, but with the track column west the matcher's output paths
 # missed by 0.9 to 2.2 ns.
@@ -145,25 +150,88 @@ set column_order {cb tb}
 set column(tb) [list tb0 [lindex $tb 0] tb1 [lindex $tb 1] tb2 [lindex $tb 2] tb3 [lindex $tb 3]]
 set column(cb) [list sl0 [lindex $sl 0] sl1 [lindex $sl 1] cb0 [lindex $cb 0] cb1 [lindex $cb 1]]
 set candidate_strip 60.0
-set column_pitch [expr {ceil(($buf_height + $macro_gap) / $sram_grid - 1e-6) * $sram_grid}]
-set first_top [snap_top [expr {$core_y0 + $edge_channel + $buf_height}] up]
-if {$core_y1 - ($first_top + 3 * $column_pitch) < $edge_channel} {
-    set first_top [expr {$first_top - $sram_grid}]
+
+# CHANNELS FROM PINS
+# A channel needs one horizontal track for every connected pin on the macro
+# edges that face it, and a read channel also rows for the capture
+# registers. Horizontal tracks are met3 at 0.68 um and the part of met1 at
+# 0.34 um that the router leaves to wires. An end channel keeps the halo and
+# 14 um of rows, which still get taps.
+set tracks_per_um [expr {1.0 / 0.68 + 0.55 / 0.34}]
+set row_height 2.72
+set capture_rows 3
+proc edge_pins {names edge} {
+    global block
+    set count 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        set height [[$inst getMaster] getHeight]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}
+                || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                continue
+            }
+            set box [[$iterm getMTerm] getBBox]
+            if {($edge eq "bottom" && [$box yMin] == 0) || ($edge eq "top" && [$box yMax] == $height)} {
+                incr count
+            }
+        }
+    }
+    return $count
 }
-set south_channel [expr {$first_top - $buf_height - $core_y0}]
-set north_channel [expr {$core_y1 - ($first_top + 3 * $column_pitch)}]
-if {min($south_channel, $north_channel) < $edge_channel - 2.0} {
-    error "floorplan: buffer column does not fit, end channels $south_channel and $north_channel um"
+
+proc column_channels {names} {
+    global tracks_per_um row_height capture_rows halo tap_min_row
+    lassign $names first second third fourth
+    set read_pair [expr {max([edge_pins [list $first $second] top], [edge_pins [list $third $fourth] top])}]
+    set write_pair [edge_pins [list $second $third] bottom]
+    set write_end [expr {max([edge_pins [list $first] bottom], [edge_pins [list $fourth] bottom])}]
+    set read_need [expr {max($read_pair / $tracks_per_um, 2 * $halo) + $capture_rows * $row_height}]
+    set write_need [expr {max($write_pair / $tracks_per_um, 2 * $halo)}]
+    set end_need [expr {max($write_end / $tracks_per_um, $halo + $tap_min_row)}]
+    return [list $end_need $read_need $write_need $read_need $end_need \
+        [list $write_end $read_pair $write_pair]]
 }
+
+# The height left over by the macros goes to the channels in proportion to
+# what each needs, and the tops then step to the memory grid.
+proc stack_column {side names} {
+    global box block column_x core_y0 core_y1 buf_height sram_grid
+    set channels [column_channels [dict values $names]]
+    set pins [lindex $channels end]
+    set needs [lrange $channels 0 4]
+    set spare [expr {$core_y1 - $core_y0 - 4 * $buf_height}]
+    set total [expr {[tcl::mathop::+ {*}$needs]}]
+    if {$spare < $total} {
+        error "floorplan: $side column needs [format %.1f $total] um of channels for pins $pins, [format %.1f $spare] are left"
+    }
+    set scale [expr {$spare / $total}]
+    set ideal $core_y0
+    set previous $core_y0
+    set level 0
+    foreach {role name} $names orientation {R0 MX R0 MX} {
+        set ideal [expr {$ideal + [lindex $needs $level] * $scale + $buf_height}]
+        set top [snap_top $ideal near]
+        if {$top - $buf_height - $previous < [lindex $needs $level] - 1e-6} {
+            set top [expr {$top + $sram_grid}]
+        }
+        set box($role) [place_sram $name $column_x($side) [expr {$top - $buf_height}] $orientation]
+        set previous $top
+        incr level
+    }
+    set north_end [expr {$core_y1 - $top}]
+    if {$north_end < [lindex $needs 4] - 1e-6} {
+        error "floorplan: $side column leaves [format %.1f $north_end] um at the north end, [format %.1f [lindex $needs 4]] needed"
+    }
+    puts [format "floorplan: %s column, channels from pins %s, needs %s um" $side $pins \
+        [lmap need $needs {format %.1f [expr {$need * $scale}]}]]
+}
+
 set column_x(west) [snap_site $band_x1 up]
 set column_x(east) [snap_site [expr {$core_x1 - $candidate_strip - $buf_width}] down]
 foreach side {west east} key $column_order {
-    set level 0
-    foreach {role name} $column($key) orientation {R0 MX R0 MX} {
-        set top [expr {$first_top + $level * $column_pitch}]
-        set box($role) [place_sram $name $column_x($side) [expr {$top - $buf_height}] $orientation]
-        incr level
-    }
+    stack_column $side $column($key)
 }
 set matcher_x0 [expr {$column_x(west) + $buf_width}]
 set matcher_x1 $column_x(east)
@@ -248,7 +316,7 @@ set_io_pin_constraint -pin_names [port_names {cand_*}] \
 set_io_pin_constraint -pin_names {core_clk core_rst_n} \
     -region bottom:[expr {int($die_middle - 30)}]-[expr {int($die_middle + 30)}]
 set_io_pin_constraint -pin_names [port_names {ahb_* fab_*}] \
-    -region bottom:[expr {int($column_x(west))}]-[expr {int($core_x1 - 20)}]
+    -region bottom:[expr {int($matcher_x0)}]-[expr {int($matcher_x1)}]
 set_io_pin_constraint -pin_names [port_names {test_mode scan_*}] \
     -region bottom:20-[expr {int($die_middle - 40)}]
 place_pins -hor_layers met3 -ver_layers met2

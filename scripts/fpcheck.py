@@ -6,9 +6,13 @@ from collections import defaultdict
 from pathlib import Path
 
 # FLOORPLAN AND SCAN TARGETS
-UTILIZATION = (0.50, 0.60)        # 55% starting utilization, plus or minus 5 points
-EDGE_CHANNEL = 40.0               # um from a memory to the core edge, unless flush
-MACRO_GAP = 50.0                  # um between memories
+UTILIZATION = 0.55                # starting utilization
+UTILIZATION_TOLERANCE = 0.004     # one step of the outline in whole rows and sites
+SIDE_GAP = 50.0                   # um beside a memory, to the core edge or the next one
+TRACKS_PER_UM = 1 / 0.68 + 0.55 / 0.34   # horizontal met3 and free met1 tracks
+CAPTURE_ROWS = 3                  # rows of read capture registers in a channel
+ROW_HEIGHT = 2.72
+TAP_ROW = 14.0                    # narrowest row that gets a tap
 SRAM_GRID = (6.9, 0.8)            # top edge 0.8 um above a multiple of 6.9 um
 GRID_TOLERANCE = 0.05
 MANUFACTURING_GRID = 0.005
@@ -36,14 +40,19 @@ def read_lef(paths):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+(\w+)", body)
             pins = {}
+            boxes = {}
             for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.M | re.S):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
                 pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+                rect = re.search(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", pin.group(2))
+                if rect:
+                    boxes[pin.group(1)] = tuple(float(value) for value in rect.groups())
             masters[name] = {
                 "width": float(size.group(1)) if size else 0.0,
                 "height": float(size.group(2)) if size else 0.0,
                 "class": kind.group(1) if kind else "CORE",
                 "pins": pins,
+                "boxes": boxes,
             }
     return masters
 
@@ -333,6 +342,30 @@ def main():
     if len(macros) != 12:
         miss(f"macros: 12 expected, {len(macros)} found")
 
+    # A channel needs a horizontal track for each connected pin on the
+    # memory edges that face it, and rows for capture registers where a read
+    # port faces it.
+    connected = {(c, p) for net in design["nets"].values() if len(net) > 1 for c, p in net}
+
+    def facing_pins(name, side):
+        master_name, box, orientation = macros[name]
+        master = masters[master_name]
+        bottom_south = orientation in ("N", "FN")
+        pins, outputs = 0, 0
+        for pin, rect in master["boxes"].items():
+            on_bottom = rect[1] < 1e-3
+            on_top = abs(rect[3] - master["height"]) < 1e-3
+            if not (on_bottom or on_top) or (name, pin) not in connected:
+                continue
+            if (side == "south") == (on_bottom == bottom_south):
+                pins += 1
+                outputs += master["pins"].get(pin) == "OUTPUT"
+        return pins, outputs
+
+    def channel_need(edges, floor):
+        pins, outputs = (sum(values) for values in zip(*(facing_pins(name, side) for name, side in edges)))
+        return max(pins / TRACKS_PER_UM, floor) + (CAPTURE_ROWS * ROW_HEIGHT if outputs else 0.0)
+
     for name, (master_name, box, orientation) in sorted(macros.items()):
         label = f"macro {name}"
         if orientation in ROTATIONS:
@@ -352,21 +385,29 @@ def main():
         flush_top = abs(box[3] - core[3]) < 1e-3
         if not flush_top and min(top_offset, SRAM_GRID[0] - top_offset) > GRID_TOLERANCE:
             miss(f"{label}: top edge {box[3]:.3f} is {top_offset:.3f} um above a multiple of {SRAM_GRID[0]}, not {SRAM_GRID[1]}")
-        for side, gap in (("west", box[0] - core[0]), ("south", box[1] - core[1]),
-                          ("east", core[2] - box[2]), ("north", core[3] - box[3])):
-            if 1e-3 < gap < EDGE_CHANNEL - 1e-3:
-                miss(f"{label}: {gap:.2f} um to the {side} core edge, neither flush nor {EDGE_CHANNEL:.0f}")
+        for side, gap in (("west", box[0] - core[0]), ("east", core[2] - box[2])):
+            if 1e-3 < gap < SIDE_GAP - 1e-3:
+                miss(f"{label}: {gap:.2f} um to the {side} core edge, neither flush nor {SIDE_GAP:.0f}")
+        for side, gap in (("south", box[1] - core[1]), ("north", core[3] - box[3])):
+            need = channel_need([(name, side)], halo + TAP_ROW)
+            if 1e-3 < gap < need - 1e-3:
+                miss(f"{label}: {gap:.2f} um to the {side} core edge, neither flush nor the {need:.1f} um its pins need")
         print(f"macro {name:40} {master_name:36} {ORIENTATION_NAME.get(orientation, orientation):5} "
               f"x {box[0]:9.3f} .. {box[2]:9.3f}  y {box[1]:9.3f} .. {box[3]:9.3f}")
 
     names = sorted(macros)
     for first in range(len(names)):
-        for second in range(first + 1, len(names)):
+        for second in range(len(names)):
             a, b = macros[names[first]][1], macros[names[second]][1]
-            if overlap(grow(a, MACRO_GAP - 1e-3), b) > 0:
-                dx = max(b[0] - a[2], a[0] - b[2], 0.0)
-                dy = max(b[1] - a[3], a[1] - b[3], 0.0)
-                miss(f"macros {names[first]} and {names[second]}: {max(dx, dy):.2f} um apart, under {MACRO_GAP:.0f}")
+            if first == second:
+                continue
+            if min(a[2], b[2]) > max(a[0], b[0]) and a[3] <= b[1] < a[3] + 2 * SIDE_GAP:
+                gap = b[1] - a[3]
+                need = channel_need([(names[first], "north"), (names[second], "south")], 2 * halo)
+                if gap < need - 1e-3:
+                    miss(f"macros {names[first]} and {names[second]}: {gap:.2f} um apart, under the {need:.1f} um their pins need")
+            elif min(a[3], b[3]) > max(a[1], b[1]) and a[2] <= b[0] < a[2] + SIDE_GAP - 1e-3:
+                miss(f"macros {names[first]} and {names[second]}: {b[0] - a[2]:.2f} um apart side by side, under {SIDE_GAP:.0f}")
 
     # KEEP-OUTS
     keepouts = [clip(grow(box, halo), core) for _, box, _ in macros.values()]
@@ -389,8 +430,8 @@ def main():
     for first in range(len(names)):
         for second in range(len(names)):
             a, b = macros[names[first]][1], macros[names[second]][1]
-            stacked = min(a[2], b[2]) - max(a[0], b[0]) > 0 and 0 < b[1] - a[3] <= 2 * MACRO_GAP
-            beside = min(a[3], b[3]) - max(a[1], b[1]) > 0 and 0 < b[0] - a[2] <= 2 * MACRO_GAP
+            stacked = min(a[2], b[2]) - max(a[0], b[0]) > 0 and 0 < b[1] - a[3] <= 2 * SIDE_GAP
+            beside = min(a[3], b[3]) - max(a[1], b[1]) > 0 and 0 < b[0] - a[2] <= 2 * SIDE_GAP
             if not (stacked or beside):
                 continue
             channels += 1
@@ -405,8 +446,8 @@ def main():
     row_area = sum((r[2] - r[0]) * 2.72 * r[3] for r in design["rows"])
     print(f"utilization: {utilization:.1%} ({cell_area:.0f} um2 of cells over {free_area:.0f} um2, "
           f"the core of {core_area:.0f} um2 less memories and halos; rows hold {row_area:.0f} um2)")
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        miss(f"utilization: {utilization:.1%}, target {UTILIZATION[0]:.0%} to {UTILIZATION[1]:.0%}", "utilization")
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE + 1e-9:
+        miss(f"utilization: {utilization:.2%}, target {UTILIZATION:.1%} within {UTILIZATION_TOLERANCE:.1%}", "utilization")
 
     # PINS
     width, height = die[2] - die[0], die[3] - die[1]
