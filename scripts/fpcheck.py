@@ -41,7 +41,7 @@ def read_lef(paths):
             kind = re.search(r"CLASS\s+(\w+)", body)
             pins = {}
             boxes = {}
-            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.M | re.S):
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
                 pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
                 rect = re.search(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", pin.group(2))
