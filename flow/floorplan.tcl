@@ -140,16 +140,16 @@ set band_y1 [lindex $box(cal0) 1]
 # BUFFER COLUMNS
 # Each column stacks four macros as R0, MX, R0, MX from the south, so the
 # read ports (top edge in R0) of each pair share one channel and the write
-# ports of the middle pair another. The candidate buffer and log column lies
-# west, beside the clusterer that writes it, and the track buffer column
-# east, beside the candidate strip.
-# Both orders gave alike congestion at the channel mouths at the first
-# placement, but with the track column west the matcher's output paths
-# missed by 0.9 to 2.2 ns.
+# ports of the middle pair another. Both columns stand at the east edge, so
+# that the matcher lies against the band and the two share one region. The
+# candidate buffer and log column is the inner one, with its read channels
+# and the log's bus side open to the matcher, and the track buffer column
+# reads through the candidate column's channels, which stay at the same
+# heights.
 set column_order {cb tb}
 set column(tb) [list tb0 [lindex $tb 0] tb1 [lindex $tb 1] tb2 [lindex $tb 2] tb3 [lindex $tb 3]]
 set column(cb) [list sl0 [lindex $sl 0] sl1 [lindex $sl 1] cb0 [lindex $cb 0] cb1 [lindex $cb 1]]
-set candidate_strip 60.0
+set candidate_strip $macro_gap
 
 # CHANNELS FROM PINS
 # A channel needs one horizontal track for every connected pin on the macro
@@ -195,12 +195,10 @@ proc column_channels {names} {
 }
 
 # The height left over by the macros goes to the channels in proportion to
-# what each needs, and the tops then step to the memory grid.
-proc stack_column {side names} {
+# what each needs, and the tops then step to the memory grid. Both columns
+# take the larger need of each channel, so that their channels line up.
+proc stack_column {side names needs} {
     global box block column_x core_y0 core_y1 buf_height sram_grid
-    set channels [column_channels [dict values $names]]
-    set pins [lindex $channels end]
-    set needs [lrange $channels 0 4]
     set spare [expr {$core_y1 - $core_y0 - 4 * $buf_height}]
     set total [expr {[tcl::mathop::+ {*}$needs]}]
     if {$spare < $total} {
@@ -224,17 +222,23 @@ proc stack_column {side names} {
     if {$north_end < [lindex $needs 4] - 1e-6} {
         error "floorplan: $side column leaves [format %.1f $north_end] um at the north end, [format %.1f [lindex $needs 4]] needed"
     }
-    puts [format "floorplan: %s column, channels from pins %s, needs %s um" $side $pins \
+    puts [format "floorplan: %s column, channels %s um" $side \
         [lmap need $needs {format %.1f [expr {$need * $scale}]}]]
 }
 
-set column_x(west) [snap_site $band_x1 up]
 set column_x(east) [snap_site [expr {$core_x1 - $candidate_strip - $buf_width}] down]
-foreach side {west east} key $column_order {
-    stack_column $side $column($key)
+set column_x(west) [snap_site [expr {$column_x(east) - $macro_gap - $buf_width}] down]
+set needs {0 0 0 0 0}
+foreach key $column_order {
+    set channels [column_channels [dict values $column($key)]]
+    puts "floorplan: $key column, pins [lindex $channels end] on the end, read and write channels"
+    set needs [lmap need $needs channel [lrange $channels 0 4] {expr {max($need, $channel)}}]
 }
-set matcher_x0 [expr {$column_x(west) + $buf_width}]
-set matcher_x1 $column_x(east)
+foreach side {west east} key $column_order {
+    stack_column $side $column($key) $needs
+}
+set matcher_x0 $band_x1
+set matcher_x1 $column_x(west)
 
 # HALOS AND CHANNEL MOUTHS
 # The halo is routing-only space for the pins. The channels stay placeable
@@ -312,7 +316,7 @@ set_io_pin_constraint -pin_names [port_names {trk_*}] \
 set_io_pin_constraint -pin_names [octant_ports {4 5 6 7}] \
     -region left:[expr {int($band_y0)}]-[expr {int($hit_south_y1)}]
 set_io_pin_constraint -pin_names [port_names {cand_*}] \
-    -region right:[expr {int($band_middle - 200)}]-[expr {int($band_middle + 200)}]
+    -region right:[expr {int([lindex $box(tb0) 3])}]-[expr {int([lindex $box(tb3) 1])}]
 set_io_pin_constraint -pin_names {core_clk core_rst_n} \
     -region bottom:[expr {int($die_middle - 30)}]-[expr {int($die_middle + 30)}]
 set_io_pin_constraint -pin_names [port_names {ahb_* fab_*}] \
