@@ -12,7 +12,7 @@ read_sdc $::env(SDC_FILE)
 
 # OUTLINE
 # Whole rows and whole sites, at 1.6:1 (see the specification, Floorplan).
-set die_width 2846.94
+set die_width 2930.20
 set die_height 1778.88
 set core_margin_x 2.76   ;# six sites
 set core_margin_y 2.72   ;# one row
@@ -140,12 +140,13 @@ set band_y1 [lindex $box(cal0) 1]
 # BUFFER COLUMNS
 # Each column stacks four macros as R0, MX, R0, MX from the south, so the
 # read ports (top edge in R0) of each pair share one channel and the write
-# ports of the middle pair another. Both columns stand at the east edge, so
-# that the matcher lies against the band and the two share one region. The
-# candidate buffer and log column is the inner one, with its read channels
-# and the log's bus side open to the matcher, and the track buffer column
-# reads through the candidate column's channels, which stay at the same
-# heights.
+# ports of the middle pair another. The candidate buffer and log column lies
+# west, beside the clusterer that writes it, and the track buffer column
+# east, beside the candidate strip, so that each column's channels carry
+# only its own pins.
+# Both orders gave alike congestion at the channel mouths at the first
+# placement, but with the track column west the matcher's output paths
+# missed by 0.9 to 2.2 ns.
 set column_order {cb tb}
 set column(tb) [list tb0 [lindex $tb 0] tb1 [lindex $tb 1] tb2 [lindex $tb 2] tb3 [lindex $tb 3]]
 set column(cb) [list sl0 [lindex $sl 0] sl1 [lindex $sl 1] cb0 [lindex $cb 0] cb1 [lindex $cb 1]]
@@ -226,8 +227,8 @@ proc stack_column {side names needs} {
         [lmap need $needs {format %.1f [expr {$need * $scale}]}]]
 }
 
+set column_x(west) [snap_site $band_x1 up]
 set column_x(east) [snap_site [expr {$core_x1 - $candidate_strip - $buf_width}] down]
-set column_x(west) [snap_site [expr {$column_x(east) - $macro_gap - $buf_width}] down]
 set needs {0 0 0 0 0}
 foreach key $column_order {
     set channels [column_channels [dict values $column($key)]]
@@ -237,8 +238,8 @@ foreach key $column_order {
 foreach side {west east} key $column_order {
     stack_column $side $column($key) $needs
 }
-set matcher_x0 $band_x1
-set matcher_x1 $column_x(west)
+set matcher_x0 [expr {$column_x(west) + $buf_width}]
+set matcher_x1 $column_x(east)
 
 # HALOS AND CHANNEL MOUTHS
 # The halo is routing-only space for the pins. The channels stay placeable
