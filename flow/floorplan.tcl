@@ -12,7 +12,7 @@ read_sdc $::env(SDC_FILE)
 
 # OUTLINE
 # Whole rows and whole sites, at 1.6:1 (see the specification, Floorplan).
-set die_width 2930.20
+set die_width 2846.94
 set die_height 1778.88
 set core_margin_x 2.76   ;# six sites
 set core_margin_y 2.72   ;# one row
@@ -155,7 +155,9 @@ set column(tb) [list tb0 [lindex $tb 0] tb1 [lindex $tb 1] tb2 [lindex $tb 2] tb
 set column(cb) [list sl0 [lindex $sl 0] sl1 [lindex $sl 1] cb0 [lindex $cb 0] cb1 [lindex $cb 1]]
 set orientations(tb) {R0 MX R0 MX}
 set orientations(cb) {MX R0 MX R0}
-set candidate_strip $macro_gap
+# The candidate strip only keeps the halo and a row that gets taps, because
+# every width it gives up goes to the matcher strip.
+set candidate_strip [expr {$halo + $tap_min_row}]
 
 # CHANNELS FROM PINS
 # A channel needs one horizontal track for every connected pin on the macro

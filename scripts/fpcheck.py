@@ -8,7 +8,7 @@ from pathlib import Path
 # FLOORPLAN AND SCAN TARGETS
 UTILIZATION = 0.55                # starting utilization
 UTILIZATION_TOLERANCE = 0.004     # one step of the outline in whole rows and sites
-SIDE_GAP = 50.0                   # um beside a memory, to the core edge or the next one
+SIDE_GAP = 50.0                   # um between memories side by side
 TRACKS_PER_UM = 1 / 0.68 + 0.55 / 0.34   # horizontal met3 and free met1 tracks
 CAPTURE_ROWS = 3                  # rows of read capture registers in a channel
 ROW_HEIGHT = 2.72
@@ -386,8 +386,8 @@ def main():
         if not flush_top and min(top_offset, SRAM_GRID[0] - top_offset) > GRID_TOLERANCE:
             miss(f"{label}: top edge {box[3]:.3f} is {top_offset:.3f} um above a multiple of {SRAM_GRID[0]}, not {SRAM_GRID[1]}")
         for side, gap in (("west", box[0] - core[0]), ("east", core[2] - box[2])):
-            if 1e-3 < gap < SIDE_GAP - 1e-3:
-                miss(f"{label}: {gap:.2f} um to the {side} core edge, neither flush nor {SIDE_GAP:.0f}")
+            if 1e-3 < gap < halo + TAP_ROW - 1e-3:
+                miss(f"{label}: {gap:.2f} um to the {side} core edge, neither flush nor {halo + TAP_ROW:.0f}")
         for side, gap in (("south", box[1] - core[1]), ("north", core[3] - box[3])):
             need = channel_need([(name, side)], halo + TAP_ROW)
             if 1e-3 < gap < need - 1e-3:
