@@ -12,7 +12,7 @@ read_sdc $::env(SDC_FILE)
 
 # OUTLINE
 # Whole rows and whole sites, at 1.6:1 (see the specification, Floorplan).
-set die_width 2846.94
+set die_width 2903.98
 set die_height 1778.88
 set core_margin_x 2.76   ;# six sites
 set core_margin_y 2.72   ;# one row
