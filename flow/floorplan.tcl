@@ -12,7 +12,7 @@ read_sdc $::env(SDC_FILE)
 
 # OUTLINE
 # Whole rows and whole sites, at 1.6:1 (see the specification, Floorplan).
-set die_width 2903.98
+set die_width 2930.20
 set die_height 1778.88
 set core_margin_x 2.76   ;# six sites
 set core_margin_y 2.72   ;# one row
@@ -138,12 +138,9 @@ set band_y0 [lindex $box(cal2) 3]
 set band_y1 [lindex $box(cal0) 1]
 
 # BUFFER COLUMNS
-# Each column alternates R0 and MX, so that the ports of two neighbours
-# share a channel. The track column starts with R0, which pairs its read
-# ports toward the matcher. The log column starts with MX, which puts the
-# log's bus-side read port at the south edge near the bus pins and both of
-# its write ports in one channel beside the status writer. The candidate
-# buffer and log column lies
+# Each column stacks four macros as R0, MX, R0, MX from the south, so the
+# read ports (top edge in R0) of each pair share one channel and the write
+# ports of the middle pair another. The candidate buffer and log column lies
 # west, beside the clusterer that writes it, and the track buffer column
 # east, beside the candidate strip, so that each column's channels carry
 # only its own pins.
@@ -153,102 +150,66 @@ set band_y1 [lindex $box(cal0) 1]
 set column_order {cb tb}
 set column(tb) [list tb0 [lindex $tb 0] tb1 [lindex $tb 1] tb2 [lindex $tb 2] tb3 [lindex $tb 3]]
 set column(cb) [list sl0 [lindex $sl 0] sl1 [lindex $sl 1] cb0 [lindex $cb 0] cb1 [lindex $cb 1]]
-set orientations(tb) {R0 MX R0 MX}
-set orientations(cb) {MX R0 MX R0}
-# The candidate strip only keeps the halo and a row that gets taps, because
-# every width it gives up goes to the matcher strip.
-set candidate_strip [expr {$halo + $tap_min_row}]
+set candidate_strip $macro_gap
 
 # CHANNELS FROM PINS
 # A channel needs one horizontal track for every connected pin on the macro
-# edges that face it, and a channel that a read port faces also rows for the
-# capture registers. Horizontal tracks are met3 at 0.68 um and the part of
-# met1 at 0.34 um that the router leaves to wires. An end channel keeps the
-# halo and 14 um of rows, which still get taps.
+# edges that face it, and a read channel also rows for the capture
+# registers. Horizontal tracks are met3 at 0.68 um and the part of met1 at
+# 0.34 um that the router leaves to wires. An end channel keeps the halo and
+# 14 um of rows, which still get taps.
 set tracks_per_um [expr {1.0 / 0.68 + 0.55 / 0.34}]
 set row_height 2.72
 set capture_rows 3
-
-# Connected pins and outputs on the edge of a memory that faces south or
-# north in the given orientation.
-proc facing_pins {name orientation side} {
+proc edge_pins {names edge} {
     global block
-    set inst [$block findInst $name]
-    set height [[$inst getMaster] getHeight]
-    set edge [expr {($side eq "south") == ($orientation eq "R0") ? "bottom" : "top"}]
-    set pins 0
-    set outputs 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}
-            || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-            continue
-        }
-        set box [[$iterm getMTerm] getBBox]
-        if {($edge eq "bottom" && [$box yMin] == 0) || ($edge eq "top" && [$box yMax] == $height)} {
-            incr pins
-            incr outputs [expr {[$iterm getIoType] eq "OUTPUT"}]
+    set count 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        set height [[$inst getMaster] getHeight]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}
+                || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                continue
+            }
+            set box [[$iterm getMTerm] getBBox]
+            if {($edge eq "bottom" && [$box yMin] == 0) || ($edge eq "top" && [$box yMax] == $height)} {
+                incr count
+            }
         }
     }
-    return [list $pins $outputs]
+    return $count
 }
 
-proc channel_need {edges floor} {
-    global tracks_per_um row_height capture_rows
-    set pins 0
-    set outputs 0
-    foreach {name orientation side} $edges {
-        lassign [facing_pins $name $orientation $side] edge_pins edge_outputs
-        incr pins $edge_pins
-        incr outputs $edge_outputs
-    }
-    set need [expr {max($pins / $tracks_per_um, $floor)}]
-    if {$outputs > 0} {
-        set need [expr {$need + $capture_rows * $row_height}]
-    }
-    return [list $need $pins]
-}
-
-# The five channels of a column from the south, with the pins of each.
-proc column_channels {names orientations} {
-    global halo tap_min_row
-    set needs {}
-    set pins {}
-    set below {}
-    foreach name $names orientation $orientations {
-        set edges [list $name $orientation south]
-        if {$below eq ""} {
-            set floor [expr {$halo + $tap_min_row}]
-        } else {
-            set floor [expr {2 * $halo}]
-            set edges [concat $below $edges]
-        }
-        lassign [channel_need $edges $floor] need count
-        lappend needs $need
-        lappend pins $count
-        set below [list $name $orientation north]
-    }
-    lassign [channel_need $below [expr {$halo + $tap_min_row}]] need count
-    lappend needs $need
-    lappend pins $count
-    return [list $needs $pins]
+proc column_channels {names} {
+    global tracks_per_um row_height capture_rows halo tap_min_row
+    lassign $names first second third fourth
+    set read_pair [expr {max([edge_pins [list $first $second] top], [edge_pins [list $third $fourth] top])}]
+    set write_pair [edge_pins [list $second $third] bottom]
+    set write_end [expr {max([edge_pins [list $first] bottom], [edge_pins [list $fourth] bottom])}]
+    set read_need [expr {max($read_pair / $tracks_per_um, 2 * $halo) + $capture_rows * $row_height}]
+    set write_need [expr {max($write_pair / $tracks_per_um, 2 * $halo)}]
+    set end_need [expr {max($write_end / $tracks_per_um, $halo + $tap_min_row)}]
+    return [list $end_need $read_need $write_need $read_need $end_need \
+        [list $write_end $read_pair $write_pair]]
 }
 
 # The height left over by the macros goes to the channels in proportion to
 # what each needs, and the tops then step to the memory grid. Both columns
 # take the larger need of each channel, so that their channels line up.
-proc stack_column {side names orientations needs} {
+proc stack_column {side names needs} {
     global box block column_x core_y0 core_y1 buf_height sram_grid
     set spare [expr {$core_y1 - $core_y0 - 4 * $buf_height}]
     set total [expr {[tcl::mathop::+ {*}$needs]}]
     if {$spare < $total} {
-        error "floorplan: $side column needs [format %.1f $total] um of channels, [format %.1f $spare] are left"
+        error "floorplan: $side column needs [format %.1f $total] um of channels for pins $pins, [format %.1f $spare] are left"
     }
     set scale [expr {$spare / $total}]
     set ideal $core_y0
     set previous $core_y0
     set level 0
-    foreach {role name} $names orientation $orientations {
+    foreach {role name} $names orientation {R0 MX R0 MX} {
         set ideal [expr {$ideal + [lindex $needs $level] * $scale + $buf_height}]
         set top [snap_top $ideal near]
         if {$top - $buf_height - $previous < [lindex $needs $level] - 1e-6} {
@@ -262,7 +223,7 @@ proc stack_column {side names orientations needs} {
     if {$north_end < [lindex $needs 4] - 1e-6} {
         error "floorplan: $side column leaves [format %.1f $north_end] um at the north end, [format %.1f [lindex $needs 4]] needed"
     }
-    puts [format "floorplan: %s column, channel targets %s um" $side \
+    puts [format "floorplan: %s column, channels %s um" $side \
         [lmap need $needs {format %.1f [expr {$need * $scale}]}]]
 }
 
@@ -270,12 +231,12 @@ set column_x(west) [snap_site $band_x1 up]
 set column_x(east) [snap_site [expr {$core_x1 - $candidate_strip - $buf_width}] down]
 set needs {0 0 0 0 0}
 foreach key $column_order {
-    lassign [column_channels [dict values $column($key)] $orientations($key)] channel_needs pins
-    puts "floorplan: $key column, connected pins $pins by channel from the south"
-    set needs [lmap need $needs channel $channel_needs {expr {max($need, $channel)}}]
+    set channels [column_channels [dict values $column($key)]]
+    puts "floorplan: $key column, pins [lindex $channels end] on the end, read and write channels"
+    set needs [lmap need $needs channel [lrange $channels 0 4] {expr {max($need, $channel)}}]
 }
 foreach side {west east} key $column_order {
-    stack_column $side $column($key) $orientations($key) $needs
+    stack_column $side $column($key) $needs
 }
 set matcher_x0 [expr {$column_x(west) + $buf_width}]
 set matcher_x1 $column_x(east)
