@@ -405,20 +405,20 @@ flags. Nothing else crosses.
 Floorplan
 ---------
 
-The twelve memories set the outline. Their LEFs block met1 to met3 over the
+The twelve memories set the outline. Their LEFs block met1 to met4 over the
 whole macro, and each has pins on its bottom edge (port 0 data), top edge
-(port 1 data and clock) and sides (control), so every macro needs placeable
-channels on both data edges.
+(port 1 data and clock) and sides (control), so every macro needs a channel
+on both data edges and a gap beside its control pins.
 
 ==========================  ============================================
 item                        size
 ==========================  ============================================
 CAL (512x32)                683.1 x 416.5 um, four
 TB, CB, SL (256x32)         479.8 x 397.5 um, eight
-buffer column height        4 x 397.5 + 3 x 51 + 2 x 40 = 1,823 um
-die                         2,930 x 1,836 um (5.38 mm2, 1.60:1)
-core less memories, halos   2.46 mm2
-cells at placement          1.18 mm2, 48.1% of that (target 55%)
+buffer column height        4 x 397.5 + 183.4 um of channels = 1,773.4 um
+die                         2,930.2 x 1,778.88 um (5.21 mm2, 1.65:1)
+core less memories, halos   2.29 mm2
+cells at placement          1.19 mm2, 51.8% of that (target 55%)
 ==========================  ============================================
 
 - CAL0 and CAL1 sit in a row along the north edge (R0, port 0 facing
@@ -427,19 +427,74 @@ cells at placement          1.18 mm2, 48.1% of that (target 55%)
   pipelines beside their CAL ports, the order unit, the merge network and the
   clusterer.
 - East of the band, CB0, CB1, SL0 and SL1 form a column beside the clusterer
-  that writes them, with the log memories at the south end near the bus
-  pins. The matcher strip follows, then the TB column, then the candidate
-  output strip along the east edge. With the TB column west instead, the
-  matcher's output paths missed by 0.9 to 2.2 ns at the first placement.
+  that writes them, with the log memories at the south end. The matcher
+  strip follows, then the TB column, then the candidate output strip along
+  the east edge. With the TB column west instead, the matcher's output paths
+  missed by 0.9 to 2.2 ns at the first placement.
+- The bus pins lie on the south edge from the east end of CAL3 to the end of
+  the matcher strip, near the log and the register block, whose table
+  accesses reach every CAL memory.
 - Memories are found by master and instance path, keep an orientation whose
   data edges face their logic, sit on the manufacturing grid with their top
   edges 0.8 um above a multiple of 6.9 um, and carry a 10 um routing halo.
-  The channel mouths between memories have soft placement blockages.
-- The buffer columns set the height. The specification's 55% utilization
-  would need about 5.0 mm2, which the columns cannot fit at 1.6:1 with
-  channels that route. A 2,870 um width reached 50.5% but missed setup by
-  0.48 ns after routing, in the matcher strip, so the width is 2,930 um and
-  utilization at placement is 48.1%. This miss is listed as open.
+  The channel mouths between memories have soft placement blockages. Side
+  gaps and the gaps to the west and east edges are 50 um.
+
+Channels from pins
+~~~~~~~~~~~~~~~~~~
+
+A channel between two memories, or between a memory and the core edge, must
+give one horizontal track to every connected pin on the edges that face it.
+Horizontal tracks are met3 at a 0.68 um pitch and the 55% of met1 (0.34 um
+pitch) that global routing leaves to wires, so a channel h um high holds
+3.09 h of them. A channel that a read port faces also holds three rows of
+capture registers (8.2 um). The minimum is therefore:
+
+- between two memories, the larger of pins / 3.09 and two halos (20 um);
+- at the core edge, the larger of pins / 3.09 and one halo plus the 14 um
+  that a row needs to get a tap;
+- in either case 8.2 um more where a read port faces the channel.
+
+A buffer column stacks R0, MX, R0, MX from the south, so its channels carry
+one write port, two read ports, two write ports, two read ports and one
+write port. With 42, 68 and 84 connected pins these need 24.0, 30.2 and
+27.2 um, 135.6 um in all. The 183.4 um that the four macros leave in the
+core go to the channels in proportion to their need, and the tops then
+step to the 6.9 um grid. Both columns take the larger need of each channel,
+so that their channels line up. The floorplan check holds every channel to
+the same minimum.
+
+Utilization
+~~~~~~~~~~~
+
+We measure utilization as standard-cell area at placement over the core
+less the memories and their halos. The outline moves in whole rows
+(2.72 um) and whole sites (0.46 um), so the smallest step that keeps the
+aspect ratio adds one row and ten sites, about 16,000 um2 of free area.
+Over about 2.2 mm2 of free area at 55%, that step is 0.4 points, so the
+floorplan check accepts 55% within 0.4 points.
+
+The 55% target and the die-area goal of 5.065 mm2 describe the same
+outline: 2.92 mm2 of memories, halos and margins, and 1.19 mm2 of cells
+over 55%. It is not reached. East of the 1,519 um CAL block, 1,322 um of
+width remain at 1.6:1 for eight buffer memories and the matcher.
+
+- Three columns of three would need 3 x 480 + 3 x 50 = 1,590 um before the
+  matcher, so two columns of four are the only fit, and a column of four
+  needs 1,590 um of macro height plus its channels.
+- At the goal outline (2,847 x 1,779 um) the columns fit with channels from
+  pins, but the matcher strip is 305 um wide. Cells spill past the TB
+  column into the candidate strip, their nets crowd the TB channels, and
+  global routing overflows (run 6).
+- With a matcher strip of about 390 um (runs 5 and 9), global routing
+  passes at 2,930 um and 51.8%. A candidate strip cut to a tap row kept
+  that strip at 2,904 um (about 52.9%) and gave 341 um at the goal outline
+  (55.3%), but both overflowed in the gaps beside the south CAL memories,
+  which carry their control pins and their captured port 1 data into the
+  band (runs 11 and 12).
+
+The outline is therefore 2,930.2 x 1,778.88 um, at 51.8%. The miss of 55%
+and of the die-area goal is listed as open.
 
 Power
 -----

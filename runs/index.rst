@@ -17,12 +17,27 @@ run   commit        outline (um)     stage reached   WNS (ns)   TNS (ns)   hold 
 3     3b5d95c       2870 x 1836      final           -0.484     -0.485     0.000     0      0             4,059,901
 4     3b5d95c       3000 x 1836      global route    -0.870     n/a        n/a       n/a    congested     n/a
 5     2d5aec7       2930 x 1836      final           +0.078     0.000      0.000     0      0             4,051,426
+6     859adb8       2847 x 1779      global route    n/a        n/a        n/a       n/a    congested     4,033,136
+7     93cb0ac       2847 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
+8     818e0ff       2930 x 1779      global route    -1.448     -32.931    0.000     n/a    0             4,050,556
+9     a974f62       2930 x 1779      global route    -1.407     -82.587    0.000     n/a    0             4,057,757
+10    2b63f79       2930 x 1779      global route    -2.384     -113.186   -0.037    n/a    0             4,041,223
+11    b37784c       2847 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
+12    4720c43       2904 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
+
+Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
+buffered every port before the design repair, and ran with four threads, so
+their figures are not directly comparable with those of runs 1 to 5. Their
+area is the design area after global routing, or after the clock tree
+where global routing stopped (run 6); those of runs 7, 11 and 12 were not kept.
 
 (*) The flow scripts of 3b5d95c before its outline change, on the RTL of
 fa4ae2a. Run 1 used ideal clocks and estimated wires; hold was not yet repaired. In
 runs 3 and 5 the flow prints hold as its worst negative slack, so 0.000 means
 no endpoint misses.
 
-- ``outline.rst``: runs 1 to 5, the outline and the column order.
+- ``outline.rst``: runs 1 to 12, the outline, the column order and the
+  channels.
+- ``port_buffers.rst``: the port buffers of runs 6 to 12.
 - ``w_sizing.rst``: the choice of W from trial synthesis.
