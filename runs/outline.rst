@@ -68,13 +68,11 @@ four channels of a column and its two ends need 135.6 um, against the
 183.4 um that the macros leave at 1,779 um.
 
 Run 6 kept the arrangement of run 5 at the goal outline, with channels from
-pins. Utilization at placement was 55.5%, but global routing stopped::
-
-    [WARNING GRT-9012] 9% of the die asks for more than detailed routing can
-    fill, up to 175% near (1518.0, 386.4) um.
-    [WARNING GRT-1285] 1277 nets must cross the edge of the area from
-    (1524.9, 0.0) to (2415.0, 1778.9) um, but at these settings the router
-    counts 948 tracks across it
+pins. Utilization at placement was 55.5%, but global routing stopped with
+congestion. It found 9% of the die over 115% of its tracks, up to 175% at
+(1518, 386), and 1,277 nets to cross the strip from x = 1,525 to 2,415 um
+(the candidate and log column and the matcher strip) over 948 tracks. The
+router's own lines are in ``tools/logs/outline_runs.txt``.
 
 The congestion lay in every channel of the track column and at the mouths
 of the candidate and log column. The matcher strip had shrunk from 388 to
@@ -91,7 +89,7 @@ track column and the cells that the placer put beside it.
 Run 8 returned to the order of run 5 and widened the die to 2,930 um,
 which gives the matcher strip 398 um again, at the height of 1,779 um.
 Global routing then finished with no overflow, with 6 to 7% of the die
-over 115% and up to 168% in its warnings, as in run 5, at 51.7%
+over 115% of its tracks and up to 168%, as in run 5, at 51.7%
 utilization.
 Setup missed by 1.45 ns at global route on the register block's table
 reads, which reach every calibration memory::
@@ -129,14 +127,9 @@ Run 11 went back to the goal outline with the candidate strip cut to a
 tap row (24 um), which gives the matcher strip 341 um. Utilization at
 placement was 55.3%, within the floorplan check's 0.4 points, and only
 4,000 um2 of cells lay east of the track column. Global routing still
-failed::
-
-    [WARNING GRT-9012] 7% of the die asks for more than detailed routing can
-    fill, up to 160% near (1518.0, 400.2) um. With 3033 tracks over 115% and
-    442 gcell edges short of free tracks
-    [WARNING GRT-1285] 916 nets must cross the edge of the area from
-    (0.0, 434.7) to (1524.9, 1778.9) um, but at these settings the router
-    counts 731 tracks across it
+stopped with congestion: 7% of the die over 115%, up to 160% at
+(1518, 400), with 442 gcell edges short of tracks, and 916 nets to leave
+the band and its CAL rows over 731 tracks.
 
 The band had taken the cells that the matcher strip lost (806,000 um2
 against 772,000 in run 10), and the overflow moved to the 50 um gaps beside
@@ -146,13 +139,9 @@ into the band, and to the log column's write channel.
 Run 12 kept the narrow candidate strip and widened the die to 2,904 um,
 which gives the matcher strip its 398 um again, at about 52.9% utilization
 (from run 9's cell area, since the placed design of run 12 was not kept).
-Global routing overflowed in the same gaps, now more strongly::
-
-    [WARNING GRT-9012] 7% of the die asks for more than detailed routing can
-    fill, up to 204% near (786.6, 427.8) um.
-    [WARNING GRT-1285] 544 nets must cross the edge of the area from
-    (0.0, 0.0) to (1455.9, 455.4) um, but at these settings the router
-    counts 345 tracks across it
+Global routing overflowed in the same gaps, now more strongly: 7% of the
+die over 115%, up to 204% at (787, 428), and 544 nets to leave the south
+CAL row, from x = 0 to 1,456 um, over 345 tracks.
 
 The gaps west of CAL2 and between CAL2 and CAL3 carry the port 0 control
 pins of those memories and the captured port 1 data on its way from the

@@ -10,11 +10,16 @@ switches.
 
 From run 6 on, the placement buffers every input and output port after
 global placement and before the design repair. The buffers start at their
-pins, the repair sizes them with the rest of the design, and legalization
-keeps them there::
+pins and the repair sizes them with the rest of the design. Run 9 got 353
+input and 108 output buffers, inserted as buf_1 for the repair to resize
+(the placement's log lines are in ``tools/logs/outline_runs.txt``).
 
-    [INFO RSZ-0027] Inserted 353 sky130_fd_sc_hd__buf_1 input buffers.
-    [INFO RSZ-0028] Inserted 108 sky130_fd_sc_hd__buf_1 output buffers.
+After legalization the buffers of run 9 lie a median 26 um from their pins,
+and 90% lie within 135 um. Thirty lie more than 200 um away: 27 hit bits
+and one track bit, up to 250 um into the band, and ``scan_in[0]``, whose
+buffer sits 1,478 um from its pin beside the first flip-flop of its chain.
+The scan pins are placed at the chain ends after the first placement, and
+the timed placement then moves the flip-flops.
 
 We counted, in the placed DEF, the port nets whose only other connection is
 one buffer:
