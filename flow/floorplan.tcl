@@ -203,7 +203,7 @@ proc stack_column {side names needs} {
     set spare [expr {$core_y1 - $core_y0 - 4 * $buf_height}]
     set total [expr {[tcl::mathop::+ {*}$needs]}]
     if {$spare < $total} {
-        error "floorplan: $side column needs [format %.1f $total] um of channels for pins $pins, [format %.1f $spare] are left"
+        error "floorplan: $side column needs [format %.1f $total] um of channels, [format %.1f $spare] are left"
     }
     set scale [expr {$spare / $total}]
     set ideal $core_y0
@@ -223,7 +223,7 @@ proc stack_column {side names needs} {
     if {$north_end < [lindex $needs 4] - 1e-6} {
         error "floorplan: $side column leaves [format %.1f $north_end] um at the north end, [format %.1f [lindex $needs 4]] needed"
     }
-    puts [format "floorplan: %s column, channels %s um" $side \
+    puts [format "floorplan: %s column, channel targets %s um" $side \
         [lmap need $needs {format %.1f [expr {$need * $scale}]}]]
 }
 
