@@ -320,8 +320,9 @@ set_io_pin_constraint -pin_names [port_names {cand_*}] \
     -region right:[expr {int([lindex $box(tb0) 3])}]-[expr {int([lindex $box(tb3) 1])}]
 set_io_pin_constraint -pin_names {core_clk core_rst_n} \
     -region bottom:[expr {int($die_middle - 30)}]-[expr {int($die_middle + 30)}]
-# The bus pins stay west of the matcher strip, near the log and the
-# register block, whose table accesses reach every calibration memory.
+# The bus pins start at the east end of the calibration rows, so that the
+# register block, whose table accesses reach every calibration memory,
+# stays near them and the log.
 set_io_pin_constraint -pin_names [port_names {ahb_* fab_*}] \
     -region bottom:[expr {int($band_x1 - 2 * $macro_gap)}]-[expr {int($matcher_x1)}]
 set_io_pin_constraint -pin_names [port_names {test_mode scan_*}] \

@@ -99,8 +99,8 @@ reads, which reach every calibration memory::
                                     -1.448   slack (VIOLATED)
 
 The bus pins had been moved under the matcher strip, which pulled the
-register block east. Run 9 put them back west of the strip, from the east
-end of CAL3 on. The table reads then missed by 0.58 ns, and the worst path
+register block east. In run 9 they start at the east end of CAL3 and span
+the log column as well as the matcher strip. The table reads then missed by 0.58 ns, and the worst path
 was in the status writer, whose write pointer lay west of the log column
 and whose queue east of it, with 0.9 ns of clock skew against it::
 
