@@ -12,6 +12,11 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 LAYOUT_KIT := $(SRAMS:%=$(LAYOUT_DIR)/kit/%.lef) $(SRAMS:%=$(LAYOUT_DIR)/kit/%_TT_1p8V_25C.lib)
 LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) THREADS=$(LAYOUT_THREADS) PYTHON=$(PYTHON)
 
+# HOOKS
+# The router's own repairs and checks, which the flow sources at these points.
+LAYOUT_ENV += PLACE_REPORT_TCL=tools/hooks/place_report.tcl POST_DETAIL_ROUTE_TCL=tools/hooks/route_repair.tcl \
+	WIRING_CHECK_TCL=tools/hooks/wiring_check.tcl
+
 # Each stage logs its run time and peak memory beside its database.
 define layout_stage
 	mkdir -p $(LAYOUT_DIR)/$(1)
@@ -80,12 +85,13 @@ $(LAYOUT_DIR)/global_route/btag.odb: $(LAYOUT_DIR)/cts/btag.odb flow/global_rout
 # The router runs on eight threads whatever THREADS says, since its result
 # depends on the count.
 route: $(LAYOUT_DIR)/route/btag.odb
-$(LAYOUT_DIR)/route/btag.odb: $(LAYOUT_DIR)/global_route/btag.odb flow/route.tcl flow/report.tcl
+$(LAYOUT_DIR)/route/btag.odb: $(LAYOUT_DIR)/global_route/btag.odb flow/route.tcl flow/report.tcl \
+		tools/hooks/route_repair.tcl tools/hooks/wiring_check.tcl
 	$(call layout_stage,route,route)
 
 # The final database, DEF and netlists go to final/, beside the GDS.
 finish: $(LAYOUT_DIR)/final/btag.odb
-$(LAYOUT_DIR)/final/btag.odb: $(LAYOUT_DIR)/route/btag.odb flow/finish.tcl
+$(LAYOUT_DIR)/final/btag.odb: $(LAYOUT_DIR)/route/btag.odb flow/finish.tcl tools/hooks/wiring_check.tcl
 	$(call layout_stage,final,finish)
 
 # The open tool streams the GDS with the kit's layouts of cells and memories.
@@ -117,7 +123,8 @@ $(LAYOUT_DIR)/views/btag_%.lib: $(LAYOUT_DIR)/views/btag.lef
 	$(call layout_view,$(VIEW_CORNER_$*))
 
 place_report: $(LAYOUT_DIR)/place/report.txt
-$(LAYOUT_DIR)/place/report.txt: $(LAYOUT_DIR)/place/btag.odb flow/report_place.tcl scripts/banned_cells.py
+$(LAYOUT_DIR)/place/report.txt: $(LAYOUT_DIR)/place/btag.odb flow/report_place.tcl scripts/banned_cells.py \
+		tools/hooks/place_report.tcl
 	$(call layout_stage,place_report,report_place)
 
 # The router draws no pictures, so the open tool renders the placed DEF.
