@@ -15,7 +15,11 @@ LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOU
 # HOOKS
 # The router's own repairs and checks, which the flow sources at these points.
 LAYOUT_ENV += PLACE_REPORT_TCL=tools/hooks/place_report.tcl POST_DETAIL_ROUTE_TCL=tools/hooks/route_repair.tcl \
-	WIRING_CHECK_TCL=tools/hooks/wiring_check.tcl
+	WIRING_CHECK_TCL=tools/hooks/wiring_check.tcl ESTIMATE_RULES_TCL=tools/hooks/estimate_rules.tcl \
+	FILL_CHECK_TCL=tools/hooks/fill_check.tcl
+
+# The placer's seed is an option of its own, so the run repeats exactly.
+LAYOUT_ENV += GLOBAL_PLACEMENT_ARGS="-random_seed 1"
 
 # Each stage logs its run time and peak memory beside its database.
 define layout_stage
@@ -75,11 +79,13 @@ $(LAYOUT_DIR)/place/btag.odb: $(LAYOUT_DIR)/scan_stitch/btag.odb flow/place.tcl
 	$(call layout_stage,place,place)
 
 cts: $(LAYOUT_DIR)/cts/btag.odb
-$(LAYOUT_DIR)/cts/btag.odb: $(LAYOUT_DIR)/place/btag.odb $(LAYOUT_SDC) flow/cts.tcl flow/report.tcl
+$(LAYOUT_DIR)/cts/btag.odb: $(LAYOUT_DIR)/place/btag.odb $(LAYOUT_SDC) flow/cts.tcl flow/report.tcl \
+		tools/hooks/estimate_rules.tcl
 	$(call layout_stage,cts,cts)
 
 global_route: $(LAYOUT_DIR)/global_route/btag.odb
-$(LAYOUT_DIR)/global_route/btag.odb: $(LAYOUT_DIR)/cts/btag.odb flow/global_route.tcl flow/report.tcl
+$(LAYOUT_DIR)/global_route/btag.odb: $(LAYOUT_DIR)/cts/btag.odb flow/global_route.tcl flow/report.tcl \
+		tools/hooks/estimate_rules.tcl
 	$(call layout_stage,global_route,global_route)
 
 # The router runs on eight threads whatever THREADS says, since its result
@@ -91,7 +97,8 @@ $(LAYOUT_DIR)/route/btag.odb: $(LAYOUT_DIR)/global_route/btag.odb flow/route.tcl
 
 # The final database, DEF and netlists go to final/, beside the GDS.
 finish: $(LAYOUT_DIR)/final/btag.odb
-$(LAYOUT_DIR)/final/btag.odb: $(LAYOUT_DIR)/route/btag.odb flow/finish.tcl tools/hooks/wiring_check.tcl
+$(LAYOUT_DIR)/final/btag.odb: $(LAYOUT_DIR)/route/btag.odb flow/finish.tcl tools/hooks/wiring_check.tcl \
+		tools/hooks/fill_check.tcl
 	$(call layout_stage,final,finish)
 
 # The open tool streams the GDS with the kit's layouts of cells and memories.
