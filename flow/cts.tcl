@@ -4,9 +4,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
 
 # WIRES
-# Estimates follow the kit's extraction rules for the largest wire load.
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set_extraction_rules_file $rules_dir/rules.openrcx.sky130A.max.calibre
+source $::env(ESTIMATE_RULES_TCL)
 set_dont_use {*mux4* *probe* *lpflow*}
 
 # CLOCK TREES

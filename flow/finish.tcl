@@ -13,18 +13,15 @@ global_connect
 check_placement
 
 # CHECKS
-set_thread_count 8
-detailed_route -check_only -output_drc $build_dir/final/drc.rpt
+source $::env(FILL_CHECK_TCL)
 set channel [open $build_dir/final/drc.rpt r]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 if {$violations != 0} {
     error "finish: $violations routing violations after fill"
 }
-set faults [check_wiring]
-if {$faults != 0} {
-    error "finish: $faults wiring faults after fill"
-}
+set stage finish
+source $::env(WIRING_CHECK_TCL)
 foreach net {VPWR VGND} {
     check_power_grid -net $net -error_file $build_dir/final/$net.grid.rpt
 }

@@ -5,8 +5,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
 
 # WIRES
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set_extraction_rules_file $rules_dir/rules.openrcx.sky130A.max.calibre
+source $::env(ESTIMATE_RULES_TCL)
 set_dont_use {*mux4* *probe* *lpflow*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

@@ -7,7 +7,7 @@ source [file dirname [info script]]/load.tcl
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
 set_dont_use {*mux4* *probe* *lpflow*}
-global_placement -timing_driven -density 0.6 -random_seed 1
+global_placement -timing_driven -density 0.6 {*}$::env(GLOBAL_PLACEMENT_ARGS)
 
 # DESIGN REPAIR
 # Ports keep their own drivers from the block around it, so no port buffers.

@@ -24,7 +24,7 @@ tee -file $report -append -quiet {report_checks -path_delay max -sort_by_slack -
 section "hold, slow corner, ideal clocks"
 tee -file $report -append -quiet {report_checks -path_delay min -digits 3}
 section "failing ends by register"
-report_failing_paths -format tsv -max_count 40 -file $build_dir/place/failing.tsv
+source $::env(PLACE_REPORT_TCL)
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 # AREA

@@ -14,14 +14,10 @@ detailed_route \
     -verbose 1
 
 # TIMING REPAIR
-# Repairs on the extracted wires of the slow rules, each round routed
-# again. A last plain route brings back the router's patches, which
-# extraction drops.
+# The router's own repair on extracted wires comes from a hook. A last plain
+# route brings back the router's patches, which extraction drops.
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-repair_routed_timing \
-    -setup_margin 0.05 \
-    -hold_margin 0.05 \
-    -extract_args [list -ext_model_file $rules_dir/rules.openrcx.sky130A.max.calibre]
+source $::env(POST_DETAIL_ROUTE_TCL)
 detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
 
 # CHECKS
@@ -32,10 +28,8 @@ puts "route: $violations routing violations"
 if {$violations != 0} {
     error "route: $violations routing violations left"
 }
-set faults [check_wiring]
-if {$faults != 0} {
-    error "route: $faults wiring faults"
-}
+set stage route
+source $::env(WIRING_CHECK_TCL)
 check_antennas -report_file $build_dir/route/antenna.rpt
 
 # The database is written ahead of extraction, which drops the router's
