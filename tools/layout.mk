@@ -21,6 +21,11 @@ LAYOUT_ENV += PLACE_REPORT_TCL=tools/hooks/place_report.tcl POST_DETAIL_ROUTE_TC
 # The placer's seed is an option of its own, so the run repeats exactly.
 LAYOUT_ENV += GLOBAL_PLACEMENT_ARGS="-random_seed 1"
 
+# The tree builder takes the slew aim at the clock pins and the skew bound
+# as options of its own.
+CTS_ARGS ?= -max_slew 0.18 -max_skew 0.4
+LAYOUT_ENV += CTS_ARGS="$(CTS_ARGS)"
+
 # Each stage logs its run time and peak memory beside its database.
 define layout_stage
 	mkdir -p $(LAYOUT_DIR)/$(1)
