@@ -21,6 +21,11 @@ LAYOUT_ENV += PLACE_REPORT_TCL=tools/hooks/place_report.tcl POST_DETAIL_ROUTE_TC
 # The placer's seed is an option of its own, so the run repeats exactly.
 LAYOUT_ENV += GLOBAL_PLACEMENT_ARGS="-random_seed 1"
 
+# The router's result depends on its thread count, so it is pinned apart
+# from THREADS.
+ROUTE_THREADS ?= 8
+LAYOUT_ENV += ROUTE_THREADS=$(ROUTE_THREADS)
+
 # The tree builder takes the slew aim at the clock pins and the skew bound
 # as options of its own.
 CTS_ARGS ?= -max_slew 0.18 -max_skew 0.4
@@ -93,8 +98,6 @@ $(LAYOUT_DIR)/global_route/btag.odb: $(LAYOUT_DIR)/cts/btag.odb flow/global_rout
 		tools/hooks/estimate_rules.tcl
 	$(call layout_stage,global_route,global_route)
 
-# The router runs on eight threads whatever THREADS says, since its result
-# depends on the count.
 route: $(LAYOUT_DIR)/route/btag.odb
 $(LAYOUT_DIR)/route/btag.odb: $(LAYOUT_DIR)/global_route/btag.odb flow/route.tcl flow/report.tcl \
 		tools/hooks/route_repair.tcl tools/hooks/wiring_check.tcl

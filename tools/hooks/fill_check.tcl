@@ -1,3 +1,3 @@
 # ROUTING AFTER FILL
-set_thread_count 8
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -check_only -output_drc $build_dir/final/drc.rpt
