@@ -5,7 +5,7 @@ source [file dirname [info script]]/report.tcl
 
 # WIRES
 source $::env(ESTIMATE_RULES_TCL)
-set_dont_use {*mux4* *probe* *lpflow*}
+set_dont_use {*mux4* *probe* *lpflow* sky130_fd_sc_hd__and2_0}
 
 # CLOCK TREES
 # The trees are built from clkbuf_2 to clkbuf_8 only, because the kit update

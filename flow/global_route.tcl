@@ -6,7 +6,7 @@ source [file dirname [info script]]/report.tcl
 
 # WIRES
 source $::env(ESTIMATE_RULES_TCL)
-set_dont_use {*mux4* *probe* *lpflow*}
+set_dont_use {*mux4* *probe* *lpflow* sky130_fd_sc_hd__and2_0}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # LAYER ADJUSTMENTS

@@ -1,12 +1,23 @@
 set from_stage scan_stitch
 source [file dirname [info script]]/load.tcl
 
+# WIRES AND CELLS
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+set_dont_use {*mux4* *probe* *lpflow* sky130_fd_sc_hd__and2_0}
+
+# NPC SPACING
+# and2_0 has a 0.16 um notch in its NPC layer at its left edge. Beside any
+# cell whose NPC reaches its own edge (o21ai_0, the decaps and others) that
+# gap breaks npc.2, and fill cannot be kept away from it. Every and2_0
+# becomes an and2_1, which has the same footprint and pins.
+foreach cell [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__and2_0" *] {
+    replace_cell $cell sky130_fd_sc_hd__and2_1
+}
+
 # GLOBAL PLACEMENT
 # Below the 55% of the floorplan rule the density target keeps cells
 # spread over the band and the strips rather than packed at the pins.
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
-set_dont_use {*mux4* *probe* *lpflow*}
 global_placement -timing_driven -density 0.6 {*}$::env(GLOBAL_PLACEMENT_ARGS)
 
 # DESIGN REPAIR
