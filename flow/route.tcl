@@ -6,7 +6,7 @@ source [file dirname [info script]]/report.tcl
 
 # DETAILED ROUTE
 # The thread count is pinned, because the router's result depends on it.
-set_thread_count 8
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
     -output_drc $build_dir/route/drc.rpt \
     -bottom_routing_layer met1 \
@@ -14,11 +14,28 @@ detailed_route \
     -verbose 1
 
 # TIMING REPAIR
-# The router's own repair on extracted wires comes from a hook. A last plain
-# route brings back the router's patches, which extraction drops.
+# The router's own repair on extracted wires comes from a hook. Its
+# legalization keeps the same cell rules as the earlier stages.
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set_dont_use {*mux4* *probe* *lpflow* sky130_fd_sc_hd__and2_0}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source $::env(POST_DETAIL_ROUTE_TCL)
-detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
+
+# ANTENNAS
+# Sign-off judges the detailed wires, which put more length on met3 and met4
+# than the global routes that were repaired. Each round repairs with a 10%
+# margin, and the route that follows also brings back the router's patches,
+# which extraction drops.
+for {set round 1} {$round <= 4} {incr round} {
+    detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
+    set antenna_nets [check_antennas -report_file $build_dir/route/antenna.rpt]
+    puts "route: round $round, $antenna_nets antenna nets"
+    if {$antenna_nets == 0 || $round == 4} {
+        break
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+    check_placement
+}
 
 # CHECKS
 set channel [open $build_dir/route/drc.rpt r]
@@ -30,7 +47,9 @@ if {$violations != 0} {
 }
 set stage route
 source $::env(WIRING_CHECK_TCL)
-check_antennas -report_file $build_dir/route/antenna.rpt
+if {$antenna_nets != 0} {
+    error "route: $antenna_nets antenna nets left after repair"
+}
 
 # The database is written ahead of extraction, which drops the router's
 # patches.
