@@ -20,6 +20,11 @@ foreach cell [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__and2_0" *] 
 # spread over the band and the strips rather than packed at the pins.
 global_placement -timing_driven -density 0.6 {*}$::env(GLOBAL_PLACEMENT_ARGS)
 
+# RESET DISTRIBUTION
+# The synchronized core reset gets a placed buffer tree before repair, so
+# that its recovery paths are short everywhere on the die.
+source [file dirname [info script]]/reset_tree.tcl
+
 # DESIGN REPAIR
 # Ports keep their own drivers from the block around it, so no port buffers.
 estimate_parasitics -placement
