@@ -85,7 +85,7 @@ $(LAYOUT_DIR)/scan_stitch/btag.odb: $(LAYOUT_DIR)/pdn/btag.odb flow/scan_stitch.
 	$(call layout_stage,scan_stitch,scan_stitch)
 
 place: $(LAYOUT_DIR)/place/btag.odb
-$(LAYOUT_DIR)/place/btag.odb: $(LAYOUT_DIR)/scan_stitch/btag.odb flow/place.tcl
+$(LAYOUT_DIR)/place/btag.odb: $(LAYOUT_DIR)/scan_stitch/btag.odb flow/place.tcl flow/reset_tree.tcl
 	$(call layout_stage,place,place)
 
 cts: $(LAYOUT_DIR)/cts/btag.odb
