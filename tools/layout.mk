@@ -26,9 +26,10 @@ LAYOUT_ENV += GLOBAL_PLACEMENT_ARGS="-random_seed 1"
 ROUTE_THREADS ?= 8
 LAYOUT_ENV += ROUTE_THREADS=$(ROUTE_THREADS)
 
-# The tree builder takes the slew aim at the clock pins and the skew bound
-# as options of its own.
-CTS_ARGS ?= -max_slew 0.18 -max_skew 0.4
+# The tree builder takes the slew aim at the clock pins, the skew bound and
+# the skew that it may spend on setup as options of its own. A balanced tree
+# without useful skew missed setup by 0.5 ns after routing.
+CTS_ARGS ?= -max_slew 0.18 -max_skew 0.5 -useful_skew 0.3
 LAYOUT_ENV += CTS_ARGS="$(CTS_ARGS)"
 
 # Each stage logs its run time and peak memory beside its database.
