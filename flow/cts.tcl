@@ -8,17 +8,24 @@ source $::env(ESTIMATE_RULES_TCL)
 set_dont_use {*mux4* *probe* *lpflow* sky130_fd_sc_hd__and2_0}
 
 # CLOCK TREES
-# The trees are built from clkbuf_2 to clkbuf_8 only, because the kit update
-# bans every 16 drive and the trees should not have to change with it.
-# A register slew of 0.21 ns at the slow corner stays near 0.14 ns at the
-# typical one, under its 0.15 ns limit, and takes about 2.5 ns off the
-# latency of the builder's own aim of 0.18 ns.
+# The trees are built from clkbuf_4 and clkbuf_8 only. The kit update bans
+# every 16 drive, and clkbuf_2 is too weak for the long branches of this die.
+# core_clk enters at the south pin and its trunk runs up to about 1,800 um
+# to the far corners. Every pin of the tree is aimed at 0.4 ns, which keeps
+# 0.1 ns under the constraints' 0.5 ns for what routing adds to the trunk.
+# A fixed repeater distance is not given, because the builder then balances
+# every branch to the longest repeated one (33 levels, 9.5 ns of latency).
+# Leaves drive at most 20 clock pins within 60 um, for a clock-pin slew
+# near 0.18 ns at the slow corner and 0.13 ns at the typical one. That aim,
+# the skew bound and the useful skew are the tree builder's own options.
+set_max_transition 0.4 -clock_path [get_clocks {core_clk fab_clk}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis \
-    -buf_list {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
     -root_buf sky130_fd_sc_hd__clkbuf_8 \
-    -max_slew 0.21 \
-    -max_skew 0.3
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 60 \
+    {*}$::env(CTS_ARGS)
 
 # PORT BUDGETS
 # The constraints are read again now that the trees stand, so that the port
