@@ -402,6 +402,56 @@ reset.
 Crossings: the register handshake, the log's Gray pointers and the two reset
 flags. Nothing else crosses.
 
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the middle of the south edge and reaches 16,500
+register clock pins, 11 memory clock pins and the clock gates of the history,
+the track window and the candidate buffer. ``fab_clk`` reaches about 230
+registers and the log's read port near the bus pins.
+
+- The trees use clkbuf_4 and clkbuf_8, with a clkbuf_8 at the root. The kit
+  update bans every 16 drive, so the trees hold none, and clkbuf_2 is too
+  weak for the branches of a 2,930 um die.
+- Every pin of a tree is held to the constraints' 0.5 ns slew at the slow
+  corner. The builder aims at 0.4 ns, which leaves 0.1 ns for what routing
+  adds to the trunk.
+- A leaf drives at most 20 clock pins within 60 um. The clock-pin slew must
+  stay under 150 ps at the typical corner, which is about 0.2 ns at the slow
+  one, so the leaves aim at 0.18 ns there.
+- Skew over all register and memory clock pins of one clock must stay under
+  0.5 ns, at every corner and in both modes. Within that bound the builder
+  may spend up to 0.3 ns on paths that need it for setup.
+
+The skew bound follows from the setup and hold budgets. Setup leaves
+9.615 - 0.3 - 0.5 = 8.8 ns for a register-to-register path at the slow
+corner, and the longest paths were built for that. At the fast corner the
+tree's cells take about a third of their slow-corner delay, so 0.5 ns
+becomes about 0.17 ns there. A flip-flop's clock-to-output at the fast
+corner is also about 0.17 ns (sdfxtp_1, light load), so the shortest path
+(a scan shift from Q to the next scan input) between the earliest and the
+latest leaf needs at most about 0.05 ns of hold padding for the 50 ps
+uncertainty, one delay cell. A memory's read data arrives after the falling
+edge, and the same bound keeps its capture register within half a cycle.
+The project's clock-tree check measures the skew on the routed layout and
+fails above the bound.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The synchronized core reset reaches 1,956 asynchronous reset and set pins
+all over the die. Its release must reach every one of them within a cycle,
+so that recovery is met at the slow corner and the release stays synchronous.
+
+- It runs through a placed buffer tree, built after global placement. The
+  pins are split at the median of the longer side until each group has at
+  most 32 pins within 200 um, and one buf_6 drives each group.
+- The leaf buffers are joined by the same split in groups of at most eight,
+  with buf_8 cells, until the test-mode mux behind the synchronizer drives a
+  few trunk buffers. Design repair adds repeaters on the long trunk wires.
+- The tree's buffers are kept from removal by timing repair, so that a
+  repair cannot turn it back into a chain across the die.
+
 Floorplan
 ---------
 

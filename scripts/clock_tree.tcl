@@ -130,6 +130,28 @@ foreach clock [lsort $clock_names] {
     }
 }
 
+# SKEW
+# Skew is taken over every register and memory clock pin of a clock. The
+# bound is the specification's, at every corner and in both modes.
+set skew_limit 0.5
+foreach clock [lsort $clock_names] {
+    set arrivals {}
+    foreach row $rows {
+        if {[lindex $row 0] eq $clock} {
+            lappend arrivals [lindex $row 3]
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        continue
+    }
+    set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    puts [format "skew: %s %.3f ns over %d register and memory clock pins, limit %.3f ns" \
+        $clock $skew [llength $arrivals] $skew_limit]
+    if {$skew > $skew_limit} {
+        lappend faults [format "%s skew %.3f ns over the limit of %.3f ns" $clock $skew $skew_limit]
+    }
+}
+
 # The memories' read data has half a cycle, so each memory clock pin is
 # listed against the mean arrival at the registers of its clock.
 puts [format "%-40s %-9s %10s %12s" "memory clock pin" clock "arrival ns" "offset ns"]
