@@ -9,7 +9,8 @@ PYTHON ?= python3
 
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
-LAYOUT_KIT := $(SRAMS:%=$(LAYOUT_DIR)/kit/%.lef) $(SRAMS:%=$(LAYOUT_DIR)/kit/%_TT_1p8V_25C.lib)
+LAYOUT_KIT := $(SRAMS:%=$(LAYOUT_DIR)/kit/%.lef) $(SRAMS:%=$(LAYOUT_DIR)/kit/%_TT_1p8V_25C.lib) \
+	$(LAYOUT_DIR)/kit/sky130_fd_sc_hd.lef
 LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) THREADS=$(LAYOUT_THREADS) PYTHON=$(PYTHON)
 
 # HOOKS
@@ -63,6 +64,12 @@ VIEW_CORNER_ff_n40C_1v95 := fast
 # LEF lacks.
 $(LAYOUT_DIR)/kit/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib scripts/sram_liberty.py
 	$(PYTHON) scripts/sram_liberty.py $< $@
+
+# The kit's cell LEF also gives the diode's pin a gate area, which the views
+# that sign-off reads do not, and which makes antenna ratios look smaller.
+$(LAYOUT_DIR)/kit/sky130_fd_sc_hd.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+	mkdir -p $(@D)
+	awk '/^MACRO / { diode = ($$2 == "sky130_fd_sc_hd__diode_2") } !(diode && /ANTENNAGATEAREA/)' $< > $@
 
 $(LAYOUT_DIR)/kit/%.lef: $(SRAM_KIT)/lef/%.lef
 	mkdir -p $(@D)
