@@ -1,11 +1,11 @@
 source [file dirname [info script]]/load.tcl
 
 # DESIGN
-# The cell views are those that sign-off reads. The kit's own cell LEF gives
-# the diode a gate area as well, which makes antenna ratios look smaller.
-set platform $::env(FLOW_HOME)/platforms/sky130hd/lef
-read_lef $platform/sky130_fd_sc_hd.tlef
-read_lef $platform/sky130_fd_sc_hd_merged.lef
+# The cells' LEF is a run-time copy in which the diode has no gate area, as
+# in the views that sign-off reads. The platform's own copy of those views
+# splits some pins into li1 and met1 ports, which the router joins in loops.
+read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $build_dir/kit/sky130_fd_sc_hd.lef
 foreach sram {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
     read_lef $build_dir/kit/$sram.lef
 }
