@@ -17,6 +17,7 @@ run   commit        outline (um)     stage reached   WNS (ns)   TNS (ns)   hold 
 3     3b5d95c       2870 x 1836      final           -0.484     -0.485     0.000     0      0             4,059,901
 4     3b5d95c       3000 x 1836      global route    -0.870     n/a        n/a       n/a    congested     n/a
 5     2d5aec7       2930 x 1836      final           +0.078     0.000      0.000     0      0             4,051,426
+6     1b20f33 (+)   2930 x 1836      final           +0.116     0.000      +0.057    0      0             4,058,393
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 (*) The flow scripts of 3b5d95c before its outline change, on the RTL of
@@ -24,5 +25,14 @@ fa4ae2a. Run 1 used ideal clocks and estimated wires; hold was not yet repaired.
 runs 3 and 5 the flow prints hold as its worst negative slack, so 0.000 means
 no endpoint misses.
 
+(+) Run 6 ran with four threads in every stage, the router included
+(``make THREADS=4 ROUTE_THREADS=4``). Its WNS and hold are the router's
+last repair round on extracted wires.
+
 - ``outline.rst``: runs 1 to 5, the outline and the column order.
+- ``clock_tree.rst``: run 6, trunk slew, clock-pin slew and the skew bound.
+- ``reset_tree.rst``: run 6, the core reset's buffer tree and recovery.
+- ``antenna.rst``: run 6, why the router's antenna check and sign-off's
+  disagreed.
+- ``npc.rst``: run 6, the cause of the npc.2 markers.
 - ``w_sizing.rst``: the choice of W from trial synthesis.

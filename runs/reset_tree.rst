@@ -1,0 +1,68 @@
+Core reset distribution
+=======================
+
+The sign-off timer found one recovery miss on run 5, at the slow corner::
+
+    Startpoint: u_core_reset.stage[1]$_DFF_PN0_
+    Endpoint:   u_match.win_valid[1]$_DFF_PP0_ (recovery check)
+      6.124  u_core_reset.stage[1]/CLK
+      7.205  _077330_/X (mux2_8)
+             ... 33 rebuffer and load_slew cells, buf_2 to buf_12 ...
+     15.171  u_match.win_valid[1]/RESET_B
+     -0.005  slack (VIOLATED)
+
+Cause
+-----
+
+The synchronized reset leaves the test-mode mux and reaches 1,956
+asynchronous reset and set pins all over the die. Synthesis left it as one
+net. Timing-driven placement and repair then buffered it for fanout and
+slew, net by net, into chains that wander across the die. The far end of one
+chain took 8 ns from the mux, against a period of 9.615 ns.
+
+Fix
+---
+
+The placement stage builds the net as a tree right after global placement
+(``flow/reset_tree.tcl``):
+
+- The placer's own buffers on the net are taken out.
+- The reset pins are split at the median of the longer side into groups of
+  at most 32 within 200 um, each with a buf_6 at its centre.
+- The leaf buffers are grouped the same way, at most 8 in a group, with
+  buf_8 cells, until the mux drives a few trunk buffers.
+- The tree's cells are kept from removal by repair. Design repair adds the
+  repeaters on the trunk wires.
+
+On run 6 that gave 144 leaves, 32 buffers at the second level and 4 trunk
+buffers. The release stays synchronous: every reset pin is timed for
+recovery at the slow corner and removal at the fast one.
+
+Result
+------
+
+Sign-off's slack check on run 6 (func and shift, all corners) meets every
+recovery and removal check. The worst recovery slack is at the slow corner::
+
+    Startpoint: u_core_reset.stage[1]$_DFF_PN0_
+    Endpoint:   g_octant[1].u_hit_in.hit_valid_q$_DFF_PP0_ (recovery check)
+      7.275  _077330_/X (mux2_8)
+             ... 16 load_slew repeaters ...
+     11.592  reset_l2_033100/X (buf_8)
+     13.312  reset_l1_233070/X (buf_8)
+     13.619  reset_l0_1432938/X (buf_6)
+     14.244  g_octant[1].u_hit_in.hit_valid_q/RESET_B
+      0.648  slack (MET)
+
+==========================  ==========================  ==========================
+figure                      run 5                       run 6
+==========================  ==========================  ==========================
+worst recovery, slow        -0.005 ns (1 endpoint)      +0.648 ns
+buffers after the mux       33                          26
+==========================  ==========================  ==========================
+
+The tree holds at the leaves and the upper levels, but the trunk from the
+mux to the west edge is still a chain of 16 repeaters that design repair
+sized one by one, buf_2 and clkbuf_1 among them, 4.3 ns in all. A trunk of
+planned, evenly sized repeaters would gain about 1 ns more; it was not
+tried.
