@@ -55,6 +55,21 @@ core_clk skew, typical           (not bounded)          0.39 ns
 setup, hold, recovery            recovery -5 ps         all met
 ===============================  =====================  =====================
 
+The project's clock-tree check, run on run 6 in both modes at all three
+corners, reports the same skew in both modes and fails at the slow corner
+only, which also shows that it fails on a layout over the bound:
+
+==========  ===================  ===================  ======
+corner      core_clk arrivals    skew (bound 0.5 ns)  result
+==========  ===================  ===================  ======
+slow        2.638 to 3.407 ns    0.768 ns             fail
+typical     1.432 to 1.823 ns    0.390 ns             pass
+fast        0.954 to 1.212 ns    0.258 ns             pass
+==========  ===================  ===================  ======
+
+On run 5's layout the same check fails at the slow corner with
+``MISS core_clk skew 1.041 ns over the limit of 0.500 ns``.
+
 The trunk slew fell but is not met. The pins over are at the roots of the
 gated branches (``clkbuf_0__000823_/X`` 0.539 ns and the two buffers after
 it, ``u_cluster.g_entry[1].u_static_gate.u_cell/GCLK`` 0.502 ns) and in the
