@@ -52,7 +52,10 @@ other pins over 0.5 ns, slow     0                      3, worst 0.542 ns
 core_clk arrival, slow           2.12 to 3.16 ns        2.64 to 3.41 ns
 core_clk skew, slow              1.04 ns                0.77 ns
 core_clk skew, typical           (not bounded)          0.39 ns
+clock-pin slew, typical          10 pins over 150 ps    none over
+port registers from mean, slow   within 0.5 ns          7 of 375 over, 0.557 ns
 setup, hold, recovery            recovery -5 ps         all met
+worst setup, hold (sign-off)     met, met               +0.235 ns, +0.058 ns
 ===============================  =====================  =====================
 
 The project's clock-tree check, run on run 6 in both modes at all three
@@ -69,6 +72,11 @@ fast        0.954 to 1.212 ns    0.258 ns             pass
 
 On run 5's layout the same check fails at the slow corner with
 ``MISS core_clk skew 1.041 ns over the limit of 0.500 ns``.
+
+The useful skew also moved seven track input registers
+(``u_trk_in.trk_data_q``) 0.557 ns past the mean arrival, over sign-off's
+0.5 ns for port registers, which run 5 had met. Useful skew must be kept
+off the port registers; that was not tried.
 
 The trunk slew fell but is not met. The pins over are at the roots of the
 gated branches (``clkbuf_0__000823_/X`` 0.539 ns and the two buffers after
