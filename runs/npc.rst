@@ -46,4 +46,8 @@ legalizes too, now gets the conb_1 padding and the don't-use list as well.
 Result
 ------
 
-See the runs table (run 6) for the deck's count on the new GDS.
+A spacing check of the NPC layer alone (95/20, 0.27 um, outside the
+memories, in KLayout on the flat GDS) gives 47 pairs on run 5's GDS, the
+deck's own count, and 0 on run 6's GDS. The kit's whole deck was started on
+run 6's GDS, but had not finished when this record was written, so the
+deck's count on it is still to be read and the pending row stays.
