@@ -27,7 +27,9 @@ no endpoint misses.
 
 (+) Run 6 ran with four threads in every stage, the router included
 (``make THREADS=4 ROUTE_THREADS=4``). Its WNS and hold are the router's
-last repair round on extracted wires.
+last repair round on extracted wires. Its final layout holds 334 cells of
+drive 16, 266 dlygate4sd1_1 and no mux4, which the kit update bans (run 5:
+460, 140 and 0).
 
 - ``outline.rst``: runs 1 to 5, the outline and the column order.
 - ``clock_tree.rst``: run 6, trunk slew, clock-pin slew and the skew bound.
