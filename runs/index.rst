@@ -24,6 +24,7 @@ run   commit        outline (um)     stage reached   WNS (ns)   TNS (ns)   hold 
 10    2b63f79       2930 x 1779      global route    -2.384     -113.186   -0.037    n/a    0             4,041,223
 11    b37784c       2847 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
 12    4720c43       2904 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
+13    1b20f33 (+)   2930 x 1836      final           +0.116     0.000      +0.057    0      0             4,058,393
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -40,6 +41,18 @@ no endpoint misses.
 - ``outline.rst``: runs 1 to 12, the outline, the column order and the
   channels.
 - ``port_buffers.rst``: the port buffers of runs 6 to 12.
+
+(+) Run 13 ran with four threads in every stage, the router included
+(``make THREADS=4 ROUTE_THREADS=4``). Its WNS and hold are the router's
+last repair round on extracted wires. Its final layout holds 334 cells of
+drive 16, 266 dlygate4sd1_1 and no mux4, which the kit update bans (run 5:
+460, 140 and 0).
+
+- ``clock_tree.rst``: run 13, trunk slew, clock-pin slew and the skew bound.
+- ``reset_tree.rst``: run 13, the core reset's buffer tree and recovery.
+- ``antenna.rst``: run 13, why the router's antenna check and sign-off's
+  disagreed.
+- ``npc.rst``: run 13, the cause of the npc.2 markers.
 - ``w_sizing.rst``: the choice of W from trial synthesis.
 - ``late_candidate.rst``: the late candidate without its track, and the
   surviving mutants (bench runs).

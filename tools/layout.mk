@@ -9,8 +9,29 @@ PYTHON ?= python3
 
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
-LAYOUT_KIT := $(SRAMS:%=$(LAYOUT_DIR)/kit/%.lef) $(SRAMS:%=$(LAYOUT_DIR)/kit/%_TT_1p8V_25C.lib)
+LAYOUT_KIT := $(SRAMS:%=$(LAYOUT_DIR)/kit/%.lef) $(SRAMS:%=$(LAYOUT_DIR)/kit/%_TT_1p8V_25C.lib) \
+	$(LAYOUT_DIR)/kit/sky130_fd_sc_hd.lef
 LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) THREADS=$(LAYOUT_THREADS) PYTHON=$(PYTHON)
+
+# HOOKS
+# The router's own repairs and checks, which the flow sources at these points.
+LAYOUT_ENV += PLACE_REPORT_TCL=tools/hooks/place_report.tcl POST_DETAIL_ROUTE_TCL=tools/hooks/route_repair.tcl \
+	WIRING_CHECK_TCL=tools/hooks/wiring_check.tcl ESTIMATE_RULES_TCL=tools/hooks/estimate_rules.tcl \
+	FILL_CHECK_TCL=tools/hooks/fill_check.tcl
+
+# The placer's seed is an option of its own, so the run repeats exactly.
+LAYOUT_ENV += GLOBAL_PLACEMENT_ARGS="-random_seed 1"
+
+# The router's result depends on its thread count, so it is pinned apart
+# from THREADS.
+ROUTE_THREADS ?= 8
+LAYOUT_ENV += ROUTE_THREADS=$(ROUTE_THREADS)
+
+# The tree builder takes the slew aim at the clock pins, the skew bound and
+# the skew that it may spend on setup as options of its own. A balanced tree
+# without useful skew missed setup by 0.5 ns after routing.
+CTS_ARGS ?= -max_slew 0.18 -max_skew 0.5 -useful_skew 0.3
+LAYOUT_ENV += CTS_ARGS="$(CTS_ARGS)"
 
 # Each stage logs its run time and peak memory beside its database.
 define layout_stage
@@ -44,6 +65,12 @@ VIEW_CORNER_ff_n40C_1v95 := fast
 $(LAYOUT_DIR)/kit/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib scripts/sram_liberty.py
 	$(PYTHON) scripts/sram_liberty.py $< $@
 
+# The kit's cell LEF also gives the diode's pin a gate area, which the views
+# that sign-off reads do not, and which makes antenna ratios look smaller.
+$(LAYOUT_DIR)/kit/sky130_fd_sc_hd.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+	mkdir -p $(@D)
+	awk '/^MACRO / { diode = ($$2 == "sky130_fd_sc_hd__diode_2") } !(diode && /ANTENNAGATEAREA/)' $< > $@
+
 $(LAYOUT_DIR)/kit/%.lef: $(SRAM_KIT)/lef/%.lef
 	mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
@@ -66,26 +93,28 @@ $(LAYOUT_DIR)/scan_stitch/btag.odb: $(LAYOUT_DIR)/pdn/btag.odb flow/scan_stitch.
 	$(call layout_stage,scan_stitch,scan_stitch)
 
 place: $(LAYOUT_DIR)/place/btag.odb
-$(LAYOUT_DIR)/place/btag.odb: $(LAYOUT_DIR)/scan_stitch/btag.odb flow/place.tcl
+$(LAYOUT_DIR)/place/btag.odb: $(LAYOUT_DIR)/scan_stitch/btag.odb flow/place.tcl flow/reset_tree.tcl
 	$(call layout_stage,place,place)
 
 cts: $(LAYOUT_DIR)/cts/btag.odb
-$(LAYOUT_DIR)/cts/btag.odb: $(LAYOUT_DIR)/place/btag.odb $(LAYOUT_SDC) flow/cts.tcl flow/report.tcl
+$(LAYOUT_DIR)/cts/btag.odb: $(LAYOUT_DIR)/place/btag.odb $(LAYOUT_SDC) flow/cts.tcl flow/report.tcl \
+		tools/hooks/estimate_rules.tcl
 	$(call layout_stage,cts,cts)
 
 global_route: $(LAYOUT_DIR)/global_route/btag.odb
-$(LAYOUT_DIR)/global_route/btag.odb: $(LAYOUT_DIR)/cts/btag.odb flow/global_route.tcl flow/report.tcl
+$(LAYOUT_DIR)/global_route/btag.odb: $(LAYOUT_DIR)/cts/btag.odb flow/global_route.tcl flow/report.tcl \
+		tools/hooks/estimate_rules.tcl
 	$(call layout_stage,global_route,global_route)
 
-# The router runs on eight threads whatever THREADS says, since its result
-# depends on the count.
 route: $(LAYOUT_DIR)/route/btag.odb
-$(LAYOUT_DIR)/route/btag.odb: $(LAYOUT_DIR)/global_route/btag.odb flow/route.tcl flow/report.tcl
+$(LAYOUT_DIR)/route/btag.odb: $(LAYOUT_DIR)/global_route/btag.odb flow/route.tcl flow/report.tcl \
+		tools/hooks/route_repair.tcl tools/hooks/wiring_check.tcl
 	$(call layout_stage,route,route)
 
 # The final database, DEF and netlists go to final/, beside the GDS.
 finish: $(LAYOUT_DIR)/final/btag.odb
-$(LAYOUT_DIR)/final/btag.odb: $(LAYOUT_DIR)/route/btag.odb flow/finish.tcl
+$(LAYOUT_DIR)/final/btag.odb: $(LAYOUT_DIR)/route/btag.odb flow/finish.tcl tools/hooks/wiring_check.tcl \
+		tools/hooks/fill_check.tcl
 	$(call layout_stage,final,finish)
 
 # The open tool streams the GDS with the kit's layouts of cells and memories.
@@ -117,7 +146,8 @@ $(LAYOUT_DIR)/views/btag_%.lib: $(LAYOUT_DIR)/views/btag.lef
 	$(call layout_view,$(VIEW_CORNER_$*))
 
 place_report: $(LAYOUT_DIR)/place/report.txt
-$(LAYOUT_DIR)/place/report.txt: $(LAYOUT_DIR)/place/btag.odb flow/report_place.tcl scripts/banned_cells.py
+$(LAYOUT_DIR)/place/report.txt: $(LAYOUT_DIR)/place/btag.odb flow/report_place.tcl scripts/banned_cells.py \
+		tools/hooks/place_report.tcl
 	$(call layout_stage,place_report,report_place)
 
 # The router draws no pictures, so the open tool renders the placed DEF.
