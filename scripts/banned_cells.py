@@ -28,7 +28,14 @@ def main():
     parser = argparse.ArgumentParser(description="Count the instances that the kit update will ban.")
     parser.add_argument("design", type=Path, help="gate netlist (.v) or DEF")
     parser.add_argument("--none", action="store_true", help="fail on any banned instance, not only on mux4")
+    parser.add_argument("--banned", type=Path, help="the kit release's list of banned cells; fail on any instance of one")
     args = parser.parse_args()
+
+    released = None
+    if args.banned:
+        released = set(args.banned.read_text().split())
+        if not released:
+            sys.exit(f"{args.banned}: no banned cell listed")
 
     found = masters(args.design)
     if not found:
@@ -58,6 +65,12 @@ def main():
     if args.none and banned:
         print(f"FAIL: {banned} banned instances")
         return 1
+    if released is not None:
+        listed = sum(count for master, count in counts.items() if master in released)
+        print(f"{'instances of the release list':55} {listed:9}")
+        if listed:
+            print(f"FAIL: {listed} instances of cells that the release bans")
+            return 1
     return 0
 
 
