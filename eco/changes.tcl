@@ -1,0 +1,285 @@
+# EQUIVALENT CELLS
+# Cells with the same pins and the same output functions, in the slow
+# library, that are neither banned nor kept out of the flow.
+proc cell_signature {lib_cell} {
+    global signature_cache
+    set key [get_name $lib_cell]
+    if {[info exists signature_cache($key)]} {
+        return $signature_cache($key)
+    }
+    set pins {}
+    foreach pin [get_lib_pins -of_objects $lib_cell] {
+        set function ""
+        catch {set function [get_property $pin function]}
+        lappend pins [list [get_name $pin] [get_property $pin direction] $function]
+    }
+    set signature_cache($key) [lsort $pins]
+    return $signature_cache($key)
+}
+
+proc equivalent_cells {master banned} {
+    global equivalent_cache
+    if {[info exists equivalent_cache($master)]} {
+        return $equivalent_cache($master)
+    }
+    set library [get_libs sky130_fd_sc_hd__ss_100C_1v60]
+    set signature [cell_signature [get_lib_cells sky130_fd_sc_hd__ss_100C_1v60/$master]]
+    set found {}
+    foreach lib_cell [get_lib_cells sky130_fd_sc_hd__ss_100C_1v60/*] {
+        set name [get_name $lib_cell]
+        if {$name in $banned || [regexp {mux4|probe|lpflow} $name]} {
+            continue
+        }
+        if {[cell_signature $lib_cell] eq $signature} {
+            lappend found [list $name [get_property $lib_cell area]]
+        }
+    }
+    set equivalent_cache($master) [lmap entry [lsort -real -index 1 $found] {lindex $entry 0}]
+    return $equivalent_cache($master)
+}
+
+# SIZING FOR THE LOAD
+# Setup and slew are read at the slow corner, hold at the fast one. A
+# candidate must keep the setup slack that the banned cell had, up to the
+# margin, keep hold met, stay under 90% of the 0.5 ns slew limit and fit in
+# the free sites where the banned cell stands. The smallest such cell wins,
+# and where none passes, the one that misses least.
+proc candidate_score {name output} {
+    set pin [get_pins $name/$output]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    set slew [get_property $pin slew_max]
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+        set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
+    return [list $setup $hold $slew]
+}
+
+proc swap_banned {block banned} {
+    set setup_margin 0.05
+    set hold_margin 0.05
+    set slew_target 0.45
+    set swaps {}
+    set targets [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $banned} continue
+        set inst
+    }]
+    foreach inst $targets {
+        set name [$inst getName]
+        set old [[$inst getMaster] getName]
+        set output [lindex [lmap iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            [$iterm getMTerm] getName
+        }] 0]
+        lassign [candidate_score $name $output] old_setup old_hold old_slew
+        set setup_target [expr {min($old_setup, $setup_margin)}]
+        set hold_target [expr {min($old_hold, $hold_margin)}]
+
+        set chosen ""
+        set best ""
+        set best_x ""
+        set best_miss -1e9
+        lassign [$inst getOrigin] x y
+        foreach cell [equivalent_cells $old $banned] {
+            set new_x [fit_in_row $inst [[[ord::get_db] findMaster $cell] getWidth]]
+            if {$new_x eq ""} {
+                continue
+            }
+            replace_cell $name $cell
+            lassign [candidate_score $name $output] setup hold slew
+            set miss [expr {min($setup - $setup_target, $hold - $hold_target, $slew_target - $slew)}]
+            if {$miss >= 0} {
+                set chosen $cell
+                break
+            }
+            if {$miss > $best_miss} {
+                set best $cell
+                set best_miss $miss
+                set best_x $new_x
+            }
+        }
+        if {$chosen eq ""} {
+            set chosen $best
+            set new_x $best_x
+        }
+        if {$chosen eq ""} {
+            error "eco: no allowed cell of the function of $old fits at $name"
+        }
+        replace_cell $name $chosen
+        $inst setLocation $new_x $y
+        update_row_map $inst
+        lassign [candidate_score $name $output] setup hold slew
+        lappend swaps [list $name $old $chosen \
+            [format %.3f $old_setup] [format %.3f $setup] [format %.3f $old_hold] [format %.3f $hold] \
+            [format %.3f $old_slew] [format %.3f $slew]]
+    }
+    return $swaps
+}
+
+# ROW MAP
+# The cells of each row by their x extent, memories in every row that they
+# cover, so that a new size is known to fit where the cell stands. A row
+# that a memory cuts has several segments.
+proc build_row_map {block} {
+    global row_cells row_extent
+    array unset row_cells
+    array unset row_extent
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend row_extent([$box yMin]) [list [$box xMin] [$box xMax]]
+    }
+    set rows [array names row_extent]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set cell [list [$box xMin] [$box xMax] [$inst getName]]
+        if {[info exists row_extent([$box yMin])] && [[$inst getMaster] getType] ne "BLOCK"} {
+            lappend row_cells([$box yMin]) $cell
+            continue
+        }
+        foreach y $rows {
+            if {$y >= [$box yMin] && $y < [$box yMax]} {
+                lappend row_cells($y) $cell
+            }
+        }
+    }
+}
+
+# The x where the cell can take the new width, keeping its left or its
+# right edge, or an empty string where neither fits.
+proc fit_in_row {inst width} {
+    global row_cells row_extent
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set name [$inst getName]
+    foreach x0 [list [$box xMin] [expr {[$box xMax] - $width}]] {
+        set x1 [expr {$x0 + $width}]
+        set inside 0
+        foreach extent $row_extent($y) {
+            lassign $extent row_x0 row_x1
+            if {$x0 >= $row_x0 && $x1 <= $row_x1} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            continue
+        }
+        set free 1
+        foreach cell $row_cells($y) {
+            lassign $cell a0 a1 other
+            if {$other ne $name && $a0 < $x1 && $a1 > $x0} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            return $x0
+        }
+    }
+    return ""
+}
+
+proc update_row_map {inst} {
+    global row_cells
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set name [$inst getName]
+    set row_cells($y) [lmap cell $row_cells($y) {
+        if {[lindex $cell 2] eq $name} {
+            list [$box xMin] [$box xMax] $name
+        } else {
+            set cell
+        }
+    }]
+}
+
+# SIZING IN PLACE
+# Cells on the paths under the target get the larger size of the same
+# function that gains most slack, judged at the cell and at the drivers of
+# its inputs, but only a size that fits in the free sites beside it. The
+# repair of the router legalizes a grown cell wherever it finds room, up to
+# 70 um away in the crowded rows, and its nets then detour.
+proc cell_slack {inst} {
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            set pins [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+        } else {
+            set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+        }
+        foreach pin $pins {
+            set value [get_property $pin slack_max]
+            if {$value < $slack} {
+                set slack $value
+            }
+        }
+    }
+    return $slack
+}
+
+proc size_in_place {block banned target passes} {
+    set resized 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set paths [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
+            -endpoint_path_count 1 -slack_max $target]
+        set tried [dict create]
+        set gained 0
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cells] || $cells eq ""} {
+                    continue
+                }
+                set name [get_full_name $cells]
+                if {[dict exists $tried $name]} {
+                    continue
+                }
+                dict set tried $name 1
+                set inst [$block findInst $name]
+                set master [[$inst getMaster] getName]
+                if {![string match sky130_fd_sc_hd__* $master]} {
+                    continue
+                }
+                set area [get_property [get_lib_cells sky130_fd_sc_hd__ss_100C_1v60/$master] area]
+                set hold_before [get_property $pin slack_min]
+                set best $master
+                set best_slack [cell_slack $inst]
+                set before $best_slack
+                set best_x ""
+                lassign [$inst getOrigin] x y
+                foreach cell [equivalent_cells $master $banned] {
+                    if {[get_property [get_lib_cells sky130_fd_sc_hd__ss_100C_1v60/$cell] area] <= $area} {
+                        continue
+                    }
+                    set new_x [fit_in_row $inst [[[ord::get_db] findMaster $cell] getWidth]]
+                    if {$new_x eq ""} {
+                        continue
+                    }
+                    replace_cell $name $cell
+                    set slack [cell_slack $inst]
+                    set hold [get_property $pin slack_min]
+                    if {$slack > $best_slack + 0.002 && $hold >= min($hold_before, 0.02)} {
+                        set best $cell
+                        set best_slack $slack
+                        set best_x $new_x
+                    }
+                }
+                replace_cell $name $best
+                if {$best ne $master} {
+                    $inst setLocation $best_x $y
+                    update_row_map $inst
+                    incr resized
+                    set gained 1
+                }
+            }
+        }
+        puts "eco: sizing pass $pass, [llength $paths] paths under $target ns, $resized cells resized"
+        if {!$gained} {
+            break
+        }
+    }
+    return $resized
+}

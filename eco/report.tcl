@@ -1,0 +1,34 @@
+# TIMING FIGURES
+# Setup, slew and capacitance are read at the slow corner and hold at the
+# fast one. The timer's own values are in seconds. Each figure goes to the report as name and value, for the run
+# record.
+proc release_report {report} {
+    set figures [dict create]
+    dict set figures setup_wns_ns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]
+    dict set figures setup_tns_ns [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+    dict set figures setup_failing_endpoints [sta::endpoint_violation_count max]
+    dict set figures hold_wns_ns [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]
+    dict set figures hold_tns_ns [format %.3f [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+    dict set figures hold_failing_endpoints [sta::endpoint_violation_count min]
+    dict set figures slew_violations [sta::max_slew_violation_count]
+    dict set figures capacitance_violations [sta::max_capacitance_violation_count]
+    dict set figures fanout_violations [sta::max_fanout_violation_count]
+
+    set channel [open $report w]
+    dict for {name value} $figures {
+        puts $channel "$name $value"
+        puts "release_timing: $name $value"
+    }
+    close $channel
+
+    set details [file rootname $report]_paths.txt
+    file delete $details
+    foreach command {
+        {report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock -digits 3 -fields {fanout capacitance slew}}
+        {report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock -digits 3 -fields {fanout capacitance slew}}
+        {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    } {
+        tee -file $details -append -quiet $command
+    }
+    return $figures
+}
