@@ -17,13 +17,15 @@ SYNTH_SDC := constraints/btag_flow.sdc constraints/btag_common.sdc
 PLACED_DEF := $(BUILD_DIR)/place/btag.def
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 SIGNOFF_RUN := $(SIGNOFF) run signoff/btag.toml -D build=$(BUILD) -j $(THREADS)
+ECO_SIGNOFF_RUN := $(SIGNOFF) run signoff/btag_eco.toml -D build=$(BUILD) -j $(THREADS)
 
 include tools/layout.mk
 SRAM_LIBS := $(SRAMS:%=$(LAYOUT_DIR)/kit/%_TT_1p8V_25C.lib)
 include tools/flow.mk
 include tools/checks.mk
+include tools/eco.mk
 
-.PHONY: synth early banned sources bench ci signoff clean FORCE
+.PHONY: synth early banned sources bench ci signoff eco_signoff clean FORCE
 
 # SYNTHESIS
 # Settings that are not files go into a file that changes only with them.
@@ -91,6 +93,13 @@ signoff: synth layout banned sources
 	$(MAKE) $(EQUIVALENCE) EQUIV_NETLIST=$(CI_NETLIST)
 	$(SIGNOFF_RUN) --out $(SIGNOFF_DIR)/full
 	$(MAKE) checks
+	$(MAKE) eco_signoff
+
+# KIT-UPDATE ECO
+# The ECO level is signed off on its own database, with its own checks.
+eco_signoff: eco
+	$(MAKE) eco_checks
+	$(ECO_SIGNOFF_RUN) --out $(ECO_DIR)/signoff/full
 
 # build/ itself may be a link to a cache, so it stays.
 clean:
