@@ -105,8 +105,16 @@ def main():
                     master = (eco.get(name) or frozen[name])[0]
                     report.write(f"{kind} {name} {master}\n")
 
+    # The memories must stay exactly where the frozen design has them.
+    macros = [name for kind, names in changes.items() for name in names
+              if classes.get((eco.get(name) or frozen[name])[0], "BLOCK").startswith("BLOCK")]
+    print(f"{'memories changed':32} {len(macros):9}")
+
     if changed > budget:
         print(f"FAIL: {changed} changed instances, over the budget of {budget}")
+        return 1
+    if macros:
+        print(f"FAIL: memories changed: {' '.join(macros)}")
         return 1
     print("PASS")
     return 0
