@@ -24,15 +24,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# EXTRACTION
-# Each corner gets the release's rules for its own wire load.
-proc extract_corners {spef_prefix} {
-    global release_corners corners
-    foreach corner $corners {
-        extract_parasitics -ext_model_file [dict get $release_corners $corner rules]
-        write_spef ${spef_prefix}_$corner.spef
-    }
-    foreach corner $corners {
-        read_spef -corner $corner ${spef_prefix}_$corner.spef
-    }
+# PARASITICS
+# The wires are extracted by the open tool, whose extraction is the one that
+# sign-off uses. The router's own reads up to 12% apart from it on single
+# nets, either way.
+foreach corner $corners {
+    read_spef -corner $corner ${eco_parasitics}_$corner.spef
 }

@@ -1,8 +1,6 @@
 set eco_input $::env(TIMING_DB)
+set eco_parasitics $::env(TIMING_PARASITICS)
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
 
-set out_dir $::env(TIMING_OUT)
-file mkdir $out_dir
-extract_corners $out_dir/btag
-release_report $out_dir/timing.txt
+release_report $::env(TIMING_REPORT)
