@@ -12,35 +12,74 @@ release: $(RELEASE_FILES)
 $(RELEASE_FILES): scripts/kit_release.py $(SRAM_LIBS)
 	$(PYTHON) scripts/kit_release.py $(RELEASE_DIR) --sram-libs $(LAYOUT_DIR)/kit
 
+# PARASITICS
+# OpenROAD extracts each layout from its DEF with the release's rules, as
+# sign-off does; laypnr's own extraction read up to 12% apart from it on
+# single nets.
+define eco_extract
+	mkdir -p $(dir $(2))
+	BUILD_DIR=$(BUILD_DIR) EXTRACT_DEF=$(1) EXTRACT_OUT=$(2) \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit eco/extract.tcl > $(2)_extract.log 2>&1 \
+		|| (tail -20 $(2)_extract.log; exit 1)
+endef
+
+define eco_timing
+	$(ECO_ENV) TIMING_DB=$(1) TIMING_PARASITICS=$(2) TIMING_REPORT=$(3) \
+		$(LAYPNR) -exit eco/timing.tcl > $(basename $(3)).log 2>&1 \
+		|| (tail -30 $(basename $(3)).log; exit 1)
+	cat $(3)
+endef
+
+ECO_SCRIPTS := eco/load.tcl eco/report.tcl eco/changes.tcl eco/eco.tcl tools/hooks/eco.tcl
+
 # TIMING UNDER THE RELEASE
-# Any routed database of the flow can be timed with the release's
-# capacitance: RELEASE_LAYOUT names it, RELEASE_TIMING the folder for the
-# figures.
+# Any routed database of the flow that has its DEF beside it can be timed
+# with the release's capacitance: RELEASE_LAYOUT names the database,
+# RELEASE_TIMING the folder for the figures.
 RELEASE_LAYOUT ?= $(BUILD_DIR)/final/btag.odb
 RELEASE_TIMING ?= $(ECO_DIR)/timing_$(notdir $(patsubst %/,%,$(dir $(RELEASE_LAYOUT))))
-release_timing: $(RELEASE_FILES) $(RELEASE_LAYOUT) eco/load.tcl eco/report.tcl eco/timing.tcl
-	mkdir -p $(RELEASE_TIMING)
-	$(ECO_ENV) TIMING_DB=$(RELEASE_LAYOUT) TIMING_OUT=$(RELEASE_TIMING) \
-		$(LAYPNR) -exit eco/timing.tcl > $(RELEASE_TIMING)/timing.log 2>&1 \
-		|| (tail -30 $(RELEASE_TIMING)/timing.log; exit 1)
-	cat $(RELEASE_TIMING)/timing.txt
+release_timing: $(RELEASE_FILES) $(RELEASE_LAYOUT) eco/extract.tcl eco/load.tcl eco/report.tcl eco/timing.tcl
+	$(call eco_extract,$(RELEASE_LAYOUT:.odb=.def),$(RELEASE_TIMING)/btag)
+	$(call eco_timing,$(RELEASE_LAYOUT),$(RELEASE_TIMING)/btag,$(RELEASE_TIMING)/timing.txt)
 
 # ECO STAGE
 # The stage reads the frozen routed database and writes only under eco/, so
-# the frozen flow's results stay as make built them.
-eco: $(ECO_DIR)/final/btag.odb $(ECO_DIR)/final/btag.gds
+# the frozen flow's results stay as make built them. It runs in two rounds,
+# each on the wires extracted after the one before.
+eco: $(ECO_DIR)/final/timing.txt $(ECO_DIR)/final/btag.gds
 
-$(ECO_DIR)/final/btag.odb: $(BUILD_DIR)/final/btag.odb $(RELEASE_FILES) $(LAYOUT_SDC) \
-		eco/load.tcl eco/report.tcl eco/changes.tcl eco/eco.tcl tools/hooks/eco.tcl
-	mkdir -p $(ECO_DIR)
-	$(ECO_ENV) ECO_INPUT=$(BUILD_DIR)/final/btag.odb \
-		/usr/bin/time -f 'stage eco: %e s, %M kB' -o $(ECO_DIR)/time.txt \
-		$(LAYPNR) -exit eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
-		|| (tail -40 $(ECO_DIR)/eco.log; exit 1)
-	grep -E '^(eco|release_timing):' $(ECO_DIR)/eco.log
-	cat $(ECO_DIR)/time.txt
+$(ECO_DIR)/before/btag_slow.spef: $(BUILD_DIR)/final/btag.odb $(RELEASE_FILES) eco/extract.tcl
+	$(call eco_extract,$(BUILD_DIR)/final/btag.def,$(ECO_DIR)/before/btag)
+
+$(ECO_DIR)/before/timing.txt: $(ECO_DIR)/before/btag_slow.spef eco/timing.tcl eco/load.tcl eco/report.tcl
+	$(call eco_timing,$(BUILD_DIR)/final/btag.odb,$(ECO_DIR)/before/btag,$@)
+
+$(ECO_DIR)/round1/btag.odb: $(BUILD_DIR)/final/btag.odb $(ECO_DIR)/before/timing.txt $(LAYOUT_SDC) $(ECO_SCRIPTS)
+	$(ECO_ENV) ECO_INPUT=$(BUILD_DIR)/final/btag.odb ECO_PARASITICS=$(ECO_DIR)/before/btag ECO_ROUND=round1 \
+		/usr/bin/time -f 'eco round1: %e s, %M kB' -o $(ECO_DIR)/round1_time.txt \
+		$(LAYPNR) -exit eco/eco.tcl > $(ECO_DIR)/round1.log 2>&1 \
+		|| (tail -40 $(ECO_DIR)/round1.log; exit 1)
+	grep -E '^eco:' $(ECO_DIR)/round1.log
+	cat $(ECO_DIR)/round1_time.txt
+
+$(ECO_DIR)/round1/btag_slow.spef: $(ECO_DIR)/round1/btag.odb eco/extract.tcl
+	$(call eco_extract,$(ECO_DIR)/round1/btag.def,$(ECO_DIR)/round1/btag)
+
+$(ECO_DIR)/final/btag.odb: $(ECO_DIR)/round1/btag_slow.spef
+	$(ECO_ENV) ECO_INPUT=$(ECO_DIR)/round1/btag.odb ECO_PARASITICS=$(ECO_DIR)/round1/btag ECO_ROUND=final \
+		/usr/bin/time -f 'eco final: %e s, %M kB' -o $(ECO_DIR)/final_time.txt \
+		$(LAYPNR) -exit eco/eco.tcl > $(ECO_DIR)/final.log 2>&1 \
+		|| (tail -40 $(ECO_DIR)/final.log; exit 1)
+	grep -E '^eco:' $(ECO_DIR)/final.log
+	cat $(ECO_DIR)/final_time.txt
 
 $(ECO_DIR)/final/btag.def $(ECO_DIR)/final/btag.v: $(ECO_DIR)/final/btag.odb ;
+
+$(ECO_DIR)/final/btag_slow.spef: $(ECO_DIR)/final/btag.odb eco/extract.tcl
+	$(call eco_extract,$(ECO_DIR)/final/btag.def,$(ECO_DIR)/final/btag)
+
+$(ECO_DIR)/final/timing.txt: $(ECO_DIR)/final/btag_slow.spef eco/timing.tcl
+	$(call eco_timing,$(ECO_DIR)/final/btag.odb,$(ECO_DIR)/final/btag,$@)
 
 $(ECO_DIR)/final/btag.gds: $(ECO_DIR)/final/btag.odb scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd def=$(ECO_DIR)/final/btag.def -rd gds=$@ \
