@@ -477,3 +477,66 @@ out of the frozen design from the first synthesis. The _16 drives and
 dlygate4sd1_1 have like-for-like replacements and stay available to the
 frozen flow. Every synthesis and layout report counts the cells that the
 release will ban.
+
+The release is applied by a script from the installed kit, never by hand.
+Its banned list holds every cell of the sky130_fd_sc_hd Liberty whose name
+ends in ``_16`` (clkbuf_16 and the lpflow _16 cells included), every mux4
+drive and dlygate4sd1_1, found by pattern in the kit: 14 cells. Its
+extraction rules and technology LEF raise the area, fringe and coupling
+capacitance of met1 to met4 by 12% and leave resistance, li1 and met5 as
+they are. Two met2 wires of a sample layout gain exactly 12% at all three
+corners, and a met5 wire and every resistance stay the same.
+
+Budget
+~~~~~~
+
+We count every placed instance that carries logic or loads a net: standard
+cells, antenna diodes and the twelve memories. Fill, decap and tap cells are
+not counted. They carry no signal, are not in the netlist, and fill is
+placed again around every cell that moves or grows, so counting it would
+count one change several times over and depend on the filler.
+
+An instance counts as changed once, when it is added, removed, resized (a
+new master at any place, the banned swaps included) or moved (the same
+master at a new place or orientation).
+
+================================================  ===========
+run 5 (frozen layout)                             instances
+================================================  ===========
+placed                                            305,188
+fill, decap and tap                               170,512
+counted                                           134,676
+budget, 4% of the counted instances               5,387
+banned instances (460 drive-16, 140 dlygate)      600
+left for repair and legalization                  4,787
+================================================  ===========
+
+The budget follows the frozen design that sign-off accepts, so it is
+derived again from that database's own count.
+
+ECO flow
+~~~~~~~~
+
+The ECO runs on a copy of the frozen routed database and writes its own
+database, DEF, netlist, parasitics and GDS, so the frozen design's RTL,
+scripts and results stay as they are. Each banned instance is swapped for
+the smallest allowed cell of the same function (same pins and output
+functions) that keeps the setup slack it had, up to 50 ps, keeps hold met at
+the fast corner, holds the slew of its net under 0.45 ns and fits where the
+banned cell stands. Slew and capacitance are then repaired by the usual
+repair, setup by sizing cells in place and hold only where it misses, all
+with the banned cells barred. Two rounds run, each on parasitics that
+OpenRCX extracts from the round before, as sign-off does, and each routes
+only what changed.
+
+Cells are sized only where the larger size fits in the free sites beside
+them. The clusterer's rows are so full that a cell grown in place and then
+legalized landed up to 70 um away, and its nets, routed again round the
+crowded region, cost more than the size gained.
+
+The ECO must not touch the function, ports, pins, outline, clock trees,
+memories or power grid. Sign-off compares the first five and the met5 and
+via4 shapes of the grid with the frozen database, and the change count
+fails if a memory has moved. The met4 straps share their layer with signal
+wires and are not compared, but the ECO edits no supply net. The ECO netlist must hold no instance of a
+banned cell.
