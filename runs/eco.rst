@@ -1,0 +1,166 @@
+Kit-update ECO on run 5
+=======================
+
+The ECO ran on the routed database of run 5 (commit 2d5aec7), copied into
+its own build folder, with the scripts of commit c11c5f4 and the make
+include of da23d87 (``make eco``, then ``make eco_checks``). The frozen
+database stayed as the flow built it. Timing figures below are the
+router's timer on parasitics that OpenRCX extracted with the release's
+rules, with the flow's constraints (both modes at once, ``scan_en`` free),
+setup at the slow corner and hold at the fast one. The sign-off figures are
+from ``signoff run signoff/btag_eco.toml --only timing,frozen``.
+
+Release files
+-------------
+
+The release script found 14 banned cells in the installed Liberty: buf_16,
+bufbuf_16, bufinv_16, clkbuf_16, clkinv_16, inv_16, four lpflow _16 cells,
+mux4_1, mux4_2, mux4_4 and dlygate4sd1_1. It scaled 658 capacitance rows
+in each of the three rule sets. The sample check (``make rules_sample``)
+gave::
+
+    rules_sample: max  low_a      kit 0.0135061  release 0.0151269  ratio 1.1200  expected 1.12  ok
+    rules_sample: max  top        kit 0.0106116  release 0.0106116  ratio 1.0000  expected 1.00  ok
+    rules_sample: max  resistance kit 336.109  release 336.109  ratio 1.0000  expected 1.00  ok
+
+and the same ratios at the nominal and minimum rules. Given the kit's own
+rules as the release's, it failed with ``ratio 1.0000 expected 1.12 WRONG``
+on both met2 wires.
+
+Results
+-------
+
+==========================================  ==================  ==================
+figure                                      frozen, release     ECO
+==========================================  ==================  ==================
+banned instances                            600 (460 drive-16,  0
+                                            140 dlygate4sd1_1)
+changed instances (budget 5,387)            n/a                 1,425 (1.06%)
+worst setup or recovery slack               -0.399 ns           -0.205 ns
+worst core_clk setup slack                  -0.277 ns           -0.144 ns
+setup TNS                                   -6.858 ns           -2.174 ns
+failing setup and recovery endpoints        69                  30
+worst hold slack (fast corner)              +0.033 ns           +0.028 ns
+slew violations (pins)                      166 (73 clock)      79 (73 clock)
+capacitance violations                      0                   0
+router violations                           0                   0
+design area                                 4,051,426 um2       4,048,471 um2
+==========================================  ==================  ==================
+
+The changes are 1,346 resized instances (the 600 swaps among them), 63
+added (54 slew buffers of the first round, 4 of the second, 5 antenna
+diodes) and 16 moved; none removed, no memory moved. The swaps went to 19
+different cells, from buf_1 (115 of the 140 delay cells, whose hold slack
+allowed it) to inv_12 and buf_12 on the heaviest loads. The two rounds took
+77 s and 22 s in the router, and each extraction about a minute.
+
+The worst paths left are the frozen design's own:
+
+- recovery from the core reset synchronizer through a chain of 40 buffers
+  to ``u_match.win_valid[1]`` (-0.205 ns), and 20 more reset pins of the
+  matcher and the merge network. Every buffer on the chain is already a
+  buf_12 or buf_8, so sizing cannot help.
+- the clock-gate enable from ``u_merge.stage3`` into the clusterer's
+  static gates (-0.144 ns), which was -0.277 ns before the ECO.
+- clusterer and order paths through four full adders, down to -0.09 ns.
+
+Of the slew violations, 73 are the clock trunk that is already open on the
+frozen design (0.653 ns under the kit's rules), which the ECO must leave as
+it is. The rest are one antenna load, two clock-gate clock pins and three
+antenna diodes, 0.01 to 0.16 ns over.
+
+Sign-off
+--------
+
+``signoff run signoff/btag_eco.toml --only timing,frozen`` on the ECO
+layout:
+
+===========  ======  =========================================================
+check        result  figure or first failing item
+===========  ======  =========================================================
+frozen       pass    8 of 8 items: logic, ports, pins, pin order, outline,
+                     clock trees, met5 and via4 unchanged
+parasitics   pass    3 of 3 corners, extracted with the release's rules
+corners      pass    15 of 15 items
+slack        fail    recovery -0.203 ns (21 of 2,065 endpoints), setup
+                     -0.144 ns (9 of 42,466), hold met at every corner
+electrical   fail    81 slew pins over 0.5 ns (clock trunk at 0.726 ns); 34
+                     ports without a buffer, as in the frozen design
+CLOCKS_ROW
+===========  ======  =========================================================
+
+::
+
+    fail recovery/func/ss_100C_1v60: -0.20275 ns (at least 0), u_core_reset.stage[1]$_DFF_PN0_/Q
+        to u_match.win_valid[1]$_DFF_PP0_/RESET_B; 21 of 2065 endpoints miss, by 1.616 ns in all
+    fail setup/func/ss_100C_1v60: -0.14359 ns (at least 0), u_merge.stage3[4][27]$_DFFE_PP0P_/Q
+        to u_cluster.g_entry[22].u_static_gate.u_cell/GATE; 9 of 42466 endpoints miss, by 0.5046 ns in all
+
+The misses stand in ``signoff/pending`` with these figures. The first
+in-place run, timed on the router's extraction, had read -0.149 ns setup
+and -0.319 ns recovery here.
+
+Own checks
+----------
+
+============================================  ===========================  ===========================
+check                                         on the ECO                   on a bad input
+============================================  ===========================  ===========================
+no release-banned instance                    0 in DEF and netlist         run-5 DEF: 600, fails
+(``banned_cells.py --banned``)
+changed instances within 4%                   1,425 of 5,387, passes       run-5 placement as the ECO:
+(``eco_changes.py``)                                                       139,227, fails
+memories unmoved (``eco_changes.py``)         0 moved, passes              run-5 DEF with CB0 moved by
+                                                                           10 um: fails
+release rules on sample nets                  12.00% on met2, 0 on met5    kit rules as the release:
+(``rules_sample.tcl``)                                                     1.00 on met2, fails
+============================================  ===========================  ===========================
+
+What did not work
+-----------------
+
+The first versions used the router's own repair and its incremental global
+route, then routed again. In every round the routed slack came out far
+below the repair's estimate, and a third round made it worse:
+
+================================================  =================  ==============  =========
+version                                           estimate after     routed          changed
+                                                  repair (ns)        (ns, fails)
+================================================  =================  ==============  =========
+router's repair, incremental global route         -0.173             -0.943, 892     1,550
+router's repair, three rounds, no global route    -0.193             -1.230, 2,809   over 7,000
+router's repair, sizing only, area priced low     -0.144             -0.715, 798     n/a
+sizing in place where the cell fits               -0.283             -0.288, 45      2,700
+same, neighbours pushed aside (4 at most)         -0.283             -0.301, 29      5,725
+================================================  =================  ==============  =========
+
+The estimates of these rows came from the router's own extraction. Two
+causes were found. The incremental global route took the wires off every
+net that a repair touched, and in the clusterer's full rows the new routes
+detoured: one net of a clkinv_8 grew from 929 to 1,023 um for a load 250 um
+away. And every upsized cell that did not fit was legalized wherever room
+was, up to 70 um from its place (``remap108850`` moved 37 um when it became
+a21boi_4), so its nets detoured too. Sizing in place fixed both. Pushing
+neighbours aside cut the failing endpoints but moved 2,047 cells and broke
+the budget, so it was dropped.
+
+The router's extraction then turned out to differ from sign-off's: the
+first in-place run read -0.288 ns in the router but -0.149 ns setup and
+-0.319 ns recovery in sign-off, since single nets read up to 12% apart
+either way (0.211 against 0.239 pF on the core clock root). The final
+version times and repairs on OpenRCX's parasitics, which equal sign-off's
+net for net. On those parasitics the router's timer read the first
+in-place layout at -0.321 ns with 21 failing endpoints, against sign-off's
+-0.319 ns and 21.
+
+Not done
+--------
+
+- The whole sign-off of btag_eco was not run, only the timing and frozen
+  groups. DRC, LVS, antenna, IR drop, equivalence and the bench on the ECO
+  netlist are unchecked.
+- The recovery and setup misses above are open. The reset chain would need
+  a new reset tree, which the frozen clock-tree and routing rules leave to
+  a layout round of the frozen design rather than to the ECO.
+- The ECO was run on run 5 only. On the database that closure signs off,
+  the figures and the budget are derived again.
