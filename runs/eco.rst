@@ -86,7 +86,12 @@ slack        fail    recovery -0.203 ns (21 of 2,065 endpoints), setup
                      -0.144 ns (9 of 42,466), hold met at every corner
 electrical   fail    81 slew pins over 0.5 ns (clock trunk at 0.726 ns); 34
                      ports without a buffer, as in the frozen design
-CLOCKS_ROW
+clocks       fail    clock-pin slew 180 ps at the typical corner (10 of
+                     16,742 pins, 164 ps on the frozen design); port skew
+                     0.523 ns at the core reset synchronizer (1 of 375)
+sdc          pass    23 of 23 items
+constrained  pass    19 of 19 items
+exceptions   pass    3 of 3 items
 ===========  ======  =========================================================
 
 ::
@@ -96,7 +101,16 @@ CLOCKS_ROW
     fail setup/func/ss_100C_1v60: -0.14359 ns (at least 0), u_merge.stage3[4][27]$_DFFE_PP0P_/Q
         to u_cluster.g_entry[22].u_static_gate.u_cell/GATE; 9 of 42466 endpoints miss, by 0.5046 ns in all
 
-The misses stand in ``signoff/pending`` with these figures. The first
+The verdict was ``SIGNOFF FAIL btag_eco (not signed off): 6 passed; failed:
+slack, clocks, electrical``, with the other groups not run. The misses
+stand in ``signoff/pending`` with these figures. The clock tree is as
+frozen (the frozen check passed it); its slew and the reset synchronizer's
+late clock are the frozen tree's, grown with the capacitance.
+
+The frozen check's own figures were 58 cells added (the antenna diodes
+aside), 1,346 resized, 656 moved and 6,366 nets routed again. It counts a
+resized cell that also shifted as moved too; the project's count takes each
+instance once and finds 16 cells that only moved. The first
 in-place run, timed on the router's extraction, had read -0.149 ns setup
 and -0.319 ns recovery here.
 
