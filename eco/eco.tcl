@@ -6,7 +6,7 @@ source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/changes.tcl
 
 # HOOKS
-# Checks that only the router offers are sourced from the file that
+# Steps that only the router offers are sourced from the file that
 # ECO_HOOKS names.
 proc run_hook {name} {
     if {[info commands hook_$name] ne ""} {
@@ -46,13 +46,15 @@ if {$round eq "round1"} {
 # is repaired by sizing in place, because a net whose cells move or that a
 # repair takes apart is routed again whole and detours far round the
 # crowded clusterer. For the same reason the router is given no incremental
-# global route, which would take the wires off every changed net. Hold is
-# repaired only where it misses, since padding the ends that meet it
-# narrowly costs hundreds of cells.
+# global route, which would take the wires off every changed net.
 repair_design
 build_row_map $block
 size_in_place $block $release_banned 0.05 3
-repair_timing -hold -hold_margin 0.02 -hold_missed_only -skip_cell_moves -skip_placing_again
+if {[info commands hook_hold_repair] ne ""} {
+    hook_hold_repair
+} else {
+    repair_timing -hold -hold_margin 0.02
+}
 release_report $round_dir/estimate.txt
 detailed_placement
 check_placement
