@@ -2,8 +2,8 @@ Kit-update ECO on run 5
 =======================
 
 The ECO ran on the routed database of run 5 (commit 2d5aec7), copied into
-its own build folder, with the scripts of commit c11c5f4 and the make
-include of da23d87 (``make eco``, then ``make eco_checks``). The frozen
+its own build folder, with the scripts of commit 41bdf6b and the make
+include and hook of 8ed8d4a (``make eco``, then ``make eco_checks``). The frozen
 database stayed as the flow built it. Timing figures below are the
 router's timer on parasitics that OpenRCX extracted with the release's
 rules, with the flow's constraints (both modes at once, ``scan_en`` free),

@@ -17,7 +17,7 @@ run   commit        outline (um)     stage reached   WNS (ns)   TNS (ns)   hold 
 3     3b5d95c       2870 x 1836      final           -0.484     -0.485     0.000     0      0             4,059,901
 4     3b5d95c       3000 x 1836      global route    -0.870     n/a        n/a       n/a    congested     n/a
 5     2d5aec7       2930 x 1836      final           +0.078     0.000      0.000     0      0             4,051,426
-ECO   c11c5f4       2930 x 1836      ECO on run 5    -0.205     -2.174     +0.028    0      n/a           4,048,471
+ECO   41bdf6b       2930 x 1836      ECO on run 5    -0.205     -2.174     +0.028    0      n/a           4,048,471
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 (*) The flow scripts of 3b5d95c before its outline change, on the RTL of
