@@ -25,6 +25,7 @@ run   commit        outline (um)     stage reached   WNS (ns)   TNS (ns)   hold 
 11    b37784c       2847 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
 12    4720c43       2904 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
 13    1b20f33 (+)   2930 x 1836      final           +0.116     0.000      +0.057    0      0             4,058,393
+ECO   41bdf6b       2930 x 1836      ECO on run 5    -0.205     -2.174     +0.028    0      n/a           4,048,471
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -36,7 +37,9 @@ where global routing stopped (run 6); those of runs 7, 11 and 12 were not kept.
 (*) The flow scripts of 3b5d95c before its outline change, on the RTL of
 fa4ae2a. Run 1 used ideal clocks and estimated wires; hold was not yet repaired. In
 runs 3 and 5 the flow prints hold as its worst negative slack, so 0.000 means
-no endpoint misses.
+no endpoint misses. The ECO row is timed with the kit release's 12% higher
+met1 to met4 capacitance, on parasitics from OpenRCX; its WNS is a recovery
+path.
 
 - ``outline.rst``: runs 1 to 12, the outline, the column order and the
   channels.
@@ -56,3 +59,4 @@ drive 16, 266 dlygate4sd1_1 and no mux4, which the kit update bans (run 5:
 - ``w_sizing.rst``: the choice of W from trial synthesis.
 - ``late_candidate.rst``: the late candidate without its track, and the
   surviving mutants (bench runs).
+- ``eco.rst``: the kit-update ECO on run 5.
