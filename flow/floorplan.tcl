@@ -16,7 +16,7 @@ read_sdc $::env(SDC_FILE)
 # OUTLINE
 # Whole rows and whole sites, at 1.6:1 (see the specification, Floorplan).
 set die_width 2930.20
-set die_height 1778.88
+set die_height 1836.00
 set core_margin_x 2.76   ;# six sites
 set core_margin_y 2.72   ;# one row
 initialize_floorplan -site unithd \

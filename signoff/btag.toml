@@ -157,6 +157,7 @@ reason = "the track word's bits 63:29 are the tracker's payload, which the speci
 [power]
 mode = "func"
 sources.VPWR = [
+    ["met5", 1.600, 1802.720], ["met5", 2928.600, 1802.720],
     ["met5", 1.600, 1702.720], ["met5", 2928.600, 1702.720],
     ["met5", 1.600, 1602.720], ["met5", 2928.600, 1602.720],
     ["met5", 1.600, 1502.720], ["met5", 2928.600, 1502.720],

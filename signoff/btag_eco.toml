@@ -183,42 +183,42 @@ reason = "the track word's bits 63:29 are the tracker's payload, which the speci
 [power]
 mode = "func"
 sources.VPWR = [
-    ["met5", 1.600, 1802.720], ["met5", 2928.400, 1802.720],
-    ["met5", 1.600, 1702.720], ["met5", 2928.400, 1702.720],
-    ["met5", 1.600, 1602.720], ["met5", 2928.400, 1602.720],
-    ["met5", 1.600, 1502.720], ["met5", 2928.400, 1502.720],
-    ["met5", 1.600, 1402.720], ["met5", 2928.400, 1402.720],
-    ["met5", 1.600, 1302.720], ["met5", 2928.400, 1302.720],
-    ["met5", 1.600, 1202.720], ["met5", 2928.400, 1202.720],
-    ["met5", 1.600, 1102.720], ["met5", 2928.400, 1102.720],
-    ["met5", 1.600, 1002.720], ["met5", 2928.400, 1002.720],
-    ["met5", 1.600, 902.720], ["met5", 2928.400, 902.720],
-    ["met5", 1.600, 802.720], ["met5", 2928.400, 802.720],
-    ["met5", 1.600, 702.720], ["met5", 2928.400, 702.720],
-    ["met5", 1.600, 602.720], ["met5", 2928.400, 602.720],
-    ["met5", 1.600, 502.720], ["met5", 2928.400, 502.720],
-    ["met5", 1.600, 402.720], ["met5", 2928.400, 402.720],
-    ["met5", 1.600, 302.720], ["met5", 2928.400, 302.720],
-    ["met5", 1.600, 202.720], ["met5", 2928.400, 202.720],
-    ["met5", 1.600, 102.720], ["met5", 2928.400, 102.720],
+    ["met5", 1.600, 1802.720], ["met5", 2928.600, 1802.720],
+    ["met5", 1.600, 1702.720], ["met5", 2928.600, 1702.720],
+    ["met5", 1.600, 1602.720], ["met5", 2928.600, 1602.720],
+    ["met5", 1.600, 1502.720], ["met5", 2928.600, 1502.720],
+    ["met5", 1.600, 1402.720], ["met5", 2928.600, 1402.720],
+    ["met5", 1.600, 1302.720], ["met5", 2928.600, 1302.720],
+    ["met5", 1.600, 1202.720], ["met5", 2928.600, 1202.720],
+    ["met5", 1.600, 1102.720], ["met5", 2928.600, 1102.720],
+    ["met5", 1.600, 1002.720], ["met5", 2928.600, 1002.720],
+    ["met5", 1.600, 902.720], ["met5", 2928.600, 902.720],
+    ["met5", 1.600, 802.720], ["met5", 2928.600, 802.720],
+    ["met5", 1.600, 702.720], ["met5", 2928.600, 702.720],
+    ["met5", 1.600, 602.720], ["met5", 2928.600, 602.720],
+    ["met5", 1.600, 502.720], ["met5", 2928.600, 502.720],
+    ["met5", 1.600, 402.720], ["met5", 2928.600, 402.720],
+    ["met5", 1.600, 302.720], ["met5", 2928.600, 302.720],
+    ["met5", 1.600, 202.720], ["met5", 2928.600, 202.720],
+    ["met5", 1.600, 102.720], ["met5", 2928.600, 102.720],
 ]
 sources.VGND = [
-    ["met5", 1.600, 1752.720], ["met5", 2928.400, 1752.720],
-    ["met5", 1.600, 1652.720], ["met5", 2928.400, 1652.720],
-    ["met5", 1.600, 1552.720], ["met5", 2928.400, 1552.720],
-    ["met5", 1.600, 1452.720], ["met5", 2928.400, 1452.720],
-    ["met5", 1.600, 1352.720], ["met5", 2928.400, 1352.720],
-    ["met5", 1.600, 1252.720], ["met5", 2928.400, 1252.720],
-    ["met5", 1.600, 1152.720], ["met5", 2928.400, 1152.720],
-    ["met5", 1.600, 1052.720], ["met5", 2928.400, 1052.720],
-    ["met5", 1.600, 952.720], ["met5", 2928.400, 952.720],
-    ["met5", 1.600, 852.720], ["met5", 2928.400, 852.720],
-    ["met5", 1.600, 752.720], ["met5", 2928.400, 752.720],
-    ["met5", 1.600, 652.720], ["met5", 2928.400, 652.720],
-    ["met5", 1.600, 552.720], ["met5", 2928.400, 552.720],
-    ["met5", 1.600, 452.720], ["met5", 2928.400, 452.720],
-    ["met5", 1.600, 352.720], ["met5", 2928.400, 352.720],
-    ["met5", 1.600, 252.720], ["met5", 2928.400, 252.720],
-    ["met5", 1.600, 152.720], ["met5", 2928.400, 152.720],
-    ["met5", 1.600, 52.720], ["met5", 2928.400, 52.720],
+    ["met5", 1.600, 1752.720], ["met5", 2928.600, 1752.720],
+    ["met5", 1.600, 1652.720], ["met5", 2928.600, 1652.720],
+    ["met5", 1.600, 1552.720], ["met5", 2928.600, 1552.720],
+    ["met5", 1.600, 1452.720], ["met5", 2928.600, 1452.720],
+    ["met5", 1.600, 1352.720], ["met5", 2928.600, 1352.720],
+    ["met5", 1.600, 1252.720], ["met5", 2928.600, 1252.720],
+    ["met5", 1.600, 1152.720], ["met5", 2928.600, 1152.720],
+    ["met5", 1.600, 1052.720], ["met5", 2928.600, 1052.720],
+    ["met5", 1.600, 952.720], ["met5", 2928.600, 952.720],
+    ["met5", 1.600, 852.720], ["met5", 2928.600, 852.720],
+    ["met5", 1.600, 752.720], ["met5", 2928.600, 752.720],
+    ["met5", 1.600, 652.720], ["met5", 2928.600, 652.720],
+    ["met5", 1.600, 552.720], ["met5", 2928.600, 552.720],
+    ["met5", 1.600, 452.720], ["met5", 2928.600, 452.720],
+    ["met5", 1.600, 352.720], ["met5", 2928.600, 352.720],
+    ["met5", 1.600, 252.720], ["met5", 2928.600, 252.720],
+    ["met5", 1.600, 152.720], ["met5", 2928.600, 152.720],
+    ["met5", 1.600, 52.720], ["met5", 2928.600, 52.720],
 ]
