@@ -72,6 +72,9 @@ proc swap_banned {block banned} {
             [$iterm getMTerm] getName
         }] 0]
         lassign [candidate_score $name $output] old_setup old_hold old_slew
+        # A banned cell goes even where the frozen flow kept it untouched.
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         set setup_target [expr {min($old_setup, $setup_margin)}]
         set hold_target [expr {min($old_hold, $hold_margin)}]
 
@@ -107,6 +110,7 @@ proc swap_banned {block banned} {
         }
         replace_cell $name $chosen
         $inst setLocation $new_x $y
+        $inst setDoNotTouch $kept
         update_row_map $inst
         lassign [candidate_score $name $output] setup hold slew
         lappend swaps [list $name $old $chosen \
@@ -240,7 +244,8 @@ proc size_in_place {block banned target passes} {
                 dict set tried $name 1
                 set inst [$block findInst $name]
                 set master [[$inst getMaster] getName]
-                if {![string match sky130_fd_sc_hd__* $master]} {
+                # The frozen flow keeps its planned reset tree as placed.
+                if {![string match sky130_fd_sc_hd__* $master] || [$inst isDoNotTouch]} {
                     continue
                 }
                 set area [get_property [get_lib_cells sky130_fd_sc_hd__ss_100C_1v60/$master] area]
