@@ -84,9 +84,8 @@ unit               cyc.  function
 btag_hit_in (x8)   1     input register at the west pins, arrival stamp
 btag_calib (x8)    4     CAL read, corrected time
 transport          1     register between the CAL rows and the order unit
-btag_order         1+D   per-octant queues, late checks, release in time order
-btag_merge         3     odd-even merge sort of the released lanes, invalid
-                         lanes last
+btag_order         2+D   per-octant queues, late checks, release of up to
+                         eight hits in time order on lanes 0 upward
 btag_cluster       2+    history of ``W`` hits, window sums, candidate choice
 btag_cand_buf            256-slot delay buffer (CB0, CB1) addressed by output
                          cycle
@@ -102,9 +101,8 @@ earliest-arriving of its hits was sampled at the pins, or up to 3 cycles
 later when that output cycle was already taken (`Candidate buffer`_). The
 bound is therefore 96 cycles, the requirement's maximum.
 
-Nominally a hit is in the clusterer's history 15 cycles after it was
-sampled: 1 + 4 + 1 in front of the order unit, 1 + ``D`` in the order unit,
-3 in the merge network. A candidate closes at most ``S`` = 8 cycles after
+Nominally a hit reaches the clusterer 12 cycles after it was sampled:
+1 + 4 + 1 in front of the order unit and 2 + ``D`` in it. A candidate closes at most ``S`` = 8 cycles after
 its earliest hit entered the history and is written to the candidate buffer
 a few cycles later, about 30 cycles after its first hit. It is read back at
 the fixed cycle 88 and matched in the last 5 cycles. Because the read cycle
@@ -145,38 +143,66 @@ Order unit
 
 The clusterer needs its hits in time order, so that the hits of one window
 are consecutive in its history. The order unit makes that order exact across
-cycles.
+cycles and releases up to eight hits a cycle, from any octants, with up to
+four from one octant.
 
-Each octant has a queue of 16 hits. A calibrated hit is checked against the
-octant's last accepted time and against the newest time released, and is
-dropped as late if it is earlier than either (while the reference is valid).
-Otherwise it joins its queue. In each cycle the unit releases the head of
-every queue that meets all of:
+Each octant has a queue of 16 hits in arrival order. A calibrated hit that
+is earlier than the last accepted time of its octant is dropped as late when
+it arrives. Otherwise it joins its queue, and its age there counts the
+cycles since it joined (0 in its first cycle in the queue).
 
-- it has waited at least ``D`` cycles in the queue;
-- its time is no later than the second entry of every queue;
-- its time is no later than the head of every queue that has waited less
-  than ``D`` cycles.
+In each cycle the unit looks at the first five entries of every queue and
+ranks them in time order. Ties go to the lower octant, and within one octant
+to the entry nearer the head, so the ranking is a total order that keeps
+every queue's own order. An entry is eligible when it is one of the first
+four of its queue and its age is at least ``D``. The entries that come
+before the earliest entry that is not eligible are released, up to eight,
+earliest first. Equivalently, a hit is released when:
 
-The released heads are the earliest hits in the unit, and nothing later can
-overtake them: a hit that arrives afterwards with an earlier time breaks the
-contract and is dropped. Up to eight hits, one an octant, are released in a
-cycle. The merge network sorts them by time (invalid lanes last), and ties
-keep octant order. In steady traffic with one hit an octant each cycle, every
-head is released after exactly ``D`` cycles. An octant that delivers several
-hits of one kaon releases them one a cycle, and the other octants wait for
-it, so the hits of that kaon stay together in the history.
+- it is eligible;
+- no entry that stays in the unit comes before it (every entry that stays
+  is either later than it in the ranking, or deeper than the fifth of its
+  queue and so later than the fifth);
+- fewer than eight entries come before it.
 
-The clusterer may hold the release for a cycle (`Clusterer`_). The hit then
-waits longer, and the queues absorb it.
+The released hits leave in one register, in rank order on lanes 0 upward,
+with the lanes above them invalid, so no sorting follows the unit. Nothing
+that stays can overtake them, and a hit that arrives later with an earlier
+time breaks the contract and is dropped.
 
-Exact order has a cost in throughput. Once the queues back up, a cycle
-releases only the hits that come before the first octant that has a second
-hit waiting, which is about 3.2 hits for octants in random order. Traffic in
-which the octants' hits come in step, as in the sustained workload of eight
-hits every cycle, releases all eight each cycle. Random traffic of more than
-about three hits a cycle, held for longer than the 16-entry queues can
-absorb, loses hits at the queues, and ``FULL_COUNT`` counts them.
+The second check on lateness is made in a hit's second cycle in the queue
+(age 1), against the newest time released in the cycles before the hit
+joined. A hit that is earlier than that reference, while the reference is
+valid (`Input contract`_), is dropped as late. Only the head of a queue
+can be late then, because any entry ahead of it that was still waiting held
+back every release later than itself. Until it is dropped, a late hit holds
+back every release later than itself, so it delays the release by up to two
+cycles but never breaks the order.
+
+Under the input contract every hit earlier than a hit of age ``D`` has
+already joined its queue or been released, so ``D`` is the least wait that keeps the order exact.
+An entry that waits longer does no harm: it still comes out in rank order.
+In steady traffic with one hit an octant each cycle every hit leaves at age
+``D``, and a hit that waits behind an earlier one that arrived late leaves
+at most ``D`` cycles later.
+
+The clusterer may hold the release for a cycle (`Clusterer`_). No hit is
+released, the output register keeps its lanes until the clusterer takes
+them, and the queues absorb the wait. The newest released time is taken
+from the output register, which a hold leaves as it is.
+
+A queue that holds 16 hits accepts a new hit only in a cycle in which it
+releases or drops at least one. Otherwise the new hit is dropped and
+``FULL_COUNT`` counts it. The late check comes first, so a late hit is
+never counted as full. Every dropped hit adds one to its counter.
+
+The unit must pass, with no hit dropped, random traffic of 7/8 of a hit per
+octant and cycle and kaon traffic of up to four hits per octant within a
+nanosecond at six hits a cycle, both within the input contract. We expose four
+entries per octant because an octant delivers at most one hit a cycle and a
+kaon leaves at most four hits in one octant, so after a hold an octant can
+catch up four times faster than its hits arrive. Hits beyond the fourth
+entry of a queue wait for a later cycle.
 
 Clusterer
 ---------
@@ -424,7 +450,7 @@ cells at placement          1.18 mm2, 48.1% of that (target 55%)
 - CAL0 and CAL1 sit in a row along the north edge (R0, port 0 facing
   south), CAL2 and CAL3 along the south edge (MX, port 0 facing north). The
   band between them holds the hit inputs at the west pins, the calibration
-  pipelines beside their CAL ports, the order unit, the merge network and the
+  pipelines beside their CAL ports, the order unit and the
   clusterer.
 - East of the band, CB0, CB1, SL0 and SL1 form a column beside the clusterer
   that writes them, with the log memories at the south end near the bus
