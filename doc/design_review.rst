@@ -168,3 +168,97 @@ Second review
      - Held address, data, write flag and read data have no reset and change
        only when a new transfer starts.
      - ``test=resets`` (reset in each cycle of a transfer)
+
+Order unit review
+-----------------
+
+The release of up to eight hits a cycle was reviewed before its RTL was
+written, by a reviewer who had the requirements and the order unit's
+section of the specification with its neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - At a sustained eight hits a cycle the release has no headroom. Octant
+       k sends 64c + 8k every cycle and the clusterer holds in 13 separate
+       cycles; every hold leaves one more hit in every queue, and the 13th
+       drops all eight arrivals. Random lateness within ``D`` at full rate
+       loses slots the same way.
+     - high
+     - None in the unit: the clusterer takes eight hits a cycle, and a wider
+       release needs a wider clusterer. The specification states the limit
+       (Order unit, Throughput) and that the backlog drains below the full
+       rate. Open.
+     - ``test=workload`` (eight in step, no loss); ``test=sustained`` (7/8
+       random, kaons at six a cycle). Full-rate random traffic is not run.
+   * - O2
+     - The contract's extension for busy octants had no figure and its
+       16-waiting clause depended on the unit's state. An octant with
+       four-hit bursts every kaon grows its lag by 3 cycles a burst and fills
+       every queue by the fifth burst.
+     - medium
+     - Trains of consecutive arrivals are defined, the bound counts from a
+       train's first hit and never exceeds 7 cycles from the hit's own
+       arrival. The 16-hit depth is the unit's capacity, not a clause.
+     - ``case=tests/cases/order`` (trains of 5 to 7 hits);
+       ``test=sustained`` (the generator checks the bound)
+   * - O3
+     - After a gap, whether the first accepted hit loads the release
+       reference. If it does, a legal hit 2 cycles later with an earlier
+       time is dropped.
+     - medium
+     - Each accepted hit loads its octant's reference only; only a release
+       loads the newest released time, and a clear reference passes.
+     - ``case=tests/cases/gaps``
+   * - O4
+     - A newest released time read from the output register is lost once the
+       lanes go invalid, so a hit 6 cycles late passes.
+     - medium
+     - A register of its own, loaded from the highest valid lane in the cycle
+       after a release, left as it is by a hold, with the 256-cycle valid
+       bit.
+     - ``test=contract`` (hit 20 cycles behind the newest, quiet octant);
+       ``case=tests/cases/random1``
+   * - O5
+     - ``run`` low or a core reset in traffic: drain or flush, and what is
+       counted, gave three different outputs.
+     - low
+     - Flush: queues, lanes and the hits in front of the unit are dropped
+       uncounted and the references cleared; a core reset clears the same
+       state and the hold.
+     - ``test=resets`` (core reset in mid-traffic)
+   * - O6
+     - Equal times across cycles: octant 5 at T leaves alone, octant 2 at T
+       leaves later; judging ties by octant instead of history gives a
+       5-hit instead of a 6-hit candidate.
+     - medium
+     - The released stream is non-decreasing with equal times in release
+       order, and the clusterer judges seeds in history order.
+     - every model case (candidates compared with the model); no dedicated
+       case
+   * - O7
+     - The cycle in which a late head stops holding back releases was open
+       (one or two cycles).
+     - low
+     - A late head ranks as not eligible in both its cycles and is gone in
+       the third.
+     - ``test=contract``, ``case=tests/cases/random1`` (late hits)
+   * - O8
+     - A full queue cannot drop a late hit, since only a head of age 1 can be
+       late, so "or drops" never applies.
+     - low
+     - Clause removed.
+     - none needed
+   * - O9
+     - The time format points to a section on validity by age that the
+       reviewer did not have.
+     - none
+     - None: the section is in the specification.
+     - none needed

@@ -42,11 +42,13 @@ We state the contract in terms of the data, and check what can be checked.
 - Each octant stream and the track stream arrive in non-decreasing time
   order (corrected time for hits, see `Calibration`_).
 - No hit arrives more than ``D`` = 4 cycles after a hit with a later
-  corrected time. An octant that delivers a hit in every cycle extends this
-  bound for its own hits, because its waiting hits hold the later ones back.
-  The order unit holds each hit for ``D`` cycles, so within this bound every
-  hit still finds its place.
-- At most 16 hits of one octant wait in the order unit at any time.
+  corrected time. Hits of one octant that arrive in consecutive cycles form
+  a train, and for a hit in a train this bound counts from the arrival of
+  the train's first hit, because each hit of the train joins its queue
+  before the one ahead of it can leave and so holds the later hits back.
+  No hit arrives more than 7 cycles after a hit with a later corrected
+  time, counted from its own arrival. A kaon with 7 hits in one octant
+  needs 6 of these.
 - A track arrives at most 64 cycles after, and at most 16 cycles before,
   the earliest hit of its kaon.
 - Hits and tracks are only accepted while the control bit ``run`` is set.
@@ -68,7 +70,9 @@ candidate with no free output slot            dropped, ``CAND_DROP_COUNT`` + 1
 
 Each order reference has a valid bit. It is cleared by reset, by ``run``
 going low, and after 256 cycles in which the reference was not updated.
-While it is clear, the next hit (or track) is accepted and loads it. A beam
+While it is clear, the check against it passes. Each accepted hit loads its
+octant's reference and each accepted track the track reference, while only
+a release loads the newest released time (`Order unit`_). A beam
 gap of any length therefore costs no hits, and the first hit after reset has
 nothing to be compared with.
 
@@ -170,39 +174,70 @@ with the lanes above them invalid, so no sorting follows the unit. Nothing
 that stays can overtake them, and a hit that arrives later with an earlier
 time breaks the contract and is dropped.
 
+The unit keeps the newest released time in a register of its own. It is
+loaded, in the cycle after a release, from the highest valid output lane,
+and it has the valid bit of the order references (`Input contract`_). A
+hold leaves it as it is.
+
 The second check on lateness is made in a hit's second cycle in the queue
-(age 1), against the newest time released in the cycles before the hit
-joined. A hit that is earlier than that reference, while the reference is
-valid (`Input contract`_), is dropped as late. Only the head of a queue
-can be late then, because any entry ahead of it that was still waiting held
-back every release later than itself. Until it is dropped, a late hit holds
-back every release later than itself, so it delays the release by up to two
-cycles but never breaks the order.
+(age 1), against that register, which then holds the newest time released
+before the hit joined. A hit that is earlier, while the register is valid,
+is dropped as late. Only the head of a queue can be late then, because any
+entry ahead of it that was still waiting held back every release later than
+itself. A late hit takes part in the ranking in both its cycles in the
+queue, as an entry that is not eligible, and is gone in the third. It
+therefore holds back every release later than itself for two cycles, which
+costs those cycles but never breaks the order.
 
 Under the input contract every hit earlier than a hit of age ``D`` has
-already joined its queue or been released, so ``D`` is the least wait that keeps the order exact.
-An entry that waits longer does no harm: it still comes out in rank order.
-In steady traffic with one hit an octant each cycle every hit leaves at age
-``D``, and a hit that waits behind an earlier one that arrived late leaves
-at most ``D`` cycles later.
+already joined its queue or been released, so ``D`` is the least wait that
+keeps the order exact. An entry that waits longer does no harm: it still
+comes out in rank order. When the octants' hits come in time order across
+cycles, as in the in-step workload, every hit leaves at age ``D``.
+
+The released stream is non-decreasing in time. Equal times leave in rank
+order within a cycle and in release order across cycles, and the clusterer
+takes equal-time hits in the order of its history.
 
 The clusterer may hold the release for a cycle (`Clusterer`_). No hit is
 released, the output register keeps its lanes until the clusterer takes
-them, and the queues absorb the wait. The newest released time is taken
-from the output register, which a hold leaves as it is.
+them, and the queues absorb the wait.
 
 A queue that holds 16 hits accepts a new hit only in a cycle in which it
-releases or drops at least one. Otherwise the new hit is dropped and
+releases at least one. Otherwise the new hit is dropped and
 ``FULL_COUNT`` counts it. The late check comes first, so a late hit is
 never counted as full. Every dropped hit adds one to its counter.
 
-The unit must pass, with no hit dropped, random traffic of 7/8 of a hit per
-octant and cycle and kaon traffic of up to four hits per octant within a
-nanosecond at six hits a cycle, both within the input contract. We expose four
-entries per octant because an octant delivers at most one hit a cycle and a
-kaon leaves at most four hits in one octant, so after a hold an octant can
-catch up four times faster than its hits arrive. Hits beyond the fourth
-entry of a queue wait for a later cycle.
+When ``run`` goes low, the unit empties its queues and output lanes, and
+the units in front of it drop the hits they carry. These hits are not
+counted. The references are cleared at the same time, so hits that arrive
+after ``run`` is set again are checked against nothing older. A core reset
+clears the same state, the clusterer's hold included.
+
+We expose four entries per octant because an octant delivers at most one
+hit a cycle and a kaon leaves at most four hits in one octant. Hits beyond
+the fourth entry of a queue wait for a later cycle.
+
+Throughput
+~~~~~~~~~~
+
+The release takes at most eight hits a cycle, which is what the clusterer
+takes and also the most that can arrive. Below that rate a backlog drains:
+random traffic of 7/8 of a hit per octant and cycle, and kaon traffic of up
+to four hits per octant within a nanosecond at six hits a cycle, both within
+the input contract, lose no hit.
+
+At a sustained eight hits a cycle there is no headroom. A cycle that
+releases fewer than eight, because the clusterer holds or because a hit
+that is not yet eligible ranks ahead of one that is, adds a cycle of wait
+to every queue, and it is only made up in a cycle in which fewer than eight
+hits arrive. The queues take 12 such cycles (16 less ``D``). Beyond that,
+hits are dropped and ``FULL_COUNT`` counts them. The in-step workload loses
+no release slot and runs at eight hits a cycle without loss. Random traffic
+at the full rate, with lateness within ``D``, loses slots now and then and
+fills the queues in the end. The cure is a release and clusterer wider
+than eight lanes, which would widen the clusterer's insertion and
+comparisons, so we do not take it.
 
 Clusterer
 ---------
@@ -223,7 +258,8 @@ keeps these sums over its window:
 A seed is complete when a hit later than seed + ``w`` enters the history
 (nothing can join it after that, as such a hit was released in time order),
 or when it has been in the history for ``S`` = 8 cycles. Complete seeds are
-judged in time order:
+judged in history order, which is time order with equal times in release
+order:
 
 - a seed with five or more octants in its mask becomes a candidate, and
   every hit in its window is used: those hits are removed as seeds and
