@@ -9,7 +9,6 @@
     "rtl/btag_hit_in.sv",
     "rtl/btag_calib.sv",
     "rtl/btag_order.sv",
-    "rtl/btag_merge.sv",
     "rtl/btag_cluster.sv",
     "rtl/btag_cand_buf.sv",
     "rtl/btag_trk_in.sv",

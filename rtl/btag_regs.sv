@@ -21,7 +21,7 @@ module btag_regs (
     output logic [7:0]  split_margin,
     output logic [15:0] link_timeout,
 
-    input  logic [3:0]  late_count,
+    input  logic [4:0]  late_count,
     input  logic [3:0]  full_count,
     input  logic        cand_drop,
     input  logic        trk_order_drop,
@@ -145,7 +145,7 @@ module btag_regs (
     logic [16:0] cand_sum;
     logic [16:0] track_sum;
 
-    assign late_sum  = (write_hit & (index == 6'd5) ? 17'd0 : {1'b0, late_total})  + {13'd0, late_count};
+    assign late_sum  = (write_hit & (index == 6'd5) ? 17'd0 : {1'b0, late_total})  + {12'd0, late_count};
     assign full_sum  = (write_hit & (index == 6'd6) ? 17'd0 : {1'b0, full_total})  + {13'd0, full_count};
     assign cand_sum  = (write_hit & (index == 6'd7) ? 17'd0 : {1'b0, cand_total})  + {16'd0, cand_drop};
     assign track_sum = (write_hit & (index == 6'd8) ? 17'd0 : {1'b0, track_total}) + {15'd0, trk_order_drop} + {15'd0, trk_full_drop};
