@@ -45,7 +45,8 @@
       "+test=tables",
       "+test=log",
       "+test=resets",
-      "+test=contract"
+      "+test=contract",
+      "+test=sustained +case=tests/cases/dense +kaons=tests/cases/kaons"
     ]
   },
   "spec": "doc/plan.rst",

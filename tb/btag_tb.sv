@@ -353,6 +353,7 @@ module btag_tb;
   real reset_length;
   string test_name;
   string case_path;
+  string figure_name;
   bit verbose;
   int unsigned random_state = 32'h1234_5679;
 
@@ -1069,6 +1070,26 @@ module btag_tb;
       $display("FIGURE candidates_per_kcycle %0d", window_candidates * 1000 / (steady_end - steady_first));
       $display("FIGURE max_latency_cycles %0d", max_latency);
     end
+    if (figure_name != "")
+      $display("FIGURE %s %0d", figure_name, hits_in_window * 1000 / (steady_end - steady_first));
+  endtask
+
+  // SUSTAINED TRAFFIC
+  // Random traffic at 7/8 of a hit per octant and cycle, then kaon traffic,
+  // each as its own case with run low in between.
+  task automatic test_sustained();
+    string kaon_path;
+    if (!$value$plusargs("kaons=%s", kaon_path) || case_path == "") begin
+      fail("sustained needs +case and +kaons");
+      return;
+    end
+    figure_name = "random_hits_per_kcycle";
+    run_case();
+    write_register(CTRL, 32'h0);
+    core_wait(20);
+    case_path = kaon_path;
+    figure_name = "kaon_hits_per_kcycle";
+    run_case();
   endtask
 
   // TABLES
@@ -1886,6 +1907,7 @@ module btag_tb;
         else
           run_case();
       end
+      "sustained": test_sustained();
       "tables": test_tables();
       "log": test_log();
       "resets": test_resets();

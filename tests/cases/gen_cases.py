@@ -14,6 +14,7 @@ import btag_model as model
 FILES = ["config.hex", "cal.hex", "stim.hex", "expect.hex", "counts.hex"]
 SPREAD = 0.5 / 0.15024   # 0.5 ns in time units
 UNIT = 64                 # time units a cycle
+LATENESS_LIMIT = 7        # cycles from a hit's own arrival
 
 
 class CaseError(Exception):
@@ -665,6 +666,181 @@ def build_gaps(rng):
     return config, cal, stimulus, check, notes
 
 
+# SUSTAINED TRAFFIC
+
+def contract_lateness(stimulus):
+    """Worst lateness against a later-timed hit, from each hit's own arrival
+    and from the arrival of the first hit of its train."""
+    hits = []
+    for log in stimulus.octant_log:
+        train_first = None
+        previous = None
+        for cycle, time in log:
+            if previous is None or cycle != previous + 1:
+                train_first = cycle
+            hits.append((time, cycle, train_first))
+            previous = cycle
+    hits.sort()
+    own = 0
+    train = 0
+    earliest_later = None
+    position = len(hits)
+    while position > 0:
+        group_end = position
+        time = hits[position - 1][0]
+        while position > 0 and hits[position - 1][0] == time:
+            position -= 1
+        group = hits[position:group_end]
+        if earliest_later is not None:
+            for _, cycle, train_first in group:
+                own = max(own, cycle - earliest_later)
+                train = max(train, train_first - earliest_later)
+        group_first = min(cycle for _, cycle, _ in group)
+        earliest_later = group_first if earliest_later is None else min(earliest_later, group_first)
+    return own, train
+
+
+def check_contract(stimulus, notes):
+    own, train = contract_lateness(stimulus)
+    notes["lateness"] = "%d, %d from the train" % (own, train)
+    require(octant_order_kept(stimulus), "an octant's times go backwards")
+    require(train <= model.TIMING["order_wait"] and own <= LATENESS_LIMIT,
+            "a hit arrives %d cycles late, %d from its train" % (own, train))
+
+
+def octant_order_kept(stimulus):
+    for log in stimulus.octant_log:
+        times = [time for _, time in log]
+        if any(later < earlier for earlier, later in zip(times, times[1:])):
+            return False
+    return True
+
+
+def steady_tracks(stimulus, rng, first_cycle, last_cycle, origin_time, rate):
+    """Tracks in time order, each 2 to 60 cycles behind the hits of its time."""
+    previous = None
+    lag = rng.randint(2, 60)
+    for cycle in range(first_cycle, last_cycle):
+        if cycle % 400 == 0:
+            lag = min(60, max(2, lag + rng.randint(-20, 20)))
+        if rng.random() >= rate:
+            continue
+        time = origin_time + UNIT * (cycle - first_cycle - lag) + rng.randrange(UNIT)
+        if previous is not None and time < previous:
+            time = previous
+        stimulus.add_track(cycle, time, rng.getrandbits(13))
+        previous = time
+
+
+def build_dense(rng):
+    cal = random_cal(rng)
+    stimulus = Stimulus(rng, cal)
+    window = 13
+    length = 20000
+    spread = 4 * UNIT - 1
+    start = 4
+    origin_time = rng.randrange(65536)
+    previous = [None] * model.OCTANTS
+    for cycle in range(start, start + length):
+        for octant in range(model.OCTANTS):
+            if rng.random() >= 7 / 8:
+                continue
+            time = origin_time + UNIT * (cycle - start) - rng.randint(0, spread)
+            if previous[octant] is not None and time < previous[octant]:
+                time = previous[octant]
+            stimulus.add_hit(cycle, octant, time)
+            previous[octant] = time
+    steady_tracks(stimulus, rng, start, start + length, origin_time, 0.5)
+    cycles = start + length + 20
+    config = [window, 64, 16, cycles]
+    notes = {}
+
+    def check(expected, counts, nominal):
+        notes["hits a cycle"] = "%.2f" % (len(nominal["hits"]) / length)
+        check_contract(stimulus, notes)
+        require(counts == [0, 0, 0, 0], "counters %s" % counts)
+        require(len(expected) > 100, "only %d candidates" % len(expected))
+
+    return config, cal, stimulus, check, notes
+
+
+def build_kaons(rng):
+    cal = random_cal(rng)
+    stimulus = Stimulus(rng, cal)
+    window = 13
+    length = 20000
+    start = 4
+    most_hits = 24
+    max_lag = 3
+    most_lag = 5
+    rate = 1.0
+    origin_time = rng.randrange(65536)
+    busy = [start - 2] * model.OCTANTS
+    train_first = [start - 2] * model.OCTANTS
+    kaons = []
+    shifted = 0
+    time = origin_time
+    while True:
+        time += max(round(rng.expovariate(rate) * UNIT), window + 1)
+        if (time - origin_time) // UNIT + max_lag + 4 >= length:
+            break
+        octants = rng.sample(range(model.OCTANTS), rng.randint(5, 8))
+        counts = {octant: rng.randint(1, 4) for octant in octants}
+        while sum(counts.values()) > most_hits:
+            octant = rng.choice([octant for octant in octants if counts[octant] > 1])
+            counts[octant] -= 1
+        offsets = {octant: sorted(rng.randint(0, window) for _ in range(count)) for octant, count in counts.items()}
+        offsets[octants[0]][0] = 0
+
+        # An octant delivers one hit a cycle. The kaon moves later until every
+        # hit's train started within the lag bound of its nominal cycle.
+        while True:
+            placed = []
+            fits = True
+            for octant, times in offsets.items():
+                cycle = busy[octant]
+                first = train_first[octant]
+                for offset in times:
+                    nominal = start + (time + offset - origin_time) // UNIT
+                    if nominal > cycle + 1:
+                        first = nominal
+                    cycle = max(nominal, cycle + 1)
+                    if first - nominal > max_lag or cycle - nominal > most_lag:
+                        fits = False
+                    placed.append((cycle, octant, time + offset, first))
+            if fits:
+                break
+            time += UNIT
+            shifted += 1
+        kaon = Kaon(time, [(octant, hit_time) for _, octant, hit_time, _ in placed])
+        for cycle, octant, hit_time, first in placed:
+            stimulus.add_hit(cycle, octant, hit_time)
+            busy[octant] = max(busy[octant], cycle)
+            train_first[octant] = first
+            kaon.first = cycle if kaon.first is None else min(kaon.first, cycle)
+        kaons.append(kaon)
+
+    requests = []
+    for kaon in kaons:
+        if rng.random() < 0.85:
+            requests.append((kaon.time + round(rng.gauss(0, 3)), kaon.first + rng.randint(0, 60),
+                             kaon.first + 64, rng.getrandbits(13), kaon))
+    skipped = place_tracks(stimulus, requests)
+    cycles = stimulus.last_activity() + 20
+    config = [window, 64, 16, cycles]
+    notes = {"kaons": len(kaons), "moved a cycle": shifted, "tracks left out": len(skipped)}
+
+    def check(expected, counts, nominal):
+        rate = len(nominal["hits"]) / length
+        notes["hits a cycle"] = "%.2f" % rate
+        check_contract(stimulus, notes)
+        require(rate >= 6.0, "%.2f hits a cycle, not 6" % rate)
+        require(counts == [0, 0, 0, 0], "counters %s" % counts)
+        require(len(expected) > 0.9 * len(kaons), "%d candidates for %d kaons" % (len(expected), len(kaons)))
+
+    return config, cal, stimulus, check, notes
+
+
 CASES = {
     "workload": (build_workload, 11),
     "random1": (build_random1, 21),
@@ -673,6 +849,8 @@ CASES = {
     "order": (build_order, 41),
     "burst": (build_burst, 51),
     "gaps": (build_gaps, 61),
+    "dense": (build_dense, 71),
+    "kaons": (build_kaons, 81),
 }
 
 
