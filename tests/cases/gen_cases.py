@@ -45,10 +45,11 @@ class Stimulus:
         self.track_log = []
         self.last_track_cycle = -1
         self.lateness = []
+        self.channels = 256
 
     def add_hit(self, cycle, octant, time):
         require((cycle, octant) not in self.hits, "two hits in octant %d cycle %d" % (octant, cycle))
-        channel = self.rng.randrange(256)
+        channel = self.rng.randrange(self.channels)
         tot = self.rng.randrange(256)
         word = self.cal[256 * octant + channel]
         lead = (time + model.signed16(word) + ((model.signed16(word >> 16) * tot) >> 8)) & 0xFFFF
@@ -667,6 +668,9 @@ def build_gaps(rng):
 
 
 # SUSTAINED TRAFFIC
+# Few channels an octant keep the table load short in the long runs.
+SUSTAINED_CHANNELS = 8
+
 
 def contract_lateness(stimulus):
     """Worst lateness against a later-timed hit, from each hit's own arrival
@@ -735,6 +739,7 @@ def steady_tracks(stimulus, rng, first_cycle, last_cycle, origin_time, rate):
 def build_dense(rng):
     cal = random_cal(rng)
     stimulus = Stimulus(rng, cal)
+    stimulus.channels = SUSTAINED_CHANNELS
     window = 13
     length = 20000
     spread = 4 * UNIT - 1
@@ -767,6 +772,7 @@ def build_dense(rng):
 def build_kaons(rng):
     cal = random_cal(rng)
     stimulus = Stimulus(rng, cal)
+    stimulus.channels = SUSTAINED_CHANNELS
     window = 13
     length = 20000
     start = 4
