@@ -174,7 +174,10 @@ Order unit review
 
 The release of up to eight hits a cycle was reviewed before its RTL was
 written, by a reviewer who had the requirements and the order unit's
-section of the specification with its neighbours.
+section of the specification with its neighbours. To meet the clock, the
+RTL then ranks from comparisons made a cycle ahead, and a late head is
+dropped a cycle after it is found. Both changes were written into the
+specification after the review and have not been reviewed.
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +250,9 @@ section of the specification with its neighbours.
      - The cycle in which a late head stops holding back releases was open
        (one or two cycles).
      - low
-     - A late head ranks as not eligible in both its cycles and is gone in
-       the third.
+     - A late head is found at age 1 at the latest, ranks as not eligible
+       until it is dropped in the cycle after, and so holds back releases
+       for up to three cycles.
      - ``test=contract``, ``case=tests/cases/random1`` (late hits)
    * - O8
      - A full queue cannot drop a late hit, since only a head of age 1 can be

@@ -88,7 +88,7 @@ unit               cyc.  function
 btag_hit_in (x8)   1     input register at the west pins, arrival stamp
 btag_calib (x8)    4     CAL read, corrected time
 transport          1     register between the CAL rows and the order unit
-btag_order         2+D   per-octant queues, late checks, release of up to
+btag_order         3+D   per-octant queues, late checks, release of up to
                          eight hits in time order on lanes 0 upward
 btag_cluster       2+    history of ``W`` hits, window sums, candidate choice
 btag_cand_buf            256-slot delay buffer (CB0, CB1) addressed by output
@@ -105,8 +105,8 @@ earliest-arriving of its hits was sampled at the pins, or up to 3 cycles
 later when that output cycle was already taken (`Candidate buffer`_). The
 bound is therefore 96 cycles, the requirement's maximum.
 
-Nominally a hit reaches the clusterer 12 cycles after it was sampled:
-1 + 4 + 1 in front of the order unit and 2 + ``D`` in it. A candidate closes at most ``S`` = 8 cycles after
+Nominally a hit reaches the clusterer 13 cycles after it was sampled:
+1 + 4 + 1 in front of the order unit and 3 + ``D`` in it. A candidate closes at most ``S`` = 8 cycles after
 its earliest hit entered the history and is written to the candidate buffer
 a few cycles later, about 30 cycles after its first hit. It is read back at
 the fixed cycle 88 and matched in the last 5 cycles. Because the read cycle
@@ -155,39 +155,48 @@ is earlier than the last accepted time of its octant is dropped as late when
 it arrives. Otherwise it joins its queue, and its age there counts the
 cycles since it joined (0 in its first cycle in the queue).
 
-In each cycle the unit looks at the first five entries of every queue and
-ranks them in time order. Ties go to the lower octant, and within one octant
-to the entry nearer the head, so the ranking is a total order that keeps
-every queue's own order. An entry is eligible when it is one of the first
-four of its queue and its age is at least ``D``. The entries that come
-before the earliest entry that is not eligible are released, up to eight,
-earliest first. Equivalently, a hit is released when:
+In each cycle the unit compares the first five entries of every queue and
+the hits that arrive at the queues, and it ranks them in the next cycle.
+The compared entries that are still waiting then take part, and so does
+an arrived hit whose queue held five entries or fewer when it arrived. Ties
+go to the lower octant, and within one octant to the entry nearer the head,
+so the ranking is a total order that keeps every queue's own order. An entry is
+eligible when it is one of the first four of its queue and its age is at
+least ``D``. Each queue has a bound: its first entry taking part that is not
+eligible or, when entries that were not compared wait behind the ones that
+take part, its last entry taking part. A hit is released when:
 
 - it is eligible;
-- no entry that stays in the unit comes before it (every entry that stays
-  is either later than it in the ranking, or deeper than the fifth of its
-  queue and so later than the fifth);
-- fewer than eight entries come before it.
+- no bound of another queue ranks before it;
+- fewer than eight entries taking part rank before it.
 
-The released hits leave in one register, in rank order on lanes 0 upward,
-with the lanes above them invalid, so no sorting follows the unit. Nothing
-that stays can overtake them, and a hit that arrives later with an earlier
-time breaks the contract and is dropped.
+The released hits are the earliest entries in the unit, because every
+entry that does not take part waits behind a bound. Ranking from registered
+comparisons keeps the comparators out of the path from one release to the
+next.
+
+The released hits pass a pick register and then leave in the output
+register, in rank order on lanes 0 upward, with the lanes above them
+invalid, so no sorting follows the unit. Nothing that stays can overtake
+them, and a hit that arrives later with an earlier time breaks the contract
+and is dropped.
 
 The unit keeps the newest released time in a register of its own. It is
-loaded, in the cycle after a release, from the highest valid output lane,
-and it has the valid bit of the order references (`Input contract`_). A
-hold leaves it as it is.
+loaded from the highest lane of a release as the lanes enter the output
+register, and it has the valid bit of the order references
+(`Input contract`_). A hold leaves it as it is. By a hit's second cycle in
+the queue (age 1) the register holds the newest time released before the
+hit joined.
 
-The second check on lateness is made in a hit's second cycle in the queue
-(age 1), against that register, which then holds the newest time released
-before the hit joined. A hit that is earlier, while the register is valid,
-is dropped as late. Only the head of a queue can be late then, because any
-entry ahead of it that was still waiting held back every release later than
-itself. A late hit takes part in the ranking in both its cycles in the
-queue, as an entry that is not eligible, and is gone in the third. It
-therefore holds back every release later than itself for two cycles, which
-costs those cycles but never breaks the order.
+The second check on lateness compares the head of each queue with that
+register in every cycle. A head that is earlier, while the register is
+valid, is late, and it is dropped in the next cycle. Only a head can be
+late, because any entry ahead of a hit that was still waiting held back
+every release later than itself. A late hit is found once it is the head
+and has age 1. Until it is dropped, a late hit takes part in the ranking as an
+entry that is not eligible. It therefore holds back every release later
+than itself for up to three cycles, which costs those cycles but never
+breaks the order.
 
 Under the input contract every hit earlier than a hit of age ``D`` has
 already joined its queue or been released, so ``D`` is the least wait that
@@ -222,10 +231,20 @@ Throughput
 ~~~~~~~~~~
 
 The release takes at most eight hits a cycle, which is what the clusterer
-takes and also the most that can arrive. Below that rate a backlog drains:
-random traffic of 7/8 of a hit per octant and cycle, and kaon traffic of up
-to four hits per octant within a nanosecond at six hits a cycle, both within
-the input contract, lose no hit.
+takes and also the most that can arrive. Below that rate a backlog drains.
+The unit must pass, with no hit dropped, random traffic of 7/8 of a hit per
+octant and cycle, and kaon traffic of up to four hits per octant within a
+nanosecond at six hits a cycle, both within the input contract. The bench's
+sustained run (``test=sustained``) measures both:
+
+- random traffic at 7.00 hits a cycle for 20,000 cycles passes, with no hit
+  dropped and every candidate equal to the model's;
+- kaon traffic at 6.17 hits a cycle fails. The clusterer holds the release
+  in about 28% of the cycles, so about 5.5 hits a cycle leave the unit, the
+  queues fill and ``FULL_COUNT`` counts drops. A probe at 5.5 hits a cycle
+  failed the same way. Here the clusterer's history, which frees entries
+  only once their seeds are judged, is the limit rather than the release.
+  This is open.
 
 At a sustained eight hits a cycle there is no headroom. A cycle that
 releases fewer than eight, because the clusterer holds or because a hit
@@ -238,6 +257,22 @@ at the full rate, with lateness within ``D``, loses slots now and then and
 fills the queues in the end. The cure is a release and clusterer wider
 than eight lanes, which would widen the clusterer's insertion and
 comparisons, so we do not take it.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+Synthesis of the whole block at the slow corner gives 136,738 cells against
+the estimate of 90,000 (89,072 before this change). The order unit alone
+synthesizes to about 60,000 cells: its 980 comparison registers, the
+comparators behind them, the views into the queues, and the pick and lane
+registers. At
+placement in the fixed outline the cells fill 82.7% of the free core, the
+setup slack at the slow corner is -1.649 ns (total -154 ns) with estimated
+wires and ideal clocks, and a trial global route is far from closing. The
+worst paths run from the order unit's output register across about 1.3 mm
+into the clusterer, and inside the order unit from one queue's pointers to
+another's. The run record on the order unit gives the details. This is
+open.
 
 Clusterer
 ---------

@@ -17,7 +17,12 @@ run   commit        outline (um)     stage reached   WNS (ns)   TNS (ns)   hold 
 3     3b5d95c       2870 x 1836      final           -0.484     -0.485     0.000     0      0             4,059,901
 4     3b5d95c       3000 x 1836      global route    -0.870     n/a        n/a       n/a    congested     n/a
 5     2d5aec7       2930 x 1836      final           +0.078     0.000      0.000     0      0             4,051,426
+6     3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
+
+(**) Run 6 placed the netlist of the full-rate order unit (136,738 cells)
+with three threads; its overflow is that of a trial global route in the
+placement report, in tracks.
 
 (*) The flow scripts of 3b5d95c before its outline change, on the RTL of
 fa4ae2a. Run 1 used ideal clocks and estimated wires; hold was not yet repaired. In
@@ -26,3 +31,4 @@ no endpoint misses.
 
 - ``outline.rst``: runs 1 to 5, the outline and the column order.
 - ``w_sizing.rst``: the choice of W from trial synthesis.
+- ``order_unit.rst``: run 6, the order unit at full rate (136,738 cells).
