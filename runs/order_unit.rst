@@ -68,7 +68,10 @@ the estimate. We stopped at placement.
 Bench
 -----
 
-All runs of the bench pass in Verilator except the new sustained run. Its
+``signoff run --only lock,design,bench`` at commit 4b6e778 passes every
+run of the bench except the new sustained run, with 27.9 s of simulation
+for all runs. The four-state reset simulation (``make four_state``) passes
+on the RTL, with no control output unknown after reset. Its
 random phase passes at 7.00 hits a cycle. Its kaon phase, at 6.17 hits a
 cycle, overflows the order queues. A count of the clusterer's hold in a
 local build showed the release held in 5,311 of 18,655 cycles (28%) with
@@ -92,6 +95,6 @@ Open and not run
   route does not close. Fewer exposed entries, W = 24 or a larger outline
   are the choices we see, none tried.
 - Not run on the new RTL: routing, equivalence, the netlist simulation,
-  coverage, mutants and the four-state and scan simulations.
+  coverage, mutants and the scan shift simulation.
 - The ranking from comparisons made a cycle ahead, and the later late drop,
   came after the review and were not reviewed.
