@@ -94,7 +94,18 @@ Open and not run
 - Layout at this size: placement misses setup by 1.649 ns and the trial
   route does not close. Fewer exposed entries, W = 24 or a larger outline
   are the choices we see, none tried.
-- Not run on the new RTL: routing, equivalence, the netlist simulation,
-  coverage, mutants and the scan shift simulation.
+- Coverage and mutants cannot run while the sustained run fails. In a
+  copy of the project with the random case alone in place of the
+  sustained run, coverage reached 99.2% of lines and 98.2% of branches
+  with no order unit line missed, and the mutant check caught 24 of 30
+  general mutants (26 needed) and 18 of 20 control mutants. Two survivors
+  are in the order unit. An age bit stuck at 0 only delays releases by a
+  cycle, which no run sees, because the candidate buffer reads at a fixed
+  cycle and the cases are built to give the same candidates under such
+  shifts. The head pointer without its reset is set again by ``run`` low in
+  the cycle after the reset, before any hit is taken, which we reasoned
+  but did not prove.
+- Not run on the new RTL: routing, equivalence, the netlist simulation and
+  the scan shift simulation.
 - The ranking from comparisons made a cycle ahead, and the later late drop,
   came after the review and were not reviewed.
