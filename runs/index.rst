@@ -26,6 +26,7 @@ run   commit        outline (um)     stage reached   WNS (ns)   TNS (ns)   hold 
 12    4720c43       2904 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
 13    1b20f33 (+)   2930 x 1836      final           +0.116     0.000      +0.057    0      0             4,058,393
 ECO   41bdf6b       2930 x 1836      ECO on run 5    -0.205     -2.174     +0.028    0      n/a           4,048,471
+O1    3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -33,6 +34,11 @@ buffered every port before the design repair, and ran with four threads, so
 their figures are not directly comparable with those of runs 1 to 5. Their
 area is the design area after global routing, or after the clock tree
 where global routing stopped (run 6); those of runs 7, 11 and 12 were not kept.
+
+(**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
+with three threads; its overflow is that of a trial global route in the
+placement report, in tracks. That order unit was not taken into the frozen
+RTL.
 
 (*) The flow scripts of 3b5d95c before its outline change, on the RTL of
 fa4ae2a. Run 1 used ideal clocks and estimated wires; hold was not yet repaired. In
@@ -60,3 +66,5 @@ drive 16, 266 dlygate4sd1_1 and no mux4, which the kit update bans (run 5:
 - ``late_candidate.rst``: the late candidate without its track, and the
   surviving mutants (bench runs).
 - ``eco.rst``: the kit-update ECO on run 5.
+- ``order_unit.rst``: run O1, the order unit at full rate (136,738 cells),
+  and the sustained bench run on the frozen RTL.
