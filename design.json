@@ -37,8 +37,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=tests/cases/workload",
-      "+test=random +case=tests/cases/random1",
-      "+test=random +case=tests/cases/random2",
+      "+test=random +case=tests/cases/random1 +next=tests/cases/random2",
       "+test=random +case=tests/cases/split",
       "+test=random +case=tests/cases/order",
       "+test=random +case=tests/cases/burst",
@@ -47,7 +46,8 @@
       "+test=log",
       "+test=resets",
       "+test=contract",
-      "+test=late"
+      "+test=late",
+      "+test=sustained +case=tests/cases/dense +kaons=tests/cases/kaons"
     ]
   },
   "spec": "doc/plan.rst",

@@ -354,6 +354,7 @@ module btag_tb;
   string test_name;
   string case_path;
   string figure_name;
+  string next_path;
   bit verbose;
   int unsigned random_state = 32'h1234_5679;
 
@@ -1075,6 +1076,20 @@ module btag_tb;
       $display("FIGURE %s %0d", figure_name, hits_in_window * 1000 / (steady_end - steady_first));
   endtask
 
+  // A second case in one run starts with run low, which empties the order
+  // unit, history and track window. The counters are cleared by a write, so
+  // that each case is judged on its own counts.
+  task automatic next_case(string path);
+    write_register(CTRL, 32'h0);
+    core_wait(20);
+    write_register(LATE_COUNT, 32'h0);
+    write_register(FULL_COUNT, 32'h0);
+    write_register(CAND_DROP_COUNT, 32'h0);
+    write_register(TRACK_DROP_COUNT, 32'h0);
+    case_path = path;
+    run_case();
+  endtask
+
   // SUSTAINED TRAFFIC
   // Random traffic at 7/8 of a hit per octant and cycle, then kaon traffic,
   // each as its own case with run low in between.
@@ -1086,11 +1101,8 @@ module btag_tb;
     end
     figure_name = "random_hits_per_kcycle";
     run_case();
-    write_register(CTRL, 32'h0);
-    core_wait(20);
-    case_path = kaon_path;
     figure_name = "kaon_hits_per_kcycle";
-    run_case();
+    next_case(kaon_path);
   endtask
 
   // TABLES
@@ -2001,8 +2013,11 @@ module btag_tb;
       "workload", "random": begin
         if (case_path == "")
           fail("no +case given");
-        else
+        else begin
           run_case();
+          if (test_name == "random" && $value$plusargs("next=%s", next_path))
+            next_case(next_path);
+        end
       end
       "sustained": test_sustained();
       "tables": test_tables();
