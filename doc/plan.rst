@@ -182,6 +182,20 @@ hits every cycle, releases all eight each cycle. Random traffic of more than
 about three hits a cycle, held for longer than the 16-entry queues can
 absorb, loses hits at the queues, and ``FULL_COUNT`` counts them.
 
+The requirement is eight hits a cycle. The frozen unit falls short of it on
+random traffic, where it releases about 3.2 hits a cycle once the queues
+back up. We designed and reviewed a release of the eight earliest eligible
+hits from the first four entries of every queue (rows O1 to O9 of the review
+table). It was not taken into the frozen RTL, because the block then
+synthesized to 136,738 cells at ``W`` = 32 against the estimate of 90,000
+(about 60,000 in the order unit alone), and at placement it filled 82.7% of
+the free core, missed setup by 1.649 ns and overflowed a trial global route
+by 172,441 tracks (run O1). The reference model implements the full-rate
+release. The bench's other model cases give the same candidates under either
+release, and its sustained run (random traffic at 7/8 of a hit per octant and
+cycle, then kaon traffic at about six hits a cycle) shows the shortfall. This
+is open.
+
 Clusterer
 ---------
 
