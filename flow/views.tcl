@@ -4,9 +4,12 @@
 set view $::env(VIEW)
 set corners [expr {$view eq "abstract" ? "typical" : $view}]
 source [file dirname [info script]]/load.tcl
-set views_dir $build_dir/views
+# The ECO's views come from its own database and the release's rules.
+set views_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
+set database [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/final/btag.odb"}]
+set rules_dir [expr {[info exists ::env(VIEW_RULES_DIR)] ? $::env(VIEW_RULES_DIR) : "$::env(PDK_ROOT)/sky130A/libs.tech/openlane"}]
 file mkdir $views_dir
-read_db $build_dir/final/btag.odb
+read_db $database
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 if {$view eq "abstract"} {
@@ -18,10 +21,9 @@ if {$view eq "abstract"} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
     write_sdc -map_hpins $views_dir/btag.sdc
-    file copy -force $build_dir/final/btag.v $views_dir/btag.v
+    file copy -force [file rootname $database].v $views_dir/btag.v
 } else {
     # PARASITICS
-    set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
     set rules [dict get {slow max typical nom fast min} $view]
     set library [dict get $corner_library $view]
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
