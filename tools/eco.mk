@@ -108,3 +108,26 @@ rules_sample: $(RELEASE_FILES) scripts/rules_sample.tcl tests/cases/rc_sample.de
 		$(LAYPNR) -exit scripts/rules_sample.tcl > $(ECO_DIR)/rules_sample.log 2>&1 \
 		|| (grep -E '^rules_sample|rror' $(ECO_DIR)/rules_sample.log; exit 1)
 	grep '^rules_sample' $(ECO_DIR)/rules_sample.log
+
+# HAND-OFF VIEWS
+# The frozen design's views, written from the ECO's database, with each
+# corner's parasitics extracted by the release's rules.
+ECO_VIEW_DIR := $(ECO_DIR)/views
+ECO_VIEW_FILES := $(ECO_VIEW_DIR)/btag.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/btag_$(VIEW_LIBRARY_$(corner)).lib)
+
+define eco_view
+	mkdir -p $(ECO_VIEW_DIR)
+	$(LAYOUT_ENV) SDC_FILE=constraints/func.sdc VIEW=$(1) VIEW_DB=$(ECO_DIR)/final/btag.odb \
+		VIEW_DIR=$(ECO_VIEW_DIR) VIEW_RULES_DIR=$(RELEASE_DIR) \
+		$(LAYPNR) -exit flow/views.tcl > $(ECO_VIEW_DIR)/$(1).log 2>&1 \
+		|| (tail -40 $(ECO_VIEW_DIR)/$(1).log; exit 1)
+endef
+
+.PHONY: eco_views
+eco_views: $(ECO_VIEW_FILES)
+
+$(ECO_VIEW_DIR)/btag.lef: $(ECO_DIR)/final/btag.odb flow/views.tcl constraints/func.sdc constraints/btag_common.sdc
+	$(call eco_view,abstract)
+
+$(ECO_VIEW_DIR)/btag_%.lib: $(ECO_VIEW_DIR)/btag.lef $(RELEASE_FILES)
+	$(call eco_view,$(VIEW_CORNER_$*))
