@@ -6,10 +6,43 @@ Liberty views, netlist, SPEF and SDC. These notes give what the chip needs to
 place, feed and time it. Ports and registers are in the interface
 description.
 
+Views
+-----
+
+``make views`` writes the frozen design's views into ``build/btag/views``,
+and ``make eco_views`` the kit-update ECO's into ``build/btag/eco/views``.
+The GDS is ``build/btag/final/btag.gds`` and ``build/btag/eco/final/btag.gds``.
+
+==============================  ==============================================
+file                            content
+==============================  ==============================================
+``btag.lef``                    abstract: outline, pins, and every routing
+                                layer that the block uses closed over the die
+``btag_ss_100C_1v60.lib``       timing model at the slow corner
+``btag_tt_025C_1v80.lib``       timing model at the typical corner
+``btag_ff_n40C_1v95.lib``       timing model at the fast corner
+``btag_*.spef``                 parasitics of each corner
+``btag.v``                      routed netlist, with scan and repair cells
+``btag.sdc``                    operating constraints, written out with plain
+                                numbers and no file sourced
+==============================  ==============================================
+
+Each timing model is written in a session of its own, from the constraints
+without their driving cells, so that the clock port's driver is not counted
+into every arc. The ECO's parasitics come from the kit release's extraction
+rules, with 12% more capacitance on met1 to met4.
+
+The SRAM macros have a typical Liberty view only. Every path through a
+memory is timed with that view at all three corners, so those arcs in the
+slow and fast models are estimates.
+
 Placement and pins
 ------------------
 
-The data flow runs west to east, and the pins follow it:
+The block is 2,930.2 x 1,836 um. Its origin is the lower left corner, and
+the core sits 2.76 um inside the west and east edges and 2.72 um inside the
+south and north edges. The data flow runs west to east, and the pins
+follow it:
 
 ========  ===================================================================
 edge      pins
@@ -21,15 +54,19 @@ south     ``core_clk`` and ``core_rst_n`` at the middle, the AHB-Lite bus,
           ``scan_in``, ``scan_out``
 ========  ===================================================================
 
-Signals use met1 to met4 inside the block. The chip may route over it on
-met5 only where the power grid leaves room, and should not.
+Pins are on met3 (west and east) and met2 (south). Signals use met1 to
+met4 inside the block, and met4 and met5 carry its power grid. The chip
+should not route over the block.
 
 Timing budgets
 --------------
 
-The budgets are the specification's. They count from the mean clock arrival
-at the block's registers, so the chip's clock tree must deliver ``core_clk``
-and ``fab_clk`` with the insertion delay given in the block's Liberty view.
+The budgets are the specification's. The block's own analysis measures them
+from the mean clock arrival at the registers behind each port, so the
+chip's clock tree must deliver ``core_clk`` and ``fab_clk`` with the
+insertion delay that the block's Liberty view gives. The block's core_clk
+tree is deep (about 8 ns at the slow corner), and the chip balances its
+own registers against that latency.
 
 ==============  ==========  ===========  ===========================================
 ports           clock       budget       neighbour
@@ -61,6 +98,8 @@ After ``core_rst_n`` the block ignores hits and tracks until software sets
 Power
 -----
 
+The power grid and its feed points are those of the specification (Power).
+
 The supplies are VPWR and VGND; the SRAMs' vccd1 and vssd1 join them inside
 the block. Horizontal met5 straps cross the whole block, and the chip must
 feed every one of them at both ends, on the west and east edges. The block's
@@ -76,3 +115,26 @@ Full scan with nine chains: ``scan_in[7:0]`` and ``scan_out[7:0]`` on
 ``core_clk``, ``scan_in[8]`` and ``scan_out[8]`` on ``fab_clk``. In shift
 mode ``scan_en`` and ``test_mode`` are high. ``test_mode`` also bypasses the
 core reset synchronizer, so that the tester controls ``core_rst_n`` directly.
+
+Scan chains and their lengths:
+
+=========  =========  =============
+chain      clock      flip-flops
+=========  =========  =============
+0 to 7     core_clk   2,069 or 2,070
+8          fab_clk    228
+=========  =========  =============
+
+In operation ``scan_en`` and ``test_mode`` must be held low. Both are
+static: they are not timed against either clock in operation.
+
+Kit-update ECO
+--------------
+
+The ECO applies the kit release to the frozen layout: it removes every cell
+that the release bans (every _16 drive, every mux4 and dlygate4sd1_1) and
+repairs timing under 12% more capacitance on met1 to met4. It resizes,
+swaps and adds cells in place and reroutes only the nets that changed. The
+outline, pins, memories, power grid and scan chains are unchanged, and the
+register names are kept, so the chip's constraints and scan patterns apply
+to both. Only the ECO's views should be used with the new kit.

@@ -11,9 +11,9 @@ overlap. The block is one flat level, ``btag``, on sky130hd at 104 MHz, with
 twelve SRAM macros. Its ports and registers are in the interface
 description, and the review of this plan is in the design review table.
 
-The RTL is frozen at commit b3ac4fa, after the first whole sign-off run
-found no fault in it that needs an RTL change; later changes to it go
-through an ECO.
+The RTL is frozen at commit 4725eae. The first freeze (b3ac4fa) was
+reopened once, for the matcher's load check (Track buffer and matcher);
+every later change goes through an ECO.
 
 We keep one sizing parameter, ``W``: the number of hits in the clusterer's
 history and the number of tracks in the matcher's window. It was chosen from
@@ -496,10 +496,10 @@ item                        size
 ==========================  ============================================
 CAL (512x32)                683.1 x 416.5 um, four
 TB, CB, SL (256x32)         479.8 x 397.5 um, eight
-buffer column height        4 x 397.5 + 183.4 um of channels = 1,773.4 um
-die                         2,930.2 x 1,778.88 um (5.21 mm2, 1.65:1)
-core less memories, halos   2.29 mm2
-cells at placement          1.19 mm2, 51.8% of that (target 55%)
+buffer column height        4 x 397.5 + 240.6 um of channels = 1,830.6 um
+die                         2,930.2 x 1,836 um (5.38 mm2, 1.60:1)
+core less memories, halos   2.46 mm2
+cells at placement          1.19 mm2, 48.6% of that (target 55%)
 ==========================  ============================================
 
 - CAL0 and CAL1 sit in a row along the north edge (R0, port 0 facing
@@ -539,7 +539,7 @@ capture registers (8.2 um). The minimum is therefore:
 A buffer column stacks R0, MX, R0, MX from the south, so its channels carry
 one write port, two read ports, two write ports, two read ports and one
 write port. With 42, 68 and 84 connected pins these need 24.0, 30.2 and
-27.2 um, 135.6 um in all. The 183.4 um that the four macros leave in the
+27.2 um, 135.6 um in all. The 240.6 um that the four macros leave in the
 core go to the channels in proportion to their need, and the tops then
 step to the 6.9 um grid. Both columns take the larger need of each channel,
 so that their channels line up. The floorplan check holds every channel to
@@ -574,8 +574,13 @@ width remain at 1.6:1 for eight buffer memories and the matcher.
   which carry their control pins and their captured port 1 data into the
   band (runs 11 and 12).
 
-The outline is therefore 2,930.2 x 1,778.88 um, at 51.8%. The miss of 55%
-and of the die-area goal is listed as open.
+Run 9's outline of 2,930.2 x 1,778.88 um (51.8%) routed with the first
+clock tree, but with the planned clock and reset trees of the Clock tree
+and Reset distribution sections its global routing overflowed at the west
+side of the matcher strip (run 14a). The outline is therefore 2,930.2 x
+1,836 um, at 48.6% (run 14), where the same trees route. The buffer
+columns keep the channel rule above and spread the extra height over their
+channels. The miss of 55% and of the die-area goal is listed as open.
 
 Power
 -----
