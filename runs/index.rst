@@ -25,6 +25,9 @@ run   commit        outline (um)     stage reached   WNS (ns)   TNS (ns)   hold 
 11    b37784c       2847 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
 12    4720c43       2904 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
 13    1b20f33 (+)   2930 x 1836      final           +0.116     0.000      +0.057    0      0             4,058,393
+14a   c6c2be6       2930 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
+14c   (++)          2930 x 1836      global route    n/a        n/a        n/a       n/a    congested     n/a
+14    af9c9af       2930 x 1836      final           -0.055     n/a        0.000     0      0             4,085,394
 ECO   41bdf6b       2930 x 1836      ECO on run 5    -0.205     -2.174     +0.028    0      n/a           4,048,471
 O1    3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
@@ -62,6 +65,14 @@ drive 16, 266 dlygate4sd1_1 and no mux4, which the kit update bans (run 5:
 - ``antenna.rst``: run 13, why the router's antenna check and sign-off's
   disagreed.
 - ``npc.rst``: run 13, the cause of the npc.2 markers.
+(++) The floorplan script of run 13 on the flow of c6c2be6, tried and not
+committed. Runs 14a, 14c and 14 ran from the RTL of 4725eae (89,185 cells)
+with eight threads in every stage and the router. Run 14's WNS and hold
+are the router's last repair round; sign-off's figures are in
+``closure.rst``.
+
+- ``closure.rst``: runs 14a, 14c and 14, the combined closure layout and
+  its whole sign-off run.
 - ``w_sizing.rst``: the choice of W from trial synthesis.
 - ``late_candidate.rst``: the late candidate without its track, and the
   surviving mutants (bench runs).
