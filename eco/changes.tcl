@@ -288,3 +288,73 @@ proc size_in_place {block banned target passes} {
     }
     return $resized
 }
+
+# REPAIR GUARD
+# The slew repair cuts long nets with chains of small buffers and sizes
+# their drivers down, with no regard to slack. On the frozen layout that
+# made the track input and clock-gate enable paths up to 0.56 ns slower.
+# Where an endpoint now misses and ends below its slack before the ECO, the
+# repair's buffers on its worst path are taken out again and its cells get
+# back their earlier size, and the net keeps its slew miss instead.
+proc instance_masters {block} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc guard_repair {block reference masters tolerance} {
+    set removed 0
+    set restored 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set worse 0
+        set buffers {}
+        set changed 0
+        foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 \
+            -endpoint_path_count 1 -slack_max 0] {
+            set endpoint [get_full_name [get_property $path endpoint]]
+            set before 1e9
+            if {[dict exists $reference $endpoint]} {
+                set before [dict get $reference $endpoint]
+            }
+            if {[get_property $path slack] >= $before - $tolerance} {
+                continue
+            }
+            incr worse
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[catch {get_cells -of_objects $pin} cells] || $cells eq ""} {
+                    continue
+                }
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set name [get_full_name $cells]
+                set master [[[$block findInst $name] getMaster] getName]
+                if {![dict exists $masters $name]} {
+                    if {[string match *buf* $master]} {
+                        lappend buffers $name
+                    }
+                } elseif {[dict get $masters $name] ne $master} {
+                    replace_cell $name [dict get $masters $name]
+                    incr restored
+                    incr changed
+                }
+            }
+        }
+        set buffers [lsort -unique $buffers]
+        # An empty list would take out every buffer, the clock tree too.
+        if {[llength $buffers] > 0} {
+            remove_buffers {*}$buffers
+            incr removed [llength $buffers]
+            incr changed [llength $buffers]
+        }
+        puts "eco: guard pass $pass, $worse endpoints below their slack before the ECO, [llength $buffers] buffers removed"
+        if {$changed == 0} {
+            break
+        }
+    }
+    puts "eco: guard removed $removed repair buffers and restored $restored cells"
+    return $worse
+}

@@ -23,6 +23,14 @@ file mkdir $round_dir
 set block [ord::get_db_block]
 release_report $round_dir/start.txt
 
+# REFERENCE SLACKS
+# The first round reads the frozen layout, so its slacks are those before
+# the ECO, which every later repair is held to.
+if {$round eq "round1"} {
+    write_endpoint_slacks $eco_dir/reference_slacks.txt 0.3
+}
+set reference [read_endpoint_slacks $eco_dir/reference_slacks.txt]
+
 # FILL
 # Fill gives way to the new and larger cells and is placed again at the end.
 remove_fillers
@@ -47,7 +55,9 @@ if {$round eq "round1"} {
 # repair takes apart is routed again whole and detours far round the
 # crowded clusterer. For the same reason the router is given no incremental
 # global route, which would take the wires off every changed net.
+set masters [instance_masters $block]
 repair_design
+guard_repair $block $reference $masters 0.005
 build_row_map $block
 size_in_place $block $release_banned 0.05 3
 if {[info commands hook_hold_repair] ne ""} {
@@ -60,13 +70,11 @@ detailed_placement
 check_placement
 
 # ROUTING
-set_thread_count 8
 detailed_route \
     -output_drc $round_dir/drc.rpt \
     -bottom_routing_layer met1 \
     -top_routing_layer met4 \
     -verbose 1
-set_thread_count $::env(THREADS)
 run_hook route_checks
 
 # FILL AGAIN
@@ -78,9 +86,7 @@ if {$round eq "final"} {
 }
 
 # CHECKS
-set_thread_count 8
 detailed_route -check_only -output_drc $round_dir/drc.rpt
-set_thread_count $::env(THREADS)
 set channel [open $round_dir/drc.rpt r]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel

@@ -32,3 +32,35 @@ proc release_report {report} {
     }
     return $figures
 }
+
+# ENDPOINT SLACKS
+# Setup and recovery slack at the slow corner of every endpoint under the
+# limit, by endpoint name.
+proc endpoint_slacks {limit} {
+    set slacks [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max $limit] {
+        dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    return $slacks
+}
+
+proc write_endpoint_slacks {file limit} {
+    set channel [open $file w]
+    dict for {endpoint slack} [endpoint_slacks $limit] {
+        puts $channel "$endpoint $slack"
+    }
+    close $channel
+}
+
+proc read_endpoint_slacks {file} {
+    set slacks [dict create]
+    set channel [open $file r]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] == 2} {
+            dict set slacks {*}$line
+        }
+    }
+    close $channel
+    return $slacks
+}
