@@ -66,5 +66,7 @@ drive 16, 266 dlygate4sd1_1 and no mux4, which the kit update bans (run 5:
 - ``late_candidate.rst``: the late candidate without its track, and the
   surviving mutants (bench runs).
 - ``eco.rst``: the kit-update ECO on run 5.
+- ``eco_guard.rst``: the ECO on run 14, where the design repair slowed
+  failing paths, and the guard that takes it back there.
 - ``order_unit.rst``: run O1, the order unit at full rate (136,738 cells),
   and the sustained bench run on the frozen RTL.
