@@ -54,7 +54,59 @@ project's check, against the specification's 0.5 ns.
 Sign-off
 --------
 
-SIGNOFF_TABLE
+The whole sign-off ran on run 14 at commit ee6936b (``signoff run
+signoff/btag.toml --record``, 44 minutes on eight cores). Its verdict was
+SIGNOFF FAIL only because three pending rows had nothing left under them:
+npc.2 (the kit's DRC deck found no marker), the port skew and the record.
+They were removed after the run. The rest:
+
+=========================================  ======  ==============================================
+check                                      result  figure or first failing item
+=========================================  ======  ==============================================
+lock, design, size, structure              pass    89,185 cells
+bench                                      open    15 of 16: the sustained run fails on the
+                                                   frozen order unit (``order_unit.rst``)
+coverage, mutants                          open    cannot run while a bench run fails
+gatesim                                    open    22 of 24: every run but the sustained one
+                                                   passes on both netlists
+equiv, rtl, crossings                      pass    6, 7 and 8 items
+placement, macros, grid, routing           pass    0 router violations
+antenna                                    pass    no net over the ratio
+power, ir                                  pass    222 mW; static drop 0.81% (14.6 mV)
+drc, lvs                                   pass    kit deck clean, 11 of 11 LVS items
+parasitics, corners, sdc, constrained,     pass
+exceptions
+clocks                                     pass    latency 8.45 ns, skew 0.71 ns, port skew
+                                                   0.40 ns, clock-pin slew 135 ps (slow)
+slack                                      open    recovery -27 ps (1 of 2,106), setup -0.56 ps
+                                                   (1 of 42,548); hold +0.085 ns at the fast
+                                                   corner
+electrical                                 open    167 pins over 0.5 ns of slew and 1 over its
+                                                   capacitance at the slow corner
+goals                                      open    die area 5,379,847 um2 against 5,065,000
+=========================================  ======  ==============================================
+
+The worst slew pins::
+
+    u_status.u_sl1.u_macro/din0[17]         0.500000    2.017564   -1.517564 (VIOLATED)
+    rebuffer66201/A                         0.500000    1.968148   -1.468148 (VIOLATED)
+    hold120868/X                            0.500000    1.964876   -1.464876 (VIOLATED)
+
+The project's own checks (``make checks``) on run 14: the clock-tree check
+fails on skew at the slow corner in both modes (0.900 ns over the 0.5 ns
+bound, measured over every register and memory clock pin), and passes at
+the typical (0.487 ns) and fast (0.324 ns) corners, where every one of the
+16,807 clock pins is reached. The constraints set no clock-path slew
+limit, so that check reads none (sign-off's clocks check read 135 ps at the
+clock pins). The rest pass on run 14 (``make -k checks``):
+
+- scan shift: 9 chains, 4,140 shift cycles, every bit right at its output;
+- four-state reset simulation, RTL and routed netlist: no control output
+  unknown after reset;
+- outline and power grid targets met; floorplan and scan targets met but
+  utilization (48.6%, listed);
+- banned cells in the frozen layout: 421 drive-16, 212 dlygate4sd1_1, no
+  mux4, which the ECO removes.
 
 Not done
 --------
