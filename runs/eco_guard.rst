@@ -96,3 +96,12 @@ Open and unchecked
   antenna and IR figures are not known. The endpoint comparison is a
   scratch query, not a project check, and was not seen to fail on a bad
   input.
+
+The ECO was run again in the main build folder with eight threads, from
+the committed scripts (commit 976153f), and gave the same figures in every
+row of the last column. Its whole sign-off follows.
+
+Sign-off of btag_eco
+--------------------
+
+ECO_SIGNOFF

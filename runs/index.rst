@@ -29,6 +29,7 @@ run   commit        outline (um)     stage reached   WNS (ns)   TNS (ns)   hold 
 14c   (++)          2930 x 1836      global route    n/a        n/a        n/a       n/a    congested     n/a
 14    af9c9af       2930 x 1836      final           -0.055     n/a        0.000     0      0             4,085,394
 ECO   41bdf6b       2930 x 1836      ECO on run 5    -0.205     -2.174     +0.028    0      n/a           4,048,471
+ECO2  204daf8       2930 x 1836      ECO on run 14   -0.184     -0.546     +0.063    0      n/a           n/a
 O1    3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
