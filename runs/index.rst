@@ -66,6 +66,7 @@ drive 16, 266 dlygate4sd1_1 and no mux4, which the kit update bans (run 5:
 - ``antenna.rst``: run 13, why the router's antenna check and sign-off's
   disagreed.
 - ``npc.rst``: run 13, the cause of the npc.2 markers.
+
 (++) The floorplan script of run 13 on the flow of c6c2be6, tried and not
 committed. Runs 14a, 14c and 14 ran from the RTL of 4725eae (89,185 cells)
 with eight threads in every stage and the router. Run 14's WNS and hold
