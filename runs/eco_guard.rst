@@ -104,4 +104,23 @@ row of the last column. Its whole sign-off follows.
 Sign-off of btag_eco
 --------------------
 
-ECO_SIGNOFF
+The whole sign-off of btag_eco ran on this layout at commit 976153f (44
+minutes on eight cores). It passed lock, design, size, structure, frozen
+(8 of 8: function, ports, pins, pin order, outline, clock trees, met5 and
+via4), equiv, rtl, crossings, placement, macros, grid, routing, antenna,
+power (224 mW), ir, drc (the kit deck is clean), lvs (11 of 11),
+parasitics, corners (with the release's rules), sdc, constrained,
+exceptions and clocks. Open, each with its row in ``signoff/pending``:
+
+- slack: recovery -0.181 ns (3 of 2,106 endpoints, through the planned
+  reset tree), setup -0.124 ns (2 of 42,548, into ``u_cluster.hold``);
+  hold +0.063 ns at the fast corner;
+- electrical: 48 pins over 0.5 ns of slew at the slow corner, worst
+  ``antload119/A`` and ``clkbuf_2_0_0__000830_/A`` at 0.748 ns;
+- bench, coverage, mutants and gatesim: the sustained run fails on the
+  frozen order unit, as for btag;
+- goals: the frozen outline's die area.
+
+The record check failed, since the run had not been given ``--record``
+and ``runs/signoff.csv`` had no row for btag_eco; it was run again whole
+with ``--record``.
