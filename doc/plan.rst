@@ -642,18 +642,19 @@ new master at any place, the banned swaps included) or moved (the same
 master at a new place or orientation).
 
 ================================================  ===========
-run 5 (frozen layout)                             instances
+run 14 (frozen layout)                            instances
 ================================================  ===========
-placed                                            305,188
-fill, decap and tap                               170,512
-counted                                           134,676
-budget, 4% of the counted instances               5,387
-banned instances (460 drive-16, 140 dlygate)      600
-left for repair and legalization                  4,787
+placed                                            312,927
+fill, decap and tap                               171,844
+counted                                           141,083
+budget, 4% of the counted instances               5,643
+banned instances (421 drive-16, 212 dlygate)      633
+left for repair and legalization                  5,010
 ================================================  ===========
 
-The budget follows the frozen design that sign-off accepts, so it is
-derived again from that database's own count.
+The budget follows the frozen design, so it is derived again from each
+frozen database's own count. On run 5 it was 5,387 of 134,676. The ECO on
+run 14 changed 2,087 instances (1.48%).
 
 ECO flow
 ~~~~~~~~
@@ -666,7 +667,9 @@ functions) that keeps the setup slack it had, up to 50 ps, keeps hold met at
 the fast corner, holds the slew of its net under 0.45 ns and fits where the
 banned cell stands. Slew and capacitance are then repaired by the usual
 repair, setup by sizing cells in place and hold only where it misses, all
-with the banned cells barred. Two rounds run, each on parasitics that
+with the banned cells barred. Where the slew repair makes a failing path
+worse than it was on the frozen layout, it is taken back on that path.
+Two rounds run, each on parasitics that
 OpenRCX extracts from the round before, as sign-off does, and each routes
 only what changed.
 
