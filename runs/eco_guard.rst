@@ -122,5 +122,9 @@ exceptions and clocks. Open, each with its row in ``signoff/pending``:
 - goals: the frozen outline's die area.
 
 The record check failed, since the run had not been given ``--record``
-and ``runs/signoff.csv`` had no row for btag_eco; it was run again whole
-with ``--record``.
+and ``runs/signoff.csv`` had no row for btag_eco. It was run again whole
+with ``--record`` at commit e5e00a3, which differs from 976153f in
+documents only. That run gave the same results and read SIGNOFF OPEN: 23
+checks passed, the record check wrote the 18 figures of btag_eco to
+``runs/signoff.csv``, and bench, coverage, mutants, gatesim, slack,
+electrical and goals stay open with the rows above.
