@@ -1,6 +1,7 @@
 # EQUIVALENT CELLS
 # Cells with the same pins and the same output functions, in the slow
-# library, that are neither banned nor kept out of the flow.
+# library, that are neither banned nor kept out of the flow. and2_0 stays
+# out for its npc.2 notch.
 proc cell_signature {lib_cell} {
     global signature_cache
     set key [get_name $lib_cell]
@@ -27,7 +28,7 @@ proc equivalent_cells {master banned} {
     set found {}
     foreach lib_cell [get_lib_cells sky130_fd_sc_hd__ss_100C_1v60/*] {
         set name [get_name $lib_cell]
-        if {$name in $banned || [regexp {mux4|probe|lpflow} $name]} {
+        if {$name in $banned || [regexp {mux4|probe|lpflow|and2_0} $name]} {
             continue
         }
         if {[cell_signature $lib_cell] eq $signature} {
@@ -357,4 +358,80 @@ proc guard_repair {block reference masters tolerance} {
     }
     puts "eco: guard removed $removed repair buffers and restored $restored cells"
     return $worse
+}
+
+# CLOCK DRIVERS
+# Routing detours some long clock nets round the crowded channels, past the
+# tree builder's slew aim. Their drivers get the smallest larger size of the
+# same function that fits beside them and brings the net under the target,
+# or else the one that gains most, where the design's worst setup and hold
+# slack stay within the margin of what they were. 16 drives stay out, since
+# the kit update bans them.
+proc net_slew {net_name} {
+    set slew 0.0
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return $slew
+}
+
+proc size_clock_drivers {block banned slew_target margin} {
+    set resized 0
+    set setup_floor [expr {min([worst_slack -max], 0.0) - $margin}]
+    set hold_floor [expr {min([worst_slack -min], 0.0) - $margin}]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set net_name [$net getName]
+        set slew [net_slew $net_name]
+        if {$slew <= $slew_target} {
+            continue
+        }
+        set drivers [lmap iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set iterm
+        }]
+        if {[llength $drivers] != 1} {
+            puts "eco: clock net $net_name at [format %.3f $slew] ns has no cell driver to size"
+            continue
+        }
+        set inst [[lindex $drivers 0] getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set area [get_property [get_lib_cells sky130_fd_sc_hd__ss_100C_1v60/$master] area]
+        set best $master
+        set best_slew $slew
+        set best_x ""
+        lassign [$inst getOrigin] x y
+        foreach cell [equivalent_cells $master $banned] {
+            if {[string match *_16 $cell] ||
+                [get_property [get_lib_cells sky130_fd_sc_hd__ss_100C_1v60/$cell] area] <= $area} {
+                continue
+            }
+            set new_x [fit_in_row $inst [[[ord::get_db] findMaster $cell] getWidth]]
+            if {$new_x eq ""} {
+                continue
+            }
+            replace_cell $name $cell
+            set new_slew [net_slew $net_name]
+            if {$new_slew < $best_slew && [worst_slack -max] >= $setup_floor && [worst_slack -min] >= $hold_floor} {
+                set best $cell
+                set best_slew $new_slew
+                set best_x $new_x
+                if {$new_slew <= $slew_target} {
+                    break
+                }
+            }
+        }
+        replace_cell $name $best
+        if {$best ne $master} {
+            $inst setLocation $best_x $y
+            update_row_map $inst
+            incr resized
+        }
+        puts "eco: clock net $net_name [format %.3f $slew] ns, $name $master -> $best, [format %.3f $best_slew] ns"
+    }
+    puts "eco: $resized clock drivers resized"
+    return $resized
 }

@@ -17,7 +17,9 @@ if {[info exists ::env(ECO_HOOKS)]} {
     source $::env(ECO_HOOKS)
 }
 
-set eco_dir $build_dir/eco
+set eco_dir $::env(ECO_DIR)
+set finish [expr {$::env(ECO_FINISH) eq "1"}]
+set keep_clocks [expr {$::env(ECO_KEEP_CLOCKS) eq "1"}]
 set round_dir $eco_dir/$round
 file mkdir $round_dir
 set block [ord::get_db_block]
@@ -34,7 +36,7 @@ set reference [read_endpoint_slacks $eco_dir/reference_slacks.txt]
 # FILL
 # Fill gives way to the new and larger cells and is placed again at the end.
 remove_fillers
-set_dont_use [concat $release_banned {*mux4* *probe* *lpflow*}]
+set_dont_use [concat $release_banned {*mux4* *probe* *lpflow* sky130_fd_sc_hd__and2_0}]
 build_row_map $block
 
 # BANNED CELLS
@@ -54,11 +56,17 @@ if {$round eq "round1"} {
 # is repaired by sizing in place, because a net whose cells move or that a
 # repair takes apart is routed again whole and detours far round the
 # crowded clusterer. For the same reason the router is given no incremental
-# global route, which would take the wires off every changed net.
+# global route, which would take the wires off every changed net. The slew
+# repair aims 10% under the limit, since sign-off read data pins at up to
+# 0.52 ns after a repair aimed at the limit itself. The ECO keeps the frozen clock trees, and only
+# the frozen design's repair sizes their drivers.
 set masters [instance_masters $block]
-repair_design
+repair_design -slew_margin 10
 guard_repair $block $reference $masters 0.005
 build_row_map $block
+if {!$keep_clocks} {
+    size_clock_drivers $block $release_banned 0.4 0.005
+}
 size_in_place $block $release_banned 0.05 3
 if {[info commands hook_hold_repair] ne ""} {
     hook_hold_repair
@@ -70,6 +78,8 @@ detailed_placement
 check_placement
 
 # ROUTING
+# The thread count is pinned, as in the flow's routing stage.
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
     -output_drc $round_dir/drc.rpt \
     -bottom_routing_layer met1 \
@@ -78,7 +88,8 @@ detailed_route \
 run_hook route_checks
 
 # FILL AGAIN
-if {$round eq "final"} {
+# The frozen design's repair leaves fill to the flow's finishing stage.
+if {$round eq "final" && $finish} {
     filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
         sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     global_connect
@@ -105,7 +116,7 @@ foreach net {VPWR VGND} {
 # router's patches.
 write_db $round_dir/btag.odb
 write_def $round_dir/btag.def
-if {$round eq "final"} {
+if {$round eq "final" && $finish} {
     set physical {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
         sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
         sky130_fd_sc_hd__tapvpwrvgnd_1}

@@ -1,13 +1,13 @@
 # PARASITICS
-# The layout is read from its DEF with the release's technology LEF, whose
-# via resistances are the kit's, and each corner is extracted with the
-# release's rules for its own wire load.
+# The layout is read from its DEF with the corner file's technology LEF
+# (the release's keeps the kit's via resistances), and each corner is
+# extracted with the rules for its own wire load.
 set build_dir $::env(BUILD_DIR)
-set release_dir $build_dir/eco/kit
+set release_dir $::env(ECO_KIT)
 source $release_dir/corners.tcl
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 
-read_lef $release_dir/sky130_fd_sc_hd__nom.tlef
+read_lef $release_tlef
 read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 foreach sram {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
     read_lef $build_dir/kit/$sram.lef

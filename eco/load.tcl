@@ -1,9 +1,9 @@
 # LIBRARIES
-# The release's corner file names each corner's Liberty and its scaled
-# extraction rules. The memories have a typical view only, which every
-# corner reads.
+# The corner file names each corner's Liberty and extraction rules: the
+# release's scaled rules for the ECO, the kit's own for the frozen design's
+# repair. The memories have a typical view only, which every corner reads.
 set build_dir $::env(BUILD_DIR)
-set release_dir $build_dir/eco/kit
+set release_dir $::env(ECO_KIT)
 source $release_dir/corners.tcl
 set_thread_count $::env(THREADS)
 

@@ -1,6 +1,6 @@
 set corners {slow fast}
 set ::clock_tree_built 1
-set from_stage route
+set from_stage fix/final
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
 

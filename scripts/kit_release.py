@@ -110,6 +110,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the kit release's banned list, technology LEF, extraction rules and corners.")
     parser.add_argument("out", type=Path, help="folder for the release files")
     parser.add_argument("--sram-libs", type=Path, required=True, help="folder of the memories' run-time Liberty copies")
+    parser.add_argument("--installed", action="store_true",
+                        help="write the corners of the installed kit, with no ban and no scaling, for the frozen design's repair")
     args = parser.parse_args()
 
     kit = Path(os.environ["PDK_ROOT"]) / "sky130A"
@@ -119,6 +121,9 @@ def main():
 
     # BANNED LIST
     libraries = {corner: cells / f"lib/sky130_fd_sc_hd__{name}.lib" for corner, (name, _) in CORNERS.items()}
+    sram_libs = " ".join(str(args.sram_libs / f"{sram}_TT_1p8V_25C.lib") for sram in SRAMS)
+    if args.installed:
+        return write_installed(args.out, cells, rules_dir, libraries, sram_libs)
     banned = banned_cells(libraries.values())
     (args.out / "banned.txt").write_text("".join(f"{name}\n" for name in banned))
     print(f"kit_release: {len(banned)} banned cells")
@@ -132,12 +137,32 @@ def main():
         rules = args.out / f"rules.openrcx.sky130A.{rc}.calibre"
         rows = scale_rules(rules_dir / f"rules.openrcx.sky130A.{rc}.calibre", rules)
         print(f"kit_release: {rc} rules, {rows} capacitance rows scaled by {CAP_SCALE}")
-        sram_libs = " ".join(str(args.sram_libs / f"{sram}_TT_1p8V_25C.lib") for sram in SRAMS)
         corners.append(f"dict set release_corners {corner} [dict create library {libraries[corner]} "
                        f"srams {{{sram_libs}}} rules {rules.resolve()}]\n")
     banned_list = " ".join(banned)
+    tlef = (args.out / "sky130_fd_sc_hd__nom.tlef").resolve()
     (args.out / "corners.tcl").write_text(
-        "set release_corners [dict create]\n" + "".join(corners) + f"set release_banned {{{banned_list}}}\n")
+        "set release_corners [dict create]\n" + "".join(corners) + f"set release_banned {{{banned_list}}}\n"
+        + f"set release_tlef {tlef}\n")
+    return 0
+
+
+# INSTALLED KIT
+# The same corner file for the kit as installed: its own rules and LEF, and
+# no banned cell.
+def write_installed(out, cells, rules_dir, libraries, sram_libs):
+    corners = []
+    for corner, (_, rc) in CORNERS.items():
+        rules = rules_dir / f"rules.openrcx.sky130A.{rc}.calibre"
+        if not rules.is_file():
+            sys.exit(f"{rules}: not found")
+        corners.append(f"dict set release_corners {corner} [dict create library {libraries[corner]} "
+                       f"srams {{{sram_libs}}} rules {rules}]\n")
+    tlef = cells / "techlef/sky130_fd_sc_hd__nom.tlef"
+    (out / "corners.tcl").write_text(
+        "set release_corners [dict create]\n" + "".join(corners) + "set release_banned {}\n"
+        + f"set release_tlef {tlef}\n")
+    print("kit_release: corners of the installed kit, no cell banned")
     return 0
 
 
