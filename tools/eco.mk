@@ -4,7 +4,8 @@
 ECO_DIR := $(BUILD_DIR)/eco
 RELEASE_DIR := $(ECO_DIR)/kit
 RELEASE_FILES := $(RELEASE_DIR)/corners.tcl
-ECO_ENV := BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) ECO_HOOKS=tools/hooks/eco.tcl
+ECO_ENV := BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
+	ECO_HOOKS=tools/hooks/eco.tcl ECO_KIT=$(RELEASE_DIR) ECO_DIR=$(ECO_DIR) ECO_FINISH=1 ECO_KEEP_CLOCKS=1
 
 .PHONY: release release_timing rules_sample eco eco_banned eco_changes eco_checks
 
@@ -13,12 +14,13 @@ $(RELEASE_FILES): scripts/kit_release.py $(SRAM_LIBS)
 	$(PYTHON) scripts/kit_release.py $(RELEASE_DIR) --sram-libs $(LAYOUT_DIR)/kit
 
 # PARASITICS
-# OpenROAD extracts each layout from its DEF with the release's rules, as
+# OpenROAD extracts each layout from its DEF with the corner file's rules
+# (the release's, unless a third argument names another folder), as
 # sign-off does; laypnr's own extraction read up to 12% apart from it on
 # single nets.
 define eco_extract
 	mkdir -p $(dir $(2))
-	BUILD_DIR=$(BUILD_DIR) EXTRACT_DEF=$(1) EXTRACT_OUT=$(2) \
+	BUILD_DIR=$(BUILD_DIR) ECO_KIT=$(or $(3),$(RELEASE_DIR)) EXTRACT_DEF=$(1) EXTRACT_OUT=$(2) \
 		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit eco/extract.tcl > $(2)_extract.log 2>&1 \
 		|| (tail -20 $(2)_extract.log; exit 1)
 endef
@@ -131,3 +133,45 @@ $(ECO_VIEW_DIR)/btag.lef: $(ECO_DIR)/final/btag.odb flow/views.tcl constraints/f
 
 $(ECO_VIEW_DIR)/btag_%.lib: $(ECO_VIEW_DIR)/btag.lef $(RELEASE_FILES)
 	$(call eco_view,$(VIEW_CORNER_$*))
+
+# FROZEN DESIGN REPAIR
+# The routed layout gets the same two rounds of repair as the ECO, on the
+# installed kit's corners with nothing banned, before the flow's finishing
+# stage fills it. laypnr's post-route repair leaves slew misses on nets that
+# detour round the crowded channels.
+FIX_DIR := $(BUILD_DIR)/fix
+FIX_KIT := $(FIX_DIR)/kit
+FIX_ENV := BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
+	ECO_HOOKS=tools/hooks/eco.tcl ECO_KIT=$(FIX_KIT) ECO_DIR=$(FIX_DIR) ECO_FINISH=0 ECO_KEEP_CLOCKS=0
+
+.PHONY: fix
+fix: $(FIX_DIR)/final/btag.odb
+
+$(FIX_KIT)/corners.tcl: scripts/kit_release.py $(SRAM_LIBS)
+	$(PYTHON) scripts/kit_release.py $(FIX_KIT) --sram-libs $(LAYOUT_DIR)/kit --installed
+
+$(BUILD_DIR)/route/btag.def: $(BUILD_DIR)/route/btag.odb
+	echo 'write_def $@' | $(LAYPNR) -no_init -db $< -exit /dev/stdin > $(@D)/def.log 2>&1 \
+		|| (tail -20 $(@D)/def.log; exit 1)
+
+$(FIX_DIR)/before/btag_slow.spef: $(BUILD_DIR)/route/btag.def $(FIX_KIT)/corners.tcl eco/extract.tcl
+	$(call eco_extract,$(BUILD_DIR)/route/btag.def,$(FIX_DIR)/before/btag,$(FIX_KIT))
+
+$(FIX_DIR)/round1/btag.odb: $(BUILD_DIR)/route/btag.odb $(FIX_DIR)/before/btag_slow.spef $(LAYOUT_SDC) $(ECO_SCRIPTS)
+	$(FIX_ENV) ECO_INPUT=$(BUILD_DIR)/route/btag.odb ECO_PARASITICS=$(FIX_DIR)/before/btag ECO_ROUND=round1 \
+		/usr/bin/time -f 'fix round1: %e s, %M kB' -o $(FIX_DIR)/round1_time.txt \
+		$(LAYPNR) -exit eco/eco.tcl > $(FIX_DIR)/round1.log 2>&1 \
+		|| (tail -40 $(FIX_DIR)/round1.log; exit 1)
+	grep -E '^eco:' $(FIX_DIR)/round1.log
+	cat $(FIX_DIR)/round1_time.txt
+
+$(FIX_DIR)/round1/btag_slow.spef: $(FIX_DIR)/round1/btag.odb eco/extract.tcl
+	$(call eco_extract,$(FIX_DIR)/round1/btag.def,$(FIX_DIR)/round1/btag,$(FIX_KIT))
+
+$(FIX_DIR)/final/btag.odb: $(FIX_DIR)/round1/btag_slow.spef
+	$(FIX_ENV) ECO_INPUT=$(FIX_DIR)/round1/btag.odb ECO_PARASITICS=$(FIX_DIR)/round1/btag ECO_ROUND=final \
+		/usr/bin/time -f 'fix final: %e s, %M kB' -o $(FIX_DIR)/final_time.txt \
+		$(LAYPNR) -exit eco/eco.tcl > $(FIX_DIR)/final.log 2>&1 \
+		|| (tail -40 $(FIX_DIR)/final.log; exit 1)
+	grep -E '^eco:' $(FIX_DIR)/final.log
+	cat $(FIX_DIR)/final_time.txt

@@ -111,9 +111,10 @@ $(LAYOUT_DIR)/route/btag.odb: $(LAYOUT_DIR)/global_route/btag.odb flow/route.tcl
 		tools/hooks/route_repair.tcl tools/hooks/wiring_check.tcl
 	$(call layout_stage,route,route)
 
-# The final database, DEF and netlists go to final/, beside the GDS.
+# The final database, DEF and netlists go to final/, beside the GDS. The
+# repair of the routed layout (fix/) comes before it.
 finish: $(LAYOUT_DIR)/final/btag.odb
-$(LAYOUT_DIR)/final/btag.odb: $(LAYOUT_DIR)/route/btag.odb flow/finish.tcl tools/hooks/wiring_check.tcl \
+$(LAYOUT_DIR)/final/btag.odb: $(LAYOUT_DIR)/fix/final/btag.odb flow/finish.tcl tools/hooks/wiring_check.tcl \
 		tools/hooks/fill_check.tcl
 	$(call layout_stage,final,finish)
 
