@@ -126,9 +126,10 @@ proc swap_banned {block banned} {
 # cover, so that a new size is known to fit where the cell stands. A row
 # that a memory cuts has several segments.
 proc build_row_map {block} {
-    global row_cells row_extent
+    global row_cells row_extent site_width
     array unset row_cells
     array unset row_extent
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     foreach row [$block getRows] {
         set box [$row getBBox]
         lappend row_extent([$box yMin]) [list [$box xMin] [$box xMax]]
@@ -150,13 +151,18 @@ proc build_row_map {block} {
 }
 
 # The x where the cell can take the new width, keeping its left or its
-# right edge, or an empty string where neither fits.
-proc fit_in_row {inst width} {
-    global row_cells row_extent
+# right edge, or else up to reach sites aside, or an empty string where
+# none fits.
+proc fit_in_row {inst width {reach 0}} {
+    global row_cells row_extent site_width
     set box [$inst getBBox]
     set y [$box yMin]
     set name [$inst getName]
-    foreach x0 [list [$box xMin] [expr {[$box xMax] - $width}]] {
+    set places [list [$box xMin] [expr {[$box xMax] - $width}]]
+    for {set step 1} {$step <= $reach} {incr step} {
+        lappend places [expr {[$box xMin] - $step * $site_width}] [expr {[$box xMax] - $width + $step * $site_width}]
+    }
+    foreach x0 $places {
         set x1 [expr {$x0 + $width}]
         set inside 0
         foreach extent $row_extent($y) {
@@ -360,13 +366,14 @@ proc guard_repair {block reference masters tolerance} {
     return $worse
 }
 
-# CLOCK DRIVERS
-# Routing detours some long clock nets round the crowded channels, past the
-# tree builder's slew aim. Their drivers get the smallest larger size of the
-# same function that fits beside them and brings the net under the target,
-# or else the one that gains most, where the design's worst setup and hold
-# slack stay within the margin of what they were. 16 drives stay out, since
-# the kit update bans them.
+# SLOW DRIVERS
+# Routing detours some long nets round the crowded channels, clock nets
+# past the tree builder's slew aim, and the guard above leaves some data
+# nets with their slew miss. Their drivers get the smallest larger size of
+# the same cell family that fits within 20 sites and brings the net under
+# its target, or else the one that gains most, where the design's worst
+# setup and hold slack stay within the margin of what they were. 16 drives
+# stay out, since the kit update bans them.
 proc net_slew {net_name} {
     set slew 0.0
     foreach pin [get_pins -of_objects [get_nets $net_name]] {
@@ -375,12 +382,17 @@ proc net_slew {net_name} {
     return $slew
 }
 
-proc size_clock_drivers {block banned slew_target margin} {
+proc size_slow_drivers {block banned clock_target data_target margin clocks} {
     set resized 0
     set setup_floor [expr {min([worst_slack -max], 0.0) - $margin}]
     set hold_floor [expr {min([worst_slack -min], 0.0) - $margin}]
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+        set type [$net getSigType]
+        if {$type eq "CLOCK" && $clocks} {
+            set slew_target $clock_target
+        } elseif {$type eq "SIGNAL"} {
+            set slew_target $data_target
+        } else {
             continue
         }
         set net_name [$net getName]
@@ -392,24 +404,25 @@ proc size_clock_drivers {block banned slew_target margin} {
             if {![$iterm isOutputSignal]} continue
             set iterm
         }]
-        if {[llength $drivers] != 1} {
-            puts "eco: clock net $net_name at [format %.3f $slew] ns has no cell driver to size"
+        if {[llength $drivers] != 1 || [[[lindex $drivers 0] getInst] isDoNotTouch]} {
+            puts "eco: net $net_name at [format %.3f $slew] ns has no cell driver to size"
             continue
         }
         set inst [[lindex $drivers 0] getInst]
         set name [$inst getName]
         set master [[$inst getMaster] getName]
         set area [get_property [get_lib_cells sky130_fd_sc_hd__ss_100C_1v60/$master] area]
+        regsub {_[0-9]+$} $master "" family
         set best $master
         set best_slew $slew
         set best_x ""
         lassign [$inst getOrigin] x y
         foreach cell [equivalent_cells $master $banned] {
-            if {[string match *_16 $cell] ||
+            if {![string match ${family}_* $cell] || [string match *_16 $cell] ||
                 [get_property [get_lib_cells sky130_fd_sc_hd__ss_100C_1v60/$cell] area] <= $area} {
                 continue
             }
-            set new_x [fit_in_row $inst [[[ord::get_db] findMaster $cell] getWidth]]
+            set new_x [fit_in_row $inst [[[ord::get_db] findMaster $cell] getWidth] 20]
             if {$new_x eq ""} {
                 continue
             }
@@ -430,8 +443,8 @@ proc size_clock_drivers {block banned slew_target margin} {
             update_row_map $inst
             incr resized
         }
-        puts "eco: clock net $net_name [format %.3f $slew] ns, $name $master -> $best, [format %.3f $best_slew] ns"
+        puts "eco: net $net_name [format %.3f $slew] ns, $name $master -> $best, [format %.3f $best_slew] ns"
     }
-    puts "eco: $resized clock drivers resized"
+    puts "eco: $resized drivers resized for slew"
     return $resized
 }

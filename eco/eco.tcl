@@ -64,9 +64,7 @@ set masters [instance_masters $block]
 repair_design -slew_margin 10
 guard_repair $block $reference $masters 0.005
 build_row_map $block
-if {!$keep_clocks} {
-    size_clock_drivers $block $release_banned 0.4 0.005
-}
+size_slow_drivers $block $release_banned 0.4 0.45 0.005 [expr {!$keep_clocks}]
 size_in_place $block $release_banned 0.05 3
 if {[info commands hook_hold_repair] ne ""} {
     hook_hold_repair
