@@ -44,8 +44,8 @@ We state the contract in terms of the data, and check what can be checked.
 - No hit arrives more than ``D`` = 4 cycles after a hit with a later
   corrected time. An octant that delivers a hit in every cycle extends this
   bound for its own hits, because its waiting hits hold the later ones back.
-  The order unit holds each hit for ``D`` cycles, so within this bound every
-  hit still finds its place.
+  The order unit releases a hit only once no hit that can still arrive
+  within this bound can be earlier, so every such hit still finds its place.
 - At most 16 hits of one octant wait in the order unit at any time.
 - A track arrives at most 64 cycles after, and at most 16 cycles before,
   the earliest hit of its kaon.
@@ -58,8 +58,8 @@ case                                          action
 ============================================  ==================================
 hit earlier than the last accepted hit of     dropped, ``LATE_COUNT`` + 1
 its octant
-hit earlier than the newest hit already       dropped, ``LATE_COUNT`` + 1
-released to the clusterer
+hit earlier than the order unit's release     dropped, ``LATE_COUNT`` + 1
+bound ``K`` (`Order unit`_)
 hit into a full octant queue (16 waiting)     dropped, ``FULL_COUNT`` + 1
 track earlier than the last accepted track    dropped, ``TRACK_DROP_COUNT`` + 1
 track into a full track buffer (512)          dropped, ``TRACK_DROP_COUNT`` + 1
@@ -86,9 +86,8 @@ unit               cyc.  function
 btag_hit_in (x8)   1     input register at the west pins, arrival stamp
 btag_calib (x8)    4     CAL read, corrected time
 transport          1     register between the CAL rows and the order unit
-btag_order         1+D   per-octant queues, late checks, release in time order
-btag_merge         3     odd-even merge sort of the released lanes, invalid
-                         lanes last
+btag_order         1+11  per-octant queues, late checks, merge tree that
+                         releases in time order, invalid lanes last
 btag_cluster       2+    history of ``W`` hits, window sums, candidate choice
 btag_cand_buf            256-slot delay buffer (CB0, CB1) addressed by output
                          cycle
@@ -104,9 +103,9 @@ earliest-arriving of its hits was sampled at the pins, or up to 3 cycles
 later when that output cycle was already taken (`Candidate buffer`_). The
 bound is therefore 96 cycles, the requirement's maximum.
 
-Nominally a hit is in the clusterer's history 15 cycles after it was
-sampled: 1 + 4 + 1 in front of the order unit, 1 + ``D`` in the order unit,
-3 in the merge network. A candidate closes at most ``S`` = 8 cycles after
+Nominally a hit is in the clusterer's history 18 cycles after it was
+sampled: 1 + 4 + 1 in front of the order unit and 1 + 11 in the order unit
+(`Order unit`_). A candidate closes at most ``S`` = 8 cycles after
 its earliest hit entered the history and is written to the candidate buffer
 a few cycles later, about 30 cycles after its first hit. It is read back at
 the fixed cycle 88 and matched in the last 5 cycles. Because the read cycle
@@ -149,52 +148,84 @@ Order unit
 
 The clusterer needs its hits in time order, so that the hits of one window
 are consecutive in its history. The order unit makes that order exact across
-cycles.
+cycles and passes up to eight hits a cycle from any mix of octants. It is a
+tree of merge nodes over the eight octant queues.
+
+Queues and late checks
+~~~~~~~~~~~~~~~~~~~~~~
 
 Each octant has a queue of 16 hits. A calibrated hit is checked against the
-octant's last accepted time and against the newest time released, and is
-dropped as late if it is earlier than either (while the reference is valid).
-Otherwise it joins its queue. In each cycle the unit releases the head of
-every queue that meets all of:
+octant's last accepted time and against the unit's release bound ``K``, and
+is dropped as late if it is earlier than either (while that reference is
+valid). Otherwise it joins its queue, unless 16 hits of its octant already
+wait there, in which case it is dropped as full.
 
-- it has waited at least ``D`` cycles in the queue;
-- its time is no later than the second entry of every queue;
-- its time is no later than the head of every queue that has waited less
-  than ``D`` cycles.
+``K`` is a time that no hit accepted later can undercut. In cycle c, take
+the hits accepted up to cycle c - 5 (``D`` + 1 cycles back, by the cycle in
+which each entered the unit) and the last of them for each octant. Then:
 
-The released heads are the earliest hits in the unit, and nothing later can
-overtake them: a hit that arrives afterwards with an earlier time breaks the
-contract and is dropped. Up to eight hits, one an octant, are released in a
-cycle. The merge network sorts them by time (invalid lanes last), and ties
-keep octant order. In steady traffic with one hit an octant each cycle, every
-head is released after exactly ``D`` cycles. An octant that delivers several
-hits of one kaon releases them one a cycle, and the other octants wait for
-it, so the hits of that kaon stay together in the history.
+- the candidate bound is the latest of these last times, but no later than
+  the last time of any octant whose last hit of this set entered in cycle
+  c - 9 or later;
+- ``K`` is the latest candidate bound so far. It becomes unknown when the
+  references of all eight octants have lapsed, and is then known again from
+  the first candidate bound.
 
-The clusterer may hold the release for a cycle (`Clusterer`_). The hit then
-waits longer, and the queues absorb it.
+The first part is the input contract: a hit that is earlier than a hit
+accepted more than ``D`` cycles before it breaks the contract. The second
+keeps ``K`` behind an octant that is still delivering, so that an octant
+whose earlier hits keep coming, such as one that sends a train, is not cut
+off by a later hit of another octant.
 
-Exact order has a cost in throughput. Once the queues back up, a cycle
-releases only the hits that come before the first octant that has a second
-hit waiting, which is about 3.2 hits for octants in random order. Traffic in
-which the octants' hits come in step, as in the sustained workload of eight
-hits every cycle, releases all eight each cycle. Random traffic of more than
-about three hits a cycle, held for longer than the 16-entry queues can
-absorb, loses hits at the queues, and ``FULL_COUNT`` counts them.
+Merge tree
+~~~~~~~~~~
 
-The requirement is eight hits a cycle. The frozen unit falls short of it on
-random traffic, where it releases about 3.2 hits a cycle once the queues
-back up. We designed and reviewed a release of the eight earliest eligible
-hits from the first four entries of every queue (rows O1 to O9 of the review
-table). It was not taken into the frozen RTL, because the block then
-synthesized to 136,738 cells at ``W`` = 32 against the estimate of 90,000
-(about 60,000 in the order unit alone), and at placement it filled 82.7% of
-the free core, missed setup by 1.649 ns and overflowed a trial global route
-by 172,441 tracks (run O1). The reference model implements the full-rate
-release. The bench's other model cases give the same candidates under either
-release, and its sustained run (random traffic at 7/8 of a hit per octant and
-cycle, then kaon traffic at about six hits a cycle) shows the shortfall. This
-is open.
+The eight queues feed seven merge nodes. Four pair nodes each merge two
+octant queues (octants 2m and 2m+1) into up to two hits a cycle, two nodes
+each merge two pairs into up to four, and the last node merges those two
+into the eight lanes of the clusterer.
+
+Every input of a node is a stream in time order that carries a bound: a
+time no later than any hit that can still come on that input. For an octant
+queue the bound is its next hit, or when the queue is empty the later of its
+last accepted time and ``K``. A node with w output lanes (2, 4 or 8) takes
+the first w waiting hits of each input, in time order, and fills the
+positions beyond them with that input's bound. It compares position i of one
+input with position w - 1 - i of the other and releases the earlier of each
+pair, which gives the w earliest of the two. Pairs in which the bound wins
+release nothing. A hit released is therefore never later than the next hit
+or bound of the other input, so no hit can later overtake it. The node
+sorts its released hits, and the bound of its output stream is the earliest
+hit or bound that it did not release.
+
+At equal times a hit goes before a bound, and the input with the lower
+octants goes first. Equal times may otherwise leave in any order, which the
+clusterer does not see, since a candidate depends only on the hits in its
+window.
+
+The two upper levels keep up to w hits of each input. An input holding more
+than w/2 hits is not taken in the next cycle, and its node then holds its
+own output. The last node holds its output while the clusterer holds
+(`Clusterer`_), and the queues absorb the wait.
+
+Timing
+~~~~~~
+
+The selection in a node needs one comparison a lane inside its loop, and the
+sort of the released lanes is pipelined behind it. A pair node works in one
+cycle and the other two levels in two cycles each, with one cycle between
+levels, so that a hit reaches the clusterer 7 cycles after it leaves its
+queue. ``K`` reaches a hit 5 cycles after it entered the unit. A hit whose
+other octants all have later hits waiting leaves its queue in the cycle
+after it entered. A hit that waits for ``K`` leaves 5 cycles after it
+entered and reaches the clusterer 12 cycles after it entered.
+
+Up to two hits of one octant leave its queue in a cycle. In sustained random
+traffic at 7/8 of a hit per octant and cycle, the queues stay short (see the
+sustained bench run).
+
+``run`` low or a core reset empties the queues and the tree and clears the
+references and ``K``.
 
 Clusterer
 ---------
@@ -505,8 +536,7 @@ cells at placement          1.19 mm2, 48.6% of that (target 55%)
 - CAL0 and CAL1 sit in a row along the north edge (R0, port 0 facing
   south), CAL2 and CAL3 along the south edge (MX, port 0 facing north). The
   band between them holds the hit inputs at the west pins, the calibration
-  pipelines beside their CAL ports, the order unit, the merge network and the
-  clusterer.
+  pipelines beside their CAL ports, the order unit and the clusterer.
 - East of the band, CB0, CB1, SL0 and SL1 form a column beside the clusterer
   that writes them, with the log memories at the south end. The matcher
   strip follows, then the TB column, then the candidate output strip along
@@ -604,7 +634,8 @@ Full scan: eight balanced chains in the core_clk domain and one in the
 fab_clk domain (``scan_in[8:0]``, ``scan_out[8:0]``), stitched by placement,
 none ending on a synchronizer's first stage. Clock gates are sdlclkp cells
 with the test enable on ``scan_en``, instantiated through btag_clock_gate for
-the history entries, the track window and the candidate buffer's valid bits.
+the history entries, the order queue entries and merge node stores, the
+track window and the candidate buffer's valid bits.
 ``scan_en`` is buffered as a tree.
 
 Kit-update ECO
