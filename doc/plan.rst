@@ -41,9 +41,11 @@ We state the contract in terms of the data, and check what can be checked.
 
 - Each octant stream and the track stream arrive in non-decreasing time
   order (corrected time for hits, see `Calibration`_).
-- No hit arrives more than ``D`` = 4 cycles after a hit with a later
-  corrected time. An octant that delivers a hit in every cycle extends this
-  bound for its own hits, because its waiting hits hold the later ones back.
+- No hit is earlier than a hit that arrived more than ``D`` = 4 cycles
+  before the start of its train, the run of consecutive cycles in which its
+  octant delivers a hit. A lone hit is a train of its own, so it may arrive
+  up to ``D`` cycles after a hit with a later corrected time, and an octant
+  that delivers a hit in every cycle extends this bound for its own hits.
   The order unit releases a hit only once no hit that can still arrive
   within this bound can be earlier, so every such hit still finds its place.
 - At most 16 hits of one octant wait in the order unit at any time.
@@ -86,7 +88,7 @@ unit               cyc.  function
 btag_hit_in (x8)   1     input register at the west pins, arrival stamp
 btag_calib (x8)    4     CAL read, corrected time
 transport          1     register between the CAL rows and the order unit
-btag_order         1+11  per-octant queues, late checks, merge tree that
+btag_order         14    per-octant queues, late checks, merge tree that
                          releases in time order, invalid lanes last
 btag_cluster       2+    history of ``W`` hits, window sums, candidate choice
 btag_cand_buf            256-slot delay buffer (CB0, CB1) addressed by output
@@ -103,11 +105,12 @@ earliest-arriving of its hits was sampled at the pins, or up to 3 cycles
 later when that output cycle was already taken (`Candidate buffer`_). The
 bound is therefore 96 cycles, the requirement's maximum.
 
-Nominally a hit is in the clusterer's history 18 cycles after it was
-sampled: 1 + 4 + 1 in front of the order unit and 1 + 11 in the order unit
-(`Order unit`_). A candidate closes at most ``S`` = 8 cycles after
-its earliest hit entered the history and is written to the candidate buffer
-a few cycles later, about 30 cycles after its first hit. It is read back at
+Nominally a hit reaches the clusterer 20 cycles after it was sampled:
+1 + 4 + 1 in front of the order unit and 14 in the order unit, of which 7
+are spent waiting for the release bound (`Order unit`_). A candidate closes
+at most ``S`` = 8 cycles after its earliest hit entered the history and is
+written to the candidate buffer a few cycles later, about 35 cycles after
+its first hit. It is read back at
 the fixed cycle 88 and matched in the last 5 cycles. Because the read cycle
 is fixed, a candidate that was delayed in the order unit or in the clusterer
 still leaves on time, as long as it is written before cycle 86. The matcher
@@ -116,8 +119,9 @@ to examine the tracks that can reach it (`Track buffer and matcher`_). A
 candidate written by cycle 73 after its first hit, plus its spare slot, is
 therefore always matched. One written later is matched if the matcher is
 ready in time, and is otherwise dropped and counted. It never leaves with the
-wrong match code. One octant's burst of 52 cycles holds the first kaon behind it
-until 11 cycles before its read, and that candidate is dropped.
+wrong match code. One octant's burst of 44 cycles still lets every kaon
+behind it leave, while a burst of 48 cycles holds the first two so long that
+they are dropped (the late bench run).
 
 Tracks reach the buffer 3 cycles after the pins. A track that arrives 64
 cycles after its kaon's first hit is in the buffer by cycle 67, well before
@@ -158,24 +162,35 @@ Each octant has a queue of 16 hits. A calibrated hit is checked against the
 octant's last accepted time and against the unit's release bound ``K``, and
 is dropped as late if it is earlier than either (while that reference is
 valid). Otherwise it joins its queue, unless 16 hits of its octant already
-wait there, in which case it is dropped as full.
+wait there, in which case it is dropped as full. Cycles below count from the
+cycle in which a hit is checked, which is 6 cycles after it was sampled.
 
-``K`` is a time that no hit accepted later can undercut. In cycle c, take
-the hits accepted up to cycle c - 5 (``D`` + 1 cycles back, by the cycle in
-which each entered the unit) and the last of them for each octant. Then:
+``K`` is a time that no hit still to come within the contract can undercut.
+A train is a run of consecutive cycles in which an octant delivers a hit, so
+by the contract every hit of a train is at least as late as every hit
+accepted five or more cycles before the train began. Each octant therefore
+bounds its next hit by the later of:
 
-- the candidate bound is the latest of these last times, but no later than
-  the last time of any octant whose last hit of this set entered in cycle
-  c - 9 or later;
-- ``K`` is the latest candidate bound so far. It becomes unknown when the
-  references of all eight octants have lapsed, and is then known again from
-  the first candidate bound.
+- its last accepted time;
+- the latest time accepted five or more cycles before its current train
+  began, if it delivered a hit in the cycle before, or else the latest time
+  accepted five or more cycles before the next cycle.
 
-The first part is the input contract: a hit that is earlier than a hit
-accepted more than ``D`` cycles before it breaks the contract. The second
-keeps ``K`` behind an octant that is still delivering, so that an octant
-whose earlier hits keep coming, such as one that sends a train, is not cut
-off by a later hit of another octant.
+In cycle c the unit forms a candidate bound, the earliest of the eight
+octant bounds taken from the state after cycle c - 2 (last times accepted up
+to cycle c - 2, trains that ran through cycle c - 2, and the latest time
+accepted up to cycle c - 6 or up to five cycles before the train began).
+``K`` in cycle c is the latest candidate bound formed up to and including
+cycle c, so it never falls, and the late check of cycle c uses it. An
+octant that has never delivered, or whose reference has lapsed, bounds its
+next hit by the latest time alone. ``K`` is unknown until the first
+candidate bound is known, and becomes unknown again when the references of
+all eight octants have lapsed.
+
+An octant that keeps delivering holds ``K`` at its own last time, so that
+its train is never cut off by a later hit of another octant. A delay in
+forming ``K`` only makes it earlier, which can hold releases back but can
+never drop a hit that keeps the contract.
 
 Merge tree
 ~~~~~~~~~~
@@ -188,25 +203,34 @@ into the eight lanes of the clusterer.
 Every input of a node is a stream in time order that carries a bound: a
 time no later than any hit that can still come on that input. For an octant
 queue the bound is its next hit, or when the queue is empty the later of its
-last accepted time and ``K``. A node with w output lanes (2, 4 or 8) takes
-the first w waiting hits of each input, in time order, and fills the
-positions beyond them with that input's bound. It compares position i of one
-input with position w - 1 - i of the other and releases the earlier of each
-pair, which gives the w earliest of the two. Pairs in which the bound wins
-release nothing. A hit released is therefore never later than the next hit
-or bound of the other input, so no hit can later overtake it. The node
-sorts its released hits, and the bound of its output stream is the earliest
-hit or bound that it did not release.
+last accepted time and ``K`` of the cycle before. A waiting hit takes part in
+its pair node only once it was checked 7 or more cycles before and ``K`` of
+the cycle before has reached its time. Until then its time is the bound of
+its queue, in its own position and in every position behind it. A node with
+w output lanes (2, 4 or 8) takes the first w waiting hits of each input, in
+time order, and
+fills the positions beyond them with that input's bound. It compares
+position i of one input with position w - 1 - i of the other and releases
+the earlier of each pair, which gives the w earliest of the two. Pairs in
+which the bound wins release nothing. A hit released is therefore never
+later than the next hit or bound of the other input, so no hit can later
+overtake it. The node sorts its released hits, and the bound of its output
+stream is the earliest hit or bound that it did not release. When all w
+compared hits of one input are released, the last of them stands for its
+next hit.
 
 At equal times a hit goes before a bound, and the input with the lower
-octants goes first. Equal times may otherwise leave in any order, which the
-clusterer does not see, since a candidate depends only on the hits in its
-window.
+octants goes first. Equal times may otherwise leave in any order, also
+within one octant, which the clusterer does not see, since a candidate
+depends only on the hits in its window.
 
-The two upper levels keep up to w hits of each input. An input holding more
-than w/2 hits is not taken in the next cycle, and its node then holds its
-own output. The last node holds its output while the clusterer holds
-(`Clusterer`_), and the queues absorb the wait.
+The two upper levels keep up to 2w hits of each input. An input that holds
+more than 2w - w/2 hits is not taken in that cycle, and the node below it
+then holds its own output. The last node holds its output while the
+clusterer holds (`Clusterer`_), and the stores and queues absorb the wait.
+With stores of only w hits, an input was taken only when it held w/2 or
+fewer, and the pair nodes stalled so often that random traffic backed up
+above about four hits a cycle.
 
 Timing
 ~~~~~~
@@ -215,14 +239,24 @@ The selection in a node needs one comparison a lane inside its loop, and the
 sort of the released lanes is pipelined behind it. A pair node works in one
 cycle and the other two levels in two cycles each, with one cycle between
 levels, so that a hit reaches the clusterer 7 cycles after it leaves its
-queue. ``K`` reaches a hit 5 cycles after it entered the unit. A hit whose
-other octants all have later hits waiting leaves its queue in the cycle
-after it entered. A hit that waits for ``K`` leaves 5 cycles after it
-entered and reaches the clusterer 12 cycles after it entered.
+queue. The latest time accepted in cycle e reaches ``K`` in cycle e + 6 and
+the empty queues' bounds in cycle e + 7. A hit that arrives on its own
+therefore leaves its queue 7 cycles after it was checked and reaches the
+clusterer 14 cycles after it was checked, 20 cycles after it was sampled.
 
-Up to two hits of one octant leave its queue in a cycle. In sustained random
-traffic at 7/8 of a hit per octant and cycle, the queues stay short (see the
-sustained bench run).
+``K`` often passes a hit sooner, when the other octants have already
+delivered later hits. The hit still waits the full 7 cycles, so that the
+hits of one cycle leave together and a kaon reaches the clusterer over no
+more cycles than it took to arrive, which the settle time ``S`` assumes.
+Without the wait, one hit of a kaon whose eighth octant sent a train of
+five hits reached the history four cycles before the rest, and the seed
+closed by age before the train's last hit arrived. The wait is taken from
+the 8-bit arrival stamp, so a hit that is still in its queue 256 cycles
+after it was sampled is held for 13 more cycles.
+
+Up to two hits of one octant leave its queue in a cycle, and the unit
+passes up to eight a cycle. How many the clusterer takes depends on the
+traffic (`Clusterer`_).
 
 ``run`` low or a core reset empties the queues and the tree and clears the
 references and ``K``.
