@@ -88,7 +88,7 @@ unit               cyc.  function
 btag_hit_in (x8)   1     input register at the west pins, arrival stamp
 btag_calib (x8)    4     CAL read, corrected time
 transport          1     register between the CAL rows and the order unit
-btag_order         14    per-octant queues, late checks, merge tree that
+btag_order         15    per-octant queues, late checks, merge tree that
                          releases in time order, invalid lanes last
 btag_cluster       2+    history of ``W`` hits, window sums, candidate choice
 btag_cand_buf            256-slot delay buffer (CB0, CB1) addressed by output
@@ -105,8 +105,8 @@ earliest-arriving of its hits was sampled at the pins, or up to 3 cycles
 later when that output cycle was already taken (`Candidate buffer`_). The
 bound is therefore 96 cycles, the requirement's maximum.
 
-Nominally a hit reaches the clusterer 20 cycles after it was sampled:
-1 + 4 + 1 in front of the order unit and 14 in the order unit, of which 7
+Nominally a hit reaches the clusterer 21 cycles after it was sampled:
+1 + 4 + 1 in front of the order unit and 15 in the order unit, of which 8
 are spent waiting for the release bound (`Order unit`_). A candidate closes
 at most ``S`` = 8 cycles after its earliest hit entered the history and is
 written to the candidate buffer a few cycles later, about 35 cycles after
@@ -177,9 +177,9 @@ bounds its next hit by the later of:
   accepted five or more cycles before the next cycle.
 
 In cycle c the unit forms a candidate bound, the earliest of the eight
-octant bounds taken from the state after cycle c - 2 (last times accepted up
-to cycle c - 2, trains that ran through cycle c - 2, and the latest time
-accepted up to cycle c - 6 or up to five cycles before the train began).
+octant bounds taken from the state after cycle c - 3 (last times accepted up
+to cycle c - 3, trains that ran through cycle c - 3, and the latest time
+accepted up to cycle c - 7 or up to five cycles before the train began).
 ``K`` in cycle c is the latest candidate bound formed up to and including
 cycle c, so it never falls, and the late check of cycle c uses it. An
 octant that has never delivered, or whose reference has lapsed, bounds its
@@ -204,7 +204,7 @@ Every input of a node is a stream in time order that carries a bound: a
 time no later than any hit that can still come on that input. For an octant
 queue the bound is its next hit, or when the queue is empty the later of its
 last accepted time and ``K`` of the cycle before. A waiting hit takes part in
-its pair node only once it was checked 7 or more cycles before and ``K`` of
+its pair node only once it was checked 8 or more cycles before and ``K`` of
 the cycle before has reached its time. Until then its time is the bound of
 its queue, in its own position and in every position behind it. A node with
 w output lanes (2, 4 or 8) takes the first w waiting hits of each input, in
@@ -239,20 +239,22 @@ The selection in a node needs one comparison a lane inside its loop, and the
 sort of the released lanes is pipelined behind it. A pair node works in one
 cycle and the other two levels in two cycles each, with one cycle between
 levels, so that a hit reaches the clusterer 7 cycles after it leaves its
-queue. The latest time accepted in cycle e reaches ``K`` in cycle e + 6 and
-the empty queues' bounds in cycle e + 7. A hit that arrives on its own
-therefore leaves its queue 7 cycles after it was checked and reaches the
-clusterer 14 cycles after it was checked, 20 cycles after it was sampled.
+queue. The latest time accepted in cycle e reaches ``K`` in cycle e + 7 and
+the empty queues' bounds in cycle e + 8. A hit that arrives on its own
+therefore leaves its queue 8 cycles after it was checked and reaches the
+clusterer 15 cycles after it was checked, 21 cycles after it was sampled.
+The octant bounds are registered before their earliest is taken, which
+costs the cycle c - 3 above but keeps the comparisons of a cycle to three.
 
 ``K`` often passes a hit sooner, when the other octants have already
-delivered later hits. The hit still waits the full 7 cycles, so that the
+delivered later hits. The hit still waits the full 8 cycles, so that the
 hits of one cycle leave together and a kaon reaches the clusterer over no
 more cycles than it took to arrive, which the settle time ``S`` assumes.
 Without the wait, one hit of a kaon whose eighth octant sent a train of
 five hits reached the history four cycles before the rest, and the seed
 closed by age before the train's last hit arrived. The wait is taken from
 the 8-bit arrival stamp, so a hit that is still in its queue 256 cycles
-after it was sampled is held for 13 more cycles.
+after it was sampled is held for 14 more cycles.
 
 Up to two hits of one octant leave its queue in a cycle, and the unit
 passes up to eight a cycle. How many the clusterer takes depends on the
