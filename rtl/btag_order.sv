@@ -128,7 +128,7 @@ module btag_order (
     // train is a run of cycles with a hit). K is the earliest of these eight
     // bounds and never falls. Older copies of any part only lower K, so the
     // latest time runs through four register stages and the bounds through
-    // one.
+    // two.
     logic [7:0]  delivered;             // octant had a hit in the cycle before
     logic [15:0] quad_latest [2];
     logic [1:0]  quad_latest_known;
@@ -140,6 +140,8 @@ module btag_order (
     logic        settled_known;
     logic [15:0] train_time  [8];
     logic [7:0]  train_known;
+    logic [15:0] octant_next  [8];
+    logic [7:0]  octant_next_known;
     logic [15:0] octant_bound [8];
     logic [7:0]  octant_bound_known;
     logic [15:0] pair_low [4];
@@ -232,19 +234,37 @@ module btag_order (
         end
     end
 
-    // Octant bounds and their earliest
+    // Octant bounds
     always_comb begin
         for (int k = 0; k < 8; k++) begin
             logic [15:0] base;
             logic        base_known;
             base = delivered[k] ? train_time[k] : settled;
             base_known = delivered[k] ? train_known[k] : settled_known;
-            octant_bound[k] = last_time[k];
+            octant_next[k] = last_time[k];
             if (!last_valid[k] || (base_known && earlier(last_time[k], base))) begin
-                octant_bound[k] = base;
+                octant_next[k] = base;
             end
-            octant_bound_known[k] = last_valid[k] | base_known;
+            octant_next_known[k] = last_valid[k] | base_known;
         end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            octant_bound_known <= '0;
+        end else if (!run || !any_valid) begin
+            octant_bound_known <= '0;
+        end else begin
+            octant_bound_known <= octant_next_known;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        octant_bound <= octant_next;
+    end
+
+    // Earliest octant bound
+    always_comb begin
 
         for (int m = 0; m < 4; m++) begin
             pair_low[m] = earlier(octant_bound[2*m+1], octant_bound[2*m]) ? octant_bound[2*m+1] : octant_bound[2*m];
@@ -351,11 +371,11 @@ module btag_order (
 
     // RELEASE AGE
 
-    // A hit leaves its queue no earlier than 13 cycles after it was sampled
+    // A hit leaves its queue no earlier than 14 cycles after it was sampled
     // at the pins, which is when K can first pass a hit that arrived on its
     // own. Hits of one cycle then leave together, as the settle time of the
     // clusterer assumes, however early K passes some of them.
-    localparam logic [7:0] RELEASE_AGE = 8'd13;
+    localparam logic [7:0] RELEASE_AGE = 8'd14;
 
     logic [7:0][1:0] ripe;
 

@@ -143,13 +143,32 @@ module btag_order_pair (
 
     // SORT AND BOUND
 
-    lane_t sorted [2];
-    logic  swap;
+    // The lanes come from one side in order, or from both sides' heads, so
+    // the one comparison needed is that of the two heads, made beside the
+    // selection. The output bound likewise needs only the second keys
+    // compared, and only when each side gave one hit.
+    lane_t       sorted [2];
+    logic        swap;
+    logic        heads_turned;
+    logic [15:0] bound_next;
 
     always_comb begin
-        swap = lane[1].valid & (~lane[0].valid | earlier(lane[1].hit_time, lane[0].hit_time));
+        heads_turned = earlier(first_time[1], first_time[0]);
+        if (take[0] && !take[1]) begin
+            swap = lane[1].valid & (~lane[0].valid | heads_turned);
+        end else begin
+            swap = ~take[0] & lane[1].valid;
+        end
         sorted[0] = swap ? lane[1] : lane[0];
         sorted[1] = swap ? lane[0] : lane[1];
+
+        if (take[1]) begin
+            bound_next = key[0][1].hit_time;
+        end else if (take[0] && !earlier(key[1][1].hit_time, key[0][1].hit_time)) begin
+            bound_next = key[0][1].hit_time;
+        end else begin
+            bound_next = key[1][1].hit_time;
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -172,7 +191,7 @@ module btag_order_pair (
                 stamp_o[8*i +: 8] <= sorted[i].stamp;
                 side_o[i] <= sorted[i].side;
             end
-            bound_time_o <= earlier(next[1].hit_time, next[0].hit_time) ? next[1].hit_time : next[0].hit_time;
+            bound_time_o <= bound_next;
         end
     end
 

@@ -67,10 +67,60 @@ module btag_order_queue (
 
     // HEAD PAIR
 
+    // The first two hits are kept in registers of their own, so that the
+    // merge node reads them without the entry multiplexer. They are loaded
+    // from the entries behind the head, or from the arrival when the queue
+    // runs that short.
+    logic [15:0] first_time;
+    logic [7:0]  first_stamp;
+    logic [15:0] second_time;
+    logic [7:0]  second_stamp;
+    logic [15:0] third_time;
+    logic [7:0]  third_stamp;
+    logic [15:0] fourth_time;
+    logic [7:0]  fourth_stamp;
+    logic [4:0]  left;
+
+    assign third_time   = entry_time[head + 4'd2];
+    assign third_stamp  = entry_stamp[head + 4'd2];
+    assign fourth_time  = entry_time[head + 4'd3];
+    assign fourth_stamp = entry_stamp[head + 4'd3];
+    assign left         = count - 5'(pop_i);
+
+    always_ff @(posedge clk) begin
+        if (left == 5'd0) begin
+            first_time <= time_i;
+            first_stamp <= stamp_i;
+        end else if (pop_i == 2'd0) begin
+            first_time <= first_time;
+            first_stamp <= first_stamp;
+        end else if (pop_i == 2'd1) begin
+            first_time <= second_time;
+            first_stamp <= second_stamp;
+        end else begin
+            first_time <= third_time;
+            first_stamp <= third_stamp;
+        end
+
+        if (left == 5'd1) begin
+            second_time <= time_i;
+            second_stamp <= stamp_i;
+        end else if (pop_i == 2'd0) begin
+            second_time <= second_time;
+            second_stamp <= second_stamp;
+        end else if (pop_i == 2'd1) begin
+            second_time <= third_time;
+            second_stamp <= third_stamp;
+        end else begin
+            second_time <= fourth_time;
+            second_stamp <= fourth_stamp;
+        end
+    end
+
     assign count_o        = count;
-    assign first_time_o   = entry_time[head];
-    assign first_stamp_o  = entry_stamp[head];
-    assign second_time_o  = entry_time[head + 4'd1];
-    assign second_stamp_o = entry_stamp[head + 4'd1];
+    assign first_time_o   = first_time;
+    assign first_stamp_o  = first_stamp;
+    assign second_time_o  = second_time;
+    assign second_stamp_o = second_stamp;
 
 endmodule
