@@ -34,8 +34,8 @@ END_MARKER = (1 << 128) - 1
 # under all of them.
 TIMING = {
     "entry": 6,
-    "release_wait": 7,
-    "bound_lag": 2,
+    "release_wait": 8,
+    "bound_lag": 3,
     "tree": 7,
     "settle": 8,              # S
     "history": 32,            # W
@@ -45,10 +45,10 @@ TIMING = {
 }
 
 VARIANTS = [
-    {"release_wait": 6},
-    {"release_wait": 8},
-    {"bound_lag": 1},
-    {"bound_lag": 3},
+    {"release_wait": 7},
+    {"release_wait": 9},
+    {"bound_lag": 2},
+    {"bound_lag": 4},
     {"tree": 6},
     {"tree": 9},
     {"settle": 7},
