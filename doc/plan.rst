@@ -300,6 +300,13 @@ the clusterer holds the order unit's release for that cycle. A seed whose
 window holds more hits than fit therefore closes by age with the hits that
 fit, so a candidate counts at most ``W`` hits.
 
+A batch stays in the history for about three cycles until its seeds are
+judged, so at eight hits a cycle the 32 entries are just enough. Random
+traffic at seven hits a cycle is rarely held. Kaons of about 16 hits at six
+hits a cycle are held in about 28% of the cycles, about 5.7 hits a cycle
+pass and the order queues overflow (sustained bench run). This is open. In a
+build with ``W`` = 40 that traffic passed.
+
 The candidate's mean time is seed time + floor(offset sum / count), modulo
 2^16. Its hit count is the sum of the profile.
 
