@@ -298,3 +298,84 @@ built.
      - none
      - None: the section is in the specification.
      - none needed
+
+Merge tree order unit
+---------------------
+
+The order unit was then specified again as octant queues under a release
+bound ``K`` and a tree of merge nodes (Order unit). The cases below were
+found while its RTL was written and probed in simulation, not by a review of
+their own. The merge tree has not yet had the independent review that the
+first two designs had.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - ``K`` as first specified followed the latest time accepted five
+       cycles before, held only behind octants with a hit in the five cycles
+       before that. With the other octants quiet, octant 0 sends time 1000 in
+       cycle 10 and octant 3 sends 990 in cycles 14 and 15, a train
+       that starts four cycles after the later hit and so keeps the
+       contract. In cycle 15, ``K`` is 1000 and the second hit is dropped as
+       late.
+     - high
+     - Each octant bounds its next hit by its last accepted time and by the
+       latest time accepted five cycles before its current train began, and
+       ``K`` is the earliest of the eight bounds.
+     - ``test=sustained`` random phase (trains that start up to four cycles
+       late, ``LATE_COUNT`` 0); the case above has no directed run
+   * - M2
+     - With stores of w hits, taken only at w/2 or fewer, a node input often
+       could not be taken, the pair nodes stalled, and random traffic backed
+       up at about four hits a cycle (``FULL_COUNT`` 61,713 of 140,129 hits
+       at seven a cycle in a probe bench of the unit alone).
+     - high
+     - The upper nodes keep 2w hits of each input and take an input while it
+       holds 2w - w/2 or fewer.
+     - ``test=sustained`` random phase (7.00 hits a cycle, no drop)
+   * - M3
+     - An upper node that releases all w compared hits of one input took the
+       earliest unreleased key as its output bound, but the input's next
+       hit lies in the store past the compared positions and can be earlier.
+       Hits left the unit up to about 40 units out of order in the probe.
+     - high
+     - The last released hit of that input stands for its next hit in the
+       output bound.
+     - every model case and ``test=sustained`` (a hit out of order changes a
+       candidate)
+   * - M4
+     - ``K`` passes some hits of a kaon as soon as the other octants have
+       delivered later hits. One hit of a kaon whose octant 4 sent a train
+       of five reached the history four cycles before the rest, and the seed
+       closed by age before the train's last hit arrived, so the candidate
+       lost a hit.
+     - medium
+     - A hit leaves its queue no earlier than 8 cycles after it was checked,
+       so the hits of one cycle leave together.
+     - ``test=contract``, ``case=tests/cases/order`` and
+       ``case=tests/cases/random1`` (each lost a hit before the fix)
+   * - M5
+     - A waiting hit that has not yet waited its time stands for its queue
+       as a bound. With a later bound in the position behind it, the pair
+       node released a hit of the other octant that lies between the two.
+     - high
+     - Behind a position that releases nothing, every position carries the
+       same bound.
+     - every model case and ``test=sustained``
+   * - M6
+     - Kaon traffic at 6.16 hits a cycle (kaons of about 16 hits) keeps
+       about three batches of eight in the clusterer's history of
+       ``W`` = 32 until their seeds are judged, and the history holds the
+       release in 28% of the cycles. About 5.7 hits a cycle pass, the queues
+       fill and ``FULL_COUNT`` grows by about 500 a thousand cycles.
+     - high
+     - None at ``W`` = 32. With ``W`` = 40 in a local build the sustained run
+       passes both phases. Open.
+     - ``test=sustained`` kaon phase, which fails
