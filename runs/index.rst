@@ -31,6 +31,7 @@ run   commit        outline (um)     stage reached   WNS (ns)   TNS (ns)   hold 
 ECO   41bdf6b       2930 x 1836      ECO on run 5    -0.205     -2.174     +0.028    0      n/a           4,048,471
 ECO2  204daf8       2930 x 1836      ECO on run 14   -0.184     -0.546     +0.063    0      n/a           n/a
 O1    3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
+O2    857dd01       2930 x 1836      global route    -0.093     -1.234     n/a       n/a    congested     4,014,338
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -38,6 +39,10 @@ buffered every port before the design repair, and ran with four threads, so
 their figures are not directly comparable with those of runs 1 to 5. Their
 area is the design area after global routing, or after the clock tree
 where global routing stopped (run 6); those of runs 7, 11 and 12 were not kept.
+
+Run O2 placed the netlist of the merge tree order unit (101,123 cells) with
+four threads; its WNS and TNS are those of placement, on estimated wires and
+ideal clocks, and its area is the placed design area.
 
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the

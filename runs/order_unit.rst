@@ -174,3 +174,204 @@ Open and not run
   the scan shift simulation.
 - The ranking from comparisons made a cycle ahead, and the later late drop,
   came after the review and were not reviewed.
+
+Merge tree order unit
+=====================
+
+The order unit was specified again as eight octant queues under a release
+bound ``K`` and a tree of merge nodes that passes up to two, four and eight
+hits a cycle (Order unit in the specification). This record covers its RTL
+at commit 857dd01, the bench, synthesis and a placement trial. The cases
+that the RTL and its probes turned up are rows M1 to M6 of the design review
+table.
+
+Fixes on the way
+----------------
+
+The first full bench run of the merge tree lost hits from most candidates,
+and a probe testbench of the order unit alone (random traffic, outside the
+project) found four causes, each now in the specification:
+
+- The first rule for ``K`` dropped hits that keep the contract, when a quiet
+  octant starts a train four cycles after a later hit (M1). ``K`` now
+  follows per-octant bounds that hold from the start of each train.
+- With stores of w hits, the pair nodes stalled and random traffic backed up
+  at about four hits a cycle (M2). The upper nodes now keep 2w hits of
+  each input.
+- Two order faults in the nodes' bounds (M3, M5), which let hits leave up to
+  about 40 units out of order.
+- ``K`` passes some hits of a kaon early, so one hit reached the history four
+  cycles before the rest of its kaon and its seed closed by age (M4). Every
+  hit now waits a fixed 8 cycles in its queue.
+
+The probe then ran 20,000 cycles of random traffic at 2.4, 7.0 and 7.6
+hits a cycle, with random holds from the clusterer side, with trains, and
+with hits later than the contract allows. Every accepted hit left once and
+in time order, and no hit that keeps the contract was dropped as late.
+
+Bench
+-----
+
+``signoff run signoff/btag.toml --only design,bench`` on the RTL and bench
+of commit 857dd01 (four threads, 66 s) gives 15 of 16 items. Every run
+passes except the sustained run, which fails in its kaon phase.
+
+==========================================  ======  =====================================
+run                                         result  figures
+==========================================  ======  =====================================
+test=workload, case=workload                pass    hits_per_kcycle 8000,
+                                                    candidates_per_kcycle 1000,
+                                                    max_latency_cycles 93
+test=random, case=random1, next=random2     pass
+test=random, case=split                     pass
+test=random, case=order                     pass
+test=random, case=burst                     pass
+test=random, case=gaps                      pass
+test=tables                                 pass
+test=log                                    pass
+test=resets                                 pass
+test=contract                               pass    with the new train case (M1)
+test=late                                   pass    bursts of 44 cycles: 12 of 12 leave,
+                                                    48: 10, 52: 8, 64: 3
+test=sustained, case=dense, kaons=kaons     fail    random_hits_per_kcycle 6997 (passes),
+                                                    kaon_hits_per_kcycle 6161 (fails)
+==========================================  ======  =====================================
+
+The random phase of the sustained run (each octant valid with probability
+7/8, 20,000 cycles) passes with ``LATE_COUNT`` and ``FULL_COUNT`` at 0 and
+all 453 candidates as the model has them. The kaon phase fails from its
+first thousand cycles:
+
+.. code-block:: text
+
+   ERROR at 220841.2 ns, core cycle 22966: candidate 000002966ecb75f2, expected 000002966ecc75f2 (first hit in cycle 22873)
+   FIGURE kaon_hits_per_kcycle 6161
+   BENCH FAIL 10268 errors
+
+A copy of the bench with counters, not committed, showed the cause. The
+order unit passes eight hits in most cycles, but the clusterer's history of
+``W`` = 32 keeps each batch for about three cycles until its seeds are
+judged, and with kaons of about 16 hits it holds the release in 28% of the
+cycles. About 5.7 hits a cycle pass, the queues fill, and ``FULL_COUNT``
+grows by about 500 every thousand cycles. With ``W`` = 40 in a local build,
+not committed, the whole sustained run passes. A seed completed by the
+order unit's output bound instead of the next kaon's first hit, tried in a
+local build, cut the holds only from 31% to 28%.
+
+Reference model
+---------------
+
+The model (commits 1e3eb07 and 0d00bbb) forms ``K`` as the specification
+does, makes every hit wait 8 cycles, lets pair nodes pass two hits a cycle
+and the tree pass hits on in time order. It gives the committed expectations
+and counts of the workload, random1, random2, split, order, burst and gaps
+cases under every timing variant. It gives the kaon case's expectations too,
+but leaves its ``FULL_COUNT`` unpredicted, because in some variant its
+queues reach 13 of 16 against the margin of 12. The committed count of 0,
+which the requirement asks for, is kept. Like the earlier model, it frees a
+seed in the cycle in which it is judged, so it does not foresee the
+clusterer's holds of the kaon phase.
+
+Synthesis
+---------
+
+``make synth THREADS=4`` at W = 32. The first synthesis of the merge tree
+missed the clock by 1.05 ns in the estimate, on the path that forms ``K``
+(``u_order.delivered[3]`` to ``u_order.candidate[5]``), and then by 0.78 ns
+from a queue's head pointer through the pair node. Registering the octant
+bounds, keeping each queue's first two hits in registers, and sorting the
+pair node's lanes from a comparison made beside its selection brought the
+estimate to:
+
+.. code-block:: text
+
+   [FLOW-040] 101135 cells, 19575 of them registers, area 3707535.2; the clock of 9.61 ns is met with 0.12 ns to spare
+   [FLOW-046] the latest path runs from u_cand_buf.rd_valid_o$_DFF_PP0_/Q to u_match.stage1_leaf[8][21]$_DFFE_PP_/D
+
+The order units alone were synthesized with the same settings from a
+script outside the project, with 1 ns of input and output delay.
+
+======================================  =================  ===================  ===============
+figure                                  frozen RTL         full-rate (O1)       merge tree (O2)
+======================================  =================  ===================  ===============
+standard cells, block                   89,185             136,738              101,123
+standard cell area, block (um2)         925,052 (run 5)    1,327,517            1,043,681
+order unit alone, cells                 19,225 (*)         about 60,000         31,072
+synthesis slack estimate, block         +0.23 ns (run 5)   -0.52 ns             +0.12 ns
+======================================  =================  ===================  ===============
+
+(*) 15,580 cells in the order unit and 3,645 in the merge network.
+
+The block is 11,938 cells over the frozen RTL and 12.4% over the estimate
+of 90,000, just above 100,000. The order unit's queues read four entries of
+each queue, the two upper nodes keep 2w hits of each input (1,696 register
+bits with their write selection), and ``K`` and the bounds add their
+comparators. We did not cut these, because each one was needed for the
+throughput or the clock (M2 and the fixes above); a shallower final store,
+or stamps narrowed in the tree, would be the places to look.
+
+Placement trial
+---------------
+
+``make place THREADS=4``, then ``flow/report_place.tcl`` (``make
+place_report``) and ``make fpcheck``, on the netlist above, in the frozen
+outline of 2,930.2 x 1,836 um.
+
+==================================  ===================  ======================  ======================
+figure                              run 14 (frozen)      run O1 (full-rate)      run O2 (merge tree)
+==================================  ===================  ======================  ======================
+utilization (own check)             48.6%                82.7%                   55.0%
+setup WNS, slow corner              -0.055 (routed)      -1.649 (placed)         -0.093 (placed)
+setup TNS, slow corner              n/a                  -154.178 (placed)       -1.234 (placed)
+==================================  ===================  ======================  ======================
+
+The placed figures use estimated wires and ideal clocks. The worst paths
+lie outside the order unit, and the order unit's worst is its output to the
+clusterer's window compare:
+
+.. code-block:: text
+
+   u_cluster.cand_stamp_o[0] -> u_cand_buf.g_valid[7].valid_q[9]    -0.093 ns  2,741 um of wire
+   u_order.u_final.time_o[16] -> u_cluster.update_mask[30][1]       -0.030 ns  1,430 um of wire
+
+The floorplan check passes with utilization at 55.0% (1,350,484 um2 of
+cells over 2,456,812 um2), where the frozen RTL left 48.6%.
+
+``make global_route THREADS=4 ROUTE_THREADS=4`` then built the clock tree
+and stopped in global routing (run O2):
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 23% of the die asks for more than detailed routing can fill, up to 954% near (1518.0, 1311.0) um. With 65738 tracks over 115% and 39258 gcell edges short of free tracks (2.6 tracks a crowded gcell), it is unlikely to close
+   [WARNING GRT-1285] 2347 nets must cross the edge of the area from (0.0, 434.7) to (1524.9, 1393.8) um, but at these settings the router counts 1103 tracks across it, so the route can't finish.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The crowded area is the band between the calibration rows, which holds the
+order unit and the clusterer, worst at the clusterer's east side. The full-
+rate unit's trial route put 69% of the die over (run O1); this unit puts
+23% over, in the same outline where the frozen RTL routes. After the clock
+tree the setup WNS was -0.827 ns and TNS -462.5 ns at the slow corner on
+estimated wires, with 8,423 endpoints failing before repair. The worst path
+runs from the final node's head pointer through its selection to the write
+enable of a store bank's clock gate (``u_order.u_final.head[1][2]`` to
+``u_order.u_final.g_input[1].g_bank[8].u_gate``), which the estimate in
+synthesis did not show as critical. It needs a store write that does not
+wait for the selection.
+
+Open and not run
+----------------
+
+- ``test=sustained`` fails in its kaon phase at ``W`` = 32 (clusterer
+  holds, above). Coverage, mutants and the netlist simulation were not run,
+  since the sustained run fails.
+- The block is at 101,123 cells, 12.4% over the estimate of 90,000.
+- Global routing fails with congestion in the calibration band, and the
+  final node's store write enables miss setup after the clock tree by up to
+  0.827 ns. Routing, equivalence, the scan shift simulation and sign-off
+  were not run on this RTL.
+- The kaon case's ``FULL_COUNT`` is no longer predicted by the model (its
+  queues reach 13 of 16 in a variant); the committed count of 0 stands.
+- The merge tree has not had an independent review (design review, rows
+  M1 to M6 were found by the RTL and its probes).
+- The probe testbench of the order unit alone and the local builds with
+  counters and with ``W`` = 40 are not in the project.
