@@ -258,6 +258,11 @@ not committed, the whole sustained run passes. A seed completed by the
 order unit's output bound instead of the next kaon's first hit, tried in a
 local build, cut the holds only from 31% to 28%.
 
+The four-state reset simulation (``make four_state``, the simulator, two
+threads) passes on this RTL with no control output unknown after reset and
+a latency of at most 93 cycles. ``gen_cases.py --check`` passes for the
+workload, random1, random2, split, order, burst and gaps cases.
+
 Reference model
 ---------------
 
@@ -265,10 +270,14 @@ The model (commits 1e3eb07 and 0d00bbb) forms ``K`` as the specification
 does, makes every hit wait 8 cycles, lets pair nodes pass two hits a cycle
 and the tree pass hits on in time order. It gives the committed expectations
 and counts of the workload, random1, random2, split, order, burst and gaps
-cases under every timing variant. It gives the kaon case's expectations too,
-but leaves its ``FULL_COUNT`` unpredicted, because in some variant its
-queues reach 13 of 16 against the margin of 12. The committed count of 0,
-which the requirement asks for, is kept. Like the earlier model, it frees a
+cases under every timing variant. It gives the expectations of the dense and
+kaon cases too, but leaves their ``FULL_COUNT`` unpredicted, because their
+queues reach 13 of 16 in some variant against the margin of 12 (dense: 12 at
+the nominal timing, 13 with a 9-cycle wait, ``FULL_COUNT`` 0 in every
+variant). The committed count of 0, which the requirement asks for, is kept
+in both, so the bench still checks it. The message of commit 0d00bbb says
+that only the kaon case differs, which is wrong for the dense case; it was
+written before the dense case was run with the 8-cycle wait. Like the earlier model, it frees a
 seed in the cycle in which it is judged, so it does not foresee the
 clusterer's holds of the kaon phase.
 
@@ -369,8 +378,9 @@ Open and not run
   final node's store write enables miss setup after the clock tree by up to
   0.827 ns. Routing, equivalence, the scan shift simulation and sign-off
   were not run on this RTL.
-- The kaon case's ``FULL_COUNT`` is no longer predicted by the model (its
-  queues reach 13 of 16 in a variant); the committed count of 0 stands.
+- The dense and kaon cases' ``FULL_COUNT`` is no longer predicted by the
+  model (its queues reach 13 of 16 in a variant), so ``gen_cases.py
+  --check`` would refuse both; the committed count of 0 stands.
 - The merge tree has not had an independent review (design review, rows
   M1 to M6 were found by the RTL and its probes).
 - The probe testbench of the order unit alone and the local builds with
