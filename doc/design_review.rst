@@ -329,8 +329,9 @@ first two designs had.
      - Each octant bounds its next hit by its last accepted time and by the
        latest time accepted five cycles before its current train began, and
        ``K`` is the earliest of the eight bounds.
-     - ``test=sustained`` random phase (trains that start up to four cycles
-       late, ``LATE_COUNT`` 0); the case above has no directed run
+     - ``test=contract`` (a train of three that starts four cycles after a
+       later hit; the run fails with the train bound taken out of ``K``);
+       ``test=sustained`` random phase (``LATE_COUNT`` 0)
    * - M2
      - With stores of w hits, taken only at w/2 or fewer, a node input often
        could not be taken, the pair nodes stalled, and random traffic backed
