@@ -17,7 +17,7 @@ LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOU
 # The router's own repairs and checks, which the flow sources at these points.
 LAYOUT_ENV += PLACE_REPORT_TCL=tools/hooks/place_report.tcl POST_DETAIL_ROUTE_TCL=tools/hooks/route_repair.tcl \
 	WIRING_CHECK_TCL=tools/hooks/wiring_check.tcl ESTIMATE_RULES_TCL=tools/hooks/estimate_rules.tcl \
-	FILL_CHECK_TCL=tools/hooks/fill_check.tcl
+	FILL_CHECK_TCL=tools/hooks/fill_check.tcl CLOCK_ROUTING_TCL=tools/hooks/clock_routing.tcl
 
 # The placer's seed is an option of its own, so the run repeats exactly.
 LAYOUT_ENV += GLOBAL_PLACEMENT_ARGS="-random_seed 1"
@@ -30,7 +30,11 @@ LAYOUT_ENV += ROUTE_THREADS=$(ROUTE_THREADS)
 # The tree builder takes the slew aim at the clock pins, the skew bound and
 # the skew that it may spend on setup as options of its own. A balanced tree
 # without useful skew missed setup by 0.5 ns after routing.
-CTS_ARGS ?= -max_slew 0.18 -max_skew 0.5 -useful_skew 0.3
+# -clone_clock_gates gives each clump of a gate's registers its own copy of
+# the gate. A history entry's registers lie in clumps up to 740 um apart, and
+# one gate for them needed five levels below it, for which the builder
+# delayed the rest of the tree by 2.4 ns (20 to 24 levels in all).
+CTS_ARGS ?= -max_slew 0.18 -max_skew 0.5 -useful_skew 0.3 -clone_clock_gates
 LAYOUT_ENV += CTS_ARGS="$(CTS_ARGS)"
 
 # Each stage logs its run time and peak memory beside its database.
@@ -103,7 +107,7 @@ $(LAYOUT_DIR)/cts/btag.odb: $(LAYOUT_DIR)/place/btag.odb $(LAYOUT_SDC) flow/cts.
 
 global_route: $(LAYOUT_DIR)/global_route/btag.odb
 $(LAYOUT_DIR)/global_route/btag.odb: $(LAYOUT_DIR)/cts/btag.odb flow/global_route.tcl flow/report.tcl \
-		tools/hooks/estimate_rules.tcl
+		tools/hooks/estimate_rules.tcl tools/hooks/clock_routing.tcl
 	$(call layout_stage,global_route,global_route)
 
 route: $(LAYOUT_DIR)/route/btag.odb
