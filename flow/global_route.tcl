@@ -18,6 +18,11 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# CLOCK NETS
+# Clock nets go first and keep near their shortest length, by the router's
+# own net settings in a hook.
+source $::env(CLOCK_ROUTING_TCL)
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $build_dir/global_route/congestion.rpt
 estimate_parasitics -global_routing
