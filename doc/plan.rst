@@ -450,6 +450,13 @@ registers and the log's read port near the bus pins.
 - A leaf drives at most 20 clock pins within 60 um. The clock-pin slew must
   stay under 150 ps at the typical corner, which is about 0.2 ns at the slow
   one, so the leaves aim at 0.18 ns there.
+- A clock gate is copied for each group of its registers that lies apart,
+  and each copy stands beside its group. One gate for registers spread over
+  several hundred microns needs a deep tree of its own, and every other
+  branch must then be delayed to match it.
+- Clock nets are routed first and held near their shortest length. The tree
+  is balanced on straight wires, and a detour on one long wire delays its
+  whole branch.
 - Skew over all register and memory clock pins of one clock must stay under
   0.5 ns, at every corner and in both modes. Within that bound the builder
   may spend up to 0.3 ns on paths that need it for setup.
