@@ -40,6 +40,15 @@ if {$parasitics eq "extracted"} {
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file \
         $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $corner_rules $corner].calibre
+
+    # The extractor keeps its result in the database and does not annotate
+    # the timer, which then saw pin loads alone (about half the latency). The
+    # result is written out and read back as SPEF.
+    set channel [file tempfile spef_file clock_tree.spef]
+    close $channel
+    write_spef $spef_file
+    read_spef $spef_file
+    file delete $spef_file
 } elseif {$parasitics eq "estimated"} {
     set_wire_rc -signal -layer met2
     set_wire_rc -clock -layer met4
