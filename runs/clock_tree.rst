@@ -89,3 +89,135 @@ the useful skew that the builder was allowed. Both stay open. The next step
 is a lower aim on the gated branches only, judged at the tree stage, and a
 useful-skew limit taken from the specification's bound less the balanced
 tree's own skew; neither was run.
+
+Run 15: copied clock gates
+==========================
+
+Run 15 repeats run 14 (same RTL and flow) and has the same 0.900 ns of
+core_clk skew in the clock-tree check. We traced its tree on the placed
+database and tried four changes from its placement (runs 15a to 15d), each
+judged at the tree stage and after global routing. Run 15d was routed.
+
+Cause
+-----
+
+The builder warned that core_clk reached a clock gate 2,458 ps before its
+last register, and built 20 to 24 levels. The branches with the least delay
+padding pass the static gates of the history entries
+(``u_cluster.g_entry[*].u_static_gate``). Each of them clocks 24 registers
+that the placer spread in clumps far apart (entry 28 from x 724 to 1466 um
+and y 807 to 1327 um), and the builder hung up to 22 buffers under such a
+gate, up to 1.8 ns from the gate to its registers by OpenROAD's placement
+estimate (entries 28 and 29). Every other branch was then padded to match.
+The path to the hit input registers, for example, holds two chains of five
+buffers each, stacked within a few microns.
+
+After global routing (run 15a below) the skew comes from a few long tree
+wires that the router detoured. The gated wire ``clknet_0__000808_`` (entry 7, whose gate
+was not copied, 550 um to its registers) went from 0.117 pF at the tree
+stage to 0.227 pF and 0.60 ns of slew, and put its 24 registers 0.46 ns
+after the mean. The trunk wire ``clknet_1_1_0_core_clk`` went from 0.093 to
+0.162 pF. The total tree capacitance hardly changed (100.3 and 101.2 pF), so
+the skew rests on a handful of wires.
+
+The clock-tree check
+--------------------
+
+In its extracted mode the check left the timer without wire parasitics: the
+extractor keeps its result in the database, and ``report_net`` read 0 pF of
+wire on ``clknet_0_core_clk`` after it, against 0.131 pF from the router's
+SPEF. The 0.900 ns of runs 14 and 15 were therefore timed on pin loads, with
+4.3 to 5.2 ns of latency, where the router's extraction gives 8.5 to 9.2 ns.
+The check now writes the extracted parasitics as SPEF and reads them back.
+
+Changes
+-------
+
+- 15a: the builder copies clock gates per register clump (its own option, in
+  the tools folder), and each clock's root buffer is moved to its port pin.
+- 15b: as 15a, with every clock gate moved to the middle of its registers
+  before the tree is built.
+- 15c: as 15a, with the router's tree repair by skew after the first global
+  route.
+- 15d: as 15a, with the clock nets routed first and each held near its
+  shortest length (1.25 times its span plus 25 um).
+
+The gate copies and the clock-net routing are kept. Moving the gates (15b)
+made the skew after global routing worse (0.768 ns), with entry registers
+still at both ends. The tree repair (15c) undid its round for core_clk
+because hold got worse, changed only fab_clk, and hold then missed by 0.143
+ns at global routing on the ``fab_rst_n`` input path, which we did not trace
+further. Moving the root buffers turned the fab_clk port wire's slew into
+the same slew on the root's own wire (0.587 ns after routing), so it was
+taken out after run 15d.
+
+Results
+-------
+
+Tree-stage and global-routing skews are the router's own timer at the slow
+corner on its wire estimates, after each stage's repair. Routed skew is the
+clock-tree check (func, slow, extracted), and routed slews are the router's
+timer on its own extraction. Run 15c is left out of the table for its hold
+miss, and run 15b gave 0.768 ns of skew after global routing.
+
+======================================  =================  =================  =================
+figure                                  run 15             run 15a            run 15d
+======================================  =================  =================  =================
+tree levels                             20 to 24           11 to 16           11 to 16
+latency by the builder                  7.60 to 8.24 ns    4.47 to 5.01 ns    4.47 to 5.01 ns
+clock buffers, gate copies              3,252, 0           3,211, 219         3,211, 219
+skew, tree stage                        0.406 ns           0.352 ns           0.352 ns
+setup and hold, tree stage              met, met           met, met           met, met
+overflow after global routing           9,338 edges,       7,501 edges,       7,486 edges,
+                                        15,235 tracks,     12,809 tracks,     12,599 tracks,
+                                        6 edges full       3 edges full       0 edges full
+WNS, TNS, hold after global routing     -1.031, -17.67,    -1.163, -24.00,    -0.639, -5.79,
+                                        met                met                met
+skew after global routing               0.673 ns           0.669 ns           0.676 ns
+port registers from the mean, global    0.324 ns           0.255 ns           0.169 ns
+routing
+tree pins over 0.5 ns, global routing   3                  3                  10
+routed WNS, hold                        -0.055, met        not routed         0.000, met
+routed core_clk arrivals (check)        8.697 to 9.443 ns  not routed         5.037 to 5.732 ns
+routed core_clk skew (check)            0.746 ns           not routed         0.695 ns
+routed tree pins over 0.5 ns            3 (0.629 ns)       not routed         4, all on the
+                                                                              fab_clk root wire
+                                                                              (0.587 ns)
+routed worst core_clk tree pin          0.629 ns           not routed         0.462 ns
+routed port registers from the mean     0.324 ns           not routed         0.250 ns
+routed area                             4,085,394 um2      not routed         4,075,855 um2
+======================================  =================  =================  =================
+
+Run 15d was routed with four router threads, run 15 with the default of
+eight. In run 15d the core_clk tree keeps every pin under 0.5 ns after
+routing. The fab_clk miss there comes from the moved root buffer, which the
+committed flow no longer moves; the flow as committed has not been routed.
+
+The skew bound is still missed::
+
+    core_clk  register   16555    5.037    5.286    5.732    0.695     0.246
+    core_clk  memory        22    5.243    5.446    5.680    0.437     0.120
+    MISS core_clk skew 0.695 ns over the limit of 0.500 ns
+
+Run 15d's late registers (over 0.2 ns past the mean) are 212 free ones, most
+in the status log, the register file, the candidate buffer and the
+clusterer's output stage, and about 100 history-entry registers behind
+their gates, among them entry 7's static gate, which was not copied and
+whose wire the router still detoured past its length target (``clknet_0__000808_`` at 0.678 ns of slew
+after global routing). The clock-net routing tightened the bulk of the
+arrivals (98% within 0.35 ns after global routing) but not these tails.
+
+Not done
+--------
+
+- The skew of 0.695 ns misses the specification's 0.5 ns. Spreading a static
+  entry's registers under copies of its gate, by the project's own clumping
+  where the builder makes no copy, was not tried. Nor was a lower slew aim
+  for the long tree wires alone: a 0.25 ns aim on every tree pin gave 23 to
+  27 levels and 7.6 to 8.0 ns of latency at the tree stage.
+- The fab_clk port wire (0.55 ns in run 14) is not mended. A repeater near
+  the pin, so that neither the outside driver nor the root buffer drives the
+  whole 600 um, is the next step.
+- Only the func mode at the slow corner was checked on the routed layouts.
+  The other corners, the shift mode, sign-off's timing and electrical checks
+  and the equivalence check of the netlist with copied gates were not run.
