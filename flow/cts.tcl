@@ -27,6 +27,21 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 60 \
     {*}$::env(CTS_ARGS)
 
+# CLOCK ROOTS
+# The builder puts a clock's first buffer amid its loads, which left 629 um
+# of port wire at fab_clk for the driver outside the block. Each root buffer
+# is moved to its port pin, and the legalizer below finds it a row there.
+set block [ord::get_db_block]
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        set bterm [$block findBTerm [get_name $port]]
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        foreach iterm [[$bterm getNet] getITerms] {
+            [$iterm getInst] setLocation [$pin_box xMin] [$pin_box yMin]
+        }
+    }
+}
+
 # PORT BUDGETS
 # The constraints are read again now that the trees stand, so that the port
 # delays count from the mean clock arrival at the registers.
