@@ -141,15 +141,20 @@ Changes
   route.
 - 15d: as 15a, with the clock nets routed first and each held near its
   shortest length (1.25 times its span plus 25 um).
+- 15e: as 15d, without moving the root buffers.
 
-The gate copies and the clock-net routing are kept. Moving the gates (15b)
+The gate copies, the root move and the clock-net routing are kept. Moving the gates (15b)
 made the skew after global routing worse (0.768 ns), with entry registers
 still at both ends. The tree repair (15c) undid its round for core_clk
 because hold got worse, changed only fab_clk, and hold then missed by 0.143
 ns at global routing on the ``fab_rst_n`` input path, which we did not trace
 further. Moving the root buffers turned the fab_clk port wire's slew into
-the same slew on the root's own wire (0.587 ns after routing), so it was
-taken out after run 15d.
+the same slew on the root's own wire (0.587 ns after routing). Run 15e,
+which is run 15d without that move, ended global routing at -1.597 ns of
+setup, -140.3 ns of TNS, a 0.022 ns hold miss and 0.826 ns of skew, all
+worse than runs 15a and 15d. It differs only in where the two root buffers
+stand, so we read this as the router's spread from run to run, and keep the
+move so that the flow is that of the routed run 15d.
 
 Results
 -------
@@ -157,8 +162,8 @@ Results
 Tree-stage and global-routing skews are the router's own timer at the slow
 corner on its wire estimates, after each stage's repair. Routed skew is the
 clock-tree check (func, slow, extracted), and routed slews are the router's
-timer on its own extraction. Run 15c is left out of the table for its hold
-miss, and run 15b gave 0.768 ns of skew after global routing.
+timer on its own extraction. Runs 15b, 15c and 15e, which were not routed,
+are described above.
 
 ======================================  =================  =================  =================
 figure                                  run 15             run 15a            run 15d
@@ -190,8 +195,7 @@ routed area                             4,085,394 um2      not routed         4,
 
 Run 15d was routed with four router threads, run 15 with the default of
 eight. In run 15d the core_clk tree keeps every pin under 0.5 ns after
-routing. The fab_clk miss there comes from the moved root buffer, which the
-committed flow no longer moves; the flow as committed has not been routed.
+routing. The fab_clk miss there is on the moved root buffer's own wire.
 
 The skew bound is still missed::
 
@@ -218,6 +222,9 @@ Not done
 - The fab_clk port wire (0.55 ns in run 14) is not mended. A repeater near
   the pin, so that neither the outside driver nor the root buffer drives the
   whole 600 um, is the next step.
+- Runs 15d and 15e show that one global route for each change cannot
+  separate effects of a few tenths of a nanosecond here. The setup gain of
+  the clock-net routing rests on run 15d alone.
 - Only the func mode at the slow corner was checked on the routed layouts.
   The other corners, the shift mode, sign-off's timing and electrical checks
   and the equivalence check of the netlist with copied gates were not run.
