@@ -197,6 +197,8 @@ routed port registers from the mean     0.324 ns           not routed         0.
 routed area                             4,085,394 um2      not routed         4,075,855 um2
 ======================================  =================  =================  =================
 
+Run 15's column is its routed database before the repair stage of
+``fix_stage.rst``; on the final layout of run 15 the check gives 0.626 ns.
 Run 15d was routed with four router threads, run 15 with the default of
 eight. In run 15d the core_clk tree keeps every pin under 0.5 ns after
 routing. The fab_clk miss there is on the moved root buffer's own wire.

@@ -28,6 +28,7 @@ run   commit        outline (um)     stage reached   WNS (ns)   TNS (ns)   hold 
 14a   c6c2be6       2930 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
 14c   (++)          2930 x 1836      global route    n/a        n/a        n/a       n/a    congested     n/a
 14    af9c9af       2930 x 1836      final           -0.055     n/a        0.000     0      0             4,085,394
+15    d1eb6d6       2930 x 1836      final           +0.075     0.000      +0.069    0      0             4,085,394 (***)
 ECO   41bdf6b       2930 x 1836      ECO on run 5    -0.205     -2.174     +0.028    0      n/a           4,048,471
 ECO2  204daf8       2930 x 1836      ECO on run 14   -0.184     -0.546     +0.063    0      n/a           n/a
 O1    3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
@@ -86,5 +87,15 @@ are the router's last repair round; sign-off's figures are in
 - ``eco.rst``: the kit-update ECO on run 5.
 - ``eco_guard.rst``: the ECO on run 14, where the design repair slowed
   failing paths, and the guard that takes it back there.
+
+(***) Run 15 is run 14 with the repair stage on the routed layout; its WNS
+and hold are the stage's last round, and its area is the routed design area
+before the stage.
+
+- ``fix_stage.rst``: run 15, the repair of the routed layout before fill,
+  and its whole sign-off run.
 - ``order_unit.rst``: run O1, the order unit at full rate (136,738 cells),
-  and the sustained bench run on the frozen RTL.
+  run O2, the merge tree order unit (101,123 cells), and the sustained bench
+  run on the frozen RTL.
+- ``clock_tree.rst`` also holds runs 15a to 15e, copied clock gates and
+  clock nets routed first, tried from run 15's placement.
