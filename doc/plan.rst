@@ -642,19 +642,20 @@ new master at any place, the banned swaps included) or moved (the same
 master at a new place or orientation).
 
 ================================================  ===========
-run 14 (frozen layout)                            instances
+run 15 (frozen layout)                            instances
 ================================================  ===========
-placed                                            312,927
-fill, decap and tap                               171,844
-counted                                           141,083
-budget, 4% of the counted instances               5,643
-banned instances (421 drive-16, 212 dlygate)      633
-left for repair and legalization                  5,010
+placed                                            313,039
+fill, decap and tap                               171,791
+counted                                           141,248
+budget, 4% of the counted instances               5,649
+banned instances (418 drive-16, 210 dlygate)      628
+left for repair and legalization                  5,021
 ================================================  ===========
 
 The budget follows the frozen design, so it is derived again from each
-frozen database's own count. On run 5 it was 5,387 of 134,676. The ECO on
-run 14 changed 2,087 instances (1.48%).
+frozen database's own count. On run 5 it was 5,387 of 134,676 and on run 14
+5,643 of 141,083. The ECO on run 14 changed 2,087 instances (1.48%), and
+the ECO on run 15 changed 1,915 (1.36%).
 
 ECO flow
 ~~~~~~~~
@@ -668,8 +669,9 @@ the fast corner, holds the slew of its net under 0.45 ns and fits where the
 banned cell stands. Slew and capacitance are then repaired by the usual
 repair, setup by sizing cells in place and hold only where it misses, all
 with the banned cells barred. Where the slew repair makes a failing path
-worse than it was on the frozen layout, it is taken back on that path.
-Two rounds run, each on parasitics that
+worse than it was on the frozen layout, it is taken back on that path, and
+the driver of a net left over 0.45 ns gets a larger size where one fits and
+costs no slack. Two rounds run, each on parasitics that
 OpenRCX extracts from the round before, as sign-off does, and each routes
 only what changed.
 
@@ -677,6 +679,11 @@ Cells are sized only where the larger size fits in the free sites beside
 them. The clusterer's rows are so full that a cell grown in place and then
 legalized landed up to 70 um away, and its nets, routed again round the
 crowded region, cost more than the size gained.
+
+The frozen flow runs the same two rounds on its own routed layout before
+fill, with the kit's rules as installed and no cell barred but the flow's
+own, and there also sizes the drivers of clock nets that routing took past
+0.4 ns of slew.
 
 The ECO must not touch the function, ports, pins, outline, clock trees,
 memories or power grid. Sign-off compares the first five and the met5 and
