@@ -31,6 +31,7 @@ run   commit        outline (um)     stage reached   WNS (ns)   TNS (ns)   hold 
 15    d1eb6d6       2930 x 1836      final           +0.075     0.000      +0.069    0      0             4,085,394 (***)
 ECO   41bdf6b       2930 x 1836      ECO on run 5    -0.205     -2.174     +0.028    0      n/a           4,048,471
 ECO2  204daf8       2930 x 1836      ECO on run 14   -0.184     -0.546     +0.063    0      n/a           n/a
+ECO3  d1eb6d6       2930 x 1836      ECO on run 15   -0.211     -0.644     +0.078    0      n/a           n/a
 O1    3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
 O2    857dd01       2930 x 1836      global route    -0.093     -1.234     n/a       n/a    congested     4,014,338
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
@@ -94,6 +95,8 @@ before the stage.
 
 - ``fix_stage.rst``: run 15, the repair of the routed layout before fill,
   and its whole sign-off run.
+- ``eco_run15.rst``: the ECO on run 15, its whole sign-off run and the
+  cause of its recovery misses.
 - ``order_unit.rst``: run O1, the order unit at full rate (136,738 cells),
   run O2, the merge tree order unit (101,123 cells), and the sustained bench
   run on the frozen RTL.
