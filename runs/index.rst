@@ -31,6 +31,7 @@ run   commit        outline (um)     stage reached   WNS (ns)   TNS (ns)   hold 
 15    d1eb6d6       2930 x 1836      final           +0.075     0.000      +0.069    0      0             4,085,394 (***)
 ECO   41bdf6b       2930 x 1836      ECO on run 5    -0.205     -2.174     +0.028    0      n/a           4,048,471
 ECO2  204daf8       2930 x 1836      ECO on run 14   -0.184     -0.546     +0.063    0      n/a           n/a
+16    5024951       2930 x 1836      final           -0.028     n/a        +0.067    0      0             4,069,096 (***)
 ECO3  d1eb6d6       2930 x 1836      ECO on run 15   -0.211     -0.644     +0.078    0      n/a           n/a
 O1    3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
 O2    857dd01       2930 x 1836      global route    -0.093     -1.234     n/a       n/a    congested     4,014,338
@@ -91,7 +92,9 @@ are the router's last repair round; sign-off's figures are in
 
 (***) Run 15 is run 14 with the repair stage on the routed layout; its WNS
 and hold are the stage's last round, and its area is the routed design area
-before the stage.
+before the stage. Run 16 is run 15 with the core reset synchronizer moved
+to the centre of its tree, run from run 15's scan-stitched database and
+not taken into the frozen flow (``reset_tree.rst``).
 
 - ``fix_stage.rst``: run 15, the repair of the routed layout before fill,
   and its whole sign-off run.
