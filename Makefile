@@ -50,6 +50,7 @@ $(BUILD_DIR)/floorplan/btag.odb: constraints/btag_common.sdc
 
 # Each stage writes these beside its database.
 $(PLACED_DEF): $(BUILD_DIR)/place/btag.odb ;
+$(BUILD_DIR)/final/btag.def: $(BUILD_DIR)/final/btag.odb ;
 $(BUILD_DIR)/pdn/sources.toml: $(BUILD_DIR)/pdn/btag.odb ;
 
 # CHECKS
@@ -71,16 +72,19 @@ bench:
 
 # CI
 # Each step counts once, and a step whose input failed fails too. The flow
-# runs at full size through detailed routing, and the last netlist of the
-# flow is the routed one.
-CI_STEPS := synth place banned fpcheck sources early finish $(EQUIVALENCE) bench four_state scan_shift
-CI_NETLIST := $(BUILD_DIR)/final/btag.v
+# runs at full size through detailed routing, and the checks judge the
+# routed netlist. The repair of the routed layout, fill and GDS are left to
+# make layout and sign-off, since the repair's extractions alone take about
+# a quarter of an hour.
+CI_STAGE := route
+CI_STEPS := synth place banned fpcheck sources early $(CI_STAGE) $(EQUIVALENCE) bench four_state scan_shift
+CI_NETLIST := $(BUILD_DIR)/checks/$(CI_STAGE)/btag.v
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step EQUIV_NETLIST=$(CI_NETLIST); then \
+		if $(MAKE) --no-print-directory $$step EQUIV_NETLIST=$(CI_NETLIST) CHECK_STAGE=$(CI_STAGE); then \
 			passed=$$((passed + 1)); echo "=== $$step passed"; \
 		else \
 			failed=$$((failed + 1)); echo "=== $$step FAILED"; \
@@ -90,7 +94,7 @@ ci:
 	test $$failed -eq 0
 
 signoff: synth layout banned sources
-	$(MAKE) $(EQUIVALENCE) EQUIV_NETLIST=$(CI_NETLIST)
+	$(MAKE) $(EQUIVALENCE) EQUIV_NETLIST=$(BUILD_DIR)/final/btag.v
 	$(SIGNOFF_RUN) --out $(SIGNOFF_DIR)/full
 	$(MAKE) checks
 	$(MAKE) eco_signoff
