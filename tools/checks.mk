@@ -23,7 +23,7 @@ GATE_SIM := $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads $(THREA
 checks: scan_shift four_state four_state_netlist clock_tree layout_targets layout_banned fpcheck
 
 # LAYOUT NETLIST
-$(CHECK_NETLIST): $(CHECK_LAYOUT) scripts/write_netlist.tcl $(SRAM_LEFS)
+$(CHECK_NETLIST): $(CHECK_LAYOUT) $(CHECK_DEF) scripts/write_netlist.tcl $(SRAM_LEFS)
 	mkdir -p $(@D)
 	NETLIST_DEF=$(CHECK_DEF) NETLIST_OUT=$@ NETLIST_LEFS="$(SRAM_LEFS)" \
 		$(LAYPNR) -exit scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
