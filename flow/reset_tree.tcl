@@ -130,3 +130,26 @@ foreach limit $limits {
 }
 set_dont_touch $tree_buffers
 puts "reset_tree: $sink_count reset pins under $level levels, [llength $points] loads on the mux"
+
+# SOURCE
+# The tree's top buffers stand at the centres of the groups they drive, so
+# the release leaves from the synchronizer by the reset pin on the south
+# edge and doubles back. The synchronizer and the test-mode mux move to the
+# centre of the mux's loads, and legalization finds their sites.
+lassign [centre $points] centre_x centre_y
+set sources [list $reset_driver]
+foreach iterm [[[$reset_driver findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match *mux2* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sources [$iterm getInst]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_core_reset\.stage\\?\[0\\?\]} [$inst getName]]} {
+        lappend sources $inst
+    }
+}
+foreach inst $sources {
+    $inst setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    puts "reset_tree: [$inst getName] moved to ([format %.1f $centre_x], [format %.1f $centre_y]) um"
+}
