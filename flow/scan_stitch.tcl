@@ -4,6 +4,39 @@ source [file dirname [info script]]/load.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# TRACK INPUT REGISTERS
+# The placer pulls the track input registers about 2 mm east toward the
+# track buffer, and the input path then spends its whole budget on wire.
+# A fence 960 um into the band splits the crossing between the input path
+# and the register-to-register path, which has the full cycle. A fence at
+# the pins overflowed the channel between the middle memories, where the
+# track bus then crossed beside the clusterer's outputs.
+set fence_y0 {}
+set fence_y1 {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^trk_} [$bterm getName]]} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        if {$fence_y0 eq {} || [$box yMin] < $fence_y0} { set fence_y0 [$box yMin] }
+        if {$fence_y1 eq {} || [$box yMax] > $fence_y1} { set fence_y1 [$box yMax] }
+    }
+}
+set core [$block getCoreArea]
+set track_fence [odb::dbRegion_create $block track_pins]
+$track_fence setRegionType EXCLUSIVE
+odb::dbBox_create $track_fence [expr {[$core xMin] + 960 * $dbu}] $fence_y0 \
+    [expr {[$core xMin] + 1000 * $dbu}] $fence_y1
+set track_group [odb::dbGroup_create $track_fence track_pins]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_trk_in\.trk_(data|valid)_q} [$inst getName]]} {
+        $track_group addInst $inst
+    }
+}
+if {[llength [$track_group getInsts]] != 30} {
+    error "scan_stitch: [llength [$track_group getInsts]] track pin registers, 30 expected"
+}
+puts "scan_stitch: 30 track pin registers fenced at y [expr {$fence_y0 / double($dbu)}] to\
+    [expr {$fence_y1 / double($dbu)}] um"
+
 # FIRST PLACEMENT
 # A quick wire-length placement, only to give the flip-flops places to
 # stitch by. The timed placement starts over from the stitched netlist.
