@@ -27,6 +27,38 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 60 \
     {*}$::env(CTS_ARGS)
 
+# FAB_CLK PIN REPEATERS
+# The root of the fab_clk tree can stand over 600 um from its pin, more
+# wire than the outside driver or one clkbuf_8 drives within the slew limit
+# at the slow corner. Beyond 300 um two repeaters split it, one at the pin
+# and one halfway.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_box [[lindex [[$block findBTerm fab_clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set root_sum_x 0.0
+set root_sum_y 0.0
+set root_pins [[$block findNet fab_clk] getITerms]
+foreach iterm $root_pins {
+    set box [[$iterm getInst] getBBox]
+    set root_sum_x [expr {$root_sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set root_sum_y [expr {$root_sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set root_x [expr {$root_sum_x / [llength $root_pins]}]
+set root_y [expr {$root_sum_y / [llength $root_pins]}]
+set root_distance [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+puts "cts: fab_clk pin ([format %.1f $pin_x], [format %.1f $pin_y]) um, tree root at\
+    ([format %.1f $root_x], [format %.1f $root_y]) um, [format %.0f $root_distance] um apart"
+if {$root_distance > 300.0} {
+    insert_buffer -net fab_clk -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+        -location [list [expr {($pin_x + $root_x) / 2.0}] [expr {($pin_y + $root_y) / 2.0}]] \
+        -buffer_name fab_clk_repeater -net_name fab_clk_repeated
+    insert_buffer -net fab_clk -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+        -location [list $pin_x [expr {$pin_y + 10.0}]] \
+        -buffer_name fab_clk_pin_repeater -net_name fab_clk_pin
+}
+
 # PORT BUDGETS
 # The constraints are read again now that the trees stand, so that the port
 # delays count from the mean clock arrival at the registers.
