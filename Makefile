@@ -16,8 +16,10 @@ NETLIST := $(SYNTH_DIR)/btag.v
 SYNTH_SDC := constraints/btag_flow.sdc constraints/btag_common.sdc
 PLACED_DEF := $(BUILD_DIR)/place/btag.def
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
-SIGNOFF_RUN := $(SIGNOFF) run signoff/btag.toml -D build=$(BUILD) -j $(THREADS)
-ECO_SIGNOFF_RUN := $(SIGNOFF) run signoff/btag_eco.toml -D build=$(BUILD) -j $(THREADS)
+# A run after a change that moves the main figures takes SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUN := $(SIGNOFF) run signoff/btag.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS)
+ECO_SIGNOFF_RUN := $(SIGNOFF) run signoff/btag_eco.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 include tools/layout.mk
 SRAM_LIBS := $(SRAMS:%=$(LAYOUT_DIR)/kit/%_TT_1p8V_25C.lib)
@@ -25,7 +27,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/eco.mk
 
-.PHONY: synth early banned sources bench ci signoff eco_signoff clean FORCE
+.PHONY: synth early banned sources bench ci signoff btag_signoff eco_after_btag eco_signoff clean FORCE
 
 # SYNTHESIS
 # Settings that are not files go into a file that changes only with them.
@@ -93,10 +95,17 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: synth layout banned sources
+# SIGN-OFF
+# Under make -j the ECO is built while the frozen level is signed off, and
+# its own sign-off run waits for that one, so that one whole run goes at a
+# time.
+signoff: btag_signoff checks eco_after_btag
+
+btag_signoff: synth layout banned sources
 	$(MAKE) $(EQUIVALENCE) EQUIV_NETLIST=$(BUILD_DIR)/final/btag.v
 	$(SIGNOFF_RUN) --out $(SIGNOFF_DIR)/full
-	$(MAKE) checks
+
+eco_after_btag: btag_signoff eco
 	$(MAKE) eco_signoff
 
 # KIT-UPDATE ECO
