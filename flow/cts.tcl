@@ -28,10 +28,10 @@ clock_tree_synthesis \
     {*}$::env(CTS_ARGS)
 
 # FAB_CLK PIN REPEATERS
-# The root of the fab_clk tree can stand over 600 um from its pin, more
-# wire than the outside driver or one clkbuf_8 drives within the slew limit
-# at the slow corner. Beyond 300 um two repeaters split it, one at the pin
-# and one halfway.
+# The builder puts the fab_clk root among its sinks, which on run 15 was
+# about 600 um from the pin, more wire than the outside driver or one
+# clkbuf_8 drives within the slew limit at the slow corner. A repeater at
+# the pin and one halfway to the root bound that wire wherever it lands.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pin_box [[lindex [[$block findBTerm fab_clk] getBPins] 0] getBBox]
@@ -47,17 +47,14 @@ foreach iterm $root_pins {
 }
 set root_x [expr {$root_sum_x / [llength $root_pins]}]
 set root_y [expr {$root_sum_y / [llength $root_pins]}]
-set root_distance [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+insert_buffer -net fab_clk -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+    -location [list [expr {($pin_x + $root_x) / 2.0}] [expr {($pin_y + $root_y) / 2.0}]] \
+    -buffer_name fab_clk_repeater -net_name fab_clk_repeated
+insert_buffer -net fab_clk -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+    -location [list $pin_x [expr {$pin_y + 10.0}]] \
+    -buffer_name fab_clk_pin_repeater -net_name fab_clk_pin
 puts "cts: fab_clk pin ([format %.1f $pin_x], [format %.1f $pin_y]) um, tree root at\
-    ([format %.1f $root_x], [format %.1f $root_y]) um, [format %.0f $root_distance] um apart"
-if {$root_distance > 300.0} {
-    insert_buffer -net fab_clk -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
-        -location [list [expr {($pin_x + $root_x) / 2.0}] [expr {($pin_y + $root_y) / 2.0}]] \
-        -buffer_name fab_clk_repeater -net_name fab_clk_repeated
-    insert_buffer -net fab_clk -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
-        -location [list $pin_x [expr {$pin_y + 10.0}]] \
-        -buffer_name fab_clk_pin_repeater -net_name fab_clk_pin
-}
+    ([format %.1f $root_x], [format %.1f $root_y]) um, [llength $root_pins] root pins"
 
 # PORT BUDGETS
 # The constraints are read again now that the trees stand, so that the port
