@@ -279,9 +279,15 @@ keeps these sums over its window:
   floor(4 d / (w + 1)) with d = t - seed time;
 - the arrival cycle of the earliest-arriving hit.
 
-A seed is complete when a hit later than seed + ``w`` enters the history
-(nothing can join it after that, as such a hit was released in time order),
-or when it has been in the history for ``S`` = 8 cycles. Complete seeds are
+A batch of released hits enters the history at the end of its cycle, and in
+every cycle the seeds are judged on the history as it stood at the start of
+that cycle. A seed is complete once a hit later than seed + ``w`` has entered
+the history (nothing can join it after that, as such a hit was released in
+time order), or once it has been in the history for ``S`` = 8 cycles. Its
+window is fixed when it completes, so a hit that enters later never joins it,
+even where the seed is judged a cycle or more after it completed. A seed that
+a hit of cycle c completes can therefore be judged in cycle c + 1, and one
+that entered in cycle c completes by age in cycle c + 9. Complete seeds are
 judged in time order:
 
 - a seed with five or more octants in its mask becomes a candidate, and
@@ -295,17 +301,20 @@ takes its whole window, no earlier seed can later claim the same hits. A
 candidate that straddles the wrap of the 16-bit time is summed from signed
 offsets, so its mean is exact.
 
-The history holds ``W`` hits. When fewer than eight history entries are free,
-the clusterer holds the order unit's release for that cycle. A seed whose
-window holds more hits than fit therefore closes by age with the hits that
-fit, so a candidate counts at most ``W`` hits.
+The history holds ``W`` hits. An entry is free from the end of the cycle in
+which its seed is judged or in which a candidate uses it. When fewer than
+eight entries are free after a cycle, the clusterer holds the order unit's
+release in the next cycle. A seed whose window holds more hits than fit
+therefore closes by age with the hits that fit, so a candidate counts at
+most ``W`` hits.
 
-A batch stays in the history for about three cycles until its seeds are
-judged, so at eight hits a cycle the 32 entries are just enough. Random
-traffic at seven hits a cycle is rarely held. Kaons of about 16 hits at six
-hits a cycle are held in about 28% of the cycles, about 5.7 hits a cycle
-pass and the order queues overflow (sustained bench run). This is open. In a
-build with ``W`` = 40 that traffic passed.
+At eight hits a cycle, a kaon whose hits fill the batches of cycles c and
+c + 1 is completed by the next kaon's first hit in cycle c + 2, judged in
+cycle c + 3, and its entries take the batch of cycle c + 4. Four batches
+then fill the 32 entries without a hold. A window that spreads over three
+batches keeps its entries a cycle longer and can hold the release. The sustained bench run passes with random
+traffic at seven hits a cycle and kaons of about 16 hits at 6.16 hits a
+cycle, losing no hit.
 
 The candidate's mean time is seed time + floor(offset sum / count), modulo
 2^16. Its hit count is the sum of the profile.
