@@ -100,6 +100,7 @@ class Hit:
         self.time = time
         self.fate = None
         self.release = None
+        self.closed = None
 
 
 class Track:
@@ -313,14 +314,24 @@ class Candidate:
 
 
 def judge(history, cycle, window, settle):
+    """Judge the history as it stood at the start of the cycle.
+
+    Seeds close in time order. A closed seed's window keeps the hits that had
+    entered before it closed, also when it is judged in a later cycle.
+    """
+    for seed in history:
+        if seed.closed is not None:
+            continue
+        if difference(history[-1].time, seed.time) <= window and cycle - seed.release <= settle:
+            break
+        seed.closed = cycle
     index = 0
     while index < len(history):
         seed = history[index]
-        closed = difference(history[-1].time, seed.time) > window
-        if not closed and cycle - seed.release < settle:
+        if seed.closed is None:
             return None
         members = [seed] + [hit for hit in history[index + 1:]
-                            if 0 <= difference(hit.time, seed.time) <= window]
+                            if hit.release < seed.closed and 0 <= difference(hit.time, seed.time) <= window]
         mask = 0
         for hit in members:
             mask |= 1 << hit.octant
@@ -381,6 +392,11 @@ def run_hits(hits, window, timing):
             tree.append((cycle + timing["tree"], hit))
         order.finish(cycle, arrived, accepted)
 
+        # candidate choice, before this cycle's hits enter
+        candidate = judge(history, cycle, window, timing["settle"])
+        if candidate:
+            candidates.append(candidate)
+
         # tree to history
         if not hold:
             taken = 0
@@ -389,11 +405,6 @@ def run_hits(hits, window, timing):
                 hit.release = cycle
                 history.append(hit)
                 taken += 1
-
-        # candidate choice
-        candidate = judge(history, cycle, window, timing["settle"])
-        if candidate:
-            candidates.append(candidate)
         hold = timing["history"] - len(history) < RELEASE_LANES
         cycle += 1
 
