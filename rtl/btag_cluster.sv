@@ -70,6 +70,16 @@ module btag_cluster #(
         return sum[IW-1:0];
     endfunction
 
+    // Place of a slot in the ring, counted from base
+    function automatic logic [IW-1:0] ring_rank(input logic [IW-1:0] slot, input logic [IW-1:0] base);
+        logic [IW:0] rank;
+        rank = {1'b0, slot} - {1'b0, base};
+        if (rank[IW]) begin
+            rank = rank + (IW+1)'(W);
+        end
+        return rank[IW-1:0];
+    endfunction
+
     // Slots from first up to but not including stop, around the ring
     function automatic slots_t ring_span(input logic [IW-1:0] first, input logic [IW-1:0] stop,
                                          input logic wraps);
@@ -216,18 +226,6 @@ module btag_cluster #(
     // Hold when the slot eight past this batch stays taken, because the
     // free slots form one run that starts at the tail
     assign probe = wrap_add(stop, 5'd7);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            hold <= 1'b0;
-        end else if (!run) begin
-            hold <= 1'b0;
-        end else begin
-            hold <= live[probe] & ~released[probe];
-        end
-    end
-
-    assign hold_o = hold;
 
     // NEW SEEDS
 
@@ -503,6 +501,40 @@ module btag_cluster #(
             tail <= stop;
         end
     end
+
+    // HOLD
+
+    // Window ends never fall from one qualifying seed to the next, so past a
+    // candidate the probe slot stays taken exactly when it lies beyond the
+    // window of some qualifying seed. This keeps the choice and its window
+    // end off the path to the hold register.
+    slots_t        beyond;
+    logic [IW-1:0] probe_rank;
+    logic          probe_stays;
+
+    always_comb begin
+        probe_rank = ring_rank(probe, head);
+        for (int s = 0; s < W; s++) begin
+            beyond[s] = probe_rank > ring_rank(entry_end[s], head);
+        end
+        if (chosen) begin
+            probe_stays = |(qualify & beyond);
+        end else begin
+            probe_stays = ~complete[probe];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold <= 1'b0;
+        end else if (!run) begin
+            hold <= 1'b0;
+        end else begin
+            hold <= live[probe] & probe_stays;
+        end
+    end
+
+    assign hold_o = hold;
 
     // CANDIDATE SELECT
 
