@@ -16,9 +16,11 @@ foreach cell [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__and2_0" *] 
 }
 
 # GLOBAL PLACEMENT
-# Below the 55% of the floorplan rule the density target keeps cells
-# spread over the band and the strips rather than packed at the pins.
-global_placement -timing_driven -density 0.6 {*}$::env(GLOBAL_PLACEMENT_ARGS)
+# The density target lets the band between the calibration rows hold the
+# order unit and the clusterer. At 0.6 the band filled, over a third of the
+# clusterer's registers were placed outside it, and the nets across the
+# band's edge overflowed global routing (run O3a).
+global_placement -timing_driven -density 0.65 {*}$::env(GLOBAL_PLACEMENT_ARGS)
 
 # RESET DISTRIBUTION
 # The synchronized core reset gets a placed buffer tree before repair, so
