@@ -32,6 +32,8 @@ ECO   41bdf6b       2930 x 1836      ECO on run 5    -0.205     -2.174     +0.02
 ECO2  204daf8       2930 x 1836      ECO on run 14   -0.184     -0.546     +0.063    0      n/a           n/a
 O1    3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
 O2    857dd01       2930 x 1836      global route    -0.093     -1.234     n/a       n/a    congested     4,014,338
+O3a   3d578d4       2930 x 1836      global route    -0.433     -19.738    n/a       n/a    congested     4,028,522
+O3b   cd75924       2930 x 1836      global route    -0.044     -0.054     n/a       n/a    congested     4,010,679
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -43,6 +45,11 @@ where global routing stopped (run 6); those of runs 7, 11 and 12 were not kept.
 Run O2 placed the netlist of the merge tree order unit (101,123 cells) with
 four threads; its WNS and TNS are those of placement, on estimated wires and
 ideal clocks, and its area is the placed design area.
+
+Runs O3a and O3b placed the netlist of the merge tree order unit with the
+clusterer's earlier judge (103,527 cells) with four threads in every stage,
+the router included, at placement density targets of 0.6 and 0.65. Their
+WNS, TNS and area are read as for run O2.
 
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the
@@ -87,4 +94,6 @@ are the router's last repair round; sign-off's figures are in
 - ``eco_guard.rst``: the ECO on run 14, where the design repair slowed
   failing paths, and the guard that takes it back there.
 - ``order_unit.rst``: run O1, the order unit at full rate (136,738 cells),
-  and the sustained bench run on the frozen RTL.
+  and the sustained bench run on the frozen RTL; run O2, the merge tree
+  order unit; runs O3a and O3b, the clusterer's earlier judge, with which
+  the sustained run passes.

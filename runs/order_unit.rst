@@ -385,3 +385,238 @@ Open and not run
   M1 to M6 were found by the RTL and its probes).
 - The probe testbench of the order unit alone and the local builds with
   counters and with ``W`` = 40 are not in the project.
+
+Attempt 3: the clusterer's judge
+================================
+
+The merge tree order unit passes eight hits a cycle, but in the kaon phase
+of the sustained run the clusterer's history held its release in 28% of the
+cycles (M6). This section covers the cause, the fix in the specification,
+the model and the RTL, and a synthesis and layout trial of the result.
+
+Cause
+-----
+
+A batch of released hits is compared with the history in the cycle in which
+it arrives, and the results are registered. The RTL added them to each
+seed's sums a cycle later and judged the seed on the registered sums in the
+cycle after that, so a seed was judged two cycles after the hit that
+completed it entered. The model judged it in the same cycle. With kaons of
+about 16 hits the first batch of a kaon therefore stayed five cycles in the
+RTL against three in the model, four or five batches of eight filled the 32
+entries, and the release was held. The model saw no hold, so it did not
+foresee the loss.
+
+We checked the two timings in a copy of the model that judges a seed only
+once the hit that completed it is some cycles old:
+
+======================  ==================  ========================
+judged after the hit    held cycles (kaon)  ``FULL_COUNT`` (kaon)
+======================  ==================  ========================
+same cycle (old model)  0 of 20,030         0
+one cycle               1,404 of 20,031     0
+two cycles (old RTL)    7,849 of 23,321     0 (*)
+======================  ==================  ========================
+
+(*) The model has no bound on the merge tree's stores, so it counts no full
+queue here. It drops 7,533 candidates as written too late instead.
+
+Fix
+---
+
+One cycle is enough, and it is what the RTL can do without a new loop, so
+the specification now states the cycle (commit d6ef1ab, Clusterer):
+
+- a batch enters the history at the end of its cycle, and seeds are judged
+  on the history as it stood at the start of a cycle, so a seed completed
+  by a hit of cycle c is judged from cycle c + 1;
+- a seed completes by age once it has been in the history for ``S`` = 8
+  cycles, which is cycle c + 9 for a seed that entered in cycle c;
+- a seed's window is fixed when it completes, so a hit that enters later
+  never joins it, also when the seed is judged in a later cycle.
+
+The model (commit 2782a35) judges before the cycle's batch enters, closes
+by age when more than ``S`` cycles have passed, and keeps each seed's
+closing cycle. A window holds the same hits as before under every timing
+variant, so the expectations and counts of all committed cases are
+unchanged (``btag_model.py`` on each case). It now predicts 1,404 held
+cycles in the kaon case.
+
+The RTL (commit 48806f3) judges each seed on its next mask, count, window
+end and completion, which include the batch of the cycle before, in place
+of the registered values, and closes a seed by age on the registered age.
+That put the vote and the choice on the path to the hold register, which
+missed the clock by 0.13 ns in the synthesis estimate:
+
+.. code-block:: text
+
+   [FLOW-040] 104163 cells, 19575 of them registers, area 3721700.0; the clock of 9.61 ns is missed by 0.13 ns
+   [FLOW-046] the latest path runs from u_cluster.g_entry[19].mask_q[3]$_DFF_P_/Q to u_cluster.hold$_DFF_PP0_/D
+
+Window ends never fall from one qualifying seed to the next, so past a
+candidate the slot that decides the hold stays taken exactly when it lies
+beyond the window of some qualifying seed. The hold now comes from that
+test on all qualifying seeds (commit 3d578d4), and the choice and its
+window end are off its path. A copy of the RTL, not committed, that
+asserted the former expression in every cycle passed all twelve bench runs
+(77,000 cycles in run), and failed at once when the assertion was given a
+wrong expression.
+
+Bench
+-----
+
+``signoff run signoff/btag.toml --only lock,design,bench`` with four
+threads passes every item (16 of 16, 76 s) on the RTL of commit 3d578d4,
+once the pending row of the sustained run is removed.
+
+==========================================  ======  =====================================
+run                                         result  figures and notes
+==========================================  ======  =====================================
+test=workload, case=workload                pass    hits_per_kcycle 8000,
+                                                    tracks_per_kcycle 1000,
+                                                    candidates_per_kcycle 1000,
+                                                    max_latency_cycles 93
+test=random, case=random1, next=random2     pass    556 candidates
+test=random, case=split                     pass    250 candidates
+test=random, case=order                     pass    82 candidates
+test=random, case=burst                     pass    51 candidates
+test=random, case=gaps                      pass    135 candidates
+test=tables                                 pass
+test=log                                    pass
+test=resets                                 pass    109 candidates
+test=contract                               pass    246 candidates
+test=late                                   pass    bursts of 40 and 44 cycles: 12 of 12
+                                                    leave, 48: 10, 52: 9, 56: 7, 60: 6,
+                                                    64: 4 (O2: 52: 8, 64: 3)
+test=sustained, case=dense, kaons=kaons     pass    random_hits_per_kcycle 6997,
+                                                    kaon_hits_per_kcycle 6161,
+                                                    8,046 candidates checked
+==========================================  ======  =====================================
+
+Both phases of the sustained run keep ``LATE_COUNT`` and ``FULL_COUNT`` at 0
+and give every candidate as the model has it. A copy of the bench with a
+hold counter, not committed, gave:
+
+========================  ===================  ============  ====================
+phase                     cycles with ``run``  held          hits taken
+========================  ===================  ============  ====================
+random (dense)            20,221               0             139,960 of 139,960
+kaon (kaons), O2 RTL      18,655               5,311 (28%)   about 5.7 a cycle
+kaon (kaons), this RTL    20,369               1,423 (7.0%)  123,500 of 123,500
+========================  ===================  ============  ====================
+
+Synthesis
+---------
+
+``make synth THREADS=4`` at ``W`` = 32, commit 3d578d4:
+
+.. code-block:: text
+
+   [FLOW-040] 103539 cells, 19575 of them registers, area 3718091.6; the clock of 9.61 ns is met with 0.03 ns to spare
+   [FLOW-046] the latest path runs from u_order.u_final.head[0][1]$_DFF_PP0_/Q to u_order.u_final.stage1_data[0][10]$_DFFE_PP_/D
+
+The units alone were synthesized with the same settings and 0.6 ns of input
+and output delay, from a script outside the project.
+
+======================================  ==================  ===================
+figure                                  merge tree (O2)     this RTL
+======================================  ==================  ===================
+standard cells, block                   101,123             103,527
+standard cell area, block (um2)         1,043,681           1,054,237
+synthesis slack estimate, block         +0.12 ns            +0.03 ns
+order unit alone, cells                 31,072 (1 ns I/O)   31,183 (unchanged)
+clusterer alone, cells                  27,561              30,317
+cells the kit update bans               n/a                 59 (drive 16)
+======================================  ==================  ===================
+
+The block is 15.0% over the estimate of 90,000 cells. The earlier judge adds
+about 2,400 cells: two votes and a window end for every seed in the judge's
+cone, and the 32 window-end comparisons of the hold.
+
+Layout trial
+------------
+
+``make place``, ``make place_report``, ``make fpcheck`` and then ``make
+global_route`` (which builds the clock tree first), with ``THREADS=4
+ROUTE_THREADS=4``, on the netlist above in the frozen outline of 2,930.2 x
+1,836 um. Run O3a used the flow of commit a096369, run O3b the placement
+density of 0.65 of commit cd75924.
+
+=========================================  ==================  ==================  ==================
+figure                                     run O2              run O3a             run O3b
+=========================================  ==================  ==================  ==================
+placement density target                   0.6                 0.6                 0.65
+utilization (own check)                    55.0%               55.5% (fails)       54.8%
+setup WNS, slow corner, placed             -0.093              -0.433              -0.044
+setup TNS, slow corner, placed             -1.234              -19.738             -0.054
+setup WNS, slow corner, after the tree     -0.827              -1.236              -1.283
+setup TNS, slow corner, after the tree     -462.5              -1,378.9            -1,498.0
+global route, die over capacity            23%                 21%                 14%
+global route, tracks over 115%             65,738              53,343              27,594
+nets across the band's edge, tracks        2,347, 1,103        1,722, 809          1,664, 1,072
+=========================================  ==================  ==================  ==================
+
+The placed figures use estimated wires and ideal clocks. Both runs stop in
+global routing:
+
+.. code-block:: text
+
+   O3a [WARNING GRT-9012] 21% of the die asks for more than detailed routing can fill, up to 577% near (1518.0, 496.8) um
+   O3a [WARNING GRT-1285] 1722 nets must cross the edge of the area from (0.0, 0.0) to (1524.9, 1373.1) um, but at these settings the router counts 809 tracks across it
+   O3b [WARNING GRT-9012] 14% of the die asks for more than detailed routing can fill, up to 453% near (1518.0, 496.8) um
+   O3b [WARNING GRT-1285] 1664 nets must cross the edge of the area from (0.0, 455.4) to (1524.9, 1393.8) um, but at these settings the router counts 1072 tracks across it
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+We summed the overflow of the congestion report in 100 um squares and
+counted the registers of each unit in the placed DEF, with scripts outside
+the project. In run O3a the order unit's registers lie in the west 900 um of
+the band, where the route has almost no overflow. The worst square, at the
+east end of the band beside CAL3 and the mouth of the log column's read
+channel, and the rest of the band's east part belong to the clusterer, so
+the order unit does not crowd the band beside the south calibration
+memories in this layout. The band was full at the density target of 0.6,
+and 1,259 of the clusterer's 3,286 registers (its sums, divider and part
+of its entries) were placed outside it, in the matcher strip and the
+channels. Of the 1,904 nets of the placed design that crossed the band's
+edge, about 900 were
+the clusterer's and about 380 the order unit's.
+
+======================================  ============  ============
+overflow (tracks) in 100 um squares     run O3a       run O3b
+======================================  ============  ============
+band (x below 1,500 um)                 33,249        34,776
+east of the band                        36,055        16,471
+whole die                               79,601        54,965
+======================================  ============  ============
+
+A density target of 0.65 keeps more of the clusterer in the band. It halves
+the overflow east of the band and the die area over capacity falls from
+21% to 14%, but the band's own overflow stays, centred on the clusterer,
+whose eight lanes reach every one of its 32 entries. We kept that setting
+(commit cd75924), since it improves every placed figure. After the clock
+tree the worst paths are in the order unit: its final node's head pointer
+to the clock gate of a store bank (O3a, as in O2), and the arrival-stamp
+check from the cycle counter into a queue's second entry (O3b), both about
+1.25 ns short.
+
+Open and not run
+----------------
+
+- Global routing fails in both runs. The band between the calibration rows
+  cannot hold the order unit and the clusterer of 103,527 cells at these
+  densities. Fewer cells in the band (a smaller order unit, ``W`` = 24) or
+  a larger outline are left. Clock tree, routing, equivalence, the scan
+  shift simulation and sign-off were not run on this RTL.
+- The order unit misses setup after the clock tree by up to 1.28 ns. We did
+  not work on it.
+- The block is 15.0% over the estimate of 90,000 cells.
+- The changed judge and the window fixed at completion have not had an
+  independent review. No case was built for a seed that closes by age, is
+  judged a cycle later and has a hit of its window enter in between, so
+  that rule is not tested on its own.
+- The dense and kaon cases' ``FULL_COUNT`` is still not predicted by the
+  model (its queues reach 14 of 16 at the nominal timing in the kaon case),
+  so the committed count of 0 stands as the requirement asks.
+- The copies of the model, the RTL and the bench used for the held-cycle
+  counts and the hold check, and the congestion and placement scripts, are
+  not in the project.
