@@ -306,7 +306,8 @@ The order unit was then specified again as octant queues under a release
 bound ``K`` and a tree of merge nodes (Order unit). The cases below were
 found while its RTL was written and probed in simulation, not by a review of
 their own. The merge tree has not yet had the independent review that the
-first two designs had.
+first two designs had. Rows M7 to M9 came with the earlier judge of the clusterer,
+which has not been reviewed either.
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +378,39 @@ first two designs had.
        release in 28% of the cycles. About 5.7 hits a cycle pass, the queues
        fill and ``FULL_COUNT`` grows by about 500 a thousand cycles.
      - high
-     - None at ``W`` = 32. With ``W`` = 40 in a local build the sustained run
-       passes both phases. Open.
-     - ``test=sustained`` kaon phase, which fails
+     - The RTL judged a seed two cycles after the hit that completed it,
+       the model in the same cycle. Seeds are now judged on the history as
+       it stood at the start of a cycle, so a cycle after that hit, on their
+       sums with the last batch counted (Clusterer). The release is held in
+       7% of the cycles and no hit is lost.
+     - ``test=sustained`` kaon phase (``FULL_COUNT`` 0, every candidate as
+       the model has it)
+   * - M7
+     - A seed that closes by age while a candidate is chosen ahead of it is
+       judged a cycle later. The model let a hit that entered in between
+       join its window, the RTL did not, so the two could give different
+       candidates.
+     - medium
+     - A seed's window is fixed when it completes, in the specification
+       and the model.
+     - every model case (expectations unchanged); no case built for it
+   * - M8
+     - Judging a cycle earlier put the vote, the choice and its window end
+       on the path to the hold register, 0.13 ns short in the synthesis
+       estimate.
+     - medium
+     - Window ends never fall from one qualifying seed to the next, so the
+       hold comes from the window ends of all qualifying seeds, off the
+       choice.
+     - every bench run (the hold was checked against the former expression
+       in a copy of the RTL); synthesis estimate +0.03 ns
+   * - M9
+     - At 103,527 cells the band between the calibration rows fills at a
+       placement density of 0.6. Over a third of the clusterer's registers
+       are placed outside it, and 1,904 nets cross the band's edge, where
+       global routing finds about 810 tracks.
+     - high
+     - A density target of 0.65 keeps more of the clusterer in the band and
+       brings the die area over capacity from 21% to 14%. The band's own
+       overflow, at the clusterer, stays. Open.
+     - runs O3a and O3b
