@@ -505,6 +505,35 @@ kaon (kaons), O2 RTL      18,655               5,311 (28%)   about 5.7 a cycle
 kaon (kaons), this RTL    20,369               1,423 (7.0%)  123,500 of 123,500
 ========================  ===================  ============  ====================
 
+With every bench run passing, coverage and mutants could run again.
+``signoff run --only lock,design,bench,coverage,mutants`` at commit 0e4d918
+(four threads, 15 minutes) passes both bars, and the pending rows that
+held them open were removed:
+
+==========================  ======================  ==============
+figure                      result                  bar
+==========================  ======================  ==============
+lines covered               99.3% (1,641 of 1,652)  90%
+branches covered            98.5% (575 of 584)      90%
+mutants caught, all         27 of 30                26 of 30
+mutants caught, control     18 of 20                14 of 20
+==========================  ======================  ==============
+
+Two of the five survivors are in the new judge. With ``complete_q`` stuck
+at 0 in the update condition of one entry, or that condition stuck at 1,
+an entry keeps adding hits after it completed. That shows only for a seed
+that completes by age, waits behind a candidate and gets a hit of its
+window in between, which is the rule of M7. The model's timing variants
+reject a case in which such a hit enters in the cycle after the seed
+closes, so a case for this rule needs a seed that waits two cycles or more
+behind candidates, with the hit entering in the second. No such case or
+directed run was written. The other survivors are in the order unit's queue
+bound (``own_next_known``), the track order check and the matcher, and
+were not looked at here. The four-state reset simulation (``make
+four_state``) passes with no control output unknown after reset, and
+``gen_cases.py --check`` passes for the workload, random1, random2, split,
+order, burst and gaps cases.
+
 Synthesis
 ---------
 
