@@ -35,6 +35,8 @@ ECO2  204daf8       2930 x 1836      ECO on run 14   -0.184     -0.546     +0.06
 ECO3  d1eb6d6       2930 x 1836      ECO on run 15   -0.211     -0.644     +0.078    0      n/a           n/a
 O1    3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
 O2    857dd01       2930 x 1836      global route    -0.093     -1.234     n/a       n/a    congested     4,014,338
+O3a   3d578d4       2930 x 1836      global route    -0.433     -19.738    n/a       n/a    congested     4,028,522
+O3b   cd75924       2930 x 1836      global route    -0.044     -0.054     n/a       n/a    congested     4,010,679
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -46,6 +48,11 @@ where global routing stopped (run 6); those of runs 7, 11 and 12 were not kept.
 Run O2 placed the netlist of the merge tree order unit (101,123 cells) with
 four threads; its WNS and TNS are those of placement, on estimated wires and
 ideal clocks, and its area is the placed design area.
+
+Runs O3a and O3b placed the netlist of the merge tree order unit with the
+clusterer's earlier judge (103,527 cells) with four threads in every stage,
+the router included, at placement density targets of 0.6 and 0.65. Their
+WNS, TNS and area are read as for run O2.
 
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the
@@ -101,7 +108,8 @@ not taken into the frozen flow (``reset_tree.rst``).
 - ``eco_run15.rst``: the ECO on run 15, its whole sign-off run and the
   cause of its recovery misses.
 - ``order_unit.rst``: run O1, the order unit at full rate (136,738 cells),
-  run O2, the merge tree order unit (101,123 cells), and the sustained bench
-  run on the frozen RTL.
+  run O2, the merge tree order unit (101,123 cells), runs O3a and O3b, the
+  merge tree with the clusterer's earlier judge (103,527 cells), with which
+  the sustained run passes, and the sustained bench run on the frozen RTL.
 - ``clock_tree.rst`` also holds runs 15a to 15e, copied clock gates and
   clock nets routed first, tried from run 15's placement.
