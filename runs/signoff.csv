@@ -4,19 +4,19 @@ btag,bench_cycles,39680
 btag,bench_hits_per_kcycle,8000
 btag,bench_max_latency_cycles,93
 btag,bench_tracks_per_kcycle,1000
-btag,cell_area_um2,1.38137e+06
+btag,cell_area_um2,1.36359e+06
 btag,core_area_um2,5.3538e+06
 btag,die_area_um2,5.37985e+06
 btag,excepted_endpoints,5208
 btag,exceptions,18
-btag,hold_slack_ns,0.068913
+btag,hold_slack_ns,0.042303
 btag,max_delays_ns,9.6
 btag,period_ns,9.615
-btag,power_mw,222.348
-btag,setup_slack_ns,0.049722
+btag,power_mw,226.366
+btag,setup_slack_ns,0.047095
 btag,synth_cells,89185
 btag,timed_endpoints,89523
-btag,wire_length_um,6.52455e+06
+btag,wire_length_um,6.18857e+06
 btag_eco,bench_candidates_per_kcycle,1000
 btag_eco,bench_cycles,39680
 btag_eco,bench_hits_per_kcycle,8000
