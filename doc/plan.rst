@@ -642,20 +642,21 @@ new master at any place, the banned swaps included) or moved (the same
 master at a new place or orientation).
 
 ================================================  ===========
-run 15 (frozen layout)                            instances
+run 17 (frozen layout)                            instances
 ================================================  ===========
-placed                                            313,039
-fill, decap and tap                               171,791
-counted                                           141,248
-budget, 4% of the counted instances               5,649
-banned instances (418 drive-16, 210 dlygate)      628
-left for repair and legalization                  5,021
+placed                                            314,702
+fill, decap and tap                               174,524
+counted                                           140,178
+budget, 4% of the counted instances               5,607
+banned instances (221 drive-16, 275 dlygate)      496
+left for repair and legalization                  5,111
 ================================================  ===========
 
 The budget follows the frozen design, so it is derived again from each
-frozen database's own count. On run 5 it was 5,387 of 134,676 and on run 14
-5,643 of 141,083. The ECO on run 14 changed 2,087 instances (1.48%), and
-the ECO on run 15 changed 1,915 (1.36%).
+frozen database's own count. On run 5 it was 5,387 of 134,676, on run 14
+5,643 of 141,083 and on run 15 5,649 of 141,248. The ECO on run 14 changed
+2,087 instances (1.48%), the ECO on run 15 1,915 (1.36%) and the ECO on
+run 17 964 (0.69%).
 
 ECO flow
 ~~~~~~~~
