@@ -38,6 +38,7 @@ ECO3  d1eb6d6       2930 x 1836      ECO on run 15   -0.211     -0.644     +0.07
 17c   4c79866       2930 x 1836      repair stage    -0.266     -1.661     +0.046    0      0             n/a
 17    81d3301       2930 x 1836      final           +0.109     0.000      +0.042    0      0             4,027,446 (***)
 ECO4  81d3301       2930 x 1836      ECO on run 17   -0.127     -0.465     +0.034    0      n/a           n/a
+17t   dba2103       2930 x 1836      final           -0.070     -0.380     +0.029    0      0             n/a
 O1    3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
 O2    857dd01       2930 x 1836      global route    -0.093     -1.234     n/a       n/a    congested     4,014,338
 O3a   3d578d4       2930 x 1836      global route    -0.433     -19.738    n/a       n/a    congested     4,028,522
@@ -112,9 +113,10 @@ not taken into the frozen flow (``reset_tree.rst``).
 synthesis with eight threads. Run 17a fenced the track input registers at
 the pins and run 17b left them unfenced, both with the fab_clk repeaters
 of commit 81d3301, on flows that were not committed. Run 17c is run 17
-without the repeaters, and was stopped before fill. The WNS and hold of
-runs 17c and 17 are the repair stage's last round, and run 17's area is
-sign-off's cell and memory area.
+without the repeaters, and was stopped before fill. Run 17t is run 17's
+repair stage again with clock repeaters (branch clockfix), from run 17's
+routed database. The WNS and hold of runs 17c, 17 and 17t are the repair
+stage's last round, and run 17's area is sign-off's cell and memory area.
 
 - ``track_inputs.rst``: runs 17a to 17, the fenced track input registers,
   run 17's whole sign-off run and its ECO.

@@ -206,11 +206,38 @@ on run 16's ECO, are no longer among the failing paths.
 
 ECO_WHOLE
 
+Run 17t: a clock repeater in the repair stage
+---------------------------------------------
+
+After the sign-off runs had started, the repair stage was tried once more
+from run 17's routed database with one change (branch clockfix, commit
+dba2103): a clock net that stays over the 0.5 ns limit with its driver
+sized gets a clkbuf_8 halfway between its driver and its loads. The first
+round put repeaters on five clock nets, ``clknet_2_1_0__000815_`` among
+them, and the second on one more. Sign-off's slack and electrical checks on
+the result (``--only slack,electrical,clocks``, stopped before its clock
+check ended):
+
+==================================  ==================  ==================
+figure (sign-off, slow)             run 17              run 17t
+==================================  ==================  ==================
+pins over 0.5 ns, slow              12 (1.108 ns)       4 (0.570 ns)
+pins over 0.5 ns, typical           2                   0
+setup                               +0.047 ns           -0.092 ns, 17
+                                                        endpoints
+==================================  ==================  ==================
+
+The detoured branch is mended, and the four pins left are the loads of
+``clknet_12_4_0_core_clk``, whose repeater gained nothing (0.562 to
+0.555 ns in the stage's own timing). Setup now misses from
+``u_regs.match_dist[0]`` to ``u_match.high_bound[9]``, which was not
+traced. The trial is not in the frozen flow.
+
 Not done
 --------
 
-- The detoured clock branch was not repaired. A repeater halfway along the
-  route, or routing the clock nets ahead of the signals as in run 15d, is
-  the next step.
+- The detoured clock branch is not repaired in the frozen layout. Run 17t
+  shows that a repeater mends it but costs setup elsewhere; routing the
+  clock nets ahead of the signals as in run 15d is the other way.
 - The track fence was placed by reasoning about the two path halves, and
   only the one position (960 um) was tried besides the pins.
