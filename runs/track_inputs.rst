@@ -118,7 +118,9 @@ The whole sign-off run on run 17 (``signoff run signoff/btag.toml
 
 The clock-pin slew at the typical corner had not been checked before the
 run, and its pending row was written while the run went on, so the run
-counts it as failed. The worst clock pin hangs on the clkbuf_4 leaf
+counts it as failed. The clock checks alone, run again with that row
+(``signoff run signoff/btag.toml --only clocks``), end ``OPEN clocks 14 of
+16 items passed`` and ``SIGNOFF PARTIAL``; the whole run was not repeated. The worst clock pin hangs on the clkbuf_4 leaf
 ``clknet_leaf_2113_core_clk``, whose seven sinks reach 147 um west along
 met3. Everything else that fails is listed in ``signoff/pending``.
 
