@@ -22,16 +22,16 @@ btag_eco,bench_cycles,39680
 btag_eco,bench_hits_per_kcycle,8000
 btag_eco,bench_max_latency_cycles,93
 btag_eco,bench_tracks_per_kcycle,1000
-btag_eco,cell_area_um2,1.38101e+06
+btag_eco,cell_area_um2,1.36113e+06
 btag_eco,core_area_um2,5.3538e+06
 btag_eco,die_area_um2,5.37985e+06
 btag_eco,excepted_endpoints,5208
 btag_eco,exceptions,18
-btag_eco,hold_slack_ns,0.078108
+btag_eco,hold_slack_ns,0.033572
 btag_eco,max_delays_ns,9.6
 btag_eco,period_ns,9.615
-btag_eco,power_mw,223.965
-btag_eco,setup_slack_ns,-0.207914
+btag_eco,power_mw,228.05
+btag_eco,setup_slack_ns,-0.123473
 btag_eco,synth_cells,89185
 btag_eco,timed_endpoints,89523
-btag_eco,wire_length_um,6.51755e+06
+btag_eco,wire_length_um,6.17848e+06

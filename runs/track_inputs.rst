@@ -206,7 +206,35 @@ clock nets, which the ECO keeps as frozen, and one is a data pin
 (``rebuffer33357/A``, 0.507 ns). The track inputs, which missed by 0.300 ns
 on run 16's ECO, are no longer among the failing paths.
 
-ECO_WHOLE
+The whole sign-off run on the ECO (``signoff run signoff/btag_eco.toml
+--record``, 91 min with six jobs, pending rows of commit 8d5457c) ended::
+
+    OPEN  slack        46 of 48 items passed, 1054 s
+    OPEN  clocks       14 of 16 items passed, 2866 s
+        fail slew/func/tt_025C_1v80: 210.81 ps (at most 150),
+          u_cluster.total_mask[5]$_DFF_P_/CLK; 7 of 16783 pins over
+    PASS  frozen       8 of 8 items passed, 1363 s
+    PASS  drc          3 of 3 items passed, 5002 s
+    SIGNOFF OPEN btag_eco (not signed off): 22 passed; open: bench,
+      coverage, mutants, gatesim, slack, clocks, electrical, goals
+
+=================================  ==================  ==================
+figure (sign-off, slow unless      ECO on run 15       ECO on run 17
+stated)
+=================================  ==================  ==================
+setup                              -0.128 ns (2)       -0.038 ns (2)
+recovery, func                     -0.208 ns (8)       +2.727 ns
+recovery, shift (core_rst_n)       not read            -0.123 ns (9)
+hold, fast                         +0.078 ns           +0.034 ns
+pins over 0.5 ns slew              31                  26 slow, 2 typical
+clock-pin slew, typical            met                 7 pins, 211 ps
+IR drop                            not read            0.83%
+banned instances                   0                   0
+changed instances                  1,915 (1.36%)       964 (0.69%)
+DRC, LVS, frozen layout            clean               clean
+=================================  ==================  ==================
+
+Every miss is listed in ``signoff/pending``.
 
 Run 17t: a clock repeater in the repair stage
 ---------------------------------------------
