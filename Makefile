@@ -1,5 +1,5 @@
 W ?= 32
-THREADS ?= 4
+THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
