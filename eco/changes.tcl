@@ -382,8 +382,149 @@ proc net_slew {net_name} {
     return $slew
 }
 
+# The routed length of a net against the half perimeter of its pins'
+# instances; 0 for a net without wires.
+proc detour_ratio {net} {
+    set wire [$net getWire]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    if {$wire eq "NULL" || [llength $xs] < 2} {
+        return 0.0
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {$span > 0 ? [$wire getLength] / $span : 0.0}]
+}
+
+# CLOCK DRIVER CLONES
+# A free place for a new cell of the given width in the row of the cell or
+# in one of the eight rows either side, nearest row first, up to reach sites
+# aside; or an empty string. The place comes with the row's orientation.
+proc free_spot_near {block inst width reach} {
+    global row_cells row_extent site_width
+    set box [$inst getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set orients [dict create]
+    foreach row [$block getRows] {
+        dict set orients [[$row getBBox] yMin] [$row getOrient]
+    }
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+        set y [expr {[$box yMin] + $step * $height}]
+        if {![info exists row_extent($y)]} {
+            continue
+        }
+        for {set offset 0} {$offset <= $reach} {incr offset} {
+            foreach x0 [list [expr {[$box xMax] + $offset * $site_width}] \
+                    [expr {[$box xMin] - $width - $offset * $site_width}]] {
+                set x1 [expr {$x0 + $width}]
+                set inside 0
+                foreach extent $row_extent($y) {
+                    lassign $extent row_x0 row_x1
+                    if {$x0 >= $row_x0 && $x1 <= $row_x1} {
+                        set inside 1
+                    }
+                }
+                if {!$inside} {
+                    continue
+                }
+                set free 1
+                foreach cell [expr {[info exists row_cells($y)] ? $row_cells($y) : {}}] {
+                    lassign $cell a0 a1
+                    if {$a0 < $x1 && $a1 > $x0} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    return [list $x0 $y [dict get $orients $y]]
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# A clock net whose loads are spread gets a second driver of the same cell
+# beside the first, on the same input net, and the loads beyond the widest
+# gap between them along the longer axis move to it. Both halves keep the same
+# number of stages, so the loads' latency changes only by the lower slew.
+# Returns the clone, or an empty string where no place is free.
+proc clone_clock_driver {block inst net} {
+    global row_cells
+    set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }]
+    if {[llength $loads] < 2 || ![string match *__clkbuf_* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set split 1
+    set widest -1.0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set split $index
+        }
+    }
+    set moved [lrange $sorted $split end]
+    set master [$inst getMaster]
+    set spot [free_spot_near $block $inst [$master getWidth] 100]
+    if {$spot eq ""} {
+        return ""
+    }
+    lassign $spot x y orient
+    set index 0
+    while {[$block findInst [$inst getName]_clone$index] ne "NULL"} {
+        incr index
+    }
+    set clone [odb::dbInst_create $block $master [$inst getName]_clone$index]
+    $clone setOrient $orient
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    set clone_net [odb::dbNet_create $block [$net getName]_clone$index]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm X] connect $clone_net
+    foreach load $moved {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    lappend row_cells($y) [list $x [expr {$x + [$master getWidth]}] [$clone getName]]
+    return $clone
+}
+
+# A second driver taken out again: its loads go back to the first.
+proc unclone_clock_driver {clone net} {
+    global row_cells
+    set clone_net [[$clone findITerm X] getNet]
+    foreach iterm [input_loads $clone_net] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set y [[$clone getBBox] yMin]
+    set name [$clone getName]
+    set row_cells($y) [lsearch -all -inline -not -index 2 -exact $row_cells($y) $name]
+    odb::dbInst_destroy $clone
+    odb::dbNet_destroy $clone_net
+}
+
 proc size_slow_drivers {block banned clock_target data_target margin clocks} {
     set resized 0
+    set cloned 0
+    set spread_nets {}
     set setup_floor [expr {min([worst_slack -max], 0.0) - $margin}]
     set hold_floor [expr {min([worst_slack -min], 0.0) - $margin}]
     foreach net [$block getNets] {
@@ -444,7 +585,187 @@ proc size_slow_drivers {block banned clock_target data_target margin clocks} {
             incr resized
         }
         puts "eco: net $net_name [format %.3f $slew] ns, $name $master -> $best, [format %.3f $best_slew] ns"
+
+        # CLOCK REPEATER
+        # A clock net that stays over the limit with its driver sized, and
+        # whose route detours to more than twice its loads' half perimeter,
+        # gets a clkbuf_8 halfway between its driver and its loads, so that
+        # each half of the detour is routed anew. A net that is long because
+        # its loads are far apart keeps the tree builder's buffers: a
+        # repeater there only adds latency to its registers (run 17t).
+        set detour [detour_ratio $net]
+        if {$type eq "CLOCK" && $best_slew > 0.5 && $detour > 2.0} {
+            set load_x 0.0
+            set load_y 0.0
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set box [[$iterm getInst] getBBox]
+                set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0}]
+                incr loads
+            }
+            set dbu [$block getDbUnitsPerMicron]
+            set box [$inst getBBox]
+            set mid_x [expr {([$box xMin] + [$box xMax]) / 4.0 + $load_x / $loads / 2.0}]
+            set mid_y [expr {([$box yMin] + [$box yMax]) / 4.0 + $load_y / $loads / 2.0}]
+            insert_buffer -net $net_name -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+                -location [list [expr {$mid_x / $dbu}] [expr {$mid_y / $dbu}]] \
+                -buffer_name clock_repeater -net_name ${net_name}_repeated
+            puts "eco: net $net_name [format %.3f $best_slew] ns, routed\
+                [format %.1f $detour] times its span, clkbuf_8 repeater at\
+                ([format %.1f [expr {$mid_x / $dbu}]], [format %.1f [expr {$mid_y / $dbu}]]) um,\
+                [format %.3f [net_slew $net_name]] ns"
+        } elseif {$type eq "CLOCK" && $best_slew > $slew_target} {
+            lappend spread_nets [list $net $inst $best_slew]
+        }
     }
-    puts "eco: $resized drivers resized for slew"
+
+    # Second drivers come after every resize, and each one stays only where
+    # the design's worst setup and hold slack stay within the margin.
+    foreach entry $spread_nets {
+        lassign $entry net inst slew
+        set net_name [$net getName]
+        set clone [clone_clock_driver $block $inst $net]
+        if {$clone eq ""} {
+            puts "eco: net $net_name [format %.3f $slew] ns, no free place for a second driver"
+            continue
+        }
+        set clone_net [[$clone findITerm X] getNet]
+        set moved [llength [input_loads $clone_net]]
+        if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor} {
+            unclone_clock_driver $clone $net
+            puts "eco: net $net_name [format %.3f $slew] ns, second driver left out for the slack it costs"
+            continue
+        }
+        lassign [$clone getOrigin] clone_x clone_y
+        set dbu [$block getDbUnitsPerMicron]
+        puts "eco: net $net_name [format %.3f $slew] ns, second driver [$clone getName] at\
+            ([format %.1f [expr {$clone_x / double($dbu)}]], [format %.1f [expr {$clone_y / double($dbu)}]]) um\
+            for $moved of its loads, [format %.3f [net_slew $net_name]] and\
+            [format %.3f [net_slew [$clone_net getName]]] ns unrouted"
+        incr cloned
+    }
+    if {$cloned > 0} {
+        global_connect
+    }
+    puts "eco: $resized drivers resized and $cloned clock drivers doubled for slew"
     return $resized
+}
+
+# RESET PORT REPEATERS
+# The reset port's wire runs from the south pin to the synchronizer and the
+# test-mode mux at the centre of the reset tree, about 0.95 mm. In the shift
+# mode the tree's whole budget starts at the pin. Left to the repair stages,
+# this wire ended as 17 buffers strung over about 3.5 mm (run 17's ECO,
+# 4.8 ns from the pin to the mux). The repair buffers between the pin's
+# buffer and the reset pins are taken out, and buf_8 repeaters at most
+# 250 um apart go on the path north from the pin's buffer; they and their
+# nets are kept from every later repair. A database that already has the
+# planned repeaters is left as it is.
+proc input_loads {net} {
+    lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }
+}
+
+proc plan_reset_port {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set port_loads [input_loads [[$block findBTerm core_rst_n] getNet]]
+    if {[llength $port_loads] != 1} {
+        error "eco: core_rst_n reaches [llength $port_loads] pins, not its port buffer alone"
+    }
+    set pin_buffer [[lindex $port_loads 0] getInst]
+    set reset_wire [[$pin_buffer findITerm X] getNet]
+
+    # The buffers below the pin's buffer, and the reset pins they reach.
+    set buffers {}
+    set planned 0
+    set sinks {}
+    set front [list $reset_wire]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+            foreach iterm [input_loads $net] {
+                set inst [$iterm getInst]
+                if {[regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
+                    lappend buffers $inst
+                    if {[string match reset_port_* [$inst getName]] && [$inst isDoNotTouch]} {
+                        incr planned
+                    }
+                    lappend next [[$inst findITerm X] getNet]
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        set front $next
+    }
+    if {$planned > 0} {
+        puts "eco: core_rst_n keeps its $planned planned repeaters and [expr {[llength $buffers] - $planned}] other buffers"
+        return 0
+    }
+
+    # The reset pins must stand together at the tree's centre.
+    set xs [lmap iterm $sinks {set box [[$iterm getInst] getBBox]; expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}}]
+    set ys [lmap iterm $sinks {set box [[$iterm getInst] getBBox]; expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}}]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$spread > 100.0} {
+        error "eco: the reset pins of core_rst_n spread over [format %.0f $spread] um, not at one centre"
+    }
+    set reset_x 0.0
+    set reset_y 0.0
+    foreach x $xs y $ys {
+        set reset_x [expr {$reset_x + $x / [llength $xs]}]
+        set reset_y [expr {$reset_y + $y / [llength $ys]}]
+    }
+    if {[llength $buffers] > 0} {
+        remove_buffers {*}[lmap inst $buffers {get_cells [$inst getName]}]
+    }
+    replace_cell [get_cells [$pin_buffer getName]] sky130_fd_sc_hd__buf_8
+    set reset_wire [[$pin_buffer findITerm X] getNet]
+
+    set box [$pin_buffer getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set rise [expr {abs($reset_y - $pin_y)}]
+    set run [expr {abs($reset_x - $pin_x)}]
+    set repeaters [expr {max(int(ceil(($rise + $run) / 250.0)) - 1, 0)}]
+    # Each repeater goes between the net's driver and its loads, and the
+    # net itself stays on the loads' side, so the repeaters are inserted
+    # from the pin towards the loads.
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set along [expr {($rise + $run) * $index / ($repeaters + 1)}]
+        if {$along <= $rise} {
+            set location [list $pin_x [expr {$pin_y + ($reset_y > $pin_y ? $along : -$along)}]]
+        } else {
+            set location [list [expr {$pin_x + ($reset_x > $pin_x ? 1 : -1) * ($along - $rise)}] $reset_y]
+        }
+        set repeater [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [$reset_wire getName] \
+            -location $location -buffer_name reset_port_$index -net_name reset_port_$index]
+        puts "eco: reset port repeater [get_full_name $repeater] at ([format %.1f [lindex $location 0]],\
+            [format %.1f [lindex $location 1]]) um"
+    }
+    # The chain from the pin's buffer to the reset pins, nets and repeaters.
+    set kept [list [get_cells [$pin_buffer getName]]]
+    set net [[$pin_buffer findITerm X] getNet]
+    while 1 {
+        lappend kept [get_nets [$net getName]]
+        set loads [input_loads $net]
+        set inst [[lindex $loads 0] getInst]
+        if {[llength $loads] != 1 || ![string match reset_port_* [$inst getName]]} {
+            break
+        }
+        lappend kept [get_cells [$inst getName]]
+        set net [[$inst findITerm X] getNet]
+    }
+    if {[llength $kept] != 2 * $repeaters + 2} {
+        error "eco: the chain of core_rst_n holds [llength $kept] nets and cells, not [expr {2 * $repeaters + 2}]"
+    }
+    set_dont_touch $kept
+    puts "eco: core_rst_n, [llength $buffers] repair buffers removed, [format %.0f [expr {$rise + $run}]] um\
+        from the pin's buffer to [llength $sinks] reset pins, $repeaters repeaters"
+    return [expr {$repeaters + [llength $buffers] + 1}]
 }

@@ -51,6 +51,11 @@ if {$round eq "round1"} {
     release_report $round_dir/swap_estimate.txt
 }
 
+# RESET PORT
+if {$round eq "round1"} {
+    plan_reset_port $block
+}
+
 # REPAIR
 # Each round repairs on the wires extracted after the round before. Setup
 # is repaired by sizing in place, because a net whose cells move or that a
