@@ -39,6 +39,13 @@ ECO3  d1eb6d6       2930 x 1836      ECO on run 15   -0.211     -0.644     +0.07
 17    81d3301       2930 x 1836      final           +0.109     0.000      +0.042    0      0             4,027,446 (***)
 ECO4  81d3301       2930 x 1836      ECO on run 17   -0.127     -0.465     +0.034    0      n/a           n/a
 17t   dba2103       2930 x 1836      final           -0.070     -0.380     +0.029    0      0             n/a
+18p   (18)          2930 x 1836      detailed route  -1.118     -82.605    0.000     0      0             n/a
+18a   (18)          2930 x 1836      final           +0.109     0.000      +0.043    0      0             n/a
+18b   (18)          2930 x 1836      final           +0.108     0.000      +0.042    0      0             n/a
+18c   (18)          2930 x 1836      final           +0.075     0.000      +0.026    0      0             n/a
+18e   6468a2d       2930 x 1836      final           +0.109     0.000      +0.023    0      0             n/a
+18f   (18)          2930 x 1836      repair stage    n/a        n/a        n/a       n/a    0             n/a
+ECO5  6468a2d       2930 x 1836      ECO on 18e      -0.068     -0.095     +0.031    0      n/a           n/a
 O1    3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
 O2    857dd01       2930 x 1836      global route    -0.093     -1.234     n/a       n/a    congested     4,014,338
 O3a   3d578d4       2930 x 1836      global route    -0.433     -19.738    n/a       n/a    congested     4,028,522
@@ -118,6 +125,18 @@ repair stage again with clock repeaters (branch clockfix), from run 17's
 routed database. The WNS and hold of runs 17c, 17 and 17t are the repair
 stage's last round, and run 17's area is sign-off's cell and memory area.
 
+(18) Runs 18a to 18f ran the repair stage again on copies of run 17's
+routed database with the changes that commit 6468a2d keeps (18e) and with
+earlier forms of them that were not committed; 18p ran from run 17's
+scan-stitched database with the reset port repeaters in the placement
+stage, and was stopped in the repair stage, so its WNS and hold are the
+router's after detailed routing. Run 18f was stopped after its first
+round. The WNS and hold of runs 18a to 18e and ECO5 are the repair stage's
+or the ECO's last round.
+
+- ``release.rst``: runs 18a to 18f, the repair stage's clock repeaters,
+  second clock drivers and reset port repeaters, the ECO on 18e, and the
+  release run.
 - ``track_inputs.rst``: runs 17a to 17, the fenced track input registers,
   run 17's whole sign-off run and its ECO.
 - ``fix_stage.rst``: run 15, the repair of the routed layout before fill,

@@ -1,0 +1,137 @@
+Run 18: the repair stage's clock and reset repeaters, and release 1.0
+=====================================================================
+
+Run 17's whole sign-off run left three misses that start in the repair
+stage on the routed layout (``track_inputs.rst``):
+
+- the gated branch ``clknet_2_1_0__000815_``, whose clkbuf_4 drives one
+  clkbuf_8 267 um away over a route of 1,038 um (3.8 times the pins' half
+  perimeter), 1.108 ns of slew and 1 ns of late clock at seven registers;
+- long clock nets that a clkbuf_8 drives, which the repair stage cannot
+  size further, since it leaves out the drive-16 cells that the kit update
+  bans (``clknet_12_4_0_core_clk`` 0.558 ns, ``clknet_4_2__f__000804_``
+  0.540 ns);
+- the ``core_rst_n`` wire from the south pin to the synchronizer and the
+  test-mode mux at the reset tree's centre, which the design repairs after
+  placement had turned into 17 buffers strung
+  over about 3.5 mm of wire (from the pin north to 248 um, back south to
+  19 um, east to x = 2,026 um, north and back west), 4.8 ns from the pin to
+  the mux in the ECO. In the shift mode the tree's whole budget starts at
+  the pin, and the ECO missed recovery by 0.123 ns there.
+
+Trials
+------
+
+Each trial below except 18p ran the repair stage, fill and GDS (``make
+finish gds``, eight threads) on a copy of run 17's routed database, so the
+placement, the clock tree and the routing are run 17's. The figures are
+sign-off's slack and electrical checks alone (``signoff run
+signoff/btag.toml --only slack,electrical``) at the slow corner for setup
+and slew and the fast one for hold.
+
+======  ============================================  =========  =========  ===========
+trial   repair stage                                  setup      hold       slew pins
+                                                                            over 0.5 ns
+======  ============================================  =========  =========  ===========
+17      run 17 (commit 81d3301)                       +0.047     +0.042     12
+18a     clock repeater on a net routed over twice     +0.047     +0.042     10
+        its pins' half perimeter
+18b     18a and the reset port repeaters              +0.047     +0.042     13
+18c     18b and second clock drivers                  +0.072     +0.026     10
+18e     18c with the repeaters in order, the loads    +0.066     +0.004     4
+        split at their widest gap, and each second
+        driver kept only within the slack margin
+======  ============================================  =========  =========  ===========
+
+Setup and hold are in ns. Every trial passed all 48 slack items.
+
+- **18p** put the reset port repeaters into the placement stage instead,
+  after the port buffers. From the same scan-stitched database, the clock
+  tree came out with 3,243 core_clk buffers against run 17's 4,206, and
+  after detailed routing the router's timer read -1.118 ns (TNS -82.6 ns)
+  from ``u_trk_in.trk_data_q[6]`` to ``u_regs.track_total[12]``, with the
+  launch clock 0.64 ns later than the capture. The run was stopped in the
+  repair stage, and the repeaters went into the repair stage, where they
+  leave the placement and the clock tree as they are.
+- **18a** mends the detoured branch: one clkbuf_8 halfway between the
+  driver and its loads, after which the net reads 0.367 ns in the stage's
+  own timing. A net whose route is long only because its loads are far
+  apart gets no repeater, since run 17t's repeater on such a net added
+  0.83 ns of latency to the registers below it and cost 0.092 ns of setup.
+  The clock check on 18a (``--only clocks``, 44 min) left the same seven
+  register clock pins at 193.25 ps at the typical corner as run 17, on the
+  leaf ``clknet_leaf_2113_core_clk``.
+- **18b** took out the 17 repair buffers and inserted three buf_8 repeaters
+  on the straight path north from the pin's buffer. The script inserted them
+  from the loads towards the pin, but each insertion leaves the net on the
+  loads' side, so the chain came out in reverse: the repeater meant for
+  260 um drove 891 um of wire to the reset pins, which read 0.528 ns, and
+  the repair stage buffered the unkept first segment again. The script now
+  inserts them from the pin towards the loads and keeps every net and
+  repeater of the chain from later repair, and it fails if the chain it
+  finds is not the one it built.
+- **18c** gave a second driver of the same cell, beside the first and on
+  the same input net, to each clock net still over the stage's 0.4 ns aim
+  after sizing, for the loads on the far side of their median. 16 nets got
+  one. ``clknet_12_4_0_core_clk`` found no free site near its driver, and
+  on ``clknet_4_2__f__000804_`` the second round added a repeater to the
+  first driver's half, after which its leaves read 0.586 ns. A median split
+  would also part the two southern loads of ``clknet_12_4_0_core_clk``,
+  which stand about 150 um apart, and join one of them to the northern load
+  about 620 um away.
+- **18e** splits the loads at the widest gap between them along the longer
+  axis, places the second drivers after every resize, and takes each one
+  out again where the worst setup or hold slack falls below the stage's
+  margin. 15 second drivers stayed in the first round and one in the
+  second, and the one of ``clknet_12_5__f_core_clk`` was left out for its
+  slack in both. ``clknet_12_4_0_core_clk`` found
+  no free site within 46 um of its driver and keeps its four pins at
+  0.558 ns. The hold slack of +0.004 ns is a scan path between two gated
+  branches (``u_cluster.g_entry[9].stamp_q[4]`` to
+  ``u_cluster.g_entry[8].stamp_q[0]/SCD``).
+- **18f** held every clock leaf that drives register clock pins to 0.24 ns
+  at the slow corner (on run 17 the seven pins read 0.319 ns slow for
+  193 ps typical, so 150 ps is about 0.248 ns slow). The stage found no
+  larger cell that fits beside ``clkbuf_leaf_2113_core_clk``, and left its
+  second driver out for the setup slack it cost; three other leaves got
+  second drivers they did not need. The trial was stopped after its first
+  round and is not in the flow.
+
+The ECO on 18e
+--------------
+
+The ECO stage (``make eco``) on 18e's final database, with its checks
+(``make eco_checks``) and sign-off's slack and electrical checks on it
+(``signoff run signoff/btag_eco.toml --only slack,electrical``):
+
+======================================  ==================  ==================
+figure                                  ECO on run 17       ECO on 18e
+======================================  ==================  ==================
+banned instances swapped                496                 495
+changed instances                       964 (0.69%)         979 (0.70%)
+stage's own setup WNS, TNS              -0.127, -0.465 ns   -0.068, -0.095 ns
+sign-off setup, slow                    -0.038 ns (2)       -0.075 ns (2)
+sign-off recovery, shift, slow          -0.123 ns (9)       met
+sign-off hold, fast                     +0.034 ns           +0.031 ns
+pins over 0.5 ns, slow                  26                  13
+pins over 0.5 ns, typical               2                   0
+======================================  ==================  ==================
+
+The ECO finds the planned repeaters on ``core_rst_n`` and keeps them, and
+the recovery miss in the shift mode is gone. All 13 slew pins are on clock
+nets, which the ECO keeps as frozen: the four loads of
+``clknet_12_4_0_core_clk`` at 0.626 ns and nine pins of gated branches at
+0.507 to 0.533 ns. The setup miss moved to ``u_cluster.head[3]`` to
+``u_cluster.select_time[7]`` and was not traced further.
+
+The pending rows were restated from these figures (commit 872954b) before
+the release run.
+
+Not done
+--------
+
+- The clock check was not run on 18e before the release run; 18a's seven
+  register clock pins on ``clknet_leaf_2113_core_clk`` are carried in the
+  pending rows of both levels.
+- The hold slack of 18e's frozen layout (+0.004 ns) leaves no margin; the
+  repair stage's own timing read +0.023 ns there.
