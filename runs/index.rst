@@ -45,6 +45,7 @@ ECO4  81d3301       2930 x 1836      ECO on run 17   -0.127     -0.465     +0.03
 18c   (18)          2930 x 1836      final           +0.075     0.000      +0.026    0      0             n/a
 18e   6468a2d       2930 x 1836      final           +0.109     0.000      +0.023    0      0             n/a
 18f   (18)          2930 x 1836      repair stage    n/a        n/a        n/a       n/a    0             n/a
+18g   eff7309       2930 x 1836      final           +0.088     0.000      +0.023    0      0             n/a
 ECO5  6468a2d       2930 x 1836      ECO on 18e      -0.068     -0.095     +0.031    0      n/a           n/a
 O1    3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
 O2    857dd01       2930 x 1836      global route    -0.093     -1.234     n/a       n/a    congested     4,014,338
@@ -125,16 +126,16 @@ repair stage again with clock repeaters (branch clockfix), from run 17's
 routed database. The WNS and hold of runs 17c, 17 and 17t are the repair
 stage's last round, and run 17's area is sign-off's cell and memory area.
 
-(18) Runs 18a to 18f ran the repair stage again on copies of run 17's
+(18) Runs 18a to 18g ran the repair stage again on copies of run 17's
 routed database with the changes that commit 6468a2d keeps (18e) and with
 earlier forms of them that were not committed; 18p ran from run 17's
 scan-stitched database with the reset port repeaters in the placement
 stage, and was stopped in the repair stage, so its WNS and hold are the
 router's after detailed routing. Run 18f was stopped after its first
-round. The WNS and hold of runs 18a to 18e and ECO5 are the repair stage's
-or the ECO's last round.
+round. Run 18g's commit is on branch leaf. The WNS and hold of runs 18a to
+18e, 18g and ECO5 are the repair stage's or the ECO's last round.
 
-- ``release.rst``: runs 18a to 18f, the repair stage's clock repeaters,
+- ``release.rst``: runs 18a to 18g, the repair stage's clock repeaters,
   second clock drivers and reset port repeaters, the ECO on 18e, and the
   release run.
 - ``track_inputs.rst``: runs 17a to 17, the fenced track input registers,

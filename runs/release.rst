@@ -41,6 +41,8 @@ trial   repair stage                                  setup      hold       slew
 18e     18c with the repeaters in order, the loads    +0.066     +0.004     4
         split at their widest gap, and each second
         driver kept only within the slack margin
+18g     18e and register clock leaves aimed at        +0.091     +0.006     4
+        0.24 ns (branch leaf)
 ======  ============================================  =========  =========  ===========
 
 Setup and hold are in ns. Every trial passed all 48 slack items.
@@ -94,8 +96,19 @@ Setup and hold are in ns. Every trial passed all 48 slack items.
   193 ps typical, so 150 ps is about 0.248 ns slow). The stage found no
   larger cell that fits beside ``clkbuf_leaf_2113_core_clk``, and left its
   second driver out for the setup slack it cost; three other leaves got
-  second drivers they did not need. The trial was stopped after its first
-  round and is not in the flow.
+  second drivers. The trial was stopped after its first round and is not
+  in the flow.
+- **18g** is 18f with a leaf's second driver allowed to cost up to 0.1 ns
+  of setup, which the sizing in place that follows is left to win back
+  (branch leaf, commit eff7309). ``clknet_leaf_2113_core_clk`` got a second
+  driver for six of its seven loads, and leaves 5, 43 and 56 got one each.
+  Sign-off's slack checks pass with setup +0.091 ns and hold +0.006 ns, and
+  the same four slew pins remain. The highest register clock-pin slew at
+  the typical corner reads 134 ps (``u_cluster.total_mask[5]``), from a
+  script that times sign-off's typical parasitics of the trial in the
+  router's timer; the same script read 193.9 ps on 18a, where sign-off's
+  clock check read 193.25 ps. The trial came after the release run had
+  started, so it is not in release 1.0.
 
 The ECO on 18e
 --------------
@@ -132,6 +145,7 @@ Not done
 
 - The clock check was not run on 18e before the release run; 18a's seven
   register clock pins on ``clknet_leaf_2113_core_clk`` are carried in the
-  pending rows of both levels.
+  pending rows of both levels. Trial 18g mends them but is not in the
+  frozen flow; its ECO was not judged by sign-off before this record.
 - The hold slack of 18e's frozen layout (+0.004 ns) leaves no margin; the
   repair stage's own timing read +0.023 ns there.
