@@ -642,21 +642,22 @@ new master at any place, the banned swaps included) or moved (the same
 master at a new place or orientation).
 
 ================================================  ===========
-run 17 (frozen layout)                            instances
+run 18 (frozen layout of release 1.0)             instances
 ================================================  ===========
-placed                                            314,702
-fill, decap and tap                               174,524
-counted                                           140,178
+placed                                            314,700
+fill, decap and tap                               174,518
+counted                                           140,182
 budget, 4% of the counted instances               5,607
-banned instances (221 drive-16, 275 dlygate)      496
-left for repair and legalization                  5,111
+banned instances (220 drive-16, 275 dlygate)      495
+left for repair and legalization                  5,112
 ================================================  ===========
 
 The budget follows the frozen design, so it is derived again from each
 frozen database's own count. On run 5 it was 5,387 of 134,676, on run 14
-5,643 of 141,083 and on run 15 5,649 of 141,248. The ECO on run 14 changed
-2,087 instances (1.48%), the ECO on run 15 1,915 (1.36%) and the ECO on
-run 17 964 (0.69%).
+5,643 of 141,083, on run 15 5,649 of 141,248 and on run 17 5,607 of
+140,178. The ECO on run 14 changed 2,087 instances (1.48%), the ECO on
+run 15 1,915 (1.36%), the ECO on run 17 964 (0.69%) and the ECO on run 18
+979 (0.70%: 120 added, 858 resized, 1 moved).
 
 ECO flow
 ~~~~~~~~

@@ -149,3 +149,63 @@ Not done
   frozen flow; its ECO was not judged by sign-off before this record.
 - The hold slack of 18e's frozen layout (+0.004 ns) leaves no margin; the
   repair stage's own timing read +0.023 ns there.
+
+The release run
+---------------
+
+Release 1.0 is commit 872954b. On a fresh clone of it, with an empty
+build folder and HOME, one command built and signed off both levels::
+
+    make -j3 -k signoff eco_views SIGNOFF_FLAGS=--record
+
+It started at 10:48 and rebuilt synthesis, the flow to GDS and views, the
+project's own checks, the equivalence proof, the ECO and its views, and
+ran the sign-off command on each level, one whole run at a time. The
+synthesized netlist, and the frozen and ECO DEFs, are identical to those
+of run 17 and trial 18e (same checksums), so the trials above are the
+release's layout.
+
+The frozen level (``signoff run signoff/btag.toml --record``, eight jobs,
+90 min)::
+
+    PASS  slack        48 of 48 items passed, 1074 s
+    OPEN  electrical   17 of 19 items passed, 1057 s
+        fail slew/func/ss_100C_1v60: 4 pins over; worst
+          clkbuf_13_6_0_core_clk/A 0.5582 ns (at most 0.5)
+    OPEN  clocks       14 of 16 items passed, 3546 s
+        fail slew/func/tt_025C_1v80: 193.25 ps (at most 150),
+          u_cluster.total_mask[5]$_DFF_P_/CLK; 7 of 16783 pins over
+    PASS  ir           2 of 2 items passed, 2205 s
+        drop/VPWR 0.82283 % (at most 3)
+    PASS  lvs          11 of 11 items passed, 3618 s
+    PASS  drc          3 of 3 items passed, 5327 s
+    OPEN  goals        4 of 5 items passed, 0 s
+        fail die_area_um2: 5.3798e+06 (at most 5.065e+06)
+    figures: ... setup_slack_ns=0.065748 hold_slack_ns=0.004304 ...
+    SIGNOFF OPEN btag (not signed off): 21 passed; open: bench, coverage,
+      mutants, gatesim, clocks, electrical, goals; not applicable: lock,
+      frozen, rebuilt, levels, faults, record
+
+The lock check is not applicable in the clone, which has no locked copy
+beside it; in the project folder ``signoff lock`` passes. The bench,
+coverage, mutant and gate-level misses are the sustained run on the frozen
+order unit (11,306 errors, as on run 17).
+
+The project's own checks in the same run: scan shift passes through all
+nine chains (4,140 cycles), four-state passes on the RTL and the routed
+netlist, the routed netlist is proved equal to the RTL, the outline and
+grid targets pass, utilization is 48.4% (pending), and the clock-tree
+check misses core_clk skew at the slow corner (0.983 ns, registers from
+7.449 to 8.432 ns) and the typical one (0.518 ns), and passes at the fast
+one (0.337 ns), in both modes. Run 17's late tail behind the detoured
+branch (1.408 ns of skew at the slow corner) is gone.
+
+The hand-off views of both levels were written one corner a session. The
+clock-to-output arc of ``ahb_hreadyout`` reads 3.70 ns in the slow model,
+2.00 ns in the typical one and 1.30 ns in the fast one (ECO: 3.85 and
+1.35 ns), so no model carries another corner's delays.
+
+In the shift mode the recovery from ``core_rst_n`` is no longer among the
+paths that sign-off's report lists. The router's timer on the run's slow
+parasitics reads +3.145 ns to ``u_match.cand_data[4]`` (run 17: +0.122 ns),
+with 1.72 ns from the pin to the test-mode mux output (run 17: 4.75 ns).
