@@ -47,6 +47,8 @@ ECO4  81d3301       2930 x 1836      ECO on run 17   -0.127     -0.465     +0.03
 18f   (18)          2930 x 1836      repair stage    n/a        n/a        n/a       n/a    0             n/a
 18g   eff7309       2930 x 1836      final           +0.088     0.000      +0.023    0      0             n/a
 ECO5  6468a2d       2930 x 1836      ECO on 18e      -0.068     -0.095     +0.031    0      n/a           n/a
+18    872954b       2930 x 1836      final           +0.109     0.000      +0.023    0      0             4,027,414 (18r)
+ECO6  872954b       2930 x 1836      ECO on run 18   -0.068     -0.095     +0.031    0      n/a           n/a
 O1    3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
 O2    857dd01       2930 x 1836      global route    -0.093     -1.234     n/a       n/a    congested     4,014,338
 O3a   3d578d4       2930 x 1836      global route    -0.433     -19.738    n/a       n/a    congested     4,028,522
@@ -135,9 +137,15 @@ router's after detailed routing. Run 18f was stopped after its first
 round. Run 18g's commit is on branch leaf. The WNS and hold of runs 18a to
 18e, 18g and ECO5 are the repair stage's or the ECO's last round.
 
+(18r) Run 18 is the release run of release 1.0: ``make -j3 -k signoff
+eco_views`` on a clean clone of commit 872954b, which repeated run 17's
+netlist and trial 18e's layout and ECO exactly. Its WNS and hold are the
+repair stage's last round, as for 18e, and its area is sign-off's cell
+area (1,363,560 um2) and the memories' (2,663,854 um2).
+
 - ``release.rst``: runs 18a to 18g, the repair stage's clock repeaters,
   second clock drivers and reset port repeaters, the ECO on 18e, and the
-  release run.
+  release run (run 18 and ECO6).
 - ``track_inputs.rst``: runs 17a to 17, the fenced track input registers,
   run 17's whole sign-off run and its ECO.
 - ``fix_stage.rst``: run 15, the repair of the routed layout before fill,

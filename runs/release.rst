@@ -107,8 +107,16 @@ Setup and hold are in ns. Every trial passed all 48 slack items.
   the typical corner reads 134 ps (``u_cluster.total_mask[5]``), from a
   script that times sign-off's typical parasitics of the trial in the
   router's timer; the same script read 193.9 ps on 18a, where sign-off's
-  clock check read 193.25 ps. The trial came after the release run had
-  started, so it is not in release 1.0.
+  clock check read 193.25 ps. Sign-off's clock check on the trial
+  (``--only clocks``, 93 min at low priority beside the release run)
+  passed all its slew, skew and tree items; it ended FAIL only on the
+  pending row of the seven pins, which the trial no longer needs. Its ECO
+  (``make eco``, then sign-off's slack and electrical checks) misses setup
+  by 0.134 ns at four endpoints (``u_cluster.head[4]`` to
+  ``u_cluster.select_time[7]``), against 0.075 ns for 18e's ECO, with the
+  same 13 slew pins; the same script reads 149.7 ps at the typical corner
+  on its clock pins. The trial came after the release run had started, so
+  it is not in release 1.0.
 
 The ECO on 18e
 --------------
@@ -146,7 +154,7 @@ Not done
 - The clock check was not run on 18e before the release run; 18a's seven
   register clock pins on ``clknet_leaf_2113_core_clk`` are carried in the
   pending rows of both levels. Trial 18g mends them but is not in the
-  frozen flow; its ECO was not judged by sign-off before this record.
+  frozen flow, and its ECO misses setup by more than 18e's.
 - The hold slack of 18e's frozen layout (+0.004 ns) leaves no margin; the
   repair stage's own timing read +0.023 ns there.
 
