@@ -29,7 +29,10 @@ file                            content
 
 Each timing model is written in a session of its own, from the constraints
 without their driving cells, so that the clock port's driver is not counted
-into every arc. The ECO's parasitics come from the kit release's extraction
+into every arc. In release 1.0's views the clock-to-output arc of
+``ahb_hreadyout`` reads 3.70 ns in the slow model, 2.00 ns in the typical
+one and 1.30 ns in the fast one (ECO: 3.85 and 1.35 ns at the slow and
+fast corners). The ECO's parasitics come from the kit release's extraction
 rules, with 12% more capacitance on met1 to met4.
 
 The SRAM macros have a typical Liberty view only. Every path through a
