@@ -4,34 +4,34 @@ btag,bench_cycles,39680
 btag,bench_hits_per_kcycle,8000
 btag,bench_max_latency_cycles,93
 btag,bench_tracks_per_kcycle,1000
-btag,cell_area_um2,1.36359e+06
+btag,cell_area_um2,1.36356e+06
 btag,core_area_um2,5.3538e+06
 btag,die_area_um2,5.37985e+06
 btag,excepted_endpoints,5208
 btag,exceptions,18
-btag,hold_slack_ns,0.042303
+btag,hold_slack_ns,0.004304
 btag,max_delays_ns,9.6
 btag,period_ns,9.615
-btag,power_mw,226.366
-btag,setup_slack_ns,0.047095
+btag,power_mw,226.388
+btag,setup_slack_ns,0.065748
 btag,synth_cells,89185
 btag,timed_endpoints,89523
-btag,wire_length_um,6.18857e+06
+btag,wire_length_um,6.18754e+06
 btag_eco,bench_candidates_per_kcycle,1000
 btag_eco,bench_cycles,39680
 btag_eco,bench_hits_per_kcycle,8000
 btag_eco,bench_max_latency_cycles,93
 btag_eco,bench_tracks_per_kcycle,1000
-btag_eco,cell_area_um2,1.36113e+06
+btag_eco,cell_area_um2,1.36125e+06
 btag_eco,core_area_um2,5.3538e+06
 btag_eco,die_area_um2,5.37985e+06
 btag_eco,excepted_endpoints,5208
 btag_eco,exceptions,18
-btag_eco,hold_slack_ns,0.033572
+btag_eco,hold_slack_ns,0.030639
 btag_eco,max_delays_ns,9.6
 btag_eco,period_ns,9.615
-btag_eco,power_mw,228.05
-btag_eco,setup_slack_ns,-0.123473
+btag_eco,power_mw,228.074
+btag_eco,setup_slack_ns,-0.074666
 btag_eco,synth_cells,89185
 btag_eco,timed_endpoints,89523
-btag_eco,wire_length_um,6.17848e+06
+btag_eco,wire_length_um,6.1785e+06
