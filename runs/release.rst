@@ -226,22 +226,23 @@ the netlist, 979 of 140,182 counted instances changed)::
     OPEN  slack        47 of 48 items passed, 1061 s
         fail setup/func/ss_100C_1v60: -0.074666 ns, u_cluster.head[3]$_DFF_PP0_/Q
           to u_cluster.select_time[7]$_DFF_P_/D; 2 of 42548 endpoints miss
-    OPEN  electrical   17 of 19 items passed
+    OPEN  electrical   17 of 19 items passed, 1030 s
         fail slew/func/ss_100C_1v60: 13 pins over; worst
           clkbuf_13_6_0_core_clk/A 0.626 ns (at most 0.5)
     OPEN  clocks       14 of 16 items passed, 3011 s
         fail slew/func/tt_025C_1v80: 212.4 ps (at most 150),
           u_cluster.total_mask[5]$_DFF_P_/CLK; 7 of 16783 pins over
-    PASS  frozen: logic, ports, pins, pin order, outline, clock tree, met5
-      and via4 with 0 changes
-    PASS  ir           drop/VPWR 0.82906 % (at most 3)
+    PASS  frozen       8 of 8 items passed, 1526 s
+    PASS  ir           2 of 2 items passed, 2273 s
     PASS  lvs          11 of 11 items passed, 3573 s
     PASS  drc          3 of 3 items passed, 5305 s
     SIGNOFF OPEN btag_eco (not signed off): 21 passed; open: bench,
       coverage, mutants, gatesim, slack, clocks, electrical, goals; not
       applicable: lock, rebuilt, levels, faults, record
 
-Hold is +0.031 ns at the fast corner, and the shift-mode recovery miss of
+The frozen-layout items (logic, ports, pins, pin order, outline, clock
+tree, met5 and via4) each read 0 changes, and the IR drop is 0.829% on
+VPWR. Hold is +0.031 ns at the fast corner, and the shift-mode recovery miss of
 run 17's ECO (-0.123 ns) is gone. The whole command took 13,074 s
 (3 h 38 min). Make reported the project's skew check at the slow and
 typical corners in both modes as its only failed targets, and ``-k`` let
