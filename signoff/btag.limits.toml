@@ -94,8 +94,18 @@ min = 1000
 figure = "bench_max_latency_cycles"
 max = 96
 
+[[goal]]
+figure = "bench_random_hits_per_kcycle"
+min = 6900
+
+[[goal]]
+figure = "bench_kaon_hits_per_kcycle"
+min = 6000
+
 # Outline at 55% starting utilization: 2.92 mm2 of memories, halos and core
-# margin, and 1.18 mm2 of placed cells over 55%
+# margin, and 1.35 mm2 of placed cells (about 103,500 cells at W = 32 with
+# the order unit at eight hits a cycle) over 55%, with 0.4 points for the
+# outline's step of one row and ten sites
 [[goal]]
 figure = "die_area_um2"
-max = 5065000
+max = 5400000

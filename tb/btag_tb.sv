@@ -1756,7 +1756,7 @@ module btag_tb;
     finish_plan(120);
     check_counters(late, full, 0, track_drop);
 
-    // one unit behind the newest released time, which has bit 3 set
+    // one unit behind the release bound, which has bit 3 set
     begin_plan(60);
     reference = plan.time_of(10);
     reference[3:0] = 4'hA;
@@ -1774,6 +1774,18 @@ module btag_tb;
     reference[3:0] = 4'h2;
     plan.hit(10, 3, reference);
     plan.hit(30, 4, reference + 16'd1);
+    start_plan();
+    finish_plan(20);
+    check_counters(late, full, 0, track_drop);
+
+    // A train that starts four cycles after a later hit keeps the contract,
+    // and so do the hits that follow it in the next cycles.
+    begin_plan(60);
+    reference = plan.time_of(10);
+    plan.hit(10, 0, reference);
+    plan.hit(14, 3, reference - 16'd10);
+    plan.hit(15, 3, reference - 16'd10);
+    plan.hit(16, 3, reference - 16'd9);
     start_plan();
     finish_plan(20);
     check_counters(late, full, 0, track_drop);
