@@ -8,8 +8,10 @@
     "rtl/btag_sram_256x32.sv",
     "rtl/btag_hit_in.sv",
     "rtl/btag_calib.sv",
+    "rtl/btag_order_queue.sv",
+    "rtl/btag_order_pair.sv",
+    "rtl/btag_order_node.sv",
     "rtl/btag_order.sv",
-    "rtl/btag_merge.sv",
     "rtl/btag_cluster.sv",
     "rtl/btag_cand_buf.sv",
     "rtl/btag_trk_in.sv",

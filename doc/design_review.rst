@@ -306,13 +306,9 @@ The order unit was then specified again as octant queues under a release
 bound ``K`` and a tree of merge nodes (Order unit). The cases below were
 found while its RTL was written and probed in simulation, not by a review of
 their own. The merge tree has not yet had the independent review that the
-first two designs had. Its specification, RTL, model and bench are those of
-commit 857dd01 and were not taken into the frozen design, since its layout
-failed global routing (run O2). The sections and runs named below are
-those of that commit.
-Rows M7 to M9 came with the earlier judge of the clusterer (branch
-order3, commits d6ef1ab to 3d578d4), which has not been reviewed either
-and is not in the frozen design.
+first two designs had. It is the design of release 1.1. Rows M7 to M9
+came with the earlier judge of the clusterer, which has had no independent
+review either.
 
 .. list-table::
    :header-rows: 1

@@ -41,11 +41,13 @@ We state the contract in terms of the data, and check what can be checked.
 
 - Each octant stream and the track stream arrive in non-decreasing time
   order (corrected time for hits, see `Calibration`_).
-- No hit arrives more than ``D`` = 4 cycles after a hit with a later
-  corrected time. An octant that delivers a hit in every cycle extends this
-  bound for its own hits, because its waiting hits hold the later ones back.
-  The order unit holds each hit for ``D`` cycles, so within this bound every
-  hit still finds its place.
+- No hit is earlier than a hit that arrived more than ``D`` = 4 cycles
+  before the start of its train, the run of consecutive cycles in which its
+  octant delivers a hit. A lone hit is a train of its own, so it may arrive
+  up to ``D`` cycles after a hit with a later corrected time, and an octant
+  that delivers a hit in every cycle extends this bound for its own hits.
+  The order unit releases a hit only once no hit that can still arrive
+  within this bound can be earlier, so every such hit still finds its place.
 - At most 16 hits of one octant wait in the order unit at any time.
 - A track arrives at most 64 cycles after, and at most 16 cycles before,
   the earliest hit of its kaon.
@@ -58,8 +60,8 @@ case                                          action
 ============================================  ==================================
 hit earlier than the last accepted hit of     dropped, ``LATE_COUNT`` + 1
 its octant
-hit earlier than the newest hit already       dropped, ``LATE_COUNT`` + 1
-released to the clusterer
+hit earlier than the order unit's release     dropped, ``LATE_COUNT`` + 1
+bound ``K`` (`Order unit`_)
 hit into a full octant queue (16 waiting)     dropped, ``FULL_COUNT`` + 1
 track earlier than the last accepted track    dropped, ``TRACK_DROP_COUNT`` + 1
 track into a full track buffer (512)          dropped, ``TRACK_DROP_COUNT`` + 1
@@ -86,9 +88,8 @@ unit               cyc.  function
 btag_hit_in (x8)   1     input register at the west pins, arrival stamp
 btag_calib (x8)    4     CAL read, corrected time
 transport          1     register between the CAL rows and the order unit
-btag_order         1+D   per-octant queues, late checks, release in time order
-btag_merge         3     odd-even merge sort of the released lanes, invalid
-                         lanes last
+btag_order         15    per-octant queues, late checks, merge tree that
+                         releases in time order, invalid lanes last
 btag_cluster       2+    history of ``W`` hits, window sums, candidate choice
 btag_cand_buf            256-slot delay buffer (CB0, CB1) addressed by output
                          cycle
@@ -104,11 +105,12 @@ earliest-arriving of its hits was sampled at the pins, or up to 3 cycles
 later when that output cycle was already taken (`Candidate buffer`_). The
 bound is therefore 96 cycles, the requirement's maximum.
 
-Nominally a hit is in the clusterer's history 15 cycles after it was
-sampled: 1 + 4 + 1 in front of the order unit, 1 + ``D`` in the order unit,
-3 in the merge network. A candidate closes at most ``S`` = 8 cycles after
-its earliest hit entered the history and is written to the candidate buffer
-a few cycles later, about 30 cycles after its first hit. It is read back at
+Nominally a hit reaches the clusterer 21 cycles after it was sampled:
+1 + 4 + 1 in front of the order unit and 15 in the order unit, of which 8
+are spent waiting for the release bound (`Order unit`_). A candidate closes
+at most ``S`` = 8 cycles after its earliest hit entered the history and is
+written to the candidate buffer a few cycles later, about 35 cycles after
+its first hit. It is read back at
 the fixed cycle 88 and matched in the last 5 cycles. Because the read cycle
 is fixed, a candidate that was delayed in the order unit or in the clusterer
 still leaves on time, as long as it is written before cycle 86. The matcher
@@ -117,8 +119,9 @@ to examine the tracks that can reach it (`Track buffer and matcher`_). A
 candidate written by cycle 73 after its first hit, plus its spare slot, is
 therefore always matched. One written later is matched if the matcher is
 ready in time, and is otherwise dropped and counted. It never leaves with the
-wrong match code. One octant's burst of 52 cycles holds the first kaon behind it
-until 11 cycles before its read, and that candidate is dropped.
+wrong match code. One octant's burst of 44 cycles still lets every kaon
+behind it leave, while a burst of 48 cycles holds the first two so long that
+they are dropped (the late bench run).
 
 Tracks reach the buffer 3 cycles after the pins. A track that arrives 64
 cycles after its kaon's first hit is in the buffer by cycle 67, well before
@@ -149,52 +152,116 @@ Order unit
 
 The clusterer needs its hits in time order, so that the hits of one window
 are consecutive in its history. The order unit makes that order exact across
-cycles.
+cycles and passes up to eight hits a cycle from any mix of octants. It is a
+tree of merge nodes over the eight octant queues.
+
+Queues and late checks
+~~~~~~~~~~~~~~~~~~~~~~
 
 Each octant has a queue of 16 hits. A calibrated hit is checked against the
-octant's last accepted time and against the newest time released, and is
-dropped as late if it is earlier than either (while the reference is valid).
-Otherwise it joins its queue. In each cycle the unit releases the head of
-every queue that meets all of:
+octant's last accepted time and against the unit's release bound ``K``, and
+is dropped as late if it is earlier than either (while that reference is
+valid). Otherwise it joins its queue, unless 16 hits of its octant already
+wait there, in which case it is dropped as full. Cycles below count from the
+cycle in which a hit is checked, which is 6 cycles after it was sampled.
 
-- it has waited at least ``D`` cycles in the queue;
-- its time is no later than the second entry of every queue;
-- its time is no later than the head of every queue that has waited less
-  than ``D`` cycles.
+``K`` is a time that no hit still to come within the contract can undercut.
+A train is a run of consecutive cycles in which an octant delivers a hit, so
+by the contract every hit of a train is at least as late as every hit
+accepted five or more cycles before the train began. Each octant therefore
+bounds its next hit by the later of:
 
-The released heads are the earliest hits in the unit, and nothing later can
-overtake them: a hit that arrives afterwards with an earlier time breaks the
-contract and is dropped. Up to eight hits, one an octant, are released in a
-cycle. The merge network sorts them by time (invalid lanes last), and ties
-keep octant order. In steady traffic with one hit an octant each cycle, every
-head is released after exactly ``D`` cycles. An octant that delivers several
-hits of one kaon releases them one a cycle, and the other octants wait for
-it, so the hits of that kaon stay together in the history.
+- its last accepted time;
+- the latest time accepted five or more cycles before its current train
+  began, if it delivered a hit in the cycle before, or else the latest time
+  accepted five or more cycles before the next cycle.
 
-The clusterer may hold the release for a cycle (`Clusterer`_). The hit then
-waits longer, and the queues absorb it.
+In cycle c the unit forms a candidate bound, the earliest of the eight
+octant bounds taken from the state after cycle c - 3 (last times accepted up
+to cycle c - 3, trains that ran through cycle c - 3, and the latest time
+accepted up to cycle c - 7 or up to five cycles before the train began).
+``K`` in cycle c is the latest candidate bound formed up to and including
+cycle c, so it never falls, and the late check of cycle c uses it. An
+octant that has never delivered, or whose reference has lapsed, bounds its
+next hit by the latest time alone. ``K`` is unknown until the first
+candidate bound is known, and becomes unknown again when the references of
+all eight octants have lapsed.
 
-Exact order has a cost in throughput. Once the queues back up, a cycle
-releases only the hits that come before the first octant that has a second
-hit waiting, which is about 3.2 hits for octants in random order. Traffic in
-which the octants' hits come in step, as in the sustained workload of eight
-hits every cycle, releases all eight each cycle. Random traffic of more than
-about three hits a cycle, held for longer than the 16-entry queues can
-absorb, loses hits at the queues, and ``FULL_COUNT`` counts them.
+An octant that keeps delivering holds ``K`` at its own last time, so that
+its train is never cut off by a later hit of another octant. A delay in
+forming ``K`` only makes it earlier, which can hold releases back but can
+never drop a hit that keeps the contract.
 
-The requirement is eight hits a cycle. The frozen unit falls short of it on
-random traffic, where it releases about 3.2 hits a cycle once the queues
-back up. We designed and reviewed a release of the eight earliest eligible
-hits from the first four entries of every queue (rows O1 to O9 of the review
-table). It was not taken into the frozen RTL, because the block then
-synthesized to 136,738 cells at ``W`` = 32 against the estimate of 90,000
-(about 60,000 in the order unit alone), and at placement it filled 82.7% of
-the free core, missed setup by 1.649 ns and overflowed a trial global route
-by 172,441 tracks (run O1). The reference model implements the full-rate
-release. The bench's other model cases give the same candidates under either
-release, and its sustained run (random traffic at 7/8 of a hit per octant and
-cycle, then kaon traffic at about six hits a cycle) shows the shortfall. This
-is open.
+Merge tree
+~~~~~~~~~~
+
+The eight queues feed seven merge nodes. Four pair nodes each merge two
+octant queues (octants 2m and 2m+1) into up to two hits a cycle, two nodes
+each merge two pairs into up to four, and the last node merges those two
+into the eight lanes of the clusterer.
+
+Every input of a node is a stream in time order that carries a bound: a
+time no later than any hit that can still come on that input. For an octant
+queue the bound is its next hit, or when the queue is empty the later of its
+last accepted time and ``K`` of the cycle before. A waiting hit takes part in
+its pair node only once it was checked 8 or more cycles before and ``K`` of
+the cycle before has reached its time. Until then its time is the bound of
+its queue, in its own position and in every position behind it. A node with
+w output lanes (2, 4 or 8) takes the first w waiting hits of each input, in
+time order, and
+fills the positions beyond them with that input's bound. It compares
+position i of one input with position w - 1 - i of the other and releases
+the earlier of each pair, which gives the w earliest of the two. Pairs in
+which the bound wins release nothing. A hit released is therefore never
+later than the next hit or bound of the other input, so no hit can later
+overtake it. The node sorts its released hits, and the bound of its output
+stream is the earliest hit or bound that it did not release. When all w
+compared hits of one input are released, the last of them stands for its
+next hit.
+
+At equal times a hit goes before a bound, and the input with the lower
+octants goes first. Equal times may otherwise leave in any order, also
+within one octant, which the clusterer does not see, since a candidate
+depends only on the hits in its window.
+
+The two upper levels keep up to 2w hits of each input. An input that holds
+more than 2w - w/2 hits is not taken in that cycle, and the node below it
+then holds its own output. The last node holds its output while the
+clusterer holds (`Clusterer`_), and the stores and queues absorb the wait.
+With stores of only w hits, an input was taken only when it held w/2 or
+fewer, and the pair nodes stalled so often that random traffic backed up
+above about four hits a cycle.
+
+Timing
+~~~~~~
+
+The selection in a node needs one comparison a lane inside its loop, and the
+sort of the released lanes is pipelined behind it. A pair node works in one
+cycle and the other two levels in two cycles each, with one cycle between
+levels, so that a hit reaches the clusterer 7 cycles after it leaves its
+queue. The latest time accepted in cycle e reaches ``K`` in cycle e + 7 and
+the empty queues' bounds in cycle e + 8. A hit that arrives on its own
+therefore leaves its queue 8 cycles after it was checked and reaches the
+clusterer 15 cycles after it was checked, 21 cycles after it was sampled.
+The octant bounds are registered before their earliest is taken, which
+costs the cycle c - 3 above but keeps the comparisons of a cycle to three.
+
+``K`` often passes a hit sooner, when the other octants have already
+delivered later hits. The hit still waits the full 8 cycles, so that the
+hits of one cycle leave together and a kaon reaches the clusterer over no
+more cycles than it took to arrive, which the settle time ``S`` assumes.
+Without the wait, one hit of a kaon whose eighth octant sent a train of
+five hits reached the history four cycles before the rest, and the seed
+closed by age before the train's last hit arrived. The wait is taken from
+the 8-bit arrival stamp, so a hit that is still in its queue 256 cycles
+after it was sampled is held for 14 more cycles.
+
+Up to two hits of one octant leave its queue in a cycle, and the unit
+passes up to eight a cycle. How many the clusterer takes depends on the
+traffic (`Clusterer`_).
+
+``run`` low or a core reset empties the queues and the tree and clears the
+references and ``K``.
 
 Clusterer
 ---------
@@ -212,9 +279,15 @@ keeps these sums over its window:
   floor(4 d / (w + 1)) with d = t - seed time;
 - the arrival cycle of the earliest-arriving hit.
 
-A seed is complete when a hit later than seed + ``w`` enters the history
-(nothing can join it after that, as such a hit was released in time order),
-or when it has been in the history for ``S`` = 8 cycles. Complete seeds are
+A batch of released hits enters the history at the end of its cycle, and in
+every cycle the seeds are judged on the history as it stood at the start of
+that cycle. A seed is complete once a hit later than seed + ``w`` has entered
+the history (nothing can join it after that, as such a hit was released in
+time order), or once it has been in the history for ``S`` = 8 cycles. Its
+window is fixed when it completes, so a hit that enters later never joins it,
+even where the seed is judged a cycle or more after it completed. A seed that
+a hit of cycle c completes can therefore be judged in cycle c + 1, and one
+that entered in cycle c completes by age in cycle c + 9. Complete seeds are
 judged in time order:
 
 - a seed with five or more octants in its mask becomes a candidate, and
@@ -228,10 +301,20 @@ takes its whole window, no earlier seed can later claim the same hits. A
 candidate that straddles the wrap of the 16-bit time is summed from signed
 offsets, so its mean is exact.
 
-The history holds ``W`` hits. When fewer than eight history entries are free,
-the clusterer holds the order unit's release for that cycle. A seed whose
-window holds more hits than fit therefore closes by age with the hits that
-fit, so a candidate counts at most ``W`` hits.
+The history holds ``W`` hits. An entry is free from the end of the cycle in
+which its seed is judged or in which a candidate uses it. When fewer than
+eight entries are free after a cycle, the clusterer holds the order unit's
+release in the next cycle. A seed whose window holds more hits than fit
+therefore closes by age with the hits that fit, so a candidate counts at
+most ``W`` hits.
+
+At eight hits a cycle, a kaon whose hits fill the batches of cycles c and
+c + 1 is completed by the next kaon's first hit in cycle c + 2, judged in
+cycle c + 3, and its entries take the batch of cycle c + 4. Four batches
+then fill the 32 entries without a hold. A window that spreads over three
+batches keeps its entries a cycle longer and can hold the release. The sustained bench run passes with random
+traffic at seven hits a cycle and kaons of about 16 hits at 6.16 hits a
+cycle, losing no hit.
 
 The candidate's mean time is seed time + floor(offset sum / count), modulo
 2^16. Its hit count is the sum of the profile.
@@ -505,8 +588,7 @@ cells at placement          1.19 mm2, 48.6% of that (target 55%)
 - CAL0 and CAL1 sit in a row along the north edge (R0, port 0 facing
   south), CAL2 and CAL3 along the south edge (MX, port 0 facing north). The
   band between them holds the hit inputs at the west pins, the calibration
-  pipelines beside their CAL ports, the order unit, the merge network and the
-  clusterer.
+  pipelines beside their CAL ports, the order unit and the clusterer.
 - East of the band, CB0, CB1, SL0 and SL1 form a column beside the clusterer
   that writes them, with the log memories at the south end. The matcher
   strip follows, then the TB column, then the candidate output strip along
@@ -604,7 +686,8 @@ Full scan: eight balanced chains in the core_clk domain and one in the
 fab_clk domain (``scan_in[8:0]``, ``scan_out[8:0]``), stitched by placement,
 none ending on a synchronizer's first stage. Clock gates are sdlclkp cells
 with the test enable on ``scan_en``, instantiated through btag_clock_gate for
-the history entries, the track window and the candidate buffer's valid bits.
+the history entries, the order queue entries and merge node stores, the
+track window and the candidate buffer's valid bits.
 ``scan_en`` is buffered as a tree.
 
 Kit-update ECO

@@ -251,46 +251,32 @@ module btag #(
 
     assign tbl_rdata = cal_port0_rdata[32*tbl_macro_d2 +: 32];
 
-    // ORDER, MERGE AND CLUSTER
+    // ORDER AND CLUSTER
     logic         order_hold;
-    logic [7:0]   release_valid;
-    logic [127:0] release_time;
-    logic [63:0]  release_stamp;
-    logic [7:0]   merge_valid;
-    logic [127:0] merge_time;
-    logic [23:0]  merge_octant;
-    logic [63:0]  merge_stamp;
+    logic [7:0]   order_valid;
+    logic [127:0] order_time;
+    logic [23:0]  order_octant;
+    logic [63:0]  order_stamp;
     logic         cluster_valid;
     logic [52:0]  cluster_word;
     logic [7:0]   cluster_stamp;
 
     btag_order u_order (
-        .clk             (core_clk),
-        .rst_n           (core_rst_sync_n),
-        .run             (run),
-        .valid_i         (cal_valid),
-        .time_i          (cal_time),
-        .stamp_i         (cal_stamp),
-        .hold_i          (order_hold),
-        .release_valid_o (release_valid),
-        .release_time_o  (release_time),
-        .release_stamp_o (release_stamp),
-        .late_count_o    (late_count),
-        .full_count_o    (full_count)
-    );
-
-    btag_merge u_merge (
-        .clk      (core_clk),
-        .rst_n    (core_rst_sync_n),
-        .run      (run),
-        .hold_i   (order_hold),
-        .valid_i  (release_valid),
-        .time_i   (release_time),
-        .stamp_i  (release_stamp),
-        .valid_o  (merge_valid),
-        .time_o   (merge_time),
-        .octant_o (merge_octant),
-        .stamp_o  (merge_stamp)
+        .clk          (core_clk),
+        .rst_n        (core_rst_sync_n),
+        .run          (run),
+        .scan_en      (scan_en),
+        .cycle_i      (cycle[7:0]),
+        .valid_i      (cal_valid),
+        .time_i       (cal_time),
+        .stamp_i      (cal_stamp),
+        .hold_i       (order_hold),
+        .valid_o      (order_valid),
+        .time_o       (order_time),
+        .octant_o     (order_octant),
+        .stamp_o      (order_stamp),
+        .late_count_o (late_count),
+        .full_count_o (full_count)
     );
 
     btag_cluster #(
@@ -301,10 +287,10 @@ module btag #(
         .run          (run),
         .scan_en      (scan_en),
         .window_i     (window),
-        .valid_i      (merge_valid),
-        .time_i       (merge_time),
-        .octant_i     (merge_octant),
-        .stamp_i      (merge_stamp),
+        .valid_i      (order_valid),
+        .time_i       (order_time),
+        .octant_i     (order_octant),
+        .stamp_i      (order_stamp),
         .hold_o       (order_hold),
         .cand_valid_o (cluster_valid),
         .cand_word_o  (cluster_word),

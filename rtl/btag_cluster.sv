@@ -60,6 +60,26 @@ module btag_cluster #(
         return sum[IW-1:0];
     endfunction
 
+    // Slot of the last hit of a window that starts at slot
+    function automatic logic [IW-1:0] window_last(input logic [IW-1:0] slot, input logic [IW+1:0] count);
+        logic [IW+1:0] sum;
+        sum = (IW+2)'(slot) + count - (IW+2)'(1);
+        if (sum >= (IW+2)'(W)) begin
+            sum = sum - (IW+2)'(W);
+        end
+        return sum[IW-1:0];
+    endfunction
+
+    // Place of a slot in the ring, counted from base
+    function automatic logic [IW-1:0] ring_rank(input logic [IW-1:0] slot, input logic [IW-1:0] base);
+        logic [IW:0] rank;
+        rank = {1'b0, slot} - {1'b0, base};
+        if (rank[IW]) begin
+            rank = rank + (IW+1)'(W);
+        end
+        return rank[IW-1:0];
+    endfunction
+
     // Slots from first up to but not including stop, around the ring
     function automatic slots_t ring_span(input logic [IW-1:0] first, input logic [IW-1:0] stop,
                                          input logic wraps);
@@ -163,7 +183,7 @@ module btag_cluster #(
     // HISTORY STATE
 
     slots_t        live;
-    slots_t        complete;
+    slots_t        complete;      // with the last batch counted
     slots_t        voted;
     logic [15:0]   entry_time  [W];
     logic [7:0]    entry_stamp [W];
@@ -206,18 +226,6 @@ module btag_cluster #(
     // Hold when the slot eight past this batch stays taken, because the
     // free slots form one run that starts at the tail
     assign probe = wrap_add(stop, 5'd7);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            hold <= 1'b0;
-        end else if (!run) begin
-            hold <= 1'b0;
-        end else begin
-            hold <= live[probe] & ~released[probe];
-        end
-    end
-
-    assign hold_o = hold;
 
     // NEW SEEDS
 
@@ -328,10 +336,11 @@ module btag_cluster #(
         logic [CW-1:0] count_q;
         logic [IW-1:0] end_q;
         logic [3:0]    age_next;
+        logic          closed;
         logic          complete_next;
+        logic          voted_next;
         logic [7:0]    mask_next;
         logic [CW-1:0] count_next;
-        logic [IW+1:0] end_sum;
         logic [IW-1:0] end_next;
 
         btag_clock_gate u_static_gate (
@@ -353,30 +362,35 @@ module btag_cluster #(
             stamp_q <= bank_stamp[BANK];
         end
 
-        // Sums of the batch before last
+        // Sums with the last batch added. The seed is judged on these in the
+        // same cycle, so that the history holds no batch longer than needed.
         always_comb begin
             age_next = (age_q == SETTLE) ? SETTLE : age_q + 4'd1;
             mask_next = mask_q;
             count_next = count_q;
-            complete_next = complete_q;
+            closed = complete_q;
+            voted_next = voted_q;
+            end_next = end_q;
             if (init_enable[s]) begin
                 mask_next = bank_init_mask[BANK];
                 count_next = CW'(bank_init_count[BANK]);
-                complete_next = bank_init_complete[BANK];
+                closed = bank_init_complete[BANK];
+                voted_next = five_or_more(bank_init_mask[BANK]);
+                end_next = window_last(IW'(s), (IW+2)'(bank_init_count[BANK]));
             end else if (update_valid[s] && !complete_q) begin
                 mask_next = mask_q | update_mask[s];
                 count_next = count_q + CW'(update_count[s]);
-                complete_next = update_later[s];
+                closed = update_later[s];
+                voted_next = five_or_more(mask_q | update_mask[s]);
+                end_next = window_last(IW'(s), (IW+2)'(count_q) + (IW+2)'(update_count[s]));
             end
-            if (age_next == SETTLE) begin
-                complete_next = 1'b1;
+            if (age_q == SETTLE) begin
+                closed = 1'b1;
             end
+            complete_next = closed & ~insert[s];
             if (insert[s]) begin
                 age_next = 4'd0;
-                complete_next = 1'b0;
             end
-            end_sum = (IW+2)'(s) + (IW+2)'(count_next) - (IW+2)'(1);
-            end_next = (end_sum >= (IW+2)'(W)) ? IW'(end_sum - (IW+2)'(W)) : IW'(end_sum);
         end
 
         always_ff @(posedge dynamic_clock) begin
@@ -384,7 +398,7 @@ module btag_cluster #(
             complete_q <= complete_next;
             mask_q <= mask_next;
             count_q <= count_next;
-            voted_q <= five_or_more(mask_next);
+            voted_q <= voted_next;
             end_q <= end_next;
         end
 
@@ -400,11 +414,11 @@ module btag_cluster #(
 
         assign entry_time[s]  = time_q;
         assign entry_stamp[s] = stamp_q;
-        assign entry_mask[s]  = mask_q;
-        assign entry_count[s] = count_q;
-        assign entry_end[s]   = end_q;
-        assign complete[s]    = complete_q;
-        assign voted[s]      = voted_q;
+        assign entry_mask[s]  = mask_next;
+        assign entry_count[s] = count_next;
+        assign entry_end[s]   = end_next;
+        assign complete[s]    = closed;
+        assign voted[s]       = voted_next;
     end
 
     // JUDGE
@@ -487,6 +501,40 @@ module btag_cluster #(
             tail <= stop;
         end
     end
+
+    // HOLD
+
+    // Window ends never fall from one qualifying seed to the next, so past a
+    // candidate the probe slot stays taken exactly when it lies beyond the
+    // window of some qualifying seed. This keeps the choice and its window
+    // end off the path to the hold register.
+    slots_t        beyond;
+    logic [IW-1:0] probe_rank;
+    logic          probe_stays;
+
+    always_comb begin
+        probe_rank = ring_rank(probe, head);
+        for (int s = 0; s < W; s++) begin
+            beyond[s] = probe_rank > ring_rank(entry_end[s], head);
+        end
+        if (chosen) begin
+            probe_stays = |(qualify & beyond);
+        end else begin
+            probe_stays = ~complete[probe];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold <= 1'b0;
+        end else if (!run) begin
+            hold <= 1'b0;
+        end else begin
+            hold <= live[probe] & probe_stays;
+        end
+    end
+
+    assign hold_o = hold;
 
     // CANDIDATE SELECT
 

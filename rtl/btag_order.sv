@@ -1,26 +1,25 @@
-// Per-octant queues that release calibrated hits in time order.
+// Octant queues and a merge tree that release calibrated hits in time order.
 module btag_order (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         run,
+    input  logic         scan_en,
+    input  logic [7:0]   cycle_i,
     input  logic [7:0]   valid_i,
     input  logic [127:0] time_i,
     input  logic [63:0]  stamp_i,
     input  logic         hold_i,
-    output logic [7:0]   release_valid_o,
-    output logic [127:0] release_time_o,
-    output logic [63:0]  release_stamp_o,
+    output logic [7:0]   valid_o,
+    output logic [127:0] time_o,
+    output logic [23:0]  octant_o,
+    output logic [63:0]  stamp_o,
     output logic [3:0]   late_count_o,
     output logic [3:0]   full_count_o
 );
 
-    localparam int DEPTH = 16;
-    localparam logic [2:0] RIPE = 3'd4;   // D cycles in the queue
-
     // HELPERS
 
-    // a is earlier than b, by the sign of the modular difference
-    function automatic logic earlier_than(input logic [15:0] a, input logic [15:0] b);
+    function automatic logic earlier(input logic [15:0] a, input logic [15:0] b);
         logic signed [15:0] difference;
         difference = a - b;
         return difference < 0;
@@ -58,168 +57,44 @@ module btag_order (
         end
     end
 
-    // ORDER REFERENCES
+    // LATE AND FULL CHECKS
 
-    logic [15:0] last_time  [8];
+    logic [15:0] last_time [8];
     logic [7:0]  last_valid;
-    logic [7:0]  last_idle  [8];
-    logic [15:0] newest_time;
-    logic        newest_valid;
-    logic [7:0]  newest_idle;
-
-    // QUEUES
-
-    logic [15:0] released_newest;
-    logic [15:0] head_times  [8];
-    logic [15:0] second_time [8];
-    logic [7:0]  head_valid;
-    logic [7:0]  second_valid;
-    logic [7:0]  head_ripe;
-    logic [7:0]  head_fresh;
-    logic [7:0]  head_late;
-    logic [7:0]  arrive_late;
+    logic [7:0]  last_idle [8];
+    logic [15:0] bound;                 // K
+    logic        bound_known;
+    logic [15:0] candidate;             // next K, one cycle ahead
+    logic        candidate_known;
+    logic        any_valid;
+    logic [7:0][4:0] queue_count;
+    logic [7:0]  late;
     logic [7:0]  full;
     logic [7:0]  push;
-    logic [7:0]  pop;
-    logic [7:0]  release_now;
-    logic [7:0]  head_stamp  [8];
-
-    for (genvar k = 0; k < 8; k++) begin : g_queue
-        logic [15:0] time_q  [DEPTH];
-        logic [7:0]  stamp_q [DEPTH];
-        logic [2:0]  age_q   [DEPTH];
-        logic [4:0]  count_q;
-        logic [4:0]  write_slot;
-
-        assign head_times[k]   = time_q[0];
-        assign head_stamp[k]   = stamp_q[0];
-        assign second_time[k]  = time_q[1];
-        assign head_valid[k]   = count_q != 5'd0;
-        assign second_valid[k] = count_q > 5'd1;
-        assign head_ripe[k]    = age_q[0] == RIPE;
-        assign head_fresh[k]   = age_q[0] == 3'd0;
-
-        // Arrival checks
-        assign arrive_late[k] = arrive_valid[k] & last_valid[k] & earlier_than(arrive_time[k], last_time[k]);
-        assign full[k]        = arrive_valid[k] & ~arrive_late[k] & (count_q == 5'(DEPTH)) & ~pop[k];
-        assign push[k]        = arrive_valid[k] & ~arrive_late[k] & ~full[k];
-        assign pop[k]         = release_now[k] | head_late[k];
-        assign write_slot     = count_q - 5'(pop[k]);
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                count_q <= '0;
-            end else if (!run) begin
-                count_q <= '0;
-            end else begin
-                count_q <= count_q + 5'(push[k]) - 5'(pop[k]);
-            end
-        end
-
-        // Shift on a pop, write behind the last entry
-        always_ff @(posedge clk) begin
-            for (int i = 0; i < DEPTH; i++) begin
-                if (push[k] && write_slot == 5'(i)) begin
-                    time_q[i] <= arrive_time[k];
-                    stamp_q[i] <= arrive_stamp[k];
-                    age_q[i] <= 3'd0;
-                end else if (pop[k] && i < DEPTH - 1) begin
-                    time_q[i] <= time_q[i+1];
-                    stamp_q[i] <= stamp_q[i+1];
-                    age_q[i] <= (age_q[i+1] == RIPE) ? RIPE : age_q[i+1] + 3'd1;
-                end else begin
-                    age_q[i] <= (age_q[i] == RIPE) ? RIPE : age_q[i] + 3'd1;
-                end
-            end
-        end
-    end
-
-    // RELEASE
-
-    // A hit is checked against the newest released time in the cycle after
-    // it joins its queue, so that releases of its own arrival cycle count.
-    // Only a fresh head can be late then, because every older entry already
-    // holds back any release later than itself.
-    logic head_not_after [8][8];
 
     always_comb begin
         for (int k = 0; k < 8; k++) begin
-            head_late[k] = head_valid[k] & head_fresh[k] & newest_valid & earlier_than(head_times[k], newest_time);
-        end
-
-        for (int k = 0; k < 8; k++) begin
-            head_not_after[k][k] = 1'b1;
-            for (int j = k + 1; j < 8; j++) begin
-                head_not_after[k][j] = ~earlier_than(head_times[j], head_times[k]);
-                head_not_after[j][k] = earlier_than(head_times[j], head_times[k]) | (head_times[j] == head_times[k]);
-            end
-        end
-
-        for (int k = 0; k < 8; k++) begin
-            release_now[k] = ~hold_i & head_valid[k] & head_ripe[k] & ~head_late[k];
-            for (int j = 0; j < 8; j++) begin
-                if (j != k) begin
-                    if (second_valid[j] && earlier_than(second_time[j], head_times[k])) begin
-                        release_now[k] = 1'b0;
-                    end
-                    if (head_valid[j] && !head_ripe[j] && !head_late[j] && !head_not_after[k][j]) begin
-                        release_now[k] = 1'b0;
-                    end
-                end
-            end
-        end
-
-        // Newest of the released heads
-        released_newest = '0;
-        for (int k = 0; k < 8; k++) begin
-            logic newest;
-            newest = release_now[k];
-            for (int j = 0; j < 8; j++) begin
-                if (j != k && release_now[j] && !head_not_after[j][k]) begin
-                    newest = 1'b0;
-                end
-            end
-            if (newest) begin
-                released_newest = released_newest | head_times[k];
-            end
+            late[k] = arrive_valid[k]
+                      & ((last_valid[k] & earlier(arrive_time[k], last_time[k]))
+                         | (any_valid & bound_known & earlier(arrive_time[k], bound))
+                         | (any_valid & candidate_known & earlier(arrive_time[k], candidate)));
+            full[k] = arrive_valid[k] & ~late[k] & (queue_count[k] == 5'd16);
+            push[k] = arrive_valid[k] & ~late[k] & ~full[k];
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            release_valid_o <= '0;
-        end else if (!run) begin
-            release_valid_o <= '0;
-        end else if (!hold_i) begin
-            release_valid_o <= release_now;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!hold_i) begin
-            for (int k = 0; k < 8; k++) begin
-                release_time_o[16*k +: 16] <= head_times[k];
-                release_stamp_o[8*k +: 8] <= head_stamp[k];
-            end
-        end
-    end
-
-    // REFERENCE UPDATE
+    // OCTANT REFERENCES
 
     // A reference idle for 256 cycles is dropped, so that a beam gap of any
     // length cannot make the next hit look late.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             last_valid <= '0;
-            newest_valid <= 1'b0;
-            newest_idle <= '0;
             for (int k = 0; k < 8; k++) begin
                 last_idle[k] <= '0;
             end
         end else if (!run) begin
             last_valid <= '0;
-            newest_valid <= 1'b0;
-            newest_idle <= '0;
             for (int k = 0; k < 8; k++) begin
                 last_idle[k] <= '0;
             end
@@ -235,15 +110,6 @@ module btag_order (
                     end
                 end
             end
-            if (|release_now) begin
-                newest_valid <= 1'b1;
-                newest_idle <= '0;
-            end else begin
-                newest_idle <= newest_idle + 8'd1;
-                if (newest_idle == 8'd255) begin
-                    newest_valid <= 1'b0;
-                end
-            end
         end
     end
 
@@ -253,29 +119,387 @@ module btag_order (
                 last_time[k] <= arrive_time[k];
             end
         end
-        if (|release_now) begin
-            newest_time <= released_newest;
-        end
     end
 
-    // DROP COUNTS
+    // RELEASE BOUND
 
-    // A late arrival is counted a cycle later, in step with a late fresh
-    // head, so that every octant adds at most one a cycle.
-    logic [7:0] arrive_late_q;
+    // Every octant bounds its next hit by its last accepted time and by the
+    // latest time accepted five cycles before its current train began (a
+    // train is a run of cycles with a hit). K is the earliest of these eight
+    // bounds and never falls. Older copies of any part only lower K, so the
+    // latest time runs through four register stages and the bounds through
+    // two.
+    logic [7:0]  delivered;             // octant had a hit in the cycle before
+    logic [15:0] quad_latest [2];
+    logic [1:0]  quad_latest_known;
+    logic [15:0] latest;
+    logic        latest_known;
+    logic [15:0] latest_delayed;
+    logic        latest_delayed_known;
+    logic [15:0] settled;               // latest time accepted five cycles ago
+    logic        settled_known;
+    logic [15:0] train_time  [8];
+    logic [7:0]  train_known;
+    logic [15:0] octant_next  [8];
+    logic [7:0]  octant_next_known;
+    logic [15:0] octant_bound [8];
+    logic [7:0]  octant_bound_known;
+    logic [15:0] pair_low [4];
+    logic [3:0]  pair_low_known;
+    logic [15:0] quad_low [2];
+    logic [1:0]  quad_low_known;
+    logic [15:0] candidate_next;
+    logic        candidate_next_known;
+    logic [15:0] bound_next;
+    logic        bound_next_known;
+
+    assign any_valid = |last_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            arrive_late_q <= '0;
+            delivered <= '0;
+        end else if (!run) begin
+            delivered <= '0;
+        end else begin
+            delivered <= arrive_valid;
+        end
+    end
+
+    // Latest accepted time, from the references four cycles back
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quad_latest_known <= '0;
+            latest_known <= 1'b0;
+            latest_delayed_known <= 1'b0;
+            settled_known <= 1'b0;
+        end else if (!run || !any_valid) begin
+            quad_latest_known <= '0;
+            latest_known <= 1'b0;
+            latest_delayed_known <= 1'b0;
+            settled_known <= 1'b0;
+        end else begin
+            for (int q = 0; q < 2; q++) begin
+                quad_latest_known[q] <= |last_valid[4*q +: 4];
+            end
+            latest_known <= |quad_latest_known;
+            latest_delayed_known <= latest_known;
+            settled_known <= latest_delayed_known;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int q = 0; q < 2; q++) begin
+            logic [15:0] high;
+            logic        high_known;
+            high = '0;
+            high_known = 1'b0;
+            for (int k = 4 * q; k < 4 * q + 4; k++) begin
+                if (last_valid[k] && (!high_known || earlier(high, last_time[k]))) begin
+                    high = last_time[k];
+                end
+                high_known = high_known | last_valid[k];
+            end
+            quad_latest[q] <= high;
+        end
+
+        if (!quad_latest_known[1] || (quad_latest_known[0] && earlier(quad_latest[1], quad_latest[0]))) begin
+            latest <= quad_latest[0];
+        end else begin
+            latest <= quad_latest[1];
+        end
+        latest_delayed <= latest;
+        settled <= latest_delayed;
+    end
+
+    // Train start
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            train_known <= '0;
+        end else if (!run || !any_valid) begin
+            train_known <= '0;
+        end else begin
+            for (int k = 0; k < 8; k++) begin
+                if (arrive_valid[k] && !delivered[k]) begin
+                    train_known[k] <= settled_known;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 8; k++) begin
+            if (arrive_valid[k] && !delivered[k]) begin
+                train_time[k] <= settled;
+            end
+        end
+    end
+
+    // Octant bounds
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            logic [15:0] base;
+            logic        base_known;
+            base = delivered[k] ? train_time[k] : settled;
+            base_known = delivered[k] ? train_known[k] : settled_known;
+            octant_next[k] = last_time[k];
+            if (!last_valid[k] || (base_known && earlier(last_time[k], base))) begin
+                octant_next[k] = base;
+            end
+            octant_next_known[k] = last_valid[k] | base_known;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            octant_bound_known <= '0;
+        end else if (!run || !any_valid) begin
+            octant_bound_known <= '0;
+        end else begin
+            octant_bound_known <= octant_next_known;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        octant_bound <= octant_next;
+    end
+
+    // Earliest octant bound
+    always_comb begin
+
+        for (int m = 0; m < 4; m++) begin
+            pair_low[m] = earlier(octant_bound[2*m+1], octant_bound[2*m]) ? octant_bound[2*m+1] : octant_bound[2*m];
+            pair_low_known[m] = &octant_bound_known[2*m +: 2];
+        end
+        for (int h = 0; h < 2; h++) begin
+            quad_low[h] = earlier(pair_low[2*h+1], pair_low[2*h]) ? pair_low[2*h+1] : pair_low[2*h];
+            quad_low_known[h] = &pair_low_known[2*h +: 2];
+        end
+        candidate_next = earlier(quad_low[1], quad_low[0]) ? quad_low[1] : quad_low[0];
+        candidate_next_known = &quad_low_known;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            candidate_known <= 1'b0;
+        end else if (!run || !any_valid) begin
+            candidate_known <= 1'b0;
+        end else begin
+            candidate_known <= candidate_next_known;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        candidate <= candidate_next;
+    end
+
+    // K
+    always_comb begin
+        bound_next_known = any_valid & (bound_known | candidate_known);
+        bound_next = bound;
+        if (candidate_known && (!bound_known || earlier(bound, candidate))) begin
+            bound_next = candidate;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bound_known <= 1'b0;
+        end else if (!run) begin
+            bound_known <= 1'b0;
+        end else begin
+            bound_known <= bound_next_known;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        bound <= bound_next;
+    end
+
+    // QUEUES
+
+    // An empty queue stands for its next hit by the later of its last
+    // accepted time and K, made here from both of their next values.
+    logic [7:0][15:0] queue_bound;
+    logic [7:0]       queue_bound_known;
+    logic [7:0][1:0]  pop;
+    logic [7:0][15:0] first_time;
+    logic [7:0][7:0]  first_stamp;
+    logic [7:0][15:0] second_time;
+    logic [7:0][7:0]  second_stamp;
+
+    for (genvar k = 0; k < 8; k++) begin : g_queue
+        logic [15:0] own_next;
+        logic        own_next_known;
+
+        assign own_next       = push[k] ? arrive_time[k] : last_time[k];
+        assign own_next_known = push[k] | (last_valid[k] & (last_idle[k] != 8'd255));
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                queue_bound_known[k] <= 1'b0;
+            end else if (!run) begin
+                queue_bound_known[k] <= 1'b0;
+            end else begin
+                queue_bound_known[k] <= own_next_known | bound_next_known;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (!own_next_known || (bound_next_known && earlier(own_next, bound_next))) begin
+                queue_bound[k] <= bound_next;
+            end else begin
+                queue_bound[k] <= own_next;
+            end
+        end
+
+        btag_order_queue u_queue (
+            .clk            (clk),
+            .rst_n          (rst_n),
+            .run            (run),
+            .scan_en        (scan_en),
+            .push_i         (push[k]),
+            .time_i         (arrive_time[k]),
+            .stamp_i        (arrive_stamp[k]),
+            .pop_i          (pop[k]),
+            .count_o        (queue_count[k]),
+            .first_time_o   (first_time[k]),
+            .first_stamp_o  (first_stamp[k]),
+            .second_time_o  (second_time[k]),
+            .second_stamp_o (second_stamp[k])
+        );
+    end
+
+    // RELEASE AGE
+
+    // A hit leaves its queue no earlier than 14 cycles after it was sampled
+    // at the pins, which is when K can first pass a hit that arrived on its
+    // own. Hits of one cycle then leave together, as the settle time of the
+    // clusterer assumes, however early K passes some of them.
+    localparam logic [7:0] RELEASE_AGE = 8'd14;
+
+    logic [7:0][1:0] ripe;
+
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            ripe[k][0] = (cycle_i - first_stamp[k]) >= RELEASE_AGE;
+            ripe[k][1] = (cycle_i - second_stamp[k]) >= RELEASE_AGE;
+        end
+    end
+
+    // PAIR NODES
+
+    logic [3:0][1:0]  pair_valid;
+    logic [3:0][31:0] pair_time;
+    logic [3:0][15:0] pair_stamp;
+    logic [3:0][1:0]  pair_side;
+    logic [3:0][15:0] pair_bound;
+    logic [3:0]       pair_bound_known;
+    logic [1:0][1:0]  pair_ready;
+
+    for (genvar m = 0; m < 4; m++) begin : g_pair
+        btag_order_pair u_pair (
+            .clk           (clk),
+            .rst_n         (rst_n),
+            .run           (run),
+            .ready_i       (pair_ready[m/2][m%2]),
+            .count_i       (queue_count[2*m +: 2]),
+            .first_time    (first_time[2*m +: 2]),
+            .first_stamp   (first_stamp[2*m +: 2]),
+            .second_time   (second_time[2*m +: 2]),
+            .second_stamp  (second_stamp[2*m +: 2]),
+            .bound_time_i  (queue_bound[2*m +: 2]),
+            .bound_known_i (queue_bound_known[2*m +: 2]),
+            .ripe_i          (ripe[2*m +: 2]),
+            .release_time_i  (bound),
+            .release_known_i (bound_known),
+            .pop_o         (pop[2*m +: 2]),
+            .valid_o       (pair_valid[m]),
+            .time_o        (pair_time[m]),
+            .stamp_o       (pair_stamp[m]),
+            .side_o        (pair_side[m]),
+            .bound_time_o  (pair_bound[m]),
+            .bound_known_o (pair_bound_known[m])
+        );
+    end
+
+    // QUAD NODES
+
+    logic [1:0][3:0]  quad_valid;
+    logic [1:0][63:0] quad_time;
+    logic [1:0][31:0] quad_stamp;
+    logic [1:0][7:0]  quad_id;
+    logic [1:0][15:0] quad_bound;
+    logic [1:0]       quad_bound_known;
+    logic [1:0]       quad_ready;
+
+    for (genvar h = 0; h < 2; h++) begin : g_quad
+        btag_order_node #(
+            .LANES (4),
+            .ID    (1),
+            .BOUND (1'b1)
+        ) u_node (
+            .clk            (clk),
+            .rst_n          (rst_n),
+            .run            (run),
+            .scan_en        (scan_en),
+            .ready_i        (quad_ready[h]),
+            .in_valid       (pair_valid[2*h +: 2]),
+            .in_time        (pair_time[2*h +: 2]),
+            .in_stamp       (pair_stamp[2*h +: 2]),
+            .in_id          (pair_side[2*h +: 2]),
+            .in_bound_time  (pair_bound[2*h +: 2]),
+            .in_bound_known (pair_bound_known[2*h +: 2]),
+            .ready_o        (pair_ready[h]),
+            .valid_o        (quad_valid[h]),
+            .time_o         (quad_time[h]),
+            .stamp_o        (quad_stamp[h]),
+            .id_o           (quad_id[h]),
+            .bound_time_o   (quad_bound[h]),
+            .bound_known_o  (quad_bound_known[h])
+        );
+    end
+
+    // FINAL NODE
+
+    logic [15:0] final_bound;
+    logic        final_bound_known;
+
+    btag_order_node #(
+        .LANES (8),
+        .ID    (2),
+        .BOUND (1'b0)
+    ) u_final (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .run            (run),
+        .scan_en        (scan_en),
+        .ready_i        (~hold_i),
+        .in_valid       (quad_valid),
+        .in_time        (quad_time),
+        .in_stamp       (quad_stamp),
+        .in_id          (quad_id),
+        .in_bound_time  (quad_bound),
+        .in_bound_known (quad_bound_known),
+        .ready_o        (quad_ready),
+        .valid_o        (valid_o),
+        .time_o         (time_o),
+        .stamp_o        (stamp_o),
+        .id_o           (octant_o),
+        .bound_time_o   (final_bound),
+        .bound_known_o  (final_bound_known)
+    );
+
+    // DROP COUNTS
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             late_count_o <= '0;
             full_count_o <= '0;
         end else if (!run) begin
-            arrive_late_q <= '0;
             late_count_o <= '0;
             full_count_o <= '0;
         end else begin
-            arrive_late_q <= arrive_late;
-            late_count_o <= count_ones(arrive_late_q | head_late);
+            late_count_o <= count_ones(late);
             full_count_o <= count_ones(full);
         end
     end

@@ -708,7 +708,7 @@ def check_contract(stimulus, notes):
     own, train = contract_lateness(stimulus)
     notes["lateness"] = "%d, %d from the train" % (own, train)
     require(octant_order_kept(stimulus), "an octant's times go backwards")
-    require(train <= model.TIMING["order_wait"] and own <= LATENESS_LIMIT,
+    require(train <= model.CONTRACT_LATENESS and own <= LATENESS_LIMIT,
             "a hit arrives %d cycles late, %d from its train" % (own, train))
 
 
