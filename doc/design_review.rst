@@ -394,7 +394,11 @@ review either.
      - medium
      - A seed's window is fixed when it completes, in the specification
        and the model.
-     - every model case (expectations unchanged); no case built for it
+     - every model case (expectations unchanged). At ``W`` = 32 the
+       failing case cannot arise, because a seed that closes by age is
+       judged in that cycle (nine candidates ahead of it would need 45
+       entries), so no case can test the rule (run record "Order unit
+       at full rate", Judge and survivor cases)
    * - M8
      - Judging a cycle earlier put the vote, the choice and its window end
        on the path to the hold register, 0.13 ns short in the synthesis

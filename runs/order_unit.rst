@@ -652,3 +652,154 @@ Open and not run
 - The copies of the model, the RTL and the bench used for the held-cycle
   counts and the hold check, and the congestion and placement scripts, are
   not in the project.
+
+Judge and survivor cases
+========================
+
+The mutant check on the RTL of commit 07aee4d leaves five survivors. We
+looked at each of them in order to give it a case. None of them can be
+caught by a case that the case generator accepts, for the reasons below,
+so no case was added and the bench is unchanged.
+
+``signoff run --only design,bench,coverage,mutants`` on a copy of commit
+07aee4d (four threads), with the pending rows of the sustained run,
+coverage and mutants still in place:
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 819 s
+     fail pending/run: nothing fails under the pending row btag:mutants:run: remove the row
+     note: survivor 4 (all): rtl/btag_order.sv:348: u_order.g_queue[5].own_next_known stuck at 0 in '!own_next_known', in the logic of u_order.queue_bound
+     note: survivor 15 (all): rtl/btag_trk_in.sv:51: u_trk_in.step[14] stuck at 1 in 'step < 0', in the logic of u_trk_in.earlier (Yosys's $lt, pin A, bit 14 of 16)
+     note: survivor 23 (all): rtl/btag_match.sv:257: u_match.below0[8] stuck at 0 (Yosys's $sub, pin Y, bit 8 of 16)
+     note: survivor 93 (control): rtl/btag_cluster.sv:380: u_cluster.g_entry[16].complete_q stuck at 0 in '!complete_q', in the logic of u_cluster.g_entry[16].count_next
+     note: survivor 106 (control): rtl/btag_cluster.sv:380: 'update_valid[s] && !complete_q' stuck at 1 as the condition of 'end else if (update_valid[s] && !complete_q) begin', in the logic of u_cluster.g_entry[17].voted_next
+
+The three "fail" lines of that run are the pending rows of the sustained
+run, coverage and mutants, under which nothing fails any more. They were
+left as they are.
+
+A seed that closes by age is never kept waiting
+-----------------------------------------------
+
+The case that was planned for the judge (M7) was a seed that closes by age,
+waits two cycles behind candidates and gets a hit of its window in the
+second of them. At ``W`` = 32 no input can produce it. In fact a seed that
+closes by age is always judged in the cycle in which it closes:
+
+- Let seed S enter the history in cycle c. It closes by age in cycle c + 9.
+  If it is not judged then, a candidate A ahead of S in time order is
+  chosen in c + 9 (with no choice every complete seed is removed, and a
+  choice behind S removes S with the seeds before it).
+- S is not in the window of A, or S would leave with A. So either S is
+  later than A + ``w``, and S completed A when it entered in cycle c, or S
+  entered after A had completed. In both cases A has been complete, and
+  qualified, since cycle c + 1 at the latest.
+- A candidate is chosen in every cycle in which a seed qualifies. So one was
+  chosen in each of the nine cycles c + 1 to c + 9, each the earliest
+  qualifying seed, so no later than A and ahead of S. None of their windows
+  holds S, so all their hits came before S and were in the history at the
+  end of cycle c.
+- Nine windows of five octants or more hold at least 45 entries, which
+  with S is more than the 32 of the history.
+
+Since hits enter the history in time order, a hit that enters after a seed
+closed by a later hit is outside that seed's window anyway. The rule that a
+window is fixed at completion (Clusterer in the specification) therefore
+changes no output at ``W`` = 32. It matters to the model's timing variant
+with a history of 48 entries, where nine candidates and a seed fit. Row M7
+of the design review now says so.
+
+We checked this on the twelve bench runs with a copy of the RTL, not
+committed, that reports every seed still live in the cycle after it
+completed. No seed that closed by age was live a cycle later in any run.
+Seeds closed by a later hit waited up to 4 cycles (burst case, 175 times
+more than 2 cycles).
+
+What the survivors change
+-------------------------
+
+=====  ==========================================  ===========================================
+#      change                                      why no case can show it
+=====  ==========================================  ===========================================
+93     entry 16 adds the count of a new batch      The count only changes when a batch holds
+       after it completed                          hits of the seed's window. After a later
+                                                   hit no such hit can come, and a seed that
+                                                   closed by age is gone in that cycle (above).
+                                                   It changes no output.
+106    entry 17 votes on its mask with the         The vote only differs for a seed that
+       batch at the clusterer's input added,       closes by age in a cycle after the release
+       also when that batch was held or the        was held, with hits of its window held at
+       seed completed                              the input that add octants. Under the
+                                                   model's 48-entry variant those hits enter
+                                                   before the seed closes, so the candidates
+                                                   differ between variants and the generator
+                                                   refuses every such case.
+4      queue 5's bound is ``K`` instead of the     A hit takes part in the tree only once
+       later of its last accepted time and         ``K`` of that cycle has reached it, and a
+       ``K``                                       hit goes before a bound at the same time,
+                                                   so the lower bound holds no hit back. With
+                                                   ``K`` unknown the bound is stale but marked
+                                                   known, and then no hit can leave any queue.
+15     bit 14 of the track time step forced to 1   The step is read only by ``step < 0``,
+       before the sign test                        a signed test of bit 15.
+23     bit 8 of ``below0`` stuck at 0              ``below0`` is read only by ``below0 < 0``,
+                                                   a signed test of bit 15.
+=====  ==========================================  ===========================================
+
+For 15 and 23 we read the synthesized form that the mutant check works on:
+each of the two differences drives one signed less-than cell and nothing
+else, so both mutants are equivalent. Mutant 93 is equivalent under the
+argument of the last section, which rests on the order unit releasing hits
+in time order. Mutant 4 is reasoned, not proved: with it applied to a copy
+of the RTL, the order unit's output (lanes valid and times, every cycle)
+was the same as without it in all twelve runs, 46,365 output cycles in all
+(38,567 of them in the sustained run).
+
+Mutants applied by hand
+-----------------------
+
+We applied 93 and 106 together to a copy of the RTL, each in the entry
+that the mutant check drew, and ran the twelve bench runs on it in the
+simulator. All twelve pass, as the argument above says they must. A copy that
+reported every cycle in which either judge mutant would give an entry
+other values than the RTL found none for 93, and none for the vote of a
+complete seed under 106, in any run.
+
+====================  ======================  ======================
+figure                commit 07aee4d (copy)   branch, after
+====================  ======================  ======================
+lines covered         99.3%                   99.3%
+branches covered      98.5%                   98.5%
+mutants caught, all   27 of 30                27 of 30
+mutants, control      18 of 20                18 of 20
+simulation, all runs  29.9 s                  32.5 s
+====================  ======================  ======================
+
+The second column is ``signoff run --only
+lock,design,bench,coverage,mutants`` on this branch (four threads), with
+the same RTL, bench and cases. It draws the same mutants and leaves the
+same five survivors, with the same three pending-row failures, and ends:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   FAIL  mutants      2 of 3 items passed, 899 s
+   SIGNOFF FAIL btag (not signed off): 2 passed; failed: bench, coverage, mutants
+
+The runs did not change. Simulations of our own ran beside this run for
+part of its bench stage, which we take to be the cause of the longer
+simulation time, without having measured it.
+
+Open and not run
+----------------
+
+- No case was added for M7 or for the survivors, so the bench and
+  ``design.json`` are unchanged and the five survivors stand.
+- The path of mutant 106 is reachable: a seed that closes by age while the
+  history is full and the release held, with held hits that would give it
+  five octants. Its expected result depends on ``W``, so the case generator
+  cannot express it. A directed run for it needs a change to the bench or
+  to the generator's variant rule, neither of which was made.
+- The argument for mutant 4 was not proved, and the copies of the RTL used
+  for the probes and the hand-applied mutants are not in the project.
