@@ -43,7 +43,7 @@
       "+test=random +case=tests/cases/split",
       "+test=random +case=tests/cases/order",
       "+test=random +case=tests/cases/burst",
-      "+test=random +case=tests/cases/gaps",
+      "+test=random +case=tests/cases/gaps +next=tests/cases/review",
       "+test=tables",
       "+test=log",
       "+test=resets",

@@ -847,6 +847,192 @@ def build_kaons(rng):
     return config, cal, stimulus, check, notes
 
 
+# REVIEW OF THE EARLIER JUDGE
+# Each scenario lists (cycle, octant, time) at the pins, relative to its own
+# first cycle and time. The requirement is what the statement of work asks
+# of the scenario: the number of candidates and, where it is fixed, their
+# hit count.
+
+def kaon_behind_train(train):
+    hits = [(0, octant, 0) for octant in (0, 1, 2, 7)] + [(0, 3, 1)]
+    return hits + [(cycle, 7, 0) for cycle in range(1, train)]
+
+
+def kaon_behind_rising_train():
+    hits = [(0, octant, 0) for octant in (0, 1, 2)] + [(0, 3, 12)]
+    return hits + [(cycle, 7, cycle) for cycle in range(12)]
+
+
+def kaon_split_by_train():
+    hits = [(0, octant, 0) for octant in (0, 1, 2, 3, 7)]
+    hits += [(cycle, 7, 0) for cycle in range(1, 12)]
+    return hits + [(1, octant, 1) for octant in (0, 1, 4, 5, 6)]
+
+
+def window_over_three_batches():
+    hits = [(cycle, octant, 4 * cycle) for cycle in range(3) for octant in range(model.OCTANTS)]
+    hits += [(3, 0, 12), (3, 1, 12)]
+    return hits + [(4, octant, 16) for octant in range(2, 8)]
+
+
+def equal_times_across_batches():
+    hits = [(0, 0, 0), (0, 2, 5), (0, 3, 10), (0, 4, 15)]
+    return hits + [(cycle, 1, 0) for cycle in range(12)]
+
+
+def noise_before_kaon():
+    hits = [(0, 7, -10)] + [(0, octant, time) for octant, time in enumerate([0, 2, 4, 6, 8, 10, 13])]
+    return hits + [(1, 7, 15), (3, 5, 100)]
+
+
+# Every octant sends a hit in every cycle. The period of twelve cycles holds
+# twelve candidates, one a cycle on average.
+FULL_RATE_PATTERNS = {
+    "A": [0, 1, 2, 3, 4, 50, 52, 54],
+    "B": [0, 1, 30, 31, 32, 33, 34, 35],
+    "N": [0, 1, 2, 3, 4, 25, 35, 42],
+    "Q": [0, 7, 14, 21, 28, 35, 42, 49],
+}
+FULL_RATE_PERIOD = "ABABNNNNNNQQ"
+FULL_RATE_PERIODS = 12
+
+
+def full_rate():
+    hits = []
+    for period in range(FULL_RATE_PERIODS):
+        for step, pattern in enumerate(FULL_RATE_PERIOD):
+            cycle = len(FULL_RATE_PERIOD) * period + step
+            hits += [(cycle, octant, UNIT * cycle + time)
+                     for octant, time in enumerate(FULL_RATE_PATTERNS[pattern])]
+    return hits
+
+
+def window_edge(spread):
+    hits = [(0, octant, time) for octant, time in enumerate([0, 2, 4, 6, spread])]
+    return hits + [(2, 5, 100)]
+
+
+# The window register is written out of range and stores 20.
+REVIEW_WINDOW_WRITE = 31
+REVIEW_WINDOW = 20
+
+# name, hits, candidates and hit count that the requirement asks for, and
+# whether the scenario is in the bench case. Two scenarios are left out of
+# the case, because the model's timing variants move the hits that they
+# split between two candidates (settle time, history depth).
+REVIEW_SCENARIOS = [
+    ("J1 kaon behind a train of 8", kaon_behind_train(8), (1, 12), True),
+    ("J1 kaon behind a train of 12", kaon_behind_train(12), (1, 16), True),
+    ("J1 kaon behind a rising train", kaon_behind_rising_train(), (1, 16), True),
+    ("J1 kaon split by a train", kaon_split_by_train(), (1, 21), False),
+    ("J2 window of 32 hits over three batches", window_over_three_batches(), (1, 32), False),
+    ("J3 equal times across batches", equal_times_across_batches(), (1, 16), True),
+    ("J4 noise hit before a kaon", noise_before_kaon(), (1, None), True),
+    ("J5 eight hits a cycle", full_rate(), None, True),
+    ("J6 spread of exactly w", window_edge(REVIEW_WINDOW), (1, 5), True),
+    ("J6 spread of w + 1", window_edge(REVIEW_WINDOW + 1), (0, None), True),
+]
+REVIEW_SILENCE = 150
+
+
+def place_scenario(stimulus, hits, start, origin_time):
+    for cycle, octant, time in hits:
+        stimulus.add_hit(start + cycle, octant, origin_time + UNIT * (start - 4) + time)
+    return stimulus.last_activity()
+
+
+def review_stimulus(rng, scenarios):
+    cal = random_cal(rng)
+    stimulus = Stimulus(rng, cal)
+    stimulus.channels = SUSTAINED_CHANNELS
+    origin_time = rng.randrange(65536)
+    spans = []
+    start = 4
+    for name, hits, _, _ in scenarios:
+        last = place_scenario(stimulus, hits, start, origin_time)
+        spans.append((name, start, last))
+        start = last + REVIEW_SILENCE
+    return cal, stimulus, spans, start
+
+
+def scenario_candidates(nominal, first, last):
+    return [candidate for candidate in nominal["candidates"] if first <= candidate.first <= last]
+
+
+def build_review(rng):
+    scenarios = [scenario for scenario in REVIEW_SCENARIOS if scenario[3]]
+    cal, stimulus, spans, cycles = review_stimulus(rng, scenarios)
+    config = [REVIEW_WINDOW_WRITE, 64, 16, cycles]
+    notes = {}
+
+    def check(expected, counts, nominal):
+        require(counts == [0, 0, 0, 0], "counters %s" % counts)
+        for name, first, last in spans:
+            alone = scenario_outcome(name)
+            together = scenario_candidates(nominal, first, last)
+            require([candidate.count for candidate in together] == [candidate.count for candidate in alone],
+                    "%s: %d candidates in the case, %d alone" % (name, len(together), len(alone)))
+            notes[name] = "%d candidates" % len(together)
+
+    return config, cal, stimulus, check, notes
+
+
+def run_alone(name):
+    """Nominal model run of one scenario on its own, without timing variants."""
+    scenario = [entry for entry in REVIEW_SCENARIOS if entry[0] == name]
+    require(len(scenario) == 1, "no review scenario named %s" % name)
+    cal, stimulus, _, cycles = review_stimulus(random.Random(1), scenario)
+    return model.simulate([REVIEW_WINDOW_WRITE, 64, 16, cycles], cal, stimulus.words(cycles))
+
+
+def scenario_outcome(name):
+    return run_alone(name)["candidates"]
+
+
+def release_delays(name):
+    delays = {}
+    for hit in run_alone(name)["hits"]:
+        require(hit.release is not None, "%s: a hit never reaches the clusterer" % name)
+        delays.setdefault(hit.arrival, []).append(hit.release - hit.arrival)
+    return [max(delays[cycle]) for cycle in sorted(delays)]
+
+
+def check_requirements():
+    """Judge every review scenario by the statement of work, and list the misses."""
+    misses = []
+    for name, _, wanted, in_case in REVIEW_SCENARIOS:
+        place = "" if in_case else " (not in the bench case)"
+        try:
+            if wanted is None:
+                # At eight hits a cycle a hold is never made up, so the delay
+                # from the pins to the history must not grow.
+                delays = release_delays(name)
+                period = len(FULL_RATE_PERIOD)
+                first, last = max(delays[:period]), max(delays[-period:])
+                result = "delay to the history %d cycles in the first period, %d in the last" % (first, last)
+                met = last <= first
+            else:
+                candidates = scenario_outcome(name)
+                sizes = ", ".join(str(candidate.count) for candidate in candidates)
+                result = "%d candidate%s%s" % (len(candidates), "" if len(candidates) == 1 else "s",
+                                               " of %s hits" % sizes if sizes else "")
+                met = len(candidates) == wanted[0] and (
+                    wanted[1] is None or all(candidate.count == wanted[1] for candidate in candidates))
+                if not met:
+                    result += "; the requirement gives %d candidate%s" % (wanted[0], "" if wanted[0] == 1 else "s")
+                    if wanted[1] is not None:
+                        result += " of %d hits" % wanted[1]
+        except (CaseError, model.ModelError) as error:
+            result = "cannot run: %s" % error
+            met = False
+        print("%-45s %s  %s%s" % (name, "PASS" if met else "MISS", result, place))
+        if not met:
+            misses.append(name)
+    print("requirements: %d of %d scenarios missed%s" % (
+        len(misses), len(REVIEW_SCENARIOS), (": " + "; ".join(misses)) if misses else ""))
+    return 1 if misses else 0
+
+
 CASES = {
     "workload": (build_workload, 11),
     "random1": (build_random1, 21),
@@ -857,6 +1043,7 @@ CASES = {
     "gaps": (build_gaps, 61),
     "dense": (build_dense, 71),
     "kaons": (build_kaons, 81),
+    "review": (build_review, 91),
 }
 
 
@@ -885,6 +1072,9 @@ def main(arguments):
             print("unknown case %s" % name, file=sys.stderr)
             return 2
     names = names or list(CASES)
+
+    if "--requirements" in arguments:
+        return check_requirements()
 
     if "--check" in arguments:
         status = 0
