@@ -307,8 +307,8 @@ bound ``K`` and a tree of merge nodes (Order unit). The cases below were
 found while its RTL was written and probed in simulation, not by a review of
 their own. The merge tree has not yet had the independent review that the
 first two designs had. It is the design of release 1.1. Rows M7 to M9
-came with the earlier judge of the clusterer, which has had no independent
-review either.
+came with the earlier judge of the clusterer, whose own review follows
+(Review of the earlier judge).
 
 .. list-table::
    :header-rows: 1
@@ -415,3 +415,117 @@ review either.
        brings the die area over capacity from 21% to 14%. The band's own
        overflow, at the clusterer, stays. Open.
      - runs O3a and O3b
+
+Review of the earlier judge
+---------------------------
+
+The earlier judge then had an independent review, given the requirements
+and the specification from its start through Candidate buffer. Each finding
+came with cases at the pins. We ran every case through the model and the
+RTL, so the rows give what both do rather than what the text implies. The
+scenarios are named as in the review case and in ``gen_cases.py
+--requirements``, which judges each one by the requirements (run record
+``runs/judge_review.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - A kaon on octants 0, 1, 2 and 7 at time t and octant 3 at t + 1 arrives
+       in one cycle, and octant 7 sends 11 more hits at t. The train keeps
+       ``K`` at t, so the hit at t + 1 reaches the history 12 cycles after
+       the rest, and every seed at t completes by age with four octants. The
+       model and the RTL give no candidate for trains of 10 hits or more.
+       When octants 0, 1, 4, 5 and 6 add hits at t + 1 in the next cycle,
+       both give two candidates of 13 and 8 hits for one cluster of 21.
+     - high
+     - Not fixed in this RTL. In btag_cluster a seed's age advances only in
+       cycles in which no hit with a time of at most seed + ``w`` waits in
+       the order unit, and in every cycle in which the clusterer holds the
+       release, so that a full history still drains. btag_order gives the
+       earliest waiting time, the least of its eight queue heads and six
+       upper store heads, registered over two cycles. About 2,000 cells (a
+       14-way minimum of 16-bit times and a comparison in each of the 32
+       entries), and no cycle added where no train runs. A candidate behind
+       a train of more than about 35 cycles then misses its write deadline
+       and is counted in ``CAND_DROP_COUNT`` instead of being lost unseen.
+     - ``case=tests/cases/review`` (J1 scenarios, RTL as the model);
+       ``gen_cases.py --requirements`` lists the lost and the split kaon as
+       misses. The split is not in the bench case, because the model's
+       settle-time variants move its boundary hits.
+   * - J2
+     - 32 hits within 16 units arrive in batches of 8, 8, 8, 2 and 6. After
+       the fourth batch 26 entries are taken, the release is held for the
+       whole fifth batch although 6 entries are free, and the seed completes
+       by age with 26 hits. The other 6 hits become a second candidate. The
+       model and the RTL agree.
+     - medium
+     - Not fixed in this RTL. The clusterer passes the number of entries
+       that stay free (0 to 8) instead of the hold, and the last merge node
+       releases only that many lanes, in lane order, keeping the rest as not
+       released. The count needs the hold's probe at each of the eight slots
+       past the tail instead of one: about 2,500 cells in btag_cluster and
+       200 in btag_order, no cycle added. The specification now states the
+       cut, and that hits beyond ``W`` can form a second candidate.
+     - ``gen_cases.py --requirements`` (miss). Not in the bench case,
+       because the model's history-depth variant has no hold and gives one
+       candidate.
+   * - J3
+     - Equal times across batches. Octants 0 and 1 send t, octants 2, 3 and
+       4 send t + 5, t + 10 and t + 15, and octant 1 sends 11 more hits at t.
+       Reading the window by time would give one candidate here but count
+       hits twice in J1's split. The model and the RTL read it in release
+       order: no candidate here, and two candidates with no shared hit in
+       the split.
+     - medium
+     - The specification states the release-order rule (Clusterer). The
+       loss is that of J1 and goes with its fix.
+     - ``case=tests/cases/review`` (J3 scenario); ``gen_cases.py
+       --requirements`` (miss)
+   * - J4
+     - A noise hit at t - 10 before an eight-octant kaon from t to t + 15
+       (``w`` = 20). The noise hit is the earliest complete seed, and its
+       candidate holds 7 hits, one of them noise, with a mean 5 units
+       early. The kaon's hits at t + 13 and t + 15 are removed. The model
+       and the RTL agree.
+     - low
+     - None in the RTL. The requirement asks for one candidate with five
+       octants in the window, which this is. The specification states the
+       earliest-seed rule and its effect on the mean.
+     - ``case=tests/cases/review`` (J4 scenario); the requirement check
+       passes
+   * - J5
+     - Every octant sends a hit in every cycle, in a 12-cycle pattern with
+       12 candidates. Three candidates in two cycles put the judge behind,
+       the release is held once a period, and the delay from the pins to the
+       history grows from 22 to 33 cycles over 12 periods, in the model and
+       the RTL alike. Over 16 periods the RTL drops 16 hits as full, where
+       the model, whose merge tree stores have no limit, predicts none and
+       accepts the case.
+     - medium
+     - Not fixed in this RTL. A history of 40 entries, with a candidate
+       still limited to 32 hits, removes the holds of this pattern in the
+       model (the delay stays at 21 cycles over 40 periods). Estimated
+       7,600 cells from the clusterer's 30,317 at 32 entries, in a band that
+       already overflows (M9). Otherwise the sustained rate must be agreed
+       below eight hits a cycle, which O1 left open.
+     - ``case=tests/cases/review`` (J5 scenario, 12 periods);
+       ``gen_cases.py --requirements`` (miss)
+   * - J6
+     - ``WINDOW`` cannot be set to 1.0 ns (7 is 1.05 ns), and the
+       specification did not say what a write while running does.
+     - low
+     - None in the RTL. The specification explains why 7 is the least
+       setting. The interface description already clamps writes to 7 to 20,
+       and now says that ``WINDOW`` is written while ``run`` is low, since
+       the clusterer and the matcher read it in every cycle.
+     - ``case=tests/cases/review`` (a spread of exactly ``w`` gives a
+       candidate and ``w`` + 1 none, with ``WINDOW`` written as 31 and
+       stored as 20); ``test=tables`` (clamp). A write while running is not
+       tested.

@@ -104,6 +104,12 @@ address   name              type  reset   function
                                           in 31:16
 ========  ================  ====  ======  ======================================
 
+``WINDOW`` is read by the clusterer and the matcher in every cycle, and a
+new value is used within two cycles of the write. A write while ``run`` is
+set therefore applies to seeds already in the history and to the bin
+centres of candidates already waiting in the candidate buffer, so it must be
+made while ``run`` is low. The testbench writes it only then.
+
 RC registers are read normally and cleared by any write. Registers below
 0x0100 and the CAL tables are in the core domain. LOG_COUNT, LOG_LO and
 LOG_HI are in the fabric domain. The CAL tables have no reset value.

@@ -250,6 +250,8 @@ costs the cycle c - 3 above but keeps the comparisons of a cycle to three.
 delivered later hits. The hit still waits the full 8 cycles, so that the
 hits of one cycle leave together and a kaon reaches the clusterer over no
 more cycles than it took to arrive, which the settle time ``S`` assumes.
+That does not hold behind another octant's train, which keeps ``K`` at its
+own time and so holds back every later hit of the kaon (`Clusterer`_).
 Without the wait, one hit of a kaon whose eighth octant sent a train of
 five hits reached the history four cycles before the rest, and the seed
 closed by age before the train's last hit arrived. The wait is taken from
@@ -267,9 +269,14 @@ Clusterer
 ---------
 
 The clusterer keeps the last ``W`` released hits as its history. A hit in the
-history is a seed, whose window holds the seed and every hit after it in time
-order with a time of at most seed + ``w``, where ``w`` is the ``WINDOW``
-register (7 to 20 units, 1.05 to 3.0 ns). Each new hit is compared with all
+history is a seed, whose window holds the seed and every hit after it in the
+history with a time of at most seed + ``w``, where ``w`` is the ``WINDOW``
+register (7 to 20 units, 1.05 to 3.0 ns). The history is in release order,
+which is time order, so a hit with the seed's own time that was released in
+an earlier cycle is not in its window. The least setting, 7, accepts every
+pair of hits whose true times lie within 1.0 ns, because two such times can
+read as 7 units apart once each is counted in 150 ps steps. Each new hit is
+compared with all
 ``W`` history entries and with the other new hits of its cycle. Every seed
 keeps these sums over its window:
 
@@ -301,12 +308,34 @@ takes its whole window, no earlier seed can later claim the same hits. A
 candidate that straddles the wrap of the 16-bit time is summed from signed
 offsets, so its mean is exact.
 
+The earliest complete seed with five octants wins, even where a later seed
+would hold more of the cluster. A stray hit up to ``w`` before a kaon can
+therefore seed the candidate, take the kaon's hits within ``w`` of itself and
+leave the kaon's later hits to be removed. A noise hit 10 units before an
+eight-octant kaon of 15 units gives a candidate of 7 hits, one of them the
+noise, with a mean 5 units early.
+
+A seed that completes by age misses any hit of its window that the order
+unit still holds. This happens behind another octant's train, which keeps
+``K`` at the train's own time, so that every later hit of the kaon waits
+until the train ends. With a train at the kaon's own time, a kaon of five
+octants is lost when the train has 10 or more hits, and is split into two
+candidates when other octants add hits one unit after it. Trains of up to 8
+hits lose nothing. The review case (``case=tests/cases/review``) holds these
+kaons, and ``gen_cases.py --requirements`` lists each loss as a miss.
+
 The history holds ``W`` hits. An entry is free from the end of the cycle in
 which its seed is judged or in which a candidate uses it. When fewer than
 eight entries are free after a cycle, the clusterer holds the order unit's
 release in the next cycle. A seed whose window holds more hits than fit
 therefore closes by age with the hits that fit, so a candidate counts at
-most ``W`` hits.
+most ``W`` hits. The hits left over stay in the history and can become a
+candidate of their own.
+
+The release is held for the whole batch, also while a few entries are free.
+A window of ``W`` hits or fewer can therefore be cut in two where its
+batches fill the history past 24 entries before it completes. A cluster of
+32 hits in batches of 8, 8, 8, 2 and 6 gives candidates of 26 and 6 hits.
 
 At eight hits a cycle, a kaon whose hits fill the batches of cycles c and
 c + 1 is completed by the next kaon's first hit in cycle c + 2, judged in
@@ -315,6 +344,13 @@ then fill the 32 entries without a hold. A window that spreads over three
 batches keeps its entries a cycle longer and can hold the release. The sustained bench run passes with random
 traffic at seven hits a cycle and kaons of about 16 hits at 6.16 hits a
 cycle, losing no hit.
+
+With a hit on every octant in every cycle, a hold is never made up. Where
+candidates come at one a cycle on average, three of them in two cycles put
+the judge a cycle behind, and the release is held about once in twelve
+cycles. Every hold adds a cycle to the delay from the pins to the history,
+until the octant queues fill and hits are dropped as full. The block
+therefore does not sustain eight hits and one candidate a cycle together.
 
 The candidate's mean time is seed time + floor(offset sum / count), modulo
 2^16. Its hit count is the sum of the profile.
