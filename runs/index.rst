@@ -158,3 +158,6 @@ area (1,363,560 um2) and the memories' (2,663,854 um2).
   the sustained run passes, and the sustained bench run on the frozen RTL.
 - ``clock_tree.rst`` also holds runs 15a to 15e, copied clock gates and
   clock nets routed first, tried from run 15's placement.
+- ``judge_review.rst``: the review of the clusterer's earlier judge, its
+  scenarios in the model and the RTL, and the requirement check (bench and
+  model runs, no layout).
