@@ -88,7 +88,8 @@ Sign-off
 --------
 
 ``signoff run signoff/btag.toml -D build=/var/cache/btag-rev -j 3 --only
-lock,design,bench``:
+lock,design,bench``, on the bench inputs of commit 04da704 (a second run on
+the clean tree of 41585da took 83 s for the bench and passed the same way):
 
 .. code-block:: text
 
@@ -107,6 +108,9 @@ Not run
 
 - Coverage, mutants and the netlist runs. The review case adds no run, so
   the mutant draw is unchanged, but it was not run again.
+- ``gen_cases.py --check`` for the dense and kaons cases, which was stopped
+  before it finished. The generator's change adds the review case and
+  leaves their builders alone.
 - A ``WINDOW`` write while ``run`` is set. The bench writes it only while
   ``run`` is low.
 - The fixes of J1, J2 and J5, whose cell counts in the design review are
