@@ -11,14 +11,20 @@ overlap. The block is one flat level, ``btag``, on sky130hd at 104 MHz, with
 twelve SRAM macros. Its ports and registers are in the interface
 description, and the review of this plan is in the design review table.
 
-The RTL is frozen at commit 4725eae. The first freeze (b3ac4fa) was
-reopened once, for the matcher's load check (Track buffer and matcher);
-every later change goes through an ECO.
+Release 1.0 froze the RTL at commit 4725eae. Release 1.1 reopens it for the
+order unit at eight hits a cycle and the clusterer's earlier judge (Order
+unit, Clusterer), because release 1.0's order unit releases only about 3.2
+hits a cycle once its queues back up and its sustained bench run fails.
 
 We keep one sizing parameter, ``W``: the number of hits in the clusterer's
 history and the number of tracks in the matcher's window. It was chosen from
 16 to 48 in steps of 8 at the first synthesis and is ``W`` = 32, whose cell
-count came nearest 90,000.
+count came nearest 90,000. At full rate the block synthesizes to 103,527
+cells (1.054 mm2), 15% over that estimate: the order unit alone takes
+31,183 cells and the clusterer alone 30,317. ``W`` stays 32, because a
+shorter history holds the order unit's release more often on kaon traffic.
+At placement the cells take about 1.35 mm2, which with the memories, halos
+and margins sets the die-area goal of 5.4 mm2.
 
 Time format
 -----------
@@ -705,7 +711,7 @@ Power
 
 The supplies are VPWR and VGND, and the memories' vccd1 and vssd1 join them.
 Standard-cell rails run on met1, vertical straps on met4 (1.6 um every
-27.14 um) and horizontal straps on met5 (3.2 um every 100 um) over the whole
+108.56 um) and horizontal straps on met5 (3.2 um every 100 um) over the whole
 die. The met5 straps cross the memories and reach their met4 rings through
 vias. Signals use met1 to met4 only.
 
@@ -714,6 +720,26 @@ edges. At about 180 mW, 1,465 um of met5 lie between the die centre and a
 feed. A pitch over width of 31 keeps the met5 share of the drop to about half
 of the 3% limit (54 mV), which leaves the other half for met4, met1 and the
 vias. The sign-off drop check uses exactly these feed points.
+
+The met4 pitch follows from that other half. The logic draws about 120 mW
+over about 2.5 mm2, 27 mA/mm2 at 1.8 V. With straps every ``p`` um:
+
+================  ========================================  ==============
+part              current and length                        drop, p = 108.56
+================  ========================================  ==============
+met1 rail         0.07 uA/um over p/2, 0.26 ohm/um          0.03 mV
+met4 strap        2.9 uA/um over 50 um to met5, 0.03 ohm/um 0.1 mV
+via stack         about 8 uA through each rail crossing     under 0.1 mV
+================  ========================================  ==============
+
+These are under 1% of the 27 mV left to them, so the drop is the met5
+straps' (release 1.0 measured 0.82% with straps every 27.14 um). Each met4
+strap also costs the rows under it a via stack at every rail and about two
+met4 tracks, which the clusterer's region, the densest wiring of the block,
+needs more. We therefore keep one strap in four of release 1.0's grid. The
+margin is large: the pitch could grow further before met4 and met1 mattered,
+but a strap every 108.56 um keeps every rail within 55 um of a strap of its
+net.
 
 Test
 ----
