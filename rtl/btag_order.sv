@@ -317,6 +317,12 @@ module btag_order (
 
     // QUEUES
 
+    // A hit leaves its queue no earlier than 14 cycles after it was sampled
+    // at the pins, which is when K can first pass a hit that arrived on its
+    // own. Hits of one cycle then leave together, as the settle time of the
+    // clusterer assumes, however early K passes some of them.
+    localparam logic [7:0] RELEASE_AGE = 8'd14;
+
     // An empty queue stands for its next hit by the later of its last
     // accepted time and K, made here from both of their next values.
     logic [7:0][15:0] queue_bound;
@@ -326,6 +332,20 @@ module btag_order (
     logic [7:0][7:0]  first_stamp;
     logic [7:0][15:0] second_time;
     logic [7:0][7:0]  second_stamp;
+    logic [7:0][1:0]  ripe;             // first and second hit waited long enough
+    logic [7:0]       next_cycle;
+
+    // The queues test ages against a copy of the counter kept one cycle
+    // ahead, so that the counter's own wires stay off the test. The counter
+    // counts every cycle from 0 after the same reset, which sets the copy
+    // to 1.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_cycle <= 8'd1;
+        end else begin
+            next_cycle <= cycle_i + 8'd2;
+        end
+    end
 
     for (genvar k = 0; k < 8; k++) begin : g_queue
         logic [15:0] own_next;
@@ -352,11 +372,14 @@ module btag_order (
             end
         end
 
-        btag_order_queue u_queue (
+        btag_order_queue #(
+            .RELEASE_AGE (RELEASE_AGE)
+        ) u_queue (
             .clk            (clk),
             .rst_n          (rst_n),
             .run            (run),
             .scan_en        (scan_en),
+            .next_cycle_i   (next_cycle),
             .push_i         (push[k]),
             .time_i         (arrive_time[k]),
             .stamp_i        (arrive_stamp[k]),
@@ -364,26 +387,11 @@ module btag_order (
             .count_o        (queue_count[k]),
             .first_time_o   (first_time[k]),
             .first_stamp_o  (first_stamp[k]),
+            .first_ripe_o   (ripe[k][0]),
             .second_time_o  (second_time[k]),
-            .second_stamp_o (second_stamp[k])
+            .second_stamp_o (second_stamp[k]),
+            .second_ripe_o  (ripe[k][1])
         );
-    end
-
-    // RELEASE AGE
-
-    // A hit leaves its queue no earlier than 14 cycles after it was sampled
-    // at the pins, which is when K can first pass a hit that arrived on its
-    // own. Hits of one cycle then leave together, as the settle time of the
-    // clusterer assumes, however early K passes some of them.
-    localparam logic [7:0] RELEASE_AGE = 8'd14;
-
-    logic [7:0][1:0] ripe;
-
-    always_comb begin
-        for (int k = 0; k < 8; k++) begin
-            ripe[k][0] = (cycle_i - first_stamp[k]) >= RELEASE_AGE;
-            ripe[k][1] = (cycle_i - second_stamp[k]) >= RELEASE_AGE;
-        end
     end
 
     // PAIR NODES
@@ -465,9 +473,10 @@ module btag_order (
     logic        final_bound_known;
 
     btag_order_node #(
-        .LANES (8),
-        .ID    (2),
-        .BOUND (1'b0)
+        .LANES      (8),
+        .ID         (2),
+        .BOUND      (1'b0),
+        .SWAP_AHEAD (1'b1)
     ) u_final (
         .clk            (clk),
         .rst_n          (rst_n),

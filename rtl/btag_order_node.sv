@@ -2,7 +2,8 @@
 module btag_order_node #(
     parameter int LANES = 4,
     parameter int ID    = 1,
-    parameter bit BOUND = 1'b1            // the output stream carries a bound
+    parameter bit BOUND = 1'b1,           // the output stream carries a bound
+    parameter bit SWAP_AHEAD = 1'b0       // first sort level decided with the selection
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
@@ -96,15 +97,6 @@ module btag_order_node #(
         return result;
     endfunction
 
-    function automatic logic [PW:0] count_ones(input logic [LANES-1:0] bits);
-        logic [PW:0] ones;
-        ones = '0;
-        for (int b = 0; b < LANES; b++) begin
-            ones = ones + (PW+1)'(bits[b]);
-        end
-        return ones;
-    endfunction
-
     function automatic logic [SW:0] count_slots(input logic [2*LANES-1:0] bits);
         logic [SW:0] ones;
         ones = '0;
@@ -124,7 +116,6 @@ module btag_order_node #(
     // multiple of LANES and the pairing never has to turn.
     logic [SLOTS-1:0] occupied [2];
     logic [SW-1:0]    head     [2];
-    logic [SW-1:0]    tail     [2];
     logic [15:0]      bound_time  [2];
     logic [1:0]       bound_known;
     logic [15:0]      bank_time  [2][SLOTS];
@@ -145,12 +136,12 @@ module btag_order_node #(
     logic [LANES-1:0] take;
     logic [LANES-1:0] taken [2];
     logic [SLOTS-1:0] popped [2];
-    logic [1:0]       past_stored;
+    logic [SLOTS-1:0] used   [2];      // holds a hit or was taken
+    logic [SLOTS-1:0] start  [2];      // first bank for the arrivals
     lanes_t           chosen;
+    logic [LANES/2-1:0] swap_ahead;
     bound_t           loser [LANES];
-    logic [PW:0]      first_count;
     logic [SW-1:0]    head_next [2];
-    logic [SW-1:0]    write_base [2];
     logic             advance;
 
     assign advance = ready_i;
@@ -192,26 +183,59 @@ module btag_order_node #(
             end
         end
 
-        // A position past the stored hits that is taken holds a bound, so the
-        // input is empty after this cycle and its next hit goes to the new head.
+        // First sort level ahead: each of its lanes holds one of two keys, so
+        // all four time orders are compared beside the selection, and the
+        // take bits pick one.
+        swap_ahead = '0;
+        for (int i = 0; i < LANES / 2 && SWAP_AHEAD; i++) begin
+            logic [1:0][1:0] turned;       // high lane earlier, by the inputs of both lanes
+            logic            high_earlier;
+            turned[0][0] = earlier(key[0][i+LANES/2].hit_time, key[0][i].hit_time);
+            turned[0][1] = earlier(key[0][i+LANES/2].hit_time, key[1][LANES-1-i].hit_time);
+            turned[1][0] = earlier(key[1][LANES/2-1-i].hit_time, key[0][i].hit_time);
+            turned[1][1] = earlier(key[1][LANES/2-1-i].hit_time, key[1][LANES-1-i].hit_time);
+            high_earlier = turned[~take[i+LANES/2]][~take[i]];
+            swap_ahead[i] = chosen[i+LANES/2].valid & (~chosen[i].valid | high_earlier);
+        end
+
         for (int s = 0; s < 2; s++) begin
             popped[s] = '0;
-            past_stored[s] = 1'b0;
+            used[s] = occupied[s];
             for (int j = 0; j < LANES; j++) begin
                 if (upper[s][j]) begin
                     popped[s][j+LANES] = advance & taken[s][j] & occupied[s][j+LANES];
-                    past_stored[s] = past_stored[s] | (advance & taken[s][j] & ~occupied[s][j+LANES]);
+                    used[s][j+LANES] = occupied[s][j+LANES] | (advance & taken[s][j]);
                 end else begin
                     popped[s][j] = advance & taken[s][j] & occupied[s][j];
-                    past_stored[s] = past_stored[s] | (advance & taken[s][j] & ~occupied[s][j]);
+                    used[s][j] = occupied[s][j] | (advance & taken[s][j]);
                 end
             end
         end
-        first_count = count_ones(take);
-        head_next[0] = advance ? head[0] + SW'(first_count) : head[0];
-        head_next[1] = advance ? head[1] + SW'(LANES) - SW'(first_count) : head[1];
+
+        // The taken positions of an input run on from its head, so its new
+        // head is the slot of the first position not taken. The value that
+        // each slot gives depends on the old head alone, which keeps the
+        // count of taken positions and its sum out of the loop.
         for (int s = 0; s < 2; s++) begin
-            write_base[s] = past_stored[s] ? head_next[s] : tail[s];
+            head_next[s] = head[s];
+            if (advance) begin
+                head_next[s] = (&taken[s]) ? head[s] + SW'(LANES) : '0;
+                for (int j = 0; j < LANES; j++) begin
+                    if (!taken[s][j] && (taken[s][(j+LANES-1)%LANES] || head[s][PW-1:0] == PW'(j))) begin
+                        head_next[s] = head_next[s] | {head[s][PW] ^ (PW'(j) < head[s][PW-1:0]), PW'(j)};
+                    end
+                end
+            end
+        end
+
+        // The stored hits and the taken positions both run on from the head,
+        // so the first bank that is neither is where the arrivals begin. A
+        // taken position past the stored hits holds a bound, and the input's
+        // next hit then goes behind it, at the new head.
+        for (int s = 0; s < 2; s++) begin
+            for (int b = 0; b < SLOTS; b++) begin
+                start[s][b] = ~used[s][b] & (used[s][(b+SLOTS-1)%SLOTS] | (head[s] == SW'(b)));
+            end
         end
     end
 
@@ -219,29 +243,43 @@ module btag_order_node #(
 
     for (genvar s = 0; s < 2; s++) begin : g_input
         logic [IN-1:0] arriving;
-        logic [PW:0]   arriving_count;
 
         assign arriving = ready_o[s] ? in_valid[s] : '0;
 
+        // Banks of one phase (index modulo IN) take the same lane, so each
+        // phase has one lane multiplexer.
+        logic [IN-1:0] start_phase;
+        logic [15:0]   phase_time  [IN];
+        logic [7:0]    phase_stamp [IN];
+        logic [ID-1:0] phase_id    [IN];
+
         always_comb begin
-            arriving_count = '0;
-            for (int j = 0; j < IN; j++) begin
-                arriving_count = arriving_count + (PW+1)'(arriving[j]);
+            start_phase = '0;
+            for (int b = 0; b < SLOTS; b++) begin
+                start_phase[b%IN] = start_phase[b%IN] | start[s][b];
+            end
+
+            for (int r = 0; r < IN; r++) begin
+                phase_time[r] = '0;
+                phase_stamp[r] = '0;
+                phase_id[r] = '0;
+                for (int i = 0; i < IN; i++) begin
+                    phase_time[r] = phase_time[r] | ({16{start_phase[(r+IN-i)%IN]}} & in_time[s][16*i +: 16]);
+                    phase_stamp[r] = phase_stamp[r] | ({8{start_phase[(r+IN-i)%IN]}} & in_stamp[s][8*i +: 8]);
+                    phase_id[r] = phase_id[r] | ({ID{start_phase[(r+IN-i)%IN]}} & in_id[s][ID*i +: ID]);
+                end
             end
         end
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 head[s] <= '0;
-                tail[s] <= '0;
                 bound_known[s] <= 1'b0;
             end else if (!run) begin
                 head[s] <= '0;
-                tail[s] <= '0;
                 bound_known[s] <= 1'b0;
             end else begin
                 head[s] <= head_next[s];
-                tail[s] <= write_base[s] + SW'(arriving_count);
                 if (ready_o[s]) begin
                     bound_known[s] <= in_bound_known[s];
                 end
@@ -254,16 +292,22 @@ module btag_order_node #(
             end
         end
 
+        // Every free bank is clocked while hits arrive and takes the lane
+        // that lines up with it, so that the clock gate waits for nothing
+        // but registers. The occupied bit says whether a bank holds a hit.
         for (genvar b = 0; b < SLOTS; b++) begin : g_bank
-            logic [SW-1:0] offset;
+            logic [IN-1:0] lane_here;      // lane i begins i banks before
             logic          write;
             logic          bank_clock;
             logic [15:0]   time_q;
             logic [7:0]    stamp_q;
             logic [ID-1:0] id_q;
 
-            assign offset = SW'(b) - write_base[s];
-            assign write  = (offset < SW'(IN)) && arriving[offset[PW-2:0]];
+            for (genvar i = 0; i < IN; i++) begin : g_lane
+                assign lane_here[i] = start[s][(b+SLOTS-i)%SLOTS];
+            end
+
+            assign write = |(lane_here & arriving);
 
             always_ff @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -277,15 +321,15 @@ module btag_order_node #(
 
             btag_clock_gate u_gate (
                 .clk     (clk),
-                .enable  (write),
+                .enable  ((|arriving) & ~occupied[s][b]),
                 .scan_en (scan_en),
                 .gclk    (bank_clock)
             );
 
             always_ff @(posedge bank_clock) begin
-                time_q <= in_time[s][16*offset[PW-2:0] +: 16];
-                stamp_q <= in_stamp[s][8*offset[PW-2:0] +: 8];
-                id_q <= in_id[s][ID*offset[PW-2:0] +: ID];
+                time_q <= phase_time[b%IN];
+                stamp_q <= phase_stamp[b%IN];
+                id_q <= phase_id[b%IN];
             end
 
             assign bank_time[s][b]  = time_q;
@@ -297,24 +341,34 @@ module btag_order_node #(
     // SORT
 
     // The chosen lanes form a bitonic sequence turned by the heads, which the
-    // half-cleaners sort: the first level here, the others after the register.
-    lanes_t           level1;
-    lanes_t           stage1;
-    lanes_t           sorted;
-    logic [LANES-1:0] stage1_valid;
-    lane_t            stage1_data [LANES];
+    // half-cleaners sort after the register, so that no comparison follows
+    // the selection in its own cycle. With SWAP_AHEAD the first level only
+    // applies the exchanges decided beside the selection, which keeps three
+    // levels of eight lanes out of one cycle.
+    lanes_t             stage1;
+    lanes_t             sorted;
+    logic [LANES-1:0]   stage1_valid;
+    logic [LANES/2-1:0] stage1_swap;
+    lane_t              stage1_data [LANES];
 
     always_comb begin
-        level1 = chosen;
-        for (int i = 0; i < LANES / 2; i++) begin
-            level1 = exchange(level1, i, i + LANES / 2);
-        end
-
         for (int i = 0; i < LANES; i++) begin
             stage1[i] = stage1_data[i];
             stage1[i].valid = stage1_valid[i];
         end
         sorted = stage1;
+        if (SWAP_AHEAD) begin
+            for (int i = 0; i < LANES / 2; i++) begin
+                if (stage1_swap[i]) begin
+                    sorted[i] = stage1[i+LANES/2];
+                    sorted[i+LANES/2] = stage1[i];
+                end
+            end
+        end else begin
+            for (int i = 0; i < LANES / 2; i++) begin
+                sorted = exchange(sorted, i, i + LANES / 2);
+            end
+        end
         for (int distance = LANES / 4; distance >= 1; distance = distance / 2) begin
             for (int i = 0; i < LANES; i++) begin
                 if (i % (2 * distance) < distance) begin
@@ -333,16 +387,30 @@ module btag_order_node #(
             valid_o <= '0;
         end else if (advance) begin
             for (int i = 0; i < LANES; i++) begin
-                stage1_valid[i] <= level1[i].valid;
+                stage1_valid[i] <= chosen[i].valid;
                 valid_o[i] <= sorted[i].valid;
             end
         end
     end
 
+    if (SWAP_AHEAD) begin : g_swap
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                stage1_swap <= '0;
+            end else if (!run) begin
+                stage1_swap <= '0;
+            end else if (advance) begin
+                stage1_swap <= swap_ahead;
+            end
+        end
+    end else begin : g_no_swap
+        assign stage1_swap = '0;
+    end
+
     always_ff @(posedge clk) begin
         if (advance) begin
             for (int i = 0; i < LANES; i++) begin
-                stage1_data[i] <= level1[i];
+                stage1_data[i] <= chosen[i];
                 time_o[16*i +: 16] <= sorted[i].hit_time;
                 stamp_o[8*i +: 8] <= sorted[i].stamp;
                 id_o[(ID+1)*i +: ID+1] <= sorted[i].id;
@@ -353,48 +421,52 @@ module btag_order_node #(
     // OUTPUT BOUND
 
     // The earliest key not taken, and both input bounds, over the same two
-    // cycles as the lanes
+    // cycles as the lanes. The keys not taken are registered as they are and
+    // compared in the second cycle.
     if (BOUND) begin : g_bound
-        bound_t      part [3];
-        logic [2:0]  stage_known;
-        logic [15:0] stage_time [3];
-        bound_t      stage [3];
-        bound_t      final_bound;
+        logic [LANES-1:0] loser_known;
+        logic [15:0]      loser_time [LANES];
+        logic             inputs_known;
+        logic [15:0]      inputs_time;
+        bound_t           inputs_next;
+        bound_t           part [2];
+        bound_t           final_bound;
 
         always_comb begin
-            part[0] = loser[0];
-            part[1] = loser[LANES/2];
+            inputs_next = lower('{bound_known[0], bound_time[0]}, '{bound_known[1], bound_time[1]});
+            part[0] = '{loser_known[0], loser_time[0]};
+            part[1] = '{loser_known[LANES/2], loser_time[LANES/2]};
             for (int i = 1; i < LANES / 2; i++) begin
-                part[0] = lower(part[0], loser[i]);
-                part[1] = lower(part[1], loser[LANES/2+i]);
+                part[0] = lower(part[0], '{loser_known[i], loser_time[i]});
+                part[1] = lower(part[1], '{loser_known[LANES/2+i], loser_time[LANES/2+i]});
             end
-            part[2] = lower('{bound_known[0], bound_time[0]}, '{bound_known[1], bound_time[1]});
-            for (int k = 0; k < 3; k++) begin
-                stage[k] = '{stage_known[k], stage_time[k]};
-            end
-            final_bound = lower(lower(stage[0], stage[1]), stage[2]);
+            final_bound = lower(lower(part[0], part[1]), '{inputs_known, inputs_time});
         end
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                stage_known <= '0;
+                loser_known <= '0;
+                inputs_known <= 1'b0;
                 bound_known_o <= 1'b0;
             end else if (!run) begin
-                stage_known <= '0;
+                loser_known <= '0;
+                inputs_known <= 1'b0;
                 bound_known_o <= 1'b0;
             end else if (advance) begin
-                for (int k = 0; k < 3; k++) begin
-                    stage_known[k] <= part[k].known;
+                for (int i = 0; i < LANES; i++) begin
+                    loser_known[i] <= loser[i].known;
                 end
+                inputs_known <= inputs_next.known;
                 bound_known_o <= final_bound.known;
             end
         end
 
         always_ff @(posedge clk) begin
             if (advance) begin
-                for (int k = 0; k < 3; k++) begin
-                    stage_time[k] <= part[k].bound_time;
+                for (int i = 0; i < LANES; i++) begin
+                    loser_time[i] <= loser[i].bound_time;
                 end
+                inputs_time <= inputs_next.bound_time;
                 bound_time_o <= final_bound.bound_time;
             end
         end

@@ -37,23 +37,32 @@ module btag_order_pair (
         logic        side;
     } lane_t;
 
+    typedef struct packed {
+        logic sooner;                     // first time earlier
+        logic same;
+    } order_t;
+
     // HELPERS
+
+    function automatic order_t compare(input logic [15:0] first, input logic [15:0] second);
+        logic signed [15:0] difference;
+        difference = first - second;
+        return '{difference < 0, difference == 16'sd0};
+    endfunction
 
     // Input 0 goes first: an unknown bound stops everything behind it, a hit
     // goes before a bound at the same time, and input 0 wins other ties.
-    function automatic logic first_goes(input key_t first, input key_t second);
-        logic signed [15:0] difference;
-        difference = first.hit_time - second.hit_time;
+    function automatic logic first_goes(input key_t first, input key_t second, input order_t order);
         if (!first.known) begin
             return 1'b1;
         end
         if (!second.known) begin
             return 1'b0;
         end
-        if (difference == 16'sd0) begin
+        if (order.same) begin
             return first.real_hit | ~second.real_hit;
         end
-        return difference < 0;
+        return order.sooner;
     endfunction
 
     function automatic logic earlier(input logic [15:0] a, input logic [15:0] b);
@@ -100,7 +109,12 @@ module btag_order_pair (
 
     // SELECTION
 
-    // Position i of one side against position 1 - i of the other
+    // Position i of one side against position 1 - i of the other. A second
+    // position holds its own time or the first one's, so the times of both
+    // cases are compared beside the release test, which then picks one.
+    order_t own_second;                  // first of side 0 against second of side 1
+    order_t both_first;
+    order_t second_own;                  // second of side 0 against first of side 1
     logic  take [2];
     logic  from_first  [2];
     logic  from_second [2];
@@ -108,8 +122,15 @@ module btag_order_pair (
     key_t  next [2];
 
     always_comb begin
-        take[0] = first_goes(key[0][0], key[1][1]);
-        take[1] = first_goes(key[0][1], key[1][0]);
+        own_second = compare(waiting[0][0] ? first_time[0] : bound_time_i[0],
+                             waiting[1][1] ? second_time[1] : bound_time_i[1]);
+        both_first = compare(waiting[0][0] ? first_time[0] : bound_time_i[0],
+                             waiting[1][0] ? first_time[1] : bound_time_i[1]);
+        second_own = compare(waiting[0][1] ? second_time[0] : bound_time_i[0],
+                             waiting[1][0] ? first_time[1] : bound_time_i[1]);
+
+        take[0] = first_goes(key[0][0], key[1][1], ready_hit[1][0] ? own_second : both_first);
+        take[1] = first_goes(key[0][1], key[1][0], ready_hit[0][0] ? second_own : both_first);
 
         for (int i = 0; i < 2; i++) begin
             if (take[i]) begin

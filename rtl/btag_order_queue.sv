@@ -1,9 +1,12 @@
 // One octant's queue of 16 hits, read two at a time from its head.
-module btag_order_queue (
+module btag_order_queue #(
+    parameter logic [7:0] RELEASE_AGE = 8'd14
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        run,
     input  logic        scan_en,
+    input  logic [7:0]  next_cycle_i,     // counter value of the next cycle
     input  logic        push_i,
     input  logic [15:0] time_i,
     input  logic [7:0]  stamp_i,
@@ -11,8 +14,10 @@ module btag_order_queue (
     output logic [4:0]  count_o,
     output logic [15:0] first_time_o,
     output logic [7:0]  first_stamp_o,
+    output logic        first_ripe_o,     // first hit waited long enough
     output logic [15:0] second_time_o,
-    output logic [7:0]  second_stamp_o
+    output logic [7:0]  second_stamp_o,
+    output logic        second_ripe_o
 );
 
     localparam int DEPTH = 16;
@@ -87,40 +92,70 @@ module btag_order_queue (
     assign fourth_stamp = entry_stamp[head + 4'd3];
     assign left         = count - 5'(pop_i);
 
+    // AGE CHECK
+
+    // The age of every hit that can be at the head in the next cycle is
+    // tested here against the counter value of that cycle, and the result is
+    // registered with the hit. This keeps the counter and the subtraction
+    // off the pair node's selection, which decides the pop of this cycle.
+    logic       arrival_ripe;
+    logic       first_ripe_next;
+    logic       second_ripe_next;
+    logic       third_ripe_next;
+    logic       fourth_ripe_next;
+    logic       first_ripe;
+    logic       second_ripe;
+
+    assign arrival_ripe     = 8'(next_cycle_i - stamp_i) >= RELEASE_AGE;
+    assign first_ripe_next  = 8'(next_cycle_i - first_stamp) >= RELEASE_AGE;
+    assign second_ripe_next = 8'(next_cycle_i - second_stamp) >= RELEASE_AGE;
+    assign third_ripe_next  = 8'(next_cycle_i - third_stamp) >= RELEASE_AGE;
+    assign fourth_ripe_next = 8'(next_cycle_i - fourth_stamp) >= RELEASE_AGE;
+
     always_ff @(posedge clk) begin
         if (left == 5'd0) begin
             first_time <= time_i;
             first_stamp <= stamp_i;
+            first_ripe <= arrival_ripe;
         end else if (pop_i == 2'd0) begin
             first_time <= first_time;
             first_stamp <= first_stamp;
+            first_ripe <= first_ripe_next;
         end else if (pop_i == 2'd1) begin
             first_time <= second_time;
             first_stamp <= second_stamp;
+            first_ripe <= second_ripe_next;
         end else begin
             first_time <= third_time;
             first_stamp <= third_stamp;
+            first_ripe <= third_ripe_next;
         end
 
         if (left == 5'd1) begin
             second_time <= time_i;
             second_stamp <= stamp_i;
+            second_ripe <= arrival_ripe;
         end else if (pop_i == 2'd0) begin
             second_time <= second_time;
             second_stamp <= second_stamp;
+            second_ripe <= second_ripe_next;
         end else if (pop_i == 2'd1) begin
             second_time <= third_time;
             second_stamp <= third_stamp;
+            second_ripe <= third_ripe_next;
         end else begin
             second_time <= fourth_time;
             second_stamp <= fourth_stamp;
+            second_ripe <= fourth_ripe_next;
         end
     end
 
     assign count_o        = count;
     assign first_time_o   = first_time;
     assign first_stamp_o  = first_stamp;
+    assign first_ripe_o   = first_ripe;
     assign second_time_o  = second_time;
     assign second_stamp_o = second_stamp;
+    assign second_ripe_o  = second_ripe;
 
 endmodule
