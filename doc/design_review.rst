@@ -308,7 +308,8 @@ found while its RTL was written and probed in simulation, not by a review of
 their own. The merge tree has not yet had the independent review that the
 first two designs had. It is the design of release 1.1. Rows M7 to M9
 came with the earlier judge of the clusterer, which has had no independent
-review either.
+review either. Rows M10 to M13
+came from the layout trials of the order unit's timing (runs O2 to O4e).
 
 .. list-table::
    :header-rows: 1
@@ -415,3 +416,54 @@ review either.
        brings the die area over capacity from 21% to 14%. The band's own
        overflow, at the clusterer, stays. Open.
      - runs O3a and O3b
+   * - M10
+     - The clock gate of a store bank in the last node waited for the
+       selection, through the taken count, the new head and the write base.
+       After the clock tree it missed setup by 0.827 ns in run O2
+       (``u_order.u_final.head[1][2]`` to
+       ``g_input[1].g_bank[8].u_gate``), and it was again among the worst
+       ends in run O4a.
+     - high
+     - Every bank without a hit is written while hits arrive, with the lane
+       of its phase, and its occupied bit alone says whether it holds one.
+       The arrivals start at the first bank that neither holds a hit nor
+       was taken. The gate enable comes from registers, and the tail
+       pointer is gone.
+     - every bench run, above all ``test=sustained`` (inputs drained and
+       refilled in most cycles); run O4e
+   * - M11
+     - The age test of a waiting hit ran from the cycle counter through the
+       pair node's selection into the queue's head registers, about
+       1.25 ns short after the clock tree in run O3b and 1.376 ns in run
+       O4a (``u_status.cycle[3]`` to
+       ``u_order.g_queue[1].u_queue.second_time[8]``).
+     - high
+     - The queue tests every hit that can be at its head in the next cycle
+       against the next counter value, from a copy of the counter one cycle
+       ahead, and registers the result with the hit.
+     - ``test=contract``, ``case=tests/cases/order`` and
+       ``case=tests/cases/random1`` (each fails when a hit leaves a cycle
+       early or late, M4); run O4e
+   * - M12
+     - The first of the last node's three sort levels followed the
+       selection in its cycle, 0.03 ns to spare in the synthesis estimate
+       (``u_order.u_final.head[0][1]`` to ``stage1_data[0][10]``). With all
+       three levels after the register, run O4b missed by 1.097 ns from
+       ``stage1_data[3][19]`` to ``time_o[0]``.
+     - medium
+     - The first level is decided beside the selection from the four time
+       orders that the lanes of each exchange can have, and only the
+       decision is registered.
+     - every bench run (a lane out of order changes candidates); run O4e
+   * - M13
+     - In run O4b the timing script found ``K`` through the pair node's
+       release test and a second 16-bit comparison to the queue pops, the
+       upper nodes' output bound behind their selection, and the new head
+       through a count of the taken positions and a sum. In run O4d the
+       head update was the worst end, 0.036 ns short.
+     - medium
+     - The pair node compares the times that each position can hold beside
+       the test against ``K``. The upper nodes register the keys that they
+       did not release and compare them in the next cycle. The new head is
+       selected by the taken bits.
+     - every bench run; run O4e

@@ -232,14 +232,60 @@ With stores of only w hits, an input was taken only when it held w/2 or
 fewer, and the pair nodes stalled so often that random traffic backed up
 above about four hits a cycle.
 
+The hits that arrive on an input are written behind the hits that the store
+still holds. When the input gave more positions than it held hits, the
+positions past its hits held its bound, and the arrivals go behind the last
+position taken, which is the input's new head. Every bank without a hit is
+written in a cycle in which hits arrive, with the lane that lines up with
+it, and only its occupied bit says whether it holds a hit. The clock gate of
+a bank therefore depends on registers alone.
+
+Store depth and stamp width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We looked at a shallower last store and at narrower stamps in the tree, and
+the bounds of this specification allow neither.
+
+- Store depth. A node compares position p of one input with position
+  w - 1 - p of the other on fixed wires, so position p must lie in a bank
+  whose index is (head + p) modulo w. That holds only while the heads of the
+  two inputs add up to a multiple of w and every store has a multiple of w
+  banks. A store of w banks held random traffic back at about four hits a
+  cycle (design review, M2). 2w banks is therefore the shallowest store, for
+  the last node 16 banks an input, taken while 12 or fewer hold a hit.
+- Stamp width. The clusterer finds a candidate's earliest arrival from the
+  difference of 8-bit stamps, and the candidate buffer places the candidate
+  by that stamp modulo 256, so a hit must reach the clusterer with all 8
+  bits. A narrower stamp could be widened again at the last node from the
+  cycle counter only if a hit's age there were bounded below the narrower
+  range. Nothing bounds it. A waiting hit leaves its queue only once ``K``
+  has reached it, and an octant that delivers a hit in every cycle holds
+  ``K`` at its own last time for as long as its train lasts, which the
+  contract does not limit. The late bench run holds kaons for bursts of up
+  to 64 cycles. The stamps keep 8 bits through the tree.
+
 Timing
 ~~~~~~
 
-The selection in a node needs one comparison a lane inside its loop, and the
-sort of the released lanes is pipelined behind it. A pair node works in one
-cycle and the other two levels in two cycles each, with one cycle between
-levels, so that a hit reaches the clusterer 7 cycles after it leaves its
-queue. The latest time accepted in cycle e reaches ``K`` in cycle e + 7 and
+The selection in a node needs one comparison a lane inside its loop, and
+everything else is kept off it:
+
+- A pair node compares the times that each of its positions can hold beside
+  the test against ``K``, which then only picks the results. The pops of
+  its queues therefore follow one 16-bit comparison.
+- The upper nodes register the released lanes as selected and sort them in
+  the next cycle. The last node decides its first sort level beside the
+  selection, from the four time orders that the two lanes of each exchange
+  can have, and registers only the decision, so that its second cycle holds
+  two of the three levels.
+- A new head is the slot of the first position not taken, selected by the
+  taken bits, with no count or sum.
+- A node with an output bound registers the keys that it did not release
+  and takes their earliest in the next cycle.
+
+A pair node works in one cycle and the other two levels in two cycles each,
+with one cycle between levels, so that a hit reaches the clusterer 7 cycles
+after it leaves its queue. The latest time accepted in cycle e reaches ``K`` in cycle e + 7 and
 the empty queues' bounds in cycle e + 8. A hit that arrives on its own
 therefore leaves its queue 8 cycles after it was checked and reaches the
 clusterer 15 cycles after it was checked, 21 cycles after it was sampled.
@@ -254,7 +300,11 @@ Without the wait, one hit of a kaon whose eighth octant sent a train of
 five hits reached the history four cycles before the rest, and the seed
 closed by age before the train's last hit arrived. The wait is taken from
 the 8-bit arrival stamp, so a hit that is still in its queue 256 cycles
-after it was sampled is held for 14 more cycles.
+after it was sampled is held for 14 more cycles. The queue makes this test
+a cycle ahead. It compares the stamp of every hit that can be at its head in
+the next cycle with the counter value of that cycle, taken from a copy of
+the counter kept one cycle ahead in the order unit, and registers the result
+with the hit. The counter then stays off the pair node's selection.
 
 Up to two hits of one octant leave its queue in a cycle, and the unit
 passes up to eight a cycle. How many the clusterer takes depends on the
