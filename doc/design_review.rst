@@ -442,8 +442,8 @@ came from the layout trials of the order unit's timing (runs O2 to O4e).
        against the next counter value, from a copy of the counter one cycle
        ahead, and registers the result with the hit.
      - ``test=contract``, ``case=tests/cases/order`` and
-       ``case=tests/cases/random1`` (each fails when a hit leaves a cycle
-       early or late, M4); run O4e
+       ``case=tests/cases/random1`` (each lost a hit without the wait, M4);
+       a release one cycle late is seen by no bench run; run O4e
    * - M12
      - The first of the last node's three sort levels followed the
        selection in its cycle, 0.03 ns to spare in the synthesis estimate
@@ -454,7 +454,8 @@ came from the layout trials of the order unit's timing (runs O2 to O4e).
      - The first level is decided beside the selection from the four time
        orders that the lanes of each exchange can have, and only the
        decision is registered.
-     - every bench run (a lane out of order changes candidates); run O4e
+     - every model case and ``test=sustained`` (hits out of order changed
+       candidates, M3); run O4e
    * - M13
      - In run O4b the timing script found ``K`` through the pair node's
        release test and a second 16-bit comparison to the queue pops, the
