@@ -53,6 +53,8 @@ O1    3297540       2930 x 1836      placement       -1.649     -154.178   n/a  
 O2    857dd01       2930 x 1836      global route    -0.093     -1.234     n/a       n/a    congested     4,014,338
 O3a   3d578d4       2930 x 1836      global route    -0.433     -19.738    n/a       n/a    congested     4,028,522
 O3b   cd75924       2930 x 1836      global route    -0.044     -0.054     n/a       n/a    congested     4,010,679
+O4a   07aee4d       2930 x 1836      clock tree      -1.391     -1891.543  0.000     n/a    n/a           4,307,713
+O4e   709c755       2930 x 1836      clock tree      0.000      0.000      0.000     n/a    n/a           4,285,707
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -69,6 +71,11 @@ Runs O3a and O3b placed the netlist of the merge tree order unit with the
 clusterer's earlier judge (103,527 cells) with four threads in every stage,
 the router included, at placement density targets of 0.6 and 0.65. Their
 WNS, TNS and area are read as for run O2.
+
+Runs O4a and O4e ran floorplan, scan, power grid, placement and the clock
+tree of the current flow (``make cts``) with four threads, on the netlists of
+103,527 and 102,735 cells. Their WNS and TNS are those after the tree and
+its repair, on estimated wires, and their area is the design area there.
 
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the

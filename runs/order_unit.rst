@@ -652,3 +652,198 @@ Open and not run
 - The copies of the model, the RTL and the bench used for the held-cycle
   counts and the hold check, and the congestion and placement scripts, are
   not in the project.
+
+Attempt 4: order unit timing
+============================
+
+Layout trials O2, O3a and O3b missed setup after the clock tree in the
+order unit. We ran the current flow through the clock tree (``make cts
+THREADS=4``) on the RTL of commit 07aee4d as run O4a, changed the order
+unit's RTL step by step, and ran the layout again after each step (runs O4b
+to O4e). The floorplan and flow were those of this branch throughout. Every
+figure below comes from the build folder of these runs, from
+``synth/run/synth.log`` for synthesis and ``cts/report.txt`` and
+``cts/cts.log`` for the clock tree stage. The RTL of runs O4b to O4d was
+not committed. Run O4e is commit 709c755.
+
+Cause
+-----
+
+Run O4a failed 4,158 endpoints after the tree's setup repair, with the
+worst stage path in the order unit:
+
+.. code-block:: text
+
+   wns max -1.391
+   tns max -1891.543
+   [INFO LPN-0116] The worst path runs from u_status.cycle\[3\]$_DFF_PP0_/CLK to u_order.g_queue\[1\].u_queue.second_time\[8\]$_DFFE_PP_/D, with slack -1.376.
+   final | ... | -1.469 | -2521.3 | 4158 | u_order.u_final.g_input\[1\].g_bank\[0\].u_gate.u_cell/GATE
+
+Both paths named by the earlier trials were there. The age test ran from
+the cycle counter through the pair node's selection into a queue's head
+registers, and the clock gate enable of a store bank waited for the last
+node's selection. The gate sits ahead of its branch of the tree, so its
+enable is needed earlier than a register's data. We also listed the worst
+endpoint of each unit with a timing script outside the project, which loads
+the stage's database with the flow's own load script and estimated wires.
+It reads about 0.2 ns more pessimistic than the stage's report (-1.572 ns
+against -1.391 ns on run O4a), so we used it to rank paths only. On run O4a
+the order unit held five of the six worst units: its queues (-1.392 ns),
+the last node's bank writes (-1.367 ns) and first sort level (-1.327 ns),
+the pair nodes (-1.230 ns) and the upper nodes (-1.042 ns).
+
+Fix
+---
+
+- Run O4b. Every free bank of an upper node is clocked while hits arrive
+  and takes the lane of its phase. The occupied bit says whether it holds a
+  hit, and the arrivals start at the first bank that neither holds a hit
+  nor was taken (M10). The queue tests the age a cycle ahead against the
+  next counter value and registers the result (M11). The first sort level
+  moved behind the register. A lane multiplexer for every bank first gave
+  106,010 cells, and one for each phase brought it to 104,195.
+- Run O4c. Three sort levels of eight lanes in one cycle missed by
+  1.097 ns (``u_order.u_final.stage1_data[3][19]`` to ``time_o[0]``), so
+  the last node now decides its first level beside the selection and
+  registers the decision (M12). The pair nodes compare every time that a
+  position can hold beside the test against ``K``, and the upper nodes
+  register their unreleased keys (M13).
+- Run O4d. The new head is selected one-hot from the taken bits, without a
+  count and a sum. Run O4c had ended with the head update as its worst
+  path, 0.036 ns short.
+- Run O4e. The age test reads a copy of the counter kept a cycle ahead
+  inside the order unit. On run O4d the test was the order unit's worst
+  path in the timing script (-0.286 ns from ``u_status.cycle[0]`` to
+  ``u_order.g_queue[5].u_queue.second_ripe``), across the die from the
+  counter.
+
+None of these moves a release by a cycle, so the model and the case files
+are unchanged. The specification's order unit section describes the RTL of
+run O4e, and its new subsection derives why the last store keeps 2w banks
+an input and the stamps keep 8 bits.
+
+Synthesis
+---------
+
+``make synth THREADS=4`` at ``W`` = 32:
+
+============================  ===============  ==========  ==========  ==========  ===============
+figure                        O4a (07aee4d)    O4b         O4c         O4d         O4e (709c755)
+============================  ===============  ==========  ==========  ==========  ===============
+standard cells                103,527          104,195     102,579     102,576     102,735
+standard cell area (um2)      1,054,237        1,060,000   1,049,543   1,045,795   1,048,444
+registers                     19,575           19,571      19,643      19,643      19,651
+estimate slack (ns)           +0.03            +0.05       +0.06       +0.03       +0.01
+============================  ===============  ==========  ==========  ==========  ===============
+
+The latest path of the estimate on run O4e is inside the order unit:
+
+.. code-block:: text
+
+   [FLOW-040] 102747 cells, 19651 of them registers, area 3712298.5; the clock of 9.61 ns is met with 0.01 ns to spare
+   [FLOW-046] the latest path runs from u_order.g_quad[1].u_node.head[0][2]$_DFFE_PP0P_/Q to u_order.g_quad[1].u_node.stage1_data[0][5]$_DFFE_PP_/D
+
+On run O4a it ran from ``u_order.u_final.head[0][1]`` to
+``u_order.u_final.stage1_data[0][10]``. The block is 792 cells below run
+O4a. We did not split the difference between the units.
+
+Placed timing after the clock tree
+----------------------------------
+
+===================================  ===========  ==========  ==========  ==========  ==========
+figure, slow corner                  O4a          O4b         O4c         O4d         O4e
+===================================  ===========  ==========  ==========  ==========  ==========
+setup WNS (ns)                       -1.391       -1.097      -0.036      -0.300      0.000
+setup TNS (ns)                       -1,891.543   -793.969    -0.101      -6.153      0.000
+endpoints failing after the repair   4,158        2,633       6           88          0
+design area (um2)                    4,307,713    4,298,263   4,265,940   4,319,760   4,285,707
+===================================  ===========  ==========  ==========  ==========  ==========
+
+The worst core clock path of each stage report:
+
+.. code-block:: text
+
+   O4a  u_status.cycle[3] -> u_order.g_queue[1].u_queue.second_time[8]                       -1.391
+   O4b  u_order.u_final.stage1_data[3][19] -> u_order.u_final.time_o[0]                       -1.097
+   O4c  u_order.u_final.head[1][2] -> u_order.u_final.head[0][3]                              -0.036
+   O4d  u_regs.tbl_en -> u_regs.full_total[6]                                                 -0.301
+   O4e  u_order.g_quad[0].u_node.g_bound.loser_time[3][5] -> u_order.g_quad[0].u_node.bound_time_o[11]   +0.100
+
+Run O4e meets setup after the tree, and hold at the fast corner is met
+after its repair (``wns min 0.000``). Its worst path, +0.100 ns, is the
+slack that the repair aims to keep in hand, which many paths share. The
+timing script gives -0.018 ns for the worst end of run O4e
+(``u_cluster.live[19]``), then the upper nodes' output bound at -0.007 ns,
+with every other order unit end at +0.054 ns or more. Runs O4c to O4e
+differ by about 0.3 ns in paths outside the order unit (``u_regs``, the
+clusterer and the matcher) from one placement to the next, and we ran one
+placement for each.
+
+Checks
+------
+
+``signoff run signoff/btag.toml --only lock,design,bench`` passed every
+bench item on runs O4b to O4e, with the one failure of the stale pending
+row of the sustained run:
+
+.. code-block:: text
+
+   FAIL  bench        16 of 17 items passed, 57 s
+           fail pending/run/test=sustained*: nothing fails under the pending row btag:bench:run/test=sustained*: remove the row
+   figures: bench_hits_per_kcycle=8000 bench_tracks_per_kcycle=1000 bench_candidates_per_kcycle=1000 bench_max_latency_cycles=93 bench_cycles=39680 bench_random_hits_per_kcycle=6997 bench_kaon_hits_per_kcycle=6161
+
+``make four_state`` passed on run O4e's RTL with no control output unknown
+after reset and a latency of at most 93 cycles.
+
+A probe testbench outside the project ran the order unit of commit 07aee4d
+beside that of run O4e (and of runs O4c and O4d before it) on the same
+inputs and compared, in every cycle, the valid lanes, their time, octant and
+stamp, and both drop counts. Six runs of 20,000 cycles with random traffic
+at 30% to 99% of the lanes, random holds of 0% to 60% of the cycles,
+out-of-order hits that fill ``LATE_COUNT``, and ``run`` low every 5,000
+cycles found no difference. The probe did not count how often the queues
+or the stores ran full. With the age test of the second
+hit changed from ``>=`` to ``>``, it reported a difference in the 21st
+cycle.
+
+``signoff run signoff/btag.toml --only lock,design,bench,coverage,mutants``
+with four threads on commit 709c755 (14 minutes) passes both bars. Every
+failure it prints is a pending row under which nothing fails any more
+(``bench:run/test=sustained*``, ``coverage:run``, ``mutants:run``), and the
+pending list was left as it is:
+
+==========================  ======================  ==============
+figure                      result                  bar
+==========================  ======================  ==============
+lines covered               99.4% (1,686 of 1,697)  90%
+branches covered            98.5% (585 of 594)      90%
+mutants caught, all         27 of 30                26 of 30
+mutants caught, control     18 of 20                14 of 20
+==========================  ======================  ==============
+
+No order unit line or branch is uncovered. Of the five survivors, one is in
+the order unit, ``own_next_known`` stuck at 0 in the queue bound, as on the
+earlier judge. None lies in the logic changed here, and no new test was
+written for the survivors.
+
+Open and not run
+----------------
+
+- Global routing, detailed routing, equivalence, the netlist simulation,
+  the scan shift simulation and the sign-off timing were not run on this
+  RTL. Its layout was judged after the clock tree on estimated wires only.
+- We ran one placement for each RTL state, and runs O4c to O4e moved by
+  about 0.3 ns outside the order unit from one to the next.
+- The synthesis estimate of run O4e still puts its latest path in an upper
+  node's selection (+0.01 ns), and the stage report of run O4e names the
+  upper nodes' output bound as its worst path at the repair's aim.
+- A release one cycle late is seen by no bench run, so the bench alone
+  would not catch a fault that delays the age test by a cycle. The probe
+  testbench did, but it is not in the project.
+- The changes (rows M10 to M13 of the design review) have had no
+  independent review.
+- The last store keeps 2w banks an input and the stamps keep 8 bits, as the
+  specification derives. No other reduction of the order unit was tried.
+- The block is at 102,735 cells, 14.1% over the estimate of 90,000.
+- The probe testbench, the copies of the older order unit and the timing
+  script are not in the project.
