@@ -15,8 +15,10 @@ read_sdc $::env(SDC_FILE)
 
 # OUTLINE
 # Whole rows and whole sites, at 1.6:1 (see the specification, Floorplan).
-set die_width 2930.20
-set die_height 1836.00
+# Smaller outlines of this arrangement overflowed global routing or did not
+# finish detailed routing with the order unit at eight hits a cycle.
+set die_width 3099.94
+set die_height 1936.64
 set core_margin_x 2.76   ;# six sites
 set core_margin_y 2.72   ;# one row
 initialize_floorplan -site unithd \
@@ -230,8 +232,18 @@ proc stack_column {side names needs} {
         [lmap need $needs {format %.1f [expr {$need * $scale}]}]]
 }
 
-set column_x(west) [snap_site $band_x1 up]
+# CLUSTER STRIP
+# The band's east edge opens into a strip of the whole core height, so
+# that the clusterer is not walled in by the buffer column. Routing out of
+# the band through that column's channels overflowed with the order unit at
+# eight hits a cycle (runs O2, O3a, O3b). The matcher strip keeps room for
+# the matcher at about 60% density; narrower, the matcher spilled across
+# the columns (runs F1, F1B).
+set matcher_strip 350.0
 set column_x(east) [snap_site [expr {$core_x1 - $candidate_strip - $buf_width}] down]
+set column_x(west) [snap_site [expr {$column_x(east) - $matcher_strip - $buf_width}] down]
+set strip_x0 $band_x1
+set strip_x1 $column_x(west)
 set needs {0 0 0 0 0}
 foreach key $column_order {
     set channels [column_channels [dict values $column($key)]]
@@ -323,11 +335,11 @@ set_io_pin_constraint -pin_names [port_names {cand_*}] \
     -region right:[expr {int([lindex $box(tb0) 3])}]-[expr {int([lindex $box(tb3) 1])}]
 set_io_pin_constraint -pin_names {core_clk core_rst_n} \
     -region bottom:[expr {int($die_middle - 30)}]-[expr {int($die_middle + 30)}]
-# The bus pins start at the east end of the calibration rows, so that the
-# register block, whose table accesses reach every calibration memory,
-# stays near them and the log.
+# The bus pins start past the gap east of CAL3, which carries that
+# memory's control pins and the core clock, and end at the matcher strip,
+# near the log memories and the register block.
 set_io_pin_constraint -pin_names [port_names {ahb_* fab_*}] \
-    -region bottom:[expr {int($band_x1 - 2 * $macro_gap)}]-[expr {int($matcher_x1)}]
+    -region bottom:[expr {int($band_x1 + $macro_gap)}]-[expr {int($matcher_x1)}]
 set_io_pin_constraint -pin_names [port_names {test_mode scan_*}] \
     -region bottom:20-[expr {int($die_middle - 40)}]
 place_pins -hor_layers met3 -ver_layers met2
@@ -339,6 +351,7 @@ foreach key [lsort [array names box]] {
 }
 puts $record "band $core_x0 $band_y0 $band_x1 $band_y1"
 puts $record "matcher $matcher_x0 $core_y0 $matcher_x1 $core_y1"
+puts $record "strip $strip_x0 $core_y0 $strip_x1 $core_y1"
 close $record
 
 write_db $build_dir/floorplan/btag.odb

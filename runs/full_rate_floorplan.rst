@@ -1,0 +1,131 @@
+Floorplan for the order unit at eight hits a cycle
+==================================================
+
+With the order unit at eight hits a cycle the block synthesizes to 103,527
+cells (1.054 mm2, commit 07aee4d), and about 1.35 mm2 at placement. In
+release 1.0's outline and arrangement this RTL placed at 54.8 to 55.5% but
+failed global routing (runs O3a and O3b, Order unit record): the band
+between the calibration rows was full, and the cells that spilled past the
+candidate and log column had to cross it through its channels.
+
+We split the placed cells by the register that each gate feeds (a script
+outside the project, on the synthesized netlist of 07aee4d):
+
+==================  =========  ===============  ==========================
+unit                cells      synthesized      placed, at 60% density
+==================  =========  ===============  ==========================
+order unit          33,423     0.341 mm2        about 0.73 mm2
+clusterer           31,470     0.283 mm2        about 0.60 mm2
+matcher             26,138     0.279 mm2        about 0.60 mm2
+everything else     12,496     0.151 mm2        about 0.32 mm2
+==================  =========  ===============  ==========================
+
+The memories take more than half of the die and block met1 to met4, so each
+unit must fit in one region that no macro wall crosses, next to the units
+that it talks to. Calibration, order unit and clusterer need about 1.5 mm2
+between the calibration memories and the buffer memories, and the matcher
+about 0.65 mm2 between the buffer memories and the candidate pins.
+
+Arrangements on paper
+---------------------
+
+Every candidate was laid out with all twelve memories, end gaps of the halo
+and a tapped row (24.4 um), side gaps of 50 um and the channels from pins of
+the specification (Floorplan, Channels from pins), in a core of 2,925 um by
+1,831 um.
+
+====  =====================================================  ===========================================
+#     arrangement                                            result on paper
+====  =====================================================  ===========================================
+A     CAL rows north and south at the west, two buffer       fits; the band is 1,466 x 908 um (1.3 mm2),
+      columns of four at the east (release 1.0)              the strips east of it 398 um in all
+B     as A, with a strip of the core's height between the    fits; the strip and the matcher strip share
+      band and the candidate column                          the same 398 um
+C     one row of the four CAL along the north edge, the      fits at a core of 2,931.6 um; the band is
+      buffer memories in two rows of four at the south-east  501 um high, the field 838 x 868 um
+D     as C, with the buffer rows at the south-west           fits; band as C, field at the south-east
+E     one west column of the four CAL                        fails: 165 um of channels against 290 um
+                                                             for the read ports and 329 pins
+F     four CAL in one row and five buffer memories in the    fails: three buffer memories left over, and
+      other                                                  the band holds only two
+G     two CAL and two buffer memories in each of a north     fails: 3,054 um of core against 2,925
+      and a south row, and a track buffer column east
+H     the CAL block at the north-west, the buffer rows at    rejected: the two logic regions meet across
+      the south-east                                         a 38 um neck
+====  =====================================================  ===========================================
+
+Arrangements B, C and D were run. A is release 1.0's, which runs O3a and O3b
+judged for this RTL.
+
+Runs
+----
+
+Each run took the flow of its branch from the floorplan to global routing
+with eight threads (six for runs G0 to G2), on the netlist of commit
+07aee4d. The met4 straps were every 108.56 um in all of them (Power).
+Setup is the flow's slow-corner figure after the clock tree.
+
+===  ===============  =================  ===========  =============================  ==================
+run  arrangement      outline (um)       utilization  global route                   setup after tree
+===  ===============  =================  ===========  =============================  ==================
+F1   B, strip 248 um  2,930.2 x 1,836    55.8%        10% of the die over, fails     -1.246 / -657 ns
+F1B  B, strip 148 um  2,930.2 x 1,836    55.4%        14% of the die over, fails     -1.047 / -778 ns
+F2   C                2,937.6 x 1,836    55.0%        15% of the die over, fails     -0.700 / -459 ns
+F3   D                2,937.6 x 1,836    54.9%        27% of the die over, fails     -0.787 / -482 ns
+G0   B, strip 118 um  2,959.6 x 1,849.6  53.0%        11% over 115%, 48 edges short  -0.691 / -316 ns
+G2   B, strip 122 um  2,990.0 x 1,868.6  50.6%        8% over 115%, no edge short    -0.654 / -190 ns
+G1   B, strip 166 um  3,029.1 x 1,893.1  48.0%        7% over 115%, no edge short    -1.014 / -1,196 ns
+===  ===============  =================  ===========  =============================  ==================
+
+Each congestion map (``runs/img/run_*_congestion.png``, drawn by
+``scripts/congestion_map.py`` from the router's congestion report and the
+placed DEF) shows the memories dark, the cells in grey by density, and the
+overflow of 50 um squares in red.
+
+- **F1 and F1B.** The strip takes the clusterer, but the matcher no longer
+  fits between the buffer columns and spills to both sides of them. The
+  router then counts 2,143 (F1) and 1,932 (F1B) nets across a column against
+  1,275 and 1,239 tracks, and the channels of that column are the overflow.
+- **F2.** The order unit fills the field, the clusterer the band next to it,
+  and everything between the west and the east of the die crosses the
+  501 um band: 2,987 nets against 1,812 tracks at x = 925 um, up to 441% at
+  the band's west end.
+- **F3.** The order unit spreads along the whole band and into the side gaps
+  and channels of the buffer rows: 27% of the die over capacity.
+- **G0 to G2.** Arrangement B with more room in both directions. The
+  overflow left is at the east end of the band, where the clusterer meets
+  the candidate column (G1), or at the corner of CAL3 where the bus pins,
+  the core clock and the band meet (G0, G2).
+
+.. code-block:: text
+
+   F1  [WARNING GRT-1285] 2143 nets must cross the edge of the area from (1773.3, 0.0) to (2235.6, 1836.0) um, but at these settings the router counts 1275 tracks across it
+   F2  [WARNING GRT-1285] 2987 nets must cross the edge of the area from (924.6, 862.5) to (2937.6, 1373.1) um, but at these settings the router counts 1812 tracks across it
+   F3  [WARNING GRT-9012] 27% of the die asks for more than detailed routing can fill, up to 608% near (27.6, 1380.0) um
+   G2  [WARNING GRT-9012] 8% of the die asks for more than detailed routing can fill, up to 169% near (1449.0, 524.4) um. With 5340 tracks over 115% and 0 gcell edges short of free tracks
+
+Detailed routing of G2 (six threads) still had 905 violations after 20
+iterations and 23 minutes, so we stopped it.
+
+What limits 55%
+---------------
+
+Arrangements C and D leave a band of 501 um, three memory heights less
+than the core, and the west-to-east traffic of the block does not fit
+through it. Arrangement B keeps the 908 um band, but in a core 2,925 um wide
+the memories leave only 398 um of strips east of the calibration rows, where
+the clusterer's rest (about 0.2 mm2 at 60%) and the matcher (about
+0.65 mm2) both need room. At 55% there is no split of those 398 um that
+holds both, and the clusterer, whose eight lanes reach all 32 entries, needs
+more routing than a 60% density leaves wherever it lands. The outline
+therefore grows until the strips hold both units, which G2 reaches for
+global routing at 5.59 mm2 and 50.6%.
+
+Not done
+--------
+
+- The clusterer was not placed as a planned structure (entry registers in a
+  row beside their comparators, with the lanes along it). Its hot spot is
+  the overflow that remains in G1 and G2.
+- Runs with the order unit's timing changes, and detailed routing of an
+  outline that converges, are in the next section once they ran.
