@@ -158,6 +158,9 @@ proc fit_in_row {inst width {reach 0}} {
     set box [$inst getBBox]
     set y [$box yMin]
     set name [$inst getName]
+    if {![info exists row_extent($y)]} {
+        return ""
+    }
     set places [list [$box xMin] [expr {[$box xMax] - $width}]]
     for {set step 1} {$step <= $reach} {incr step} {
         lappend places [expr {[$box xMin] - $step * $site_width}] [expr {[$box xMax] - $width + $step * $site_width}]
@@ -175,7 +178,7 @@ proc fit_in_row {inst width {reach 0}} {
             continue
         }
         set free 1
-        foreach cell $row_cells($y) {
+        foreach cell [expr {[info exists row_cells($y)] ? $row_cells($y) : {}}] {
             lassign $cell a0 a1 other
             if {$other ne $name && $a0 < $x1 && $a1 > $x0} {
                 set free 0
@@ -194,6 +197,10 @@ proc update_row_map {inst} {
     set box [$inst getBBox]
     set y [$box yMin]
     set name [$inst getName]
+    if {![info exists row_cells($y)]} {
+        set row_cells($y) [list [list [$box xMin] [$box xMax] $name]]
+        return
+    }
     set row_cells($y) [lmap cell $row_cells($y) {
         if {[lindex $cell 2] eq $name} {
             list [$box xMin] [$box xMax] $name
@@ -502,7 +509,8 @@ proc clone_clock_driver {block inst net} {
         $iterm disconnect
         $iterm connect $clone_net
     }
-    lappend row_cells($y) [list $x [expr {$x + [$master getWidth]}] [$clone getName]]
+    set box [$clone getBBox]
+    lappend row_cells([$box yMin]) [list [$box xMin] [$box xMax] [$clone getName]]
     return $clone
 }
 
