@@ -42,7 +42,8 @@ slow and fast models are estimates.
 Placement and pins
 ------------------
 
-The block is 2,930.2 x 1,836 um. Its origin is the lower left corner, and
+The block is 3,099.94 x 1,936.64 um on main (release 1.0: 2,930.2 x
+1,836 um). Its origin is the lower left corner, and
 the core sits 2.76 um inside the west and east edges and 2.72 um inside the
 south and north edges. The data flow runs west to east, and the pins
 follow it:
@@ -124,7 +125,7 @@ Scan chains and their lengths:
 =========  =========  =============
 chain      clock      flip-flops
 =========  =========  =============
-0 to 7     core_clk   2,069 or 2,070
+0 to 7     core_clk   2,427 or 2,428
 8          fab_clk    228
 =========  =========  =============
 

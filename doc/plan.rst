@@ -611,14 +611,14 @@ flags. Nothing else crosses.
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters at the middle of the south edge and reaches 16,500
-register clock pins, 11 memory clock pins and the clock gates of the history,
-the track window and the candidate buffer. ``fab_clk`` reaches about 230
-registers and the log's read port near the bus pins.
+``core_clk`` enters at the middle of the south edge and reaches about 19,400
+register clock pins, 11 memory clock pins and the clock gates of the
+history, the track window and the candidate buffer. ``fab_clk`` reaches
+about 230 registers and the log's read port near the bus pins.
 
 - The trees use clkbuf_4 and clkbuf_8, with a clkbuf_8 at the root. The kit
   update bans every 16 drive, so the trees hold none, and clkbuf_2 is too
-  weak for the branches of a 2,930 um die.
+  weak for the branches of a 3,100 um die.
 - Every pin of a tree is held to the constraints' 0.5 ns slew at the slow
   corner. The builder aims at 0.4 ns, which leaves 0.1 ns for what routing
   adds to the trunk.
@@ -671,24 +671,29 @@ item                        size
 ==========================  ============================================
 CAL (512x32)                683.1 x 416.5 um, four
 TB, CB, SL (256x32)         479.8 x 397.5 um, eight
-buffer column height        4 x 397.5 + 240.6 um of channels = 1,830.6 um
-die                         2,930.2 x 1,836 um (5.38 mm2, 1.60:1)
-core less memories, halos   2.46 mm2
-cells at placement          1.19 mm2, 48.6% of that (target 55%)
+buffer column height        4 x 397.5 + 341.3 um of channels = 1,931.2 um
+die                         3,099.94 x 1,936.64 um (6.00 mm2, 1.60:1)
+core less memories, halos   3.08 mm2
+cells at placement          1.36 mm2, 44.1% of that (target 55%)
 ==========================  ============================================
 
 - CAL0 and CAL1 sit in a row along the north edge (R0, port 0 facing
   south), CAL2 and CAL3 along the south edge (MX, port 0 facing north). The
-  band between them holds the hit inputs at the west pins, the calibration
-  pipelines beside their CAL ports, the order unit and the clusterer.
-- East of the band, CB0, CB1, SL0 and SL1 form a column beside the clusterer
-  that writes them, with the log memories at the south end. The matcher
-  strip follows, then the TB column, then the candidate output strip along
-  the east edge. With the TB column west instead, the matcher's output paths
-  missed by 0.9 to 2.2 ns at the first placement.
-- The bus pins lie on the south edge from the east end of CAL3 to the end of
-  the matcher strip, near the log and the register block, whose table
-  accesses reach every CAL memory.
+  band between them, 1,516 x 1,012 um, holds the hit inputs at the west
+  pins, the calibration pipelines beside their CAL ports and the order unit.
+- East of the band a strip of the core's height, 218 um wide, opens the
+  band to the north and south, so that the clusterer can spread out of the
+  band without crossing a memory column. Routing out of the band through
+  the channels of the column beside it overflowed with the order unit at
+  eight hits a cycle (runs O2, O3a, O3b).
+- CB0, CB1, SL0 and SL1 follow as a column, with the log memories at the
+  south end. The matcher strip, 350 um wide, holds the matcher at about 60%
+  density; narrower, the matcher spilled across both columns (runs F1,
+  F1B). The TB column and the candidate output strip along the east edge
+  follow.
+- The bus pins lie on the south edge from 50 um past the gap east of CAL3,
+  which carries that memory's control pins and the core clock, to the end
+  of the matcher strip, near the log and the register block.
 - Memories are found by master and instance path, keep an orientation whose
   data edges face their logic, sit on the manufacturing grid with their top
   edges 0.8 um above a multiple of 6.9 um, and carry a 10 um routing halo.
@@ -713,7 +718,7 @@ capture registers (8.2 um). The minimum is therefore:
 A buffer column stacks R0, MX, R0, MX from the south, so its channels carry
 one write port, two read ports, two write ports, two read ports and one
 write port. With 42, 68 and 84 connected pins these need 24.0, 30.2 and
-27.2 um, 135.6 um in all. The 240.6 um that the four macros leave in the
+27.2 um, 135.6 um in all. The 341.2 um that the four macros leave in the
 core go to the channels in proportion to their need, and the tops then
 step to the 6.9 um grid. Both columns take the larger need of each channel,
 so that their channels line up. The floorplan check holds every channel to
@@ -729,32 +734,29 @@ aspect ratio adds one row and ten sites, about 16,000 um2 of free area.
 Over about 2.2 mm2 of free area at 55%, that step is 0.4 points, so the
 floorplan check accepts 55% within 0.4 points.
 
-The 55% target and the die-area goal of 5.065 mm2 describe the same
-outline: 2.92 mm2 of memories, halos and margins, and 1.19 mm2 of cells
-over 55%. It is not reached. East of the 1,519 um CAL block, 1,322 um of
-width remain at 1.6:1 for eight buffer memories and the matcher.
+The 55% target and the die-area goal of 5.4 mm2 describe the same outline:
+2.92 mm2 of memories, halos and margins, and 1.35 mm2 of cells over 55%,
+with the 0.4 points of one outline step. It is not reached with the order
+unit at eight hits a cycle (``runs/full_rate_floorplan.rst``):
 
-- Three columns of three would need 3 x 480 + 3 x 50 = 1,590 um before the
-  matcher, so two columns of four are the only fit, and a column of four
-  needs 1,590 um of macro height plus its channels.
-- At the goal outline (2,847 x 1,779 um) the columns fit with channels from
-  pins, but the matcher strip is 305 um wide. Cells spill past the TB
-  column into the candidate strip, their nets crowd the TB channels, and
-  global routing overflows (run 6).
-- With a matcher strip of about 390 um (runs 5 and 9), global routing
-  passes at 2,930 um and 51.8%. A candidate strip cut to a tap row kept
-  that strip at 2,904 um (about 52.9%) and gave 341 um at the goal outline
-  (55.3%), but both overflowed in the gaps beside the south CAL memories,
-  which carry their control pins and their captured port 1 data into the
-  band (runs 11 and 12).
+- The order unit, the clusterer and the matcher each need 0.6 to 0.73 mm2
+  at 60% density, each in one region that no memory wall crosses. In a
+  2,925 um core the memories leave 398 um of strips east of the 1,466 um
+  calibration rows, where the clusterer's rest and the matcher both need
+  room. With the strip split either way, one of them spilled across a
+  buffer column and overflowed its channels (runs F1, F1B).
+- A row of the four CAL memories with the buffer memories in two rows of
+  four leaves a band of 501 um, through which the west-to-east traffic of
+  the block does not fit (runs F2 and F3, with the buffer rows at the
+  south-east and at the south-west).
+- The strip arrangement routed globally from 5.59 mm2 (run G2, 50.6%), but
+  detailed routing did not finish below 6.0 mm2 (runs G2, H1 and H3).
 
-Run 9's outline of 2,930.2 x 1,778.88 um (51.8%) routed with the first
-clock tree, but with the planned clock and reset trees of the Clock tree
-and Reset distribution sections its global routing overflowed at the west
-side of the matcher strip (run 14a). The outline is therefore 2,930.2 x
-1,836 um, at 48.6% (run 14), where the same trees route. The buffer
-columns keep the channel rule above and spread the extra height over their
-channels. The miss of 55% and of the die-area goal is listed as open.
+The outline is therefore 3,099.94 x 1,936.64 um, at 44.1% (run 19), where
+detailed routing finishes without a violation. The miss of 55% and of the
+die-area goal is listed as open. A planned placement of the clusterer,
+whose eight lanes reach all 32 entries, is the next lever: its hot spot is
+the overflow that remains in runs G1 and G2.
 
 Power
 -----

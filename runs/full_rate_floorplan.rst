@@ -107,6 +107,30 @@ overflow of 50 um squares in red.
 Detailed routing of G2 (six threads) still had 905 violations after 20
 iterations and 23 minutes, so we stopped it.
 
+Outlines for detailed routing
+-----------------------------
+
+Runs H1 to H3 took arrangement B through detailed routing with seven
+threads, on the netlist with the order unit's timing changes (102,735
+cells, commit 709c755), a 331 to 350 um matcher strip and the bus pins
+moved 50 um past the gap east of CAL3. Setup after the tree met in all
+three (the order unit's own paths are mended, Order unit record).
+
+=====  ===================  ===========  ==========================================
+run    outline (um)         utilization  detailed routing
+=====  ===================  ===========  ==========================================
+H1     3,029.1 x 1,893.1    48.1%        1,681 to 2,136 violations from iteration
+                                         8 on, stopped
+H3     3,063.6 x 1,914.9    46.0%        no violation, but the router's repair
+                                         rounds had not ended after 13 minutes,
+                                         stopped
+H2     3,099.9 x 1,936.6    44.1%        no violation; route stage 4 minutes
+=====  ===================  ===========  ==========================================
+
+Run 19 is H2's flow on main with eight threads, from synthesis. Its route
+stage repeats H2's figures exactly (setup -0.956 ns, TNS -193.167 ns before
+the repair stage).
+
 What limits 55%
 ---------------
 

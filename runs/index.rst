@@ -55,6 +55,16 @@ O3a   3d578d4       2930 x 1836      global route    -0.433     -19.738    n/a  
 O3b   cd75924       2930 x 1836      global route    -0.044     -0.054     n/a       n/a    congested     4,010,679
 O4a   07aee4d       2930 x 1836      clock tree      -1.391     -1891.543  0.000     n/a    n/a           4,307,713
 O4e   709c755       2930 x 1836      clock tree      0.000      0.000      0.000     n/a    n/a           4,285,707
+F1    (F)           2930 x 1836      global route    -1.246     -657.061   n/a       n/a    congested     n/a
+F1B   (F)           2930 x 1836      global route    -1.047     -777.589   n/a       n/a    congested     n/a
+F2    (F)           2938 x 1836      global route    -0.700     -459.404   n/a       n/a    congested     n/a
+F3    (F)           2938 x 1836      global route    -0.787     -482.472   n/a       n/a    congested     n/a
+G0    (F)           2960 x 1850      global route    -0.691     -316.024   n/a       n/a    48 edges      n/a
+G2    (F)           2990 x 1869      detailed route  -0.654     -189.799   n/a       905    0             n/a
+G1    (F)           3029 x 1893      global route    -1.014     -1195.575  n/a       n/a    0             n/a
+H1    (F)           3029 x 1893      detailed route  n/a        n/a        n/a       1,681  0             n/a
+H3    (F)           3064 x 1915      route stage     n/a        n/a        n/a       0      0             n/a
+H2    (F)           3100 x 1937      route stage     -0.956     -193.167   0.000     0      0             n/a
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -77,6 +87,15 @@ tree of the current flow (``make cts``) with four threads, on the netlists of
 103,527 and 102,735 cells. Their WNS and TNS are those after the tree and
 its repair, on estimated wires, and their area is the design area there.
 
+(F) Floorplan trials for the order unit at eight hits a cycle, on variants
+of the floorplan script that are described in ``full_rate_floorplan.rst``
+and were not kept; run H2's variant is the floorplan of ae639a8. Runs F1 to
+F3 and G0 to G2 used the netlist of 07aee4d (103,527 cells), runs H1 to H3
+that of 709c755 (102,735 cells). WNS and TNS are after the clock tree (G2:
+the same; H2: after the route stage), DRC is the detailed router's count
+where it was stopped, and overflow is the global route's count of gcell
+edges short of tracks.
+
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the
 placement report, in tracks. That order unit was not taken into the frozen
@@ -91,6 +110,8 @@ path.
 
 - ``outline.rst``: runs 1 to 12, the outline, the column order and the
   channels.
+- ``full_rate_floorplan.rst``: runs F1 to H3, the arrangements and outlines
+  for the order unit at eight hits a cycle.
 - ``port_buffers.rst``: the port buffers of runs 6 to 12.
 
 (+) Run 13 ran with four threads in every stage, the router included
