@@ -19,12 +19,15 @@ hits a cycle once its queues back up and its sustained bench run fails.
 We keep one sizing parameter, ``W``: the number of hits in the clusterer's
 history and the number of tracks in the matcher's window. It was chosen from
 16 to 48 in steps of 8 at the first synthesis and is ``W`` = 32, whose cell
-count came nearest 90,000. At full rate the block synthesizes to 103,527
-cells (1.054 mm2), 15% over that estimate: the order unit alone takes
-31,183 cells and the clusterer alone 30,317. ``W`` stays 32, because a
-shorter history holds the order unit's release more often on kaon traffic.
-At placement the cells take about 1.35 mm2, which with the memories, halos
-and margins sets the die-area goal of 5.4 mm2.
+count came nearest 90,000. At full rate the block synthesizes to 102,735
+cells (1.048 mm2), 14% over that estimate, and synthesis estimates 0.01 ns
+of setup slack at the slow corner (commit 709c755). Splitting the gates by
+the registers that they feed, the order unit takes 31,989 cells
+(0.338 mm2), the clusterer 31,752 (0.281 mm2) and the matcher 26,521
+(0.278 mm2). ``W`` stays 32, because a shorter history holds the order
+unit's release more often on kaon traffic. At placement the cells take
+about 1.36 mm2, which with the memories, halos and margins sets the
+die-area goal of 5.4 mm2.
 
 Time format
 -----------
