@@ -153,3 +153,72 @@ Not done
   the overflow that remains in G1 and G2.
 - Runs with the order unit's timing changes, and detailed routing of an
   outline that converges, are in the next section once they ran.
+
+Run 19: sign-off checks on the routed layout
+--------------------------------------------
+
+Run 19 went on to the repair stage, fill and GDS (``make THREADS=8 gds``,
+commit 5a8d67c). The repair stage first stopped on a second clock driver
+whose row it looked up by its location rather than its box (fixed in
+9e59510). The sign-off command then ran every check but DRC, LVS, coverage
+and mutants on the final layout (``--only``, eight jobs, 34 minutes):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    8 of 8 items passed
+   FAIL  slack        47 of 48 items passed
+         fail setup/func/ss_100C_1v60: -0.94064 ns (at least 0), u_trk_in.trk_data_q[1]$_DFF_P_/Q to u_regs.track_total[4]$_DFF_PP0_/D; 165 of 46980 endpoints miss, by 67.03 ns in all
+   FAIL  gatesim      24 of 25 items passed      (only the stale pending row)
+   PASS  power        4 of 4 items passed
+   FAIL  clocks       16 of 17 items passed      (only the stale pending row)
+   PASS  ir           2 of 2 items passed
+   OPEN  goals        6 of 7 items passed        (die area, pending)
+
+The electrical check failed on its stale pending row only. Its figures:
+
+================================  ==========================================
+item                              run 19
+================================  ==========================================
+setup, slow corner                -0.941 ns, 165 endpoints, -67.0 ns in all
+hold                              +0.053 ns
+slew and load, every corner       none over
+clock-pin slew, typical corner    100.6 ps (at most 150)
+port skew, core_clk, slow corner  0.282 ns (at most 0.5)
+IR drop                           0.83% (VPWR), 0.82% (VGND)
+gate-level runs                   all twelve pass on the synthesized and the
+                                  routed netlist, the sustained run included
+skew, own check                   0.622 ns slow, 0.328 ns typical
+================================  ==========================================
+
+The setup misses group by path:
+
+========================================================  =========  =========
+path                                                      worst      endpoints
+========================================================  =========  =========
+u_trk_in.trk_data_q to u_regs.track_total                 -0.941 ns  16
+u_order.u_final.time_o to u_cluster.update_later          -0.892 ns  10
+u_cluster.bank_init_mask to u_cluster.select_time, live   -0.768 ns  39
+u_cluster.g_entry[*].complete_q to u_cluster.hold         -0.699 ns  1
+u_order.u_final.time_o to u_cluster.update_mask           -0.720 ns  17
+========================================================  =========  =========
+
+The track path leaves the input registers, which a fence holds 960 um into
+the band, crosses about 1.6 mm of buffered wire to the order check and
+comes back to the track count in the register block. The clusterer's paths
+are those of its earlier judge (row M9): the sums, the bank masks and the
+hold are each decided within a cycle across all 32 entries. Neither was
+worked on here. The IR drop is that of release 1.0 (0.82%) with a quarter
+of its met4 straps, as the Power section of the specification expected.
+
+The ECO stage on run 19 (six threads) holds no banned cell and changes
+1,932 of 167,240 counted instances (1.16%). Under the release's
+capacitance, setup misses by 1.448 ns on the same paths (401 endpoints),
+and 24 pins are over the slew limit at the slow corner. The ECO's design
+repair took out the frozen repair buffer load_slew150682 and sized
+rebuffer7268 from buf_4 down to clkbuf_2, which then drives 471 fF
+(3.933 ns of slew at u_trk_buf.u_tb0.rdata1[1]). That fault of the ECO
+stage was found here and is not mended.

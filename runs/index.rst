@@ -65,6 +65,8 @@ G1    (F)           3029 x 1893      global route    -1.014     -1195.575  n/a  
 H1    (F)           3029 x 1893      detailed route  n/a        n/a        n/a       1,681  0             n/a
 H3    (F)           3064 x 1915      route stage     n/a        n/a        n/a       0      0             n/a
 H2    (F)           3100 x 1937      route stage     -0.956     -193.167   0.000     0      0             n/a
+19    5a8d67c       3100 x 1937      final (19)      -0.941     -67.03     +0.053    0      0             4,258,092
+ECO7  5a8d67c       3100 x 1937      ECO on run 19   -1.448     -155.6     +0.034    0      n/a           n/a
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -95,6 +97,12 @@ that of 709c755 (102,735 cells). WNS and TNS are after the clock tree (G2:
 the same; H2: after the route stage), DRC is the detailed router's count
 where it was stopped, and overflow is the global route's count of gcell
 edges short of tracks.
+
+(19) Run 19 ran the flow of 5a8d67c from synthesis with eight threads
+(``make THREADS=8 gds``). Its figures are the sign-off command's on the
+final layout; the area is the cells' and the memories' as the command
+records them. ECO7 ran the ECO stage on it with six threads; its figures
+are the sign-off command's slack check under the release's capacitance.
 
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the
