@@ -645,6 +645,31 @@ edge, and the same bound keeps its capture register within half a cycle.
 The project's clock-tree check measures the skew on the routed layout and
 fails above the bound.
 
+The tree of run 19 is still the builder's with the options above. Its
+registers' centre lies at about (1,300, 975) um, while ``core_clk`` enters at
+(1,520, 0) um in the gap east of CAL3 and the root stands beside the pin, so
+the registers see the clock 4.9 to 5.5 ns after the pin at the slow corner
+(mean 5.19 ns at the port registers). Skew is 0.622 ns there and 0.328 ns
+at the typical corner, and the clock-pin slew is 100.6 ps at the typical
+corner. The plan for this floorplan, not yet built:
+
+- Root at the registers' centre, fed from the pin through the gap by
+  clkbuf_8 repeaters every 400 um or less, so that the builder starts from
+  the centre and balances the band, the strip and the matcher strip from
+  there.
+- Latency at most 4.0 ns at the slow corner. With 5% OCV on the part of
+  the tree that launch and capture do not share, each nanosecond of
+  latency costs up to 0.05 ns of setup, and the clusterer's paths are the
+  longest of the block.
+- Skew at most 0.5 ns at every corner, as derived above, measured by the
+  project's check with the memories in.
+- Leaves as now (20 sinks within 60 um, aimed at 0.18 ns at the slow
+  corner), which gives 100.6 ps of clock-pin slew at the typical corner
+  against 150 ps.
+- Hold at the fast corner kept at least 0.05 ns above the 50 ps
+  uncertainty after routing (run 19: +0.053 ns), by the hold margin of the
+  tree stage's repair.
+
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
@@ -779,13 +804,13 @@ vias. The sign-off drop check uses exactly these feed points.
 The met4 pitch follows from that other half. The logic draws about 120 mW
 over about 2.5 mm2, 27 mA/mm2 at 1.8 V. With straps every ``p`` um:
 
-================  ========================================  ==============
-part              current and length                        drop, p = 108.56
-================  ========================================  ==============
-met1 rail         0.07 uA/um over p/2, 0.26 ohm/um          0.03 mV
-met4 strap        2.9 uA/um over 50 um to met5, 0.03 ohm/um 0.1 mV
-via stack         about 8 uA through each rail crossing     under 0.1 mV
-================  ========================================  ==============
+==========  =========================================  ==================
+part        current and length                         drop at p = 108.56
+==========  =========================================  ==================
+met1 rail   0.07 uA/um over p/2, 0.26 ohm/um           0.03 mV
+met4 strap  2.9 uA/um over 50 um to met5, 0.03 ohm/um  0.1 mV
+via stack   about 8 uA through each rail crossing      under 0.1 mV
+==========  =========================================  ==================
 
 These are under 1% of the 27 mV left to them, so the drop is the met5
 straps' (release 1.0 measured 0.82% with straps every 27.14 um). Each met4
