@@ -191,7 +191,11 @@ port skew, core_clk, slow corner  0.282 ns (at most 0.5)
 IR drop                           0.83% (VPWR), 0.82% (VGND)
 gate-level runs                   all twelve pass on the synthesized and the
                                   routed netlist, the sustained run included
-skew, own check                   0.622 ns slow, 0.328 ns typical
+skew, own check                   0.622 ns slow, 0.328 ns typical, 0.213 ns
+                                  fast
+scan shift, own check             9 chains in 4,856 shift cycles, pass
+four-state reset, own check       pass on the RTL and the routed netlist
+outline and grid, own check       pass (1.601:1)
 ================================  ==========================================
 
 The setup misses group by path:
