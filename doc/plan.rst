@@ -651,7 +651,10 @@ registers' centre lies at about (1,300, 975) um, while ``core_clk`` enters at
 the registers see the clock 4.9 to 5.5 ns after the pin at the slow corner
 (mean 5.19 ns at the port registers). Skew is 0.622 ns there and 0.328 ns
 at the typical corner, and the clock-pin slew is 100.6 ps at the typical
-corner. The plan for this floorplan, not yet built:
+corner. The plan for this floorplan, of which only the root was tried
+(trial 19c, in ``runs/full_rate_floorplan.rst``: given the root's net and
+the gated nets, the builder did not balance the gated trees against the
+root's, and the matcher's gated entries arrived 12.4 ns after the pin):
 
 - Root at the registers' centre, fed from the pin through the gap by
   clkbuf_8 repeaters every 400 um or less, so that the builder starts from

@@ -228,3 +228,26 @@ and added load_slew150682 after it, but rebuffer7268 still drives 471 fF
 stayed on the smaller driver. The repair guard took out 26 of the
 repair's buffers in that round; whether it moved this load back was not
 traced, and the fault is not mended.
+
+Trial 19c: a planned root for core_clk
+--------------------------------------
+
+We tried the root of the Clock tree section's plan on run 19's placement
+(six threads, not kept). A clkbuf_8 stood at the centre of the 12,029
+pins that core_clk drove, at (1,471.8, 1,011.0) um, 1,012 um from the pin,
+fed through two clkbuf_8 repeaters. The builder must then be given the nets
+to build, or it buffers the trunk again, so it got the root's net, fab_clk
+and the 296 gated clock nets. It built each of them as a tree of its own
+and did not balance the gated trees against the root's:
+
+.. code-block:: text
+
+   report_clock_skew -setup   source latency 12.375 u_match.g_entry[0].stored[34]/CLK
+                              target latency -6.967 u_match.stage1_leaf[0][21]/CLK
+                              setup skew      5.350 ns (run 19: 2.624 ns)
+   wns max -1.770, tns max -1,151.1 (run 19 after its tree: met)
+
+The matcher's gated entries arrived 12.4 ns after the pin. We stopped the
+trial at the tree. A planned root needs the gated branches balanced by
+hand, or the gates placed and driven from the root's own branches, which
+was not done.
