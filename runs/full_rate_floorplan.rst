@@ -97,12 +97,8 @@ overflow of 50 um squares in red.
   the candidate column (G1), or at the corner of CAL3 where the bus pins,
   the core clock and the band meet (G0, G2).
 
-.. code-block:: text
-
-   F1  [WARNING GRT-1285] 2143 nets must cross the edge of the area from (1773.3, 0.0) to (2235.6, 1836.0) um, but at these settings the router counts 1275 tracks across it
-   F2  [WARNING GRT-1285] 2987 nets must cross the edge of the area from (924.6, 862.5) to (2937.6, 1373.1) um, but at these settings the router counts 1812 tracks across it
-   F3  [WARNING GRT-9012] 27% of the die asks for more than detailed routing can fill, up to 608% near (27.6, 1380.0) um
-   G2  [WARNING GRT-9012] 8% of the die asks for more than detailed routing can fill, up to 169% near (1449.0, 524.4) um. With 5340 tracks over 115% and 0 gcell edges short of free tracks
+The router's own lines of each run are in
+``tools/logs/full_rate_floorplan.txt``.
 
 Detailed routing of G2 (six threads) still had 905 violations after 20
 iterations and 23 minutes, so we stopped it.
