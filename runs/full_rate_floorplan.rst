@@ -217,13 +217,14 @@ of its met4 straps, as the Power section of the specification expected.
 The ECO stage on run 19 (six threads) holds no banned cell and changes
 1,932 of 167,240 counted instances (1.16%). Under the release's
 capacitance, setup misses by 1.448 ns on the same paths (401 endpoints),
-and 24 pins are over the slew limit at the slow corner. The ECO's slew
-repair sized the frozen buffer rebuffer7268 from buf_4 down to clkbuf_2
-and added load_slew150682 after it, but rebuffer7268 still drives 471 fF
-(3.933 ns of slew at u_trk_buf.u_tb0.rdata1[1]), so most of the load
-stayed on the smaller driver. The repair guard took out 26 of the
-repair's buffers in that round; whether it moved this load back was not
-traced, and the fault is not mended.
+and 24 pins are over the slew limit at the slow corner. The worst is one
+net of three pins: the frozen buffer rebuffer7268 drives the scan input of
+u_trk_buf.u_tb0.rdata1[1] over a long wire and, in the frozen layout, the
+repair buffer rebuffer44913. The ECO's slew repair put load_slew150682
+beside the driver in place of rebuffer44913 and sized rebuffer7268 from
+buf_4 down to clkbuf_2, which cannot drive the wire to the scan input
+(470.7 fF, 3.933 ns of slew at that pin). Why the repair chose clkbuf_2
+was not traced, and the fault is not mended.
 
 Trial 19c: a planned root for core_clk
 --------------------------------------
