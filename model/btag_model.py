@@ -9,6 +9,7 @@ OCTANTS = 8
 QUEUE_DEPTH = 16
 PAIR_LANES = 2
 RELEASE_LANES = 8
+CANDIDATE_LIMIT = 32      # W, the most hits a candidate counts
 REFERENCE_AGE = 256
 CONTRACT_LATENESS = 4     # D
 OUTPUT_LATENCY = 93
@@ -36,9 +37,10 @@ TIMING = {
     "entry": 6,
     "release_wait": 8,
     "bound_lag": 3,
-    "tree": 7,
+    "tree": 8,
+    "wait_lag": 3,            # waiting state to the seeds' age test
     "settle": 8,              # S
-    "history": 32,            # W
+    "history": 40,            # W + 8 entries
     "write_delay": 11,        # choice to candidate buffer write, pessimistic
     "track_min_age": 8,
     "track_max_age": 120,
@@ -49,8 +51,10 @@ VARIANTS = [
     {"release_wait": 9},
     {"bound_lag": 2},
     {"bound_lag": 4},
-    {"tree": 6},
-    {"tree": 9},
+    {"tree": 7},
+    {"tree": 10},
+    {"wait_lag": 2},
+    {"wait_lag": 4},
     {"settle": 7},
     {"settle": 9},
     {"history": 48},
@@ -101,6 +105,7 @@ class Hit:
         self.fate = None
         self.release = None
         self.closed = None
+        self.age = 0
 
 
 class Track:
@@ -317,12 +322,15 @@ def judge(history, cycle, window, settle):
     """Judge the history as it stood at the start of the cycle.
 
     Seeds close in time order. A closed seed's window keeps the hits that had
-    entered before it closed, also when it is judged in a later cycle.
+    entered before it closed, also when it is judged in a later cycle, and at
+    most CANDIDATE_LIMIT of them.
     """
-    for seed in history:
+    for index, seed in enumerate(history):
         if seed.closed is not None:
             continue
-        if difference(history[-1].time, seed.time) <= window and cycle - seed.release <= settle:
+        in_window = 1 + sum(1 for hit in history[index + 1:] if 0 <= difference(hit.time, seed.time) <= window)
+        if (difference(history[-1].time, seed.time) <= window and seed.age < settle
+                and in_window < CANDIDATE_LIMIT):
             break
         seed.closed = cycle
     index = 0
@@ -332,6 +340,7 @@ def judge(history, cycle, window, settle):
             return None
         members = [seed] + [hit for hit in history[index + 1:]
                             if hit.release < seed.closed and 0 <= difference(hit.time, seed.time) <= window]
+        members = members[:CANDIDATE_LIMIT]
         mask = 0
         for hit in members:
             mask |= 1 << hit.octant
@@ -344,6 +353,15 @@ def judge(history, cycle, window, settle):
     return None
 
 
+def earliest_waiting(queues, stores):
+    """Earliest time among the queue and store heads, None when none waits."""
+    earliest = None
+    for head in [queue[0][0] for queue in queues if queue] + [store[0] for store in stores if store]:
+        if earliest is None or difference(head.time, earliest) < 0:
+            earliest = head.time
+    return earliest
+
+
 def run_hits(hits, window, timing):
     entering = {}
     for hit in hits:
@@ -352,16 +370,18 @@ def run_hits(hits, window, timing):
     stores = [deque() for _ in range(OCTANTS)]
     order = OrderState(timing["bound_lag"])
     tree = deque()
+    presented = []            # the last node's output lanes
     history = []
     candidates = []
-    hold = False
+    free = timing["history"]
+    waiting = {}
     late = 0
     full = 0
     deepest = 0
     last_entry = max(entering) if entering else 0
 
     cycle = 0
-    while cycle <= last_entry or any(queues) or any(stores) or tree or history:
+    while cycle <= last_entry or any(queues) or any(stores) or tree or presented or history:
         if cycle > last_entry + 10000:
             raise ModelError("order unit does not drain")
 
@@ -391,21 +411,33 @@ def run_hits(hits, window, timing):
         for hit in release_to_history(queues, stores, order, cycle):
             tree.append((cycle + timing["tree"], hit))
         order.finish(cycle, arrived, accepted)
+        waiting[cycle] = earliest_waiting(queues, stores)
 
         # candidate choice, before this cycle's hits enter
         candidate = judge(history, cycle, window, timing["settle"])
         if candidate:
             candidates.append(candidate)
 
-        # tree to history
-        if not hold:
-            taken = 0
-            while tree and tree[0][0] <= cycle and taken < RELEASE_LANES:
-                hit = tree.popleft()[1]
-                hit.release = cycle
-                history.append(hit)
-                taken += 1
-        hold = timing["history"] - len(history) < RELEASE_LANES
+        # The last node presents up to eight hits and keeps those that find no
+        # free entry, presenting them alone in the next cycle.
+        if not presented:
+            while tree and tree[0][0] <= cycle and len(presented) < RELEASE_LANES:
+                presented.append(tree.popleft()[1])
+        held = len(presented) > free
+        for hit in presented[:free]:
+            hit.release = cycle
+            hit.age = 0
+            history.append(hit)
+        presented = presented[free:]
+
+        # A seed ages while no waiting hit can still join it, and while the
+        # release is held, so that a full history drains.
+        earliest = waiting.get(cycle - timing["wait_lag"])
+        for seed in history:
+            if seed.release < cycle and (held or earliest is None
+                                         or difference(earliest, seed.time) > window):
+                seed.age += 1
+        free = timing["history"] - len(history)
         cycle += 1
 
     return candidates, late, full, deepest
