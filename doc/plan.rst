@@ -99,7 +99,8 @@ btag_calib (x8)    4     CAL read, corrected time
 transport          1     register between the CAL rows and the order unit
 btag_order         15    per-octant queues, late checks, merge tree that
                          releases in time order, invalid lanes last
-btag_cluster       2+    history of ``W`` hits, window sums, candidate choice
+btag_cluster       3+    lane register, history of ``W`` + 8 hits, window
+                         sums, candidate choice
 btag_cand_buf            256-slot delay buffer (CB0, CB1) addressed by output
                          cycle
 btag_trk_in        1     track input register at the west pins, order check
@@ -114,9 +115,10 @@ earliest-arriving of its hits was sampled at the pins, or up to 3 cycles
 later when that output cycle was already taken (`Candidate buffer`_). The
 bound is therefore 96 cycles, the requirement's maximum.
 
-Nominally a hit reaches the clusterer 21 cycles after it was sampled:
-1 + 4 + 1 in front of the order unit and 15 in the order unit, of which 8
-are spent waiting for the release bound (`Order unit`_). A candidate closes
+Nominally a hit reaches the clusterer's lane register 21 cycles after it
+was sampled and enters the history in the next cycle: 1 + 4 + 1 in front
+of the order unit and 15 in the order unit, of which 8 are spent waiting
+for the release bound (`Order unit`_). A candidate closes
 at most ``S`` = 8 cycles after its earliest hit entered the history and is
 written to the candidate buffer a few cycles later, about 35 cycles after
 its first hit. It is read back at
@@ -236,7 +238,8 @@ depends only on the hits in its window.
 The two upper levels keep up to 2w hits of each input. An input that holds
 more than 2w - w/2 hits is not taken in that cycle, and the node below it
 then holds its own output. The last node holds its output while the
-clusterer holds (`Clusterer`_), and the stores and queues absorb the wait.
+clusterer's lane register still keeps hits that found no free entry
+(`Clusterer`_), and the stores and queues absorb the wait.
 With stores of only w hits, an input was taken only when it held w/2 or
 fewer, and the pair nodes stalled so often that random traffic backed up
 above about four hits a cycle.
@@ -324,19 +327,32 @@ traffic (`Clusterer`_).
 ``run`` low or a core reset empties the queues and the tree and clears the
 references and ``K``.
 
+Earliest waiting time
+~~~~~~~~~~~~~~~~~~~~~
+
+The clusterer must know whether a hit that can still join a seed is held
+in the order unit. The unit therefore gives it the earliest waiting time
+``E``: the earliest hit among the eight queue heads and the heads of the
+six stores of the upper nodes, with a known bit that is low when no hit
+waits. Bounds are not counted, and neither are hits between a node's
+selection and its output register. Each pair of queues and each upper node
+registers the earlier of its two heads, and a second register takes the
+earliest of those seven. ``E`` in cycle c therefore gives the queues and
+stores as they stood at the start of cycle c - 2.
+
 Clusterer
 ---------
 
-The clusterer keeps the last ``W`` released hits as its history. A hit in the
-history is a seed, whose window holds the seed and every hit after it in the
+The clusterer keeps the released hits in a history of ``W`` + 8 entries
+(`Lane register and history depth`_). A hit in the history is a seed, whose window holds the seed and every hit after it in the
 history with a time of at most seed + ``w``, where ``w`` is the ``WINDOW``
 register (7 to 20 units, 1.05 to 3.0 ns). The history is in release order,
 which is time order, so a hit with the seed's own time that was released in
 an earlier cycle is not in its window. The least setting, 7, accepts every
 pair of hits whose true times lie within 1.0 ns, because two such times can
 read as 7 units apart once each is counted in 150 ps steps. Each new hit is
-compared with all
-``W`` history entries and with the other new hits of its cycle. Every seed
+compared with all 40 history entries and with the other new hits of its
+cycle. Every seed
 keeps these sums over its window:
 
 - octant mask (8 bits) and hit count;
@@ -349,11 +365,12 @@ A batch of released hits enters the history at the end of its cycle, and in
 every cycle the seeds are judged on the history as it stood at the start of
 that cycle. A seed is complete once a hit later than seed + ``w`` has entered
 the history (nothing can join it after that, as such a hit was released in
-time order), or once it has been in the history for ``S`` = 8 cycles. Its
+time order), once its window holds ``W`` hits, or once its age has reached
+``S`` = 8 cycles. Its
 window is fixed when it completes, so a hit that enters later never joins it,
 even where the seed is judged a cycle or more after it completed. A seed that
 a hit of cycle c completes can therefore be judged in cycle c + 1, and one
-that entered in cycle c completes by age in cycle c + 9. Complete seeds are
+that entered in cycle c completes by age in cycle c + 9 at the earliest. Complete seeds are
 judged in time order:
 
 - a seed with five or more octants in its mask becomes a candidate, and
@@ -374,42 +391,67 @@ leave the kaon's later hits to be removed. A noise hit 10 units before an
 eight-octant kaon of 15 units gives a candidate of 7 hits, one of them the
 noise, with a mean 5 units early.
 
-A seed that completes by age misses any hit of its window that the order
-unit still holds. This happens behind another octant's train, which keeps
-``K`` at the train's own time, so that every later hit of the kaon waits
-until the train ends. With a train at the kaon's own time, a kaon of five
-octants is lost when the train has 10 or more hits, and is split into two
-candidates when other octants add hits one unit after it. Trains of up to 8
-hits lose nothing. The review case (``case=tests/cases/review``) holds these
-kaons, and ``gen_cases.py --requirements`` lists each loss as a miss.
+Seeds age only while nothing that waits can join them. At the end of every
+cycle the age of each live entry advances by one when no hit waits in the
+order unit, when ``E`` is later than seed + ``w``, or when the cycle is held
+(see below), and it stops at ``S``. A seed completes by age once its age has
+reached ``S``. Behind another octant's train, which keeps ``K`` at the
+train's own time, the kaon's later hits wait in their queues with times
+inside the seed's window, so the seed does not age until they have left. A
+kaon behind a train of 10 or 14 equal times is found whole, and a kaon
+whose other octants add hits one unit later gives one candidate of 21
+hits. A seed that a very long train holds back is written late, and when
+it misses the write deadline it is dropped and counted in
+``CAND_DROP_COUNT`` (`Pipeline`_), never lost unseen. The held cycles
+advance every age, so that a history full of seeds whose hits wait still
+drains. ``E`` is two cycles old and leaves out hits between node registers,
+which only makes a seed complete a little early, and ``S`` covers that as
+it covers the contract's lateness.
 
-The history holds ``W`` hits. An entry is free from the end of the cycle in
-which its seed is judged or in which a candidate uses it. When fewer than
-eight entries are free after a cycle, the clusterer holds the order unit's
-release in the next cycle. A seed whose window holds more hits than fit
-therefore closes by age with the hits that fit, so a candidate counts at
-most ``W`` hits. The hits left over stay in the history and can become a
-candidate of their own.
+A seed counts at most ``W`` = 32 hits. A batch that brings its window to 32
+hits or more completes it with its first 32, and the hits after them stay in
+the history as seeds of their own.
 
-The release is held for the whole batch, also while a few entries are free.
-A window of ``W`` hits or fewer can therefore be cut in two where its
-batches fill the history past 24 entries before it completes. A cluster of
-32 hits in batches of 8, 8, 8, 2 and 6 gives candidates of 26 and 6 hits.
+Lane register and history depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At eight hits a cycle, a kaon whose hits fill the batches of cycles c and
-c + 1 is completed by the next kaon's first hit in cycle c + 2, judged in
-cycle c + 3, and its entries take the batch of cycle c + 4. Four batches
-then fill the 32 entries without a hold. A window that spreads over three
-batches keeps its entries a cycle longer and can hold the release. The sustained bench run passes with random
-traffic at seven hits a cycle and kaons of about 16 hits at 6.16 hits a
-cycle, losing no hit.
+The eight lanes of the last merge node are registered at the clusterer's
+input, so that the node's wires end there and not at the window compares.
+The hits in this lane register are presented to the history as one run of
+lanes in time order. The history is a ring of ``H`` = ``W`` + 8 = 40
+entries, and in every cycle the clusterer takes as many presented hits as
+entries are free, up to eight, and writes them behind the newest entry.
+An entry is free from the end of the cycle in which its seed is judged or
+in which a candidate uses it. The live entries always form one run from
+the ring's head to its tail, so the free count is taken from those two
+registers at the start of the cycle, and no judge signal lies on its path.
+Hits that find no free entry stay in the lane register and are presented
+alone in the next cycle. The lane register takes the last node's next
+output, and the node moves on, only in a cycle in which every presented
+hit is taken. A cycle that leaves a presented hit behind is a held cycle.
 
-With a hit on every octant in every cycle, a hold is never made up. Where
-candidates come at one a cycle on average, three of them in two cycles put
-the judge a cycle behind, and the release is held about once in twelve
-cycles. Every hold adds a cycle to the delay from the pins to the history,
-until the octant queues fill and hits are dropped as full. The block
-therefore does not sustain eight hits and one candidate a cycle together.
+A window of up to 32 hits is one candidate, whatever its batches. A cluster
+of 32 hits in batches of 8, 8, 8, 2 and 6 gives one candidate of 32 hits.
+
+At eight hits a cycle an entry lives four cycles. A kaon whose hits fill
+the batches of cycles c and c + 1 is completed by the next kaon's first hit
+in cycle c + 2, judged in cycle c + 3, and its entries take the batch of
+cycle c + 4. Four batches fill 32 entries. The judge chooses one candidate a
+cycle, so three candidates that complete in two cycles put it a cycle
+behind, and the batches of that cycle keep their entries a cycle longer,
+which takes eight more entries. With a history of 32 entries such a burst
+held the release, and with a hit on every octant in every cycle a hold is
+never made up. In a pattern of twelve candidates in twelve cycles
+(``full_rate``), the model with 32 entries gives a delay from the pins to
+the history that grows from 23 to 34 cycles over 12 periods and to 62 over
+40, with candidates past their write deadline. The RTL with 32 entries
+dropped 16 hits as full over 16 periods, where the model's stores have no
+limit. With 40 entries the model's delay stays at 22 cycles over 40
+periods, with no hit dropped. A judge that settles two seeds a
+cycle would also keep up, but it doubles the choice logic on the
+clusterer's longest path (design review, M9), while eight entries add only
+per-entry logic of the kind that the ring already repeats. The history
+depth is a derived size, not a second parameter.
 
 The candidate's mean time is seed time + floor(offset sum / count), modulo
 2^16. Its hit count is the sum of the profile.

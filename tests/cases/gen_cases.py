@@ -895,11 +895,14 @@ FULL_RATE_PATTERNS = {
 }
 FULL_RATE_PERIOD = "ABABNNNNNNQQ"
 FULL_RATE_PERIODS = 12
+# At least 40 periods, so that a hold that is never made up fills the
+# octant queues and shows as hits dropped as full.
+SUSTAINED_PERIODS = 40
 
 
-def full_rate():
+def full_rate(periods=FULL_RATE_PERIODS):
     hits = []
-    for period in range(FULL_RATE_PERIODS):
+    for period in range(periods):
         for step, pattern in enumerate(FULL_RATE_PERIOD):
             cycle = len(FULL_RATE_PERIOD) * period + step
             hits += [(cycle, octant, UNIT * cycle + time)
@@ -917,20 +920,21 @@ REVIEW_WINDOW_WRITE = 31
 REVIEW_WINDOW = 20
 
 # name, hits, candidates and hit count that the requirement asks for, and
-# whether the scenario is in the bench case. Two scenarios are left out of
-# the case, because the model's timing variants move the hits that they
-# split between two candidates (settle time, history depth).
+# the bench case that holds the scenario.
 REVIEW_SCENARIOS = [
-    ("J1 kaon behind a train of 8", kaon_behind_train(8), (1, 12), True),
-    ("J1 kaon behind a train of 12", kaon_behind_train(12), (1, 16), True),
-    ("J1 kaon behind a rising train", kaon_behind_rising_train(), (1, 16), True),
-    ("J1 kaon split by a train", kaon_split_by_train(), (1, 21), False),
-    ("J2 window of 32 hits over three batches", window_over_three_batches(), (1, 32), False),
-    ("J3 equal times across batches", equal_times_across_batches(), (1, 16), True),
-    ("J4 noise hit before a kaon", noise_before_kaon(), (1, None), True),
-    ("J5 eight hits a cycle", full_rate(), None, True),
-    ("J6 spread of exactly w", window_edge(REVIEW_WINDOW), (1, 5), True),
-    ("J6 spread of w + 1", window_edge(REVIEW_WINDOW + 1), (0, None), True),
+    ("J1 kaon behind a train of 8", kaon_behind_train(8), (1, 12), "review"),
+    ("J1 kaon behind a train of 12", kaon_behind_train(12), (1, 16), "review"),
+    ("J1 kaon behind a rising train", kaon_behind_rising_train(), (1, 16), "review"),
+    ("J1 kaon behind a train of 10", kaon_behind_train(10), (1, 14), "judge"),
+    ("J1 kaon behind a train of 14", kaon_behind_train(14), (1, 18), "judge"),
+    ("J1 kaon split by a train", kaon_split_by_train(), (1, 21), "judge"),
+    ("J2 window of 32 hits over three batches", window_over_three_batches(), (1, 32), "judge"),
+    ("J3 equal times across batches", equal_times_across_batches(), (1, 16), "review"),
+    ("J4 noise hit before a kaon", noise_before_kaon(), (1, None), "review"),
+    ("J5 eight hits a cycle", full_rate(), None, "review"),
+    ("J5 eight hits a cycle, sustained", full_rate(SUSTAINED_PERIODS), None, "full_rate"),
+    ("J6 spread of exactly w", window_edge(REVIEW_WINDOW), (1, 5), "review"),
+    ("J6 spread of w + 1", window_edge(REVIEW_WINDOW + 1), (0, None), "review"),
 ]
 REVIEW_SILENCE = 150
 
@@ -959,8 +963,8 @@ def scenario_candidates(nominal, first, last):
     return [candidate for candidate in nominal["candidates"] if first <= candidate.first <= last]
 
 
-def build_review(rng):
-    scenarios = [scenario for scenario in REVIEW_SCENARIOS if scenario[3]]
+def scenario_case(case, rng):
+    scenarios = [scenario for scenario in REVIEW_SCENARIOS if scenario[3] == case]
     cal, stimulus, spans, cycles = review_stimulus(rng, scenarios)
     config = [REVIEW_WINDOW_WRITE, 64, 16, cycles]
     notes = {}
@@ -975,6 +979,18 @@ def build_review(rng):
             notes[name] = "%d candidates" % len(together)
 
     return config, cal, stimulus, check, notes
+
+
+def build_review(rng):
+    return scenario_case("review", rng)
+
+
+def build_judge(rng):
+    return scenario_case("judge", rng)
+
+
+def build_full_rate(rng):
+    return scenario_case("full_rate", rng)
 
 
 def run_alone(name):
@@ -1000,8 +1016,8 @@ def release_delays(name):
 def check_requirements():
     """Judge every review scenario by the statement of work, and list the misses."""
     misses = []
-    for name, _, wanted, in_case in REVIEW_SCENARIOS:
-        place = "" if in_case else " (not in the bench case)"
+    for name, _, wanted, case in REVIEW_SCENARIOS:
+        place = " (case %s)" % case
         try:
             if wanted is None:
                 # At eight hits a cycle a hold is never made up, so the delay
@@ -1044,6 +1060,8 @@ CASES = {
     "dense": (build_dense, 71),
     "kaons": (build_kaons, 81),
     "review": (build_review, 91),
+    "judge": (build_judge, 101),
+    "full_rate": (build_full_rate, 111),
 }
 
 
