@@ -586,3 +586,76 @@ scenarios are named as in the review case and in ``gen_cases.py
        candidate and ``w`` + 1 none, with ``WINDOW`` written as 31 and
        stored as 20); ``test=tables`` (clamp). A write while running is not
        tested.
+
+Review of the judge fixes
+-------------------------
+
+The fixes of J1, J2 and J5 (a seed ages only while no waiting hit can join
+it, a lane register that releases as many hits as entries are free, and a
+deeper history) had an independent review before their RTL was written. The
+review was given the requirements and the specification's Order unit and
+Clusterer sections with the model, and ran its cases at the pins through the
+model under every timing variant. It also worked the J1 to J6 scenarios, a
+train at the end of a window, ``WINDOW`` at 7 and 20, the queue and store
+limits, a candidate of more than ``W`` hits, equal times with a partial
+release, the free count and the age of ``E`` without finding a fault. The
+history depth of the first row is the one that the specification now gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J7
+     - Kaons of 32 hits, a hit on every octant in every cycle, one kaon every
+       four cycles. With 40 entries a kaon's 32nd hit enters with seven hits
+       of the next kaon, its seed completes at 32 hits and is judged in the
+       next cycle, whose batch finds one free entry. The release is held
+       once a kaon and never catches up: over 120 kaons the delay from the
+       pins to the history grows from 28 to 145 cycles and 84 candidates miss
+       their write deadline. Clustered traffic of 5 to 24 hits at 0.53
+       candidates a cycle held the release in 77 of 3,000 cycles.
+     - high
+     - A history of ``W`` + 16 = 48 entries, derived from the kaon of ``W``
+       hits (Clusterer, Lane register and history depth). The model then
+       holds no cycle in either pattern.
+     - ``case=tests/cases/full_rate`` (40 such kaons after the sustained
+       full-rate pattern); ``gen_cases.py --requirements``, which lists the
+       scenario as missed with 40 entries
+   * - J8
+     - A kaon on octants 0, 1, 2 and 7 at t and octant 3 at t + 1, behind a
+       train of 29 or more hits at t on octant 7. Octant 3's hit is the 33rd
+       of the first seed's window, which completes at 32 hits with four
+       octants, and every later seed holds fewer. No candidate is formed and
+       nothing is counted, although the specification said that a kaon
+       behind a train is never lost unseen.
+     - medium
+     - None in the RTL. No window of the last ``W`` hits, as the
+       requirements define the compare, holds five octants here, and a
+       count of such seeds would also count every long noise train. The
+       specification states the rule with this example.
+     - ``case=tests/cases/judge`` (a train of 29, no candidate)
+   * - J9
+     - Octants 0 to 3 at t in cycle 0 and octant 4 at t + 1 alone in cycle
+       k. The contract as written allowed any k, but from k = 17 the seeds
+       complete by age before the fifth hit arrives, and no candidate is
+       formed.
+     - low
+     - The input contract bounds a kaon's hits to ``D`` cycles after its
+       earliest hit, apart from the later hits of a train that had begun by
+       then. A later hit joins only seeds that are still incomplete.
+     - none in the bench, since the case lies outside the contract; model
+       runs of the review
+   * - J10
+     - ``run`` low or a core reset while the lane register holds hits. The
+       specification named neither the lane register, the ages nor the
+       registers of ``E`` among what is cleared, and a stale hit could enter
+       the emptied history once ``run`` rises.
+     - low
+     - The specification names them (Clusterer), and the RTL clears them.
+     - ``test=resets`` and the random runs, which start each case after
+       ``run`` low; the four-state reset simulation

@@ -58,6 +58,11 @@ We state the contract in terms of the data, and check what can be checked.
   The order unit releases a hit only once no hit that can still arrive
   within this bound can be earlier, so every such hit still finds its place.
 - At most 16 hits of one octant wait in the order unit at any time.
+- The hits of one kaon reach the pins within ``D`` cycles of its earliest
+  hit, apart from the later hits of a train that had begun by then. A hit
+  that comes later is still released, but joins its kaon only while the
+  kaon's seeds are incomplete (`Clusterer`_), since the block cannot tell
+  it from noise.
 - A track arrives at most 64 cycles after, and at most 16 cycles before,
   the earliest hit of its kaon.
 - Hits and tracks are only accepted while the control bit ``run`` is set.
@@ -99,7 +104,7 @@ btag_calib (x8)    4     CAL read, corrected time
 transport          1     register between the CAL rows and the order unit
 btag_order         15    per-octant queues, late checks, merge tree that
                          releases in time order, invalid lanes last
-btag_cluster       3+    lane register, history of ``W`` + 8 hits, window
+btag_cluster       3+    lane register, history of ``W`` + 16 hits, window
                          sums, candidate choice
 btag_cand_buf            256-slot delay buffer (CB0, CB1) addressed by output
                          cycle
@@ -343,7 +348,7 @@ stores as they stood at the start of cycle c - 2.
 Clusterer
 ---------
 
-The clusterer keeps the released hits in a history of ``W`` + 8 entries
+The clusterer keeps the released hits in a history of ``W`` + 16 entries
 (`Lane register and history depth`_). A hit in the history is a seed, whose window holds the seed and every hit after it in the
 history with a time of at most seed + ``w``, where ``w`` is the ``WINDOW``
 register (7 to 20 units, 1.05 to 3.0 ns). The history is in release order,
@@ -351,7 +356,7 @@ which is time order, so a hit with the seed's own time that was released in
 an earlier cycle is not in its window. The least setting, 7, accepts every
 pair of hits whose true times lie within 1.0 ns, because two such times can
 read as 7 units apart once each is counted in 150 ps steps. Each new hit is
-compared with all 40 history entries and with the other new hits of its
+compared with all 48 history entries and with the other new hits of its
 cycle. Every seed
 keeps these sums over its window:
 
@@ -410,7 +415,10 @@ it covers the contract's lateness.
 
 A seed counts at most ``W`` = 32 hits. A batch that brings its window to 32
 hits or more completes it with its first 32, and the hits after them stay in
-the history as seeds of their own.
+the history as seeds of their own. Each hit is thus compared with the last
+``W`` hits, as the requirements put it, and a kaon whose fifth octant comes
+after 32 hits of its window is not a candidate. A kaon of four octants at t
+and a fifth at t + 1, behind a train of 29 hits at t, gives none.
 
 Lane register and history depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,9 +426,10 @@ Lane register and history depth
 The eight lanes of the last merge node are registered at the clusterer's
 input, so that the node's wires end there and not at the window compares.
 The hits in this lane register are presented to the history as one run of
-lanes in time order. The history is a ring of ``H`` = ``W`` + 8 = 40
+lanes in time order. The history is a ring of ``H`` = ``W`` + 16 = 48
 entries, and in every cycle the clusterer takes as many presented hits as
 entries are free, up to eight, and writes them behind the newest entry.
+Only the hits taken are compared with the entries and with each other.
 An entry is free from the end of the cycle in which its seed is judged or
 in which a candidate uses it. The live entries always form one run from
 the ring's head to its tail, so the free count is taken from those two
@@ -433,25 +442,41 @@ hit is taken. A cycle that leaves a presented hit behind is a held cycle.
 A window of up to 32 hits is one candidate, whatever its batches. A cluster
 of 32 hits in batches of 8, 8, 8, 2 and 6 gives one candidate of 32 hits.
 
-At eight hits a cycle an entry lives four cycles. A kaon whose hits fill
-the batches of cycles c and c + 1 is completed by the next kaon's first hit
-in cycle c + 2, judged in cycle c + 3, and its entries take the batch of
-cycle c + 4. Four batches fill 32 entries. The judge chooses one candidate a
-cycle, so three candidates that complete in two cycles put it a cycle
-behind, and the batches of that cycle keep their entries a cycle longer,
-which takes eight more entries. With a history of 32 entries such a burst
-held the release, and with a hit on every octant in every cycle a hold is
-never made up. In a pattern of twelve candidates in twelve cycles
-(``full_rate``), the model with 32 entries gives a delay from the pins to
-the history that grows from 23 to 34 cycles over 12 periods and to 62 over
-40, with candidates past their write deadline. The RTL with 32 entries
-dropped 16 hits as full over 16 periods, where the model's stores have no
-limit. With 40 entries the model's delay stays at 22 cycles over 40
-periods, with no hit dropped. A judge that settles two seeds a
-cycle would also keep up, but it doubles the choice logic on the
-clusterer's longest path (design review, M9), while eight entries add only
-per-entry logic of the kind that the ring already repeats. The history
-depth is a derived size, not a second parameter.
+The depth follows from the largest candidate at the full rate. Kaons of
+``W`` = 32 hits, one every four cycles, fill the release at eight hits a
+cycle. A kaon's last hits can come in one batch with seven hits of the
+next kaon, and the kaon's seed, complete at 32 hits, is judged in the
+following cycle and freed at its end. The batch of that cycle needs eight
+more entries, so the history must hold 32 + 7 + 8 = 47 hits, and the ring
+of banks of eight makes it 48. A history of 40 entries held the release
+once a kaon in the model, and the delay from the pins to the history grew
+by a cycle each time: of 40 such kaons only 36 candidates met their write
+deadline. With 48 entries all 40 leave and the delay stays flat
+(case ``full_rate``).
+
+Smaller candidates at a higher rate need less. At one candidate a cycle an
+entry lives four cycles: a kaon whose hits fill the batches of cycles c and
+c + 1 is completed by the next kaon's first hit in cycle c + 2, judged in
+cycle c + 3, and its entries take the batch of cycle c + 4. Three candidates
+that complete in two cycles put the judge a cycle behind and keep eight
+more entries. With a history of 32 entries such a burst held the release,
+and with a hit on every octant in every cycle a hold is never made up. In a
+pattern of twelve candidates in twelve cycles the model with 32 entries
+gives a delay that grows from 23 to 34 cycles over 12 periods and to 62
+over 40, with candidates past their write deadline, and the RTL with 32
+entries dropped 16 hits as full over 16 periods, where the model's stores
+have no limit. With 48 entries the delay stays at 22 cycles over 40
+periods.
+
+A judge that settles two seeds a cycle would keep up with the second
+pattern but not with the first, which is limited by the entries that one
+kaon of ``W`` hits takes, and it doubles the choice logic on the
+clusterer's longest path (design review, M9). The history depth is a
+derived size, not a second parameter.
+
+``run`` low or a core reset clears the lane register's valid bits, the
+ring's head and tail, every entry's live bit and age, and the order unit's
+registers of ``E``.
 
 The candidate's mean time is seed time + floor(offset sum / count), modulo
 2^16. Its hit count is the sum of the profile.

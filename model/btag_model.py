@@ -40,7 +40,7 @@ TIMING = {
     "tree": 8,
     "wait_lag": 3,            # waiting state to the seeds' age test
     "settle": 8,              # S
-    "history": 40,            # W + 8 entries
+    "history": 48,            # W + 16 entries
     "write_delay": 11,        # choice to candidate buffer write, pessimistic
     "track_min_age": 8,
     "track_max_age": 120,
@@ -57,7 +57,7 @@ VARIANTS = [
     {"wait_lag": 4},
     {"settle": 7},
     {"settle": 9},
-    {"history": 48},
+    {"history": 56},
     {"track_min_age": 4, "track_max_age": 124},
     {"track_min_age": 12, "track_max_age": 116},
 ]

@@ -910,6 +910,15 @@ def full_rate(periods=FULL_RATE_PERIODS):
     return hits
 
 
+def big_kaons(count):
+    """Kaons of W hits, four on every octant, one every four cycles."""
+    hits = []
+    for kaon in range(count):
+        hits += [(4 * kaon + step, octant, 4 * UNIT * kaon + 2 * octant + step)
+                 for octant in range(model.OCTANTS) for step in range(4)]
+    return hits
+
+
 def window_edge(spread):
     hits = [(0, octant, time) for octant, time in enumerate([0, 2, 4, 6, spread])]
     return hits + [(2, 5, 100)]
@@ -933,6 +942,9 @@ REVIEW_SCENARIOS = [
     ("J4 noise hit before a kaon", noise_before_kaon(), (1, None), "review"),
     ("J5 eight hits a cycle", full_rate(), None, "review"),
     ("J5 eight hits a cycle, sustained", full_rate(SUSTAINED_PERIODS), None, "full_rate"),
+    ("J7 kaons of 32 hits at eight hits a cycle", big_kaons(SUSTAINED_PERIODS), (SUSTAINED_PERIODS, 32),
+     "full_rate"),
+    ("J8 kaon whose fifth octant follows 32 hits", kaon_behind_train(29), (0, None), "judge"),
     ("J6 spread of exactly w", window_edge(REVIEW_WINDOW), (1, 5), "review"),
     ("J6 spread of w + 1", window_edge(REVIEW_WINDOW + 1), (0, None), "review"),
 ]
@@ -1029,7 +1041,11 @@ def check_requirements():
                 met = last <= first
             else:
                 candidates = scenario_outcome(name)
-                sizes = ", ".join(str(candidate.count) for candidate in candidates)
+                counts = [candidate.count for candidate in candidates]
+                if len(counts) > 3 and len(set(counts)) == 1:
+                    sizes = "%d each" % counts[0]
+                else:
+                    sizes = ", ".join(str(count) for count in counts)
                 result = "%d candidate%s%s" % (len(candidates), "" if len(candidates) == 1 else "s",
                                                " of %s hits" % sizes if sizes else "")
                 met = len(candidates) == wanted[0] and (
