@@ -39,6 +39,7 @@ TIMING = {
     "bound_lag": 3,
     "tree": 8,
     "wait_lag": 3,            # waiting state to the seeds' age test
+    "store_passes": (1, 4),   # cycles after its release that a hit waits in an upper store
     "settle": 8,              # S
     "history": 48,            # W + 16 entries
     "write_delay": 11,        # choice to candidate buffer write, pessimistic
@@ -55,6 +56,7 @@ VARIANTS = [
     {"tree": 10},
     {"wait_lag": 2},
     {"wait_lag": 4},
+    {"store_passes": ()},
     {"settle": 7},
     {"settle": 9},
     {"history": 56},
@@ -353,10 +355,15 @@ def judge(history, cycle, window, settle):
     return None
 
 
-def earliest_waiting(queues, stores):
-    """Earliest time among the queue and store heads, None when none waits."""
+def earliest_waiting(queues, stores, passing):
+    """Earliest time among the queue and store heads, None when none waits.
+
+    Every released hit also waits a cycle in each upper store of the merge
+    tree on its way, and the unit counts it there (passing).
+    """
     earliest = None
-    for head in [queue[0][0] for queue in queues if queue] + [store[0] for store in stores if store]:
+    heads = [queue[0][0] for queue in queues if queue] + [store[0] for store in stores if store]
+    for head in heads + passing:
         if earliest is None or difference(head.time, earliest) < 0:
             earliest = head.time
     return earliest
@@ -375,6 +382,7 @@ def run_hits(hits, window, timing):
     candidates = []
     free = timing["history"]
     waiting = {}
+    released = {}
     late = 0
     full = 0
     deepest = 0
@@ -408,10 +416,12 @@ def run_hits(hits, window, timing):
 
         # queues to the merge tree and on to the clusterer
         leave_queues(queues, stores, order, cycle, timing)
-        for hit in release_to_history(queues, stores, order, cycle):
+        released[cycle] = release_to_history(queues, stores, order, cycle)
+        for hit in released[cycle]:
             tree.append((cycle + timing["tree"], hit))
         order.finish(cycle, arrived, accepted)
-        waiting[cycle] = earliest_waiting(queues, stores)
+        passing = [hit for back in timing["store_passes"] for hit in released.get(cycle - back, [])]
+        waiting[cycle] = earliest_waiting(queues, stores, passing)
 
         # candidate choice, before this cycle's hits enter
         candidate = judge(history, cycle, window, timing["settle"])
