@@ -632,13 +632,17 @@ history depth of the first row is the one that the specification now gives.
        of the first seed's window, which completes at 32 hits with four
        octants, and every later seed holds fewer. No candidate is formed and
        nothing is counted, although the specification said that a kaon
-       behind a train is never lost unseen.
+       behind a train is never lost unseen. (Which seed wins here depends
+       on the release order of the equal times, so the bench case moves the
+       train to t + 1 and the fifth octant to t + 2.)
      - medium
      - None in the RTL. No window of the last ``W`` hits, as the
        requirements define the compare, holds five octants here, and a
        count of such seeds would also count every long noise train. The
        specification states the rule with this example.
-     - ``case=tests/cases/judge`` (a train of 29, no candidate)
+     - ``case=tests/cases/judge`` (behind a train of 29 no candidate, and
+       behind 28 one candidate of 32 hits); the model's variant that
+       releases equal times in the other octant order
    * - J9
      - Octants 0 to 3 at t in cycle 0 and octant 4 at t + 1 alone in cycle
        k. The contract as written allowed any k, but from k = 17 the seeds

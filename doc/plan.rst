@@ -238,7 +238,8 @@ next hit.
 At equal times a hit goes before a bound, and the input with the lower
 octants goes first. Equal times may otherwise leave in any order, also
 within one octant, which the clusterer does not see, since a candidate
-depends only on the hits in its window.
+depends only on the hits in its window, unless the window is cut at ``W``
+hits among them (`Clusterer`_).
 
 The two upper levels keep up to 2w hits of each input. An input that holds
 more than 2w - w/2 hits is not taken in that cycle, and the node below it
@@ -417,8 +418,11 @@ A seed counts at most ``W`` = 32 hits. A batch that brings its window to 32
 hits or more completes it with its first 32, and the hits after them stay in
 the history as seeds of their own. Each hit is thus compared with the last
 ``W`` hits, as the requirements put it, and a kaon whose fifth octant comes
-after 32 hits of its window is not a candidate. A kaon of four octants at t
-and a fifth at t + 1, behind a train of 29 hits at t, gives none.
+after 32 hits of its window is not a candidate. A kaon of three octants at
+t and a fifth at t + 2, behind a train of 29 hits at t + 1 on a fourth,
+gives none, and behind a train of 28 it gives one candidate of 32 hits. The
+cut also makes the candidate depend on the release order of equal times
+where they meet the 32nd hit, which the merge tree leaves free.
 
 Lane register and history depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

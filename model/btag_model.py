@@ -40,6 +40,7 @@ TIMING = {
     "tree": 8,
     "wait_lag": 3,            # waiting state to the seeds' age test
     "store_passes": (1, 4),   # cycles after its release that a hit waits in an upper store
+    "ties": "low",            # octants first among equal times at the release
     "settle": 8,              # S
     "history": 48,            # W + 16 entries
     "write_delay": 11,        # choice to candidate buffer write, pessimistic
@@ -57,6 +58,7 @@ VARIANTS = [
     {"wait_lag": 2},
     {"wait_lag": 4},
     {"store_passes": ()},
+    {"ties": "high"},
     {"settle": 7},
     {"settle": 9},
     {"history": 56},
@@ -229,9 +231,12 @@ class OrderState:
         return later_of(self.valid(octant, cycle), self.bound_by_cycle.get(cycle - 1))
 
 
-def goes_before(first, second):
-    """A (time, octant) key against another, in release order."""
+def goes_before(first, second, ties="low"):
+    """A (time, octant) key against another, in release order. Equal times
+    leave lower octants first, or higher ones when ties is "high"."""
     step = difference(first[0], second[0])
+    if step == 0 and ties == "high":
+        return first[1] > second[1]
     return step < 0 or (step == 0 and first[1] < second[1])
 
 
@@ -268,7 +273,7 @@ def leave_queues(queues, stores, order, cycle, timing):
             stores[octant].append(hit)
 
 
-def release_to_history(queues, stores, order, cycle):
+def release_to_history(queues, stores, order, cycle, ties):
     """Hits that the tree passes on, in time order: each is no later than the
     next hit or bound of every other octant."""
     released = []
@@ -278,7 +283,7 @@ def release_to_history(queues, stores, order, cycle):
             return released
         first = heads[0]
         for key in heads[1:]:
-            if goes_before(key, first):
+            if goes_before(key, first, ties):
                 first = key
         time, octant = first
         for other in range(OCTANTS):
@@ -416,7 +421,7 @@ def run_hits(hits, window, timing):
 
         # queues to the merge tree and on to the clusterer
         leave_queues(queues, stores, order, cycle, timing)
-        released[cycle] = release_to_history(queues, stores, order, cycle)
+        released[cycle] = release_to_history(queues, stores, order, cycle, timing["ties"])
         for hit in released[cycle]:
             tree.append((cycle + timing["tree"], hit))
         order.finish(cycle, arrived, accepted)

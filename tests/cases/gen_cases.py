@@ -863,6 +863,11 @@ def kaon_behind_rising_train():
     return hits + [(cycle, 7, cycle) for cycle in range(12)]
 
 
+def kaon_behind_later_train(train):
+    hits = [(0, octant, 0) for octant in (0, 1, 2)] + [(0, 3, 2)]
+    return hits + [(cycle, 7, 1) for cycle in range(train)]
+
+
 def kaon_split_by_train():
     hits = [(0, octant, 0) for octant in (0, 1, 2, 3, 7)]
     hits += [(cycle, 7, 0) for cycle in range(1, 12)]
@@ -944,7 +949,8 @@ REVIEW_SCENARIOS = [
     ("J5 eight hits a cycle, sustained", full_rate(SUSTAINED_PERIODS), None, "full_rate"),
     ("J7 kaons of 32 hits at eight hits a cycle", big_kaons(SUSTAINED_PERIODS), (SUSTAINED_PERIODS, 32),
      "full_rate"),
-    ("J8 kaon whose fifth octant follows 32 hits", kaon_behind_train(29), (0, None), "judge"),
+    ("J8 kaon whose fifth octant follows 32 hits", kaon_behind_later_train(29), (0, None), "judge"),
+    ("J8 kaon whose fifth octant is the 32nd hit", kaon_behind_later_train(28), (1, 32), "judge"),
     ("J6 spread of exactly w", window_edge(REVIEW_WINDOW), (1, 5), "review"),
     ("J6 spread of w + 1", window_edge(REVIEW_WINDOW + 1), (0, None), "review"),
 ]
