@@ -51,7 +51,19 @@ module btag_trk_in (
     assign earlier = last_valid & (step < 0);
     assign accept  = active & ~earlier;
     assign valid   = accept;
-    assign drop_o  = active & earlier;
+
+    // The drop pulse is registered before it leaves, because the drop count
+    // lies across the die from the fenced input registers. The count takes a
+    // drop one cycle later.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_o <= 1'b0;
+        end else if (!run) begin
+            drop_o <= 1'b0;
+        end else begin
+            drop_o <= active & earlier;
+        end
+    end
 
     // ORDER REFERENCE
     // The reference lapses after 256 cycles without an accepted track,
