@@ -253,10 +253,13 @@ module btag #(
 
     // ORDER AND CLUSTER
     logic         order_hold;
+    logic         order_ready;
     logic [7:0]   order_valid;
     logic [127:0] order_time;
     logic [23:0]  order_octant;
     logic [63:0]  order_stamp;
+    logic         order_wait_known;
+    logic [15:0]  order_wait_time;
     logic         cluster_valid;
     logic [52:0]  cluster_word;
     logic [7:0]   cluster_stamp;
@@ -270,13 +273,15 @@ module btag #(
         .valid_i      (cal_valid),
         .time_i       (cal_time),
         .stamp_i      (cal_stamp),
-        .hold_i       (order_hold),
+        .ready_i      (order_ready),
         .valid_o      (order_valid),
         .time_o       (order_time),
         .octant_o     (order_octant),
         .stamp_o      (order_stamp),
         .late_count_o (late_count),
-        .full_count_o (full_count)
+        .full_count_o (full_count),
+        .wait_known_o (order_wait_known),
+        .wait_time_o  (order_wait_time)
     );
 
     btag_cluster #(

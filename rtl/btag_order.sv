@@ -8,13 +8,15 @@ module btag_order (
     input  logic [7:0]   valid_i,
     input  logic [127:0] time_i,
     input  logic [63:0]  stamp_i,
-    input  logic         hold_i,
+    input  logic         ready_i,         // the last node's output is taken this cycle
     output logic [7:0]   valid_o,
     output logic [127:0] time_o,
     output logic [23:0]  octant_o,
     output logic [63:0]  stamp_o,
     output logic [3:0]   late_count_o,
-    output logic [3:0]   full_count_o
+    output logic [3:0]   full_count_o,
+    output logic         wait_known_o,
+    output logic [15:0]  wait_time_o      // earliest hit at a queue or store head
 );
 
     // HELPERS
@@ -23,6 +25,16 @@ module btag_order (
         logic signed [15:0] difference;
         difference = a - b;
         return difference < 0;
+    endfunction
+
+    typedef struct packed {
+        logic        known;
+        logic [15:0] wait_time;
+    } wait_t;
+
+    // Earlier of two waiting hits, either of which may be absent
+    function automatic wait_t sooner(input wait_t a, input wait_t b);
+        return (!b.known || (a.known && !earlier(b.wait_time, a.wait_time))) ? a : b;
     endfunction
 
     function automatic logic [3:0] count_ones(input logic [7:0] bits);
@@ -403,6 +415,8 @@ module btag_order (
     logic [3:0][15:0] pair_bound;
     logic [3:0]       pair_bound_known;
     logic [1:0][1:0]  pair_ready;
+    logic [3:0]       pair_wait_known;
+    logic [3:0][15:0] pair_wait_time;
 
     for (genvar m = 0; m < 4; m++) begin : g_pair
         btag_order_pair u_pair (
@@ -426,7 +440,9 @@ module btag_order (
             .stamp_o       (pair_stamp[m]),
             .side_o        (pair_side[m]),
             .bound_time_o  (pair_bound[m]),
-            .bound_known_o (pair_bound_known[m])
+            .bound_known_o (pair_bound_known[m]),
+            .wait_known_o  (pair_wait_known[m]),
+            .wait_time_o   (pair_wait_time[m])
         );
     end
 
@@ -439,6 +455,8 @@ module btag_order (
     logic [1:0][15:0] quad_bound;
     logic [1:0]       quad_bound_known;
     logic [1:0]       quad_ready;
+    logic [1:0]       quad_wait_known;
+    logic [1:0][15:0] quad_wait_time;
 
     for (genvar h = 0; h < 2; h++) begin : g_quad
         btag_order_node #(
@@ -463,7 +481,9 @@ module btag_order (
             .stamp_o        (quad_stamp[h]),
             .id_o           (quad_id[h]),
             .bound_time_o   (quad_bound[h]),
-            .bound_known_o  (quad_bound_known[h])
+            .bound_known_o  (quad_bound_known[h]),
+            .wait_known_o   (quad_wait_known[h]),
+            .wait_time_o    (quad_wait_time[h])
         );
     end
 
@@ -471,6 +491,8 @@ module btag_order (
 
     logic [15:0] final_bound;
     logic        final_bound_known;
+    logic        final_wait_known;
+    logic [15:0] final_wait_time;
 
     btag_order_node #(
         .LANES      (8),
@@ -482,7 +504,7 @@ module btag_order (
         .rst_n          (rst_n),
         .run            (run),
         .scan_en        (scan_en),
-        .ready_i        (~hold_i),
+        .ready_i        (ready_i),
         .in_valid       (quad_valid),
         .in_time        (quad_time),
         .in_stamp       (quad_stamp),
@@ -495,8 +517,84 @@ module btag_order (
         .stamp_o        (stamp_o),
         .id_o           (octant_o),
         .bound_time_o   (final_bound),
-        .bound_known_o  (final_bound_known)
+        .bound_known_o  (final_bound_known),
+        .wait_known_o   (final_wait_known),
+        .wait_time_o    (final_wait_time)
     );
+
+    // EARLIEST WAITING HIT
+
+    // The pair nodes and the upper nodes register the earlier of their own
+    // heads, and the earliest of those seven is registered here, so that the
+    // clusterer sees the heads of cycle c in cycle c + 2.
+    wait_t pair_wait [4];
+    wait_t quad_wait [2];
+    wait_t final_wait;
+    wait_t wait_low [3];
+    wait_t wait_half [2];
+    wait_t wait_next;
+
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            pair_wait[m] = '{pair_wait_known[m], pair_wait_time[m]};
+        end
+        for (int h = 0; h < 2; h++) begin
+            quad_wait[h] = '{quad_wait_known[h], quad_wait_time[h]};
+        end
+        final_wait = '{final_wait_known, final_wait_time};
+
+        wait_low[0] = sooner(pair_wait[0], pair_wait[1]);
+        wait_low[1] = sooner(pair_wait[2], pair_wait[3]);
+        wait_low[2] = sooner(quad_wait[0], quad_wait[1]);
+        wait_half[0] = sooner(wait_low[0], wait_low[1]);
+        wait_half[1] = sooner(wait_low[2], final_wait);
+        wait_next = sooner(wait_half[0], wait_half[1]);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wait_known_o <= 1'b0;
+        end else if (!run) begin
+            wait_known_o <= 1'b0;
+        end else begin
+            wait_known_o <= wait_next.known;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        wait_time_o <= wait_next.wait_time;
+    end
+
+    // CHECKS
+
+    // E must be the earliest of the queue heads two cycles before and of the
+    // store heads that the upper nodes registered a cycle before. Each node
+    // checks its own against every hit that it stores.
+    wait_t queue_head;
+    wait_t store_head;
+
+    always_comb begin
+        queue_head = '{1'b0, 16'd0};
+        for (int k = 0; k < 8; k++) begin
+            if (queue_count[k] != 5'd0 && (!queue_head.known || earlier(first_time[k], queue_head.wait_time))) begin
+                queue_head = '{1'b1, first_time[k]};
+            end
+        end
+        store_head = sooner(sooner(quad_wait[0], quad_wait[1]), final_wait);
+    end
+
+    function automatic logic agrees(input wait_t found, input wait_t expected);
+        return found.known == expected.known && (!found.known || found.wait_time == expected.wait_time);
+    endfunction
+
+    // A reset clears run at once, and run rises again only from the bus, so
+    // run alone keeps the check off cycles that a reset has touched.
+    assert property (@(posedge clk)
+                     run && $past(run) && $past(run, 2)
+                     |-> agrees('{wait_known_o, wait_time_o}, sooner($past(queue_head, 2), $past(store_head))))
+        else $error("E %0d (known %0d), queue heads %0d (known %0d), store heads %0d (known %0d)",
+                    wait_time_o, wait_known_o, $past(queue_head.wait_time, 2), $past(queue_head.known, 2),
+                    $past(store_head.wait_time), $past(store_head.known));
 
     // DROP COUNTS
 

@@ -22,7 +22,9 @@ module btag_order_node #(
     output logic [8*LANES-1:0]      stamp_o,
     output logic [LANES*(ID+1)-1:0] id_o,
     output logic [15:0]             bound_time_o,
-    output logic                    bound_known_o
+    output logic                    bound_known_o,
+    output logic                    wait_known_o,     // a hit waits at either store head
+    output logic [15:0]             wait_time_o
 );
 
     localparam int IN = LANES / 2;
@@ -474,5 +476,61 @@ module btag_order_node #(
         assign bound_known_o = 1'b0;
         assign bound_time_o  = '0;
     end
+
+    // WAITING HEADS
+
+    // Earlier store head. Hits in the sort registers are not counted.
+    logic [1:0]  head_occupied;
+    logic [15:0] head_time [2];
+
+    always_comb begin
+        for (int s = 0; s < 2; s++) begin
+            head_occupied[s] = occupied[s][head[s]];
+            head_time[s] = bank_time[s][head[s]];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wait_known_o <= 1'b0;
+        end else if (!run) begin
+            wait_known_o <= 1'b0;
+        end else begin
+            wait_known_o <= |head_occupied;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!head_occupied[1] || (head_occupied[0] && !earlier(head_time[1], head_time[0]))) begin
+            wait_time_o <= head_time[0];
+        end else begin
+            wait_time_o <= head_time[1];
+        end
+    end
+
+    // CHECKS
+
+    // Earlier head against every stored hit
+    logic        stored_known;
+    logic [15:0] stored_time;
+
+    always_comb begin
+        stored_known = 1'b0;
+        stored_time = '0;
+        for (int s = 0; s < 2; s++) begin
+            for (int b = 0; b < SLOTS; b++) begin
+                if (occupied[s][b] && (!stored_known || earlier(bank_time[s][b], stored_time))) begin
+                    stored_known = 1'b1;
+                    stored_time = bank_time[s][b];
+                end
+            end
+        end
+    end
+
+    assert property (@(posedge clk)
+                     run && $past(run) |-> wait_known_o == $past(stored_known)
+                                    && (!wait_known_o || wait_time_o == $past(stored_time)))
+        else $error("store head %0d (known %0d), earliest stored hit %0d (known %0d)",
+                    wait_time_o, wait_known_o, $past(stored_time), $past(stored_known));
 
 endmodule

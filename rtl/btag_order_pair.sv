@@ -20,7 +20,9 @@ module btag_order_pair (
     output logic [15:0] stamp_o,
     output logic [1:0]  side_o,
     output logic [15:0] bound_time_o,
-    output logic        bound_known_o
+    output logic        bound_known_o,
+    output logic        wait_known_o,       // a hit waits at either queue head
+    output logic [15:0] wait_time_o
 );
 
     typedef struct packed {
@@ -213,6 +215,27 @@ module btag_order_pair (
                 side_o[i] <= sorted[i].side;
             end
             bound_time_o <= bound_next;
+        end
+    end
+
+    // WAITING HEADS
+
+    // Earlier queue head, ripe or not
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wait_known_o <= 1'b0;
+        end else if (!run) begin
+            wait_known_o <= 1'b0;
+        end else begin
+            wait_known_o <= waiting[0][0] | waiting[1][0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!waiting[1][0] || (waiting[0][0] && !earlier(first_time[1], first_time[0]))) begin
+            wait_time_o <= first_time[0];
+        end else begin
+            wait_time_o <= first_time[1];
         end
     end
 
