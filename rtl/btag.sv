@@ -252,14 +252,13 @@ module btag #(
     assign tbl_rdata = cal_port0_rdata[32*tbl_macro_d2 +: 32];
 
     // ORDER AND CLUSTER
-    logic         order_hold;
-    logic         order_ready;
+    logic         cluster_advance;
+    logic         wait_known;
+    logic [15:0]  wait_time;
     logic [7:0]   order_valid;
     logic [127:0] order_time;
     logic [23:0]  order_octant;
     logic [63:0]  order_stamp;
-    logic         order_wait_known;
-    logic [15:0]  order_wait_time;
     logic         cluster_valid;
     logic [52:0]  cluster_word;
     logic [7:0]   cluster_stamp;
@@ -273,15 +272,15 @@ module btag #(
         .valid_i      (cal_valid),
         .time_i       (cal_time),
         .stamp_i      (cal_stamp),
-        .ready_i      (order_ready),
+        .ready_i      (cluster_advance),
         .valid_o      (order_valid),
         .time_o       (order_time),
         .octant_o     (order_octant),
         .stamp_o      (order_stamp),
         .late_count_o (late_count),
         .full_count_o (full_count),
-        .wait_known_o (order_wait_known),
-        .wait_time_o  (order_wait_time)
+        .wait_known_o (wait_known),
+        .wait_time_o  (wait_time)
     );
 
     btag_cluster #(
@@ -296,7 +295,9 @@ module btag #(
         .time_i       (order_time),
         .octant_i     (order_octant),
         .stamp_i      (order_stamp),
-        .hold_o       (order_hold),
+        .wait_known_i (wait_known),
+        .wait_time_i  (wait_time),
+        .advance_o    (cluster_advance),
         .cand_valid_o (cluster_valid),
         .cand_word_o  (cluster_word),
         .cand_stamp_o (cluster_stamp)

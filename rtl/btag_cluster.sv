@@ -11,18 +11,21 @@ module btag_cluster #(
     input  logic [127:0] time_i,
     input  logic [23:0]  octant_i,
     input  logic [63:0]  stamp_i,
-    output logic         hold_o,
+    input  logic         wait_known_i,
+    input  logic [15:0]  wait_time_i,
+    output logic         advance_o,
     output logic         cand_valid_o,
     output logic [52:0]  cand_word_o,
     output logic [7:0]   cand_stamp_o
 );
 
-    localparam int IW = $clog2(W);
+    localparam int H = W + 8;           // history entries
+    localparam int IW = $clog2(H);
     localparam int CW = $clog2(W + 1);
-    localparam int GROUPS = W / 8;
+    localparam int GROUPS = H / 8;
     localparam logic [3:0] SETTLE = 4'd8;
 
-    typedef logic [W-1:0] slots_t;
+    typedef logic [H-1:0] slots_t;
 
     // HELPERS
 
@@ -30,7 +33,7 @@ module btag_cluster #(
     function automatic slots_t prefix_or(input slots_t x);
         slots_t y;
         y = x;
-        for (int step = 1; step < W; step = step * 2) begin
+        for (int step = 1; step < H; step = step * 2) begin
             y = y | (y << step);
         end
         return y;
@@ -43,7 +46,7 @@ module btag_cluster #(
     function automatic logic [IW-1:0] encode(input slots_t x);
         logic [IW-1:0] index;
         index = '0;
-        for (int s = 0; s < W; s++) begin
+        for (int s = 0; s < H; s++) begin
             if (x[s]) begin
                 index = index | IW'(s);
             end
@@ -51,40 +54,31 @@ module btag_cluster #(
         return index;
     endfunction
 
-    function automatic logic [IW-1:0] wrap_add(input logic [IW-1:0] base, input logic [4:0] step);
+    function automatic logic [IW-1:0] wrap_add(input logic [IW-1:0] base, input logic [3:0] step);
         logic [IW+1:0] sum;
         sum = (IW+2)'(base) + (IW+2)'(step);
-        if (sum >= (IW+2)'(W)) begin
-            sum = sum - (IW+2)'(W);
+        if (sum >= (IW+2)'(H)) begin
+            sum = sum - (IW+2)'(H);
         end
         return sum[IW-1:0];
     endfunction
 
-    // Slot of the last hit of a window that starts at slot
-    function automatic logic [IW-1:0] window_last(input logic [IW-1:0] slot, input logic [IW+1:0] count);
-        logic [IW+1:0] sum;
-        sum = (IW+2)'(slot) + count - (IW+2)'(1);
-        if (sum >= (IW+2)'(W)) begin
-            sum = sum - (IW+2)'(W);
+    // Slot of the last hit of a window that starts at slot. The slot is a
+    // constant, so the wrap is a comparison of the count alone.
+    function automatic logic [IW-1:0] window_last(input int slot, input logic [CW-1:0] count);
+        logic [IW+1:0] last;
+        last = (IW+2)'(slot) + (IW+2)'(count) - (IW+2)'(1);
+        if ((IW+2)'(count) > (IW+2)'(H - slot)) begin
+            last = last - (IW+2)'(H);
         end
-        return sum[IW-1:0];
-    endfunction
-
-    // Place of a slot in the ring, counted from base
-    function automatic logic [IW-1:0] ring_rank(input logic [IW-1:0] slot, input logic [IW-1:0] base);
-        logic [IW:0] rank;
-        rank = {1'b0, slot} - {1'b0, base};
-        if (rank[IW]) begin
-            rank = rank + (IW+1)'(W);
-        end
-        return rank[IW-1:0];
+        return last[IW-1:0];
     endfunction
 
     // Slots from first up to but not including stop, around the ring
     function automatic slots_t ring_span(input logic [IW-1:0] first, input logic [IW-1:0] stop,
                                          input logic wraps);
         slots_t span;
-        for (int s = 0; s < W; s++) begin
+        for (int s = 0; s < H; s++) begin
             if (wraps) begin
                 span[s] = (IW'(s) >= first) | (IW'(s) < stop);
             end else begin
@@ -164,68 +158,146 @@ module btag_cluster #(
         end
     end
 
-    // INPUT LANES
-
-    logic        lane_valid  [8];
-    logic [15:0] lane_time   [8];
-    logic [10:0] lane_upper  [8];   // upper time bits less one
-    logic [7:0]  lane_stamp  [8];
-    logic [7:0]  lane_onehot [8];
-
-    for (genvar j = 0; j < 8; j++) begin : g_lane
-        assign lane_valid[j]  = valid_i[j];
-        assign lane_time[j]   = time_i[16*j +: 16];
-        assign lane_upper[j]  = time_i[16*j+5 +: 11] - 11'd1;
-        assign lane_stamp[j]  = stamp_i[8*j +: 8];
-        assign lane_onehot[j] = 8'd1 << octant_i[3*j +: 3];
-    end
-
     // HISTORY STATE
 
     slots_t        live;
     slots_t        complete;      // with the last batch counted
     slots_t        voted;
-    logic [15:0]   entry_time  [W];
-    logic [7:0]    entry_stamp [W];
-    logic [7:0]    entry_mask  [W];
-    logic [CW-1:0] entry_count [W];
-    logic [IW-1:0] entry_end   [W];
+    logic [15:0]   entry_time  [H];
+    logic [7:0]    entry_stamp [H];
+    logic [7:0]    entry_mask  [H];
+    logic [CW-1:0] entry_count [H];
+    logic [IW-1:0] entry_end   [H];
     logic [IW-1:0] head;
     logic [IW-1:0] tail;
-    logic          hold;
     slots_t        released;
+
+    // LANE REGISTER
+
+    // The presented lanes are first .. first + rest - 1. The data load only
+    // once every presented lane was taken, when the last merge node advances.
+    logic        lane_clock;
+    logic [15:0] lane_time   [8];
+    logic [2:0]  lane_octant [8];
+    logic [7:0]  lane_stamp  [8];
+    logic [3:0]  rest;
+    logic [2:0]  first;
+    logic        held;
+    logic [3:0]  free;
+
+    btag_clock_gate u_lane_gate (
+        .clk     (clk),
+        .enable  (~held),
+        .scan_en (scan_en),
+        .gclk    (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+        for (int j = 0; j < 8; j++) begin
+            lane_time[j] <= time_i[16*j +: 16];
+            lane_octant[j] <= octant_i[3*j +: 3];
+            lane_stamp[j] <= stamp_i[8*j +: 8];
+        end
+    end
+
+    // Merged lanes are valid from lane 0 up, so the count is a run length
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rest <= '0;
+            first <= '0;
+        end else if (!run) begin
+            rest <= '0;
+            first <= '0;
+        end else if (!held) begin
+            rest <= run_length(valid_i);
+            first <= '0;
+        end else begin
+            rest <= rest - free;
+            first <= first + free[2:0];
+        end
+    end
+
+    assign advance_o = ~held;
+
+    // LANES BY RANK
+
+    // Rank k is lane first + k. The taken lanes are ranks 0 .. taking - 1,
+    // so the lanes in a seed's window are a run from rank 0.
+    logic [18:0] rotate_step [4][8];
+    logic [15:0] rank_time   [8];
+    logic [10:0] rank_upper  [8];   // upper time bits less one
+    logic [7:0]  rank_onehot [8];
+
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            rotate_step[0][k] = {lane_octant[k], lane_time[k]};
+        end
+        for (int level = 0; level < 3; level++) begin
+            for (int k = 0; k < 8; k++) begin
+                if (first[level]) begin
+                    rotate_step[level+1][k] = rotate_step[level][(k + (1 << level)) % 8];
+                end else begin
+                    rotate_step[level+1][k] = rotate_step[level][k];
+                end
+            end
+        end
+        for (int k = 0; k < 8; k++) begin
+            rank_time[k] = rotate_step[3][k][15:0];
+            rank_upper[k] = rotate_step[3][k][15:5] - 11'd1;
+            rank_onehot[k] = 8'd1 << rotate_step[3][k][18:16];
+        end
+    end
+
+    // FREE ENTRIES
+
+    // The live entries are one run from the head up to the tail, so the free
+    // count comes from the pointers alone and no judge result reaches it.
+    logic [IW:0]  gap;
+    logic [3:0]   taking;
+    logic [7:0]   taken;
+
+    always_comb begin
+        gap = {1'b0, head} - {1'b0, tail};
+        if (gap[IW]) begin
+            gap = gap + (IW+1)'(H);
+        end
+        if (gap == '0) begin
+            free = (|live) ? 4'd0 : 4'd8;
+        end else if (gap >= (IW+1)'(8)) begin
+            free = 4'd8;
+        end else begin
+            free = gap[3:0];
+        end
+        held = rest > free;
+        taking = held ? free : rest;
+        for (int k = 0; k < 8; k++) begin
+            taken[k] = 4'(k) < taking;
+        end
+    end
 
     // INSERTION
 
-    logic          take;
-    logic [3:0]    batch_size;
     logic [IW+1:0] stop_sum;
     logic [IW-1:0] stop;
     slots_t        insert;
-    logic [IW-1:0] probe;
 
-    // Merged lanes are valid from lane 0 up, so the count is a run length
-    assign take       = ~hold;
-    assign batch_size = take ? run_length(valid_i) : 4'd0;
-    assign stop_sum   = (IW+2)'(tail) + (IW+2)'(batch_size);
-    assign stop       = wrap_add(tail, 5'(batch_size));
-    assign insert     = ring_span(tail, stop, stop_sum >= (IW+2)'(W));
+    assign stop_sum = (IW+2)'(tail) + (IW+2)'(taking);
+    assign stop     = wrap_add(tail, taking);
+    assign insert   = ring_span(tail, stop, stop_sum >= (IW+2)'(H));
 
-    // Lane j goes to slot tail + j, so bank b takes lane b - tail
-    logic [2:0]  rotate;
+    // Rank k goes to slot tail + k, so bank b takes rank b - tail
+    logic [2:0]  lane_rotate;
+    logic [2:0]  rank_rotate;
     logic [15:0] bank_time  [8];
     logic [7:0]  bank_stamp [8];
 
-    assign rotate = tail[2:0];
+    assign rank_rotate = tail[2:0];
+    assign lane_rotate = tail[2:0] - first;
 
     for (genvar b = 0; b < 8; b++) begin : g_bank
-        assign bank_time[b]  = lane_time[3'(b) - rotate];
-        assign bank_stamp[b] = lane_stamp[3'(b) - rotate];
+        assign bank_time[b]  = lane_time[3'(b) - lane_rotate];
+        assign bank_stamp[b] = lane_stamp[3'(b) - lane_rotate];
     end
-
-    // Hold when the slot eight past this batch stays taken, because the
-    // free slots form one run that starts at the tail
-    assign probe = wrap_add(stop, 5'd7);
 
     // NEW SEEDS
 
@@ -237,14 +309,14 @@ module btag_cluster #(
         for (int j = 0; j < 8; j++) begin
             logic [7:0] reach;
             reach = '0;
-            init_mask[j] = lane_onehot[j];
+            init_mask[j] = rank_onehot[j];
             init_complete[j] = 1'b0;
             for (int k = j + 1; k < 8; k++) begin
-                reach[k-j-1] = lane_valid[k] & in_reach(lane_time[k], lane_upper[k], lane_time[j], window);
+                reach[k-j-1] = taken[k] & in_reach(rank_time[k], rank_upper[k], rank_time[j], window);
                 if (reach[k-j-1]) begin
-                    init_mask[j] = init_mask[j] | lane_onehot[k];
+                    init_mask[j] = init_mask[j] | rank_onehot[k];
                 end
-                if (lane_valid[k] && !reach[k-j-1]) begin
+                if (taken[k] && !reach[k-j-1]) begin
                     init_complete[j] = 1'b1;
                 end
             end
@@ -259,9 +331,9 @@ module btag_cluster #(
 
     always_ff @(posedge clk) begin
         for (int b = 0; b < 8; b++) begin
-            bank_init_mask[b] <= init_mask[3'(b) - rotate];
-            bank_init_count[b] <= init_count[3'(b) - rotate];
-            bank_init_complete[b] <= init_complete[3'(b) - rotate];
+            bank_init_mask[b] <= init_mask[3'(b) - rank_rotate];
+            bank_init_count[b] <= init_count[3'(b) - rank_rotate];
+            bank_init_complete[b] <= init_complete[3'(b) - rank_rotate];
         end
     end
 
@@ -277,27 +349,30 @@ module btag_cluster #(
 
     // WINDOW COMPARES
 
-    // Every live seed against every new lane. The lanes in a seed's window
-    // are a prefix of the sorted batch, so only a run length is kept.
+    // Every live seed against every taken lane. A seed takes no more lanes
+    // than keep it at W hits, so its mask and count never hold a hit past
+    // the first W of its window.
     slots_t     update_valid;
     slots_t     update_later;
-    logic [7:0] update_mask  [W];
-    logic [3:0] update_count [W];
+    logic [7:0] update_mask  [H];
+    logic [3:0] update_count [H];
 
-    for (genvar s = 0; s < W; s++) begin : g_compare
+    for (genvar s = 0; s < H; s++) begin : g_compare
         logic [7:0] reach;
+        logic [7:0] member;
         logic [7:0] added;
         logic       later;
 
         always_comb begin
             added = '0;
             later = 1'b0;
-            for (int j = 0; j < 8; j++) begin
-                reach[j] = lane_valid[j] & in_reach(lane_time[j], lane_upper[j], entry_time[s], window);
-                if (reach[j]) begin
-                    added = added | lane_onehot[j];
+            for (int k = 0; k < 8; k++) begin
+                reach[k] = taken[k] & in_reach(rank_time[k], rank_upper[k], entry_time[s], window);
+                member[k] = reach[k] & ((CW+1)'(entry_count[s]) + (CW+1)'(k) < (CW+1)'(W));
+                if (member[k]) begin
+                    added = added | rank_onehot[k];
                 end
-                if (lane_valid[j] && !reach[j]) begin
+                if (taken[k] && !reach[k]) begin
                     later = 1'b1;
                 end
             end
@@ -305,7 +380,7 @@ module btag_cluster #(
 
         always_ff @(posedge clk) begin
             update_mask[s] <= added;
-            update_count[s] <= run_length(reach);
+            update_count[s] <= run_length(member);
             update_later[s] <= later;
         end
     end
@@ -316,13 +391,26 @@ module btag_cluster #(
         end else if (!run) begin
             update_valid <= '0;
         end else begin
-            update_valid <= live & {W{take & valid_i[0]}};
+            update_valid <= live & {H{taking != 4'd0}};
         end
     end
 
+    // SEED AGE
+
+    // A seed ages unless a hit that can still join it waits in the order
+    // unit. The subtraction of w + 1 is shared, so each entry needs one
+    // comparison. It differs from the signed difference only where the
+    // waiting hit lies about half the time range before the seed, which
+    // time order rules out.
+    logic [15:0] wait_limit;
+    logic        age_all;
+
+    assign wait_limit = wait_time_i - 16'(window) - 16'd1;
+    assign age_all    = held | ~wait_known_i;
+
     // ENTRIES
 
-    for (genvar s = 0; s < W; s++) begin : g_entry
+    for (genvar s = 0; s < H; s++) begin : g_entry
         localparam int BANK = s % 8;
 
         logic          static_clock;
@@ -335,7 +423,10 @@ module btag_cluster #(
         logic [7:0]    mask_q;
         logic [CW-1:0] count_q;
         logic [IW-1:0] end_q;
+        logic signed [15:0] wait_distance;
+        logic          aging;
         logic [3:0]    age_next;
+        logic [CW-1:0] count_sum;
         logic          closed;
         logic          complete_next;
         logic          voted_next;
@@ -365,7 +456,10 @@ module btag_cluster #(
         // Sums with the last batch added. The seed is judged on these in the
         // same cycle, so that the history holds no batch longer than needed.
         always_comb begin
-            age_next = (age_q == SETTLE) ? SETTLE : age_q + 4'd1;
+            wait_distance = wait_limit - time_q;
+            aging = age_all | (wait_distance >= 0);
+            age_next = (aging && age_q != SETTLE) ? age_q + 4'd1 : age_q;
+            count_sum = count_q + CW'(update_count[s]);
             mask_next = mask_q;
             count_next = count_q;
             closed = complete_q;
@@ -376,13 +470,13 @@ module btag_cluster #(
                 count_next = CW'(bank_init_count[BANK]);
                 closed = bank_init_complete[BANK];
                 voted_next = five_or_more(bank_init_mask[BANK]);
-                end_next = window_last(IW'(s), (IW+2)'(bank_init_count[BANK]));
+                end_next = window_last(s, CW'(bank_init_count[BANK]));
             end else if (update_valid[s] && !complete_q) begin
                 mask_next = mask_q | update_mask[s];
-                count_next = count_q + CW'(update_count[s]);
-                closed = update_later[s];
+                count_next = count_sum;
+                closed = update_later[s] | (count_sum >= CW'(W));
                 voted_next = five_or_more(mask_q | update_mask[s]);
-                end_next = window_last(IW'(s), (IW+2)'(count_q) + (IW+2)'(update_count[s]));
+                end_next = window_last(s, count_sum);
             end
             if (age_q == SETTLE) begin
                 closed = 1'b1;
@@ -438,7 +532,7 @@ module btag_cluster #(
     logic [IW-1:0] head_next;
 
     always_comb begin
-        for (int s = 0; s < W; s++) begin
+        for (int s = 0; s < H; s++) begin
             after_head[s] = IW'(s) >= head;
         end
         qualify = live & complete & voted;
@@ -453,7 +547,7 @@ module btag_cluster #(
         pick_time = '0;
         pick_mask = '0;
         pick_count = '0;
-        for (int s = 0; s < W; s++) begin
+        for (int s = 0; s < H; s++) begin
             if (pick[s]) begin
                 pick_end = pick_end | entry_end[s];
                 pick_time = pick_time | entry_time[s];
@@ -463,7 +557,7 @@ module btag_cluster #(
         end
 
         // The candidate and every seed before it leave, the rest wait
-        for (int s = 0; s < W; s++) begin
+        for (int s = 0; s < H; s++) begin
             through_end[s] = IW'(s) <= pick_end;
         end
         if (!chosen) begin
@@ -481,7 +575,7 @@ module btag_cluster #(
             next_pending = first_set(pending);
         end
         if (chosen) begin
-            head_next = wrap_add(pick_end, 5'd1);
+            head_next = wrap_add(pick_end, 4'd1);
         end else if (|pending) begin
             head_next = encode(next_pending);
         end else begin
@@ -501,40 +595,6 @@ module btag_cluster #(
             tail <= stop;
         end
     end
-
-    // HOLD
-
-    // Window ends never fall from one qualifying seed to the next, so past a
-    // candidate the probe slot stays taken exactly when it lies beyond the
-    // window of some qualifying seed. This keeps the choice and its window
-    // end off the path to the hold register.
-    slots_t        beyond;
-    logic [IW-1:0] probe_rank;
-    logic          probe_stays;
-
-    always_comb begin
-        probe_rank = ring_rank(probe, head);
-        for (int s = 0; s < W; s++) begin
-            beyond[s] = probe_rank > ring_rank(entry_end[s], head);
-        end
-        if (chosen) begin
-            probe_stays = |(qualify & beyond);
-        end else begin
-            probe_stays = ~complete[probe];
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            hold <= 1'b0;
-        end else if (!run) begin
-            hold <= 1'b0;
-        end else begin
-            hold <= live[probe] & probe_stays;
-        end
-    end
-
-    assign hold_o = hold;
 
     // CANDIDATE SELECT
 
@@ -570,11 +630,11 @@ module btag_cluster #(
     slots_t     from_seed;
     slots_t     up_to_end;
     slots_t     member;
-    logic [4:0] offset [W];
+    logic [4:0] offset [H];
 
     always_comb begin
         from_seed = prefix_or(select_pick);
-        for (int s = 0; s < W; s++) begin
+        for (int s = 0; s < H; s++) begin
             up_to_end[s] = IW'(s) <= select_end;
             offset[s] = entry_time[s][4:0] - select_time[4:0];
         end
@@ -583,7 +643,7 @@ module btag_cluster #(
         end else begin
             member = from_seed & up_to_end;
         end
-        member = member & {W{select_valid}};
+        member = member & {H{select_valid}};
     end
 
     logic          member_valid;
@@ -591,9 +651,9 @@ module btag_cluster #(
     logic [7:0]    member_mask;
     logic [CW-1:0] member_count;
     slots_t        member_q;
-    logic [4:0]    member_offset [W];
-    logic [2:0]    member_bins   [W];
-    logic [7:0]    member_stamp  [W];
+    logic [4:0]    member_offset [H];
+    logic [2:0]    member_bins   [H];
+    logic [7:0]    member_stamp  [H];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -610,7 +670,7 @@ module btag_cluster #(
         member_mask <= select_mask;
         member_count <= select_count;
         member_q <= member;
-        for (int s = 0; s < W; s++) begin
+        for (int s = 0; s < H; s++) begin
             member_offset[s] <= member[s] ? offset[s] : 5'd0;
             member_stamp[s] <= entry_stamp[s];
             for (int i = 0; i < 3; i++) begin
