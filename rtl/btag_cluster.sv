@@ -19,7 +19,7 @@ module btag_cluster #(
     output logic [7:0]   cand_stamp_o
 );
 
-    localparam int H = W + 8;           // history entries
+    localparam int H = W + 16;          // history entries
     localparam int IW = $clog2(H);
     localparam int CW = $clog2(W + 1);
     localparam int GROUPS = H / 8;
@@ -443,7 +443,7 @@ module btag_cluster #(
 
         btag_clock_gate u_dynamic_gate (
             .clk     (clk),
-            .enable  (live[s] | insert[s] | init_enable[s]),
+            .enable  (live[s] | insert[s] | init_enable[s] | ~run),
             .scan_en (scan_en),
             .gclk    (dynamic_clock)
         );
@@ -487,8 +487,17 @@ module btag_cluster #(
             end
         end
 
+        always_ff @(posedge dynamic_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                age_q <= '0;
+            end else if (!run) begin
+                age_q <= '0;
+            end else begin
+                age_q <= age_next;
+            end
+        end
+
         always_ff @(posedge dynamic_clock) begin
-            age_q <= age_next;
             complete_q <= complete_next;
             mask_q <= mask_next;
             count_q <= count_next;
