@@ -83,7 +83,7 @@ proc swap_banned {block banned} {
         set best ""
         set best_x ""
         set best_miss -1e9
-        lassign [$inst getOrigin] x y
+        lassign [$inst getLocation] x y
         foreach cell [equivalent_cells $old $banned] {
             set new_x [fit_in_row $inst [[[ord::get_db] findMaster $cell] getWidth]]
             if {$new_x eq ""} {
@@ -268,7 +268,7 @@ proc size_in_place {block banned target passes} {
                 set best_slack [cell_slack $inst]
                 set before $best_slack
                 set best_x ""
-                lassign [$inst getOrigin] x y
+                lassign [$inst getLocation] x y
                 foreach cell [equivalent_cells $master $banned] {
                     if {[get_property [get_lib_cells sky130_fd_sc_hd__ss_100C_1v60/$cell] area] <= $area} {
                         continue
@@ -565,7 +565,7 @@ proc size_slow_drivers {block banned clock_target data_target margin clocks} {
         set best $master
         set best_slew $slew
         set best_x ""
-        lassign [$inst getOrigin] x y
+        lassign [$inst getLocation] x y
         foreach cell [equivalent_cells $master $banned] {
             if {![string match ${family}_* $cell] || [string match *_16 $cell] ||
                 [get_property [get_lib_cells sky130_fd_sc_hd__ss_100C_1v60/$cell] area] <= $area} {
