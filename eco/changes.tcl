@@ -373,6 +373,69 @@ proc guard_repair {block reference masters tolerance} {
     return $worse
 }
 
+# ROUTED NETS WITHIN THE LIMIT
+# The repair aims under the slew limit, so it also cuts routed nets that
+# meet the limit. A net that it cuts loses its wires and is routed again
+# whole, and in a full channel that route can go round a memory: net7269 of
+# run 19's ECO, 56 um from its driver to its scan pin, came back 2,063 um
+# long with 466 fF. Such nets are kept from the repair, and the slow-driver
+# sizing below sizes their drivers in place instead.
+proc keep_routed_nets {block aim limit} {
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set slew [net_slew [$net getName]]
+        if {$slew > $aim && $slew <= $limit} {
+            lappend kept [get_nets [$net getName]]
+        }
+    }
+    if {[llength $kept] > 0} {
+        set_dont_touch $kept
+    }
+    puts "eco: [llength $kept] routed nets between $aim and $limit ns kept from the repair"
+    return $kept
+}
+
+# WEAKENED DRIVERS
+# The repair sizes the driver of a net that it cuts for the wire that it
+# estimates from the placement, not for the wire that the router will give
+# the net. A driver that it made weaker gets back its earlier cell, which
+# drove the whole routed net, where that cell still fits in its sites.
+proc output_resistance {master} {
+    set pins [get_lib_pins -of_objects [get_lib_cells sky130_fd_sc_hd__ss_100C_1v60/$master] \
+        -filter "direction == output"]
+    return [get_property [lindex $pins 0] drive_resistance]
+}
+
+proc restore_weakened_drivers {block masters} {
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            continue
+        }
+        set old [dict get $masters $name]
+        set new [[$inst getMaster] getName]
+        if {$old eq $new || [output_resistance $new] <= [output_resistance $old]} {
+            continue
+        }
+        set new_x [fit_in_row $inst [[[ord::get_db] findMaster $old] getWidth]]
+        if {$new_x eq ""} {
+            puts "eco: $name stays $new, no room for $old"
+            continue
+        }
+        replace_cell $name $old
+        $inst setLocation $new_x [lindex [$inst getLocation] 1]
+        update_row_map $inst
+        incr restored
+        puts "eco: $name $new -> $old, sized down by the repair"
+    }
+    puts "eco: $restored drivers weakened by the repair restored"
+    return $restored
+}
+
 # SLOW DRIVERS
 # Routing detours some long nets round the crowded channels, clock nets
 # past the tree builder's slew aim, and the guard above leaves some data

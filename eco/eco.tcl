@@ -63,10 +63,18 @@ if {$round eq "round1"} {
 # crowded clusterer. For the same reason the router is given no incremental
 # global route, which would take the wires off every changed net. The slew
 # repair aims 10% under the limit, since sign-off read data pins at up to
-# 0.52 ns after a repair aimed at the limit itself. The ECO keeps the frozen clock trees, and only
+# 0.52 ns after a repair aimed at the limit itself. Routed nets that already
+# meet the 0.5 ns limit are left out of it, and a driver that it sizes down
+# gets its size back. The ECO keeps the frozen clock trees, and only
 # the frozen design's repair sizes their drivers.
 set masters [instance_masters $block]
+set kept_nets [keep_routed_nets $block 0.45 0.5]
 repair_design -slew_margin 10
+if {[llength $kept_nets] > 0} {
+    unset_dont_touch $kept_nets
+}
+build_row_map $block
+restore_weakened_drivers $block $masters
 guard_repair $block $reference $masters 0.005
 build_row_map $block
 size_slow_drivers $block $release_banned 0.4 0.45 0.005 [expr {!$keep_clocks}]
