@@ -28,14 +28,10 @@ ROUTE_THREADS ?= 8
 LAYOUT_ENV += ROUTE_THREADS=$(ROUTE_THREADS)
 
 # The tree builder takes the slew aim at the clock pins, the skew bound and
-# the skew that it may spend on setup as options of its own. The branches
-# under the gates and groups aim their register clock pins at 0.24 ns at the
-# slow corner, about 135 ps at the typical one. The root's tree aims the
-# inputs of the gates and groups at 0.18 ns and may spend skew on setup
-# there, which moves whole branches.
-CTS_BRANCH_ARGS ?= -max_slew 0.24
+# the skew that it may spend on setup as options of its own. A balanced tree
+# without useful skew missed setup by 0.5 ns after routing.
 CTS_ARGS ?= -max_slew 0.18 -max_skew 0.5 -useful_skew 0.3
-LAYOUT_ENV += CTS_BRANCH_ARGS="$(CTS_BRANCH_ARGS)" CTS_ARGS="$(CTS_ARGS)"
+LAYOUT_ENV += CTS_ARGS="$(CTS_ARGS)"
 
 # Each stage logs its run time and peak memory beside its database.
 define layout_stage
