@@ -645,33 +645,55 @@ edge, and the same bound keeps its capture register within half a cycle.
 The project's clock-tree check measures the skew on the routed layout and
 fails above the bound.
 
-The tree of run 19 is still the builder's with the options above. Its
-registers' centre lies at about (1,300, 975) um, while ``core_clk`` enters at
-(1,520, 0) um in the gap east of CAL3 and the root stands beside the pin, so
-the registers see the clock 4.9 to 5.5 ns after the pin at the slow corner
-(mean 5.19 ns at the port registers). Skew is 0.622 ns there and 0.328 ns
-at the typical corner, and the clock-pin slew is 100.6 ps at the typical
-corner. The plan for this floorplan, of which only the root was tried
-(trial 19c, in ``runs/full_rate_floorplan.rst``: given the root's net and
-the gated nets, the builder did not balance the gated trees against the
-root's, and the matcher's gated entries arrived 12.4 ns after the pin):
+The tree of run 19 is the builder's single tree with the options above.
+Its registers' centre lies at about (1,300, 975) um, while ``core_clk``
+enters at (1,520, 0) um in the gap east of CAL3 and the root stands beside
+the pin. On the routed layout the registers see the clock 4.9 to 5.5 ns
+after the pin at the slow corner (mean 5.19 ns at the port registers), the
+skew is 0.622 ns there and 0.328 ns at the typical corner, and the
+clock-pin slew is 100.6 ps at the typical corner. The tree stage's hold
+repair uses no dlygate4sd1_1, which the kit update bans, and the stage
+writes a DEF so that the project's clock-tree check can time the tree
+before routing.
 
-- Root at the registers' centre, fed from the pin through the gap by
-  clkbuf_8 repeaters every 400 um or less, so that the builder starts from
-  the centre and balances the band, the strip and the matcher strip from
-  there.
+The planned root at the registers' centre was built twice and is not in
+the flow (trial 19c in the full-rate floorplan record, trial P1 in the
+clock plan record):
+
+- The gated branches balance when the builder first builds them, and
+  groups of up to 32 ungated pins under a clkbuf_8, and then the root's
+  tree, which counts each one's delay to its registers. Given all nets in
+  one call (trial 19c), it builds each tree apart.
+- The root at the centre does not shorten the longest path. The farthest
+  registers lie 3,173 um from the pin, and 3,610 um by way of the centre.
+- The builder joins far cells in twos, at about 0.35 ns a level at the
+  slow corner, so the latency follows its number of levels. By the check's
+  placement estimate, trial P1 had 21 to 26 levels, 5.8 to 6.6 ns and
+  0.79 ns of skew at the slow corner, and run 19's tree (run B) 12 to 17
+  levels, 3.7 to 4.4 ns and 0.70 ns. That estimate reads the latency about
+  1 ns under the routed layout's.
+
+The bounds stand:
+
 - Latency at most 4.0 ns at the slow corner. With 5% OCV on the part of
   the tree that launch and capture do not share, each nanosecond of
   latency costs up to 0.05 ns of setup, and the clusterer's paths are the
   longest of the block.
 - Skew at most 0.5 ns at every corner, as derived above, measured by the
   project's check with the memories in.
-- Leaves as now (20 sinks within 60 um, aimed at 0.18 ns at the slow
-  corner), which gives 100.6 ps of clock-pin slew at the typical corner
-  against 150 ps.
+- Leaves of 20 sinks within 60 um, aimed at 0.18 ns at the slow corner,
+  which gives 100.6 ps of clock-pin slew at the typical corner against
+  150 ps.
 - Hold at the fast corner kept at least 0.05 ns above the 50 ps
   uncertainty after routing (run 19: +0.053 ns), by the hold margin of the
   tree stage's repair.
+
+Neither tree meets the first two. Run 19's tree meets the skew bound in the
+builder's own wire model (0.36 ns, run B), but its branches mix long wires
+with up to seven single-load buffers of padding, so other wire values, or
+routing, show 0.6 to 0.7 ns. The next step is a top built by hand with the
+same number of levels and about the same wire on every path to a few dozen
+taps, and the builder only below the taps.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
