@@ -88,9 +88,9 @@ Causes
 ------
 
 The balance worked. In P1 the gated groups' mean arrivals lie within
-0.06 ns of the ungated registers' by the estimate. B's single tree is as well balanced by gate, so trial 19c's fault
-came only from giving the builder the gated nets and the root's net in one
-call.
+0.06 ns of the ungated registers' by the estimate. B's single tree is
+balanced by gate as well (also within 0.06 ns), so trial 19c's fault came
+from giving the builder the gated nets and the root's net in one call.
 
 The latency did not fall, for two reasons:
 
@@ -98,7 +98,7 @@ The latency did not fall, for two reasons:
   registers lie 3,173 um from the pin (Manhattan), and 1,184 + 2,426 =
   3,610 um by way of the centre. The trunk alone is three clkbuf_8, about
   1 ns.
-- The builder joins far cells in twos (its message CTS-0995), at about
+- The builder joins far cells in twos, at about
   0.35 ns a level at the slow corner, so the latency follows the number of
   levels, which grows with the log of the loads in each call. P1's root
   tree and its branches take 18 to 23 levels and the trunk three more.
