@@ -5,7 +5,11 @@ source [file dirname [info script]]/report.tcl
 
 # WIRES
 source $::env(ESTIMATE_RULES_TCL)
-set_dont_use {*mux4* *probe* *lpflow* sky130_fd_sc_hd__and2_0}
+
+# CELLS
+# dlygate4sd1_1 is kept out of the hold repair, because the kit update bans
+# it and the ECO would have to swap every one.
+set_dont_use {*mux4* *probe* *lpflow* sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__dlygate4sd1_1}
 
 # CLOCK TREES
 # The trees are built from clkbuf_4 and clkbuf_8 only. The kit update bans
@@ -77,4 +81,6 @@ check_placement
 estimate_parasitics -placement
 stage_report cts
 
+# The DEF lets the project's clock-tree check time the tree at this stage.
 write_db $build_dir/cts/btag.odb
+write_def $build_dir/cts/btag.def
