@@ -502,20 +502,19 @@ scenarios are named as in the review case and in ``gen_cases.py
        When octants 0, 1, 4, 5 and 6 add hits at t + 1 in the next cycle,
        both give two candidates of 13 and 8 hits for one cluster of 21.
      - high
-     - Not fixed in this RTL. In btag_cluster a seed's age advances only in
-       cycles in which no hit with a time of at most seed + ``w`` waits in
-       the order unit, and in every cycle in which the clusterer holds the
-       release, so that a full history still drains. btag_order gives the
-       earliest waiting time, the least of its eight queue heads and six
-       upper store heads, registered over two cycles. About 2,000 cells (a
-       14-way minimum of 16-bit times and a comparison in each of the 32
-       entries), and no cycle added where no train runs. A candidate behind
-       a train of more than about 35 cycles then misses its write deadline
-       and is counted in ``CAND_DROP_COUNT`` instead of being lost unseen.
-     - ``case=tests/cases/review`` (J1 scenarios, RTL as the model);
-       ``gen_cases.py --requirements`` lists the lost and the split kaon as
-       misses. The split is not in the bench case, because the model's
-       settle-time variants move its boundary hits.
+     - Fixed in release 1.1 (commits 195ed23, ca4d82b). A seed's age
+       advances only in cycles in which no hit with a time of at most seed +
+       ``w`` waits in the order unit, and in held cycles. btag_order gives
+       the earliest waiting time of its eight queue heads and six upper
+       store heads, registered over two cycles (Order unit, Earliest waiting
+       time). The order unit's part took 1,635 cells and the entries' age
+       test 2,216. A candidate held past its write deadline is counted in
+       ``CAND_DROP_COUNT``. A kaon whose fifth octant comes after ``W``
+       hits of its window is not a candidate (J8).
+     - ``case=tests/cases/review`` (trains of 8 and 12, a rising train);
+       ``case=tests/cases/judge`` (trains of 10 and 14, and the split kaon as
+       one candidate of 21 hits, which no timing variant of the model now
+       moves); ``gen_cases.py --requirements`` passes them
    * - J2
      - 32 hits within 16 units arrive in batches of 8, 8, 8, 2 and 6. After
        the fourth batch 26 entries are taken, the release is held for the
@@ -523,16 +522,14 @@ scenarios are named as in the review case and in ``gen_cases.py
        by age with 26 hits. The other 6 hits become a second candidate. The
        model and the RTL agree.
      - medium
-     - Not fixed in this RTL. The clusterer passes the number of entries
-       that stay free (0 to 8) instead of the hold, and the last merge node
-       releases only that many lanes, in lane order, keeping the rest as not
-       released. The count needs the hold's probe at each of the eight slots
-       past the tail instead of one: about 2,500 cells in btag_cluster and
-       200 in btag_order, no cycle added. The specification now states the
-       cut, and that hits beyond ``W`` can form a second candidate.
-     - ``gen_cases.py --requirements`` (miss). Not in the bench case,
-       because the model's history-depth variant has no hold and gives one
-       candidate.
+     - Fixed in release 1.1 (commit ca4d82b). A lane register at the
+       clusterer's input presents the last node's hits, and the clusterer
+       takes as many as entries are free, counted from the ring's head and
+       tail registers. The rest stay presented and the node holds until all
+       are taken. The lane register adds a cycle before the history and about
+       1,400 cells of lane rotation.
+     - ``case=tests/cases/judge`` (one candidate of 32 hits);
+       ``gen_cases.py --requirements`` passes it
    * - J3
      - Equal times across batches. Octants 0 and 1 send t, octants 2, 3 and
        4 send t + 5, t + 10 and t + 15, and octant 1 sends 11 more hits at t.
@@ -566,14 +563,15 @@ scenarios are named as in the review case and in ``gen_cases.py
        the model, whose merge tree stores have no limit, predicts none and
        accepts the case.
      - medium
-     - Not fixed in this RTL. A history of 40 entries, with a candidate
-       still limited to 32 hits, removes the holds of this pattern in the
-       model (the delay stays at 21 cycles over 40 periods). Estimated
-       7,600 cells from the clusterer's 30,317 at 32 entries, in a band that
-       already overflows (M9). Otherwise the sustained rate must be agreed
-       below eight hits a cycle, which O1 left open.
-     - ``case=tests/cases/review`` (J5 scenario, 12 periods);
-       ``gen_cases.py --requirements`` (miss)
+     - Fixed in release 1.1 (commit 0f6e7d1) by a history of ``W`` + 16 = 48
+       entries with candidates still limited to ``W`` hits, sized for the
+       kaon of ``W`` hits at the full rate (J7). The clusterer grew from
+       31,733 to 53,924 cells, and the layout of run 20 overflows global
+       routing over it (``runs/judge_fix.rst``).
+     - ``case=tests/cases/review`` (12 periods);
+       ``case=tests/cases/full_rate`` (40 periods, delay 22 cycles
+       throughout in the model, no hit dropped in the RTL), which the RTL of
+       f9cd7bd fails; ``gen_cases.py --requirements`` passes it
    * - J6
      - ``WINDOW`` cannot be set to 1.0 ns (7 is 1.05 ns), and the
        specification did not say what a write while running does.

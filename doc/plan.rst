@@ -12,22 +12,28 @@ twelve SRAM macros. Its ports and registers are in the interface
 description, and the review of this plan is in the design review table.
 
 Release 1.0 froze the RTL at commit 4725eae. Release 1.1 reopens it for the
-order unit at eight hits a cycle and the clusterer's earlier judge (Order
-unit, Clusterer), because release 1.0's order unit releases only about 3.2
-hits a cycle once its queues back up and its sustained bench run fails.
+order unit at eight hits a cycle (Order unit), because release 1.0's order
+unit releases only about 3.2 hits a cycle once its queues back up and its
+sustained bench run fails, and for a clusterer that keeps up with it
+(Clusterer): seeds that age only while no waiting hit can join them, a
+release of as many hits as entries are free, and a history of ``W`` + 16
+entries.
 
-We keep one sizing parameter, ``W``: the number of hits in the clusterer's
-history and the number of tracks in the matcher's window. It was chosen from
-16 to 48 in steps of 8 at the first synthesis and is ``W`` = 32, whose cell
-count came nearest 90,000. At full rate the block synthesizes to 102,735
-cells (1.048 mm2), 14% over that estimate, and synthesis estimates 0.01 ns
-of setup slack at the slow corner (commit 709c755). Splitting the gates by
-the registers that they feed, the order unit takes 31,989 cells
-(0.338 mm2), the clusterer 31,752 (0.281 mm2) and the matcher 26,521
-(0.278 mm2). ``W`` stays 32, because a shorter history holds the order
-unit's release more often on kaon traffic. At placement the cells take
-about 1.36 mm2, which with the memories, halos and margins sets the
-die-area goal of 5.4 mm2.
+We keep one sizing parameter, ``W``: the most hits that a candidate counts
+and the number of tracks in the matcher's window. It was chosen from 16 to
+48 in steps of 8 at the first synthesis and is ``W`` = 32, whose cell count
+came nearest 90,000. The clusterer's history holds ``W`` + 16 entries, a
+size derived from ``W`` (Clusterer). With the full-rate order unit and this
+clusterer the block synthesizes to 126,976 cells (1.235 mm2), 41% over that
+estimate, and synthesis estimates 0.10 ns of setup slack at the slow corner
+(commit 0f6e7d1). Splitting the gates by the registers that they feed
+(``scripts/unit_cells.py``), the clusterer takes 53,924 cells (0.455 mm2),
+the order unit 33,497 (0.349 mm2) and the matcher 26,568 (0.278 mm2). The
+clusterer grew by 22,191 cells from release 1.1's first judge, mostly in
+the window compares of its 16 added entries (20,084 cells against 12,222)
+and the age test of each entry against the order unit's earliest waiting
+hit (2,216). At placement the cells take 1.578 mm2 (run 20), where the
+die-area goal of 5.4 mm2 was set from 1.36 mm2.
 
 Time format
 -----------

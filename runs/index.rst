@@ -67,6 +67,10 @@ H3    (F)           3064 x 1915      route stage     n/a        n/a        n/a  
 H2    (F)           3100 x 1937      route stage     -0.956     -193.167   0.000     0      0             n/a
 19    5a8d67c       3100 x 1937      final (19)      -0.941     -67.03     +0.053    0      0             4,258,092
 ECO7  5a8d67c       3100 x 1937      ECO on run 19   -1.448     -155.6     +0.034    0      n/a           n/a
+ECO8  3b2af23       3100 x 1937      ECO on run 19   -1.438     -153.4     +0.034    0      n/a           n/a
+C1B   f9cd7bd       3100 x 1937      clock tree      +0.105     0.000      +0.100    n/a    n/a           4,281,755
+C1P   e8de160       3100 x 1937      clock tree      +0.121     0.000      +0.100    n/a    n/a           4,355,928
+20    0f6e7d1       3100 x 1937      global route    -0.459     -75.909    0.000     n/a    15% of die    n/a
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -104,6 +108,14 @@ final layout; the area is the cells' and the memories' as the command
 records them. ECO7 ran the ECO stage on it with six threads; its figures
 are the sign-off command's slack check under the release's capacitance.
 
+ECO8 is the ECO stage of ``eco_slew_repair.rst`` on run 19 with six
+threads, read as ECO7. Runs C1B and C1P rebuilt run 19's clock tree with
+four threads, C1B with the flow's own options and C1P from a planned root
+(``clock_plan.rst``); their figures are after the tree and its repair, on
+estimated wires. Run 20 ran the flow of 0f6e7d1 with eight threads on the
+netlist of the judge fixes (126,976 cells) through global routing, which
+failed; WNS and TNS are after the clock tree (``judge_fix.rst``).
+
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the
 placement report, in tracks. That order unit was not taken into the frozen
@@ -120,6 +132,9 @@ path.
   channels.
 - ``full_rate_floorplan.rst``: runs F1 to H3, the arrangements and outlines
   for the order unit at eight hits a cycle.
+- ``eco_slew_repair.rst``: ECO8, the ECO's slew repair at its cause.
+- ``clock_plan.rst``: C1B and C1P, the clock tree's planned root.
+- ``judge_fix.rst``: the judge fixes, their cases and run 20.
 - ``port_buffers.rst``: the port buffers of runs 6 to 12.
 
 (+) Run 13 ran with four threads in every stage, the router included
