@@ -161,7 +161,7 @@ module btag_cluster #(
     // HISTORY STATE
 
     slots_t        live;
-    slots_t        complete;      // with the last batch counted
+    slots_t        complete;
     slots_t        voted;
     logic [15:0]   entry_time  [H];
     logic [7:0]    entry_stamp [H];
@@ -324,27 +324,14 @@ module btag_cluster #(
         end
     end
 
-    logic [7:0] bank_init_mask     [8];
-    logic [3:0] bank_init_count    [8];
-    logic [7:0] bank_init_complete;
-    slots_t     init_enable;
+    logic [7:0] seed_mask     [8];
+    logic [3:0] seed_count    [8];
+    logic       seed_complete [8];
 
-    always_ff @(posedge clk) begin
-        for (int b = 0; b < 8; b++) begin
-            bank_init_mask[b] <= init_mask[3'(b) - rank_rotate];
-            bank_init_count[b] <= init_count[3'(b) - rank_rotate];
-            bank_init_complete[b] <= init_complete[3'(b) - rank_rotate];
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            init_enable <= '0;
-        end else if (!run) begin
-            init_enable <= '0;
-        end else begin
-            init_enable <= insert;
-        end
+    for (genvar b = 0; b < 8; b++) begin : g_seed
+        assign seed_mask[b]     = init_mask[3'(b) - rank_rotate];
+        assign seed_count[b]    = init_count[3'(b) - rank_rotate];
+        assign seed_complete[b] = init_complete[3'(b) - rank_rotate];
     end
 
     // WINDOW COMPARES
@@ -352,10 +339,9 @@ module btag_cluster #(
     // Every live seed against every taken lane. A seed takes no more lanes
     // than keep it at W hits, so its mask and count never hold a hit past
     // the first W of its window.
-    slots_t     update_valid;
-    slots_t     update_later;
-    logic [7:0] update_mask  [H];
-    logic [3:0] update_count [H];
+    slots_t     batch_later;
+    logic [7:0] batch_mask  [H];
+    logic [3:0] batch_count [H];
 
     for (genvar s = 0; s < H; s++) begin : g_compare
         logic [7:0] reach;
@@ -378,21 +364,9 @@ module btag_cluster #(
             end
         end
 
-        always_ff @(posedge clk) begin
-            update_mask[s] <= added;
-            update_count[s] <= run_length(member);
-            update_later[s] <= later;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            update_valid <= '0;
-        end else if (!run) begin
-            update_valid <= '0;
-        end else begin
-            update_valid <= live & {H{taking != 4'd0}};
-        end
+        assign batch_mask[s]  = added;
+        assign batch_count[s] = run_length(member);
+        assign batch_later[s] = later;
     end
 
     // SEED AGE
@@ -418,7 +392,7 @@ module btag_cluster #(
         logic [15:0]   time_q;
         logic [7:0]    stamp_q;
         logic [3:0]    age_q;
-        logic          complete_q;
+        logic          complete_q;    // as judged in this cycle
         logic          voted_q;
         logic [7:0]    mask_q;
         logic [CW-1:0] count_q;
@@ -426,13 +400,9 @@ module btag_cluster #(
         logic signed [15:0] wait_distance;
         logic          aging;
         logic [3:0]    age_next;
-        logic [CW-1:0] count_sum;
-        logic          closed;
         logic          complete_next;
-        logic          voted_next;
         logic [7:0]    mask_next;
         logic [CW-1:0] count_next;
-        logic [IW-1:0] end_next;
 
         btag_clock_gate u_static_gate (
             .clk     (clk),
@@ -443,7 +413,7 @@ module btag_cluster #(
 
         btag_clock_gate u_dynamic_gate (
             .clk     (clk),
-            .enable  (live[s] | insert[s] | init_enable[s] | ~run),
+            .enable  (live[s] | insert[s] | ~run),
             .scan_en (scan_en),
             .gclk    (dynamic_clock)
         );
@@ -453,37 +423,28 @@ module btag_cluster #(
             stamp_q <= bank_stamp[BANK];
         end
 
-        // Sums with the last batch added. The seed is judged on these in the
-        // same cycle, so that the history holds no batch longer than needed.
+        // The registers take the seed with this cycle's batch added, which
+        // is what the judge reads in the next cycle. A seed that is complete
+        // in this cycle takes no more hits.
         always_comb begin
             wait_distance = wait_limit - time_q;
             aging = age_all | (wait_distance >= 0);
             age_next = (aging && age_q != SETTLE) ? age_q + 4'd1 : age_q;
-            count_sum = count_q + CW'(update_count[s]);
             mask_next = mask_q;
             count_next = count_q;
-            closed = complete_q;
-            voted_next = voted_q;
-            end_next = end_q;
-            if (init_enable[s]) begin
-                mask_next = bank_init_mask[BANK];
-                count_next = CW'(bank_init_count[BANK]);
-                closed = bank_init_complete[BANK];
-                voted_next = five_or_more(bank_init_mask[BANK]);
-                end_next = window_last(s, CW'(bank_init_count[BANK]));
-            end else if (update_valid[s] && !complete_q) begin
-                mask_next = mask_q | update_mask[s];
-                count_next = count_sum;
-                closed = update_later[s] | (count_sum >= CW'(W));
-                voted_next = five_or_more(mask_q | update_mask[s]);
-                end_next = window_last(s, count_sum);
-            end
-            if (age_q == SETTLE) begin
-                closed = 1'b1;
-            end
-            complete_next = closed & ~insert[s];
+            complete_next = complete_q;
             if (insert[s]) begin
                 age_next = 4'd0;
+                mask_next = seed_mask[BANK];
+                count_next = CW'(seed_count[BANK]);
+                complete_next = seed_complete[BANK];
+            end else if (!complete_q) begin
+                mask_next = mask_q | batch_mask[s];
+                count_next = count_q + CW'(batch_count[s]);
+                complete_next = batch_later[s] | (count_next >= CW'(W));
+            end
+            if (age_next == SETTLE) begin
+                complete_next = 1'b1;
             end
         end
 
@@ -501,8 +462,8 @@ module btag_cluster #(
             complete_q <= complete_next;
             mask_q <= mask_next;
             count_q <= count_next;
-            voted_q <= voted_next;
-            end_q <= end_next;
+            voted_q <= five_or_more(mask_next);
+            end_q <= window_last(s, count_next);
         end
 
         always_ff @(posedge clk or negedge rst_n) begin
@@ -517,11 +478,11 @@ module btag_cluster #(
 
         assign entry_time[s]  = time_q;
         assign entry_stamp[s] = stamp_q;
-        assign entry_mask[s]  = mask_next;
-        assign entry_count[s] = count_next;
-        assign entry_end[s]   = end_next;
-        assign complete[s]    = closed;
-        assign voted[s]       = voted_next;
+        assign entry_mask[s]  = mask_q;
+        assign entry_count[s] = count_q;
+        assign entry_end[s]   = end_q;
+        assign complete[s]    = complete_q;
+        assign voted[s]       = voted_q;
     end
 
     // JUDGE
