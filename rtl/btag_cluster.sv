@@ -174,29 +174,36 @@ module btag_cluster #(
 
     // LANE REGISTER
 
-    // The presented lanes are first .. first + rest - 1. The data load only
-    // once every presented lane was taken, when the last merge node advances.
+    // Lanes are kept by rank, rank 0 being the first presented lane not yet
+    // taken. New lanes load only once every presented lane was taken, when
+    // the last merge node advances, and otherwise the ranks move down past
+    // the lanes taken.
     logic        lane_clock;
-    logic [15:0] lane_time   [8];
-    logic [2:0]  lane_octant [8];
-    logic [7:0]  lane_stamp  [8];
+    logic [15:0] rank_time   [8];
+    logic [2:0]  rank_octant [8];
+    logic [7:0]  rank_stamp  [8];
     logic [3:0]  rest;
-    logic [2:0]  first;
     logic        held;
     logic [3:0]  free;
 
     btag_clock_gate u_lane_gate (
         .clk     (clk),
-        .enable  (~held),
+        .enable  (~held | (free != 4'd0)),
         .scan_en (scan_en),
         .gclk    (lane_clock)
     );
 
     always_ff @(posedge lane_clock) begin
-        for (int j = 0; j < 8; j++) begin
-            lane_time[j] <= time_i[16*j +: 16];
-            lane_octant[j] <= octant_i[3*j +: 3];
-            lane_stamp[j] <= stamp_i[8*j +: 8];
+        for (int k = 0; k < 8; k++) begin
+            if (!held) begin
+                rank_time[k] <= time_i[16*k +: 16];
+                rank_octant[k] <= octant_i[3*k +: 3];
+                rank_stamp[k] <= stamp_i[8*k +: 8];
+            end else begin
+                rank_time[k] <= rank_time[3'(k) + free[2:0]];
+                rank_octant[k] <= rank_octant[3'(k) + free[2:0]];
+                rank_stamp[k] <= rank_stamp[3'(k) + free[2:0]];
+            end
         end
     end
 
@@ -204,16 +211,12 @@ module btag_cluster #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rest <= '0;
-            first <= '0;
         end else if (!run) begin
             rest <= '0;
-            first <= '0;
         end else if (!held) begin
             rest <= run_length(valid_i);
-            first <= '0;
         end else begin
             rest <= rest - free;
-            first <= first + free[2:0];
         end
     end
 
@@ -221,30 +224,15 @@ module btag_cluster #(
 
     // LANES BY RANK
 
-    // Rank k is lane first + k. The taken lanes are ranks 0 .. taking - 1,
-    // so the lanes in a seed's window are a run from rank 0.
-    logic [18:0] rotate_step [4][8];
-    logic [15:0] rank_time   [8];
+    // The taken lanes are ranks 0 .. taking - 1, so the lanes in a seed's
+    // window are a run from rank 0.
     logic [10:0] rank_upper  [8];   // upper time bits less one
     logic [7:0]  rank_onehot [8];
 
     always_comb begin
         for (int k = 0; k < 8; k++) begin
-            rotate_step[0][k] = {lane_octant[k], lane_time[k]};
-        end
-        for (int level = 0; level < 3; level++) begin
-            for (int k = 0; k < 8; k++) begin
-                if (first[level]) begin
-                    rotate_step[level+1][k] = rotate_step[level][(k + (1 << level)) % 8];
-                end else begin
-                    rotate_step[level+1][k] = rotate_step[level][k];
-                end
-            end
-        end
-        for (int k = 0; k < 8; k++) begin
-            rank_time[k] = rotate_step[3][k][15:0];
-            rank_upper[k] = rotate_step[3][k][15:5] - 11'd1;
-            rank_onehot[k] = 8'd1 << rotate_step[3][k][18:16];
+            rank_upper[k] = rank_time[k][15:5] - 11'd1;
+            rank_onehot[k] = 8'd1 << rank_octant[k];
         end
     end
 
@@ -286,17 +274,15 @@ module btag_cluster #(
     assign insert   = ring_span(tail, stop, stop_sum >= (IW+2)'(H));
 
     // Rank k goes to slot tail + k, so bank b takes rank b - tail
-    logic [2:0]  lane_rotate;
     logic [2:0]  rank_rotate;
     logic [15:0] bank_time  [8];
     logic [7:0]  bank_stamp [8];
 
     assign rank_rotate = tail[2:0];
-    assign lane_rotate = tail[2:0] - first;
 
     for (genvar b = 0; b < 8; b++) begin : g_bank
-        assign bank_time[b]  = lane_time[3'(b) - lane_rotate];
-        assign bank_stamp[b] = lane_stamp[3'(b) - lane_rotate];
+        assign bank_time[b]  = rank_time[3'(b) - rank_rotate];
+        assign bank_stamp[b] = rank_stamp[3'(b) - rank_rotate];
     end
 
     // NEW SEEDS
