@@ -37,6 +37,11 @@ if {[llength [$track_group getInsts]] != 30} {
 puts "scan_stitch: 30 track pin registers fenced at y [expr {$fence_y0 / double($dbu)}] to\
     [expr {$fence_y1 / double($dbu)}] um"
 
+# CLUSTERER REGIONS
+# The regions are made here, after the scan swap has made the flip-flops
+# anew and before the first placement, so that the chains follow them.
+source [file dirname [info script]]/cluster_regions.tcl
+
 # FIRST PLACEMENT
 # A quick wire-length placement, only to give the flip-flops places to
 # stitch by. The timed placement starts over from the stitched netlist.

@@ -1,0 +1,244 @@
+# CLUSTERER REGIONS
+# The clusterer is placed as a column east of the order unit: its history
+# entries in slices in ring order from south to north, the shared logic of
+# lanes and judge in a band across the middle, and the group sums at the east
+# end of their slices, toward the candidate buffer. Each region holds the
+# registers of its part and the gates that feed only them, found by tracing
+# back from the registers' inputs. The regions steer the global placement
+# only, and the placement stage removes them afterwards.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cluster_density 0.6
+set halo 10.0
+set capture_rows 3
+set row_height 2.72
+set site_width 0.46
+
+# SLOT REGISTERS
+# Registers outside g_entry that hold one bit or one word for each history
+# slot, with the slot as their first index.
+set slot_names {live init_enable update_valid update_later update_mask update_count
+    member_q member_offset member_bins member_stamp select_pick}
+set group_names {group_sum group_bins group_has group_earliest}
+set slots 48
+set groups 6
+
+proc register_key {name} {
+    global slot_names group_names
+    set name [string map {\\ ""} $name]
+    if {![string match u_cluster.* $name]} {
+        return other
+    }
+    if {[regexp {^u_cluster\.g_entry\[(\d+)\]\.} $name -> slot]} {
+        return [list entry $slot]
+    }
+    if {[regexp {^u_cluster\.(\w+)\[(\d+)\]} $name -> array index]} {
+        if {$array in $slot_names} {
+            return [list entry $index]
+        }
+        if {$array in $group_names} {
+            return [list sum $index]
+        }
+    }
+    return core
+}
+
+# DRIVERS
+set registers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[$inst findITerm CLK] ne "NULL"} {
+        lappend registers $inst
+    }
+}
+foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver($net) [$iterm getInst]
+            break
+        }
+    }
+}
+foreach inst $registers {
+    set is_register($inst) 1
+}
+
+proc input_drivers {inst} {
+    global driver input_cache
+    if {[info exists input_cache($inst)]} {
+        return $input_cache($inst)
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [info exists driver($net)]} {
+            lappend found $driver($net)
+        }
+    }
+    set input_cache($inst) $found
+    return $found
+}
+
+# GATE OWNERS
+# A gate takes the part of every register that it feeds within one cycle.
+# One that feeds a single slot belongs to it, even where the judge reads it
+# too; one that feeds several slots is shared logic. A gate that also feeds
+# registers outside the clusterer stays free.
+foreach inst $registers {
+    lappend registers_of([register_key [$inst getName]]) $inst
+}
+foreach key [array names registers_of] {
+    array unset seen
+    set queue {}
+    foreach inst $registers_of($key) {
+        lappend queue {*}[input_drivers $inst]
+    }
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        set gate [lindex $queue $index]
+        if {[info exists seen($gate)] || [info exists is_register($gate)]} {
+            continue
+        }
+        set seen($gate) 1
+        lappend queue {*}[input_drivers $gate]
+        switch -- [lindex $key 0] {
+            other { set outside($gate) 1 }
+            core { set shared($gate) 1 }
+            entry {
+                if {![info exists gate_slot($gate)]} {
+                    set gate_slot($gate) [lindex $key 1]
+                } elseif {$gate_slot($gate) != [lindex $key 1]} {
+                    set gate_slot($gate) many
+                }
+            }
+            sum {
+                if {![info exists gate_group($gate)]} {
+                    set gate_group($gate) [lindex $key 1]
+                } elseif {$gate_group($gate) != [lindex $key 1]} {
+                    set gate_group($gate) many
+                }
+            }
+        }
+    }
+}
+
+set members(core) $registers_of(core)
+for {set slot 0} {$slot < $slots} {incr slot} {
+    set members(entry$slot) [expr {[info exists registers_of([list entry $slot])] ? $registers_of([list entry $slot]) : {}}]
+}
+for {set group 0} {$group < $groups} {incr group} {
+    set members(sum$group) [expr {[info exists registers_of([list sum $group])] ? $registers_of([list sum $group]) : {}}]
+}
+set free_gates 0
+foreach gate [concat [array names gate_slot] [array names gate_group] [array names shared]] {
+    if {[info exists placed($gate)]} {
+        continue
+    }
+    set placed($gate) 1
+    if {[info exists outside($gate)]} {
+        incr free_gates
+    } elseif {[info exists gate_slot($gate)] && $gate_slot($gate) ne "many"} {
+        lappend members(entry$gate_slot($gate)) $gate
+    } elseif {![info exists gate_slot($gate)] && ![info exists shared($gate)]
+              && $gate_group($gate) ne "many"} {
+        lappend members(sum$gate_group($gate)) $gate
+    } else {
+        lappend members(core) $gate
+    }
+}
+for {set slot 0} {$slot < $slots} {incr slot} {
+    if {[llength $members(entry$slot)] == 0} {
+        error "cluster_regions: no registers found for history slot $slot"
+    }
+}
+
+proc cell_area {insts} {
+    global dbu
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    return $area
+}
+
+# COLUMN
+# The column spans the band between the calibration rows, clear of their
+# halos and the rows of capture registers at their ports, and reaches east
+# to the halo of the candidate buffer column. Its width follows from the area
+# of its cells at the placement density.
+set record [open $build_dir/floorplan/macros.txt r]
+foreach line [split [read $record] "\n"] {
+    if {[llength $line] == 5} {
+        set plan([lindex $line 0]) [lrange $line 1 4]
+    }
+}
+close $record
+lassign $plan(band) band_x0 band_y0 band_x1 band_y1
+lassign $plan(strip) strip_x0 strip_y0 strip_x1 strip_y1
+set column_y0 [expr {$band_y0 + $halo + $capture_rows * $row_height}]
+set column_y1 [expr {$band_y1 - $halo - $capture_rows * $row_height}]
+set column_x1 [expr {$strip_x1 - $halo}]
+set column_height [expr {$column_y1 - $column_y0}]
+
+foreach part [array names members] {
+    set need($part) [expr {[cell_area $members($part)] / $cluster_density}]
+}
+set total_need 0.0
+foreach part [array names need] {
+    set total_need [expr {$total_need + $need($part)}]
+}
+set column_width [expr {$total_need / $column_height}]
+set column_x0 [expr {$band_x0 + floor(($column_x1 - $column_width - $band_x0) / $site_width) * $site_width}]
+set column_width [expr {$column_x1 - $column_x0}]
+if {$column_x0 < $band_x0 + 0.5 * ($band_x1 - $band_x0)} {
+    error "cluster_regions: the column needs [format %.0f $column_width] um of the band"
+}
+
+proc make_region {name x0 y0 x1 y1 insts} {
+    global block dbu
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts [format "cluster_regions: %-16s x %7.1f .. %7.1f  y %7.1f .. %7.1f  %5d cells, %4.0f%% full" \
+        $name $x0 $x1 $y0 $y1 [llength $insts] \
+        [expr {100.0 * [cell_area $insts] / (($x1 - $x0) * ($y1 - $y0))}]]
+}
+
+# SLICES AND BANDS
+# Slots 0 to 23 lie south of the shared band and 24 to 47 north of it, eight
+# to a group, each group with its sum at the east end.
+set y $column_y0
+for {set group 0} {$group < $groups} {incr group} {
+    if {$group == $groups / 2} {
+        set height [expr {$need(core) / $column_width}]
+        make_region cluster_core $column_x0 $y $column_x1 [expr {$y + $height}] $members(core)
+        set y [expr {$y + $height}]
+    }
+    set group_need $need(sum$group)
+    for {set slot [expr {8 * $group}]} {$slot < 8 * $group + 8} {incr slot} {
+        set group_need [expr {$group_need + $need(entry$slot)}]
+    }
+    set height [expr {$group_need / $column_width}]
+    set sum_x0 [expr {$column_x1 - $need(sum$group) / $height}]
+    make_region cluster_sum$group $sum_x0 $y $column_x1 [expr {$y + $height}] $members(sum$group)
+    set slice_y $y
+    for {set slot [expr {8 * $group}]} {$slot < 8 * $group + 8} {incr slot} {
+        set slice_height [expr {$need(entry$slot) / ($sum_x0 - $column_x0)}]
+        make_region cluster_entry$slot $column_x0 $slice_y $sum_x0 [expr {$slice_y + $slice_height}] \
+            $members(entry$slot)
+        set slice_y [expr {$slice_y + $slice_height}]
+    }
+    set y [expr {$y + $height}]
+}
+puts [format "cluster_regions: column x %.1f .. %.1f, y %.1f .. %.1f; %d gates also feed other units and stay free" \
+    $column_x0 $column_x1 $column_y0 $column_y1 $free_gates]
