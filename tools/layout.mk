@@ -89,7 +89,7 @@ $(LAYOUT_DIR)/pdn/btag.odb: $(LAYOUT_DIR)/scan_swap/btag.odb flow/pdn.tcl
 	$(call layout_stage,pdn,pdn)
 
 scan_stitch: $(LAYOUT_DIR)/scan_stitch/btag.odb
-$(LAYOUT_DIR)/scan_stitch/btag.odb: $(LAYOUT_DIR)/pdn/btag.odb flow/scan_stitch.tcl
+$(LAYOUT_DIR)/scan_stitch/btag.odb: $(LAYOUT_DIR)/pdn/btag.odb flow/scan_stitch.tcl flow/cluster_regions.tcl
 	$(call layout_stage,scan_stitch,scan_stitch)
 
 place: $(LAYOUT_DIR)/place/btag.odb
