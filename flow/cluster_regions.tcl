@@ -1,11 +1,9 @@
 # CLUSTERER REGIONS
-# The clusterer is placed as a column east of the order unit: its history
-# entries in slices in ring order from south to north, the shared logic of
-# lanes and judge in a band across the middle, and the group sums at the east
-# end of their slices, toward the candidate buffer. Each region holds the
-# registers of its part and the gates that feed only them, found by tracing
-# back from the registers' inputs. The regions steer the global placement
-# only, and the placement stage removes them afterwards.
+# The clusterer is placed as a column between the order unit and the
+# candidate buffer column, in the east part of the band and the strip beside
+# it. Its region holds the clusterer's registers and the gates that feed only
+# them, found by tracing back from the registers' inputs. The region steers
+# the global placement only, and the placement stage removes it afterwards.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cluster_density 0.6
@@ -214,31 +212,14 @@ proc make_region {name x0 y0 x1 y1 insts} {
         [expr {100.0 * [cell_area $insts] / (($x1 - $x0) * ($y1 - $y0))}]]
 }
 
-# SLICES AND BANDS
-# Slots 0 to 23 lie south of the shared band and 24 to 47 north of it, eight
-# to a group, each group with its sum at the east end.
-set y $column_y0
-for {set group 0} {$group < $groups} {incr group} {
-    if {$group == $groups / 2} {
-        set height [expr {$need(core) / $column_width}]
-        make_region cluster_core $column_x0 $y $column_x1 [expr {$y + $height}] $members(core)
-        set y [expr {$y + $height}]
-    }
-    set group_need $need(sum$group)
-    for {set slot [expr {8 * $group}]} {$slot < 8 * $group + 8} {incr slot} {
-        set group_need [expr {$group_need + $need(entry$slot)}]
-    }
-    set height [expr {$group_need / $column_width}]
-    set sum_x0 [expr {$column_x1 - $need(sum$group) / $height}]
-    make_region cluster_sum$group $sum_x0 $y $column_x1 [expr {$y + $height}] $members(sum$group)
-    set slice_y $y
-    for {set slot [expr {8 * $group}]} {$slot < 8 * $group + 8} {incr slot} {
-        set slice_height [expr {$need(entry$slot) / ($sum_x0 - $column_x0)}]
-        make_region cluster_entry$slot $column_x0 $slice_y $sum_x0 [expr {$slice_y + $slice_height}] \
-            $members(entry$slot)
-        set slice_y [expr {$slice_y + $slice_height}]
-    }
-    set y [expr {$y + $height}]
+# COLUMN REGION
+# Slices of one slot across the column spread each slot's compares over the
+# whole width and missed setup by 2.3 ns after the tree (trial P1), so the
+# column is one region and the placer arranges the slots within it.
+set column_members {}
+foreach part [array names members] {
+    lappend column_members {*}$members($part)
 }
+make_region cluster_column $column_x0 $column_y0 $column_x1 $column_y1 $column_members
 puts [format "cluster_regions: column x %.1f .. %.1f, y %.1f .. %.1f; %d gates also feed other units and stay free" \
     $column_x0 $column_x1 $column_y0 $column_y1 $free_gates]
