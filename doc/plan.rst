@@ -810,6 +810,25 @@ cells at placement          1.36 mm2, 44.1% of that (target 55%)
   band without crossing a memory column. Routing out of the band through
   the channels of the column beside it overflowed with the order unit at
   eight hits a cycle (runs O2, O3a, O3b).
+- The clusterer is one region between the order unit and the candidate
+  buffer column, from about x = 900 um to the column's halo, over the
+  band's height less the halos and capture rows of the calibration
+  memories. Its width follows from its cells' area at 60% density. Hits
+  enter it from the order unit's last node on the west side and candidates
+  leave east to CB0's write channel. The region holds the clusterer's
+  registers and the gates that feed only them, and steers the global
+  placement only (``flow/cluster_regions.tcl``). The placer orders the
+  slots from west to east with the lanes and judge at the west side::
+
+      CAL0 | CAL1                 |
+      -----+----------------------+ strip  CB1
+      order unit  | lanes  slots 0 .. 47 ->  candidates -> CB0 write
+      (west band) | judge  (column)        |             SL1
+      -----+----------------------+        SL0
+      CAL2 | CAL3                 |
+
+  Slices of one slot across the column missed setup by 2.3 ns, and the
+  column still does not route globally (``runs/clusterer_placement.rst``).
 - CB0, CB1, SL0 and SL1 follow as a column, with the log memories at the
   south end. The matcher strip, 350 um wide, holds the matcher at about 60%
   density; narrower, the matcher spilled across both columns (runs F1,
@@ -879,8 +898,10 @@ unit at eight hits a cycle (``runs/full_rate_floorplan.rst``):
 The outline is therefore 3,099.94 x 1,936.64 um, at 44.1% (run 19), where
 detailed routing finishes without a violation. The miss of 55% and of the
 die-area goal is listed as open. A planned placement of the clusterer,
-whose eight lanes reach all 32 entries, is the next lever: its hot spot is
-the overflow that remains in runs G1 and G2.
+whose eight lanes reach all 48 entries, keeps it out of the buffer
+column's channels (trial P2), but about 2,500 nets still cross every
+north-south line through it, and the outline does not route globally with
+the clusterer of release 1.1.
 
 Power
 -----

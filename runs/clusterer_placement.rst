@@ -1,0 +1,169 @@
+Planned placement of the clusterer
+==================================
+
+Release 1.1's clusterer keeps a history of 48 entries, a lane register and
+an age for every entry. The block now synthesizes to 126,976 cells, of which
+the clusterer takes 53,924 (0.455 mm2). In run 19's outline (3,099.94 x
+1,936.64 um) and arrangement, this netlist does not route globally (run 20).
+Every run below took the flow from the floorplan to global routing with
+eight threads (``make THREADS=8 ROUTE_THREADS=8 global_route``) on the
+synthesized netlist of commit 87741e8, in the build folder
+``/var/cache/btag-place``. Setup is the flow's slow-corner figure after the
+clock tree.
+
+Cause in run 20
+---------------
+
+Run 20 was repeated in this build folder with commit 87741e8's flow. Its
+router lines and setup match run 20's, but for the worst gcell (362%
+against 368%).
+
+We split the cells by the registers that they feed and counted, on run 20's
+placed DEF, the nets whose pins lie on both sides of x = 1,737 um, the west
+edge of the candidate buffer column (scripts outside the project):
+
+- 1,239 nets cross that edge, 818 of them the clusterer's. The placer had
+  put the clusterer's pointer logic (``head``), part of its sums, its
+  divider and its output register east of the column, in the matcher strip,
+  and about 2,600 of its cells in the column's channels.
+- The worst overflow, 362% near (1,738.8, 1,007.4) um, is the mouth of the
+  channel between SL1 and CB0, through which those nets pass.
+- Within the band the clusterer's cells spread from x = 960 um to the
+  strip, and its 48 slots each reach across most of that width.
+
+The strip east of the band is 218 um wide (x 1,519.2 to 1,737.4 um, from
+the floorplan record), not 441 um. The router's area in the GRT-1285 line
+starts at x = 1,297 um inside the band. The strip is 0.42 mm2, and the
+clusterer needs about 0.9 mm2 at 60% density once scan flip-flops and the
+placer's buffers are counted, so the strip alone cannot hold it.
+
+Method
+------
+
+``flow/cluster_regions.tcl`` builds the regions before the first placement
+of the scan stitch stage, so that the chains follow them. A register
+belongs to a slot when it sits in ``g_entry[s]`` or in one of the
+clusterer's per-slot arrays, to a group sum by ``group_*[g]``, and otherwise
+to the clusterer's shared logic. Each gate is traced back from the
+registers' inputs and takes the part of every register that it feeds. A
+gate that also feeds registers of another unit stays free (177 gates).
+
+The placer keeps every cell that is not in a region's group out of the
+region, whatever its type. The buffers that the placer, the repairs and the
+clock tree add belong to no group, so the placement stage removes the
+regions after global placement, and legalization starts from the planned
+places.
+
+Trials
+------
+
+=====  ===================================================  ============  ==============================================
+run    regions                                              setup (ns)    global route
+=====  ===================================================  ============  ==============================================
+20     none (run 19's flow)                                 -0.459 / -76  15% of the die over, up to 362%, fails
+P1     48 slot slices across the column, x 897 to 1,727     -2.287 /      33% of the die over, up to 2,375%, fails
+       um, shared logic in a band across the middle, group  -2,084
+       sums at the east end of their slices
+P2     one region for the clusterer, x 897 to 1,727 um      -0.081 /      16% of the die over, up to 297%, fails
+       over the band's height                               -0.774
+P3     as P2, and the strip north and south of the band     -0.241 /      19% of the die over, up to 451%, fails
+       (x 1,519 to 1,727 um, y 42.7 to 1,893.9 um), 49%     -12.807
+       of the region's area
+=====  ===================================================  ============  ==============================================
+
+**P1.** Each slice was 784 um wide and 15 um high. The worst path ran from
+the lane register's rotation (``u_cluster.first[2]``) through a compare of
+slot 1 to ``u_cluster.update_later[1]``, over 4.7 mm of wire, because the
+compare's gates spread along the slice and back. The tree stage's repair
+then removed 63,392 buffers and added 104,525, and the overflow grew over
+both halves of the column:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 33% of the die asks for more than detailed routing can fill, up to 2375% near (1435.2, 427.8) um.
+   [WARNING GRT-1285] 9411 nets must cross the edge of the area from (945.3, 0.0) to (1455.9, 1936.6) um, but at these settings the router counts 5292 tracks across it
+
+**P2.** With one region the placer put the slots in order from west to
+east, and the shared logic at the west side, by the lane register. Setup
+after the tree improved to -0.081 ns, and the worst path moved to the order
+unit's last node (``u_order.u_final.head`` to a bank's ``time_q``). Nothing
+of the clusterer is left in the buffer column's channels, and the channel
+mouth is clear. The overflow stayed about as large as in run 20 but moved
+into the column and to the gap between CAL0 and CAL1:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 16% of the die asks for more than detailed routing can fill, up to 297% near (786.6, 1476.6) um. With 31078 tracks over 115% and 3701 gcell edges short of free tracks
+   [WARNING GRT-1285] 3415 nets must cross the edge of the area from (0.0, 455.4) to (1297.2, 1476.6) um, but at these settings the router counts 2906 tracks across it
+
+On P2's placed DEF, 2,400 to 2,700 nets cross each north-south line through
+the column (x = 1,000, 1,100, 1,297 and 1,500 um), about half of them between
+two clusterer cells, against about 2,850 horizontal tracks over the band's
+height at the router's settings. The slots in order along x make every such
+line cut the judge's inputs from all slots east of it and the lanes'
+broadcast to them. The strip north and south of the band held almost no
+cells.
+
+**P3.** The strip north and south of the band joined the column's region,
+which lowered its cell area from 60% to 49% of the region. Overflow inside
+the band's part of the column fell to a few light squares, but the slots
+placed in the south strip talk to the rest through the neck between CAL3's
+east side and SL0, which became the worst place:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 19% of the die asks for more than detailed routing can fill, up to 451% near (1435.2, 427.8) um. With 28868 tracks over 115% and 10917 gcell edges short of free tracks
+   [WARNING GRT-1285] 3069 nets must cross the edge of the area from (0.0, 455.4) to (2208.0, 1476.6) um, but at these settings the router counts 2424 tracks across it
+
+Setup after the tree was 0.16 ns worse than P2's, again on the order unit's
+last node. P3 was not kept.
+
+==============================  =========  =========  =========  =========
+figure                          run 20     P1         P2         P3
+==============================  =========  =========  =========  =========
+die area over capacity          15%        33%        16%        19%
+worst gcell                     362%       2,375%     297%       451%
+tracks over 115%                30,676     388,633    31,078     28,868
+gcell edges short of tracks     3,977      89,611     3,701      10,917
+setup after the tree (ns)       -0.459     -2.287     -0.081     -0.241
+utilization (floorplan check)   51.3%      53.5%      51.2%      51.5%
+==============================  =========  =========  =========  =========
+
+Result
+------
+
+None of the trials routes globally in run 19's outline. The flow keeps P2
+(commit of this record), which takes the clusterer out of the buffer
+column's channels, keeps its setup within 0.081 ns after the tree and
+leaves the overflow about as large as run 20's, in other places:
+
+- inside the column, where about 2,500 nets cross every north-south line
+  against about 2,850 tracks, so any uneven part overflows;
+- at the gaps between CAL0 and CAL1 and between CAL2 and CAL3, where the
+  control pins of the calibration memories and the read data of their
+  second ports pass into the band. These gaps were also over capacity in
+  run 20, less so.
+
+The slot order and the column's density are not what limits it. The
+clusterer's 48 slots each reach the lanes and the judge, and at 0.9 mm2 its
+cut across any line exceeds the band's tracks. What is left:
+
+- a larger outline, one step at 1.6:1 (about 2.5% more area) with the same
+  arrangement and P2's region, which was not run;
+- the shared logic in a box at the centre of the column with the slots
+  around it, so that the judge's inputs come from all sides and each line
+  cuts about half as many of them. Not run;
+- the gaps beside the calibration memories, which need their own look at
+  which pins and buses pass there.
+
+Not run: detailed routing, the repair stage and sign-off of any trial, and
+the floorplan check's own figures for run 20 and P2 come from the placed
+DEFs kept in the build folder (``scripts/fpcheck.py`` on each). The
+utilization stays short of the 55% target, which is listed as open.
+
+Congestion maps: ``runs/img/run_20_congestion.png``,
+``runs/img/run_P1_congestion.png``, ``runs/img/run_P2_congestion.png``,
+``runs/img/run_P3_congestion.png`` (``scripts/congestion_map.py``, from the
+router's report and the tree stage's DEF). The congestion report lists at most 20,000
+gcell edges, so the map's sums are lower bounds in all three runs. The
+router's own lines are in ``tools/logs/clusterer_placement.txt``.
