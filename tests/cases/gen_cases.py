@@ -924,6 +924,16 @@ def big_kaons(count):
     return hits
 
 
+def isolated_kaons(count, gap):
+    """Kaons of five hits, each alone, so that every one completes by age.
+    Five and the history's 48 entries have no common factor, so the seeds
+    of 48 kaons fall in every entry once."""
+    hits = []
+    for kaon in range(count):
+        hits += [(gap * kaon, octant, UNIT * gap * kaon + octant) for octant in range(5)]
+    return hits
+
+
 def window_edge(spread):
     hits = [(0, octant, time) for octant, time in enumerate([0, 2, 4, 6, spread])]
     return hits + [(2, 5, 100)]
@@ -951,6 +961,7 @@ REVIEW_SCENARIOS = [
      "full_rate"),
     ("J8 kaon whose fifth octant follows 32 hits", kaon_behind_later_train(29), (0, None), "judge"),
     ("J8 kaon whose fifth octant is the 32nd hit", kaon_behind_later_train(28), (1, 32), "judge"),
+    ("isolated kaons, a seed in every entry", isolated_kaons(48, 40), (48, 5), "judge"),
     ("J6 spread of exactly w", window_edge(REVIEW_WINDOW), (1, 5), "review"),
     ("J6 spread of w + 1", window_edge(REVIEW_WINDOW + 1), (0, None), "review"),
 ]
