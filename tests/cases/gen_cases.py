@@ -927,7 +927,9 @@ def big_kaons(count):
 def isolated_kaons(count, gap):
     """Kaons of five hits, each alone, so that every one completes by age.
     Five and the history's 48 entries have no common factor, so the seeds
-    of 48 kaons fall in every entry once."""
+    of 48 kaons fall in every entry once. With a gap of 100 cycles a seed
+    that fails to age is completed only by the next kaon, too late for its
+    output slot."""
     hits = []
     for kaon in range(count):
         hits += [(gap * kaon, octant, UNIT * gap * kaon + octant) for octant in range(5)]
@@ -961,7 +963,7 @@ REVIEW_SCENARIOS = [
      "full_rate"),
     ("J8 kaon whose fifth octant follows 32 hits", kaon_behind_later_train(29), (0, None), "judge"),
     ("J8 kaon whose fifth octant is the 32nd hit", kaon_behind_later_train(28), (1, 32), "judge"),
-    ("isolated kaons, a seed in every entry", isolated_kaons(48, 40), (48, 5), "judge"),
+    ("isolated kaons, a seed in every entry", isolated_kaons(48, 100), (48, 5), "judge"),
     ("J6 spread of exactly w", window_edge(REVIEW_WINDOW), (1, 5), "review"),
     ("J6 spread of w + 1", window_edge(REVIEW_WINDOW + 1), (0, None), "review"),
 ]
