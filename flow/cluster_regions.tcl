@@ -6,7 +6,9 @@
 # the global placement only, and the placement stage removes it afterwards.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cluster_density 0.6
+# The clusterer's wiring, not its cells, fills the column: at 60% the wires
+# across it overflowed (trial P2), so its cells are spread to half the area.
+set cluster_density 0.5
 set halo 10.0
 set capture_rows 3
 set row_height 2.72
@@ -15,8 +17,7 @@ set site_width 0.46
 # SLOT REGISTERS
 # Registers outside g_entry that hold one bit or one word for each history
 # slot, with the slot as their first index.
-set slot_names {live init_enable update_valid update_later update_mask update_count
-    member_q member_offset member_bins member_stamp select_pick}
+set slot_names {live member_q member_offset member_bins member_stamp select_pick}
 set group_names {group_sum group_bins group_has group_earliest}
 set slots 48
 set groups 6

@@ -14,11 +14,14 @@ link_design btag
 read_sdc $::env(SDC_FILE)
 
 # OUTLINE
-# Whole rows and whole sites, at 1.6:1 (see the specification, Floorplan).
-# Smaller outlines of this arrangement overflowed global routing or did not
-# finish detailed routing with the order unit at eight hits a cycle.
-set die_width 3099.94
-set die_height 1936.64
+# At 1.6:1 (see the specification, Floorplan). Run 19's outline of 3,099.94 x
+# 1,936.64 um, whole rows and sites, routed the order unit at eight hits a
+# cycle but overflowed global routing with the clusterer's history of 48
+# entries in every placement tried (runs 20 and P1 to P4). This outline is
+# run 19's scaled by 1.06, which routed where 1.08 and 1.10 did not, and its
+# core is not a whole number of rows and sites.
+set die_width 3286.48
+set die_height 2053.04
 set core_margin_x 2.76   ;# six sites
 set core_margin_y 2.72   ;# one row
 initialize_floorplan -site unithd \
