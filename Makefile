@@ -69,21 +69,29 @@ sources: $(BUILD_DIR)/pdn/sources.toml scripts/power_sources.py
 early: $(PLACED_DEF)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
 
+BENCH_JOBS ?= $(THREADS)
 bench:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/bench
+	$(SIGNOFF) run signoff/btag.toml -D build=$(BUILD) -j $(BENCH_JOBS) $(SIGNOFF_FLAGS) \
+		--only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/bench
 
 # CI
 # Each step counts once, and a step whose input failed fails too. The flow
 # runs at full size through detailed routing, and the checks judge the
 # routed netlist. The repair of the routed layout, fill and GDS are left to
 # make layout and sign-off, since the repair's extractions alone take about
-# a quarter of an hour.
+# a quarter of an hour. The bench, with its mutants and coverage, needs no
+# layout, so it runs beside the flow on six jobs while the flow keeps its
+# own thread count.
 CI_STAGE := route
-CI_STEPS := synth place banned fpcheck sources early $(CI_STAGE) $(EQUIVALENCE) bench four_state scan_shift
+CI_STEPS := synth place banned fpcheck sources early $(CI_STAGE) $(EQUIVALENCE) four_state scan_shift
 CI_NETLIST := $(BUILD_DIR)/checks/$(CI_STAGE)/btag.v
+CI_BENCH_JOBS := 6
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD_DIR); \
+	$(MAKE) --no-print-directory bench BENCH_JOBS=$(CI_BENCH_JOBS) > $(BUILD_DIR)/ci_bench.log 2>&1 & \
+	bench_job=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "=== $$step"; \
 		if $(MAKE) --no-print-directory $$step EQUIV_NETLIST=$(CI_NETLIST) CHECK_STAGE=$(CI_STAGE); then \
@@ -92,6 +100,12 @@ ci:
 			failed=$$((failed + 1)); echo "=== $$step FAILED"; \
 		fi; \
 	done; \
+	echo "=== bench"; \
+	if wait $$bench_job; then \
+		cat $(BUILD_DIR)/ci_bench.log; passed=$$((passed + 1)); echo "=== bench passed"; \
+	else \
+		cat $(BUILD_DIR)/ci_bench.log; failed=$$((failed + 1)); echo "=== bench FAILED"; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
