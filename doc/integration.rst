@@ -42,7 +42,7 @@ slow and fast models are estimates.
 Placement and pins
 ------------------
 
-The block is 3,099.94 x 1,936.64 um on main (release 1.0: 2,930.2 x
+The block is 3,286.48 x 2,053.04 um on main (release 1.0: 2,930.2 x
 1,836 um). Its origin is the lower left corner, and
 the core sits 2.76 um inside the west and east edges and 2.72 um inside the
 south and north edges. The data flow runs west to east, and the pins

@@ -801,17 +801,18 @@ item                        size
 ==========================  ============================================
 CAL (512x32)                683.1 x 416.5 um, four
 TB, CB, SL (256x32)         479.8 x 397.5 um, eight
-buffer column height        4 x 397.5 + 341.3 um of channels = 1,931.2 um
-die                         3,099.94 x 1,936.64 um (6.00 mm2, 1.60:1)
-core less memories, halos   3.08 mm2
-cells at placement          1.36 mm2, 44.1% of that (target 55%)
+buffer column height        4 x 397.5 + 458 um of channels = 2,048 um
+die                         3,286.48 x 2,053.04 um (6.75 mm2, 1.60:1)
+core less memories, halos   3.81 mm2
+cells at placement          1.56 mm2, 40.8% of that (target 55%)
 ==========================  ============================================
 
 - CAL0 and CAL1 sit in a row along the north edge (R0, port 0 facing
   south), CAL2 and CAL3 along the south edge (MX, port 0 facing north). The
-  band between them, 1,516 x 1,012 um, holds the hit inputs at the west
-  pins, the calibration pipelines beside their CAL ports and the order unit.
-- East of the band a strip of the core's height, 218 um wide, opens the
+  band between them, 1,516 x 1,122 um, holds the hit inputs at the west
+  pins, the calibration pipelines beside their CAL ports, the order unit
+  and the clusterer.
+- East of the band a strip of the core's height, 404 um wide, opens the
   band to the north and south, so that the clusterer can spread out of the
   band without crossing a memory column. Routing out of the band through
   the channels of the column beside it overflowed with the order unit at
@@ -819,7 +820,8 @@ cells at placement          1.36 mm2, 44.1% of that (target 55%)
 - The clusterer is one region between the order unit and the candidate
   buffer column, from about x = 900 um to the column's halo, over the
   band's height less the halos and capture rows of the calibration
-  memories. Its width follows from its cells' area at 60% density. Hits
+  memories. Its width follows from its cells' area at 50% density, since
+  its wires rather than its cells fill it. Hits
   enter it from the order unit's last node on the west side and candidates
   leave east to CB0's write channel. The region holds the clusterer's
   registers and the gates that feed only them, and steers the global
@@ -833,8 +835,9 @@ cells at placement          1.36 mm2, 44.1% of that (target 55%)
       -----+----------------------+        SL0
       CAL2 | CAL3                 |
 
-  Slices of one slot across the column missed setup by 2.3 ns, and the
-  column still does not route globally (``runs/clusterer_placement.rst``).
+  Slices of one slot across the column missed setup by 2.3 ns, and a box
+  for the shared logic at the column's centre missed by 1.3 ns
+  (``runs/clusterer_placement.rst``).
 - CB0, CB1, SL0 and SL1 follow as a column, with the log memories at the
   south end. The matcher strip, 350 um wide, holds the matcher at about 60%
   density; narrower, the matcher spilled across both columns (runs F1,
@@ -901,13 +904,14 @@ unit at eight hits a cycle (``runs/full_rate_floorplan.rst``):
 - The strip arrangement routed globally from 5.59 mm2 (run G2, 50.6%), but
   detailed routing did not finish below 6.0 mm2 (runs G2, H1 and H3).
 
-The outline is therefore 3,099.94 x 1,936.64 um, at 44.1% (run 19), where
-detailed routing finishes without a violation. The miss of 55% and of the
-die-area goal is listed as open. A planned placement of the clusterer,
-whose eight lanes reach all 48 entries, keeps it out of the buffer
-column's channels (trial P2), but about 2,500 nets still cross every
-north-south line through it, and the outline does not route globally with
-the clusterer of release 1.1.
+Run 19's outline of 3,099.94 x 1,936.64 um (44.1%) was the smallest in
+which detailed routing finished with the first judge of release 1.1. With
+the clusterer of 48 entries it overflowed global routing in every placement
+tried (run 20, P1 to P4). The outline is therefore run 19's scaled by
+1.06, 3,286.48 x 2,053.04 um, at 40.8% (run 21), where the clusterer's
+region at 50% routes without a violation. Outlines scaled by 1.08 and 1.10
+overflowed global routing with the same placement. The miss of 55% and of
+the die-area goal is listed as open.
 
 Power
 -----
@@ -919,7 +923,7 @@ die. The met5 straps cross the memories and reach their met4 rings through
 vias. Signals use met1 to met4 only.
 
 The block is fed at both ends of every met5 strap, on the west and east
-edges. At about 180 mW, 1,465 um of met5 lie between the die centre and a
+edges. At about 180 mW, 1,643 um of met5 lie between the die centre and a
 feed. A pitch over width of 31 keeps the met5 share of the drop to about half
 of the 3% limit (54 mV), which leaves the other half for met4, met1 and the
 vias. The sign-off drop check uses exactly these feed points.

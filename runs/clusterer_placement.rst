@@ -156,7 +156,77 @@ cut across any line exceeds the band's tracks. What is left:
 - the gaps beside the calibration memories, which need their own look at
   which pins and buses pass there.
 
-Not run: detailed routing, the repair stage and sign-off of any trial, and
+Central box and larger outlines
+-------------------------------
+
+The next trials ran on the netlist of the judge's retiming (commit 9fe0795,
+123,520 cells, clusterer 50,178), through global routing, build
+``/var/cache/btag-s17`` and one build folder for each outline.
+
+- **P4** put the clusterer's shared logic and sums in a box at the centre of
+  the column (x 1,145 to 1,539 um, y 719 to 1,219 um) and the slots in a
+  region of four boxes around it, in run 19's outline. It was worse on both
+  counts: setup after the tree -1.256 ns, from the lane register at the
+  centre to a slot's vote (``u_cluster.rank_time[4][0]`` to
+  ``u_cluster.g_entry[42].voted_q``), and 18% of the die over, up to 406%
+  at the mouth of the channel between SL1 and CB0. With the retiming the
+  compare and the vote share a cycle, so the lanes cannot reach far slots.
+- **Outlines 1.06, 1.08 and 1.10** scaled run 19's outline by those factors
+  at 1.6:1 with P2's single region and its cells at 50% of the region's area
+  instead of 60%, since the column's wires, not its cells, overflowed.
+
+==========  =====================  ====================================================  ============
+outline     die (um)               global route                                          setup after
+                                                                                         the tree (ns)
+==========  =====================  ====================================================  ============
+1.06        3,286.48 x 2,053.04    routes: 10% of the die over 115%, up to 143%, no      met
+                                   gcell edge short of tracks
+1.08        3,348.12 x 2,092.48    fails: 737 gcell edges short, 3,864 nets across the   n/a
+                                   buffer column's middle against 3,595 tracks
+1.10        3,409.76 x 2,130.56    fails: 112 gcell edges short, up to 161% at the       -0.234
+                                   south end of the buffer column
+==========  =====================  ====================================================  ============
+
+.. code-block:: text
+
+   1.06 [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill, up to 141% near (1656.0, 841.8) um. With 7535 tracks over 115% and 0 gcell edges short of free tracks
+   1.08 [WARNING GRT-1285] 3864 nets must cross the edge of the area from (1455.9, 897.0) to (2456.4, 1186.8) um, but at these settings the router counts 3595 tracks across it
+   1.10 [WARNING GRT-1285] 3880 nets must cross the edge of the area from (1455.9, 0.0) to (2049.3, 1000.5) um, but at these settings the router counts 3422 tracks across it
+
+The larger outlines failing where 1.06 routes shows that the result rests on
+where the placer puts the crossings through the buffer column, not on area
+alone; we did not find out why they fall differently. The flow takes the
+1.06 outline (6.747 mm2) and P2's region at 50%. The same placement and
+global route came out of seven and of eight threads.
+
+Run 21: detailed routing of the 1.06 outline
+--------------------------------------------
+
+``make THREADS=8 ROUTE_THREADS=8 route`` on commit d4fcea2's flow (the 1.06
+outline and the region at 50%; the netlist of 9fe0795, build
+``/var/cache/btag-fd``) routes without a violation and without an antenna
+net. The route stage took 1,060 s, most of it in the router's repair rounds
+on extracted wires, against 243 s in run 19. A run of the same stages with
+seven threads up to global routing and eight for the route gave the same
+figures.
+
+.. code-block:: text
+
+   route: round 1, 0 antenna nets
+   route: 0 routing violations
+   route: wns max -2.534
+   route: tns max -367.365
+
+Setup misses by 2.534 ns after routing, against a met slack after the
+clock tree. The worst path runs from the ring's head register
+(``u_cluster.head[1]``) through the free count and the insertion span to
+the enable of history entry 8's static clock gate, and then over four
+slew repeaters of about 0.5 ns each to the gate. Its launch clock arrives
+8.66 ns after the edge, at the end of a 21-level branch, and the gate's own
+clock 5.88 ns, so 2.8 ns of the path is the tree's imbalance between a
+register and a clock gate. The floorplan check reads 40.8% utilization.
+
+Not run: the repair stage and sign-off of any trial, and
 the floorplan check's own figures for run 20 and P2 come from the placed
 DEFs kept in the build folder (``scripts/fpcheck.py`` on each). The
 utilization stays short of the 55% target, which is listed as open.

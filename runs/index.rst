@@ -71,6 +71,13 @@ ECO8  3b2af23       3100 x 1937      ECO on run 19   -1.438     -153.4     +0.03
 C1B   f9cd7bd       3100 x 1937      clock tree      +0.105     0.000      +0.100    n/a    n/a           4,281,755
 C1P   e8de160       3100 x 1937      clock tree      +0.121     0.000      +0.100    n/a    n/a           4,355,928
 20    0f6e7d1       3100 x 1937      global route    -0.459     -75.909    0.000     n/a    15% of die    n/a
+P1    33f4945       3100 x 1937      global route    -2.287     -2084.479  0.000     n/a    congested     n/a
+P2    44692b2       3100 x 1937      global route    -0.081     -0.774     0.000     n/a    congested     n/a
+P3    (44692b2+)    3100 x 1937      global route    -0.241     -12.807    0.000     n/a    congested     n/a
+P4    (9fe0795+)    3100 x 1937      global route    -1.256     n/a        0.000     n/a    18% of die    n/a
+F108  (d4fcea2+)    3348 x 2092      global route    n/a        n/a        n/a       n/a    737 edges     n/a
+F110  (d4fcea2+)    3410 x 2131      global route    -0.234     n/a        n/a       n/a    112 edges     n/a
+21    d4fcea2       3286 x 2053      route stage     -2.534     -367.365   0.000     0      0             4,589,141
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -114,7 +121,13 @@ four threads, C1B with the flow's own options and C1P from a planned root
 (``clock_plan.rst``); their figures are after the tree and its repair, on
 estimated wires. Run 20 ran the flow of 0f6e7d1 with eight threads on the
 netlist of the judge fixes (126,976 cells) through global routing, which
-failed; WNS and TNS are after the clock tree (``judge_fix.rst``).
+failed; WNS and TNS are after the clock tree (``judge_fix.rst``). Runs P1
+to P4, F108 and F110 are the clusterer's placement trials of
+``clusterer_placement.rst``, with eight threads (F108 six, F110 seven);
+WNS and TNS are after the clock tree, and a variant not kept is marked +.
+Run 21 ran the flow of d4fcea2 on the netlist of 9fe0795 (123,520 cells)
+through the route stage with eight threads; its WNS, TNS and hold are the
+route stage's, its area the design area that the router reports.
 
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the
@@ -135,6 +148,7 @@ path.
 - ``eco_slew_repair.rst``: ECO8, the ECO's slew repair at its cause.
 - ``clock_plan.rst``: C1B and C1P, the clock tree's planned root.
 - ``judge_fix.rst``: the judge fixes, their cases and run 20.
+- ``clusterer_placement.rst``: P1 to P4, the outlines and run 21.
 - ``port_buffers.rst``: the port buffers of runs 6 to 12.
 
 (+) Run 13 ran with four threads in every stage, the router included
