@@ -79,33 +79,43 @@ bench:
 # runs at full size through detailed routing, and the checks judge the
 # routed netlist. The repair of the routed layout, fill and GDS are left to
 # make layout and sign-off, since the repair's extractions alone take about
-# a quarter of an hour. The bench, with its mutants and coverage, needs no
-# layout, so it runs beside the flow on six jobs while the flow keeps its
-# own thread count.
+# a quarter of an hour. Steps that do not wait for each other run side by
+# side: the bench, with its mutants and coverage, and the four-state run of
+# the RTL need no layout and use six jobs; the checks of the placed design
+# run while it is routed; equivalence and the scan shift both read the
+# routed netlist. The flow keeps its own thread count throughout.
 CI_STAGE := route
-CI_STEPS := synth place banned fpcheck sources early $(CI_STAGE) $(EQUIVALENCE) four_state scan_shift
+CI_STEPS := synth place banned fpcheck sources early $(CI_STAGE) $(EQUIVALENCE) four_state scan_shift bench
 CI_NETLIST := $(BUILD_DIR)/checks/$(CI_STAGE)/btag.v
+CI_LOGS := $(BUILD_DIR)/ci
 CI_BENCH_JOBS := 6
 
 ci:
-	@mkdir -p $(BUILD_DIR); \
-	$(MAKE) --no-print-directory bench BENCH_JOBS=$(CI_BENCH_JOBS) > $(BUILD_DIR)/ci_bench.log 2>&1 & \
-	bench_job=$$!; \
-	passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step EQUIV_NETLIST=$(CI_NETLIST) CHECK_STAGE=$(CI_STAGE); then \
-			passed=$$((passed + 1)); echo "=== $$step passed"; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	step() { \
+		if $(MAKE) --no-print-directory $$1 EQUIV_NETLIST=$(CI_NETLIST) CHECK_STAGE=$(CI_STAGE) \
+			BENCH_JOBS=$(CI_BENCH_JOBS) > $(CI_LOGS)/$$1.log 2>&1; then \
+			echo passed > $(CI_LOGS)/$$1.result; \
 		else \
-			failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+			echo FAILED > $(CI_LOGS)/$$1.result; \
 		fi; \
+	}; \
+	{ step bench; step four_state; } & beside=$$!; \
+	step synth; step place; \
+	{ step banned; step fpcheck; step sources; step early; } & placed=$$!; \
+	step $(CI_STAGE); \
+	$(MAKE) --no-print-directory $(CI_NETLIST) CHECK_STAGE=$(CI_STAGE) > $(CI_LOGS)/netlist.log 2>&1; \
+	{ step scan_shift; } & shift=$$!; \
+	step $(EQUIVALENCE); \
+	wait $$beside $$placed $$shift; \
+	passed=0; failed=0; \
+	for name in $(CI_STEPS); do \
+		echo "=== $$name"; \
+		cat $(CI_LOGS)/$$name.log; \
+		result=$$(cat $(CI_LOGS)/$$name.result 2>/dev/null || echo FAILED); \
+		echo "=== $$name $$result"; \
+		if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "=== bench"; \
-	if wait $$bench_job; then \
-		cat $(BUILD_DIR)/ci_bench.log; passed=$$((passed + 1)); echo "=== bench passed"; \
-	else \
-		cat $(BUILD_DIR)/ci_bench.log; failed=$$((failed + 1)); echo "=== bench FAILED"; \
-	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
