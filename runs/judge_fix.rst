@@ -119,10 +119,47 @@ entry's state with the last batch applied, so that the choice starts from
 registers, and the congestion by placing the clusterer as a planned column
 in the strip.
 
+Mutants
+-------
+
+On the retimed RTL of 9fe0795 the sign-off command's mutant check
+(``--only lock,design,bench,coverage,mutants``, six jobs) passes with 26 of
+30 general and 19 of 20 control mutants caught, 99.4% of lines and 98.4%
+of branches covered. Three survivors are the recorded ones of the order
+unit, the track input and the matcher (``runs/order_unit.rst``, Judge and
+survivor cases), under new numbers:
+
+.. code-block:: text
+
+   note: survivor 4 (all): rtl/btag_order.sv:380: u_order.g_queue[5].own_next_known stuck at 0 in '!own_next_known', in the logic of u_order.queue_bound
+   note: survivor 15 (all): rtl/btag_trk_in.sv:51: u_trk_in.step[14] stuck at 1 in 'step < 0', in the logic of u_trk_in.earlier (Yosys's $lt, pin A, bit 14 of 16)
+   note: survivor 24 (all): rtl/btag_cluster.sv:51: bit 0 of a constant inverted in 'index = index | IW'(s);', in the logic of u_cluster.head_next (Yosys's $mux, pin B, bit 0 of 2)
+   note: survivor 25 (all): rtl/btag_match.sv:257: u_match.below0[8] stuck at 0 (Yosys's $sub, pin Y, bit 8 of 16)
+   note: survivor 101 (control): rtl/btag_cluster.sv:418: bit 1 of 'age_q + 4'd1' stuck at 0, in the logic of u_cluster.g_entry[7].age_next (Yosys's $add, pin Y, bit 1 of 4)
+
+The two survivors of the earlier judge's update gating (93 and 106 of that
+record) are gone with the update registers.
+
+- Survivor 101 keeps entry 7's age below 8, so a seed there completes only
+  when a later hit enters. In the bench every such seed was followed soon
+  enough for its candidate to leave on time. The judge case now ends with
+  48 kaons of five hits, 100 cycles apart, whose seeds fall once in every
+  entry and complete only by age. A copy of the RTL with this change by
+  hand fails the split and judge run (``missing candidate ... due in cycle
+  33526``), and the mutant check of the landed commit is expected to catch
+  it.
+- Survivor 24 is in the slot number of entry 17 in the head's encoder, so
+  when no candidate is chosen and the oldest waiting seed is in entry 17,
+  the head points at entry 16, which is free. That lowers the free count
+  by one while the head waits there and changes nothing else, since entry
+  16 cannot be written before the head moves on. One entry fewer is taken
+  only where more than 40 entries are live behind such a head, and an
+  output changes only if that held hit then misses a seed's window. We
+  reasoned this and did not prove it, and no case was added.
+
 Not run
 -------
 
-- Mutants had not finished when this record was written.
 - ``gen_cases.py --check`` for the dense and kaons cases fails: their
   stimulus and expectations come out unchanged, but under the variant with
   a release wait of 9 cycles the deepest octant queue reaches 13 hits, over
