@@ -146,8 +146,9 @@ record) are gone with the update registers.
   48 kaons of five hits, 100 cycles apart, whose seeds fall once in every
   entry and complete only by age. A copy of the RTL with this change by
   hand fails the split and judge run (``missing candidate ... due in cycle
-  33526``), and the mutant check of the landed commit is expected to catch
-  it.
+  33526``). The mutant check of commit 8384320 (in the CI run of a clean
+  clone) catches it, with 20 of 20 control mutants and 26 of 30 general
+  ones caught, and 33.4 s of simulation for the twelve runs.
 - Survivor 24 is in the slot number of entry 17 in the head's encoder, so
   when no candidate is chosen and the oldest waiting seed is in entry 17,
   the head points at entry 16, which is free. That lowers the free count
