@@ -226,6 +226,44 @@ slew repeaters of about 0.5 ns each to the gate. Its launch clock arrives
 clock 5.88 ns, so 2.8 ns of the path is the tree's imbalance between a
 register and a clock gate. The floorplan check reads 40.8% utilization.
 
+The ten worst core_clk endpoints, read by a script outside the project
+(``report_checks -group_path_count 10 -endpoint_path_count 1`` at the slow
+corner) on run 21's databases: after the clock tree on placement estimates,
+and after routing on the route stage's extracted wires.
+
+.. code-block:: text
+
+   after the clock tree
+   u_match.stage1_leaf[18][2]$_DFFE_PP_/D     -0.146
+   u_match.stage1_leaf[18][20]$_DFFE_PP_/D    -0.076
+   u_match.stage1_leaf[0][9]$_DFFE_PP_/D      -0.064
+   u_match.stage1_leaf[17][5]$_DFFE_PP_/D     -0.051
+   u_match.stage1_leaf[16][14]$_DFFE_PP_/D    -0.049
+   u_match.stage1_leaf[17][9]$_DFFE_PP_/D     -0.047
+   u_match.stage1_leaf[17][1]$_DFFE_PP_/D     -0.045
+   u_match.stage1_leaf[17][6]$_DFFE_PP_/D     -0.040
+   u_match.stage1_leaf[17][23]$_DFFE_PP_/D    -0.036
+   u_match.stage1_leaf[17][2]$_DFFE_PP_/D     -0.027
+
+   after routing
+   u_cluster.g_entry[8].u_static_gate.u_cell/GATE    -2.534
+   u_cand_buf.g_valid[1].valid_q[16]$_DFF_PP0_/D     -1.094
+   u_cand_buf.g_valid[5].u_gate.u_cell/GATE          -1.094
+   u_cand_buf.g_valid[0].valid_q[24]$_DFF_PP0_/D     -1.089
+   u_cand_buf.g_valid[7].u_gate.u_cell/GATE          -1.088
+   u_cand_buf.g_valid[3].u_gate.u_cell/GATE          -1.086
+   u_cand_buf.g_valid[0].valid_q[20]$_DFF_PP0_/D     -1.084
+   u_cand_buf.g_valid[0].valid_q[0]$_DFF_PP0_/D      -1.082
+   u_cand_buf.g_valid[1].u_gate.u_cell/GATE          -1.076
+   u_cand_buf.g_valid[0].valid_q[25]$_DFF_PP0_/D     -1.074
+
+After the clock tree the misses are within 0.15 ns, all in the matcher's
+first stage. The stage's own report, with its repair's estimates, read
+them as met. After routing the clock gates of the clusterer's entries and
+of the candidate buffer's slot valid bits lead, each a gate whose own clock
+comes early in the tree. The routed figures are the flow's, not the
+sign-off command's.
+
 Not run: the repair stage and sign-off of any trial, and
 the floorplan check's own figures for run 20 and P2 come from the placed
 DEFs kept in the build folder (``scripts/fpcheck.py`` on each). The
