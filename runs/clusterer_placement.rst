@@ -264,7 +264,18 @@ of the candidate buffer's slot valid bits lead, each a gate whose own clock
 comes early in the tree. The routed figures are the flow's, not the
 sign-off command's.
 
-Not run: the repair stage and sign-off of any trial, and
+The repair stage on run 21 (``make THREADS=8 ROUTE_THREADS=8 gds``)
+stops in its first round with six routing violations, shorts where more
+nets than tracks meet at about (1,630, 890) um inside the clusterer's
+region. Among its changes the round had put a second driver of the clock
+net ``clknet_2_1__f__000811_`` at (1,645.4, 905.8) um, beside that spot,
+and resized 496 cells there and elsewhere for setup. Whether the doubled
+clock driver or the resizing crowded the spot was not traced. Run 21
+therefore has no final layout, GDS, picture or sign-off run, and ``make
+layout`` and ``make signoff`` stop at this stage on main. The router's
+lines are in ``tools/logs/run21_repair_stage.txt``.
+
+Not run: sign-off of any trial, and
 the floorplan check's own figures for run 20 and P2 come from the placed
 DEFs kept in the build folder (``scripts/fpcheck.py`` on each). The
 utilization stays short of the 55% target, which is listed as open.
