@@ -108,11 +108,24 @@ if {$round eq "final" && $finish} {
 }
 
 # CHECKS
-detailed_route -check_only -output_drc $round_dir/drc.rpt
-set channel [open $round_dir/drc.rpt r]
-set violations [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
-puts "eco: $violations routing violations"
+# A call of the router can stop with a few violations that a new call
+# clears, as in the flow's routing stage, so it is called again while some
+# are left, three times at most.
+for {set call 1} {1} {incr call} {
+    detailed_route -check_only -output_drc $round_dir/drc.rpt
+    set channel [open $round_dir/drc.rpt r]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    puts "eco: $violations routing violations after call $call"
+    if {$violations == 0 || $call == 4} {
+        break
+    }
+    detailed_route \
+        -output_drc $round_dir/drc.rpt \
+        -bottom_routing_layer met1 \
+        -top_routing_layer met4 \
+        -verbose 1
+}
 if {$violations != 0} {
     error "eco: $violations routing violations left"
 }
