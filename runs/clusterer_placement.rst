@@ -265,17 +265,36 @@ comes early in the tree. The routed figures are the flow's, not the
 sign-off command's.
 
 The repair stage on run 21 (``make THREADS=8 ROUTE_THREADS=8 gds``)
-stops in its first round with six routing violations, shorts where more
-nets than tracks meet at about (1,630, 890) um inside the clusterer's
+first stopped in its first round with six routing violations, shorts where
+more nets than tracks meet at about (1,630, 890) um inside the clusterer's
 region. Among its changes the round had put a second driver of the clock
 net ``clknet_2_1__f__000811_`` at (1,645.4, 905.8) um, beside that spot,
-and resized 496 cells there and elsewhere for setup. Whether the doubled
-clock driver or the resizing crowded the spot was not traced. Run 21
-therefore has no final layout, GDS, picture or sign-off run, and ``make
-layout`` and ``make signoff`` stop at this stage on main. The router's
-lines are in ``tools/logs/run21_repair_stage.txt``.
+and resized 496 cells there and elsewhere for setup. The router reported
+that its call had not closed the route, as the route stage's own calls
+sometimes do before a later call clears them. The repair stage now calls
+the router again while violations are left, three times at most (commit
+be3986a). With that, the second call of the first round left no violation,
+the final round's first call none, and the stage, fill and GDS finished
+(2,209 s for the repair stage, the final stage and the GDS together). The
+router's lines of the first attempt are in
+``tools/logs/run21_repair_stage.txt``.
 
-Not run: sign-off of any trial, and
+The sign-off command's slack, electrical and clock checks on run 21's final
+layout (``--only slack,electrical,clocks``, eight jobs, build
+``/var/cache/btag-fd``):
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 874 s
+         fail slew/func/ss_100C_1v60: 12 pins over; worst clkbuf_2_2_0__000840_/A 0.574 ns (at most 0.5), clkbuf_2_0_0__000840_/A 0.5717 ns (at most 0.5)
+   OPEN  slack        47 of 48 items passed, 876 s
+         fail setup/func/ss_100C_1v60: -1.912 ns (at least 0), u_cluster.live[29]$_DFF_PP0_/Q to u_cluster.g_entry[8].u_static_gate.u_cell/GATE; 503 of 48951 endpoints miss, by 307.4 ns in all
+
+Hold is met at every corner and mode, +0.197 ns at the fast corner. The
+repair stage took the worst setup from -2.534 ns at the route stage to
+-1.912 ns.
+
+Not run: the other sign-off checks on run 21, and
 the floorplan check's own figures for run 20 and P2 come from the placed
 DEFs kept in the build folder (``scripts/fpcheck.py`` on each). The
 utilization stays short of the 55% target, which is listed as open.

@@ -77,7 +77,7 @@ P3    (44692b2+)    3100 x 1937      global route    -0.241     -12.807    0.000
 P4    (9fe0795+)    3100 x 1937      global route    -1.256     n/a        0.000     n/a    18% of die    n/a
 F108  (d4fcea2+)    3348 x 2092      global route    n/a        n/a        n/a       n/a    737 edges     n/a
 F110  (d4fcea2+)    3410 x 2131      global route    -0.234     n/a        n/a       n/a    112 edges     n/a
-21    d4fcea2       3286 x 2053      route stage     -2.534     -367.365   0.000     0      0             4,589,141
+21    be3986a       3286 x 2053      final           -1.912     -307.4     +0.197    0      0             4,589,141
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -125,9 +125,10 @@ failed; WNS and TNS are after the clock tree (``judge_fix.rst``). Runs P1
 to P4, F108 and F110 are the clusterer's placement trials of
 ``clusterer_placement.rst``, with eight threads (F108 six, F110 seven);
 WNS and TNS are after the clock tree, and a variant not kept is marked +.
-Run 21 ran the flow of d4fcea2 on the netlist of 9fe0795 (123,520 cells)
-through the route stage with eight threads; its WNS, TNS and hold are the
-route stage's, its area the design area that the router reports.
+Run 21 ran the flow of d4fcea2 with the repair stage of be3986a on the
+netlist of 9fe0795 (123,520 cells) to GDS with eight threads; its WNS, TNS
+and hold are the sign-off command's slack check on the final layout, its
+area the design area that the router reported at the route stage.
 
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the
