@@ -290,7 +290,13 @@ layout (``--only slack,electrical,clocks``, eight jobs, build
    OPEN  slack        47 of 48 items passed, 876 s
          fail setup/func/ss_100C_1v60: -1.912 ns (at least 0), u_cluster.live[29]$_DFF_PP0_/Q to u_cluster.g_entry[8].u_static_gate.u_cell/GATE; 503 of 48951 endpoints miss, by 307.4 ns in all
 
-Hold is met at every corner and mode, +0.197 ns at the fast corner. The
+   PASS  clocks       16 of 16 items passed, 2047 s
+   figures: period_ns=9.615 setup_slack_ns=-1.912 hold_slack_ns=0.02362
+
+Hold is met at every corner and mode, +0.024 ns at the fast corner. The
+clock check passes, with a clock-pin slew of 109.9 ps at the typical
+corner and a port skew of 0.293 ns; the command's figures give a core_clk
+skew of 0.998 ns and a mean latency of 8.33 ns at the slow corner. The
 repair stage took the worst setup from -2.534 ns at the route stage to
 -1.912 ns.
 

@@ -77,7 +77,7 @@ P3    (44692b2+)    3100 x 1937      global route    -0.241     -12.807    0.000
 P4    (9fe0795+)    3100 x 1937      global route    -1.256     n/a        0.000     n/a    18% of die    n/a
 F108  (d4fcea2+)    3348 x 2092      global route    n/a        n/a        n/a       n/a    737 edges     n/a
 F110  (d4fcea2+)    3410 x 2131      global route    -0.234     n/a        n/a       n/a    112 edges     n/a
-21    be3986a       3286 x 2053      final           -1.912     -307.4     +0.197    0      0             4,589,141
+21    be3986a       3286 x 2053      final           -1.912     -307.4     +0.024    0      0             4,589,141
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
