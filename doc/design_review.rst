@@ -566,8 +566,9 @@ scenarios are named as in the review case and in ``gen_cases.py
      - Fixed in release 1.1 (commit 0f6e7d1) by a history of ``W`` + 16 = 48
        entries with candidates still limited to ``W`` hits, sized for the
        kaon of ``W`` hits at the full rate (J7). The clusterer grew from
-       31,733 to 53,924 cells, and the layout of run 20 overflows global
-       routing over it (``runs/judge_fix.rst``).
+       31,733 to 50,178 cells. Run 19's outline overflowed global routing
+       over it (run 20), and an outline 1.06 times larger routes (run 21,
+       ``runs/clusterer_placement.rst``).
      - ``case=tests/cases/review`` (12 periods);
        ``case=tests/cases/full_rate`` (40 periods, delay 22 cycles
        throughout in the model, no hit dropped in the RTL), which the RTL of

@@ -24,16 +24,16 @@ and the number of tracks in the matcher's window. It was chosen from 16 to
 48 in steps of 8 at the first synthesis and is ``W`` = 32, whose cell count
 came nearest 90,000. The clusterer's history holds ``W`` + 16 entries, a
 size derived from ``W`` (Clusterer). With the full-rate order unit and this
-clusterer the block synthesizes to 126,976 cells (1.235 mm2), 41% over that
-estimate, and synthesis estimates 0.10 ns of setup slack at the slow corner
-(commit 0f6e7d1). Splitting the gates by the registers that they feed
-(``scripts/unit_cells.py``), the clusterer takes 53,924 cells (0.455 mm2),
-the order unit 33,497 (0.349 mm2) and the matcher 26,568 (0.278 mm2). The
-clusterer grew by 22,191 cells from release 1.1's first judge, mostly in
-the window compares of its 16 added entries (20,084 cells against 12,222)
-and the age test of each entry against the order unit's earliest waiting
-hit (2,216). At placement the cells take 1.578 mm2 (run 20), where the
-die-area goal of 5.4 mm2 was set from 1.36 mm2.
+clusterer the block synthesizes to 123,520 cells (1.211 mm2), 37% over that
+estimate, and synthesis estimates 0.19 ns of setup slack at the slow corner
+(commit 9fe0795). Splitting the gates by the registers that they feed
+(``scripts/unit_cells.py``), the clusterer takes 50,178 cells (0.425 mm2),
+the order unit 34,411 (0.358 mm2) and the matcher 25,565 (0.273 mm2). The
+clusterer grew by about 18,500 cells from release 1.1's first judge, mostly
+in the window compares of its 16 added entries and the age test of each
+entry against the order unit's earliest waiting hit. At placement the cells
+take 1.557 mm2 (run 21), where the die-area goal of 5.4 mm2 was set from
+1.36 mm2.
 
 Time format
 -----------
