@@ -24,6 +24,8 @@ set_dont_use {*mux4* *probe* *lpflow* sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__d
 # the skew bound and the useful skew are the tree builder's own options.
 set_max_transition 0.4 -clock_path [get_clocks {core_clk fab_clk}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source [file dirname [info script]]/gate_split.tcl
+detailed_placement
 clock_tree_synthesis \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
     -root_buf sky130_fd_sc_hd__clkbuf_8 \

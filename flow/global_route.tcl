@@ -6,7 +6,9 @@ source [file dirname [info script]]/report.tcl
 
 # WIRES
 source $::env(ESTIMATE_RULES_TCL)
-set_dont_use {*mux4* *probe* *lpflow* sky130_fd_sc_hd__and2_0}
+# dlygate4sd1_1 stays out of the hold repair here too, as in the tree stage:
+# the kit update bans it. Run 21 put 2,997 hold buffers in at this stage.
+set_dont_use {*mux4* *probe* *lpflow* sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__dlygate4sd1_1}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # LAYER ADJUSTMENTS
@@ -25,7 +27,10 @@ report_wns -max -digits 3
 report_wns -min -digits 3
 
 # TIMING REPAIR
-repair_design
+# Slew and load keep a fifth of their limits in hand for what detailed
+# routing adds. On run 21, 189 pins were over a limit after detailed routing,
+# and the router's repair of them took setup from -1.089 to -2.535 ns.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -17,7 +17,7 @@ detailed_route \
 # The router's own repair on extracted wires comes from a hook. Its
 # legalization keeps the same cell rules as the earlier stages.
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set_dont_use {*mux4* *probe* *lpflow* sky130_fd_sc_hd__and2_0}
+set_dont_use {*mux4* *probe* *lpflow* sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__dlygate4sd1_1}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source $::env(POST_DETAIL_ROUTE_TCL)
 
