@@ -97,7 +97,7 @@ $(LAYOUT_DIR)/place/btag.odb: $(LAYOUT_DIR)/scan_stitch/btag.odb flow/place.tcl 
 	$(call layout_stage,place,place)
 
 cts: $(LAYOUT_DIR)/cts/btag.odb
-$(LAYOUT_DIR)/cts/btag.odb: $(LAYOUT_DIR)/place/btag.odb $(LAYOUT_SDC) flow/cts.tcl flow/report.tcl \
+$(LAYOUT_DIR)/cts/btag.odb: $(LAYOUT_DIR)/place/btag.odb $(LAYOUT_SDC) flow/cts.tcl flow/gate_split.tcl flow/report.tcl \
 		tools/hooks/estimate_rules.tcl
 	$(call layout_stage,cts,cts)
 
