@@ -19,9 +19,15 @@ set_dont_use {*mux4* *probe* *lpflow* sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__d
 # 0.1 ns under the constraints' 0.5 ns for what routing adds to the trunk.
 # A fixed repeater distance is not given, because the builder then balances
 # every branch to the longest repeated one (33 levels, 9.5 ns of latency).
-# Leaves drive at most 20 clock pins within 60 um, for a clock-pin slew
-# near 0.18 ns at the slow corner and 0.13 ns at the typical one. That aim,
-# the skew bound and the useful skew are the tree builder's own options.
+# Leaves drive at most 32 clock pins within 100 um, aimed at 0.18 ns of
+# clock-pin slew at the slow corner (about 0.13 ns at the typical one). That
+# aim, the skew bound and the useful skew are the tree builder's own options.
+# With leaves of 20 within 60 um, on run 22's placement, the builder made
+# 23 to 28 levels and 7.5 to 8.0 ns of latency; with these it joined far
+# cells in twos to fours and made 10 to 15 levels and 4.7 to 5.4 ns, which
+# took global routing's slack from -0.661 to -0.279 ns (trial E4 in the
+# clock gate record). The builder picks the kind of tree by itself, so a
+# change of placement can turn it back: the tree stage's report shows it.
 set_max_transition 0.4 -clock_path [get_clocks {core_clk fab_clk}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source [file dirname [info script]]/gate_split.tcl
@@ -29,8 +35,8 @@ detailed_placement
 clock_tree_synthesis \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
     -root_buf sky130_fd_sc_hd__clkbuf_8 \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 60 \
+    -sink_clustering_size 32 \
+    -sink_clustering_max_diameter 100 \
     {*}$::env(CTS_ARGS)
 
 # FAB_CLK PIN REPEATERS

@@ -16,7 +16,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # At most this many registers under one copy, within this width and height
-# (um): the tree builder's leaf limits (sink clustering size and diameter).
+# (um), the leaf limits of run 22's tree; the tree stage now allows leaves
+# of 32 within 100 um, so each copy needs at most one leaf buffer.
 set copy_sinks 20
 set copy_span 60.0
 
