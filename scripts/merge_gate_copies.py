@@ -1,0 +1,127 @@
+"""Join the layout's clock gate copies back onto their gates in a netlist.
+
+The tree stage copies each clock gate once for every group of its
+registers (flow/gate_split.tcl); a copy is named after its gate with
+"_copyN" appended. For each copy this script checks that its clock, enable
+and test enable come from the same logic as its gate's: the same net,
+reached through buffers and pairs of inverters, or copies of one gate of
+the same kind with the same inputs, up to LOGIC_DEPTH levels of logic. It
+fails on any copy that does not, or whose gate is missing or of another
+kind. It then writes the netlist with each copy removed and its gated
+clock net joined to its gate's, so that an equivalence check that pairs
+one gate with one gate can compare it with the RTL.
+
+Usage: merge_gate_copies.py NETLIST OUTPUT
+"""
+import re
+import sys
+
+LOGIC_DEPTH = 6
+POWER = {"VPWR", "VGND", "VPB", "VNB"}
+OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO"}
+BUFFERS = re.compile(r"(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)$")
+INVERTERS = re.compile(r"(inv|bufinv|clkinv|clkinvlp)$")
+
+INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+
+
+def kind(cell):
+    """Cell function without the library prefix and drive strength."""
+    return re.sub(r"_\d+$", "", re.sub(r"^sky130_fd_sc_hd__", "", cell))
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    text = open(sys.argv[1]).read()
+
+    instances = {}
+    drivers = {}
+    for match in INSTANCE.finditer(text):
+        cell, name, body = match.group(1), match.group(2).strip().lstrip("\\"), match.group(3)
+        pins = {pin: net.strip() for pin, net in PIN.findall(body) if pin not in POWER}
+        instances[name] = (cell, pins, match.span())
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                drivers[net] = (name, cell, pin)
+    if not instances:
+        sys.exit("merge_gate_copies: no cell instances in %s" % sys.argv[1])
+
+    memo = {}
+
+    def source(net, depth):
+        """The logic that drives a net, with buffers and inverter pairs taken out."""
+        key = (net, depth)
+        if key in memo:
+            return memo[key]
+        result = ("net", net)
+        if net in drivers and depth > 0:
+            name, cell, _pin = drivers[net]
+            cell_kind = kind(cell)
+            pins = instances[name][1]
+            inputs = {pin: value for pin, value in pins.items() if pin not in OUTPUTS}
+            if BUFFERS.match(cell_kind) and set(inputs) == {"A"}:
+                result = source(inputs["A"], depth)
+            elif INVERTERS.match(cell_kind) and set(inputs) == {"A"}:
+                inner = source(inputs["A"], depth)
+                result = inner[1] if inner[0] == "not" else ("not", inner)
+            elif "CLK" in pins or "GATE" in pins or cell.startswith("sky130_sram"):
+                result = ("net", net)
+            else:
+                result = (cell_kind, drivers[net][2],
+                          tuple(sorted((pin, source(value, depth - 1)) for pin, value in inputs.items())))
+        memo[key] = result
+        return result
+
+    copies = sorted(name for name, (cell, _pins, _span) in instances.items()
+                    if kind(cell) == "sdlclkp" and re.search(r"_copy\d+$", name))
+    faults = []
+    renames = {}
+    for copy in copies:
+        gate = re.sub(r"_copy\d+$", "", copy)
+        if gate not in instances or kind(instances[gate][0]) != "sdlclkp":
+            faults.append("%s: no clock gate %s" % (copy, gate))
+            continue
+        copy_pins = instances[copy][1]
+        gate_pins = instances[gate][1]
+        for pin in ("CLK", "GATE", "SCE"):
+            if pin not in copy_pins or pin not in gate_pins:
+                faults.append("%s: pin %s unconnected" % (copy, pin))
+            elif source(copy_pins[pin], LOGIC_DEPTH) != source(gate_pins[pin], LOGIC_DEPTH):
+                faults.append("%s: %s (%s) does not come from the logic of %s's (%s)"
+                              % (copy, pin, copy_pins[pin], gate, gate_pins[pin]))
+        if "GCLK" not in copy_pins or "GCLK" not in gate_pins:
+            faults.append("%s: gated clock unconnected" % copy)
+        else:
+            renames[copy_pins["GCLK"]] = gate_pins["GCLK"]
+    if faults:
+        for fault in faults[:20]:
+            print("merge_gate_copies: " + fault, file=sys.stderr)
+        sys.exit("merge_gate_copies: %d of %d copies differ from their gates" % (len(faults), len(copies)))
+
+    # Remove the copies, then join each copy's gated clock to its gate's.
+    spans = sorted(instances[copy][2] for copy in copies)
+    pieces = []
+    position = 0
+    for start, end in spans:
+        pieces.append(text[position:start])
+        position = end
+    pieces.append(text[position:])
+    text = "".join(pieces)
+
+    def rename(match):
+        net = match.group(2).strip()
+        if net in renames:
+            return ".%s(%s)" % (match.group(1), renames[net] + (" " if renames[net].startswith("\\") else ""))
+        return match.group(0)
+    text = PIN.sub(rename, text)
+    declared = re.compile(r"^\s*wire\s+(\\\S+\s|\w+)\s*;\n", re.M)
+    text = declared.sub(lambda match: "" if match.group(1).strip() in renames else match.group(0), text)
+    open(sys.argv[2], "w").write(text)
+    print("merge_gate_copies: %d copies of %d gates joined to their gates"
+          % (len(copies), len({re.sub(r'_copy\d+$', '', copy) for copy in copies})))
+
+
+if __name__ == "__main__":
+    main()
