@@ -52,6 +52,10 @@ if count != 1:
     sys.exit("eqcheck: no declaration of scan_out in the netlist")
 open(sys.argv[2], "w").write(text)
 COPY
+# The layout copies clock gates, which the checker cannot pair with the
+# RTL's one gate. Each copy is checked to take the inputs of its gate and
+# is then joined back onto it.
+python3 "$(dirname "$0")/../scripts/merge_gate_copies.py" "$real/in/net.v" "$real/in/net.v"
 cp -r "$stages" "$real/in/stages"
 
 # JOB
