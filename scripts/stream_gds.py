@@ -1,5 +1,6 @@
 # Run as: klayout -zz -r stream_gds.py -rd def=DEF -rd gds=OUT -rd map=MAP
 #   -rd lefs="TECH.lef CELLS.lef ..." -rd cells="CELLS.gds ..."
+import re
 import sys
 
 import pya
@@ -12,6 +13,27 @@ METALS = {"li1": 67, "met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
 def fail(message):
     print(f"stream_gds: {message}")
     sys.exit(1)
+
+
+def memory_places(def_path):
+    """Lower left corners (um) of the memories placed in the DEF."""
+    units = None
+    places = set()
+    with open(def_path) as channel:
+        for line in channel:
+            if units is None:
+                match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                continue
+            match = re.match(r"\s*-\s+\S+\s+(sky130_sram_\w+)\s.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                places.add((round(int(match.group(2)) / units, 3), round(int(match.group(3)) / units, 3)))
+            if line.startswith("END COMPONENTS"):
+                break
+    if units is None or not places:
+        fail(f"no memory places in {def_path}")
+    return places
 
 
 def main(arguments):
@@ -51,23 +73,35 @@ def main(arguments):
     if empty:
         fail(f"{len(empty)} cells without layout, such as {', '.join(empty[:5])}")
 
-    # MIRRORED MEMORIES
-    # The reader mirrors a memory taken from its GDS about its origin, not
-    # about its outline, so a flipped memory lands one height below its DEF
-    # place. A DEF place is the lower left corner of the placed outline, and
-    # every memory is moved back to it.
+    # MEMORY PLACES
+    # A DEF place is the lower left corner of the placed outline. Some
+    # versions of the reader mirror a memory taken from its GDS about its
+    # origin, not about its outline, so that a flipped memory lands one
+    # height below its place; the version of run 23 placed it right. Each
+    # memory's outline is therefore held to its place in the DEF, moved
+    # there where it lies one height off, and any other offset fails.
+    places = memory_places(arguments["def"])
     memories = [cell.name for cell in layout.each_cell() if cell.name.startswith("sky130_sram_")]
     moved = 0
+    placed = 0
     for inst in list(top.each_inst()):
         if inst.cell.name not in memories:
             continue
+        placed += 1
         box = inst.dbbox()
-        place = inst.dcplx_trans.disp
-        if abs(box.left - place.x) > 1e-4 or abs(box.bottom - place.y) > 1e-4:
-            shift = pya.DCplxTrans(place.x - box.left, place.y - box.bottom)
-            inst.transform(shift)
+        corner = (round(box.left, 3), round(box.bottom, 3))
+        if corner in places:
+            continue
+        height = box.top - box.bottom
+        below = (corner[0], round(box.bottom + height, 3))
+        if below in places:
+            inst.transform(pya.DCplxTrans(0, height))
             moved += 1
-    print(f"stream_gds: {moved} mirrored memories moved onto their DEF places")
+            continue
+        fail(f"a {inst.cell.name} lies at ({corner[0]}, {corner[1]}), at no memory place of the DEF")
+    if placed != len(places):
+        fail(f"{placed} memories in the layout, {len(places)} in the DEF")
+    print(f"stream_gds: {placed} memories on their DEF places, {moved} moved up by their height")
 
     # PINS
     # The block's pin shapes must be metal too, or a wire of the level above
