@@ -472,6 +472,35 @@ of the order unit's timing (runs O2 to O4e).
        did not release and compare them in the next cycle. The new head is
        selected by the taken bits.
      - every bench run; run O4e
+   * - M14
+     - Run 19 missed setup by 0.941 ns from the track input registers,
+       fenced at the east pins, through the order check to
+       ``u_regs.track_total`` across the die (``u_trk_in.trk_data_q`` to
+       the track count).
+     - medium
+     - The order check's drop pulse is registered at the track input
+       (commit 1ee61fa), so the path crosses the die from a register, and
+       ``TRACK_DROP_COUNT`` takes a drop one cycle later; no output of the
+       data path moves.
+     - every bench run, which compares ``TRACK_DROP_COUNT`` with the
+       model's count after the run; runs 21 to 23, where the path meets
+       setup
+   * - M15
+     - Run 20 missed setup after the clock tree by 0.459 ns on the judge's
+       path from an entry's mask through the vote, the choice and the window
+       end to the live bits (``u_cluster.g_entry[30].mask_q[5]`` to
+       ``u_cluster.live[33]``).
+     - high
+     - Every entry's registers take the seed with the batch of the cycle
+       added, so the judge reads only registers (commit 85610e8), and the
+       lane register holds the lanes by rank, so no rotation lies in front
+       of the window compares (commit cba1ebf). The same seeds are chosen in
+       the same cycles, so no latency moves.
+     - the twelve bench runs, and a lock-step simulation of the former and
+       the new clusterer that agreed on the chosen seed, the released entries
+       and the head in every cycle (run once, as the commits say; it is not
+       kept in the project); runs 21 to 23, where setup is met after the
+       clock tree and, on run 23, on the routed layout
 
 Review of the earlier judge
 ---------------------------

@@ -69,8 +69,8 @@ The budgets are the specification's. The block's own analysis measures them
 from the mean clock arrival at the registers behind each port, so the
 chip's clock tree must deliver ``core_clk`` and ``fab_clk`` with the
 insertion delay that the block's Liberty view gives. The block's core_clk
-tree is deep (about 8 ns at the slow corner), and the chip balances its
-own registers against that latency.
+tree reaches its registers 5.3 to 5.9 ns after the pin at the slow corner
+(run 23), and the chip balances its own registers against that latency.
 
 ==============  ==========  ===========  ===========================================
 ports           clock       budget       neighbour

@@ -19,6 +19,16 @@ sustained bench run fails, and for a clusterer that keeps up with it
 release of as many hits as entries are free, and a history of ``W`` + 16
 entries.
 
+The RTL of release 1.1 is frozen at commit cba1ebf (the files that
+``design.json`` lists), with the bench's cases of commit c3622e6. On it,
+run 23 meets setup and hold at every corner and mode by the sign-off
+command, whose run of every check on that layout also passed the bench,
+coverage, the mutants (survivors 4, 15 and 25 with their recorded
+reasons, and 24 with a reason that the judge fix record argues but does not
+prove), the gate-level simulation, equivalence and the RTL check. Later
+changes to the RTL need a reason from a report, a review or a failing
+test.
+
 We keep one sizing parameter, ``W``: the most hits that a candidate counts
 and the number of tracks in the matcher's window. It was chosen from 16 to
 48 in steps of 8 at the first synthesis and is ``W`` = 32, whose cell count
@@ -32,8 +42,8 @@ the order unit 34,411 (0.358 mm2) and the matcher 25,565 (0.273 mm2). The
 clusterer grew by about 18,500 cells from release 1.1's first judge, mostly
 in the window compares of its 16 added entries and the age test of each
 entry against the order unit's earliest waiting hit. At placement the cells
-take 1.557 mm2 (run 21), where the die-area goal of 5.4 mm2 was set from
-1.36 mm2.
+take 1.557 mm2 (runs 21 and 23), 2.83 mm2 at 55% density, where the
+die-area goal of 5.4 mm2 was set from 1.36 mm2.
 
 Time format
 -----------
@@ -702,9 +712,19 @@ about 230 registers and the log's read port near the bus pins.
 - Every pin of a tree is held to the constraints' 0.5 ns slew at the slow
   corner. The builder aims at 0.4 ns, which leaves 0.1 ns for what routing
   adds to the trunk.
-- A leaf drives at most 20 clock pins within 60 um. The clock-pin slew must
-  stay under 150 ps at the typical corner, which is about 0.2 ns at the slow
-  one, so the leaves aim at 0.18 ns there.
+- A leaf drives at most 32 clock pins within 100 um. The clock-pin slew
+  must stay under 150 ps at the typical corner, which is about 0.2 ns at
+  the slow one, so the leaves aim at 0.18 ns there.
+- Every clock gate is copied before the tree is built, once for every group
+  of at most 20 of its registers within 60 um, and each copy stands at its
+  group's centre with the gate's clock, enable and test enable
+  (``flow/gate_split.tcl``). A copy then needs at most one leaf below it, so
+  its clock comes about one level before its registers' clock, and its
+  enable path loses that much rather than the 2.5 ns that a gate with its
+  registers spread over the clusterer lost on run 21. The copies compute
+  the gated clock of their gate; the equivalence check of a routed netlist
+  first checks each copy's inputs against its gate's and joins it back
+  (``scripts/merge_gate_copies.py``).
 - Skew over all register and memory clock pins of one clock must stay under
   0.5 ns, at every corner and in both modes. Within that bound the builder
   may spend up to 0.3 ns on paths that need it for setup.
@@ -722,16 +742,23 @@ edge, and the same bound keeps its capture register within half a cycle.
 The project's clock-tree check measures the skew on the routed layout and
 fails above the bound.
 
-The tree of run 19 is the builder's single tree with the options above.
-Its registers' centre lies at about (1,300, 975) um, while ``core_clk``
-enters at (1,520, 0) um in the gap east of CAL3 and the root stands beside
-the pin. On the routed layout the registers see the clock 4.9 to 5.5 ns
-after the pin at the slow corner (mean 5.19 ns at the port registers), the
-skew is 0.622 ns there and 0.328 ns at the typical corner, and the
-clock-pin slew is 100.6 ps at the typical corner. The tree stage's hold
-repair uses no dlygate4sd1_1, which the kit update bans, and the stage
-writes a DEF so that the project's clock-tree check can time the tree
-before routing.
+The tree of run 23 is the builder's single tree with the options above
+and the gate copies. Its registers' centre lies at about (1,300, 975) um,
+while ``core_clk`` enters at (1,520, 0) um in the gap east of CAL3 and the
+root stands beside the pin. The builder joined far cells in twos to fours
+and made 10 to 15 levels, 4.67 to 5.40 ns of latency and 731 ps of skew
+in its own model at the slow corner, and its gates lead their registers by
+951 ps (clock gate record). With leaves of 20 within 60 um, on the same
+placement, it made 23 to 28 levels and 7.5 to 8.0 ns, as on run 21 (20 to
+27 levels, 7.6 to 8.3 ns); which of the two kinds it makes is its own
+choice, and the tree stage's report shows it. On the routed layout the
+registers see the clock 5.31 to 5.89 ns after the pin at the slow corner,
+the skew is 0.572 ns there, 0.350 ns at the typical corner and 0.223 ns at
+the fast one, and the clock-pin slew is 133 ps at the typical corner (run
+23, the project's check in func mode). The tree stage's hold repair uses
+no dlygate4sd1_1, which the kit update bans, nor do the later ones, and
+the stage writes a DEF so that the project's clock-tree check can time the
+tree before routing.
 
 The planned root at the registers' centre was built twice and is not in
 the flow (trial 19c in the full-rate floorplan record, trial P1 in the
@@ -758,17 +785,19 @@ The bounds stand:
   longest of the block.
 - Skew at most 0.5 ns at every corner, as derived above, measured by the
   project's check with the memories in.
-- Leaves of 20 sinks within 60 um, aimed at 0.18 ns at the slow corner,
-  which gives 100.6 ps of clock-pin slew at the typical corner against
-  150 ps.
+- Leaves of 32 sinks within 100 um, aimed at 0.18 ns at the slow corner,
+  which gives 133 ps of clock-pin slew at the typical corner against
+  150 ps (run 23).
 - Hold at the fast corner kept at least 0.05 ns above the 50 ps
   uncertainty after routing (run 19: +0.053 ns), by the hold margin of the
   tree stage's repair.
 
-Neither tree meets the first two. Run 19's tree meets the skew bound in the
-builder's own wire model (0.36 ns, run B), but its branches mix long wires
-with up to seven single-load buffers of padding, so other wire values, or
-routing, show 0.6 to 0.7 ns. The next step is a top built by hand with the
+No tree built so far meets the first two: not run 19's, the planned
+root's, nor run 23's (4.67 to 5.40 ns and 731 ps in the builder's model).
+Run 19's tree meets the skew bound in the builder's own wire model
+(0.36 ns, run B), but its branches mix long wires with up to seven
+single-load buffers of padding, so other wire values, or routing, show 0.6
+to 0.7 ns. The next step is a top built by hand with the
 same number of levels and about the same wire on every path to a few dozen
 taps, and the builder only below the taps.
 

@@ -78,6 +78,12 @@ P4    (9fe0795+)    3100 x 1937      global route    -1.256     n/a        0.000
 F108  (d4fcea2+)    3348 x 2092      global route    n/a        n/a        n/a       n/a    737 edges     n/a
 F110  (d4fcea2+)    3410 x 2131      global route    -0.234     n/a        n/a       n/a    112 edges     n/a
 21    be3986a       3286 x 2053      final           -1.912     -307.4     +0.024    0      0             4,589,141
+E1    (aa54ccd-)    3286 x 2053      global route    -0.688     -68.505    0.000     n/a    0             n/a
+E2    (d4fcea2+)    3286 x 2053      global route    n/a        n/a        n/a       n/a    congested     n/a
+T22a  (aa54ccd+)    3286 x 2053      global route    -1.019     -392.1     n/a       n/a    congested     n/a
+22    aa54ccd       3286 x 2053      final           -0.356     -5.523     -0.014    0      0             4,611,811
+E4    94e130d       3286 x 2053      global route    -0.480     -12.484    0.000     n/a    0             4,546,235
+23    94e130d       3286 x 2053      final           +0.008     0.000      +0.080    0      0             4,549,007
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -129,6 +135,17 @@ Run 21 ran the flow of d4fcea2 with the repair stage of be3986a on the
 netlist of 9fe0795 (123,520 cells) to GDS with eight threads; its WNS, TNS
 and hold are the sign-off command's slack check on the final layout, its
 area the design area that the router reported at the route stage.
+
+Runs E1, E2, T22a, 22, E4 and 23 are those of ``clock_gates.rst``, on the
+netlist of 9fe0795 with eight threads (E4 three). E1 is the gate copies
+alone, without the routing margins of aa54ccd; E2 is run 21's flow with the
+candidate buffer's write side in the clusterer's region; T22a is both.
+Their WNS and TNS are the flow's at the end of the global route stage
+(T22a: its setup repair before the failed second route). Runs 22 and 23
+ran to GDS, run 22 from E1's tree stage and run 23 from run 22's
+placement; their WNS, TNS and hold are the sign-off command's on the final
+layout, their area the design area that the router reported at the route
+stage.
 
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the

@@ -168,4 +168,16 @@ Not run
   f9cd7bd gives the same 13 for dense. The committed files, whose counts
   are zero, pass in the RTL.
 - The netlist runs of the bench, equivalence, the four-state and scan
-  simulations, and every layout stage after global routing.
+  simulations, and every layout stage after global routing were not run
+  for this record; run 23's sign-off and the project's checks ran them
+  later on the same RTL (``clock_gates.rst``).
+
+Setup of the retimed RTL
+------------------------
+
+Run 23 (``clock_gates.rst``) meets setup on this RTL after the clock tree
+(worst +0.192 ns at the slow corner by the flow, in the order unit's last
+node; the ten worst endpoints are listed there) and on the routed layout by
+the sign-off command (+0.008 ns). Its outline is run 19's scaled by 1.06,
+more than the one step that the retimed cells were allowed
+(``clusterer_placement.rst``).
