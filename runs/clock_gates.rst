@@ -218,6 +218,50 @@ signoff/btag.toml``, eight jobs, on the GDS of commit adfe160's script):
   with ``--record`` writes them anew. The command ended ``SIGNOFF FAIL``
   with 26 checks passed, in 6,922 s beside the ECO and CI runs.
 
+The command's check lines, and the lines of its failed items but the
+record's (``/var/cache/btag-r23/signoff-full.log``):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  bench        16 of 16 items passed, 123 s
+   PASS  structure    7 of 7 items passed, 254 s
+   PASS  coverage     3 of 3 items passed, 408 s
+   PASS  crossings    8 of 8 items passed, 673 s
+   PASS  equiv        6 of 6 items passed, 712 s
+   PASS  antenna      1 of 1 items passed, 820 s
+   PASS  grid         7 of 7 items passed, 889 s
+   PASS  placement    4 of 4 items passed, 1322 s
+   PASS  macros       11 of 11 items passed, 1948 s
+   FAIL  electrical   19 of 20 items passed, 2195 s
+   PASS  parasitics   3 of 3 items passed, 2198 s
+   FAIL  slack        48 of 49 items passed, 2206 s
+   PASS  corners      12 of 12 items passed, 2217 s
+   PASS  power        4 of 4 items passed, 2506 s
+   PASS  gatesim      24 of 24 items passed, 2585 s
+   PASS  ir           2 of 2 items passed, 2681 s
+   PASS  mutants      2 of 2 items passed, 2830 s
+   PASS  rtl          7 of 7 items passed, 3292 s
+   PASS  exceptions   3 of 3 items passed, 3666 s
+   PASS  clocks       16 of 16 items passed, 3667 s
+   PASS  constrained  19 of 19 items passed, 3667 s
+   PASS  sdc          23 of 23 items passed, 3668 s
+   PASS  lvs          11 of 11 items passed, 3905 s
+   PASS  routing      6 of 6 items passed, 4521 s
+   PASS  drc          3 of 3 items passed, 6922 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        6 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       11 of 20 items passed, 0 s
+   SIGNOFF FAIL btag (not signed off): 26 passed; failed: slack, electrical, record; open: goals; ...
+           fail pending/slew/*: nothing fails under the pending row btag:electrical:slew/*: remove the row
+           fail pending/setup/*: nothing fails under the pending row btag:slack:setup/*: remove the row
+           fail die_area_um2: 6.7473e+06 (at most 5.4e+06) [open: 6,747,275 um2 (3,286.48 x 2,053.04 um, run 21) ...
+
 The project's checks on run 23's final layout (``make -k checks``): scan
 shift through all nine chains (5,098 shift cycles) and the four-state
 reset simulations of the RTL and the routed netlist pass. The clock-tree
