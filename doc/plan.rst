@@ -718,10 +718,10 @@ about 230 registers and the log's read port near the bus pins.
 - Every clock gate is copied before the tree is built, once for every group
   of at most 20 of its registers within 60 um, and each copy stands at its
   group's centre with the gate's clock, enable and test enable
-  (``flow/gate_split.tcl``). A copy then needs at most one leaf below it, so
-  its clock comes about one level before its registers' clock, and its
-  enable path loses that much rather than the 2.5 ns that a gate with its
-  registers spread over the clusterer lost on run 21. The copies compute
+  (``flow/gate_split.tcl``). A copy then has a small tree below it, so its
+  clock comes about 1 ns before its registers' clock (951 ps on run 23 by
+  the builder), and its enable path loses that much rather than the 2.5 ns
+  that a gate with its registers spread over the clusterer lost on run 21. The copies compute
   the gated clock of their gate; the equivalence check of a routed netlist
   first checks each copy's inputs against its gate's and joins it back
   (``scripts/merge_gate_copies.py``).

@@ -9,15 +9,15 @@
 # Each gate is therefore copied, before the tree is built, once for every
 # group of its registers that lie close together, and each copy stands at
 # its group's centre with the gate's clock, enable and test enable. A copy
-# then needs at most one level of tree below it, so its clock comes about
-# one buffer ahead of its registers. The enable reaches the copies where it
-# reached the registers' groups before. The copies compute the same gated
-# clock, so the function does not change.
+# then has a small tree below it, and its clock came about 1 ns ahead of
+# its registers' on runs 22 and 23 (951 to 1,054 ps by the builder). The
+# enable reaches the copies where it reached the registers' groups before.
+# The copies compute the same gated clock, so the function does not change.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # At most this many registers under one copy, within this width and height
 # (um), the leaf limits of run 22's tree; the tree stage now allows leaves
-# of 32 within 100 um, so each copy needs at most one leaf buffer.
+# of 32 within 100 um, so each copy's registers fit one leaf.
 set copy_sinks 20
 set copy_span 60.0
 
