@@ -312,6 +312,13 @@ with the kit update (commit adfe160's scripts):
   setup at the slow corner (181 endpoints, -13.2 ns in all) and 41 slew
   pins; after the ECO -0.293 ns (63 endpoints, -3.96 ns in all), 2 slew
   pins and hold +0.077 ns, by the flow's timer on the release's extraction.
+- The sign-off command's slack, electrical, clock and frozen-layout checks
+  of the ECO (``--only slack,electrical,clocks,frozen``, six jobs) read
+  setup -0.293 ns at the slow corner (62 of 50,996 endpoints, -3.93 ns in
+  all), hold +0.077 ns, three slew pins over the limit (worst 0.525 ns at
+  ``rebuffer88850/A``), and pass the clocks (16 of 16) and the frozen
+  layout (8 of 8: logic, ports, pins, outline, clock trees, met5 and via4
+  unchanged). Setup and slew stay open under their pending rows.
 - The ECO's loss against the frozen layout is therefore about 0.3 ns of
   setup, most of it the release's capacitance itself. A frozen layout that
   keeps the ECO's setup met needs about that much slack at the slow
@@ -339,6 +346,13 @@ register stage on it. The model already takes the waiting state to reach
 the age test 2 to 4 cycles late (its ``wait_lag`` variants), so a case
 that holds under those variants does not change with one more stage; the
 RTL change would still need its review row and the bench.
+
+Trial F23m repeated run 23's repair stage with its sizing aimed at paths
+under 0.35 ns instead of 0.05 ns (a variant not kept, in a scratch copy of
+the flow, ``/var/cache/btag-r23m``). The paths under 0.35 ns fell from 400
+to 99 and 2,854 cells were resized over the two rounds, but the worst
+endpoint stayed at +0.008 ns with the age test's path as it was: that path
+is set by its wire across the clusterer, not by its cells' sizes.
 
 
 Equivalence of the copies

@@ -84,6 +84,8 @@ T22a  (aa54ccd+)    3286 x 2053      global route    -1.019     -392.1     n/a  
 22    aa54ccd       3286 x 2053      final           -0.356     -5.523     -0.014    0      0             4,611,811
 E4    94e130d       3286 x 2053      global route    -0.480     -12.484    0.000     n/a    0             4,546,235
 23    94e130d       3286 x 2053      final           +0.008     0.000      +0.080    0      0             4,549,007
+ECO23 adfe160       3286 x 2053      ECO on run 23   -0.293     -3.927     +0.077    0      n/a           n/a
+F23m  (9d07f73+)    3286 x 2053      repair stage    +0.008     0.000      +0.080    0      0             n/a
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -145,7 +147,11 @@ Their WNS and TNS are the flow's at the end of the global route stage
 ran to GDS, run 22 from E1's tree stage and run 23 from run 22's
 placement; their WNS, TNS and hold are the sign-off command's on the final
 layout, their area the design area that the router reported at the route
-stage.
+stage. ECO23 is the ECO stage on run
+23 with six threads; its figures are the sign-off command's slack check
+under the release's capacitance. F23m is run 23's repair stage with its
+sizing aimed at 0.35 ns, a variant not kept; its figures are the repair
+stage's own, on extracted wires.
 
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the
