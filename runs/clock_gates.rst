@@ -205,9 +205,11 @@ signoff/btag.toml``, eight jobs, on the GDS of commit adfe160's script):
 - electrical: no slew, load or fanout over a limit; it fails only on the
   pending row of slew, for the same reason.
 - LVS: 11 of 11 items, and DRC: 3 of 3 items, after the GDS fix of commit
-  adfe160. The first run on run 23's GDS of commit 94e130d's script failed
-  LVS on the six flipped memories, which that script had moved one height
-  off their places; earlier GDS files of the project had the same fault.
+  adfe160. The first run, on run 23's GDS from commit 94e130d's script,
+  failed LVS's cell check ("12 cells differ between the GDS and the
+  database", all of them memories), because that script had moved the six
+  flipped memories one height off their places; earlier GDS files of the
+  project had the same fault. That run was stopped there.
 - Every other check passed: design, size, bench, structure, coverage,
   crossings, equivalence, antenna, grid, placement, macros, parasitics,
   corners, power, gate-level simulation, IR drop, mutants, RTL, exceptions,
