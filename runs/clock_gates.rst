@@ -26,7 +26,7 @@ to the logic that reads them: on run 21 they lay over 550 x 700 um (x 1,248
 to 1,791 um, y 492 to 1,204 um). The builder hung five levels of clock
 buffers under the gate, with one to five registers a leaf, and balanced
 them by taking the gate's clock 2.5 ns before the registers' clock
-(builder: "reaches a clock gate 2508.5 ps before its last register"). The
+(2,508.5 ps by the builder's report). The
 gate's enable path loses that time: the gate's clock came at 6.0 ns and the
 launching register's at 8.9 ns by the sign-off command. The candidate
 buffer's eight valid-bit gates (-1.196 ns, and 256 valid bits behind them
@@ -108,10 +108,9 @@ E3     copies and leaves both of 32 in 100 um               22 to 28 levels, 7.6
 =====  ===================================================  =================================================
 
 The builder makes one of two kinds of tree. In one it joins far cells in
-twos to fours (its message "the tree is very deep ... joined in twos to
-fours"), with 10 to 17 levels and about 5 ns of latency; in the other it
-makes 22 to 28 levels and about 8 ns, with about 700 buffers of a single
-load. Which one it makes changed with the placement (E1 against T22a) and
+twos to fours, as its report then says, with 10 to 17 levels and about
+5 ns of latency; in the other it makes 22 to 28 levels and about 8 ns,
+with about 700 buffers of a single load. Which one it makes changed with the placement (E1 against T22a) and
 with the leaf limits (p6 against E3), and no option that we tried selects
 it. Probe p6 gave the shallower kind on E1's placement with leaves of up
 to 32 registers within 100 um, and trial E4 and run 23 repeated it with
@@ -342,9 +341,9 @@ slack      start                           end
 The order unit's earliest waiting time leaves its register at the west
 side of the clusterer and reaches the age test of all 48 entries in one
 cycle; run 23's worst frozen endpoint (+0.008 ns) is the first of these.
-Two ways to the margin were not tried: copies of that register placed by
-its loads (the router's register copying in setup repair), or one more
-register stage on it. The model already takes the waiting state to reach
+Two ways to the margin follow: copies of that register placed by its
+loads (trial R23c below, which copied nothing), or one more register stage
+on it. The model already takes the waiting state to reach
 the age test 2 to 4 cycles late (its ``wait_lag`` variants), so a case
 that holds under those variants does not change with one more stage; the
 RTL change would still need its review row and the bench.
@@ -356,6 +355,15 @@ to 99 and 2,854 cells were resized over the two rounds, but the worst
 endpoint stayed at +0.008 ns with the age test's path as it was: that path
 is set by its wire across the clusterer, not by its cells' sizes.
 
+Trial R23c set the router's register copying for late registers with far
+loads (an option of the router's own) in the placement, tree and
+global-route stages of run 23's flow (a variant not kept, eight threads,
+``/var/cache/btag-e1``). Nothing was copied: the placed DEF was the same
+as run 23's, and the tree's report and the global route's slack (-0.480 ns,
+-12.484 ns in all) came out to the last digit as in run 23. One more
+register stage on the earliest waiting time is therefore the way left to
+try.
+
 
 Equivalence of the copies
 -------------------------
@@ -363,9 +371,9 @@ Equivalence of the copies
 The equivalence check of the routed netlist (``make eqcheck`` on the route
 stage's netlist, which CI runs) did not conclude on run 22: the checker
 pairs registers and clock gates of the two netlists, and found no partner
-for the copies ("2116 registers have no partner", exit 2 after 20 minutes).
-Taking clock gates as enables (the checker's ``clock_gates: as_enables``)
-gave the same verdict. ``scripts/merge_gate_copies.py`` now runs before the
+for the copies (2,116 registers without a partner, no answer after 20
+minutes). Its setting that takes clock gates as enables gave the same
+verdict; the tools folder's notes name it. ``scripts/merge_gate_copies.py`` now runs before the
 proof: it checks that each copy's clock, enable and test enable come from
 the same logic as its gate's (the same net through buffers and inverter
 pairs, or copies of one cell with the same inputs, up to six levels of

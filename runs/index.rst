@@ -86,6 +86,7 @@ E4    94e130d       3286 x 2053      global route    -0.480     -12.484    0.000
 23    94e130d       3286 x 2053      final           +0.008     0.000      +0.080    0      0             4,549,007
 ECO23 adfe160       3286 x 2053      ECO on run 23   -0.293     -3.927     +0.077    0      n/a           n/a
 F23m  (9d07f73+)    3286 x 2053      repair stage    +0.008     0.000      +0.080    0      0             n/a
+R23c  (4000aec+)    3286 x 2053      global route    -0.480     -12.484    0.000     n/a    0             4,546,235
 ====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -151,7 +152,8 @@ stage. ECO23 is the ECO stage on run
 23 with six threads; its figures are the sign-off command's slack check
 under the release's capacitance. F23m is run 23's repair stage with its
 sizing aimed at 0.35 ns, a variant not kept; its figures are the repair
-stage's own, on extracted wires.
+stage's own, on extracted wires. R23c is run 23's flow with the router's
+register copying set, through global routing, a variant not kept.
 
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the
