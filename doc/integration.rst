@@ -25,6 +25,9 @@ file                            content
 ``btag.v``                      routed netlist, with scan and repair cells
 ``btag.sdc``                    operating constraints, written out with plain
                                 numbers and no file sourced
+``btag_shift.sdc``              scan shift constraints (``scan_en`` and
+                                ``test_mode`` high, both clocks at 25 MHz),
+                                written the same way in a session of its own
 ==============================  ==============================================
 
 Each timing model is written in a session of its own, from the constraints

@@ -2,7 +2,7 @@
 # netlist, or the parasitics and timing model of one corner. With several
 # corners loaded, a fast model would take the slow clock-to-output.
 set view $::env(VIEW)
-set corners [expr {$view eq "abstract" ? "typical" : $view}]
+set corners [expr {$view in {abstract shift} ? "typical" : $view}]
 source [file dirname [info script]]/load.tcl
 # The ECO's views come from its own database and the release's rules.
 set views_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
@@ -22,6 +22,13 @@ if {$view eq "abstract"} {
     read_sdc $::env(SDC_FILE)
     write_sdc -map_hpins $views_dir/btag.sdc
     file copy -force [file rootname $database].v $views_dir/btag.v
+} elseif {$view eq "shift"} {
+    # CONSTRAINTS OF SCAN SHIFT
+    # The shift mode's constraints, in a session of their own so that none
+    # of operation's stay behind.
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    write_sdc -map_hpins $views_dir/btag_shift.sdc
 } else {
     # PARASITICS
     set rules [dict get {slow max typical nom fast min} $view]
