@@ -115,11 +115,12 @@ rules_sample: $(RELEASE_FILES) scripts/rules_sample.tcl tests/cases/rc_sample.de
 # The frozen design's views, written from the ECO's database, with each
 # corner's parasitics extracted by the release's rules.
 ECO_VIEW_DIR := $(ECO_DIR)/views
-ECO_VIEW_FILES := $(ECO_VIEW_DIR)/btag.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/btag_$(VIEW_LIBRARY_$(corner)).lib)
+ECO_VIEW_FILES := $(ECO_VIEW_DIR)/btag.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/btag_$(VIEW_LIBRARY_$(corner)).lib) \
+	$(ECO_VIEW_DIR)/btag_shift.sdc
 
 define eco_view
 	mkdir -p $(ECO_VIEW_DIR)
-	$(LAYOUT_ENV) SDC_FILE=constraints/func.sdc VIEW=$(1) VIEW_DB=$(ECO_DIR)/final/btag.odb \
+	$(LAYOUT_ENV) SDC_FILE=constraints/$(if $(filter shift,$(1)),shift,func).sdc VIEW=$(1) VIEW_DB=$(ECO_DIR)/final/btag.odb \
 		VIEW_DIR=$(ECO_VIEW_DIR) VIEW_RULES_DIR=$(RELEASE_DIR) \
 		$(LAYPNR) -exit flow/views.tcl > $(ECO_VIEW_DIR)/$(1).log 2>&1 \
 		|| (tail -40 $(ECO_VIEW_DIR)/$(1).log; exit 1)
@@ -130,6 +131,9 @@ eco_views: $(ECO_VIEW_FILES)
 
 $(ECO_VIEW_DIR)/btag.lef: $(ECO_DIR)/final/btag.odb flow/views.tcl constraints/func.sdc constraints/btag_common.sdc
 	$(call eco_view,abstract)
+
+$(ECO_VIEW_DIR)/btag_shift.sdc: $(ECO_DIR)/final/btag.odb flow/views.tcl constraints/shift.sdc constraints/btag_common.sdc
+	$(call eco_view,shift)
 
 $(ECO_VIEW_DIR)/btag_%.lib: $(ECO_VIEW_DIR)/btag.lef $(RELEASE_FILES)
 	$(call eco_view,$(VIEW_CORNER_$*))

@@ -44,7 +44,7 @@ endef
 
 define layout_view
 	mkdir -p $(LAYOUT_DIR)/views
-	$(LAYOUT_ENV) SDC_FILE=constraints/func.sdc VIEW=$(1) \
+	$(LAYOUT_ENV) SDC_FILE=constraints/$(if $(filter shift,$(1)),shift,func).sdc VIEW=$(1) \
 		/usr/bin/time -f 'view $(1): %e s, %M kB' -o $(LAYOUT_DIR)/views/time_$(1).txt \
 		$(LAYPNR) -exit flow/views.tcl > $(LAYOUT_DIR)/views/$(1).log 2>&1 \
 		|| (tail -40 $(LAYOUT_DIR)/views/$(1).log; exit 1)
@@ -137,11 +137,15 @@ VIEW_CORNERS := slow typical fast
 VIEW_LIBRARY_slow := ss_100C_1v60
 VIEW_LIBRARY_typical := tt_025C_1v80
 VIEW_LIBRARY_fast := ff_n40C_1v95
-VIEW_FILES := $(LAYOUT_DIR)/views/btag.lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/btag_$(VIEW_LIBRARY_$(corner)).lib)
+VIEW_FILES := $(LAYOUT_DIR)/views/btag.lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/btag_$(VIEW_LIBRARY_$(corner)).lib) \
+	$(LAYOUT_DIR)/views/btag_shift.sdc
 views: $(VIEW_FILES)
 
 $(LAYOUT_DIR)/views/btag.lef: $(LAYOUT_DIR)/final/btag.odb flow/views.tcl constraints/func.sdc constraints/btag_common.sdc
 	$(call layout_view,abstract)
+
+$(LAYOUT_DIR)/views/btag_shift.sdc: $(LAYOUT_DIR)/final/btag.odb flow/views.tcl constraints/shift.sdc constraints/btag_common.sdc
+	$(call layout_view,shift)
 
 $(LAYOUT_DIR)/views/btag_%.lib: $(LAYOUT_DIR)/views/btag.lef
 	$(call layout_view,$(VIEW_CORNER_$*))
