@@ -9,85 +9,88 @@ corner (ff, 1.95 V, -40 C), both as the flow's own timer reports them with
 cells and memories. A record of each run that decided something follows the
 table.
 
-====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
-run   commit        outline (um)     stage reached   WNS (ns)   TNS (ns)   hold      DRC    overflow      area (um2)
-====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
-1     (*)           3000 x 1880      placement       0.000      0.000      n/a       n/a    0             3,854,457
-2     (*)           3000 x 1880      final           +0.062     0.000      +0.090    0      0             4,052,515
-3     3b5d95c       2870 x 1836      final           -0.484     -0.485     0.000     0      0             4,059,901
-4     3b5d95c       3000 x 1836      global route    -0.870     n/a        n/a       n/a    congested     n/a
-5     2d5aec7       2930 x 1836      final           +0.078     0.000      0.000     0      0             4,051,426
-6     859adb8       2847 x 1779      global route    n/a        n/a        n/a       n/a    congested     4,033,136
-7     93cb0ac       2847 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
-8     818e0ff       2930 x 1779      global route    -1.448     -32.931    0.000     n/a    0             4,050,556
-9     a974f62       2930 x 1779      global route    -1.407     -82.587    0.000     n/a    0             4,057,757
-10    2b63f79       2930 x 1779      global route    -2.384     -113.186   -0.037    n/a    0             4,041,223
-11    b37784c       2847 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
-12    4720c43       2904 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
-13    1b20f33 (+)   2930 x 1836      final           +0.116     0.000      +0.057    0      0             4,058,393
-14a   c6c2be6       2930 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
-14c   (++)          2930 x 1836      global route    n/a        n/a        n/a       n/a    congested     n/a
-14    af9c9af       2930 x 1836      final           -0.055     n/a        0.000     0      0             4,085,394
-15    d1eb6d6       2930 x 1836      final           +0.075     0.000      +0.069    0      0             4,085,394 (***)
-ECO   41bdf6b       2930 x 1836      ECO on run 5    -0.205     -2.174     +0.028    0      n/a           4,048,471
-ECO2  204daf8       2930 x 1836      ECO on run 14   -0.184     -0.546     +0.063    0      n/a           n/a
-16    5024951       2930 x 1836      final           -0.028     n/a        +0.067    0      0             4,069,096 (***)
-ECO3  d1eb6d6       2930 x 1836      ECO on run 15   -0.211     -0.644     +0.078    0      n/a           n/a
-17a   (+++)         2930 x 1836      global route    n/a        n/a        n/a       n/a    congested     n/a
-17b   (+++)         2930 x 1836      global route    -0.494     -1.837     0.000     n/a    0             n/a
-17c   4c79866       2930 x 1836      repair stage    -0.266     -1.661     +0.046    0      0             n/a
-17    81d3301       2930 x 1836      final           +0.109     0.000      +0.042    0      0             4,027,446 (***)
-ECO4  81d3301       2930 x 1836      ECO on run 17   -0.127     -0.465     +0.034    0      n/a           n/a
-17t   dba2103       2930 x 1836      final           -0.070     -0.380     +0.029    0      0             n/a
-18p   (18)          2930 x 1836      detailed route  -1.118     -82.605    0.000     0      0             n/a
-18a   (18)          2930 x 1836      final           +0.109     0.000      +0.043    0      0             n/a
-18b   (18)          2930 x 1836      final           +0.108     0.000      +0.042    0      0             n/a
-18c   (18)          2930 x 1836      final           +0.075     0.000      +0.026    0      0             n/a
-18e   6468a2d       2930 x 1836      final           +0.109     0.000      +0.023    0      0             n/a
-18f   (18)          2930 x 1836      repair stage    n/a        n/a        n/a       n/a    0             n/a
-18g   eff7309       2930 x 1836      final           +0.088     0.000      +0.023    0      0             n/a
-ECO5  6468a2d       2930 x 1836      ECO on 18e      -0.068     -0.095     +0.031    0      n/a           n/a
-18    872954b       2930 x 1836      final           +0.109     0.000      +0.023    0      0             4,027,414 (18r)
-ECO6  872954b       2930 x 1836      ECO on run 18   -0.068     -0.095     +0.031    0      n/a           n/a
-O1    3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
-O2    857dd01       2930 x 1836      global route    -0.093     -1.234     n/a       n/a    congested     4,014,338
-O3a   3d578d4       2930 x 1836      global route    -0.433     -19.738    n/a       n/a    congested     4,028,522
-O3b   cd75924       2930 x 1836      global route    -0.044     -0.054     n/a       n/a    congested     4,010,679
-O4a   07aee4d       2930 x 1836      clock tree      -1.391     -1891.543  0.000     n/a    n/a           4,307,713
-O4e   709c755       2930 x 1836      clock tree      0.000      0.000      0.000     n/a    n/a           4,285,707
-F1    (F)           2930 x 1836      global route    -1.246     -657.061   n/a       n/a    congested     n/a
-F1B   (F)           2930 x 1836      global route    -1.047     -777.589   n/a       n/a    congested     n/a
-F2    (F)           2938 x 1836      global route    -0.700     -459.404   n/a       n/a    congested     n/a
-F3    (F)           2938 x 1836      global route    -0.787     -482.472   n/a       n/a    congested     n/a
-G0    (F)           2960 x 1850      global route    -0.691     -316.024   n/a       n/a    48 edges      n/a
-G2    (F)           2990 x 1869      detailed route  -0.654     -189.799   n/a       905    0             n/a
-G1    (F)           3029 x 1893      global route    -1.014     -1195.575  n/a       n/a    0             n/a
-H1    (F)           3029 x 1893      detailed route  n/a        n/a        n/a       1,681  0             n/a
-H3    (F)           3064 x 1915      route stage     n/a        n/a        n/a       0      0             n/a
-H2    (F)           3100 x 1937      route stage     -0.956     -193.167   0.000     0      0             n/a
-19    5a8d67c       3100 x 1937      final (19)      -0.941     -67.03     +0.053    0      0             4,258,092
-ECO7  5a8d67c       3100 x 1937      ECO on run 19   -1.448     -155.6     +0.034    0      n/a           n/a
-ECO8  3b2af23       3100 x 1937      ECO on run 19   -1.438     -153.4     +0.034    0      n/a           n/a
-C1B   f9cd7bd       3100 x 1937      clock tree      +0.105     0.000      +0.100    n/a    n/a           4,281,755
-C1P   e8de160       3100 x 1937      clock tree      +0.121     0.000      +0.100    n/a    n/a           4,355,928
-20    0f6e7d1       3100 x 1937      global route    -0.459     -75.909    0.000     n/a    15% of die    n/a
-P1    33f4945       3100 x 1937      global route    -2.287     -2084.479  0.000     n/a    congested     n/a
-P2    44692b2       3100 x 1937      global route    -0.081     -0.774     0.000     n/a    congested     n/a
-P3    (44692b2+)    3100 x 1937      global route    -0.241     -12.807    0.000     n/a    congested     n/a
-P4    (9fe0795+)    3100 x 1937      global route    -1.256     n/a        0.000     n/a    18% of die    n/a
-F108  (d4fcea2+)    3348 x 2092      global route    n/a        n/a        n/a       n/a    737 edges     n/a
-F110  (d4fcea2+)    3410 x 2131      global route    -0.234     n/a        n/a       n/a    112 edges     n/a
-21    be3986a       3286 x 2053      final           -1.912     -307.4     +0.024    0      0             4,589,141
-E1    (aa54ccd-)    3286 x 2053      global route    -0.688     -68.505    0.000     n/a    0             n/a
-E2    (d4fcea2+)    3286 x 2053      global route    n/a        n/a        n/a       n/a    congested     n/a
-T22a  (aa54ccd+)    3286 x 2053      global route    -1.019     -392.1     n/a       n/a    congested     n/a
-22    aa54ccd       3286 x 2053      final           -0.356     -5.523     -0.014    0      0             4,611,811
-E4    94e130d       3286 x 2053      global route    -0.480     -12.484    0.000     n/a    0             4,546,235
-23    94e130d       3286 x 2053      final           +0.008     0.000      +0.080    0      0             4,549,007
-ECO23 adfe160       3286 x 2053      ECO on run 23   -0.293     -3.927     +0.077    0      n/a           n/a
-F23m  (9d07f73+)    3286 x 2053      repair stage    +0.008     0.000      +0.080    0      0             n/a
-R23c  (4000aec+)    3286 x 2053      global route    -0.480     -12.484    0.000     n/a    0             4,546,235
-====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
+=====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
+run    commit        outline (um)     stage reached   WNS (ns)   TNS (ns)   hold      DRC    overflow      area (um2)
+=====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
+1      (*)           3000 x 1880      placement       0.000      0.000      n/a       n/a    0             3,854,457
+2      (*)           3000 x 1880      final           +0.062     0.000      +0.090    0      0             4,052,515
+3      3b5d95c       2870 x 1836      final           -0.484     -0.485     0.000     0      0             4,059,901
+4      3b5d95c       3000 x 1836      global route    -0.870     n/a        n/a       n/a    congested     n/a
+5      2d5aec7       2930 x 1836      final           +0.078     0.000      0.000     0      0             4,051,426
+6      859adb8       2847 x 1779      global route    n/a        n/a        n/a       n/a    congested     4,033,136
+7      93cb0ac       2847 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
+8      818e0ff       2930 x 1779      global route    -1.448     -32.931    0.000     n/a    0             4,050,556
+9      a974f62       2930 x 1779      global route    -1.407     -82.587    0.000     n/a    0             4,057,757
+10     2b63f79       2930 x 1779      global route    -2.384     -113.186   -0.037    n/a    0             4,041,223
+11     b37784c       2847 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
+12     4720c43       2904 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
+13     1b20f33 (+)   2930 x 1836      final           +0.116     0.000      +0.057    0      0             4,058,393
+14a    c6c2be6       2930 x 1779      global route    n/a        n/a        n/a       n/a    congested     n/a
+14c    (++)          2930 x 1836      global route    n/a        n/a        n/a       n/a    congested     n/a
+14     af9c9af       2930 x 1836      final           -0.055     n/a        0.000     0      0             4,085,394
+15     d1eb6d6       2930 x 1836      final           +0.075     0.000      +0.069    0      0             4,085,394 (***)
+ECO    41bdf6b       2930 x 1836      ECO on run 5    -0.205     -2.174     +0.028    0      n/a           4,048,471
+ECO2   204daf8       2930 x 1836      ECO on run 14   -0.184     -0.546     +0.063    0      n/a           n/a
+16     5024951       2930 x 1836      final           -0.028     n/a        +0.067    0      0             4,069,096 (***)
+ECO3   d1eb6d6       2930 x 1836      ECO on run 15   -0.211     -0.644     +0.078    0      n/a           n/a
+17a    (+++)         2930 x 1836      global route    n/a        n/a        n/a       n/a    congested     n/a
+17b    (+++)         2930 x 1836      global route    -0.494     -1.837     0.000     n/a    0             n/a
+17c    4c79866       2930 x 1836      repair stage    -0.266     -1.661     +0.046    0      0             n/a
+17     81d3301       2930 x 1836      final           +0.109     0.000      +0.042    0      0             4,027,446 (***)
+ECO4   81d3301       2930 x 1836      ECO on run 17   -0.127     -0.465     +0.034    0      n/a           n/a
+17t    dba2103       2930 x 1836      final           -0.070     -0.380     +0.029    0      0             n/a
+18p    (18)          2930 x 1836      detailed route  -1.118     -82.605    0.000     0      0             n/a
+18a    (18)          2930 x 1836      final           +0.109     0.000      +0.043    0      0             n/a
+18b    (18)          2930 x 1836      final           +0.108     0.000      +0.042    0      0             n/a
+18c    (18)          2930 x 1836      final           +0.075     0.000      +0.026    0      0             n/a
+18e    6468a2d       2930 x 1836      final           +0.109     0.000      +0.023    0      0             n/a
+18f    (18)          2930 x 1836      repair stage    n/a        n/a        n/a       n/a    0             n/a
+18g    eff7309       2930 x 1836      final           +0.088     0.000      +0.023    0      0             n/a
+ECO5   6468a2d       2930 x 1836      ECO on 18e      -0.068     -0.095     +0.031    0      n/a           n/a
+18     872954b       2930 x 1836      final           +0.109     0.000      +0.023    0      0             4,027,414 (18r)
+ECO6   872954b       2930 x 1836      ECO on run 18   -0.068     -0.095     +0.031    0      n/a           n/a
+O1     3297540       2930 x 1836      placement       -1.649     -154.178   n/a       n/a    172,441 (**)  4,411,383
+O2     857dd01       2930 x 1836      global route    -0.093     -1.234     n/a       n/a    congested     4,014,338
+O3a    3d578d4       2930 x 1836      global route    -0.433     -19.738    n/a       n/a    congested     4,028,522
+O3b    cd75924       2930 x 1836      global route    -0.044     -0.054     n/a       n/a    congested     4,010,679
+O4a    07aee4d       2930 x 1836      clock tree      -1.391     -1891.543  0.000     n/a    n/a           4,307,713
+O4e    709c755       2930 x 1836      clock tree      0.000      0.000      0.000     n/a    n/a           4,285,707
+F1     (F)           2930 x 1836      global route    -1.246     -657.061   n/a       n/a    congested     n/a
+F1B    (F)           2930 x 1836      global route    -1.047     -777.589   n/a       n/a    congested     n/a
+F2     (F)           2938 x 1836      global route    -0.700     -459.404   n/a       n/a    congested     n/a
+F3     (F)           2938 x 1836      global route    -0.787     -482.472   n/a       n/a    congested     n/a
+G0     (F)           2960 x 1850      global route    -0.691     -316.024   n/a       n/a    48 edges      n/a
+G2     (F)           2990 x 1869      detailed route  -0.654     -189.799   n/a       905    0             n/a
+G1     (F)           3029 x 1893      global route    -1.014     -1195.575  n/a       n/a    0             n/a
+H1     (F)           3029 x 1893      detailed route  n/a        n/a        n/a       1,681  0             n/a
+H3     (F)           3064 x 1915      route stage     n/a        n/a        n/a       0      0             n/a
+H2     (F)           3100 x 1937      route stage     -0.956     -193.167   0.000     0      0             n/a
+19     5a8d67c       3100 x 1937      final (19)      -0.941     -67.03     +0.053    0      0             4,258,092
+ECO7   5a8d67c       3100 x 1937      ECO on run 19   -1.448     -155.6     +0.034    0      n/a           n/a
+ECO8   3b2af23       3100 x 1937      ECO on run 19   -1.438     -153.4     +0.034    0      n/a           n/a
+C1B    f9cd7bd       3100 x 1937      clock tree      +0.105     0.000      +0.100    n/a    n/a           4,281,755
+C1P    e8de160       3100 x 1937      clock tree      +0.121     0.000      +0.100    n/a    n/a           4,355,928
+20     0f6e7d1       3100 x 1937      global route    -0.459     -75.909    0.000     n/a    15% of die    n/a
+P1     33f4945       3100 x 1937      global route    -2.287     -2084.479  0.000     n/a    congested     n/a
+P2     44692b2       3100 x 1937      global route    -0.081     -0.774     0.000     n/a    congested     n/a
+P3     (44692b2+)    3100 x 1937      global route    -0.241     -12.807    0.000     n/a    congested     n/a
+P4     (9fe0795+)    3100 x 1937      global route    -1.256     n/a        0.000     n/a    18% of die    n/a
+F108   (d4fcea2+)    3348 x 2092      global route    n/a        n/a        n/a       n/a    737 edges     n/a
+F110   (d4fcea2+)    3410 x 2131      global route    -0.234     n/a        n/a       n/a    112 edges     n/a
+21     be3986a       3286 x 2053      final           -1.912     -307.4     +0.024    0      0             4,589,141
+E1     (aa54ccd-)    3286 x 2053      global route    -0.688     -68.505    0.000     n/a    0             n/a
+E2     (d4fcea2+)    3286 x 2053      global route    n/a        n/a        n/a       n/a    congested     n/a
+T22a   (aa54ccd+)    3286 x 2053      global route    -1.019     -392.1     n/a       n/a    congested     n/a
+22     aa54ccd       3286 x 2053      final           -0.356     -5.523     -0.014    0      0             4,611,811
+E4     94e130d       3286 x 2053      global route    -0.480     -12.484    0.000     n/a    0             4,546,235
+23     94e130d       3286 x 2053      final           +0.008     0.000      +0.080    0      0             4,549,007
+ECO23  adfe160       3286 x 2053      ECO on run 23   -0.293     -3.927     +0.077    0      n/a           n/a
+F23m   (9d07f73+)    3286 x 2053      repair stage    +0.008     0.000      +0.080    0      0             n/a
+R23c   (4000aec+)    3286 x 2053      global route    -0.480     -12.484    0.000     n/a    0             4,546,235
+24     (6ff0b58+)    3286 x 2053      clock tree      -0.402     -34.005    0.000     n/a    n/a           n/a
+24s3   (6ff0b58+)    3286 x 2053      route stage     -0.484     -78.002    0.000     0      0             4,580,633
+24s5   (6ff0b58+)    3286 x 2053      route stage     -0.698     -106.193   0.000     0      0             4,598,983
+=====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
 buffered every port before the design repair, and ran with four threads, so
@@ -155,6 +158,15 @@ sizing aimed at 0.35 ns, a variant not kept; its figures are the repair
 stage's own, on extracted wires. R23c is run 23's flow with the router's
 register copying set, through global routing, a variant not kept.
 
+Runs 24, 24s3 and 24s5 are those of ``wait_register.rst``: the netlist of
+a register on the earliest waiting time (124,198 cells, a variant not
+kept), laid out by the flow of 6ff0b58 with the placer's seed 1, 3 and 5,
+eight threads. Run 24 stopped after the clock tree, whose WNS and TNS are
+given; runs 24s3 and 24s5 stopped after the route stage, whose own timer
+gives their WNS and TNS, and their area is the design area that the router
+reported there. The other placement draws of that record stopped at the
+tree or at global routing and are given there.
+
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the
 placement report, in tracks. That order unit was not taken into the frozen
@@ -173,6 +185,9 @@ path.
   for the order unit at eight hits a cycle.
 - ``eco_slew_repair.rst``: ECO8, the ECO's slew repair at its cause.
 - ``clock_plan.rst``: C1B and C1P, the clock tree's planned root.
+- ``wait_register.rst``: runs 24, 24s3 and 24s5, a register on the
+  earliest waiting time, placement draws of both netlists, and the clock's
+  part of the ECO's misses.
 - ``judge_fix.rst``: the judge fixes, their cases and run 20.
 - ``clusterer_placement.rst``: P1 to P4, the outlines and run 21.
 - ``port_buffers.rst``: the port buffers of runs 6 to 12.
