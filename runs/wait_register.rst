@@ -171,12 +171,32 @@ run 23's tree stage, 1,627 of the 2,374 gates and copies were sdlclkp_1 or
 sdlclkp_2 (synthesis gave sdlclkp_4 only), and 233 gated nets had a clock
 buffer at their root.
 
+Three tree probes on run 23's placement (tree and its report only, two
+threads each, ``/var/cache/btag-tp``) asked whether the builder gives a
+shorter tree on other terms:
+
+=====  ==============================================  ===========  =================  =======
+probe  change to the tree stage                        levels       latency (builder)  skew
+=====  ==============================================  ===========  =================  =======
+run    none (run 23)                                   10 to 15     4.67 to 5.40 ns    731 ps
+a      clock paths aimed at 0.25 ns in place of 0.4    25 to 29     7.50 to 7.87 ns    368 ps
+b      non-default rules on every level of the tree    10 to 15     4.67 to 5.40 ns    731 ps
+c      clock paths aimed at 0.2 ns                     25 to 27     7.71 to 7.98 ns    266 ps
+=====  ==============================================  ===========  =================  =======
+
+Sharper edges on the way turned the builder to its deep kind (probe c with
+the joining line in its report all the same): the skew fell under the
+specification's 0.5 ns, but the latency rose by 2.5 ns, which by the
+derate costs far paths about 0.25 ns more. The non-default rules left the
+tree as it was to the last digit. A tree with both the planned latency and
+the planned skew has not come from the builder's options.
+
 What was not run
 ----------------
 
 - No draw of the new netlist was routed to GDS or signed off, and the
   ECO was not run on any of them.
 - Tree options beyond those of the clock gate record were not tried on
-  these draws.
+  these draws, and probes a to c were not carried past the tree.
 - The 0.16 ns figure above is an estimate from the derate and the
   latencies, not a timed tree.
