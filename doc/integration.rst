@@ -123,12 +123,13 @@ Full scan with nine chains: ``scan_in[7:0]`` and ``scan_out[7:0]`` on
 mode ``scan_en`` and ``test_mode`` are high. ``test_mode`` also bypasses the
 core reset synchronizer, so that the tester controls ``core_rst_n`` directly.
 
-Scan chains and their lengths:
+Scan chains and their lengths on run 23 (the project's scan shift
+simulation of its routed netlist, 5,098 shift cycles in all):
 
 =========  =========  =============
 chain      clock      flip-flops
 =========  =========  =============
-0 to 7     core_clk   2,427 or 2,428
+0 to 7     core_clk   2,549 each
 8          fab_clk    228
 =========  =========  =============
 
