@@ -90,6 +90,7 @@ R23c   (4000aec+)    3286 x 2053      global route    -0.480     -12.484    0.00
 24     (6ff0b58+)    3286 x 2053      clock tree      -0.402     -34.005    0.000     n/a    n/a           n/a
 24s3   (6ff0b58+)    3286 x 2053      route stage     -0.484     -78.002    0.000     0      0             4,580,633
 24s5   (6ff0b58+)    3286 x 2053      route stage     -0.698     -106.193   0.000     0      0             4,598,983
+D24    (3a58032+)    3286 x 2053      global route    -0.941     -67.015    0.000     n/a    0             n/a
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -165,7 +166,9 @@ eight threads. Run 24 stopped after the clock tree, whose WNS and TNS are
 given; runs 24s3 and 24s5 stopped after the route stage, whose own timer
 gives their WNS and TNS, and their area is the design area that the router
 reported there. The other placement draws of that record stopped at the
-tree or at global routing and are given there.
+tree or at global routing and are given there. D24 is run 23's placement
+with gate copies of up to 10 registers within 40 um, through global
+routing with six threads, a variant not kept.
 
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the

@@ -184,6 +184,25 @@ b      non-default rules on every level of the tree    10 to 15     4.67 to 5.40
 c      clock paths aimed at 0.2 ns                     25 to 27     7.71 to 7.98 ns    266 ps
 =====  ==============================================  ===========  =================  =======
 
+Two more probes changed the gate copies: d made a copy for every group of
+up to 10 registers within 40 um (2,895 copies in place of 2,045), and f
+kept the builder from sizing gates and copies below sdlclkp_4:
+
+=====  ==============================================  ===========  =================  =======
+probe  change to the tree stage                        levels       latency (builder)  skew
+=====  ==============================================  ===========  =================  =======
+d      copies of up to 10 registers within 40 um       10 to 15     4.52 to 5.17 ns    649 ps
+f      no sdlclkp_1 or sdlclkp_2 in the tree stage     11 to 15     4.86 to 5.68 ns    813 ps
+=====  ==============================================  ===========  =================  =======
+
+Trial D24 ran probe d's copies through the tree stage and global routing
+of run 23's placement (six threads, ``/var/cache/btag-d``, a variant not
+kept). Setup was met after the tree, but global routing read -0.941 ns
+(-67.0 ns in all), with 4,274 tracks over 115% against run 23's 3,089 and
+-0.480 ns; its repair there was taken back as worse than its start. On
+the same placement, a tree 0.2 ns shorter thus ended 0.46 ns worse after
+global routing, on the clusterer's lane times to an entry's vote.
+
 Sharper edges on the way turned the builder to its deep kind (probe c with
 the joining line in its report all the same): the skew fell under the
 specification's 0.5 ns, but the latency rose by 2.5 ns, which by the
@@ -197,6 +216,7 @@ What was not run
 - No draw of the new netlist was routed to GDS or signed off, and the
   ECO was not run on any of them.
 - Tree options beyond those of the clock gate record were not tried on
-  these draws, and probes a to c were not carried past the tree.
+  these draws; probes a to c and f were not carried past the tree, and D24
+  not past global routing.
 - The 0.16 ns figure above is an estimate from the derate and the
   latencies, not a timed tree.
