@@ -90,7 +90,7 @@ R23c   (4000aec+)    3286 x 2053      global route    -0.480     -12.484    0.00
 24     (6ff0b58+)    3286 x 2053      clock tree      -0.402     -34.005    0.000     n/a    n/a           n/a
 24s3   (6ff0b58+)    3286 x 2053      route stage     -0.484     -78.002    0.000     0      0             4,580,633
 24s5   (6ff0b58+)    3286 x 2053      route stage     -0.698     -106.193   0.000     0      0             4,598,983
-D24    (3a58032+)    3286 x 2053      global route    -0.941     -67.015    0.000     n/a    0             n/a
+D24    (bfb3071+)    3286 x 2053      global route    -0.941     -67.015    0.000     n/a    0             n/a
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
