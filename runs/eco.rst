@@ -178,3 +178,62 @@ Not done
   a layout round of the frozen design rather than to the ECO.
 - The ECO was run on run 5 only. On the database that closure signs off,
   the figures and the budget are derived again.
+
+Release 1.1: the ECO on run 23 (ECO23)
+--------------------------------------
+
+The ECO stage of commit adfe160 (``make eco``, six threads) ran on run
+23's final database (clock gate record, ``/var/cache/btag-r23``). The
+sign-off figures are from ``signoff run signoff/btag_eco.toml --only
+slack,electrical,clocks,frozen``; the others are the flow's timer on the
+release's extraction, setup at the slow corner and hold at the fast one.
+
+**Banned cells found.** The release script found the same 14 banned cells
+in the installed Liberty as on run 5 (buf_16, bufbuf_16, bufinv_16,
+clkbuf_16, clkinv_16, inv_16, four lpflow _16 cells, mux4_1, mux4_2,
+mux4_4 and dlygate4sd1_1). Run 23 held 343 of them: 197 inv_16, 60
+bufinv_16, 41 bufbuf_16, 29 clkbuf_16, 12 clkinv_16 and 4 buf_16; no mux4
+(kept out of the frozen design) and no dlygate4sd1_1 (kept out of its hold
+repair). The most frequent replacements were inv_16 to inv_12 (146),
+inv_16 to inv_8 or clkinv_8 (19 each), bufbuf_16 to buf_6 (19) and
+bufinv_16 to inv_4 (17). Each swap took the smallest cell of the same
+function that fits where the banned cell stands and keeps its setup and
+hold slack at their frozen values or 0.05 ns, whichever is less, and its
+slew under 0.45 ns, or else the one that missed least (``swap_banned`` in
+``eco/changes.tcl``); the build's ``eco/swaps.txt`` lists them instance
+by instance.
+
+**Changes.** 2,667 of 201,705 counted instances changed (1.32%, against
+4%): 2,625 resized, 39 added and 3 moved; the ECO's banned-cell count
+after it is 0.
+
+**Timing and slew**, before and after:
+
+==========================================  ==============  ==============  ==============
+figure                                      frozen, kit     frozen,         after the ECO
+                                                            release
+==========================================  ==============  ==============  ==============
+setup, slow corner                          +0.008 ns       -0.236 ns,      -0.293 ns,
+                                            (sign-off)      181 endpoints   62 endpoints
+                                                                            (sign-off)
+setup after the swaps alone                                 -0.329 ns,
+                                                            250 endpoints
+hold, fast corner                           +0.080 ns       +0.077 ns       +0.077 ns
+                                            (sign-off)                      (sign-off)
+slew pins over 0.5 ns                       0 (sign-off)    41              3, worst
+                                                                            0.525 ns
+                                                                            (sign-off)
+capacitance pins over the limit             0 (sign-off)    1               0
+==========================================  ==============  ==============  ==============
+
+**The ECO's loss** against the frozen layout is about 0.3 ns of setup at
+the slow corner: 0.244 ns from the release's capacitance alone, 0.093 ns
+more from the swaps, of which the ECO's in-place sizing won back 0.036 ns
+at the worst endpoint and most of the total. The endpoints that still
+miss, and the clock's part in them, are in the wait register record: the
+worst path loses 0.51 ns to the 5% derate on the 5.6 ns of clock path that
+its two registers do not share. The clock tree, ports and grid are frozen
+and the ECO keeps them, so the margin has to come from the frozen design.
+
+Not run on ECO23: the whole sign-off of ``btag_eco`` (DRC, LVS, antenna,
+IR drop, equivalence and the bench on the ECO netlist).
