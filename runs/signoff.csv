@@ -2,21 +2,23 @@ name,figure,value
 btag,bench_candidates_per_kcycle,1000
 btag,bench_cycles,39680
 btag,bench_hits_per_kcycle,8000
+btag,bench_kaon_hits_per_kcycle,6161
 btag,bench_max_latency_cycles,93
+btag,bench_random_hits_per_kcycle,6997
 btag,bench_tracks_per_kcycle,1000
-btag,cell_area_um2,1.36356e+06
-btag,core_area_um2,5.3538e+06
-btag,die_area_um2,5.37985e+06
-btag,excepted_endpoints,5208
+btag,cell_area_um2,1.8213e+06
+btag,core_area_um2,6.71052e+06
+btag,die_area_um2,6.74727e+06
+btag,excepted_endpoints,4592
 btag,exceptions,18
-btag,hold_slack_ns,0.004304
+btag,hold_slack_ns,0.080445
 btag,max_delays_ns,9.6
 btag,period_ns,9.615
-btag,power_mw,226.388
-btag,setup_slack_ns,0.065748
-btag,synth_cells,89185
-btag,timed_endpoints,89523
-btag,wire_length_um,6.18754e+06
+btag,power_mw,239.644
+btag,setup_slack_ns,0.007805
+btag,synth_cells,123520
+btag,timed_endpoints,105801
+btag,wire_length_um,8.85331e+06
 btag_eco,bench_candidates_per_kcycle,1000
 btag_eco,bench_cycles,39680
 btag_eco,bench_hits_per_kcycle,8000
