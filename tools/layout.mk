@@ -119,8 +119,11 @@ $(LAYOUT_DIR)/final/btag.odb: $(LAYOUT_DIR)/fix/final/btag.odb flow/finish.tcl t
 	$(call layout_stage,final,finish)
 
 # The open tool streams the GDS with the kit's layouts of cells and memories.
-GDS_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
-	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(SRAMS:%=$(LAYOUT_DIR)/kit/%.lef)
+# The reader takes relative LEF paths from the DEF's folder, so every path
+# is made absolute: with build/ given relatively, it found no memory LEF
+# and made dummy macros (the clean-clone run of 6ff0b58).
+GDS_LEFS := $(abspath $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(SRAMS:%=$(LAYOUT_DIR)/kit/%.lef))
 GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAMS:%=$(SRAM_KIT)/gds/%.gds)
 gds: $(LAYOUT_DIR)/final/btag.gds
 $(LAYOUT_DIR)/final/btag.gds: $(LAYOUT_DIR)/final/btag.odb scripts/stream_gds.py
