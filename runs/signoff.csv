@@ -22,18 +22,20 @@ btag,wire_length_um,8.85331e+06
 btag_eco,bench_candidates_per_kcycle,1000
 btag_eco,bench_cycles,39680
 btag_eco,bench_hits_per_kcycle,8000
+btag_eco,bench_kaon_hits_per_kcycle,6161
 btag_eco,bench_max_latency_cycles,93
+btag_eco,bench_random_hits_per_kcycle,6997
 btag_eco,bench_tracks_per_kcycle,1000
-btag_eco,cell_area_um2,1.36125e+06
-btag_eco,core_area_um2,5.3538e+06
-btag_eco,die_area_um2,5.37985e+06
-btag_eco,excepted_endpoints,5208
+btag_eco,cell_area_um2,1.82611e+06
+btag_eco,core_area_um2,6.71052e+06
+btag_eco,die_area_um2,6.74727e+06
+btag_eco,excepted_endpoints,4592
 btag_eco,exceptions,18
-btag_eco,hold_slack_ns,0.030639
+btag_eco,hold_slack_ns,0.077153
 btag_eco,max_delays_ns,9.6
 btag_eco,period_ns,9.615
-btag_eco,power_mw,228.074
-btag_eco,setup_slack_ns,-0.074666
-btag_eco,synth_cells,89185
-btag_eco,timed_endpoints,89523
-btag_eco,wire_length_um,6.1785e+06
+btag_eco,power_mw,241.763
+btag_eco,setup_slack_ns,-0.292677
+btag_eco,synth_cells,123520
+btag_eco,timed_endpoints,105801
+btag_eco,wire_length_um,8.84886e+06
