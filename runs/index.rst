@@ -92,7 +92,7 @@ R23c   (4000aec+)    3286 x 2053      global route    -0.480     -12.484    0.00
 24s5   (6ff0b58+)    3286 x 2053      route stage     -0.698     -106.193   0.000     0      0             4,598,983
 D24    (bfb3071+)    3286 x 2053      global route    -0.941     -67.015    0.000     n/a    0             n/a
 23R    6ff0b58       3286 x 2053      final           +0.008     0.000      +0.080    0      0             4,549,007
-ECO23R 6ff0b58       3286 x 2053      ECO on run 23R  -0.293     -3.927     +0.077    0      n/a           n/a
+E23R   6ff0b58       3286 x 2053      ECO on run 23R  -0.293     -3.927     +0.077    0      n/a           n/a
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -176,7 +176,7 @@ Run 23R is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean
 clone of 6ff0b58: it rebuilt run 23 from synthesis with the same netlist
 and final DEF, and its figures are the sign-off command's run of every
 check on it (SIGNOFF OPEN, 27 checks passed, the die-area goal open;
-excerpt ``signoff_6ff0b58.txt``). ECO23R is the ECO level of the same
+excerpt ``signoff_6ff0b58.txt``). E23R is the ECO level of the same
 run (SIGNOFF OPEN, 26 checks passed, slack, electrical and the die-area
 goal open under their pending rows).
 
