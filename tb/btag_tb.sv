@@ -1431,6 +1431,27 @@ module btag_tb;
     expect_record(3'b010, 9'h1FF, stamp);
     expect_record(3'b011, 9'h1FF, loss_stamp);
     expect_register(LOG_COUNT, 32'd0, "log read out");
+
+    // run cleared while a stream is locked: the stream stays locked until
+    // LINK_TIMEOUT cycles pass without a word, and its loss is recorded
+    timeout = 100;
+    write_register(LINK_TIMEOUT, timeout);
+    begin_plan(12);
+    for (int i = 0; i < 4; i++)
+      plan.hit(5 + i, 2, plan.time_of(5 + i));
+    start_plan();
+    finish_plan(0);
+    write_register(CTRL, 32'h0);
+    expect_register(LINK_STATUS, 32'h004, "stream locked after run low");
+    core_wait(timeout + 20);
+    fab_wait(1);
+    expect_register(LINK_STATUS, 32'h0, "stream lost after run low");
+    wait_register(LOG_COUNT, 32'd2, 20, "lock and loss records across run low");
+    expect_record(3'b010, 9'h004, stamp);
+    expect_record(3'b011, 9'h004, loss_stamp);
+    if (loss_stamp - stamp !== 48'(3 + timeout + link_delay))
+      fail($sformatf("loss %0d cycles after the lock across run low", int'(loss_stamp - stamp)));
+    expect_register(LOG_COUNT, 32'd0, "log read out");
   endtask
 
   logic [47:0] fill_first_stamp;
