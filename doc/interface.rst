@@ -67,7 +67,10 @@ Hits and tracks have no backpressure. They are accepted in every cycle while
 ``run`` is set, and ignored otherwise. The input contract and the checks on
 it are in the specification. A candidate leaves exactly 93 cycles after the
 earliest-arriving of its hits was sampled, or 94 to 96 cycles after it when
-earlier candidates hold the output cycles before (see `Collisions`_).
+earlier candidates hold the output cycles before (see `Collisions`_). At 93
+cycles the output register launches the candidate at the 92nd rising edge of
+core_clk after the edge that sampled the hit, and the receiver samples it at
+the 93rd.
 
 Registers
 ---------
@@ -118,9 +121,11 @@ Bus transfers
 -------------
 
 A transfer starts when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
-are high. Its data phase has at least one wait state. A transfer ends with
-an ERROR response (two cycles, ``ahb_hresp`` high, ``ahb_hreadyout`` low
-then high) and no effect when:
+are high. Its data phase has at least one wait state. ``ahb_hwdata`` is
+sampled at the first rising edge of the data phase, and not before the fifth
+rising edge of fab_clk after ``fab_rst_n`` rises. A transfer ends with an
+ERROR response (two cycles, ``ahb_hresp`` high, ``ahb_hreadyout`` low then
+high) and no effect when:
 
 - ``ahb_hsize`` is not 010 or ``ahb_haddr[1:0]`` is not 00;
 - the address is not in the map, or it is a write to LINK_STATUS or to a
@@ -130,7 +135,8 @@ then high) and no effect when:
 - it reaches the CAL tables while ``run`` is set.
 
 A read of an ERROR transfer returns zero. ``ahb_hrdata`` is zero outside the
-last cycle of a read's data phase.
+last cycle of a read's data phase. Outside a data phase, in reset too,
+``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 
 Collisions
 ----------
@@ -140,8 +146,10 @@ requests that meet                              outcome
 ==============================================  ==========================================
 CAL access while ``run`` is set                 ERROR, table unchanged
 bus access to the core during ``core_rst_n``    ERROR
-core_rst_n falls during a core access           ERROR; a write may or may not have
-                                                been done
+core_rst_n falls during a core access           ERROR, or OKAY where the core
+                                                acknowledged the access before the reset
+                                                fell; a write may or may not have been
+                                                done
 fab_rst_n falls during a core access            a write whose data was sampled 2 or
                                                 more fab_clk cycles before the reset
                                                 is done; one closer to it may or may
@@ -158,11 +166,13 @@ event when the log has one free slot left       the event is dropped; a buffer-f
                                                 record takes the slot
 events while the log is full                    dropped until 64 slots are free, then a
                                                 buffer-ready record is written
-LOG_HI read of an empty log                     zero, nothing removed
+LOG_LO or LOG_HI read of an empty log           zero, nothing removed
 LOG_LO and LOG_HI order                         free; only the LOG_HI read removes
                                                 the record
 read of a counter in the cycle that it counts   the read returns the value before that
                                                 cycle's count
+write that clears a counter in the cycle that   the counter is left with that cycle's
+it counts                                       count
 candidate compared before the matcher has       the candidate is dropped and
 examined its tracks                             ``CAND_DROP_COUNT`` counts it
 ==============================================  ==========================================
@@ -175,7 +185,9 @@ reset          what it returns to idle                              minimum
 =============  ===================================================  ===========
 core_rst_n     ``run``, queues, history, candidate and track        4 cycles of
                buffer valid bits, counters, link state, the log's   each clock
-               write side and cycle counter
+               write side, cycle counter and the candidate output
+               register (``cand_valid`` and ``cand_data`` fall to
+               zero as ``core_rst_n`` falls)
 fab_rst_n      bus slave, handshake request side, the log's read    4 cycles of
                side                                                 each clock
 =============  ===================================================  ===========

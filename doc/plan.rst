@@ -83,7 +83,8 @@ We state the contract in terms of the data, and check what can be checked.
   the earliest hit of its kaon.
 - Hits and tracks are only accepted while the control bit ``run`` is set.
 
-What falls outside the contract is dropped and counted, never processed:
+The checks below drop and count what they find outside the contract, and
+nothing that they drop is processed:
 
 ============================================  ==================================
 case                                          action
@@ -510,8 +511,9 @@ candidate whose earliest hit arrived in cycle ``a`` is due out in cycle
 the first free slot of the next three. If all four are taken, or the
 candidate comes too late for its slot, it is dropped and ``CAND_DROP_COUNT``
 counts it. Candidates are written in the order in which the clusterer chose
-them. The slot valid bits are flip-flops cleared by reset, so a reset never
-replays an old candidate.
+them. The slot valid bits are flip-flops cleared by reset and by ``run``
+going low, so candidates still waiting are discarded without a count and a
+reset never replays an old candidate.
 
 A buffer word holds the mean time (15:0), the seed offset floor(offset
 sum / count) (20:16), the octant mask (28:21) and the four 6-bit profile
@@ -550,7 +552,8 @@ candidate is compared.
 For each candidate of mean time T:
 
 - the nearest track A is the window entry with the least ``|t - T|`` among
-  those with ``|t - T| <= MATCH_DIST``; ties go to the earlier track;
+  those with ``|t - T| <= MATCH_DIST``; ties go to the earlier track, and
+  between tracks of equal time to the one that arrived first;
 - the second track B is the nearest of the others under the same rule;
 - the candidate is split when B exists and
   ``|t_B - T| - |t_A - T| <= SPLIT_MARGIN``. Each profile bin b has the
@@ -607,7 +610,8 @@ record is 64 bits:
 bits     field
 =======  ================================================================
 47:0     core cycle counter when the event was seen
-56:48    source mask: bits 0 to 7 the octant streams, bit 8 the track stream
+56:48    source mask: bits 0 to 7 the octant streams, bit 8 the track
+         stream, zero in buffer-full and buffer-ready records
 59:57    event code: 010 link locked, 011 link lost, 100 buffer full,
          101 buffer ready
 63:60    zero
@@ -621,6 +625,12 @@ lock or loss is an event. Events of one code in one cycle share one record,
 whose mask names every stream. The two codes can fall in one cycle, so a
 three-entry queue holds records waiting for the single write port. A record
 that finds the queue full is dropped.
+
+The cycle counter counts the rising edges of ``core_clk`` after the second
+one that follows the rise of ``core_rst_n``. A lock record carries its count
+up to and including the edge that sampled the word, and a loss record that
+count for the stream's last word plus ``LINK_TIMEOUT``, or plus 1 where
+``LINK_TIMEOUT`` is 0.
 
 The log keeps its last free slot for the buffer-full record. When a record
 fills all but that slot, the buffer-full record follows and the log stops
@@ -672,8 +682,8 @@ Resets are active low and asserted asynchronously.
   ``test_mode`` bypasses it.
 - Each side learns of the other's reset through a flag in a two-stage
   synchronizer, while the request and acknowledge toggles and the Gray
-  pointers cross through three stages. The flag always arrives first and
-  overrides them.
+  pointers cross through three stages. The flag overrides every toggle that
+  its reset causes.
 
 Each reset alone returns its own domain to idle:
 
