@@ -617,7 +617,10 @@ SL0 holds the low words and SL1 the high words of a 256-record ring.
 
 Each of the nine input streams is locked once a valid word arrives while
 ``run`` is high, and lost once ``LINK_TIMEOUT`` cycles pass without one. A
-lock or loss is an event. Events of one code in one cycle share one record,
+lock or loss is an event. Only a core reset clears the link state. A stream
+that is locked when ``run`` falls stays locked and is lost ``LINK_TIMEOUT``
+cycles after its last word, which may be the word sampled in the cycle of
+the ``CTRL`` write. Events of one code in one cycle share one record,
 whose mask names every stream. The two codes can fall in one cycle, so a
 three-entry queue holds records waiting for the single write port. A record
 that finds the queue full is dropped.

@@ -146,7 +146,6 @@ module btag #(
         .core_clk        (core_clk),
         .core_rst_n      (core_rst_sync_n),
         .fab_reset_seen  (fab_reset_seen),
-        .run             (run),
         .link_timeout    (link_timeout),
         .active          (active),
         .cycle           (cycle),

@@ -3,9 +3,8 @@ module btag_status (
     input  logic        core_clk,
     input  logic        core_rst_n,
     input  logic        fab_reset_seen,   // fabric reset flag, synchronized to core_clk
-    input  logic        run,
     input  logic [15:0] link_timeout,
-    input  logic [8:0]  active,
+    input  logic [8:0]  active,           // words sampled while run was high
     output logic [47:0] cycle,
     output logic [8:0]  link_status,
 
@@ -34,7 +33,6 @@ module btag_status (
 
     // LINK MONITOR
     logic [15:0] limit;                   // idle cycles before a loss, less one
-    logic [8:0]  accepted;
     logic [8:0]  lock_now;
     logic [8:0]  loss_now;
     logic [15:0] idle [9];
@@ -49,23 +47,19 @@ module btag_status (
         end
     end
 
-    assign accepted = active & {9{run}};
-
     for (genvar i = 0; i < 9; i++) begin : g_link
-        assign lock_now[i] = accepted[i] & ~link_status[i];
-        assign loss_now[i] = ~accepted[i] & link_status[i] & (idle[i] >= limit);
+        assign lock_now[i] = active[i] & ~link_status[i];
+        assign loss_now[i] = ~active[i] & link_status[i] & (idle[i] >= limit);
 
-        // Stopping the core unlocks every stream without a loss record.
+        // Only the core reset clears the link state. With run low a locked
+        // stream keeps counting, so that its loss is still recorded.
         always_ff @(posedge core_clk or negedge core_rst_n) begin
             if (!core_rst_n) begin
                 link_status[i] <= 1'b0;
                 idle[i]        <= 16'd0;
-            end else if (!run) begin
-                link_status[i] <= 1'b0;
-                idle[i]        <= 16'd0;
             end else begin
-                link_status[i] <= accepted[i] | (link_status[i] & ~loss_now[i]);
-                if (accepted[i] | ~link_status[i] | loss_now[i]) begin
+                link_status[i] <= active[i] | (link_status[i] & ~loss_now[i]);
+                if (active[i] | ~link_status[i] | loss_now[i]) begin
                     idle[i] <= 16'd0;
                 end else begin
                     idle[i] <= idle[i] + 16'd1;
