@@ -192,6 +192,29 @@ Later findings
        ``CAND_DROP_COUNT``. A candidate written by cycle 73 after its first
        hit is always matched.
      - ``test=late`` (bursts of 40 to 64 cycles)
+   * - L2
+     - At ``W`` = 16 the history of ``W`` + 16 = 32 entries holds the
+       release in J5's kind of traffic: eight hits a cycle in kaons of 5 to
+       11 hits, twelve in every twelve cycles. Hits are dropped as full and
+       candidates come out wrong, and the bench run at that width fails. The
+       requirements accept ``W`` from 16 to 48.
+     - high
+     - The history holds the larger of ``W`` + 16 and 48 entries, 48 at
+       ``W`` = 16 to 32 and 64 at ``W`` = 48 (Clusterer, Lane register and
+       history depth). The model derives its depth and candidate limit from
+       ``W`` in the same way.
+     - ``make bench_w16`` (cases ``twelve_w16`` and ``full_rate_w16``, built
+       at ``W`` = 16)
+   * - L3
+     - A stream is locked when ``CTRL`` is written 0. ``run`` low cleared
+       the link state at once, so ``LINK_STATUS`` read 0 and no link-lost
+       record was written. After the next start the log showed two locks
+       with no loss between. A word sampled with ``run`` high in the cycle
+       of the write was also ignored.
+     - medium
+     - Only a core reset clears the link state. The stream stays locked and
+       is lost ``LINK_TIMEOUT`` cycles after its last word (Status log).
+     - ``test=log`` (a stream locked across ``run`` low)
 
 Order unit review
 -----------------
@@ -592,9 +615,10 @@ scenarios are named as in the review case and in ``gen_cases.py
        the model, whose merge tree stores have no limit, predicts none and
        accepts the case.
      - medium
-     - Fixed in release 1.1 (commit 0f6e7d1) by a history of ``W`` + 16 = 48
-       entries with candidates still limited to ``W`` hits, sized for the
-       kaon of ``W`` hits at the full rate (J7). The clusterer grew from
+     - Fixed in release 1.1 (commit 0f6e7d1) by a history of 48 entries at
+       ``W`` = 32 with candidates still limited to ``W`` hits, sized for the
+       kaon of ``W`` hits at the full rate (J7). The pattern needs 48 entries
+       at any ``W`` (L2). The clusterer grew from
        31,733 to 50,178 cells. Run 19's outline overflowed global routing
        over it (run 20), and an outline 1.06 times larger routes (run 21,
        ``runs/clusterer_placement.rst``).
@@ -648,9 +672,9 @@ history depth of the first row is the one that the specification now gives.
        their write deadline. Clustered traffic of 5 to 24 hits at 0.53
        candidates a cycle held the release in 77 of 3,000 cycles.
      - high
-     - A history of ``W`` + 16 = 48 entries, derived from the kaon of ``W``
-       hits (Clusterer, Lane register and history depth). The model then
-       holds no cycle in either pattern.
+     - A history of ``W`` + 16 entries, derived from the kaon of ``W``
+       hits, and at least 48 for J5 (Clusterer, Lane register and history
+       depth). The model then holds no cycle in either pattern.
      - ``case=tests/cases/full_rate`` (40 such kaons after the sustained
        full-rate pattern); ``gen_cases.py --requirements``, which lists the
        scenario as missed with 40 entries

@@ -17,7 +17,7 @@ unit releases only about 3.2 hits a cycle once its queues back up and its
 sustained bench run fails, and for a clusterer that keeps up with it
 (Clusterer): seeds that age only while no waiting hit can join them, a
 release of as many hits as entries are free, and a history of ``W`` + 16
-entries.
+entries and at least 48.
 
 The RTL of release 1.1 is frozen at commit cba1ebf (the files that
 ``design.json`` lists), with the bench's cases of commit c3622e6. On it,
@@ -32,8 +32,8 @@ test.
 We keep one sizing parameter, ``W``: the most hits that a candidate counts
 and the number of tracks in the matcher's window. It was chosen from 16 to
 48 in steps of 8 at the first synthesis and is ``W`` = 32, whose cell count
-came nearest 90,000. The clusterer's history holds ``W`` + 16 entries, a
-size derived from ``W`` (Clusterer). With the full-rate order unit and this
+came nearest 90,000. The clusterer's history holds ``W`` + 16 entries and
+at least 48, a size derived from ``W`` (Clusterer). With the full-rate order unit and this
 clusterer the block synthesizes to 123,520 cells (1.211 mm2), 37% over that
 estimate, and synthesis estimates 0.19 ns of setup slack at the slow corner
 (commit 9fe0795). Splitting the gates by the registers that they feed
@@ -120,7 +120,7 @@ btag_calib (x8)    4     CAL read, corrected time
 transport          1     register between the CAL rows and the order unit
 btag_order         15    per-octant queues, late checks, merge tree that
                          releases in time order, invalid lanes last
-btag_cluster       3+    lane register, history of ``W`` + 16 hits, window
+btag_cluster       3+    lane register, history of ``H`` hits, window
                          sums, candidate choice
 btag_cand_buf            256-slot delay buffer (CB0, CB1) addressed by output
                          cycle
@@ -365,15 +365,15 @@ stores as they stood at the start of cycle c - 2.
 Clusterer
 ---------
 
-The clusterer keeps the released hits in a history of ``W`` + 16 entries
-(`Lane register and history depth`_). A hit in the history is a seed, whose window holds the seed and every hit after it in the
+The clusterer keeps the released hits in a history of ``H`` entries, 48 at
+``W`` = 32 (`Lane register and history depth`_). A hit in the history is a seed, whose window holds the seed and every hit after it in the
 history with a time of at most seed + ``w``, where ``w`` is the ``WINDOW``
 register (7 to 20 units, 1.05 to 3.0 ns). The history is in release order,
 which is time order, so a hit with the seed's own time that was released in
 an earlier cycle is not in its window. The least setting, 7, accepts every
 pair of hits whose true times lie within 1.0 ns, because two such times can
 read as 7 units apart once each is counted in 150 ps steps. Each new hit is
-compared with all 48 history entries and with the other new hits of its
+compared with all ``H`` history entries and with the other new hits of its
 cycle. Every seed
 keeps these sums over its window:
 
@@ -446,9 +446,9 @@ Lane register and history depth
 The eight lanes of the last merge node are registered at the clusterer's
 input, so that the node's wires end there and not at the window compares.
 The hits in this lane register are presented to the history as one run of
-lanes in time order. The history is a ring of ``H`` = ``W`` + 16 = 48
-entries, and in every cycle the clusterer takes as many presented hits as
-entries are free, up to eight, and writes them behind the newest entry.
+lanes in time order. The history is a ring of ``H`` entries, and in every
+cycle the clusterer takes as many presented hits as entries are free, up to
+eight, and writes them behind the newest entry.
 Only the hits taken are compared with the entries and with each other.
 An entry is free from the end of the cycle in which its seed is judged or
 in which a candidate uses it. The live entries always form one run from
@@ -464,29 +464,48 @@ of 32 hits in batches of 8, 8, 8, 2 and 6 gives one candidate of 32 hits.
 
 The depth follows from the largest candidate at the full rate. Kaons of
 ``W`` = 32 hits, one every four cycles, fill the release at eight hits a
-cycle. A kaon's last hits can come in one batch with seven hits of the
-next kaon, and the kaon's seed, complete at 32 hits, is judged in the
-following cycle and freed at its end. The batch of that cycle needs eight
-more entries, so the history must hold 32 + 7 + 8 = 47 hits, and the ring
-of banks of eight makes it 48. A history of 40 entries held the release
-once a kaon in the model, and the delay from the pins to the history grew
-by a cycle each time: of 40 such kaons only 36 candidates met their write
-deadline. With 48 entries all 40 leave and the delay stays flat
+cycle. A kaon's last hits can come in one batch with seven hits of the next
+kaon, and the kaon's seed, complete at 32 hits, is judged in the following
+cycle and freed at its end. The batch of that cycle needs eight more
+entries, so the history must hold ``W`` + 7 + 8 = 47 hits, and the ring of
+banks of eight makes it ``W`` + 16 = 48. A history of 40 entries held the
+release once a kaon in the model, and the delay from the pins to the
+history grew by a cycle each time: of 40 such kaons only 36 candidates met
+their write deadline. With 48 entries all 40 leave and the delay stays flat
 (case ``full_rate``).
 
-Smaller candidates at a higher rate need less. At one candidate a cycle an
-entry lives four cycles: a kaon whose hits fill the batches of cycles c and
-c + 1 is completed by the next kaon's first hit in cycle c + 2, judged in
-cycle c + 3, and its entries take the batch of cycle c + 4. Three candidates
-that complete in two cycles put the judge a cycle behind and keep eight
-more entries. With a history of 32 entries such a burst held the release,
-and with a hit on every octant in every cycle a hold is never made up. In a
-pattern of twelve candidates in twelve cycles the model with 32 entries
-gives a delay that grows from 23 to 34 cycles over 12 periods and to 62
-over 40, with candidates past their write deadline, and the RTL with 32
-entries dropped 16 hits as full over 16 periods, where the model's stores
-have no limit. With 48 entries the delay stays at 22 cycles over 40
-periods.
+Smaller candidates at a higher rate need 48 entries at any ``W``. At one
+candidate a cycle an entry lives four cycles: a kaon whose hits fill the
+batches of cycles c and c + 1 is completed by the next kaon's first hit in
+cycle c + 2, judged in cycle c + 3, and its entries take the batch of cycle
+c + 4. Three candidates that complete in two cycles put the judge a cycle
+behind and keep eight more entries. With a history of 32 entries such a
+burst held the release, and with a hit on every octant in every cycle a
+hold is never made up. In a pattern of twelve candidates in twelve cycles
+the model with 32 entries gives a delay that grows from 23 to 34 cycles
+over 12 periods and to 62 over 40, with candidates past their write
+deadline, and the RTL with 32 entries dropped 16 hits as full over 16
+periods, where the model's stores have no limit. With 48 entries the delay
+stays at 22 cycles over 40 periods.
+
+``H`` is therefore the larger of ``W`` + 16 and 48:
+
+==========  ==========  ===========
+``W``       ``W`` + 16  ``H``
+==========  ==========  ===========
+16          32          48
+24          40          48
+32          48          48
+40          56          56
+48          64          64
+==========  ==========  ===========
+
+At ``W`` = 16 a history of ``W`` + 16 = 32 entries failed both cases of the
+bench run at that width (``make bench_w16``, ``runs/history_w16.rst``):
+twelve kaons of 5 to 11 hits in every twelve cycles at eight hits a cycle
+(case ``twelve_w16``), and the full-rate pattern followed by kaons of 16
+hits (case ``full_rate_w16``). With 48 entries both pass. The totals tree
+adds ``H`` / 8 groups of eight entries, 6 or 8, and has room for eight.
 
 A judge that settles two seeds a cycle would keep up with the second
 pattern but not with the first, which is limited by the entries that one

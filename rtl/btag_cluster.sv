@@ -19,7 +19,8 @@ module btag_cluster #(
     output logic [7:0]   cand_stamp_o
 );
 
-    localparam int H = W + 16;          // history entries
+    // A kaon of W hits needs W + 16 entries, one candidate a cycle 48
+    localparam int H = (W + 16 > 48) ? W + 16 : 48;
     localparam int IW = $clog2(H);
     localparam int CW = $clog2(W + 1);
     localparam int GROUPS = H / 8;
