@@ -9,7 +9,8 @@ OCTANTS = 8
 QUEUE_DEPTH = 16
 PAIR_LANES = 2
 RELEASE_LANES = 8
-CANDIDATE_LIMIT = 32      # W, the most hits a candidate counts
+W = 32                    # the most hits a candidate counts, 16 to 48
+CANDIDATE_LIMIT = W
 REFERENCE_AGE = 256
 CONTRACT_LATENESS = 4     # D
 OUTPUT_LATENCY = 93
@@ -27,6 +28,13 @@ COUNTER_LIMIT = 0xFFFF
 UNPREDICTED = 0xFFFFFFFF
 END_MARKER = (1 << 128) - 1
 
+
+def history_depth(width):
+    """History entries at a W of width. A kaon of W hits needs W + 16 and
+    one candidate a cycle needs 48, whatever W."""
+    return max(width + 16, 48)
+
+
 # Cycle assumptions. A hit sampled at the pins in cycle a is checked by the
 # order unit in cycle a + entry, may leave its queue release_wait cycles after
 # that, and reaches the history tree cycles after it leaves. K of cycle c is
@@ -42,7 +50,8 @@ TIMING = {
     "store_passes": (1, 4),   # cycles after its release that a hit waits in an upper store
     "ties": "low",            # octants first among equal times at the release
     "settle": 8,              # S
-    "history": 48,            # W + 16 entries
+    "history": history_depth(W),
+    "extra_entries": 0,       # history entries beyond the derived depth
     "write_delay": 11,        # choice to candidate buffer write, pessimistic
     "track_min_age": 8,
     "track_max_age": 120,
@@ -61,7 +70,7 @@ VARIANTS = [
     {"ties": "high"},
     {"settle": 7},
     {"settle": 9},
-    {"history": 56},
+    {"extra_entries": 8},
     {"track_min_age": 4, "track_max_age": 124},
     {"track_min_age": 12, "track_max_age": 116},
 ]
@@ -325,19 +334,19 @@ class Candidate:
         self.word = None
 
 
-def judge(history, cycle, window, settle):
+def judge(history, cycle, window, settle, limit=CANDIDATE_LIMIT):
     """Judge the history as it stood at the start of the cycle.
 
     Seeds close in time order. A closed seed's window keeps the hits that had
     entered before it closed, also when it is judged in a later cycle, and at
-    most CANDIDATE_LIMIT of them.
+    most limit of them.
     """
     for index, seed in enumerate(history):
         if seed.closed is not None:
             continue
         in_window = 1 + sum(1 for hit in history[index + 1:] if 0 <= difference(hit.time, seed.time) <= window)
         if (difference(history[-1].time, seed.time) <= window and seed.age < settle
-                and in_window < CANDIDATE_LIMIT):
+                and in_window < limit):
             break
         seed.closed = cycle
     index = 0
@@ -347,7 +356,7 @@ def judge(history, cycle, window, settle):
             return None
         members = [seed] + [hit for hit in history[index + 1:]
                             if hit.release < seed.closed and 0 <= difference(hit.time, seed.time) <= window]
-        members = members[:CANDIDATE_LIMIT]
+        members = members[:limit]
         mask = 0
         for hit in members:
             mask |= 1 << hit.octant
@@ -385,7 +394,8 @@ def run_hits(hits, window, timing):
     presented = []            # the last node's output lanes
     history = []
     candidates = []
-    free = timing["history"]
+    depth = timing["history"] + timing["extra_entries"]
+    free = depth
     waiting = {}
     released = {}
     late = 0
@@ -429,7 +439,7 @@ def run_hits(hits, window, timing):
         waiting[cycle] = earliest_waiting(queues, stores, passing)
 
         # candidate choice, before this cycle's hits enter
-        candidate = judge(history, cycle, window, timing["settle"])
+        candidate = judge(history, cycle, window, timing["settle"], timing["limit"])
         if candidate:
             candidates.append(candidate)
 
@@ -452,7 +462,7 @@ def run_hits(hits, window, timing):
             if seed.release < cycle and (held or earliest is None
                                          or difference(earliest, seed.time) > window):
                 seed.age += 1
-        free = timing["history"] - len(history)
+        free = depth - len(history)
         cycle += 1
 
     return candidates, late, full, deepest
@@ -514,8 +524,8 @@ def match(candidate, tracks, window, match_dist, split_margin, timing):
 
 # WHOLE CASE
 
-def simulate(config, cal, stim, timing=None):
-    settings = dict(TIMING)
+def simulate(config, cal, stim, timing=None, width=W):
+    settings = dict(TIMING, limit=width, history=history_depth(width))
     settings.update(timing or {})
     window, match_dist, split_margin, cycles = register_values(config)
     if len(stim) != cycles:
@@ -562,13 +572,13 @@ def outputs(result):
     return [(candidate.first, candidate.cycle, candidate.word) for candidate in result["candidates"]]
 
 
-def predict(config, cal, stim):
+def predict(config, cal, stim, width=W):
     """Candidates that move with a timing variant make the case invalid.
 
     A counter that moves, or a queue that comes near its depth, is returned
     as None and written as not predicted.
     """
-    nominal = simulate(config, cal, stim)
+    nominal = simulate(config, cal, stim, width=width)
     expected = outputs(nominal)
     counts = list(nominal["counts"])
     if nominal["write_margin"] is not None and nominal["write_margin"] < WRITE_MARGIN:
@@ -576,7 +586,7 @@ def predict(config, cal, stim):
                          % nominal["write_margin"])
     deepest = nominal["deepest_queue"]
     for variant in VARIANTS:
-        other = simulate(config, cal, stim, variant)
+        other = simulate(config, cal, stim, variant, width)
         if outputs(other) != expected:
             raise ModelError("candidates depend on timing variant %s: %s"
                              % (variant, first_difference(expected, outputs(other))))
@@ -652,8 +662,8 @@ def read_case(directory):
     return config, cal, stim
 
 
-def write_case(directory, config, cal, stim):
-    expected, counts, nominal = predict(config, cal, stim)
+def write_case(directory, config, cal, stim, width=W):
+    expected, counts, nominal = predict(config, cal, stim, width)
     os.makedirs(directory, exist_ok=True)
     write_lines(os.path.join(directory, "config.hex"), config_lines(config))
     write_lines(os.path.join(directory, "cal.hex"), cal_lines(cal))
@@ -663,9 +673,9 @@ def write_case(directory, config, cal, stim):
     return expected, counts, nominal
 
 
-def check_case(directory):
+def check_case(directory, width=W):
     config, cal, stim = read_case(directory)
-    expected, counts, _ = predict(config, cal, stim)
+    expected, counts, _ = predict(config, cal, stim, width)
     problems = []
     for name, lines in (("expect.hex", expect_lines(expected)), ("counts.hex", counts_lines(counts))):
         committed = read_lines(os.path.join(directory, name))
@@ -680,13 +690,17 @@ def check_case(directory):
 
 
 def main(arguments):
+    width = W
+    if arguments[:1] == ["--width"] and len(arguments) > 1 and arguments[1].isdigit():
+        width = int(arguments[1])
+        arguments = arguments[2:]
     if len(arguments) < 1:
-        print("usage: btag_model.py CASE_DIR...", file=sys.stderr)
+        print("usage: btag_model.py [--width W] CASE_DIR...", file=sys.stderr)
         return 2
     status = 0
     for directory in arguments:
         try:
-            problems, total = check_case(directory)
+            problems, total = check_case(directory, width)
         except (ModelError, OSError, ValueError) as error:
             print("%s: FAIL %s" % (directory, error))
             status = 1

@@ -915,12 +915,13 @@ def full_rate(periods=FULL_RATE_PERIODS):
     return hits
 
 
-def big_kaons(count):
-    """Kaons of W hits, four on every octant, one every four cycles."""
+def big_kaons(count, width=model.W):
+    """Kaons of W hits, W / 8 on every octant, one every W / 8 cycles."""
+    steps = width // model.OCTANTS
     hits = []
     for kaon in range(count):
-        hits += [(4 * kaon + step, octant, 4 * UNIT * kaon + 2 * octant + step)
-                 for octant in range(model.OCTANTS) for step in range(4)]
+        hits += [(steps * kaon + step, octant, steps * UNIT * kaon + 2 * octant + step)
+                 for octant in range(model.OCTANTS) for step in range(steps)]
     return hits
 
 
@@ -966,6 +967,9 @@ REVIEW_SCENARIOS = [
     ("isolated kaons, a seed in every entry", isolated_kaons(48, 100), (48, 5), "judge"),
     ("J6 spread of exactly w", window_edge(REVIEW_WINDOW), (1, 5), "review"),
     ("J6 spread of w + 1", window_edge(REVIEW_WINDOW + 1), (0, None), "review"),
+    ("J5 eight hits a cycle, sustained, W = 16", full_rate(SUSTAINED_PERIODS), None, "full_rate_w16"),
+    ("J7 kaons of 16 hits at eight hits a cycle, W = 16", big_kaons(SUSTAINED_PERIODS, 16),
+     (SUSTAINED_PERIODS, 16), "full_rate_w16"),
 ]
 REVIEW_SILENCE = 150
 
@@ -1024,12 +1028,70 @@ def build_full_rate(rng):
     return scenario_case("full_rate", rng)
 
 
+# CASES AT W = 16
+# The design is built at W = 16 for these, by make bench_w16.
+CASE_WIDTH = {"full_rate_w16": 16, "twelve_w16": 16}
+TWELVE_SIZES = [6, 5, 5, 9, 5, 10, 11, 6, 10, 9, 11, 9]
+TWELVE_CYCLES = 600
+
+
+def build_full_rate_w16(rng):
+    return scenario_case("full_rate_w16", rng)
+
+
+def build_twelve_w16(rng):
+    """Twelve kaons in every twelve cycles at eight hits a cycle.
+
+    The hits fill the lanes in order, so a kaon may start in any lane and
+    run into the next cycle, and every hit is later than every hit of the
+    cycle before. A kaon of 9 to 11 hits repeats an octant in the next
+    cycle. Every third kaon gets a track 12 cycles after its first hit.
+    """
+    cal = random_cal(rng)
+    stimulus = Stimulus(rng, cal)
+    stimulus.channels = SUSTAINED_CHANNELS
+    window = 13
+    start = 4
+    origin_time = rng.randrange(65536)
+    slot = 0
+    number = 0
+    while True:
+        size = TWELVE_SIZES[number % len(TWELVE_SIZES)]
+        if slot + size > model.OCTANTS * TWELVE_CYCLES:
+            break
+        time = origin_time + slot * UNIT // model.OCTANTS
+        offsets = sorted(rng.sample(range(window), size))
+        offsets[0] = 0
+        for position, offset in enumerate(offsets):
+            cycle, octant = divmod(slot + position, model.OCTANTS)
+            stimulus.add_hit(start + cycle, octant, time + offset)
+        if number % 3 == 0:
+            mean = time + sum(offsets) // size
+            stimulus.add_track(start + slot // model.OCTANTS + 12, mean + rng.randint(-8, 8), rng.getrandbits(13))
+        slot += size
+        number += 1
+    cycles = stimulus.last_activity() + 20
+    config = [window, 64, 16, cycles]
+    notes = {"kaons": number}
+
+    def check(expected, counts, nominal):
+        check_contract(stimulus, notes)
+        require(len(nominal["hits"]) == model.OCTANTS * TWELVE_CYCLES, "%d hits" % len(nominal["hits"]))
+        require(counts == [0, 0, 0, 0], "counters %s" % counts)
+        require(len(expected) == number, "%d candidates for %d kaons" % (len(expected), number))
+        require(all(len(candidate.members) == TWELVE_SIZES[position % len(TWELVE_SIZES)]
+                    for position, candidate in enumerate(nominal["candidates"])), "a kaon is split")
+
+    return config, cal, stimulus, check, notes
+
+
 def run_alone(name):
     """Nominal model run of one scenario on its own, without timing variants."""
     scenario = [entry for entry in REVIEW_SCENARIOS if entry[0] == name]
     require(len(scenario) == 1, "no review scenario named %s" % name)
     cal, stimulus, _, cycles = review_stimulus(random.Random(1), scenario)
-    return model.simulate([REVIEW_WINDOW_WRITE, 64, 16, cycles], cal, stimulus.words(cycles))
+    return model.simulate([REVIEW_WINDOW_WRITE, 64, 16, cycles], cal, stimulus.words(cycles),
+                          width=CASE_WIDTH.get(scenario[0][3], model.W))
 
 
 def scenario_outcome(name):
@@ -1097,6 +1159,8 @@ CASES = {
     "review": (build_review, 91),
     "judge": (build_judge, 101),
     "full_rate": (build_full_rate, 111),
+    "full_rate_w16": (build_full_rate_w16, 121),
+    "twelve_w16": (build_twelve_w16, 131),
 }
 
 
@@ -1105,7 +1169,7 @@ def generate(name, directory, quiet=False):
     rng = random.Random(seed)
     config, cal, stimulus, check, notes = builder(rng)
     stim = stimulus.words(config[3])
-    expected, counts, nominal = model.write_case(directory, config, cal, stim)
+    expected, counts, nominal = model.write_case(directory, config, cal, stim, CASE_WIDTH.get(name, model.W))
     require(None not in counts, "%s: counters %s not predicted exactly" % (name, counts))
     check(expected, counts, nominal)
     if not quiet:
