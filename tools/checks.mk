@@ -68,6 +68,21 @@ $(CHECK_DIR)/$(CHECK_STAGE)/four_state.pass: $(CHECK_NETLIST) tb/four_state_tb.s
 	grep -v warning $(@D)/four_state.log | tail -1 | grep -q '^FOUR STATE PASS'
 	touch $@
 
+# TESTBENCH AT W = 16
+# The second top sets the design's W by defparam, which the simulator takes
+# across the hierarchy. A failed check prints BENCH FAIL and exits 0, so the
+# last line decides.
+$(BENCH_W16_DIR)/bench.pass: $(RTL) $(BENCH_W16_FILES) $(BENCH_W16_CASES) $(SRAM_MODELS)
+	mkdir -p $(@D)
+	rm -f $@
+	$(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= --threads $(THREADS) --top btag_tb --top btag_tb_w16 \
+		$(BENCH_W16_FILES) $(RTL) $(SRAM_MODELS) -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+		$(BENCH_W16_ARGS) +period_ns=9.615 > $(@D)/bench.log 2>&1 \
+		|| (grep -v warning $(@D)/bench.log | tail -30; exit 1)
+	grep -v warning $(@D)/bench.log | tail -4
+	grep -v warning $(@D)/bench.log | tail -1 | grep -q '^BENCH PASS'
+	touch $@
+
 # CLOCK TREE
 # Arrival, skew and sink slew of each clock at every corner and mode, from
 # parasitics extracted on the routed layout. The script asks the timer's own
