@@ -18,7 +18,7 @@ SRAM_MODELS := $(SRAMS:%=tb/models/%.v)
 SRAM_LEFS := $(SRAMS:%=$(LAYOUT_DIR)/kit/%.lef)
 GATE_SIM := $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads $(THREADS)
 
-.PHONY: checks scan_shift four_state four_state_netlist clock_tree layout_targets layout_banned
+.PHONY: checks scan_shift four_state four_state_netlist clock_tree layout_targets layout_banned supply slack
 
 checks: scan_shift four_state four_state_netlist clock_tree layout_targets layout_banned fpcheck
 
@@ -95,3 +95,31 @@ layout_targets: $(CHECK_LAYOUT) scripts/layout_targets.py
 BANNED_FLAGS ?=
 layout_banned: $(CHECK_LAYOUT) scripts/banned_cells.py
 	$(PYTHON) scripts/banned_cells.py $(BANNED_FLAGS) $(CHECK_DEF)
+
+# SUPPLY CONNECTION
+# Every supply pin must be on its own net and every shape of VPWR and VGND
+# joined to the grid.
+supply: $(CHECK_LAYOUT) flow/supply_check.tcl
+	mkdir -p $(CHECK_DIR)/$(CHECK_STAGE)
+	SUPPLY_DB=$(CHECK_LAYOUT) SUPPLY_DIR=$(CHECK_DIR)/$(CHECK_STAGE) \
+		$(LAYPNR) -exit flow/supply_check.tcl > $(CHECK_DIR)/$(CHECK_STAGE)/supply.log 2>&1 \
+		|| (grep -v 'LPN-0001' $(CHECK_DIR)/$(CHECK_STAGE)/supply.log | tail -30; exit 1)
+	grep -E '^(supply|PASS)|PSM-0040' $(CHECK_DIR)/$(CHECK_STAGE)/supply.log
+	tail -1 $(CHECK_DIR)/$(CHECK_STAGE)/supply.log | grep -q '^PASS'
+
+# WORST SLACK
+# Setup and hold at the slow and fast corners of the flow's constraints, on
+# the parasitics extracted beside the judged database. A negative figure
+# passes only under its pending row.
+SLACK_PARASITICS ?= $(BUILD_DIR)/$(CHECK_STAGE)/btag
+SLACK_REPORT ?= $(CHECK_DIR)/$(CHECK_STAGE)/slack.txt
+slack: $(SLACK_REPORT) scripts/slack_check.py signoff/pending
+	$(PYTHON) scripts/slack_check.py --pending signoff/pending $(SLACK_REPORT)
+
+$(CHECK_DIR)/$(CHECK_STAGE)/slack.txt: $(CHECK_LAYOUT) $(SLACK_PARASITICS)_slow.spef $(SLACK_PARASITICS)_fast.spef \
+		flow/slack.tcl flow/load.tcl $(LAYOUT_SDC) constraints/btag_common.sdc $(SRAM_LIBS)
+	mkdir -p $(@D)
+	rm -f $@
+	$(LAYOUT_ENV) SLACK_STAGE=$(CHECK_STAGE) SLACK_PARASITICS=$(SLACK_PARASITICS) SLACK_REPORT=$@ \
+		$(LAYPNR) -exit flow/slack.tcl > $(@D)/slack.log 2>&1 \
+		|| (tail -30 $(@D)/slack.log; rm -f $@; exit 1)

@@ -179,3 +179,16 @@ $(FIX_DIR)/final/btag.odb: $(FIX_DIR)/round1/btag_slow.spef
 		|| (tail -40 $(FIX_DIR)/final.log; exit 1)
 	grep -E '^eco:' $(FIX_DIR)/final.log
 	cat $(FIX_DIR)/final_time.txt
+
+# The repaired layout, and the final one after fill, are extracted as the
+# rounds are, for the timing that the CI and make slack judge.
+$(FIX_DIR)/final/btag.def: $(FIX_DIR)/final/btag.odb ;
+
+$(FIX_DIR)/final/btag_slow.spef: $(FIX_DIR)/final/btag.odb $(FIX_KIT)/corners.tcl eco/extract.tcl
+	$(call eco_extract,$(FIX_DIR)/final/btag.def,$(FIX_DIR)/final/btag,$(FIX_KIT))
+
+$(BUILD_DIR)/final/btag_slow.spef: $(BUILD_DIR)/final/btag.odb $(FIX_KIT)/corners.tcl eco/extract.tcl
+	$(call eco_extract,$(BUILD_DIR)/final/btag.def,$(BUILD_DIR)/final/btag,$(FIX_KIT))
+
+$(FIX_DIR)/final/btag_fast.spef: $(FIX_DIR)/final/btag_slow.spef ;
+$(BUILD_DIR)/final/btag_fast.spef: $(BUILD_DIR)/final/btag_slow.spef ;
