@@ -54,6 +54,7 @@ $(BUILD_DIR)/floorplan/btag.odb: constraints/btag_common.sdc
 $(PLACED_DEF): $(BUILD_DIR)/place/btag.odb ;
 $(BUILD_DIR)/final/btag.def: $(BUILD_DIR)/final/btag.odb ;
 $(BUILD_DIR)/pdn/sources.toml: $(BUILD_DIR)/pdn/btag.odb ;
+$(BUILD_DIR)/route/btag_slow.spef $(BUILD_DIR)/route/btag_fast.spef: $(BUILD_DIR)/route/btag.odb ;
 
 # CHECKS
 $(BUILD_DIR)/place/banned.txt: $(PLACED_DEF) scripts/banned_cells.py
@@ -76,24 +77,34 @@ bench:
 
 # CI
 # Each step counts once, and a step whose input failed fails too. The flow
-# runs at full size through detailed routing, and the checks judge the
-# routed netlist. The repair of the routed layout, fill and GDS are left to
-# make layout and sign-off, since the repair's extractions alone take about
-# a quarter of an hour. Steps that do not wait for each other run side by
-# side: the bench, with its mutants and coverage, and the four-state run of
-# the RTL need no layout and use six jobs; the checks of the placed design
-# run while it is routed; equivalence and the scan shift both read the
-# routed netlist. The flow keeps its own thread count throughout.
-CI_STAGE := route
-CI_STEPS := synth place banned fpcheck sources early $(CI_STAGE) $(EQUIVALENCE) four_state scan_shift bench
-CI_NETLIST := $(BUILD_DIR)/checks/$(CI_STAGE)/btag.v
+# runs at full size through detailed routing and the repair of the routed
+# layout, and the checks judge the repaired layout (fix/final), which is the
+# one that fill and sign-off receive. Slack is judged there rather than at
+# the route stage's end, because the repair moves it both ways: run 23 ended
+# the route stage at -0.060 ns of setup and the repair took it to +0.008 ns,
+# while run 22 went from -0.191 to -0.343 ns. The repair and the extraction
+# for the slack check add about 11 minutes (7.3 and 3.4 on the rebuild of
+# run 23 in runs/ci_gates.rst), which keeps the CI near 30 minutes. The slack
+# check takes the flow's own constraints, setup and hold at both corners,
+# and a negative figure passes only under a flow_slack_setup or
+# flow_slack_hold row of signoff/pending. The supply check fails on a supply
+# pin off its net or a shape of VPWR or VGND cut off from the grid. Fill and
+# GDS are left to make layout and sign-off. Steps that do not wait for each
+# other run side by side: the bench, with its mutants and coverage, and the
+# four-state run of the RTL need no layout and use six jobs; the checks of
+# the placed design run while it is routed; the supply and slack checks,
+# equivalence and the scan shift all read the repaired layout. The flow
+# keeps its own thread count throughout.
+CI_LAYOUT := fix/final
+CI_STEPS := synth place banned fpcheck sources early route fix supply slack $(EQUIVALENCE) four_state scan_shift bench
+CI_NETLIST := $(BUILD_DIR)/checks/$(CI_LAYOUT)/btag.v
 CI_LOGS := $(BUILD_DIR)/ci
 CI_BENCH_JOBS := 6
 
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
 	step() { \
-		if $(MAKE) --no-print-directory $$1 EQUIV_NETLIST=$(CI_NETLIST) CHECK_STAGE=$(CI_STAGE) \
+		if $(MAKE) --no-print-directory $$1 EQUIV_NETLIST=$(CI_NETLIST) CHECK_STAGE=$(CI_LAYOUT) \
 			BENCH_JOBS=$(CI_BENCH_JOBS) > $(CI_LOGS)/$$1.log 2>&1; then \
 			echo passed > $(CI_LOGS)/$$1.result; \
 		else \
@@ -103,11 +114,12 @@ ci:
 	{ step bench; step four_state; } & beside=$$!; \
 	step synth; step place; \
 	{ step banned; step fpcheck; step sources; step early; } & placed=$$!; \
-	step $(CI_STAGE); \
-	$(MAKE) --no-print-directory $(CI_NETLIST) CHECK_STAGE=$(CI_STAGE) > $(CI_LOGS)/netlist.log 2>&1; \
+	step route; step fix; \
+	{ step supply; step slack; } & judged=$$!; \
+	$(MAKE) --no-print-directory $(CI_NETLIST) CHECK_STAGE=$(CI_LAYOUT) > $(CI_LOGS)/netlist.log 2>&1; \
 	{ step scan_shift; } & shift=$$!; \
 	step $(EQUIVALENCE); \
-	wait $$beside $$placed $$shift; \
+	wait $$beside $$placed $$judged $$shift; \
 	passed=0; failed=0; \
 	for name in $(CI_STEPS); do \
 		echo "=== $$name"; \
