@@ -78,23 +78,21 @@ bench:
 # CI
 # Each step counts once, and a step whose input failed fails too. The flow
 # runs at full size through detailed routing and the repair of the routed
-# layout, and the checks judge the repaired layout (fix/final), which is the
-# one that fill and sign-off receive. Slack is judged there rather than at
-# the route stage's end, because the repair moves it both ways: run 23 ended
-# the route stage at -0.060 ns of setup and the repair took it to +0.008 ns,
-# while run 22 went from -0.191 to -0.343 ns. The repair and the extraction
-# for the slack check add about 11 minutes (7.3 and 3.4 on the rebuild of
-# run 23 in runs/ci_gates.rst), which keeps the CI near 30 minutes. The slack
-# check takes the flow's own constraints, setup and hold at both corners,
-# and a negative figure passes only under a flow_slack_setup or
-# flow_slack_hold row of signoff/pending. The supply check fails on a supply
-# pin off its net or a shape of VPWR or VGND cut off from the grid. Fill and
-# GDS are left to make layout and sign-off. Steps that do not wait for each
-# other run side by side: the bench, with its mutants and coverage, and the
-# four-state run of the RTL need no layout and use six jobs; the checks of
-# the placed design run while it is routed; the supply and slack checks,
-# equivalence and the scan shift all read the repaired layout. The flow
-# keeps its own thread count throughout.
+# layout, and the checks judge the repaired layout (fix/final), which fill
+# and sign-off receive. Slack is judged there and not at the route stage,
+# because the repair moves it either way: run 23 left the route stage at
+# -0.060 ns of setup and the repair at +0.008 ns, while run 22 went from
+# -0.191 to -0.343 ns. The repair and the extraction for the slack check
+# add about 11 minutes (438 s and 204 s on run 23C), and the CI of
+# c3f462a took 21 minutes alone. A negative setup or hold slack at either
+# corner of the flow's constraints passes only under a flow_slack_setup or
+# flow_slack_hold row of signoff/pending. Fill and GDS are left to make
+# layout and sign-off.
+# Steps that do not wait for each other run side by side: the bench, with
+# its mutants and coverage, and the four-state run of the RTL need no layout
+# and use six jobs; the checks of the placed design run while it is routed;
+# the supply and slack checks, equivalence and the scan shift read the
+# repaired layout. The flow keeps its own thread count throughout.
 CI_LAYOUT := fix/final
 CI_STEPS := synth place banned fpcheck sources early route fix supply slack $(EQUIVALENCE) four_state scan_shift bench
 CI_NETLIST := $(BUILD_DIR)/checks/$(CI_LAYOUT)/btag.v

@@ -93,6 +93,7 @@ R23c   (4000aec+)    3286 x 2053      global route    -0.480     -12.484    0.00
 D24    (bfb3071+)    3286 x 2053      global route    -0.941     -67.015    0.000     n/a    0             n/a
 23R    6ff0b58       3286 x 2053      final           +0.008     0.000      +0.080    0      0             4,549,007
 E23R   6ff0b58       3286 x 2053      ECO on run 23R  -0.293     -3.927     +0.077    0      n/a           n/a
+23C    f435a16       3286 x 2053      repair stage    +0.008     0.000      +0.080    0      0             4,549,007
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -172,6 +173,12 @@ tree or at global routing and are given there. D24 is run 23's placement
 with gate copies of up to 10 registers within 40 um, through global
 routing with six threads, a variant not kept.
 
+Run 23C is run 23 rebuilt from synthesis through the repair stage by the
+flow of f435a16 with eight threads, for the CI's slack and supply checks;
+its WNS, TNS and hold are the slack check's on the repaired layout, its
+area the design area that the router reported at the route stage
+(``ci_gates.rst``).
+
 Run 23R is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean
 clone of 6ff0b58: it rebuilt run 23 from synthesis with the same netlist
 and final DEF, and its figures are the sign-off command's run of every
@@ -202,6 +209,8 @@ path.
   earliest waiting time, placement draws of both netlists, and the clock's
   part of the ECO's misses.
 - ``judge_fix.rst``: the judge fixes, their cases and run 20.
+- ``ci_gates.rst``: run 23C, the CI's slack and supply checks and why they
+  judge the repaired layout.
 - ``clusterer_placement.rst``: P1 to P4, the outlines and run 21.
 - ``port_buffers.rst``: the port buffers of runs 6 to 12.
 
