@@ -41,7 +41,7 @@
       "+test=workload +case=tests/cases/workload",
       "+test=random +case=tests/cases/random1 +next=tests/cases/random2",
       "+test=random +case=tests/cases/split +next=tests/cases/judge",
-      "+test=random +case=tests/cases/order",
+      "+test=random +case=tests/cases/order +next=tests/cases/out_of_step",
       "+test=random +case=tests/cases/burst +next=tests/cases/full_rate",
       "+test=random +case=tests/cases/gaps +next=tests/cases/review",
       "+test=tables",

@@ -847,6 +847,48 @@ def build_kaons(rng):
     return config, cal, stimulus, check, notes
 
 
+# OUT OF STEP
+# Every octant delivers a hit in every cycle, four hits of each kaon one a
+# cycle, with times drawn anywhere in the window. Time order then takes more
+# hits of one octant than another in many cycles, and a tree that releases
+# no more than its inputs bring never makes up the difference.
+
+STEP_KAONS = 100
+STEP_CYCLES = 4
+
+
+def build_out_of_step(rng):
+    cal = random_cal(rng)
+    stimulus = Stimulus(rng, cal)
+    stimulus.channels = SUSTAINED_CHANNELS
+    window = rng.randint(10, 20)
+    start = 4
+    origin_time = rng.randrange(65536)
+    for kaon in range(STEP_KAONS):
+        first = start + STEP_CYCLES * kaon
+        time = origin_time + UNIT * STEP_CYCLES * kaon + rng.randint(0, 20)
+        for octant in range(model.OCTANTS):
+            times = sorted(time + rng.randint(0, window) for _ in range(STEP_CYCLES))
+            if octant == 0:
+                times[0] = time
+            for step, hit_time in enumerate(times):
+                stimulus.add_hit(first + step, octant, hit_time)
+        stimulus.add_track(first + 10, time + window // 2, rng.getrandbits(13))
+    cycles = stimulus.last_activity() + 20
+    config = [window, 64, 16, cycles]
+    notes = {"window": window}
+
+    def check(expected, counts, nominal):
+        check_contract(stimulus, notes)
+        require(counts == [0, 0, 0, 0], "counters %s" % counts)
+        sizes = [(entry[2] >> 16) & 0x3F for entry in expected]
+        require(sizes == [model.CANDIDATE_LIMIT] * STEP_KAONS,
+                "%d candidates, sizes %s" % (len(sizes), sorted(set(sizes))))
+        notes["queue"] = nominal["deepest_queue"]
+
+    return config, cal, stimulus, check, notes
+
+
 # REVIEW OF THE EARLIER JUDGE
 # Each scenario lists (cycle, octant, time) at the pins, relative to its own
 # first cycle and time. The requirement is what the statement of work asks
@@ -1097,6 +1139,7 @@ CASES = {
     "review": (build_review, 91),
     "judge": (build_judge, 101),
     "full_rate": (build_full_rate, 111),
+    "out_of_step": (build_out_of_step, 124),
 }
 
 
