@@ -73,7 +73,12 @@ We state the contract in terms of the data, and check what can be checked.
   that delivers a hit in every cycle extends this bound for its own hits.
   The order unit releases a hit only once no hit that can still arrive
   within this bound can be earlier, so every such hit still finds its place.
-- At most 16 hits of one octant wait in the order unit at any time.
+- At most 13 hits of one octant wait in the order unit in any cycle. A hit
+  waits from the cycle in which it is checked (`Queues and late checks`_)
+  for as long as it was checked fewer than 8 cycles before, ``K`` of the
+  cycle before is unknown or earlier than its time, or an accepted hit with
+  an earlier time was checked fewer than 8 cycles before. A hit that has
+  stopped waiting is not counted, in its queue or in the merge tree.
 - The hits of one kaon reach the pins within ``D`` cycles of its earliest
   hit, apart from the later hits of a train that had begun by then. A hit
   that comes later is still released, but joins its kaon only while the
@@ -92,7 +97,7 @@ hit earlier than the last accepted hit of     dropped, ``LATE_COUNT`` + 1
 its octant
 hit earlier than the order unit's release     dropped, ``LATE_COUNT`` + 1
 bound ``K`` (`Order unit`_)
-hit into a full octant queue (16 waiting)     dropped, ``FULL_COUNT`` + 1
+hit into a full octant queue (16 hits)        dropped, ``FULL_COUNT`` + 1
 track earlier than the last accepted track    dropped, ``TRACK_DROP_COUNT`` + 1
 track into a full track buffer (512)          dropped, ``TRACK_DROP_COUNT`` + 1
 candidate with no free output slot            dropped, ``CAND_DROP_COUNT`` + 1
@@ -118,7 +123,7 @@ unit               cyc.  function
 btag_hit_in (x8)   1     input register at the west pins, arrival stamp
 btag_calib (x8)    4     CAL read, corrected time
 transport          1     register between the CAL rows and the order unit
-btag_order         15    per-octant queues, late checks, merge tree that
+btag_order         16    per-octant queues, late checks, merge tree that
                          releases in time order, invalid lanes last
 btag_cluster       3+    lane register, history of ``W`` + 16 hits, window
                          sums, candidate choice
@@ -136,9 +141,9 @@ earliest-arriving of its hits was sampled at the pins, or up to 3 cycles
 later when that output cycle was already taken (`Candidate buffer`_). The
 bound is therefore 96 cycles, the requirement's maximum.
 
-Nominally a hit reaches the clusterer's lane register 21 cycles after it
+Nominally a hit reaches the clusterer's lane register 22 cycles after it
 was sampled and enters the history in the next cycle: 1 + 4 + 1 in front
-of the order unit and 15 in the order unit, of which 8 are spent waiting
+of the order unit and 16 in the order unit, of which 8 are spent waiting
 for the release bound (`Order unit`_). A candidate closes
 at most ``S`` = 8 cycles after its earliest hit entered the history and is
 written to the candidate buffer a few cycles later, about 35 cycles after
@@ -190,12 +195,33 @@ tree of merge nodes over the eight octant queues.
 Queues and late checks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each octant has a queue of 16 hits. A calibrated hit is checked against the
-octant's last accepted time and against the unit's release bound ``K``, and
-is dropped as late if it is earlier than either (while that reference is
-valid). Otherwise it joins its queue, unless 16 hits of its octant already
-wait there, in which case it is dropped as full. Cycles below count from the
-cycle in which a hit is checked, which is 6 cycles after it was sampled.
+Each octant has a queue of 16 hits, read up to four at a time from its
+head. A calibrated hit is checked against the octant's last accepted time
+and against the unit's release bound ``K``, and is dropped as late if it is
+earlier than either (while that reference is valid). Otherwise it joins its
+queue, unless 16 hits of its octant are already there, in which case it is
+dropped as full. Cycles below count from the cycle in which a hit is
+checked, which is 6 cycles after it was sampled.
+
+The contract's limit of 13 waiting hits admits kaons of ``W`` hits at eight
+hits a cycle, each kaon taking ``W``/8 cycles with one hit on every octant
+in every cycle and its hits drawn anywhere in the window. In that traffic
+the model gives at most 7 + ``W``/8 waiting hits of one octant in 12 draws
+each: 9 at ``W`` = 16, 11 at ``W`` = 32 and 13 at ``W`` = 48, the largest
+size that the design offers.
+
+The depth follows from that limit and from the pair nodes (`Merge tree`_).
+A hit that has stopped waiting is never held in its queue by the other
+queue of its pair, because a head of that queue that goes before it has
+stopped waiting too. It stays only while its pair node has no free lane or
+is held. Hits of the other queue fill all four lanes only while that queue
+has four hits that have stopped waiting and go first. Those are at most its
+13 waiting hits, since the hits that it gains meanwhile wait 8 cycles, so
+such a run lasts at most three cycles. The queue then holds at most its 13
+waiting hits and the three that arrived meanwhile, 16 counting the hit of
+that cycle, which is its depth. The stores above a pair node take the
+backlog that the last node's eight lanes can build, so that a pair node is
+not held for it (`Merge tree`_).
 
 ``K`` is a time that no hit still to come within the contract can undercut.
 A train is a run of consecutive cycles in which an octant delivers a hit, so
@@ -228,9 +254,17 @@ Merge tree
 ~~~~~~~~~~
 
 The eight queues feed seven merge nodes. Four pair nodes each merge two
-octant queues (octants 2m and 2m+1) into up to two hits a cycle, two nodes
-each merge two pairs into up to four, and the last node merges those two
-into the eight lanes of the clusterer.
+octant queues (octants 2m and 2m+1) into up to four hits a cycle, two upper
+nodes each merge two pairs into up to eight, and the last node merges those
+two into the eight lanes of the clusterer.
+
+===========  =====  =====================  ==========  ======================
+node         lanes  inputs at full rate    store       input taken while
+===========  =====  =====================  ==========  ======================
+pair (x4)    4      2 hits a cycle         the queues  always
+upper (x2)   8      4 hits a cycle         16 banks    12 or fewer hold a hit
+last         8      8 hits a cycle         24 banks    16 or fewer hold a hit
+===========  =====  =====================  ==========  ======================
 
 Every input of a node is a stream in time order that carries a bound: a
 time no later than any hit that can still come on that input. For an octant
@@ -239,8 +273,7 @@ last accepted time and ``K`` of the cycle before. A waiting hit takes part in
 its pair node only once it was checked 8 or more cycles before and ``K`` of
 the cycle before has reached its time. Until then its time is the bound of
 its queue, in its own position and in every position behind it. A node with
-w output lanes (2, 4 or 8) takes the first w waiting hits of each input, in
-time order, and
+w output lanes takes the first w hits of each input, in time order, and
 fills the positions beyond them with that input's bound. It compares
 position i of one input with position w - 1 - i of the other and releases
 the earlier of each pair, which gives the w earliest of the two. Pairs in
@@ -257,14 +290,33 @@ within one octant, which the clusterer does not see, since a candidate
 depends only on the hits in its window, unless the window is cut at ``W``
 hits among them (`Clusterer`_).
 
-The two upper levels keep up to 2w hits of each input. An input that holds
-more than 2w - w/2 hits is not taken in that cycle, and the node below it
-then holds its own output. The last node holds its output while the
-clusterer's lane register still keeps hits that found no free entry
-(`Clusterer`_), and the stores and queues absorb the wait.
-With stores of only w hits, an input was taken only when it held w/2 or
-fewer, and the pair nodes stalled so often that random traffic backed up
-above about four hits a cycle.
+The pair and upper nodes have twice the lanes that their inputs bring when
+every octant delivers in every cycle. Time order can take more hits from
+one input in a cycle than that input has brought, and the node then
+releases fewer than its lanes. A node without spare lanes can never make
+this up while every octant keeps delivering, so each such cycle leaves a
+hit more in the queues until one is full. With twice the lanes, the hits
+left behind leave in the next cycles at the spare rate, two a cycle for a
+pair node and four for an upper node.
+
+The last node is limited to eight lanes by the clusterer's lane register,
+which is what the octants bring at full rate. It releases eight in every
+cycle in which its two stores hold eight hits ahead of the earlier input
+bound. A cycle in which it releases fewer leaves a backlog in its own
+stores and in the upper stores, which stays while every octant keeps
+delivering but holds no more than the hits that stop waiting faster than
+eight a cycle. By the contract that is at most 52
+hits behind one upper node (13 for each of its four octants), and the
+stores that take them before a pair node is held hold 24 + 2 x 16 = 56.
+An input of the last node that is held holds more than 16 hits, so it
+still holds 9 after the last node takes its eight lanes from it and never
+leaves the last node short in the cycle before its next batch arrives. With
+16 banks and inputs taken at 8 or fewer, that cycle starves the last node,
+and the model then drops a hit in one of 12 draws of kaons of 48 hits.
+
+The last node holds its output while the clusterer's lane register still
+keeps hits that found no free entry (`Clusterer`_), and the stores and
+queues absorb the wait.
 
 The hits that arrive on an input are written behind the hits that the store
 still holds. When the input gave more positions than it held hits, the
@@ -277,16 +329,14 @@ a bank therefore depends on registers alone.
 Store depth and stamp width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We looked at a shallower last store and at narrower stamps in the tree, and
-the bounds of this specification allow neither.
-
 - Store depth. A node compares position p of one input with position
   w - 1 - p of the other on fixed wires, so position p must lie in a bank
   whose index is (head + p) modulo w. That holds only while the heads of the
   two inputs add up to a multiple of w and every store has a multiple of w
-  banks. A store of w banks held random traffic back at about four hits a
-  cycle (design review, M2). 2w banks is therefore the shallowest store, for
-  the last node 16 banks an input, taken while 12 or fewer hold a hit.
+  banks. An input of n lanes is taken while the store holds no more than its
+  banks less n hits. The upper nodes take 4 lanes into 2w = 16 banks. The
+  last node takes 8 lanes and needs 3w = 24 banks, so that an input held
+  back still holds more than w hits.
 - Stamp width. The clusterer finds a candidate's earliest arrival from the
   difference of 8-bit stamps, and the candidate buffer places the candidate
   by that stamp modulo 256, so a hit must reach the clusterer with all 8
@@ -304,27 +354,37 @@ Timing
 The selection in a node needs one comparison a lane inside its loop, and
 everything else is kept off it:
 
-- A pair node compares the times that each of its positions can hold beside
-  the test against ``K``, which then only picks the results. The pops of
-  its queues therefore follow one 16-bit comparison.
-- The upper nodes register the released lanes as selected and sort them in
-  the next cycle. The last node decides its first sort level beside the
-  selection, from the four time orders that the two lanes of each exchange
-  can have, and registers only the decision, so that its second cycle holds
-  two of the three levels.
+- A queue keeps its first four hits in registers of their own, loaded from
+  four entry banks (entry index modulo 4), so that a pop of up to four reads
+  one entry of each bank.
+- A pair node compares ``K`` with each of the four head times of its queues
+  and, beside that, each position of one queue with every time that the
+  opposite position can stand for (20 comparisons). The release tests then
+  only pick the results, and the pops of its queues follow one 16-bit
+  comparison.
+- Every node registers the released lanes as selected and sorts them in the
+  next cycle. The upper and last nodes decide their first sort level beside
+  the selection, from the four time orders that the two lanes of each
+  exchange can have, and register only the decision, so that their second
+  cycle holds two of the three levels.
 - A new head is the slot of the first position not taken, selected by the
-  taken bits, with no count or sum.
+  taken bits, with no count or sum. The taken positions of an input run on
+  from its head, so the last node forms the first bank of the arrivals for
+  each of the nine numbers of positions that an input can give, beside the
+  selection, and the taken bits pick one.
 - A node with an output bound registers the keys that it did not release
-  and takes their earliest in the next cycle.
+  and takes their earliest in the next cycle, in a tree of three levels for
+  eight keys.
 
-A pair node works in one cycle and the other two levels in two cycles each,
-with one cycle between levels, so that a hit reaches the clusterer 7 cycles
-after it leaves its queue. The latest time accepted in cycle e reaches ``K`` in cycle e + 7 and
-the empty queues' bounds in cycle e + 8. A hit that arrives on its own
-therefore leaves its queue 8 cycles after it was checked and reaches the
-clusterer 15 cycles after it was checked, 21 cycles after it was sampled.
-The octant bounds are registered before their earliest is taken, which
-costs the cycle c - 3 above but keeps the comparisons of a cycle to three.
+Each node works in two cycles, with one cycle between levels in which its
+output is written to the store above, so that a hit reaches the clusterer 8
+cycles after it leaves its queue. The latest time accepted in cycle e reaches
+``K`` in cycle e + 7 and the empty queues' bounds in cycle e + 8. A hit that
+arrives on its own therefore leaves its queue 8 cycles after it was checked
+and reaches the clusterer 16 cycles after it was checked, 22 cycles after it
+was sampled. The octant bounds are registered before their earliest is
+taken, which costs the cycle c - 3 above but keeps the comparisons of a
+cycle to three.
 
 ``K`` often passes a hit sooner, when the other octants have already
 delivered later hits. The hit still waits the full 8 cycles, so that the
@@ -342,12 +402,49 @@ the next cycle with the counter value of that cycle, taken from a copy of
 the counter kept one cycle ahead in the order unit, and registers the result
 with the hit. The counter then stays off the pair node's selection.
 
-Up to two hits of one octant leave its queue in a cycle, and the unit
+Up to four hits of one octant leave its queue in a cycle, and the unit
 passes up to eight a cycle. How many the clusterer takes depends on the
 traffic (`Clusterer`_).
 
 ``run`` low or a core reset empties the queues and the tree and clears the
 references and ``K``.
+
+Size
+~~~~
+
+We estimate the cells of the new nodes from the synthesis of commit 9fe0795
+(123,520 cells), split by node with the register cones of
+``scripts/unit_cells.py``. The upper nodes take the shape of that synthesis's
+last node, and the last node grows from it.
+
+================  ==============  ================  ===========================
+node              9fe0795, cells  new, estimated    what changes
+================  ==============  ================  ===========================
+queues (x8)       1,312 to 1,386  about 1,750 each  four head registers, entry
+                                                    banks, four age tests more
+pair nodes (x4)   419 to 478      about 1,900 each  20 comparisons, four lanes,
+                                                    sort register
+upper nodes (x2)  3,434, 3,563    about 6,800 each  8 lanes, output bound of 8
+                                                    keys
+last node         6,410           about 9,600       8 arriving lanes, 24 banks
+                                                    an input
+================  ==============  ================  ===========================
+
+The order unit grows by about 19,000 cells, from 34,411 to about 53,000, and
+the block to about 142,500 cells, near the 150,000 synthesized cells that
+the sign-off command fits in one level at 130 nm. At the placement density of run 23 that is about 0.24 mm2
+more in the band that holds the order unit.
+
+The upper nodes keep the paths of the last node of commit 9fe0795, which met
+setup in run 23, and add the output bound in their second cycle. The last
+node's write path, from its heads through the selection to the bank write,
+gains a lane multiplexer level (eight arriving lanes) and a bank level (three
+banks a slot), about 0.3 ns at the slow corner. This was the worst path of
+the order unit in an earlier layout (``runs/order_unit.rst``), so its start
+banks are formed beside the selection as above. The pair node's pops gain a
+pick of one of up to six results and a head multiplexer of five inputs, about
+0.2 ns over the present pair node. Both are estimates until synthesis of the
+new RTL.
 
 Earliest waiting time
 ~~~~~~~~~~~~~~~~~~~~~
@@ -355,10 +452,10 @@ Earliest waiting time
 The clusterer must know whether a hit that can still join a seed is held
 in the order unit. The unit therefore gives it the earliest waiting time
 ``E``: the earliest hit among the eight queue heads and the heads of the
-six stores of the upper nodes, with a known bit that is low when no hit
-waits. Bounds are not counted, and neither are hits between a node's
-selection and its output register. Each pair of queues and each upper node
-registers the earlier of its two heads, and a second register takes the
+six stores of the upper and last nodes, with a known bit that is low when
+no hit waits. Bounds are not counted, and neither are hits between a node's
+selection and its output register. Each pair of queues and each of the
+other three nodes registers the earlier of its two heads, and a second register takes the
 earliest of those seven. ``E`` in cycle c therefore gives the queues and
 stores as they stood at the start of cycle c - 2.
 
@@ -482,11 +579,10 @@ that complete in two cycles put the judge a cycle behind and keep eight
 more entries. With a history of 32 entries such a burst held the release,
 and with a hit on every octant in every cycle a hold is never made up. In a
 pattern of twelve candidates in twelve cycles the model with 32 entries
-gives a delay that grows from 23 to 34 cycles over 12 periods and to 62
-over 40, with candidates past their write deadline, and the RTL with 32
-entries dropped 16 hits as full over 16 periods, where the model's stores
-have no limit. With 48 entries the delay stays at 22 cycles over 40
-periods.
+gives a delay that grows from 24 to 35 cycles over 12 periods, and over 40
+periods its queues fill and drop hits as full, as the RTL with 32 entries
+dropped 16 hits over 16 periods. With 48 entries the delay stays at 23
+cycles over 40 periods.
 
 A judge that settles two seeds a cycle would keep up with the second
 pattern but not with the first, which is limited by the entries that one
