@@ -337,15 +337,13 @@ module btag_order (
 
     // An empty queue stands for its next hit by the later of its last
     // accepted time and K, made here from both of their next values.
-    logic [7:0][15:0] queue_bound;
-    logic [7:0]       queue_bound_known;
-    logic [7:0][1:0]  pop;
-    logic [7:0][15:0] first_time;
-    logic [7:0][7:0]  first_stamp;
-    logic [7:0][15:0] second_time;
-    logic [7:0][7:0]  second_stamp;
-    logic [7:0][1:0]  ripe;             // first and second hit waited long enough
-    logic [7:0]       next_cycle;
+    logic [7:0][15:0]      queue_bound;
+    logic [7:0]            queue_bound_known;
+    logic [7:0][2:0]       pop;
+    logic [7:0][3:0][15:0] head_time;
+    logic [7:0][3:0][7:0]  head_stamp;
+    logic [7:0][3:0]       head_ripe;      // head hit waited long enough
+    logic [7:0]            next_cycle;
 
     // The queues test ages against a copy of the counter kept one cycle
     // ahead, so that the counter's own wires stay off the test. The counter
@@ -387,31 +385,28 @@ module btag_order (
         btag_order_queue #(
             .RELEASE_AGE (RELEASE_AGE)
         ) u_queue (
-            .clk            (clk),
-            .rst_n          (rst_n),
-            .run            (run),
-            .scan_en        (scan_en),
-            .next_cycle_i   (next_cycle),
-            .push_i         (push[k]),
-            .time_i         (arrive_time[k]),
-            .stamp_i        (arrive_stamp[k]),
-            .pop_i          (pop[k]),
-            .count_o        (queue_count[k]),
-            .first_time_o   (first_time[k]),
-            .first_stamp_o  (first_stamp[k]),
-            .first_ripe_o   (ripe[k][0]),
-            .second_time_o  (second_time[k]),
-            .second_stamp_o (second_stamp[k]),
-            .second_ripe_o  (ripe[k][1])
+            .clk          (clk),
+            .rst_n        (rst_n),
+            .run          (run),
+            .scan_en      (scan_en),
+            .next_cycle_i (next_cycle),
+            .push_i       (push[k]),
+            .time_i       (arrive_time[k]),
+            .stamp_i      (arrive_stamp[k]),
+            .pop_i        (pop[k]),
+            .count_o      (queue_count[k]),
+            .head_time_o  (head_time[k]),
+            .head_stamp_o (head_stamp[k]),
+            .head_ripe_o  (head_ripe[k])
         );
     end
 
     // PAIR NODES
 
-    logic [3:0][1:0]  pair_valid;
-    logic [3:0][31:0] pair_time;
-    logic [3:0][15:0] pair_stamp;
-    logic [3:0][1:0]  pair_side;
+    logic [3:0][3:0]  pair_valid;
+    logic [3:0][63:0] pair_time;
+    logic [3:0][31:0] pair_stamp;
+    logic [3:0][3:0]  pair_side;
     logic [3:0][15:0] pair_bound;
     logic [3:0]       pair_bound_known;
     logic [1:0][1:0]  pair_ready;
@@ -420,47 +415,48 @@ module btag_order (
 
     for (genvar m = 0; m < 4; m++) begin : g_pair
         btag_order_pair u_pair (
-            .clk           (clk),
-            .rst_n         (rst_n),
-            .run           (run),
-            .ready_i       (pair_ready[m/2][m%2]),
-            .count_i       (queue_count[2*m +: 2]),
-            .first_time    (first_time[2*m +: 2]),
-            .first_stamp   (first_stamp[2*m +: 2]),
-            .second_time   (second_time[2*m +: 2]),
-            .second_stamp  (second_stamp[2*m +: 2]),
-            .bound_time_i  (queue_bound[2*m +: 2]),
-            .bound_known_i (queue_bound_known[2*m +: 2]),
-            .ripe_i          (ripe[2*m +: 2]),
+            .clk             (clk),
+            .rst_n           (rst_n),
+            .run             (run),
+            .ready_i         (pair_ready[m/2][m%2]),
+            .count_i         (queue_count[2*m +: 2]),
+            .head_time_i     (head_time[2*m +: 2]),
+            .head_stamp_i    (head_stamp[2*m +: 2]),
+            .head_ripe_i     (head_ripe[2*m +: 2]),
+            .bound_time_i    (queue_bound[2*m +: 2]),
+            .bound_known_i   (queue_bound_known[2*m +: 2]),
             .release_time_i  (bound),
             .release_known_i (bound_known),
-            .pop_o         (pop[2*m +: 2]),
-            .valid_o       (pair_valid[m]),
-            .time_o        (pair_time[m]),
-            .stamp_o       (pair_stamp[m]),
-            .side_o        (pair_side[m]),
-            .bound_time_o  (pair_bound[m]),
-            .bound_known_o (pair_bound_known[m]),
-            .wait_known_o  (pair_wait_known[m]),
-            .wait_time_o   (pair_wait_time[m])
+            .pop_o           (pop[2*m +: 2]),
+            .valid_o         (pair_valid[m]),
+            .time_o          (pair_time[m]),
+            .stamp_o         (pair_stamp[m]),
+            .side_o          (pair_side[m]),
+            .bound_time_o    (pair_bound[m]),
+            .bound_known_o   (pair_bound_known[m]),
+            .wait_known_o    (pair_wait_known[m]),
+            .wait_time_o     (pair_wait_time[m])
         );
     end
 
-    // QUAD NODES
+    // UPPER NODES
 
-    logic [1:0][3:0]  quad_valid;
-    logic [1:0][63:0] quad_time;
-    logic [1:0][31:0] quad_stamp;
-    logic [1:0][7:0]  quad_id;
-    logic [1:0][15:0] quad_bound;
-    logic [1:0]       quad_bound_known;
-    logic [1:0]       quad_ready;
-    logic [1:0]       quad_wait_known;
-    logic [1:0][15:0] quad_wait_time;
+    // Stores of 16 banks an input, taken while 12 or fewer hold a hit
+    logic [1:0][7:0]   upper_valid;
+    logic [1:0][127:0] upper_time;
+    logic [1:0][63:0]  upper_stamp;
+    logic [1:0][15:0]  upper_id;
+    logic [1:0][15:0]  upper_bound;
+    logic [1:0]        upper_bound_known;
+    logic [1:0]        upper_ready;
+    logic [1:0]        upper_wait_known;
+    logic [1:0][15:0]  upper_wait_time;
 
-    for (genvar h = 0; h < 2; h++) begin : g_quad
+    for (genvar h = 0; h < 2; h++) begin : g_upper
         btag_order_node #(
-            .LANES (4),
+            .LANES (8),
+            .IN    (4),
+            .BANKS (16),
             .ID    (1),
             .BOUND (1'b1)
         ) u_node (
@@ -468,7 +464,7 @@ module btag_order (
             .rst_n          (rst_n),
             .run            (run),
             .scan_en        (scan_en),
-            .ready_i        (quad_ready[h]),
+            .ready_i        (upper_ready[h]),
             .in_valid       (pair_valid[2*h +: 2]),
             .in_time        (pair_time[2*h +: 2]),
             .in_stamp       (pair_stamp[2*h +: 2]),
@@ -476,50 +472,52 @@ module btag_order (
             .in_bound_time  (pair_bound[2*h +: 2]),
             .in_bound_known (pair_bound_known[2*h +: 2]),
             .ready_o        (pair_ready[h]),
-            .valid_o        (quad_valid[h]),
-            .time_o         (quad_time[h]),
-            .stamp_o        (quad_stamp[h]),
-            .id_o           (quad_id[h]),
-            .bound_time_o   (quad_bound[h]),
-            .bound_known_o  (quad_bound_known[h]),
-            .wait_known_o   (quad_wait_known[h]),
-            .wait_time_o    (quad_wait_time[h])
+            .valid_o        (upper_valid[h]),
+            .time_o         (upper_time[h]),
+            .stamp_o        (upper_stamp[h]),
+            .id_o           (upper_id[h]),
+            .bound_time_o   (upper_bound[h]),
+            .bound_known_o  (upper_bound_known[h]),
+            .wait_known_o   (upper_wait_known[h]),
+            .wait_time_o    (upper_wait_time[h])
         );
     end
 
-    // FINAL NODE
+    // LAST NODE
 
-    logic [15:0] final_bound;
-    logic        final_bound_known;
-    logic        final_wait_known;
-    logic [15:0] final_wait_time;
+    // Stores of 32 banks an input, taken while 24 or fewer hold a hit
+    logic [15:0] last_bound;
+    logic        last_bound_known;
+    logic        last_wait_known;
+    logic [15:0] last_wait_time;
 
     btag_order_node #(
-        .LANES      (8),
-        .ID         (2),
-        .BOUND      (1'b0),
-        .SWAP_AHEAD (1'b1)
-    ) u_final (
+        .LANES (8),
+        .IN    (8),
+        .BANKS (32),
+        .ID    (2),
+        .BOUND (1'b0)
+    ) u_last (
         .clk            (clk),
         .rst_n          (rst_n),
         .run            (run),
         .scan_en        (scan_en),
         .ready_i        (ready_i),
-        .in_valid       (quad_valid),
-        .in_time        (quad_time),
-        .in_stamp       (quad_stamp),
-        .in_id          (quad_id),
-        .in_bound_time  (quad_bound),
-        .in_bound_known (quad_bound_known),
-        .ready_o        (quad_ready),
+        .in_valid       (upper_valid),
+        .in_time        (upper_time),
+        .in_stamp       (upper_stamp),
+        .in_id          (upper_id),
+        .in_bound_time  (upper_bound),
+        .in_bound_known (upper_bound_known),
+        .ready_o        (upper_ready),
         .valid_o        (valid_o),
         .time_o         (time_o),
         .stamp_o        (stamp_o),
         .id_o           (octant_o),
-        .bound_time_o   (final_bound),
-        .bound_known_o  (final_bound_known),
-        .wait_known_o   (final_wait_known),
-        .wait_time_o    (final_wait_time)
+        .bound_time_o   (last_bound),
+        .bound_known_o  (last_bound_known),
+        .wait_known_o   (last_wait_known),
+        .wait_time_o    (last_wait_time)
     );
 
     // EARLIEST WAITING HIT
@@ -528,8 +526,8 @@ module btag_order (
     // heads, and the earliest of those seven is registered here, so that the
     // clusterer sees the heads of cycle c in cycle c + 2.
     wait_t pair_wait [4];
-    wait_t quad_wait [2];
-    wait_t final_wait;
+    wait_t upper_wait [2];
+    wait_t last_wait;
     wait_t wait_low [3];
     wait_t wait_half [2];
     wait_t wait_next;
@@ -539,15 +537,15 @@ module btag_order (
             pair_wait[m] = '{pair_wait_known[m], pair_wait_time[m]};
         end
         for (int h = 0; h < 2; h++) begin
-            quad_wait[h] = '{quad_wait_known[h], quad_wait_time[h]};
+            upper_wait[h] = '{upper_wait_known[h], upper_wait_time[h]};
         end
-        final_wait = '{final_wait_known, final_wait_time};
+        last_wait = '{last_wait_known, last_wait_time};
 
         wait_low[0] = sooner(pair_wait[0], pair_wait[1]);
         wait_low[1] = sooner(pair_wait[2], pair_wait[3]);
-        wait_low[2] = sooner(quad_wait[0], quad_wait[1]);
+        wait_low[2] = sooner(upper_wait[0], upper_wait[1]);
         wait_half[0] = sooner(wait_low[0], wait_low[1]);
-        wait_half[1] = sooner(wait_low[2], final_wait);
+        wait_half[1] = sooner(wait_low[2], last_wait);
         wait_next = sooner(wait_half[0], wait_half[1]);
     end
 
@@ -576,11 +574,11 @@ module btag_order (
     always_comb begin
         queue_head = '{1'b0, 16'd0};
         for (int k = 0; k < 8; k++) begin
-            if (queue_count[k] != 5'd0 && (!queue_head.known || earlier(first_time[k], queue_head.wait_time))) begin
-                queue_head = '{1'b1, first_time[k]};
+            if (queue_count[k] != 5'd0 && (!queue_head.known || earlier(head_time[k][0], queue_head.wait_time))) begin
+                queue_head = '{1'b1, head_time[k][0]};
             end
         end
-        store_head = sooner(sooner(quad_wait[0], quad_wait[1]), final_wait);
+        store_head = sooner(sooner(upper_wait[0], upper_wait[1]), last_wait);
     end
 
     function automatic logic agrees(input wait_t found, input wait_t expected);

@@ -1,21 +1,22 @@
 // Merge node of two time-ordered streams, up to LANES hits a cycle in time order.
 module btag_order_node #(
-    parameter int LANES = 4,
+    parameter int LANES = 8,
+    parameter int IN    = 4,              // lanes that each input brings
+    parameter int BANKS = 16,             // store banks of each input
     parameter int ID    = 1,
-    parameter bit BOUND = 1'b1,           // the output stream carries a bound
-    parameter bit SWAP_AHEAD = 1'b0       // first sort level decided with the selection
+    parameter bit BOUND = 1'b1            // the output stream carries a bound
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
     input  logic                    run,
     input  logic                    scan_en,
     input  logic                    ready_i,          // the next stage takes the output
-    input  logic [1:0][LANES/2-1:0]    in_valid,
-    input  logic [1:0][8*LANES-1:0]    in_time,
-    input  logic [1:0][4*LANES-1:0]    in_stamp,
-    input  logic [1:0][LANES/2*ID-1:0] in_id,
-    input  logic [1:0][15:0]           in_bound_time,
-    input  logic [1:0]                 in_bound_known,
+    input  logic [1:0][IN-1:0]      in_valid,
+    input  logic [1:0][16*IN-1:0]   in_time,
+    input  logic [1:0][8*IN-1:0]    in_stamp,
+    input  logic [1:0][IN*ID-1:0]   in_id,
+    input  logic [1:0][15:0]        in_bound_time,
+    input  logic [1:0]              in_bound_known,
     output logic [1:0]              ready_o,
     output logic [LANES-1:0]        valid_o,
     output logic [16*LANES-1:0]     time_o,
@@ -27,10 +28,10 @@ module btag_order_node #(
     output logic [15:0]             wait_time_o
 );
 
-    localparam int IN = LANES / 2;
     localparam int PW = $clog2(LANES);
-    localparam int SLOTS = 2 * LANES;
-    localparam int SW = PW + 1;
+    localparam int HW = $clog2(BANKS);
+    localparam int ROWS = BANKS / LANES;
+    localparam int CW = $clog2(BANKS + 1);
 
     typedef struct packed {
         logic          real_hit;           // a stored hit, not the bound
@@ -99,51 +100,53 @@ module btag_order_node #(
         return result;
     endfunction
 
-    function automatic logic [SW:0] count_slots(input logic [2*LANES-1:0] bits);
-        logic [SW:0] ones;
+    function automatic logic [CW-1:0] count_banks(input logic [BANKS-1:0] bits);
+        logic [CW-1:0] ones;
         ones = '0;
-        for (int b = 0; b < 2 * LANES; b++) begin
-            ones = ones + (SW+1)'(bits[b]);
+        for (int b = 0; b < BANKS; b++) begin
+            ones = ones + CW'(bits[b]);
         end
         return ones;
     endfunction
 
     // STORES
 
-    // Each input keeps up to twice LANES hits in banks filled in turn, and
-    // the first LANES of them take part in the selection. Slot j of an input is
-    // bank j or bank j + LANES, whichever lies within those first LANES.
-    // Slot j of input 0 is always compared with slot LANES-1-j of input 1:
-    // both heads advance by LANES a cycle between them, so their sum stays a
-    // multiple of LANES and the pairing never has to turn.
-    logic [SLOTS-1:0] occupied [2];
-    logic [SW-1:0]    head     [2];
+    // Each input keeps up to BANKS hits in banks filled in turn, and the
+    // first LANES of them take part in the selection. Slot j of an input is
+    // the one bank of index j modulo LANES that lies within those first
+    // LANES. Slot j of input 0 is always compared with slot LANES-1-j of
+    // input 1: both heads advance by LANES a cycle between them, so their
+    // sum stays a multiple of LANES and the pairing never has to turn.
+    logic [BANKS-1:0] occupied [2];
+    logic [HW-1:0]    head     [2];
     logic [15:0]      bound_time  [2];
     logic [1:0]       bound_known;
-    logic [15:0]      bank_time  [2][SLOTS];
-    logic [7:0]       bank_stamp [2][SLOTS];
-    logic [ID-1:0]    bank_id    [2][SLOTS];
+    logic [15:0]      bank_time  [2][BANKS];
+    logic [7:0]       bank_stamp [2][BANKS];
+    logic [ID-1:0]    bank_id    [2][BANKS];
 
-    // An input is taken only while the lanes it may bring still fit
+    // An input is taken only while the lanes it may bring still fit. The
+    // count is formed from the occupied bits as they stood at the start of
+    // the cycle, so the node below holds on registers alone.
     for (genvar s = 0; s < 2; s++) begin : g_ready
-        assign ready_o[s] = count_slots(occupied[s]) <= (SW+1)'(SLOTS - IN);
+        assign ready_o[s] = count_banks(occupied[s]) <= CW'(BANKS - IN);
     end
 
     // SELECTION
 
     // Position p of input 0 meets position LANES-1-p of input 1. The earlier
     // of each pair is taken, which gives the LANES earliest of both inputs.
-    logic [LANES-1:0] upper  [2];      // slot j holds bank j + LANES
+    logic [HW-PW-1:0] slot_row [2][LANES];
     key_t             key [2][LANES];
     logic [LANES-1:0] take;
     logic [LANES-1:0] taken [2];
-    logic [SLOTS-1:0] popped [2];
-    logic [SLOTS-1:0] used   [2];      // holds a hit or was taken
-    logic [SLOTS-1:0] start  [2];      // first bank for the arrivals
+    logic [BANKS-1:0] popped [2];
+    logic [BANKS-1:0] used   [2];      // holds a hit or was taken
+    logic [BANKS-1:0] start  [2];      // first bank for the arrivals
     lanes_t           chosen;
     logic [LANES/2-1:0] swap_ahead;
     bound_t           loser [LANES];
-    logic [SW-1:0]    head_next [2];
+    logic [HW-1:0]    head_next [2];
     logic             advance;
 
     assign advance = ready_i;
@@ -151,16 +154,17 @@ module btag_order_node #(
     always_comb begin
         for (int s = 0; s < 2; s++) begin
             for (int j = 0; j < LANES; j++) begin
-                logic [SW-1:0] distance;
-                int            bank;
-                distance = SW'(j) - head[s];
-                upper[s][j] = distance[PW];
-                bank = upper[s][j] ? j + LANES : j;
-                key[s][j].real_hit = occupied[s][bank];
-                key[s][j].known = occupied[s][bank] | bound_known[s];
-                key[s][j].hit_time = occupied[s][bank] ? bank_time[s][bank] : bound_time[s];
-                key[s][j].stamp = bank_stamp[s][bank];
-                key[s][j].id = {1'(s), bank_id[s][bank]};
+                slot_row[s][j] = head[s][HW-1:PW] + (HW-PW)'(PW'(j) < head[s][PW-1:0]);
+                key[s][j] = '0;
+                for (int r = 0; r < ROWS; r++) begin
+                    if (slot_row[s][j] == (HW-PW)'(r)) begin
+                        key[s][j].real_hit = occupied[s][r*LANES+j];
+                        key[s][j].known = occupied[s][r*LANES+j] | bound_known[s];
+                        key[s][j].hit_time = occupied[s][r*LANES+j] ? bank_time[s][r*LANES+j] : bound_time[s];
+                        key[s][j].stamp = bank_stamp[s][r*LANES+j];
+                        key[s][j].id = {1'(s), bank_id[s][r*LANES+j]};
+                    end
+                end
             end
         end
 
@@ -188,8 +192,7 @@ module btag_order_node #(
         // First sort level ahead: each of its lanes holds one of two keys, so
         // all four time orders are compared beside the selection, and the
         // take bits pick one.
-        swap_ahead = '0;
-        for (int i = 0; i < LANES / 2 && SWAP_AHEAD; i++) begin
+        for (int i = 0; i < LANES / 2; i++) begin
             logic [1:0][1:0] turned;       // high lane earlier, by the inputs of both lanes
             logic            high_earlier;
             turned[0][0] = earlier(key[0][i+LANES/2].hit_time, key[0][i].hit_time);
@@ -204,12 +207,11 @@ module btag_order_node #(
             popped[s] = '0;
             used[s] = occupied[s];
             for (int j = 0; j < LANES; j++) begin
-                if (upper[s][j]) begin
-                    popped[s][j+LANES] = advance & taken[s][j] & occupied[s][j+LANES];
-                    used[s][j+LANES] = occupied[s][j+LANES] | (advance & taken[s][j]);
-                end else begin
-                    popped[s][j] = advance & taken[s][j] & occupied[s][j];
-                    used[s][j] = occupied[s][j] | (advance & taken[s][j]);
+                for (int r = 0; r < ROWS; r++) begin
+                    if (slot_row[s][j] == (HW-PW)'(r)) begin
+                        popped[s][r*LANES+j] = advance & taken[s][j] & occupied[s][r*LANES+j];
+                        used[s][r*LANES+j] = occupied[s][r*LANES+j] | (advance & taken[s][j]);
+                    end
                 end
             end
         end
@@ -221,10 +223,10 @@ module btag_order_node #(
         for (int s = 0; s < 2; s++) begin
             head_next[s] = head[s];
             if (advance) begin
-                head_next[s] = (&taken[s]) ? head[s] + SW'(LANES) : '0;
+                head_next[s] = (&taken[s]) ? head[s] + HW'(LANES) : '0;
                 for (int j = 0; j < LANES; j++) begin
                     if (!taken[s][j] && (taken[s][(j+LANES-1)%LANES] || head[s][PW-1:0] == PW'(j))) begin
-                        head_next[s] = head_next[s] | {head[s][PW] ^ (PW'(j) < head[s][PW-1:0]), PW'(j)};
+                        head_next[s] = head_next[s] | {slot_row[s][j], PW'(j)};
                     end
                 end
             end
@@ -235,8 +237,8 @@ module btag_order_node #(
         // taken position past the stored hits holds a bound, and the input's
         // next hit then goes behind it, at the new head.
         for (int s = 0; s < 2; s++) begin
-            for (int b = 0; b < SLOTS; b++) begin
-                start[s][b] = ~used[s][b] & (used[s][(b+SLOTS-1)%SLOTS] | (head[s] == SW'(b)));
+            for (int b = 0; b < BANKS; b++) begin
+                start[s][b] = ~used[s][b] & (used[s][(b+BANKS-1)%BANKS] | (head[s] == HW'(b)));
             end
         end
     end
@@ -257,7 +259,7 @@ module btag_order_node #(
 
         always_comb begin
             start_phase = '0;
-            for (int b = 0; b < SLOTS; b++) begin
+            for (int b = 0; b < BANKS; b++) begin
                 start_phase[b%IN] = start_phase[b%IN] | start[s][b];
             end
 
@@ -297,7 +299,7 @@ module btag_order_node #(
         // Every free bank is clocked while hits arrive and takes the lane
         // that lines up with it, so that the clock gate waits for nothing
         // but registers. The occupied bit says whether a bank holds a hit.
-        for (genvar b = 0; b < SLOTS; b++) begin : g_bank
+        for (genvar b = 0; b < BANKS; b++) begin : g_bank
             logic [IN-1:0] lane_here;      // lane i begins i banks before
             logic          write;
             logic          bank_clock;
@@ -306,7 +308,7 @@ module btag_order_node #(
             logic [ID-1:0] id_q;
 
             for (genvar i = 0; i < IN; i++) begin : g_lane
-                assign lane_here[i] = start[s][(b+SLOTS-i)%SLOTS];
+                assign lane_here[i] = start[s][(b+BANKS-i)%BANKS];
             end
 
             assign write = |(lane_here & arriving);
@@ -344,9 +346,9 @@ module btag_order_node #(
 
     // The chosen lanes form a bitonic sequence turned by the heads, which the
     // half-cleaners sort after the register, so that no comparison follows
-    // the selection in its own cycle. With SWAP_AHEAD the first level only
-    // applies the exchanges decided beside the selection, which keeps three
-    // levels of eight lanes out of one cycle.
+    // the selection in its own cycle. The first level only applies the
+    // exchanges decided beside the selection, which keeps three levels of
+    // eight lanes out of one cycle.
     lanes_t             stage1;
     lanes_t             sorted;
     logic [LANES-1:0]   stage1_valid;
@@ -359,16 +361,10 @@ module btag_order_node #(
             stage1[i].valid = stage1_valid[i];
         end
         sorted = stage1;
-        if (SWAP_AHEAD) begin
-            for (int i = 0; i < LANES / 2; i++) begin
-                if (stage1_swap[i]) begin
-                    sorted[i] = stage1[i+LANES/2];
-                    sorted[i+LANES/2] = stage1[i];
-                end
-            end
-        end else begin
-            for (int i = 0; i < LANES / 2; i++) begin
-                sorted = exchange(sorted, i, i + LANES / 2);
+        for (int i = 0; i < LANES / 2; i++) begin
+            if (stage1_swap[i]) begin
+                sorted[i] = stage1[i+LANES/2];
+                sorted[i+LANES/2] = stage1[i];
             end
         end
         for (int distance = LANES / 4; distance >= 1; distance = distance / 2) begin
@@ -383,30 +379,19 @@ module btag_order_node #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1_valid <= '0;
+            stage1_swap <= '0;
             valid_o <= '0;
         end else if (!run) begin
             stage1_valid <= '0;
+            stage1_swap <= '0;
             valid_o <= '0;
         end else if (advance) begin
             for (int i = 0; i < LANES; i++) begin
                 stage1_valid[i] <= chosen[i].valid;
                 valid_o[i] <= sorted[i].valid;
             end
+            stage1_swap <= swap_ahead;
         end
-    end
-
-    if (SWAP_AHEAD) begin : g_swap
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                stage1_swap <= '0;
-            end else if (!run) begin
-                stage1_swap <= '0;
-            end else if (advance) begin
-                stage1_swap <= swap_ahead;
-            end
-        end
-    end else begin : g_no_swap
-        assign stage1_swap = '0;
     end
 
     always_ff @(posedge clk) begin
@@ -424,25 +409,28 @@ module btag_order_node #(
 
     // The earliest key not taken, and both input bounds, over the same two
     // cycles as the lanes. The keys not taken are registered as they are and
-    // compared in the second cycle.
+    // their earliest is taken in the second cycle, in a tree of three levels
+    // and a fourth with the input bounds.
     if (BOUND) begin : g_bound
         logic [LANES-1:0] loser_known;
         logic [15:0]      loser_time [LANES];
         logic             inputs_known;
         logic [15:0]      inputs_time;
         bound_t           inputs_next;
-        bound_t           part [2];
+        bound_t           level [LANES];
         bound_t           final_bound;
 
         always_comb begin
             inputs_next = lower('{bound_known[0], bound_time[0]}, '{bound_known[1], bound_time[1]});
-            part[0] = '{loser_known[0], loser_time[0]};
-            part[1] = '{loser_known[LANES/2], loser_time[LANES/2]};
-            for (int i = 1; i < LANES / 2; i++) begin
-                part[0] = lower(part[0], '{loser_known[i], loser_time[i]});
-                part[1] = lower(part[1], '{loser_known[LANES/2+i], loser_time[LANES/2+i]});
+            for (int i = 0; i < LANES; i++) begin
+                level[i] = '{loser_known[i], loser_time[i]};
             end
-            final_bound = lower(lower(part[0], part[1]), '{inputs_known, inputs_time});
+            for (int width = LANES / 2; width >= 1; width = width / 2) begin
+                for (int i = 0; i < width; i++) begin
+                    level[i] = lower(level[2*i], level[2*i+1]);
+                end
+            end
+            final_bound = lower(level[0], '{inputs_known, inputs_time});
         end
 
         always_ff @(posedge clk or negedge rst_n) begin
@@ -518,7 +506,7 @@ module btag_order_node #(
         stored_known = 1'b0;
         stored_time = '0;
         for (int s = 0; s < 2; s++) begin
-            for (int b = 0; b < SLOTS; b++) begin
+            for (int b = 0; b < BANKS; b++) begin
                 if (occupied[s][b] && (!stored_known || earlier(bank_time[s][b], stored_time))) begin
                     stored_known = 1'b1;
                     stored_time = bank_time[s][b];

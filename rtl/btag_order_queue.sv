@@ -1,26 +1,24 @@
-// One octant's queue of 16 hits, read two at a time from its head.
+// One octant's queue of 16 hits, read up to four at a time from its head.
 module btag_order_queue #(
     parameter logic [7:0] RELEASE_AGE = 8'd14
 ) (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        run,
-    input  logic        scan_en,
-    input  logic [7:0]  next_cycle_i,     // counter value of the next cycle
-    input  logic        push_i,
-    input  logic [15:0] time_i,
-    input  logic [7:0]  stamp_i,
-    input  logic [1:0]  pop_i,
-    output logic [4:0]  count_o,
-    output logic [15:0] first_time_o,
-    output logic [7:0]  first_stamp_o,
-    output logic        first_ripe_o,     // first hit waited long enough
-    output logic [15:0] second_time_o,
-    output logic [7:0]  second_stamp_o,
-    output logic        second_ripe_o
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic            run,
+    input  logic            scan_en,
+    input  logic [7:0]      next_cycle_i,     // counter value of the next cycle
+    input  logic            push_i,
+    input  logic [15:0]     time_i,
+    input  logic [7:0]      stamp_i,
+    input  logic [2:0]      pop_i,
+    output logic [4:0]      count_o,
+    output logic [3:0][15:0] head_time_o,
+    output logic [3:0][7:0]  head_stamp_o,
+    output logic [3:0]      head_ripe_o       // head hit waited long enough
 );
 
     localparam int DEPTH = 16;
+    localparam int BANKS = 4;
 
     logic [3:0]  head;
     logic [4:0]  count;
@@ -70,27 +68,33 @@ module btag_order_queue #(
         assign entry_stamp[i] = stamp_q;
     end
 
-    // HEAD PAIR
+    // BANK READS
 
-    // The first two hits are kept in registers of their own, so that the
-    // merge node reads them without the entry multiplexer. They are loaded
-    // from the entries behind the head, or from the arrival when the queue
-    // runs that short.
-    logic [15:0] first_time;
-    logic [7:0]  first_stamp;
-    logic [15:0] second_time;
-    logic [7:0]  second_stamp;
-    logic [15:0] third_time;
-    logic [7:0]  third_stamp;
-    logic [15:0] fourth_time;
-    logic [7:0]  fourth_stamp;
-    logic [4:0]  left;
+    // Entry index modulo 4 is its bank. Positions 4 to 7 behind the head lie
+    // in four different banks, and each bank's read depends on the head
+    // alone, so the reads are ready before the pop is known.
+    logic [1:0]  head_phase;
+    logic [15:0] bank_time  [BANKS];
+    logic [7:0]  bank_stamp [BANKS];
+    logic [15:0] later_time  [4:7];       // positions 4 to 7 behind the head
+    logic [7:0]  later_stamp [4:7];
 
-    assign third_time   = entry_time[head + 4'd2];
-    assign third_stamp  = entry_stamp[head + 4'd2];
-    assign fourth_time  = entry_time[head + 4'd3];
-    assign fourth_stamp = entry_stamp[head + 4'd3];
-    assign left         = count - 5'(pop_i);
+    assign head_phase = head[1:0];
+
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            logic [1:0] row;
+            row = head[3:2] + 2'd1 + 2'(b < head_phase);
+            bank_time[b] = entry_time[4 * row + b];
+            bank_stamp[b] = entry_stamp[4 * row + b];
+        end
+        for (int p = 4; p < 8; p++) begin
+            logic [1:0] bank;
+            bank = head_phase + 2'(p);
+            later_time[p] = bank_time[bank];
+            later_stamp[p] = bank_stamp[bank];
+        end
+    end
 
     // AGE CHECK
 
@@ -98,64 +102,93 @@ module btag_order_queue #(
     // tested here against the counter value of that cycle, and the result is
     // registered with the hit. This keeps the counter and the subtraction
     // off the pair node's selection, which decides the pop of this cycle.
-    logic       arrival_ripe;
-    logic       first_ripe_next;
-    logic       second_ripe_next;
-    logic       third_ripe_next;
-    logic       fourth_ripe_next;
-    logic       first_ripe;
-    logic       second_ripe;
+    logic [15:0] head_time  [4];
+    logic [7:0]  head_stamp [4];
+    logic [3:0]  head_ripe;
+    logic        arrival_ripe;
+    logic [3:0]  head_ripe_next;
+    logic        later_ripe_next [4:7];
 
-    assign arrival_ripe     = 8'(next_cycle_i - stamp_i) >= RELEASE_AGE;
-    assign first_ripe_next  = 8'(next_cycle_i - first_stamp) >= RELEASE_AGE;
-    assign second_ripe_next = 8'(next_cycle_i - second_stamp) >= RELEASE_AGE;
-    assign third_ripe_next  = 8'(next_cycle_i - third_stamp) >= RELEASE_AGE;
-    assign fourth_ripe_next = 8'(next_cycle_i - fourth_stamp) >= RELEASE_AGE;
-
-    always_ff @(posedge clk) begin
-        if (left == 5'd0) begin
-            first_time <= time_i;
-            first_stamp <= stamp_i;
-            first_ripe <= arrival_ripe;
-        end else if (pop_i == 2'd0) begin
-            first_time <= first_time;
-            first_stamp <= first_stamp;
-            first_ripe <= first_ripe_next;
-        end else if (pop_i == 2'd1) begin
-            first_time <= second_time;
-            first_stamp <= second_stamp;
-            first_ripe <= second_ripe_next;
-        end else begin
-            first_time <= third_time;
-            first_stamp <= third_stamp;
-            first_ripe <= third_ripe_next;
+    always_comb begin
+        arrival_ripe = 8'(next_cycle_i - stamp_i) >= RELEASE_AGE;
+        for (int p = 0; p < 4; p++) begin
+            head_ripe_next[p] = 8'(next_cycle_i - head_stamp[p]) >= RELEASE_AGE;
         end
-
-        if (left == 5'd1) begin
-            second_time <= time_i;
-            second_stamp <= stamp_i;
-            second_ripe <= arrival_ripe;
-        end else if (pop_i == 2'd0) begin
-            second_time <= second_time;
-            second_stamp <= second_stamp;
-            second_ripe <= second_ripe_next;
-        end else if (pop_i == 2'd1) begin
-            second_time <= third_time;
-            second_stamp <= third_stamp;
-            second_ripe <= third_ripe_next;
-        end else begin
-            second_time <= fourth_time;
-            second_stamp <= fourth_stamp;
-            second_ripe <= fourth_ripe_next;
+        for (int p = 4; p < 8; p++) begin
+            later_ripe_next[p] = 8'(next_cycle_i - later_stamp[p]) >= RELEASE_AGE;
         end
     end
 
-    assign count_o        = count;
-    assign first_time_o   = first_time;
-    assign first_stamp_o  = first_stamp;
-    assign first_ripe_o   = first_ripe;
-    assign second_time_o  = second_time;
-    assign second_stamp_o = second_stamp;
-    assign second_ripe_o  = second_ripe;
+    // HEAD REGISTERS
+
+    // Head register i takes position i + pop. The arrival goes to the
+    // position that the hits left behind the pop reach.
+    logic [4:0]  left;
+    logic [15:0] position_time  [8];
+    logic [7:0]  position_stamp [8];
+    logic        position_ripe  [8];
+
+    assign left = count - 5'(pop_i);
+
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            position_time[p] = head_time[p];
+            position_stamp[p] = head_stamp[p];
+            position_ripe[p] = head_ripe_next[p];
+        end
+        for (int p = 4; p < 8; p++) begin
+            position_time[p] = later_time[p];
+            position_stamp[p] = later_stamp[p];
+            position_ripe[p] = later_ripe_next[p];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 4; i++) begin
+            if (left == 5'(i)) begin
+                head_time[i] <= time_i;
+                head_stamp[i] <= stamp_i;
+                head_ripe[i] <= arrival_ripe;
+            end else begin
+                case (pop_i)
+                    3'd1: begin
+                        head_time[i] <= position_time[i+1];
+                        head_stamp[i] <= position_stamp[i+1];
+                        head_ripe[i] <= position_ripe[i+1];
+                    end
+                    3'd2: begin
+                        head_time[i] <= position_time[i+2];
+                        head_stamp[i] <= position_stamp[i+2];
+                        head_ripe[i] <= position_ripe[i+2];
+                    end
+                    3'd3: begin
+                        head_time[i] <= position_time[i+3];
+                        head_stamp[i] <= position_stamp[i+3];
+                        head_ripe[i] <= position_ripe[i+3];
+                    end
+                    3'd4: begin
+                        head_time[i] <= position_time[i+4];
+                        head_stamp[i] <= position_stamp[i+4];
+                        head_ripe[i] <= position_ripe[i+4];
+                    end
+                    default: begin
+                        head_time[i] <= position_time[i];
+                        head_stamp[i] <= position_stamp[i];
+                        head_ripe[i] <= position_ripe[i];
+                    end
+                endcase
+            end
+        end
+    end
+
+    assign count_o = count;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            head_time_o[i] = head_time[i];
+            head_stamp_o[i] = head_stamp[i];
+            head_ripe_o[i] = head_ripe[i];
+        end
+    end
 
 endmodule
