@@ -145,7 +145,8 @@ module btag_order_node #(
     logic [BANKS-1:0] start  [2];      // first bank for the arrivals
     lanes_t           chosen;
     logic [LANES/2-1:0] swap_ahead;
-    bound_t           loser [LANES];
+    logic [LANES-1:0] first_left [2];  // slot of the earliest key not taken
+    bound_t           left_key [2];
     logic [HW-1:0]    head_next [2];
     logic             advance;
 
@@ -172,20 +173,27 @@ module btag_order_node #(
             take[i] = first_goes(key[0][i], key[1][LANES-1-i]);
             if (take[i]) begin
                 chosen[i] = '{key[0][i].real_hit, key[0][i].hit_time, key[0][i].stamp, key[0][i].id};
-                loser[i] = '{key[1][LANES-1-i].known, key[1][LANES-1-i].hit_time};
             end else begin
                 chosen[i] = '{key[1][LANES-1-i].real_hit, key[1][LANES-1-i].hit_time,
                               key[1][LANES-1-i].stamp, key[1][LANES-1-i].id};
-                loser[i] = '{key[0][i].known, key[0][i].hit_time};
             end
             taken[0][i] = take[i];
             taken[1][LANES-1-i] = ~take[i];
+        end
 
-            // When an input gives all LANES of its compared hits, its next
-            // hit lies past the slots, so the last of them stands for it.
-            if ((PW'(i) == head[0][PW-1:0] - PW'(1) && take[i]) || (PW'(i) == head[0][PW-1:0] && !take[i])) begin
-                loser[i] = '{take[i] ? key[0][i].known : key[1][LANES-1-i].known,
-                             take[i] ? key[0][i].hit_time : key[1][LANES-1-i].hit_time};
+        // The keys not taken of each input run on from its first key not
+        // taken, so that key is the earliest of them. When an input gives
+        // all LANES of its compared keys, its next hit lies past the slots,
+        // and the last of them stands for it.
+        for (int s = 0; s < 2; s++) begin
+            left_key[s] = '0;
+            for (int j = 0; j < LANES; j++) begin
+                if (&taken[s]) begin
+                    first_left[s][j] = PW'(j) == head[s][PW-1:0] - PW'(1);
+                end else begin
+                    first_left[s][j] = ~taken[s][j] & (taken[s][(j+LANES-1)%LANES] | (head[s][PW-1:0] == PW'(j)));
+                end
+                left_key[s] = left_key[s] | ({17{first_left[s][j]}} & {key[s][j].known, key[s][j].hit_time});
             end
         end
 
@@ -408,43 +416,34 @@ module btag_order_node #(
     // OUTPUT BOUND
 
     // The earliest key not taken, and both input bounds, over the same two
-    // cycles as the lanes. The keys not taken are registered as they are and
-    // their earliest is taken in the second cycle, in a tree of three levels
-    // and a fourth with the input bounds.
+    // cycles as the lanes. The first key not taken of each input is
+    // registered, and their earliest is taken in the second cycle.
     if (BOUND) begin : g_bound
-        logic [LANES-1:0] loser_known;
-        logic [15:0]      loser_time [LANES];
-        logic             inputs_known;
-        logic [15:0]      inputs_time;
-        bound_t           inputs_next;
-        bound_t           level [LANES];
-        bound_t           final_bound;
+        logic [1:0]  left_known;
+        logic [15:0] left_time [2];
+        logic        inputs_known;
+        logic [15:0] inputs_time;
+        bound_t      inputs_next;
+        bound_t      final_bound;
 
         always_comb begin
             inputs_next = lower('{bound_known[0], bound_time[0]}, '{bound_known[1], bound_time[1]});
-            for (int i = 0; i < LANES; i++) begin
-                level[i] = '{loser_known[i], loser_time[i]};
-            end
-            for (int width = LANES / 2; width >= 1; width = width / 2) begin
-                for (int i = 0; i < width; i++) begin
-                    level[i] = lower(level[2*i], level[2*i+1]);
-                end
-            end
-            final_bound = lower(level[0], '{inputs_known, inputs_time});
+            final_bound = lower(lower('{left_known[0], left_time[0]}, '{left_known[1], left_time[1]}),
+                                '{inputs_known, inputs_time});
         end
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                loser_known <= '0;
+                left_known <= '0;
                 inputs_known <= 1'b0;
                 bound_known_o <= 1'b0;
             end else if (!run) begin
-                loser_known <= '0;
+                left_known <= '0;
                 inputs_known <= 1'b0;
                 bound_known_o <= 1'b0;
             end else if (advance) begin
-                for (int i = 0; i < LANES; i++) begin
-                    loser_known[i] <= loser[i].known;
+                for (int s = 0; s < 2; s++) begin
+                    left_known[s] <= left_key[s].known;
                 end
                 inputs_known <= inputs_next.known;
                 bound_known_o <= final_bound.known;
@@ -453,8 +452,8 @@ module btag_order_node #(
 
         always_ff @(posedge clk) begin
             if (advance) begin
-                for (int i = 0; i < LANES; i++) begin
-                    loser_time[i] <= loser[i].bound_time;
+                for (int s = 0; s < 2; s++) begin
+                    left_time[s] <= left_key[s].bound_time;
                 end
                 inputs_time <= inputs_next.bound_time;
                 bound_time_o <= final_bound.bound_time;
@@ -467,14 +466,15 @@ module btag_order_node #(
 
     // WAITING HEADS
 
-    // Earlier store head. Hits in the sort registers are not counted.
+    // Earlier store head, from the slot of the first position. Hits in the
+    // sort registers are not counted.
     logic [1:0]  head_occupied;
     logic [15:0] head_time [2];
 
     always_comb begin
         for (int s = 0; s < 2; s++) begin
-            head_occupied[s] = occupied[s][head[s]];
-            head_time[s] = bank_time[s][head[s]];
+            head_occupied[s] = key[s][head[s][PW-1:0]].real_hit;
+            head_time[s] = key[s][head[s][PW-1:0]].hit_time;
         end
     end
 
