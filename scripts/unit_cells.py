@@ -28,15 +28,29 @@ def is_state(cell):
     return bool(re.search(r"__(df|dl|sdf|sdl|edf)", cell)) or "sram" in cell
 
 
-def unit_of(name):
-    match = UNIT.match(name.lstrip("\\"))
-    return match.group(1) if match else "top"
+def unit_of(name, split):
+    path = name.lstrip("\\")
+    match = UNIT.match(path)
+    if not match:
+        return "top"
+    unit = match.group(1)
+    if unit not in split:
+        return unit
+    # A unit that is split goes down to the first instance below it
+    parts = path.split(".")
+    for depth in range(1, len(parts) - 1):
+        if parts[depth].startswith("u_"):
+            return ".".join(parts[:depth + 1])
+        if not parts[depth].startswith("g_"):
+            break
+    return unit
 
 
 def main(arguments):
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--lef", required=True, help="standard cell LEF, for the areas")
+    parser.add_argument("--split", action="append", default=[], help="unit to count by its instances, such as u_order")
     options = parser.parse_args(arguments)
 
     sizes = cell_sizes(options.lef)
@@ -61,7 +75,7 @@ def main(arguments):
     stack = []
     for index, (cell, name, pins) in enumerate(cells):
         if is_state(cell):
-            unit = unit_of(name)
+            unit = unit_of(name, options.split)
             units[index].add(unit)
             stack += [(driver[net], unit) for pin, net in pins.items() if pin not in OUTPUT_PINS and net in driver]
     seen = set()
@@ -98,10 +112,11 @@ def main(arguments):
         return 1
 
     total = sum(count.values())
-    print("%-14s %8s %7s %12s" % ("unit", "cells", "share", "area (um2)"))
+    width = max([14] + [len(key) for key in count])
+    print("%-*s %8s %7s %12s" % (width, "unit", "cells", "share", "area (um2)"))
     for key, cells_of_unit in count.most_common():
-        print("%-14s %8d %6.1f%% %12.0f" % (key, cells_of_unit, 100.0 * cells_of_unit / total, area[key]))
-    print("%-14s %8d %6.1f%% %12.0f" % ("total", total, 100.0, sum(area.values())))
+        print("%-*s %8d %6.1f%% %12.0f" % (width, key, cells_of_unit, 100.0 * cells_of_unit / total, area[key]))
+    print("%-*s %8d %6.1f%% %12.0f" % (width, "total", total, 100.0, sum(area.values())))
     return 0
 
 
