@@ -220,9 +220,12 @@ has four hits that have stopped waiting and go first. Those are at most its
 13 waiting hits, since the hits that it gains meanwhile wait 8 cycles, so
 such a run lasts at most three cycles. The queue then holds at most its 13
 waiting hits and the three that arrived meanwhile, 16 counting the hit of
-that cycle, which is its depth. The stores above a pair node take the
-backlog that the last node's eight lanes can build, so that a pair node is
-not held for it (`Merge tree`_).
+that cycle, which is its depth. This count holds only while the pair node
+is not held. A pair node is held while the upper store above it holds more
+than 12 hits (`Merge tree`_), and at full rate every held cycle leaves a
+queue a hit fuller, so the depth rests on the stores above keeping the pair
+nodes free. The model and the bench show that for the traffic that they
+run, but no bound proves it.
 
 ``K`` is a time that no hit still to come within the contract can undercut.
 A train is a run of consecutive cycles in which an octant delivers a hit, so
@@ -264,8 +267,20 @@ node         lanes  inputs at full rate    store       input taken while
 ===========  =====  =====================  ==========  ======================
 pair (x4)    4      2 hits a cycle         the queues  always
 upper (x2)   8      4 hits a cycle         16 banks    12 or fewer hold a hit
-last         8      8 hits a cycle         24 banks    16 or fewer hold a hit
+last         8      8 hits a cycle         32 banks    24 or fewer hold a hit
 ===========  =====  =====================  ==========  ======================
+
+A node moves in a cycle only while every store above it that it feeds held
+no more hits than its take limit at the start of that cycle. The count is
+read from the store's occupied bits, which are registers, so it leaves out
+the hits that the node above takes and the hits that arrive in that cycle.
+When a node does not move, every register of its selection and sort stages
+holds, it selects nothing, and nothing is popped from its inputs (queues or
+stores). Its output register keeps its batch until the store above takes
+it, and a store is written only in a cycle in which the node below it
+moves, so a store never holds more than its take limit and one batch:
+12 + 4 = 16 and 24 + 8 = 32 banks. The last node moves only while the
+clusterer takes every presented hit (`Lane register and history depth`_).
 
 Every input of a node is a stream in time order that carries a bound: a
 time no later than any hit that can still come on that input. For an octant
@@ -301,23 +316,40 @@ left behind leave in the next cycles at the spare rate, two a cycle for a
 pair node and four for an upper node.
 
 The last node is limited to eight lanes by the clusterer's lane register,
-which is what the octants bring at full rate. It releases eight in every
-cycle in which its two stores hold eight hits ahead of the earlier input
-bound. A cycle in which it releases fewer leaves a backlog in its own
-stores and in the upper stores, which stays while every octant keeps
-delivering but holds no more than the hits that stop waiting faster than
-eight a cycle. By the contract that is at most 52
-hits behind one upper node (13 for each of its four octants), and the
-stores that take them before a pair node is held hold 24 + 2 x 16 = 56.
-An input of the last node that is held holds more than 16 hits, so it
-still holds 9 after the last node takes its eight lanes from it and never
-leaves the last node short in the cycle before its next batch arrives. With
-16 banks and inputs taken at 8 or fewer, that cycle starves the last node,
-and the model then drops a hit in one of 12 draws of kaons of 48 hits.
+which is what the octants bring at full rate. It releases eight in a cycle
+only while its two stores hold eight hits ahead of the earlier input bound.
+A cycle in which it releases fewer leaves a backlog that stays while every
+octant keeps delivering, since no node below has lanes to spare for it.
+That backlog is not bounded by the count of waiting hits. A shortfall comes
+when one side of the last node lacks its earliest hits. This happens when a
+last store holds more than its take limit: the upper node above it is held,
+its registers keep the next hits of that side, and the last node can pass
+hits of the other side only up to that side's bound. Holds that recur
+therefore build the backlog up, until the upper stores pass their limit,
+the pair nodes are held and a queue is full.
 
-The last node holds its output while the clusterer's lane register still
-keeps hits that found no free entry (`Clusterer`_), and the stores and
-queues absorb the wait.
+The last stores are sized so that this does not start. With 24 banks taken
+at 16 or fewer, the model held pair nodes and dropped hits as full under
+full-rate kaons of 48 hits whose pairs of octants come in a different time
+order from one kaon to the next. With 32 banks taken at 24 or fewer it
+dropped none in those cases and held no pair node, though a last store
+still reached 26 hits and held its upper node now and then. This rests on
+the model, not on a bound, and the bench's cases are what check it in the
+RTL.
+
+The stores do not add up to one reserve for that backlog. A pair node is
+held as soon as its own upper store holds more than 12 hits, whatever the
+other stores hold, and its upper node as soon as the last store that it
+feeds holds more than 24. A pair node can therefore be held with as few as
+25 + 13 hits in the stores of its side. The upper node's two registers
+(up to 16 hits) and the pair node's two (up to 8) add to that only while
+they keep their batches, that is while those nodes are held.
+
+While the clusterer's lane register still keeps hits that found no free
+entry (`Clusterer`_), the last node holds its output, and the stores and
+queues take the wait. At full rate every held cycle leaves eight hits more
+in the unit for as long as every octant keeps delivering, so they absorb
+only a limited number of held cycles in such a period.
 
 The hits that arrive on an input are written behind the hits that the store
 still holds. When the input gave more positions than it held hits, the
@@ -336,8 +368,12 @@ Store depth and stamp width
   two inputs add up to a multiple of w and every store has a multiple of w
   banks. An input of n lanes is taken while the store holds no more than its
   banks less n hits. The upper nodes take 4 lanes into 2w = 16 banks. The
-  last node takes 8 lanes and needs 3w = 24 banks, so that an input held
-  back still holds more than w hits.
+  last node takes 8 lanes into 4w = 32 banks. Its stores are one multiple
+  of w deeper than an input of 8 lanes needs to be written, because a last
+  store that passes its take limit holds the upper node below it, and that
+  delays the earliest hits of its side (`Merge tree`_). With 3w = 24 banks
+  this happened under legal full-rate traffic, and the shortfalls that it
+  left built up until queues were full.
 - Stamp width. The clusterer finds a candidate's earliest arrival from the
   difference of 8-bit stamps, and the candidate buffer places the candidate
   by that stamp modulo 256, so a hit must reach the clusterer with all 8
@@ -355,27 +391,39 @@ Timing
 The selection in a node needs one comparison a lane inside its loop, and
 everything else is kept off it:
 
-- A queue keeps its first four hits in registers of their own, loaded from
-  four entry banks (entry index modulo 4), so that a pop of up to four reads
-  one entry of each bank.
-- A pair node compares ``K`` with each of the four head times of its queues
-  and, beside that, each position of one queue with every time that the
-  opposite position can stand for (20 comparisons). The release tests then
-  only pick the results, and the pops of its queues follow one 16-bit
-  comparison.
+- A queue keeps its first four hits in registers of their own. Its entries
+  lie in four banks (entry index modulo 4), and positions 4 to 7 behind the
+  head lie in four different banks, whose reads depend on the head alone. A
+  head register then picks its next hit by the pop, from five positions, or
+  the arrival.
+- A pair node compares ``K`` with the four head times of each queue
+  (8 comparisons) and, beside that, every two times that opposite positions
+  can stand for: head time a of one queue with head time b of the other for
+  a + b up to 3 (10), each head time with the other queue's bound (8) and
+  the two bounds (1). The ready tests then only pick among those 19 results,
+  and the pops of its queues follow one 16-bit comparison.
 - Every node registers the released lanes as selected and sorts them in the
   next cycle. The upper and last nodes decide their first sort level beside
   the selection, from the four time orders that the two lanes of each
   exchange can have, and register only the decision, so that their second
   cycle holds two of the three levels.
 - A new head is the slot of the first position not taken, selected by the
-  taken bits, with no count or sum. The taken positions of an input run on
-  from its head, so the last node forms the first bank of the arrivals for
-  each of the nine numbers of positions that an input can give, beside the
-  selection, and the taken bits pick one.
-- A node with an output bound registers the keys that it did not release
-  and takes their earliest in the next cycle, in a tree of three levels for
-  eight keys.
+  taken bits, with no count or sum. The arrivals begin at the first bank
+  that neither holds a hit nor was taken, found from the occupied and taken
+  bits, and a lane multiplexer of 4 or 8 lanes for each bank phase follows,
+  so the write path runs from the heads through the selection to the banks.
+- A node with an output bound registers the keys that it did not take. The
+  keys not taken of an input run on from its first one, so an upper node
+  registers only that key of each input (or its last compared key, when it
+  gave all), and in the next cycle takes the earliest of those two and the
+  input bounds in two levels. A pair node registers its four keys not taken
+  and takes their earliest in two levels.
+- The hold of a node comes from the store above it as it stood at the start
+  of the cycle: a count of its 16 or 32 occupied bits against 12 or 24. That
+  path runs from the occupied bits through the count and the threshold to
+  the enables of every selection and sort register of the node below and to
+  its pops, and for a pair node on into the head registers and counts of its
+  queues. No selection of the same cycle lies on it.
 
 Each node works in two cycles, with one cycle between levels in which its
 output is written to the store above, so that a hit reaches the clusterer 8
@@ -413,39 +461,28 @@ references and ``K``.
 Size
 ~~~~
 
-We estimate the cells of the new nodes from the synthesis of commit 9fe0795
-(123,520 cells), split by node with the register cones of
-``scripts/unit_cells.py``. The upper nodes take the shape of that synthesis's
-last node, and the last node grows from it.
+Synthesis of commit 352f0de (``make synth`` at ``W`` = 32) gives 154,043
+cells (1.465 mm2), against 123,520 at commit 9fe0795, and estimates the clock
+met at the slow corner with 0.03 ns to spare, on a path from the candidate
+buffer to the matcher. That is above the 150,000 synthesized cells that the
+sign-off command fits in one level at 130 nm. The order unit takes 61,144
+cells (0.591 mm2), against 34,411. By node (``scripts/unit_cells.py --split
+u_order``, where a gate counts with every unit whose registers it feeds):
 
-================  ==============  ================  ===========================
-node              9fe0795, cells  new, estimated    what changes
-================  ==============  ================  ===========================
-queues (x8)       1,312 to 1,386  about 1,750 each  four head registers, entry
-                                                    banks, four age tests more
-pair nodes (x4)   419 to 478      about 1,900 each  20 comparisons, four lanes,
-                                                    sort register
-upper nodes (x2)  3,434, 3,563    about 6,800 each  8 lanes, output bound of 8
-                                                    keys
-last node         6,410           about 9,600       8 arriving lanes, 24 banks
-                                                    an input
-================  ==============  ================  ===========================
+=================================  ==============  ==============
+part                               9fe0795, cells  352f0de, cells
+=================================  ==============  ==============
+queues (x8)                        1,312 to 1,386  1,722 to 1,931
+pair nodes (x4)                    419 to 478      1,499 to 1,587
+gates shared by a pair node and    not split       7,650
+its queues (the pops)
+upper nodes (x2)                   3,434, 3,563    6,869, 7,300
+last node                          6,410           12,271
+references, ``K``, ``E``, counts   not split       4,677
+=================================  ==============  ==============
 
-The order unit grows by about 19,000 cells, from 34,411 to about 53,000, and
-the block to about 142,500 cells, near the 150,000 synthesized cells that
-the sign-off command fits in one level at 130 nm. At the placement density of run 23 that is about 0.24 mm2
-more in the band that holds the order unit.
-
-The upper nodes keep the paths of the last node of commit 9fe0795, which met
-setup in run 23, and add the output bound in their second cycle. The last
-node's write path, from its heads through the selection to the bank write,
-gains a lane multiplexer level (eight arriving lanes) and a bank level (three
-banks a slot), about 0.3 ns at the slow corner. This was the worst path of
-the order unit in an earlier layout (``runs/order_unit.rst``), so its start
-banks are formed beside the selection as above. The pair node's pops gain a
-pick of one of up to six results and a head multiplexer of five inputs, about
-0.2 ns over the present pair node. Both are estimates until synthesis of the
-new RTL.
+At the 12.6 um2 a synthesized cell that run 23 placed, the growth is about
+0.38 mm2 of cell area in the band that holds the order unit.
 
 Earliest waiting time
 ~~~~~~~~~~~~~~~~~~~~~
