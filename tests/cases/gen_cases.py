@@ -1,9 +1,11 @@
 import filecmp
+import itertools
 import os
 import random
 import shutil
 import sys
 import tempfile
+from collections import deque
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
@@ -15,6 +17,8 @@ FILES = ["config.hex", "cal.hex", "stim.hex", "expect.hex", "counts.hex"]
 SPREAD = 0.5 / 0.15024   # 0.5 ns in time units
 UNIT = 64                 # time units a cycle
 LATENESS_LIMIT = 7        # cycles from a hit's own arrival
+TRAIL_LIMIT = 128         # no hit earlier than one that arrived 128 to 255 cycles before
+WAITING_LIMIT = 13        # waiting hits of one octant in one cycle
 
 
 class CaseError(Exception):
@@ -672,11 +676,11 @@ def build_gaps(rng):
 SUSTAINED_CHANNELS = 8
 
 
-def contract_lateness(stimulus):
+def contract_lateness(logs):
     """Worst lateness against a later-timed hit, from each hit's own arrival
     and from the arrival of the first hit of its train."""
     hits = []
-    for log in stimulus.octant_log:
+    for log in logs:
         train_first = None
         previous = None
         for cycle, time in log:
@@ -704,12 +708,85 @@ def contract_lateness(stimulus):
     return own, train
 
 
-def check_contract(stimulus, notes):
-    own, train = contract_lateness(stimulus)
+def kept_logs(stimulus, nominal):
+    """Octant logs without the hits that the late checks drop."""
+    late = {(hit.arrival, hit.octant) for hit in nominal["hits"] if hit.fate == "late"}
+    return [[entry for entry in log if (entry[0], octant) not in late]
+            for octant, log in enumerate(stimulus.octant_log)]
+
+
+def trailing(logs):
+    """Most cycles by which a hit arrives after a later-timed hit that arrived
+    fewer than REFERENCE_AGE cycles before it."""
+    own, _ = contract_lateness(logs)
+    if own < model.REFERENCE_AGE:
+        return own
+    latest = {}
+    for log in logs:
+        for cycle, time in log:
+            latest[cycle] = max(latest.get(cycle, time), time)
+    worst = 0
+    for log in logs:
+        for cycle, time in log:
+            for gap in range(model.REFERENCE_AGE - 1, worst, -1):
+                if latest.get(cycle - gap, time) > time:
+                    worst = gap
+                    break
+    return worst
+
+
+def check_trailing(logs, notes):
+    notes["trail"] = trailing(logs)
+    require(notes["trail"] < TRAIL_LIMIT, "a hit is earlier than a hit that arrived %d cycles before it"
+            % notes["trail"])
+
+
+def waiting_peak(nominal):
+    """Most hits of one octant that wait in one cycle, as the contract counts
+    them, with K formed from the accepted hits as the model forms it."""
+    entry = model.TIMING["entry"]
+    wait = model.TIMING["release_wait"]
+    checked = {}
+    for hit in nominal["hits"]:
+        checked.setdefault(hit.arrival + entry, []).append(hit)
+    if not checked:
+        return 0
+    order = model.OrderState(model.TIMING["bound_lag"])
+    waiting = [[] for _ in range(model.OCTANTS)]
+    recent = deque()
+    peak = 0
+    cycle = 0
+    while cycle <= max(checked) or any(waiting):
+        order.step(cycle)
+        bound = order.bound_by_cycle.get(cycle - 1)
+        arrived = checked.get(cycle, [])
+        accepted = [hit for hit in arrived if hit.fate not in ("late", "full")]
+        for hit in accepted:
+            waiting[hit.octant].append((hit, cycle))
+            recent.append((cycle, hit.time))
+        while recent and recent[0][0] <= cycle - wait:
+            recent.popleft()
+        earliest = model.earliest_of([time for _, time in recent]) if recent else None
+        for octant in range(model.OCTANTS):
+            waiting[octant] = [
+                (hit, check) for hit, check in waiting[octant]
+                if cycle - check < wait or bound is None or model.difference(bound, hit.time) < 0
+                or (earliest is not None and model.difference(earliest, hit.time) < 0)]
+            peak = max(peak, len(waiting[octant]))
+        order.finish(cycle, [hit.octant for hit in arrived], accepted)
+        cycle += 1
+    return peak
+
+
+def check_contract(stimulus, notes, nominal):
+    own, train = contract_lateness(stimulus.octant_log)
     notes["lateness"] = "%d, %d from the train" % (own, train)
     require(octant_order_kept(stimulus), "an octant's times go backwards")
     require(train <= model.CONTRACT_LATENESS and own <= LATENESS_LIMIT,
             "a hit arrives %d cycles late, %d from its train" % (own, train))
+    check_trailing(stimulus.octant_log, notes)
+    notes["waiting"] = waiting_peak(nominal)
+    require(notes["waiting"] <= WAITING_LIMIT, "%d hits of one octant wait" % notes["waiting"])
 
 
 def octant_order_kept(stimulus):
@@ -762,7 +839,7 @@ def build_dense(rng):
 
     def check(expected, counts, nominal):
         notes["hits a cycle"] = "%.2f" % (len(nominal["hits"]) / length)
-        check_contract(stimulus, notes)
+        check_contract(stimulus, notes, nominal)
         require(counts == [0, 0, 0, 0], "counters %s" % counts)
         require(len(expected) > 100, "only %d candidates" % len(expected))
 
@@ -839,7 +916,7 @@ def build_kaons(rng):
     def check(expected, counts, nominal):
         rate = len(nominal["hits"]) / length
         notes["hits a cycle"] = "%.2f" % rate
-        check_contract(stimulus, notes)
+        check_contract(stimulus, notes, nominal)
         require(rate >= 6.0, "%.2f hits a cycle, not 6" % rate)
         require(counts == [0, 0, 0, 0], "counters %s" % counts)
         require(len(expected) > 0.9 * len(kaons), "%d candidates for %d kaons" % (len(expected), len(kaons)))
@@ -879,7 +956,7 @@ def build_out_of_step(rng):
     notes = {"window": window}
 
     def check(expected, counts, nominal):
-        check_contract(stimulus, notes)
+        check_contract(stimulus, notes, nominal)
         require(counts == [0, 0, 0, 0], "counters %s" % counts)
         sizes = [(entry[2] >> 16) & 0x3F for entry in expected]
         require(sizes == [model.CANDIDATE_LIMIT] * STEP_KAONS,
@@ -887,6 +964,75 @@ def build_out_of_step(rng):
         notes["queue"] = nominal["deepest_queue"]
 
     return config, cal, stimulus, check, notes
+
+
+# KAONS OF W HITS IN PAIR ORDER
+# Every octant delivers a hit in every cycle, and each kaon takes W / 8
+# cycles with W / 8 hits of every octant. All hits of octants 2m and 2m + 1
+# in one kaon share one time, and the four pairs take the kaon's times in an
+# order that changes from kaon to kaon. The pair that goes last in time then
+# holds its upper node's earliest hits behind the other side of the last
+# node, which 24-bank last-node stores turned into a backlog that never
+# drained at W = 48.
+
+PAIR_ORDERS = list(itertools.permutations(range(4)))    # lexicographic
+PAIR_KAONS = {"lex24_w48": 240, "pair_order_w48": 500}
+PAIR_ORDER_KAONS = 80
+
+
+def pair_order_case(rng, width, kaons, orders, jitter):
+    cal = random_cal(rng)
+    stimulus = Stimulus(rng, cal)
+    stimulus.channels = SUSTAINED_CHANNELS
+    window = 13
+    start = 4
+    steps = width // model.OCTANTS
+    origin_time = rng.randrange(65536)
+    for kaon in range(kaons):
+        time = origin_time + UNIT * steps * kaon + jitter(kaon)
+        for pair, rank in enumerate(orders(kaon)):
+            for octant in (2 * pair, 2 * pair + 1):
+                for step in range(steps):
+                    stimulus.add_hit(start + steps * kaon + step, octant, time + rank)
+        stimulus.add_track(start + steps * kaon + 10, time + 2, rng.getrandbits(13))
+    cycles = stimulus.last_activity() + 20
+    config = [window, 64, 16, cycles]
+    notes = {"kaons": kaons}
+
+    def check(expected, counts, nominal):
+        check_contract(stimulus, notes, nominal)
+        require(counts == [0, 0, 0, 0], "counters %s" % counts)
+        sizes = [(entry[2] >> 16) & 0x3F for entry in expected]
+        require(sizes == [width] * kaons, "%d candidates, sizes %s" % (len(sizes), sorted(set(sizes))))
+        notes["queue"] = nominal["deepest_queue"]
+
+    return config, cal, stimulus, check, notes
+
+
+def pair_order_kaons(count, width, seed):
+    """Kaons of width hits in a random pair order, as (cycle, octant, time)."""
+    rng = random.Random(seed)
+    steps = width // model.OCTANTS
+    hits = []
+    for kaon in range(count):
+        time = UNIT * steps * kaon + rng.randint(0, 16)
+        for pair, rank in enumerate(rng.choice(PAIR_ORDERS)):
+            hits += [(steps * kaon + step, octant, time + rank)
+                     for octant in (2 * pair, 2 * pair + 1) for step in range(steps)]
+    return hits
+
+
+def build_lex24_w48(rng):
+    """The 24 orders of the four pairs in turn, kaon j taking order j mod 24."""
+    return pair_order_case(rng, 48, PAIR_KAONS["lex24_w48"], lambda kaon: PAIR_ORDERS[kaon % 24],
+                           lambda kaon: 0)
+
+
+def build_pair_order_w48(rng):
+    """A random order of the pairs for every kaon, and a random start of its
+    times within 20 units."""
+    return pair_order_case(rng, 48, PAIR_KAONS["pair_order_w48"], lambda kaon: rng.choice(PAIR_ORDERS),
+                           lambda kaon: rng.randint(0, 20))
 
 
 # REVIEW OF THE EARLIER JUDGE
@@ -1009,6 +1155,8 @@ REVIEW_SCENARIOS = [
     ("isolated kaons, a seed in every entry", isolated_kaons(48, 100), (48, 5), "judge"),
     ("J6 spread of exactly w", window_edge(REVIEW_WINDOW), (1, 5), "review"),
     ("J6 spread of w + 1", window_edge(REVIEW_WINDOW + 1), (0, None), "review"),
+    ("J7 kaons of 32 hits in random pair order", pair_order_kaons(PAIR_ORDER_KAONS, 32, 7),
+     (PAIR_ORDER_KAONS, 32), "full_rate"),
     ("J5 eight hits a cycle, sustained, W = 16", full_rate(SUSTAINED_PERIODS), None, "full_rate_w16"),
     ("J7 kaons of 16 hits at eight hits a cycle, W = 16", big_kaons(SUSTAINED_PERIODS, 16),
      (SUSTAINED_PERIODS, 16), "full_rate_w16"),
@@ -1071,8 +1219,9 @@ def build_full_rate(rng):
 
 
 # CASES AT W = 16
-# The design is built at W = 16 for these, by make bench_w16.
-CASE_WIDTH = {"full_rate_w16": 16, "twelve_w16": 16}
+# The design is built at the width of these cases by make bench_w16 and
+# make bench_w48.
+CASE_WIDTH = {"full_rate_w16": 16, "twelve_w16": 16, "lex24_w48": 48, "pair_order_w48": 48}
 TWELVE_SIZES = [6, 5, 5, 9, 5, 10, 11, 6, 10, 9, 11, 9]
 TWELVE_CYCLES = 600
 
@@ -1117,7 +1266,7 @@ def build_twelve_w16(rng):
     notes = {"kaons": number}
 
     def check(expected, counts, nominal):
-        check_contract(stimulus, notes)
+        check_contract(stimulus, notes, nominal)
         require(len(nominal["hits"]) == model.OCTANTS * TWELVE_CYCLES, "%d hits" % len(nominal["hits"]))
         require(counts == [0, 0, 0, 0], "counters %s" % counts)
         require(len(expected) == number, "%d candidates for %d kaons" % (len(expected), number))
@@ -1204,6 +1353,8 @@ CASES = {
     "out_of_step": (build_out_of_step, 124),
     "full_rate_w16": (build_full_rate_w16, 121),
     "twelve_w16": (build_twelve_w16, 131),
+    "lex24_w48": (build_lex24_w48, 141),
+    "pair_order_w48": (build_pair_order_w48, 151),
 }
 
 
@@ -1215,6 +1366,7 @@ def generate(name, directory, quiet=False):
     expected, counts, nominal = model.write_case(directory, config, cal, stim, CASE_WIDTH.get(name, model.W))
     require(None not in counts, "%s: counters %s not predicted exactly" % (name, counts))
     check(expected, counts, nominal)
+    check_trailing(kept_logs(stimulus, nominal), notes)
     if not quiet:
         hits = len(nominal["hits"])
         spares = [entry[1] - entry[0] - model.OUTPUT_LATENCY for entry in expected]
