@@ -83,6 +83,19 @@ $(BENCH_W16_DIR)/bench.pass: $(RTL) $(BENCH_W16_FILES) $(BENCH_W16_CASES) $(SRAM
 	grep -v warning $(@D)/bench.log | tail -1 | grep -q '^BENCH PASS'
 	touch $@
 
+# TESTBENCH AT W = 48
+# As at W = 16, with the second top that sets W = 48.
+$(BENCH_W48_DIR)/bench.pass: $(RTL) $(BENCH_W48_FILES) $(BENCH_W48_CASES) $(SRAM_MODELS)
+	mkdir -p $(@D)
+	rm -f $@
+	$(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= --threads $(THREADS) --top btag_tb --top btag_tb_w48 \
+		$(BENCH_W48_FILES) $(RTL) $(SRAM_MODELS) -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+		$(BENCH_W48_ARGS) +period_ns=9.615 > $(@D)/bench.log 2>&1 \
+		|| (grep -v warning $(@D)/bench.log | tail -30; exit 1)
+	grep -v warning $(@D)/bench.log | tail -4
+	grep -v warning $(@D)/bench.log | tail -1 | grep -q '^BENCH PASS'
+	touch $@
+
 # CLOCK TREE
 # Arrival, skew and sink slew of each clock at every corner and mode, from
 # parasitics extracted on the routed layout. The script asks the timer's own
