@@ -21,13 +21,17 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RUN := $(SIGNOFF) run signoff/btag.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS)
 ECO_SIGNOFF_RUN := $(SIGNOFF) run signoff/btag_eco.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# The sign-off bench builds the design at its default W alone. The bench at
-# W = 16 builds it through a second top that sets W, and runs the two cases
-# that were generated at that width.
+# The sign-off bench builds the design at its default W alone. The benches at
+# W = 16 and W = 48 build it through a second top that sets W, and each runs
+# the two cases that were generated at its width.
 BENCH_W16_DIR := $(BUILD_DIR)/bench_w16
 BENCH_W16_FILES := tb/btag_tb.sv tb/btag_tb_w16.sv
 BENCH_W16_CASES := $(wildcard tests/cases/twelve_w16/*.hex tests/cases/full_rate_w16/*.hex)
 BENCH_W16_ARGS := +test=random +case=tests/cases/twelve_w16 +next=tests/cases/full_rate_w16
+BENCH_W48_DIR := $(BUILD_DIR)/bench_w48
+BENCH_W48_FILES := tb/btag_tb.sv tb/btag_tb_w48.sv
+BENCH_W48_CASES := $(wildcard tests/cases/lex24_w48/*.hex tests/cases/pair_order_w48/*.hex)
+BENCH_W48_ARGS := +test=random +case=tests/cases/lex24_w48 +next=tests/cases/pair_order_w48
 
 include tools/layout.mk
 SRAM_LIBS := $(SRAMS:%=$(LAYOUT_DIR)/kit/%_TT_1p8V_25C.lib)
@@ -35,7 +39,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/eco.mk
 
-.PHONY: synth early banned sources bench bench_w16 ci signoff btag_signoff eco_after_btag eco_signoff clean FORCE
+.PHONY: synth early banned sources bench bench_w16 bench_w48 ci signoff btag_signoff eco_after_btag eco_signoff clean FORCE
 
 # SYNTHESIS
 # Settings that are not files go into a file that changes only with them.
@@ -84,18 +88,21 @@ bench:
 
 bench_w16: $(BENCH_W16_DIR)/bench.pass
 
+bench_w48: $(BENCH_W48_DIR)/bench.pass
+
 # CI
 # Each step counts once, and a step whose input failed fails too. The flow
 # runs at full size through detailed routing, and the checks judge the
 # routed netlist. The repair of the routed layout, fill and GDS are left to
 # make layout and sign-off, since the repair's extractions alone take about
 # a quarter of an hour. Steps that do not wait for each other run side by
-# side: the bench, with its mutants and coverage, the bench at W = 16 and
-# the four-state run of the RTL need no layout and use six jobs; the checks of the placed design
+# side: the bench, with its mutants and coverage, the benches at W = 16 and
+# W = 48 and the four-state run of the RTL need no layout and use six jobs;
+# the checks of the placed design
 # run while it is routed; equivalence and the scan shift both read the
 # routed netlist. The flow keeps its own thread count throughout.
 CI_STAGE := route
-CI_STEPS := synth place banned fpcheck sources early $(CI_STAGE) $(EQUIVALENCE) four_state scan_shift bench bench_w16
+CI_STEPS := synth place banned fpcheck sources early $(CI_STAGE) $(EQUIVALENCE) four_state scan_shift bench bench_w16 bench_w48
 CI_NETLIST := $(BUILD_DIR)/checks/$(CI_STAGE)/btag.v
 CI_LOGS := $(BUILD_DIR)/ci
 CI_BENCH_JOBS := 6
@@ -110,7 +117,7 @@ ci:
 			echo FAILED > $(CI_LOGS)/$$1.result; \
 		fi; \
 	}; \
-	{ step bench; step four_state; step bench_w16; } & beside=$$!; \
+	{ step bench; step four_state; step bench_w16; step bench_w48; } & beside=$$!; \
 	step synth; step place; \
 	{ step banned; step fpcheck; step sources; step early; } & placed=$$!; \
 	step $(CI_STAGE); \
