@@ -73,12 +73,19 @@ We state the contract in terms of the data, and check what can be checked.
   that delivers a hit in every cycle extends this bound for its own hits.
   The order unit releases a hit only once no hit that can still arrive
   within this bound can be earlier, so every such hit still finds its place.
+- No hit is earlier than a hit that arrived 128 to 255 cycles before it.
+  A train can therefore hold back the hits of other octants for a bounded
+  time only.
 - At most 13 hits of one octant wait in the order unit in any cycle. A hit
   waits from the cycle in which it is checked (`Queues and late checks`_)
   for as long as it was checked fewer than 8 cycles before, ``K`` of the
   cycle before is unknown or earlier than its time, or an accepted hit with
   an earlier time was checked fewer than 8 cycles before. A hit that has
-  stopped waiting is not counted, in its queue or in the merge tree.
+  stopped waiting is not counted, in its queue or in the merge tree. The
+  limit admits kaons of ``W`` hits at eight hits a cycle at every ``W`` up
+  to 48 while their octants are in step, but a kaon whose octants start up
+  to k cycles apart adds k waiting hits, so such kaons are admitted only
+  while ``W``/8 + k is at most 6.
 - The hits of one kaon reach the pins within ``D`` cycles of its earliest
   hit, apart from the later hits of a train that had begun by then. A hit
   that comes later is still released, but joins its kaon only while the
@@ -108,9 +115,27 @@ examined
 
 Each order reference has a valid bit. It is cleared by reset, by ``run``
 going low, and after 256 cycles in which the reference was not updated.
-While it is clear, the next hit (or track) is accepted and loads it. A beam
-gap of any length therefore costs no hits, and the first hit after reset has
-nothing to be compared with.
+While it is clear, the next hit (or track) is accepted and loads it. The
+release bound ``K``, the latest accepted time from which the octant bounds
+are formed, and the trains' times are cleared by reset and by ``run`` going
+low, and become unknown as soon as the last of the eight hit references
+lapses. While any hit reference is valid they are kept. A beam gap of any
+length therefore costs no hits (case ``gaps``, with silences of 600 and
+1,100 cycles), and the first hit after reset has nothing to be compared
+with.
+
+The bound of 128 cycles on a trailing hit follows from the 8-bit arrival
+stamp. An octant bounds its next hit by its last accepted time
+(`Queues and late checks`_), which the contract keeps no earlier than any
+time accepted 128 cycles before. ``K`` therefore reaches the time of an
+accepted hit at most 132 cycles after the hit was checked, and a candidate
+is written about 160 cycles after its first hit, plus any cycles in which
+the release is held. That is well inside the 256 cycles of the stamp, so a
+candidate that misses its write deadline is always seen as late, dropped
+and counted in ``CAND_DROP_COUNT``, and never leaves 256 cycles late as if
+it were on time. The bound ends at 255 cycles because a reference lapses
+after 256 idle cycles, and a spill after such a gap may read as earlier
+than the hits before it.
 
 Pipeline
 --------
@@ -343,7 +368,9 @@ Store depth and stamp width
   by that stamp modulo 256, so a hit must reach the clusterer with all 8
   bits. A narrower stamp could be widened again at the last node from the
   cycle counter only if a hit's age there were bounded below the narrower
-  range. Nothing bounds it. A waiting hit leaves its queue only once ``K``
+  range. The input contract bounds it only at about 150 cycles, plus the
+  cycles in which the release is held, which no narrower stamp can count.
+  A waiting hit leaves its queue only once ``K``
   has reached it, and an octant that delivers a hit in every cycle holds
   ``K`` at its own last time for as long as its train lasts, which the
   contract does not limit. The late bench run holds kaons for bursts of up
@@ -711,7 +738,8 @@ Validity by age
 
 Every stored time carries a valid bit that clears by age in core cycles:
 history entries close within ``S`` cycles, order references after 256 idle
-cycles, buffered and window tracks 128 cycles after their arrival. No time lives long enough
+cycles (``K`` and the latest accepted time with the last of them), buffered
+and window tracks 128 cycles after their arrival. No time lives long enough
 to alias across the 16-bit wrap (1,024 cycles), and ``run`` going low clears
 them all.
 
