@@ -43,7 +43,7 @@ clusterer grew by about 18,500 cells from release 1.1's first judge, mostly
 in the window compares of its 16 added entries and the age test of each
 entry against the order unit's earliest waiting hit. At placement the cells
 take 1.557 mm2 (runs 21 and 23), 2.83 mm2 at 55% density, where the
-die-area goal of 5.4 mm2 was set from 1.36 mm2.
+die-area goal of 5.4 mm2 was set from 1.35 mm2.
 
 Time format
 -----------
@@ -173,7 +173,8 @@ of the order unit and 16 in the order unit, of which 8 are spent waiting
 for the release bound (`Order unit`_). A candidate closes
 at most ``S`` = 8 cycles after its earliest hit entered the history and is
 written to the candidate buffer a few cycles later, about 35 cycles after
-its first hit. It is read back at
+its first hit (the model chooses a lone kaon 32 cycles after its first
+hit). It is read back at
 the fixed cycle 88 and matched in the last 5 cycles. Because the read cycle
 is fixed, a candidate that was delayed in the order unit or in the clusterer
 still leaves on time, as long as it is written before cycle 86. The matcher
@@ -182,9 +183,16 @@ to examine the tracks that can reach it (`Track buffer and matcher`_). A
 candidate written by cycle 73 after its first hit, plus its spare slot, is
 therefore always matched. One written later is matched if the matcher is
 ready in time, and is otherwise dropped and counted. It never leaves with the
-wrong match code. One octant's burst of 44 cycles still lets every kaon
-behind it leave, while a burst of 48 cycles holds the first two so long that
-they are dropped (the late bench run).
+wrong match code. With the traffic of the late bench run, the model chooses
+the first kaon behind one octant's burst of B cycles B + 23 cycles after
+its first hit, and each later kaon about two cycles sooner. Written about three
+cycles after its choice, every kaon behind a burst of 44 cycles is written
+by cycle 73 and always matched. Behind 48 cycles the first is written at
+about cycle 74 and leaves only if the matcher is ready. Behind 64 cycles
+the first three are written after cycle 85 and dropped, and the next six
+leave only if the matcher is ready. The late bench run checks that every
+kaon leaves behind bursts of up to 44 cycles, and that behind longer ones
+each kaon leaves or is counted.
 
 Tracks reach the buffer 3 cycles after the pins. A track that arrives 64
 cycles after its kaon's first hit is in the buffer by cycle 67, well before
@@ -607,11 +615,12 @@ c + 4. Three candidates that complete in two cycles put the judge a cycle
 behind and keep eight more entries. With a history of 32 entries such a
 burst held the release, and with a hit on every octant in every cycle a
 hold is never made up. In a pattern of twelve candidates in twelve cycles
-the model with 32 entries gives a delay that grows from 23 to 34 cycles
-over 12 periods and to 62 over 40, with candidates past their write
-deadline, and the RTL with 32 entries dropped 16 hits as full over 16
-periods, where the model's stores have no limit. With 48 entries the delay
-stays at 22 cycles over 40 periods.
+the model with 32 entries gives a delay from the pins to the history that
+grows from 24 to 35 cycles over 12 periods and to 48 over 40, where the
+queues drop 72 hits as full and 464 of the 480 candidates are found. The
+RTL of the earlier order unit with 32 entries dropped 16 hits as full over
+16 periods. With 48 entries, and with 40, the model's delay stays at 23
+cycles over 40 periods.
 
 ``H`` is therefore the larger of ``W`` + 16 and 48:
 
@@ -1056,9 +1065,9 @@ capture registers (8.2 um). The minimum is therefore:
 A buffer column stacks R0, MX, R0, MX from the south, so its channels carry
 one write port, two read ports, two write ports, two read ports and one
 write port. With 42, 68 and 84 connected pins these need 24.0, 30.2 and
-27.2 um, 135.6 um in all. The 341.2 um that the four macros leave in the
-core go to the channels in proportion to their need, and the tops then
-step to the 6.9 um grid. Both columns take the larger need of each channel,
+27.2 um, 135.6 um in all. The 457.6 um that the four macros leave in the
+core, which is 2,047.6 um high, go to the channels in proportion to their
+need, and the tops then step to the 6.9 um grid. Both columns take the larger need of each channel,
 so that their channels line up. The floorplan check holds every channel to
 the same minimum.
 
