@@ -328,8 +328,9 @@ Merge tree order unit
 The order unit was then specified again as octant queues under a release
 bound ``K`` and a tree of merge nodes (Order unit). The cases below were
 found while its RTL was written and probed in simulation, not by a review of
-their own. The merge tree has not yet had the independent review that the
-first two designs had. It is the design of release 1.1. Rows M7 to M9
+their own. Its nodes had no spare lanes, and the merge tree with headroom
+that replaced them had the review that follows (Review of the merge tree
+with headroom). Rows M7 to M9
 came with the earlier judge of the clusterer, whose own review follows
 (Review of the earlier judge). Rows M10 to M13 came from the layout trials
 of the order unit's timing (runs O2 to O4e).
@@ -715,3 +716,129 @@ history depth of the first row is the one that the specification now gives.
      - The specification names them (Clusterer), and the RTL clears them.
      - ``test=resets`` and the random runs, which start each case after
        ``run`` low; the four-state reset simulation
+
+Review of the merge tree with headroom
+--------------------------------------
+
+The merge tree with spare lanes below the last node (pair nodes of four
+lanes, upper nodes of eight) was reviewed before its RTL was written, by two
+reviewers who had only the requirements and the specification. One worked
+the function through a cycle model of its own written from the
+specification, the other the latency, timing, size and floorplan. They
+found the out-of-step traffic that the change was made for cured at every
+``W``, the waiting-hit count of that traffic exact at 7 + ``W``/8, ``K``,
+ties and bounds safe, no deadlock between holds, and the fixed latency of 93
+cycles kept with the order unit one cycle longer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Kaons of 48 hits at eight hits a cycle, the four octant pairs of each
+       kaon in one of the 24 time orders in turn. With last-node stores of
+       24 banks a full last store held an upper node, whose own earliest
+       hits then stayed in its output register while the other input could
+       not go on without them. The last node released 6 hits in a cycle,
+       the shortfall was never made up, and a queue dropped a hit as full at
+       cycle 936.
+     - high
+     - Last-node stores of 32 banks, taken while 24 or fewer hold a hit
+       (Order unit, Merge tree).
+     - ``make bench_w48`` (cases ``lex24_w48`` and ``pair_order_w48``,
+       which drop 8 and 41 hits in the model with 24 banks);
+       ``case=tests/cases/full_rate`` (80 kaons of 32 hits in random pair
+       order)
+   * - H2
+     - The hold was not defined: whether a store's count is read at the
+       start of the cycle, what it counts and which registers stall. One
+       reading overflowed an upper store (20 hits in 16 banks), another put
+       a selection on the pop path, and the results of the two readings
+       differed on the same traffic.
+     - medium
+     - A node moves only while every store above it held no more than its
+       take limit at the start of the cycle, else its registers hold and it
+       pops nothing. The model and the RTL follow the same rule, and its
+       path is in the Timing list.
+     - the model's check of every case; ``runs/order_headroom.rst`` (a
+       lex24 case on the RTL matched the model's holds, 24 upper-node
+       holds, last store at 26)
+   * - H3
+     - The waiting-hit limit of 13 rules out a kaon of 48 hits whose
+       octants start one cycle apart, which the contract's ``D`` allows,
+       and at ``W`` = 48 with octants 4 cycles apart the queues reach 16.
+     - medium
+     - None to the depth: the testbench fixes the queue at 16 hits, which
+       the limit of 13 and three cycles of a full pair node need. The
+       contract says what the limit admits (in-step kaons of ``W`` hits at
+       every ``W``, and octants k cycles apart while ``W``/8 + k is at most
+       6).
+     - ``gen_cases.py`` counts the waiting hits of every case (13 at most;
+       both cases at ``W`` = 48 reach 13)
+   * - H4
+     - A train of one time on one octant for about 290 cycles held ``K``,
+       so a kaon behind it reached the history 284 cycles late. Its
+       candidate was written 319 cycles after its first hit, which the 8-bit
+       stamp reads as 63, and it left 349 cycles after that hit, uncounted
+       and without tracks. A hold of over 512 cycles also made a quiet
+       octant's hit read as late.
+     - high
+     - The contract bounds how far a hit can trail: no hit is earlier than
+       a hit that arrived 128 to 255 cycles before it, so a held candidate
+       is written within the stamp's range and one that misses its deadline
+       is dropped and counted (Input contract).
+     - ``gen_cases.py`` checks the bound on every case (the largest trail
+       is 28 cycles); none in the bench, since the case lies outside the
+       contract
+   * - H5
+     - Neither ``K`` nor the latest accepted time was said to clear when
+       the last reference lapses. Kept across a gap of 600 cycles, the old
+       time would read as later than the new hits, which would be dropped
+       as late.
+     - low
+     - The RTL clears both when no reference is valid, and by reset and
+       ``run`` low. The specification now says so.
+     - ``case=tests/cases/gaps`` (gaps of 600 and 1,100 cycles)
+   * - H6
+     - The cells grow to about 142,500, which is 58% over the planned
+       90,000 and near the 150,000 that the sign-off command fits in one
+       level, and cells at placement reach about 1.8 mm2 against 1.0 mm2.
+     - high
+     - None in the design: the spare lanes are what the full rate needs.
+       Synthesis gives 154,043 cells. The die area and utilization stay
+       open (``signoff/pending``).
+     - synthesis (``runs/order_headroom.rst``)
+   * - H7
+     - The floorplan was not redone: at 60% the order unit needs about
+       1.12 mm2 where the band west of the clusterer's column gives about
+       1.01 mm2, which also holds the inputs and the calibration pipelines.
+     - medium
+     - The layout runs of the grown design (``runs/order_layout.rst``).
+     - the layout runs
+   * - H8
+     - A history of ``W`` + 16 entries at ``W`` = 16 holds the release for
+       small candidates at one a cycle and drops hits as full.
+     - medium
+     - The history holds the larger of ``W`` + 16 and 48 entries (row L2).
+     - ``make bench_w16``
+   * - H9
+     - The timing estimates of the new node shapes (0.3 and 0.2 ns) read as
+       typical-corner figures, and the pair node was said to need 20
+       comparisons where the rule needs 19 and 8 against ``K``.
+     - low
+     - Synthesis figures replace the estimates, and the count is corrected
+       (Order unit, Timing).
+     - synthesis (+0.03 ns estimate, ``runs/order_headroom.rst``)
+   * - H10
+     - Stale figures: the channel height of an earlier outline, two bases
+       of the die-area goal, and burst and history delay figures of the
+       shorter order unit.
+     - low
+     - Recomputed from the present outline and the model of the present
+       order unit.
+     - the model; ``case=tests/cases/burst``
