@@ -190,6 +190,7 @@ class OrderState:
         self.accepted_time = [[] for _ in range(OCTANTS)]
         self.delivered = {}                   # cycle -> octants with a hit
         self.train = [None] * OCTANTS         # latest time five cycles before each train
+        self.train_by_cycle = {}
         self.latest = {}                      # cycle -> latest accepted time up to it
         self.bound = None                     # K
         self.bound_by_cycle = {}
@@ -213,7 +214,7 @@ class OrderState:
         for octant in range(OCTANTS):
             own = self.valid(octant, state + 1)
             if octant in self.delivered.get(state, ()):
-                base = self.train[octant]
+                base = self.train_by_cycle.get(state, [None] * OCTANTS)[octant]
             else:
                 base = settled
             bounds.append(later_of(own, base))
@@ -231,10 +232,17 @@ class OrderState:
 
     def finish(self, cycle, arrived, accepted):
         """Trains and the latest time after the checks of this cycle."""
+        # A base that the octant's own last time has reached is dropped,
+        # since that time is the later of the two from then on. Kept, the
+        # base of a long train would fall 512 cycles behind and read as later.
         settled = self.latest.get(cycle - 5)
-        for octant in arrived:
-            if octant not in self.delivered.get(cycle - 1, ()):
+        for octant in range(OCTANTS):
+            own = self.valid(octant, cycle)
+            if octant in arrived and octant not in self.delivered.get(cycle - 1, ()):
                 self.train[octant] = settled
+            elif self.train[octant] is not None and own is not None and difference(own, self.train[octant]) >= 0:
+                self.train[octant] = None
+        self.train_by_cycle[cycle] = list(self.train)
         self.delivered[cycle] = set(arrived)
         for hit in accepted:
             self.accepted[hit.octant].append(cycle)

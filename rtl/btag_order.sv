@@ -224,6 +224,9 @@ module btag_order (
     end
 
     // Train start
+    // The base is dropped once the octant's own last time has reached it,
+    // because from then on that time is the later of the two. A base kept
+    // for a train of 512 cycles would read as later than the train's times.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             train_known <= '0;
@@ -233,6 +236,8 @@ module btag_order (
             for (int k = 0; k < 8; k++) begin
                 if (arrive_valid[k] && !delivered[k]) begin
                     train_known[k] <= settled_known;
+                end else if (last_valid[k] && !earlier(last_time[k], train_time[k])) begin
+                    train_known[k] <= 1'b0;
                 end
             end
         end

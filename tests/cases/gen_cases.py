@@ -1113,6 +1113,15 @@ def big_kaons(count, width=model.W):
     return hits
 
 
+def kaons_after_silence(silence, count):
+    """A kaon of W hits, a silence, then kaons of W hits at eight hits a
+    cycle. Every octant's train takes as its base the first kaon's latest
+    time, which its own times pass by 512 cycles after about 360 cycles."""
+    start = model.W // model.OCTANTS + silence
+    return big_kaons(1) + [(start + cycle, octant, UNIT * start + time)
+                           for cycle, octant, time in big_kaons(count)]
+
+
 def isolated_kaons(count, gap):
     """Kaons of five hits, each alone, so that every one completes by age.
     Five and the history's 48 entries have no common factor, so the seeds
@@ -1133,6 +1142,9 @@ def window_edge(spread):
 # The window register is written out of range and stores 20.
 REVIEW_WINDOW_WRITE = 31
 REVIEW_WINDOW = 20
+
+REVIEW_SILENCE = 150
+LONG_TRAIN_KAONS = 110
 
 # name, hits, candidates and hit count that the requirement asks for, and
 # the bench case that holds the scenario.
@@ -1157,11 +1169,12 @@ REVIEW_SCENARIOS = [
     ("J6 spread of w + 1", window_edge(REVIEW_WINDOW + 1), (0, None), "review"),
     ("J7 kaons of 32 hits in random pair order", pair_order_kaons(PAIR_ORDER_KAONS, 32, 7),
      (PAIR_ORDER_KAONS, 32), "full_rate"),
+    ("J7 a kaon, a silence and trains of 440 cycles", kaons_after_silence(REVIEW_SILENCE, LONG_TRAIN_KAONS),
+     (LONG_TRAIN_KAONS + 1, 32), "full_rate"),
     ("J5 eight hits a cycle, sustained, W = 16", full_rate(SUSTAINED_PERIODS), None, "full_rate_w16"),
     ("J7 kaons of 16 hits at eight hits a cycle, W = 16", big_kaons(SUSTAINED_PERIODS, 16),
      (SUSTAINED_PERIODS, 16), "full_rate_w16"),
 ]
-REVIEW_SILENCE = 150
 
 
 def place_scenario(stimulus, hits, start, origin_time):
