@@ -271,6 +271,11 @@ bounds its next hit by the later of:
   began, if it delivered a hit in the cycle before, or else the latest time
   accepted five or more cycles before the next cycle.
 
+The base of a train is dropped once the octant's own last accepted time has
+reached it, because that time is the later of the two from then on. A train
+can therefore run longer than 512 cycles without its base reading as the
+later time.
+
 In cycle c the unit forms a candidate bound, the earliest of the eight
 octant bounds taken from the state after cycle c - 3 (last times accepted up
 to cycle c - 3, trains that ran through cycle c - 3, and the latest time
@@ -415,9 +420,10 @@ Store depth and stamp width
   range. The input contract bounds it only at about 150 cycles, plus the
   cycles in which the release is held, which no narrower stamp can count.
   A waiting hit leaves its queue only once ``K``
-  has reached it, and an octant that delivers a hit in every cycle holds
-  ``K`` at its own last time for as long as its train lasts, which the
-  contract does not limit. The late bench run holds kaons for bursts of up
+  has reached it. An octant that delivers a hit in every cycle holds ``K``
+  at its own last time, but by the contract's bound on a trailing hit
+  ``K`` still reaches every accepted hit within 132 cycles of its check
+  (`Input contract`_). The late bench run holds kaons for bursts of up
   to 64 cycles. The stamps keep 8 bits through the tree.
 
 Timing
