@@ -43,7 +43,7 @@ clusterer grew by about 18,500 cells from release 1.1's first judge, mostly
 in the window compares of its 16 added entries and the age test of each
 entry against the order unit's earliest waiting hit. At placement the cells
 take 1.557 mm2 (runs 21 and 23), 2.83 mm2 at 55% density, where the
-die-area goal of 5.4 mm2 was set from 1.36 mm2.
+die-area goal of 5.4 mm2 was set from 1.35 mm2.
 
 Time format
 -----------
@@ -73,7 +73,19 @@ We state the contract in terms of the data, and check what can be checked.
   that delivers a hit in every cycle extends this bound for its own hits.
   The order unit releases a hit only once no hit that can still arrive
   within this bound can be earlier, so every such hit still finds its place.
-- At most 16 hits of one octant wait in the order unit at any time.
+- No hit is earlier than a hit that arrived 128 to 255 cycles before it.
+  A train can therefore hold back the hits of other octants for a bounded
+  time only.
+- At most 13 hits of one octant wait in the order unit in any cycle. A hit
+  waits from the cycle in which it is checked (`Queues and late checks`_)
+  for as long as it was checked fewer than 8 cycles before, ``K`` of the
+  cycle before is unknown or earlier than its time, or an accepted hit with
+  an earlier time was checked fewer than 8 cycles before. A hit that has
+  stopped waiting is not counted, in its queue or in the merge tree. The
+  limit admits kaons of ``W`` hits at eight hits a cycle at every ``W`` up
+  to 48 while their octants are in step, but a kaon whose octants start up
+  to k cycles apart adds k waiting hits, so such kaons are admitted only
+  while ``W``/8 + k is at most 6.
 - The hits of one kaon reach the pins within ``D`` cycles of its earliest
   hit, apart from the later hits of a train that had begun by then. A hit
   that comes later is still released, but joins its kaon only while the
@@ -93,7 +105,7 @@ hit earlier than the last accepted hit of     dropped, ``LATE_COUNT`` + 1
 its octant
 hit earlier than the order unit's release     dropped, ``LATE_COUNT`` + 1
 bound ``K`` (`Order unit`_)
-hit into a full octant queue (16 waiting)     dropped, ``FULL_COUNT`` + 1
+hit into a full octant queue (16 hits)        dropped, ``FULL_COUNT`` + 1
 track earlier than the last accepted track    dropped, ``TRACK_DROP_COUNT`` + 1
 track into a full track buffer (512)          dropped, ``TRACK_DROP_COUNT`` + 1
 candidate with no free output slot            dropped, ``CAND_DROP_COUNT`` + 1
@@ -103,9 +115,27 @@ examined
 
 Each order reference has a valid bit. It is cleared by reset, by ``run``
 going low, and after 256 cycles in which the reference was not updated.
-While it is clear, the next hit (or track) is accepted and loads it. A beam
-gap of any length therefore costs no hits, and the first hit after reset has
-nothing to be compared with.
+While it is clear, the next hit (or track) is accepted and loads it. The
+release bound ``K``, the latest accepted time from which the octant bounds
+are formed, and the trains' times are cleared by reset and by ``run`` going
+low, and become unknown as soon as the last of the eight hit references
+lapses. While any hit reference is valid they are kept. A beam gap of any
+length therefore costs no hits (case ``gaps``, with silences of 600 and
+1,100 cycles), and the first hit after reset has nothing to be compared
+with.
+
+The bound of 128 cycles on a trailing hit follows from the 8-bit arrival
+stamp. An octant bounds its next hit by its last accepted time
+(`Queues and late checks`_), which the contract keeps no earlier than any
+time accepted 128 cycles before. ``K`` therefore reaches the time of an
+accepted hit at most 132 cycles after the hit was checked, and a candidate
+is written about 160 cycles after its first hit, plus any cycles in which
+the release is held. That is well inside the 256 cycles of the stamp, so a
+candidate that misses its write deadline is always seen as late, dropped
+and counted in ``CAND_DROP_COUNT``, and never leaves 256 cycles late as if
+it were on time. The bound ends at 255 cycles because a reference lapses
+after 256 idle cycles, and a spill after such a gap may read as earlier
+than the hits before it.
 
 Pipeline
 --------
@@ -119,7 +149,7 @@ unit               cyc.  function
 btag_hit_in (x8)   1     input register at the west pins, arrival stamp
 btag_calib (x8)    4     CAL read, corrected time
 transport          1     register between the CAL rows and the order unit
-btag_order         15    per-octant queues, late checks, merge tree that
+btag_order         16    per-octant queues, late checks, merge tree that
                          releases in time order, invalid lanes last
 btag_cluster       3+    lane register, history of ``H`` hits, window
                          sums, candidate choice
@@ -137,13 +167,14 @@ earliest-arriving of its hits was sampled at the pins, or up to 3 cycles
 later when that output cycle was already taken (`Candidate buffer`_). The
 bound is therefore 96 cycles, the requirement's maximum.
 
-Nominally a hit reaches the clusterer's lane register 21 cycles after it
+Nominally a hit reaches the clusterer's lane register 22 cycles after it
 was sampled and enters the history in the next cycle: 1 + 4 + 1 in front
-of the order unit and 15 in the order unit, of which 8 are spent waiting
+of the order unit and 16 in the order unit, of which 8 are spent waiting
 for the release bound (`Order unit`_). A candidate closes
 at most ``S`` = 8 cycles after its earliest hit entered the history and is
 written to the candidate buffer a few cycles later, about 35 cycles after
-its first hit. It is read back at
+its first hit (the model chooses a lone kaon 32 cycles after its first
+hit). It is read back at
 the fixed cycle 88 and matched in the last 5 cycles. Because the read cycle
 is fixed, a candidate that was delayed in the order unit or in the clusterer
 still leaves on time, as long as it is written before cycle 86. The matcher
@@ -152,9 +183,16 @@ to examine the tracks that can reach it (`Track buffer and matcher`_). A
 candidate written by cycle 73 after its first hit, plus its spare slot, is
 therefore always matched. One written later is matched if the matcher is
 ready in time, and is otherwise dropped and counted. It never leaves with the
-wrong match code. One octant's burst of 44 cycles still lets every kaon
-behind it leave, while a burst of 48 cycles holds the first two so long that
-they are dropped (the late bench run).
+wrong match code. With the traffic of the late bench run, the model chooses
+the first kaon behind one octant's burst of B cycles B + 23 cycles after
+its first hit, and each later kaon about two cycles sooner. Written about three
+cycles after its choice, every kaon behind a burst of 44 cycles is written
+by cycle 73 and always matched. Behind 48 cycles the first is written at
+about cycle 74 and leaves only if the matcher is ready. Behind 64 cycles
+the first three are written after cycle 85 and dropped, and the next six
+leave only if the matcher is ready. The late bench run checks that every
+kaon leaves behind bursts of up to 44 cycles, and that behind longer ones
+each kaon leaves or is counted.
 
 Tracks reach the buffer 3 cycles after the pins. A track that arrives 64
 cycles after its kaon's first hit is in the buffer by cycle 67, well before
@@ -191,12 +229,36 @@ tree of merge nodes over the eight octant queues.
 Queues and late checks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each octant has a queue of 16 hits. A calibrated hit is checked against the
-octant's last accepted time and against the unit's release bound ``K``, and
-is dropped as late if it is earlier than either (while that reference is
-valid). Otherwise it joins its queue, unless 16 hits of its octant already
-wait there, in which case it is dropped as full. Cycles below count from the
-cycle in which a hit is checked, which is 6 cycles after it was sampled.
+Each octant has a queue of 16 hits, read up to four at a time from its
+head. A calibrated hit is checked against the octant's last accepted time
+and against the unit's release bound ``K``, and is dropped as late if it is
+earlier than either (while that reference is valid). Otherwise it joins its
+queue, unless 16 hits of its octant are already there, in which case it is
+dropped as full. Cycles below count from the cycle in which a hit is
+checked, which is 6 cycles after it was sampled.
+
+The contract's limit of 13 waiting hits admits kaons of ``W`` hits at eight
+hits a cycle, each kaon taking ``W``/8 cycles with one hit on every octant
+in every cycle and its hits drawn anywhere in the window. In that traffic
+the model gives at most 7 + ``W``/8 waiting hits of one octant in 12 draws
+each: 9 at ``W`` = 16, 11 at ``W`` = 32 and 13 at ``W`` = 48, the largest
+size that the design offers.
+
+The depth follows from that limit and from the pair nodes (`Merge tree`_).
+A hit that has stopped waiting is never held in its queue by the other
+queue of its pair, because a head of that queue that goes before it has
+stopped waiting too. It stays only while its pair node has no free lane or
+is held. Hits of the other queue fill all four lanes only while that queue
+has four hits that have stopped waiting and go first. Those are at most its
+13 waiting hits, since the hits that it gains meanwhile wait 8 cycles, so
+such a run lasts at most three cycles. The queue then holds at most its 13
+waiting hits and the three that arrived meanwhile, 16 counting the hit of
+that cycle, which is its depth. This count holds only while the pair node
+is not held. A pair node is held while the upper store above it holds more
+than 12 hits (`Merge tree`_), and at full rate every held cycle leaves a
+queue a hit fuller, so the depth rests on the stores above keeping the pair
+nodes free. The model and the bench show that for the traffic that they
+run, but no bound proves it.
 
 ``K`` is a time that no hit still to come within the contract can undercut.
 A train is a run of consecutive cycles in which an octant delivers a hit, so
@@ -208,6 +270,11 @@ bounds its next hit by the later of:
 - the latest time accepted five or more cycles before its current train
   began, if it delivered a hit in the cycle before, or else the latest time
   accepted five or more cycles before the next cycle.
+
+The base of a train is dropped once the octant's own last accepted time has
+reached it, because that time is the later of the two from then on. A train
+can therefore run longer than 512 cycles without its base reading as the
+later time.
 
 In cycle c the unit forms a candidate bound, the earliest of the eight
 octant bounds taken from the state after cycle c - 3 (last times accepted up
@@ -229,9 +296,29 @@ Merge tree
 ~~~~~~~~~~
 
 The eight queues feed seven merge nodes. Four pair nodes each merge two
-octant queues (octants 2m and 2m+1) into up to two hits a cycle, two nodes
-each merge two pairs into up to four, and the last node merges those two
-into the eight lanes of the clusterer.
+octant queues (octants 2m and 2m+1) into up to four hits a cycle, two upper
+nodes each merge two pairs into up to eight, and the last node merges those
+two into the eight lanes of the clusterer.
+
+===========  =====  =====================  ==========  ======================
+node         lanes  inputs at full rate    store       input taken while
+===========  =====  =====================  ==========  ======================
+pair (x4)    4      2 hits a cycle         the queues  always
+upper (x2)   8      4 hits a cycle         16 banks    12 or fewer hold a hit
+last         8      8 hits a cycle         32 banks    24 or fewer hold a hit
+===========  =====  =====================  ==========  ======================
+
+A node moves in a cycle only while every store above it that it feeds held
+no more hits than its take limit at the start of that cycle. The count is
+read from the store's occupied bits, which are registers, so it leaves out
+the hits that the node above takes and the hits that arrive in that cycle.
+When a node does not move, every register of its selection and sort stages
+holds, it selects nothing, and nothing is popped from its inputs (queues or
+stores). Its output register keeps its batch until the store above takes
+it, and a store is written only in a cycle in which the node below it
+moves, so a store never holds more than its take limit and one batch:
+12 + 4 = 16 and 24 + 8 = 32 banks. The last node moves only while the
+clusterer takes every presented hit (`Lane register and history depth`_).
 
 Every input of a node is a stream in time order that carries a bound: a
 time no later than any hit that can still come on that input. For an octant
@@ -240,8 +327,7 @@ last accepted time and ``K`` of the cycle before. A waiting hit takes part in
 its pair node only once it was checked 8 or more cycles before and ``K`` of
 the cycle before has reached its time. Until then its time is the bound of
 its queue, in its own position and in every position behind it. A node with
-w output lanes (2, 4 or 8) takes the first w waiting hits of each input, in
-time order, and
+w output lanes takes the first w hits of each input, in time order, and
 fills the positions beyond them with that input's bound. It compares
 position i of one input with position w - 1 - i of the other and releases
 the earlier of each pair, which gives the w earliest of the two. Pairs in
@@ -258,14 +344,50 @@ within one octant, which the clusterer does not see, since a candidate
 depends only on the hits in its window, unless the window is cut at ``W``
 hits among them (`Clusterer`_).
 
-The two upper levels keep up to 2w hits of each input. An input that holds
-more than 2w - w/2 hits is not taken in that cycle, and the node below it
-then holds its own output. The last node holds its output while the
-clusterer's lane register still keeps hits that found no free entry
-(`Clusterer`_), and the stores and queues absorb the wait.
-With stores of only w hits, an input was taken only when it held w/2 or
-fewer, and the pair nodes stalled so often that random traffic backed up
-above about four hits a cycle.
+The pair and upper nodes have twice the lanes that their inputs bring when
+every octant delivers in every cycle. Time order can take more hits from
+one input in a cycle than that input has brought, and the node then
+releases fewer than its lanes. A node without spare lanes can never make
+this up while every octant keeps delivering, so each such cycle leaves a
+hit more in the queues until one is full. With twice the lanes, the hits
+left behind leave in the next cycles at the spare rate, two a cycle for a
+pair node and four for an upper node.
+
+The last node is limited to eight lanes by the clusterer's lane register,
+which is what the octants bring at full rate. It releases eight in a cycle
+only while its two stores hold eight hits ahead of the earlier input bound.
+A cycle in which it releases fewer leaves a backlog that stays while every
+octant keeps delivering, since no node below has lanes to spare for it.
+That backlog is not bounded by the count of waiting hits. A shortfall comes
+when one side of the last node lacks its earliest hits. This happens when a
+last store holds more than its take limit: the upper node above it is held,
+its registers keep the next hits of that side, and the last node can pass
+hits of the other side only up to that side's bound. Holds that recur
+therefore build the backlog up, until the upper stores pass their limit,
+the pair nodes are held and a queue is full.
+
+The last stores are sized so that this does not start. With 24 banks taken
+at 16 or fewer, the model held pair nodes and dropped hits as full under
+full-rate kaons of 48 hits whose pairs of octants come in a different time
+order from one kaon to the next. With 32 banks taken at 24 or fewer it
+dropped none in those cases and held no pair node, though a last store
+still reached 26 hits and held its upper node now and then. This rests on
+the model, not on a bound, and the bench's cases are what check it in the
+RTL.
+
+The stores do not add up to one reserve for that backlog. A pair node is
+held as soon as its own upper store holds more than 12 hits, whatever the
+other stores hold, and its upper node as soon as the last store that it
+feeds holds more than 24. A pair node can therefore be held with as few as
+25 + 13 hits in the stores of its side. The upper node's two registers
+(up to 16 hits) and the pair node's two (up to 8) add to that only while
+they keep their batches, that is while those nodes are held.
+
+While the clusterer's lane register still keeps hits that found no free
+entry (`Clusterer`_), the last node holds its output, and the stores and
+queues take the wait. At full rate every held cycle leaves eight hits more
+in the unit for as long as every octant keeps delivering, so they absorb
+only a limited number of held cycles in such a period.
 
 The hits that arrive on an input are written behind the hits that the store
 still holds. When the input gave more positions than it held hits, the
@@ -278,25 +400,30 @@ a bank therefore depends on registers alone.
 Store depth and stamp width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We looked at a shallower last store and at narrower stamps in the tree, and
-the bounds of this specification allow neither.
-
 - Store depth. A node compares position p of one input with position
   w - 1 - p of the other on fixed wires, so position p must lie in a bank
   whose index is (head + p) modulo w. That holds only while the heads of the
   two inputs add up to a multiple of w and every store has a multiple of w
-  banks. A store of w banks held random traffic back at about four hits a
-  cycle (design review, M2). 2w banks is therefore the shallowest store, for
-  the last node 16 banks an input, taken while 12 or fewer hold a hit.
+  banks. An input of n lanes is taken while the store holds no more than its
+  banks less n hits. The upper nodes take 4 lanes into 2w = 16 banks. The
+  last node takes 8 lanes into 4w = 32 banks. Its stores are one multiple
+  of w deeper than an input of 8 lanes needs to be written, because a last
+  store that passes its take limit holds the upper node below it, and that
+  delays the earliest hits of its side (`Merge tree`_). With 3w = 24 banks
+  this happened under legal full-rate traffic, and the shortfalls that it
+  left built up until queues were full.
 - Stamp width. The clusterer finds a candidate's earliest arrival from the
   difference of 8-bit stamps, and the candidate buffer places the candidate
   by that stamp modulo 256, so a hit must reach the clusterer with all 8
   bits. A narrower stamp could be widened again at the last node from the
   cycle counter only if a hit's age there were bounded below the narrower
-  range. Nothing bounds it. A waiting hit leaves its queue only once ``K``
-  has reached it, and an octant that delivers a hit in every cycle holds
-  ``K`` at its own last time for as long as its train lasts, which the
-  contract does not limit. The late bench run holds kaons for bursts of up
+  range. The input contract bounds it only at about 150 cycles, plus the
+  cycles in which the release is held, which no narrower stamp can count.
+  A waiting hit leaves its queue only once ``K``
+  has reached it. An octant that delivers a hit in every cycle holds ``K``
+  at its own last time, but by the contract's bound on a trailing hit
+  ``K`` still reaches every accepted hit within 132 cycles of its check
+  (`Input contract`_). The late bench run holds kaons for bursts of up
   to 64 cycles. The stamps keep 8 bits through the tree.
 
 Timing
@@ -305,27 +432,49 @@ Timing
 The selection in a node needs one comparison a lane inside its loop, and
 everything else is kept off it:
 
-- A pair node compares the times that each of its positions can hold beside
-  the test against ``K``, which then only picks the results. The pops of
-  its queues therefore follow one 16-bit comparison.
-- The upper nodes register the released lanes as selected and sort them in
-  the next cycle. The last node decides its first sort level beside the
-  selection, from the four time orders that the two lanes of each exchange
-  can have, and registers only the decision, so that its second cycle holds
-  two of the three levels.
+- A queue keeps its first four hits in registers of their own. Its entries
+  lie in four banks (entry index modulo 4), and positions 4 to 7 behind the
+  head lie in four different banks, whose reads depend on the head alone. A
+  head register then picks its next hit by the pop, from five positions, or
+  the arrival.
+- A pair node compares ``K`` with the four head times of each queue
+  (8 comparisons) and, beside that, every two times that opposite positions
+  can stand for: head time a of one queue with head time b of the other for
+  a + b up to 3 (10), each head time with the other queue's bound (8) and
+  the two bounds (1). The ready tests then only pick among those 19 results,
+  and the pops of its queues follow one 16-bit comparison.
+- Every node registers the released lanes as selected and sorts them in the
+  next cycle. The upper and last nodes decide their first sort level beside
+  the selection, from the four time orders that the two lanes of each
+  exchange can have, and register only the decision, so that their second
+  cycle holds two of the three levels.
 - A new head is the slot of the first position not taken, selected by the
-  taken bits, with no count or sum.
-- A node with an output bound registers the keys that it did not release
-  and takes their earliest in the next cycle.
+  taken bits, with no count or sum. The arrivals begin at the first bank
+  that neither holds a hit nor was taken, found from the occupied and taken
+  bits, and a lane multiplexer of 4 or 8 lanes for each bank phase follows,
+  so the write path runs from the heads through the selection to the banks.
+- A node with an output bound registers the keys that it did not take. The
+  keys not taken of an input run on from its first one, so an upper node
+  registers only that key of each input (or its last compared key, when it
+  gave all), and in the next cycle takes the earliest of those two and the
+  input bounds in two levels. A pair node registers its four keys not taken
+  and takes their earliest in two levels.
+- The hold of a node comes from the store above it as it stood at the start
+  of the cycle: a count of its 16 or 32 occupied bits against 12 or 24. That
+  path runs from the occupied bits through the count and the threshold to
+  the enables of every selection and sort register of the node below and to
+  its pops, and for a pair node on into the head registers and counts of its
+  queues. No selection of the same cycle lies on it.
 
-A pair node works in one cycle and the other two levels in two cycles each,
-with one cycle between levels, so that a hit reaches the clusterer 7 cycles
-after it leaves its queue. The latest time accepted in cycle e reaches ``K`` in cycle e + 7 and
-the empty queues' bounds in cycle e + 8. A hit that arrives on its own
-therefore leaves its queue 8 cycles after it was checked and reaches the
-clusterer 15 cycles after it was checked, 21 cycles after it was sampled.
-The octant bounds are registered before their earliest is taken, which
-costs the cycle c - 3 above but keeps the comparisons of a cycle to three.
+Each node works in two cycles, with one cycle between levels in which its
+output is written to the store above, so that a hit reaches the clusterer 8
+cycles after it leaves its queue. The latest time accepted in cycle e reaches
+``K`` in cycle e + 7 and the empty queues' bounds in cycle e + 8. A hit that
+arrives on its own therefore leaves its queue 8 cycles after it was checked
+and reaches the clusterer 16 cycles after it was checked, 22 cycles after it
+was sampled. The octant bounds are registered before their earliest is
+taken, which costs the cycle c - 3 above but keeps the comparisons of a
+cycle to three.
 
 ``K`` often passes a hit sooner, when the other octants have already
 delivered later hits. The hit still waits the full 8 cycles, so that the
@@ -343,12 +492,38 @@ the next cycle with the counter value of that cycle, taken from a copy of
 the counter kept one cycle ahead in the order unit, and registers the result
 with the hit. The counter then stays off the pair node's selection.
 
-Up to two hits of one octant leave its queue in a cycle, and the unit
+Up to four hits of one octant leave its queue in a cycle, and the unit
 passes up to eight a cycle. How many the clusterer takes depends on the
 traffic (`Clusterer`_).
 
 ``run`` low or a core reset empties the queues and the tree and clears the
 references and ``K``.
+
+Size
+~~~~
+
+Synthesis of commit 352f0de (``make synth`` at ``W`` = 32) gives 154,043
+cells (1.465 mm2), against 123,520 at commit 9fe0795, and estimates the clock
+met at the slow corner with 0.03 ns to spare, on a path from the candidate
+buffer to the matcher. That is above the 150,000 synthesized cells that the
+sign-off command fits in one level at 130 nm. The order unit takes 61,144
+cells (0.591 mm2), against 34,411. By node (``scripts/unit_cells.py --split
+u_order``, where a gate counts with every unit whose registers it feeds):
+
+=================================  ==============  ==============
+part                               9fe0795, cells  352f0de, cells
+=================================  ==============  ==============
+queues (x8)                        1,312 to 1,386  1,722 to 1,931
+pair nodes (x4)                    419 to 478      1,499 to 1,587
+gates shared by a pair node and    not split       7,650
+its queues (the pops)
+upper nodes (x2)                   3,434, 3,563    6,869, 7,300
+last node                          6,410           12,271
+references, ``K``, ``E``, counts   not split       4,677
+=================================  ==============  ==============
+
+At the 12.6 um2 a synthesized cell that run 23 placed, the growth is about
+0.38 mm2 of cell area in the band that holds the order unit.
 
 Earliest waiting time
 ~~~~~~~~~~~~~~~~~~~~~
@@ -356,10 +531,10 @@ Earliest waiting time
 The clusterer must know whether a hit that can still join a seed is held
 in the order unit. The unit therefore gives it the earliest waiting time
 ``E``: the earliest hit among the eight queue heads and the heads of the
-six stores of the upper nodes, with a known bit that is low when no hit
-waits. Bounds are not counted, and neither are hits between a node's
-selection and its output register. Each pair of queues and each upper node
-registers the earlier of its two heads, and a second register takes the
+six stores of the upper and last nodes, with a known bit that is low when
+no hit waits. Bounds are not counted, and neither are hits between a node's
+selection and its output register. Each pair of queues and each of the
+other three nodes registers the earlier of its two heads, and a second register takes the
 earliest of those seven. ``E`` in cycle c therefore gives the queues and
 stores as they stood at the start of cycle c - 2.
 
@@ -483,11 +658,12 @@ c + 4. Three candidates that complete in two cycles put the judge a cycle
 behind and keep eight more entries. With a history of 32 entries such a
 burst held the release, and with a hit on every octant in every cycle a
 hold is never made up. In a pattern of twelve candidates in twelve cycles
-the model with 32 entries gives a delay that grows from 23 to 34 cycles
-over 12 periods and to 62 over 40, with candidates past their write
-deadline, and the RTL with 32 entries dropped 16 hits as full over 16
-periods, where the model's stores have no limit. With 48 entries the delay
-stays at 22 cycles over 40 periods.
+the model with 32 entries gives a delay from the pins to the history that
+grows from 24 to 35 cycles over 12 periods and to 48 over 40, where the
+queues drop 72 hits as full and 464 of the 480 candidates are found. The
+RTL of the earlier order unit with 32 entries dropped 16 hits as full over
+16 periods. With 48 entries, and with 40, the model's delay stays at 23
+cycles over 40 periods.
 
 ``H`` is therefore the larger of ``W`` + 16 and 48:
 
@@ -614,7 +790,8 @@ Validity by age
 
 Every stored time carries a valid bit that clears by age in core cycles:
 history entries close within ``S`` cycles, order references after 256 idle
-cycles, buffered and window tracks 128 cycles after their arrival. No time lives long enough
+cycles (``K`` and the latest accepted time with the last of them), buffered
+and window tracks 128 cycles after their arrival. No time lives long enough
 to alias across the 16-bit wrap (1,024 cycles), and ``run`` going low clears
 them all.
 
@@ -931,9 +1108,9 @@ capture registers (8.2 um). The minimum is therefore:
 A buffer column stacks R0, MX, R0, MX from the south, so its channels carry
 one write port, two read ports, two write ports, two read ports and one
 write port. With 42, 68 and 84 connected pins these need 24.0, 30.2 and
-27.2 um, 135.6 um in all. The 341.2 um that the four macros leave in the
-core go to the channels in proportion to their need, and the tops then
-step to the 6.9 um grid. Both columns take the larger need of each channel,
+27.2 um, 135.6 um in all. The 457.6 um that the four macros leave in the
+core, which is 2,047.6 um high, go to the channels in proportion to their
+need, and the tops then step to the 6.9 um grid. Both columns take the larger need of each channel,
 so that their channels line up. The floorplan check holds every channel to
 the same minimum.
 
