@@ -14,14 +14,17 @@ link_design btag
 read_sdc $::env(SDC_FILE)
 
 # OUTLINE
-# At 1.6:1 (see the specification, Floorplan). Run 19's outline of 3,099.94 x
-# 1,936.64 um, whole rows and sites, routed the order unit at eight hits a
-# cycle but overflowed global routing with the clusterer's history of 48
-# entries in every placement tried (runs 20 and P1 to P4). This outline is
-# run 19's scaled by 1.06, which routed where 1.08 and 1.10 did not, and its
-# core is not a whole number of rows and sites.
-set die_width 3286.48
-set die_height 2053.04
+# Near 1.6:1 (see the specification, Floorplan). The order unit with
+# headroom needs about 0.28 mm2 more in the band west of the clusterer's
+# column than the old one. In run 23's outline made 101 um taller it filled
+# that part of the band to the placement density and spilled about 1,100 of
+# its flip-flops through the side gaps into the edge channels and the
+# strip's south end, whose wires overflowed the gaps (trial L3). The die is
+# 253 um wider: the buffer columns and the clusterer's column keep their
+# places from the east edge, so the width goes to the band west of the
+# column, which then holds its cells at about 50%.
+set die_width 3539.48
+set die_height 2154.24
 set core_margin_x 2.76   ;# six sites
 set core_margin_y 2.72   ;# one row
 initialize_floorplan -site unithd \
@@ -295,6 +298,16 @@ foreach first $roles {
         }
     }
 }
+
+# EDGE CHANNELS
+# The edge channels north of CAL0 and CAL1 and south of CAL2 and CAL3 are
+# placeable only for the port 1 capture rows. The band reaches them through
+# the 50 um side gaps alone, so the flip-flops that spilled there in trial
+# L3 pulled their wires through those gaps, 669 nets across 373 tracks west
+# of CAL0.
+set capture_depth [expr {$halo + $capture_rows * $row_height}]
+soft_blockage $core_x0 [expr {[lindex $box(cal0) 3] + $capture_depth}] $band_x1 $core_y1
+soft_blockage $core_x0 $core_y0 $band_x1 [expr {[lindex $box(cal2) 1] - $capture_depth}]
 
 # ROWS AND TAPS
 # Taps every 14 um keep each cell within the kit's 15 um of a tap.
