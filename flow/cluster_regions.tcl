@@ -208,7 +208,7 @@ proc make_region {name x0 y0 x1 y1 insts} {
     foreach inst $insts {
         $group addInst $inst
     }
-    puts [format "cluster_regions: %-16s x %7.1f .. %7.1f  y %7.1f .. %7.1f  %5d cells, %4.0f%% full" \
+    puts [format "region: %-16s x %7.1f .. %7.1f  y %7.1f .. %7.1f  %5d cells, %4.0f%% full" \
         $name $x0 $x1 $y0 $y1 [llength $insts] \
         [expr {100.0 * [cell_area $insts] / (($x1 - $x0) * ($y1 - $y0))}]]
 }

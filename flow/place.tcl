@@ -20,13 +20,13 @@ foreach cell [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__and2_0" *] 
 # spread over the band and the strips rather than packed at the pins.
 global_placement -timing_driven -density 0.6 {*}$::env(GLOBAL_PLACEMENT_ARGS)
 
-# CLUSTERER REGIONS
+# CLUSTERER AND BAND REGIONS
 # The repairs and the clock tree add buffers that belong to no group, and a
 # region would push them out of the column, so the regions end with the
 # global placement.
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
-    if {[string match cluster_* [$region getName]]} {
+    if {[string match cluster_* [$region getName]] || [$region getName] eq "band"} {
         foreach group [$region getGroups] {
             odb::dbGroup_destroy $group
         }

@@ -41,6 +41,7 @@ puts "scan_stitch: 30 track pin registers fenced at y [expr {$fence_y0 / double(
 # The regions are made here, after the scan swap has made the flip-flops
 # anew and before the first placement, so that the chains follow them.
 source [file dirname [info script]]/cluster_regions.tcl
+source [file dirname [info script]]/band_region.tcl
 
 # FIRST PLACEMENT
 # A quick wire-length placement, only to give the flip-flops places to
