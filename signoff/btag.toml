@@ -157,46 +157,48 @@ reason = "the track word's bits 63:29 are the tracker's payload, which the speci
 [power]
 mode = "func"
 sources.VPWR = [
-    ["met5", 1.600, 2002.720], ["met5", 3284.880, 2002.720],
-    ["met5", 1.600, 1902.720], ["met5", 3284.880, 1902.720],
-    ["met5", 1.600, 1802.720], ["met5", 3284.880, 1802.720],
-    ["met5", 1.600, 1702.720], ["met5", 3284.880, 1702.720],
-    ["met5", 1.600, 1602.720], ["met5", 3284.880, 1602.720],
-    ["met5", 1.600, 1502.720], ["met5", 3284.880, 1502.720],
-    ["met5", 1.600, 1402.720], ["met5", 3284.880, 1402.720],
-    ["met5", 1.600, 1302.720], ["met5", 3284.880, 1302.720],
-    ["met5", 1.600, 1202.720], ["met5", 3284.880, 1202.720],
-    ["met5", 1.600, 1102.720], ["met5", 3284.880, 1102.720],
-    ["met5", 1.600, 1002.720], ["met5", 3284.880, 1002.720],
-    ["met5", 1.600, 902.720], ["met5", 3284.880, 902.720],
-    ["met5", 1.600, 802.720], ["met5", 3284.880, 802.720],
-    ["met5", 1.600, 702.720], ["met5", 3284.880, 702.720],
-    ["met5", 1.600, 602.720], ["met5", 3284.880, 602.720],
-    ["met5", 1.600, 502.720], ["met5", 3284.880, 502.720],
-    ["met5", 1.600, 402.720], ["met5", 3284.880, 402.720],
-    ["met5", 1.600, 302.720], ["met5", 3284.880, 302.720],
-    ["met5", 1.600, 202.720], ["met5", 3284.880, 202.720],
-    ["met5", 1.600, 102.720], ["met5", 3284.880, 102.720],
+    ["met5", 1.600, 2102.720], ["met5", 3537.880, 2102.720],
+    ["met5", 1.600, 2002.720], ["met5", 3537.880, 2002.720],
+    ["met5", 1.600, 1902.720], ["met5", 3537.880, 1902.720],
+    ["met5", 1.600, 1802.720], ["met5", 3537.880, 1802.720],
+    ["met5", 1.600, 1702.720], ["met5", 3537.880, 1702.720],
+    ["met5", 1.600, 1602.720], ["met5", 3537.880, 1602.720],
+    ["met5", 1.600, 1502.720], ["met5", 3537.880, 1502.720],
+    ["met5", 1.600, 1402.720], ["met5", 3537.880, 1402.720],
+    ["met5", 1.600, 1302.720], ["met5", 3537.880, 1302.720],
+    ["met5", 1.600, 1202.720], ["met5", 3537.880, 1202.720],
+    ["met5", 1.600, 1102.720], ["met5", 3537.880, 1102.720],
+    ["met5", 1.600, 1002.720], ["met5", 3537.880, 1002.720],
+    ["met5", 1.600, 902.720], ["met5", 3537.880, 902.720],
+    ["met5", 1.600, 802.720], ["met5", 3537.880, 802.720],
+    ["met5", 1.600, 702.720], ["met5", 3537.880, 702.720],
+    ["met5", 1.600, 602.720], ["met5", 3537.880, 602.720],
+    ["met5", 1.600, 502.720], ["met5", 3537.880, 502.720],
+    ["met5", 1.600, 402.720], ["met5", 3537.880, 402.720],
+    ["met5", 1.600, 302.720], ["met5", 3537.880, 302.720],
+    ["met5", 1.600, 202.720], ["met5", 3537.880, 202.720],
+    ["met5", 1.600, 102.720], ["met5", 3537.880, 102.720],
 ]
 sources.VGND = [
-    ["met5", 1.600, 1952.720], ["met5", 3284.880, 1952.720],
-    ["met5", 1.600, 1852.720], ["met5", 3284.880, 1852.720],
-    ["met5", 1.600, 1752.720], ["met5", 3284.880, 1752.720],
-    ["met5", 1.600, 1652.720], ["met5", 3284.880, 1652.720],
-    ["met5", 1.600, 1552.720], ["met5", 3284.880, 1552.720],
-    ["met5", 1.600, 1452.720], ["met5", 3284.880, 1452.720],
-    ["met5", 1.600, 1352.720], ["met5", 3284.880, 1352.720],
-    ["met5", 1.600, 1252.720], ["met5", 3284.880, 1252.720],
-    ["met5", 1.600, 1152.720], ["met5", 3284.880, 1152.720],
-    ["met5", 1.600, 1052.720], ["met5", 3284.880, 1052.720],
-    ["met5", 1.600, 952.720], ["met5", 3284.880, 952.720],
-    ["met5", 1.600, 852.720], ["met5", 3284.880, 852.720],
-    ["met5", 1.600, 752.720], ["met5", 3284.880, 752.720],
-    ["met5", 1.600, 652.720], ["met5", 3284.880, 652.720],
-    ["met5", 1.600, 552.720], ["met5", 3284.880, 552.720],
-    ["met5", 1.600, 452.720], ["met5", 3284.880, 452.720],
-    ["met5", 1.600, 352.720], ["met5", 3284.880, 352.720],
-    ["met5", 1.600, 252.720], ["met5", 3284.880, 252.720],
-    ["met5", 1.600, 152.720], ["met5", 3284.880, 152.720],
-    ["met5", 1.600, 52.720], ["met5", 3284.880, 52.720],
+    ["met5", 1.600, 2052.720], ["met5", 3537.880, 2052.720],
+    ["met5", 1.600, 1952.720], ["met5", 3537.880, 1952.720],
+    ["met5", 1.600, 1852.720], ["met5", 3537.880, 1852.720],
+    ["met5", 1.600, 1752.720], ["met5", 3537.880, 1752.720],
+    ["met5", 1.600, 1652.720], ["met5", 3537.880, 1652.720],
+    ["met5", 1.600, 1552.720], ["met5", 3537.880, 1552.720],
+    ["met5", 1.600, 1452.720], ["met5", 3537.880, 1452.720],
+    ["met5", 1.600, 1352.720], ["met5", 3537.880, 1352.720],
+    ["met5", 1.600, 1252.720], ["met5", 3537.880, 1252.720],
+    ["met5", 1.600, 1152.720], ["met5", 3537.880, 1152.720],
+    ["met5", 1.600, 1052.720], ["met5", 3537.880, 1052.720],
+    ["met5", 1.600, 952.720], ["met5", 3537.880, 952.720],
+    ["met5", 1.600, 852.720], ["met5", 3537.880, 852.720],
+    ["met5", 1.600, 752.720], ["met5", 3537.880, 752.720],
+    ["met5", 1.600, 652.720], ["met5", 3537.880, 652.720],
+    ["met5", 1.600, 552.720], ["met5", 3537.880, 552.720],
+    ["met5", 1.600, 452.720], ["met5", 3537.880, 452.720],
+    ["met5", 1.600, 352.720], ["met5", 3537.880, 352.720],
+    ["met5", 1.600, 252.720], ["met5", 3537.880, 252.720],
+    ["met5", 1.600, 152.720], ["met5", 3537.880, 152.720],
+    ["met5", 1.600, 52.720], ["met5", 3537.880, 52.720],
 ]
