@@ -996,24 +996,24 @@ item                        size
 ==========================  ============================================
 CAL (512x32)                683.1 x 416.5 um, four
 TB, CB, SL (256x32)         479.8 x 397.5 um, eight
-buffer column height        4 x 397.5 + 458 um of channels = 2,048 um
-die                         3,286.48 x 2,053.04 um (6.75 mm2, 1.60:1)
-core less memories, halos   3.81 mm2
-cells at placement          1.56 mm2, 40.8% of that (target 55%)
+buffer column height        4 x 397.5 + 559 um of channels = 2,149 um
+die                         3,539.48 x 2,154.24 um (7.62 mm2, 1.64:1)
+core less memories, halos   4.70 mm2
+cells at placement          1.85 mm2, 39.5% of that (target 55%)
 ==========================  ============================================
 
 - CAL0 and CAL1 sit in a row along the north edge (R0, port 0 facing
   south), CAL2 and CAL3 along the south edge (MX, port 0 facing north). The
-  band between them, 1,516 x 1,122 um, holds the hit inputs at the west
+  band between them, 1,516 x 1,226 um, holds the hit inputs at the west
   pins, the calibration pipelines beside their CAL ports, the order unit
   and the clusterer.
-- East of the band a strip of the core's height, 404 um wide, opens the
+- East of the band a strip of the core's height, 657 um wide, opens the
   band to the north and south, so that the clusterer can spread out of the
   band without crossing a memory column. Routing out of the band through
   the channels of the column beside it overflowed with the order unit at
   eight hits a cycle (runs O2, O3a, O3b).
 - The clusterer is one region between the order unit and the candidate
-  buffer column, from about x = 900 um to the column's halo, over the
+  buffer column, from about x = 1,396 um to the column's halo, over the
   band's height less the halos and capture rows of the calibration
   memories. Its width follows from its cells' area at 50% density, since
   its wires rather than its cells fill it. Hits
@@ -1033,6 +1033,14 @@ cells at placement          1.56 mm2, 40.8% of that (target 55%)
   Slices of one slot across the column missed setup by 2.3 ns, and a box
   for the shared logic at the column's centre missed by 1.3 ns
   (``runs/clusterer_placement.rst``).
+- The order unit, the hit inputs and the calibration pipelines are one
+  region over the band west of the clusterer's column, with the same
+  height as the column (``flow/band_region.tcl``). Without it the order
+  unit's queues and last node slid past the column's ends into the strip,
+  and the last node's banks missed setup by 3.6 ns after global routing.
+  The global placer keeps other cells out of a region, so the inputs and
+  the calibration, which feed the queues, are members too. The memories'
+  capture registers stay outside it, in their rows at the macro edges.
 - CB0, CB1, SL0 and SL1 follow as a column, with the log memories at the
   south end. The matcher strip, 350 um wide, holds the matcher at about 60%
   density; narrower, the matcher spilled across both columns (runs F1,
@@ -1044,7 +1052,10 @@ cells at placement          1.56 mm2, 40.8% of that (target 55%)
 - Memories are found by master and instance path, keep an orientation whose
   data edges face their logic, sit on the manufacturing grid with their top
   edges 0.8 um above a multiple of 6.9 um, and carry a 10 um routing halo.
-  The channel mouths between memories have soft placement blockages. Side
+  The channel mouths between memories have soft placement blockages. So
+  have the edge channels north of CAL0 and CAL1 and south of CAL2 and
+  CAL3 beyond their capture rows, since the band reaches them only through
+  the 50 um side gaps. Side
   gaps and the gaps to the west and east edges are 50 um.
 
 Channels from pins
@@ -1065,7 +1076,7 @@ capture registers (8.2 um). The minimum is therefore:
 A buffer column stacks R0, MX, R0, MX from the south, so its channels carry
 one write port, two read ports, two write ports, two read ports and one
 write port. With 42, 68 and 84 connected pins these need 24.0, 30.2 and
-27.2 um, 135.6 um in all. The 341.2 um that the four macros leave in the
+27.2 um, 135.6 um in all. The 558.8 um that the four macros leave in the
 core go to the channels in proportion to their need, and the tops then
 step to the 6.9 um grid. Both columns take the larger need of each channel,
 so that their channels line up. The floorplan check holds every channel to
@@ -1105,7 +1116,17 @@ the clusterer of 48 entries it overflowed global routing in every placement
 tried (run 20, P1 to P4). The outline is therefore run 19's scaled by
 1.06, 3,286.48 x 2,053.04 um, at 40.8% (run 21), where the clusterer's
 region at 50% routes without a violation. Outlines scaled by 1.08 and 1.10
-overflowed global routing with the same placement. The miss of 55% and of
+overflowed global routing with the same placement.
+
+The order unit with headroom (154,043 cells in all) needs about 0.28 mm2
+more of the band west of the clusterer's column. In that outline made
+101 um taller, the band filled to the placement density and about 1,100 of
+the unit's flip-flops spilled through the side gaps into the edge
+channels, whose wires overflowed global routing (trial L3). A taller die
+gives at most 8 um more within 5% of 1.6:1, so the die is 253 um wider
+instead. The buffer columns and the clusterer's column keep their places
+from the east edge, so the width goes to the band west of the column, and
+the outline is 3,539.48 x 2,154.24 um (1.64:1), at 39.5% (trial L6). The miss of 55% and of
 the die-area goal is listed as open.
 
 Power
