@@ -1120,14 +1120,14 @@ overflowed global routing with the same placement.
 
 The order unit with headroom (154,043 cells in all) needs about 0.28 mm2
 more of the band west of the clusterer's column. In that outline made
-101 um taller, the band filled to the placement density and about 1,100 of
+101 um taller, the band filled to the placement density and 1,123 of
 the unit's flip-flops spilled through the side gaps into the edge
 channels, whose wires overflowed global routing (trial L3). A taller die
 gives at most 8 um more within 5% of 1.6:1, so the die is 253 um wider
 instead. The buffer columns and the clusterer's column keep their places
 from the east edge, so the width goes to the band west of the column, and
-the outline is 3,539.48 x 2,154.24 um (1.64:1), at 39.5% (trial L6). The miss of 55% and of
-the die-area goal is listed as open.
+the outline is 3,539.48 x 2,154.24 um (1.64:1), at 39.5% (trial L6). The
+miss of 55% and of the die-area goal is listed as open.
 
 Power
 -----

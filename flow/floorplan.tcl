@@ -17,12 +17,12 @@ read_sdc $::env(SDC_FILE)
 # Near 1.6:1 (see the specification, Floorplan). The order unit with
 # headroom needs about 0.28 mm2 more in the band west of the clusterer's
 # column than the old one. In run 23's outline made 101 um taller it filled
-# that part of the band to the placement density and spilled about 1,100 of
+# that part of the band to the placement density and spilled 1,123 of
 # its flip-flops through the side gaps into the edge channels and the
 # strip's south end, whose wires overflowed the gaps (trial L3). The die is
 # 253 um wider: the buffer columns and the clusterer's column keep their
 # places from the east edge, so the width goes to the band west of the
-# column, which then holds its cells at about 50%.
+# column, whose units then fill 45% of it (trial L6).
 set die_width 3539.48
 set die_height 2154.24
 set core_margin_x 2.76   ;# six sites
