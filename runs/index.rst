@@ -94,6 +94,10 @@ D24    (bfb3071+)    3286 x 2053      global route    -0.941     -67.015    0.00
 23R    6ff0b58       3286 x 2053      final           +0.008     0.000      +0.080    0      0             4,549,007
 E23R   6ff0b58       3286 x 2053      ECO on run 23R  -0.293     -3.927     +0.077    0      n/a           n/a
 23C    f435a16       3286 x 2053      repair stage    +0.008     0.000      +0.080    0      0             4,549,007
+L3     (L)           3286 x 2154      global route    n/a        n/a        n/a       n/a    congested     n/a
+L4     147a296       3539 x 2154      global route    -3.616     -5708.439  0.000     n/a    0             4,919,416
+L5     (a833d09-)    3539 x 2154      placement       n/a        n/a        n/a       n/a    n/a           n/a
+L6     9d88d91       3539 x 2154      repair stage    -0.999     -21.002    +0.041    0      0             4,938,726
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -187,6 +191,19 @@ excerpt ``signoff_6ff0b58.txt``). E23R is the ECO level of the same
 run (SIGNOFF OPEN, 26 checks passed, slack, electrical and the die-area
 goal open under their pending rows).
 
+Runs L3 to L6 are those of ``order_layout.rst``, with eight threads, on
+the netlist of the order unit with headroom: L3 on that of e7fd5d5
+(156,863 cells), in run 23's flow with the die 101 um taller, a variant not
+kept (L); L4 to L6 on that of 352f0de (154,043 cells). L4's WNS and TNS are
+the flow's at the end of global routing, and its area the design area
+there. L5 is L6's flow with the order unit alone in the band region, a
+variant stopped after placement. L6 ran through the repair of the routed
+layout (``make fix``): its WNS, TNS and hold are the repair's last round,
+DRC the router's count, and its area the design area that the router
+reported at the route stage. The slack check on its repaired layout read
+-0.996 ns of setup at the slow corner and +0.041 ns of hold at the fast
+one.
+
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the
 placement report, in tracks. That order unit was not taken into the frozen
@@ -211,6 +228,8 @@ path.
 - ``judge_fix.rst``: the judge fixes, their cases and run 20.
 - ``ci_gates.rst``: run 23C, the CI's slack and supply checks and why they
   judge the repaired layout.
+- ``order_layout.rst``: runs L3 to L6, the outline and the band region for
+  the order unit with headroom.
 - ``clusterer_placement.rst``: P1 to P4, the outlines and run 21.
 - ``port_buffers.rst``: the port buffers of runs 6 to 12.
 
