@@ -9,7 +9,9 @@ why the layout of run 23, even with the die 101 um taller, no longer routes
 with it, and gives the floorplan and placement that route it with no
 overflow and no routing violation (run L6).
 
-Runs L3 to L6 used eight threads in every stage and in the router. L3 laid
+Runs L3 to L6 used eight threads in every stage and in the router. The
+router's and the tree builder's lines are in the tools folder's log
+excerpt for this record. L3 laid
 out the netlist of the first RTL with headroom (e7fd5d5, 156,863 cells),
 L4 to L6 that of 352f0de (154,043 cells). Figures marked "flow" are the
 flow's slow-corner timer at the end of each stage, "fix" the repair stage's
@@ -21,16 +23,15 @@ Cause
 
 L3 placed the new netlist in run 23's outline made 101 um taller
 (3,286.48 x 2,154.24 um). With the netlist before the headroom this outline
-routed globally with no overflow. With the new one, global routing stopped::
-
-    [WARNING GRT-9012] 16% of the die asks for more than detailed routing can fill, up to 254% near (786.6, 1697.4) um.
-    With 23471 tracks over 115% and 6135 gcell edges short of free tracks ...
-    [WARNING GRT-1285] 669 nets must cross the edge of the area from (0.0, 1690.5) to (945.3, 2154.2) um,
-    but at these settings the router counts 373 tracks across it, so the route can't finish.
-    [ERROR GRT-0116] Global routing finished with congestion.
+routed globally with no overflow. With the new one, global routing stopped
+with congestion: 16% of the die asked for more than detailed routing can
+fill, up to 254% at (786.6, 1,697.4) um by CAL0 and CAL1, 6,135 gcell
+edges were short of free tracks, and 669 nets had to cross the edge from
+(0, 1,690.5) to (945.3, 2,154.2) um, west of and over CAL0, where the
+router counted 373 tracks.
 
 The band west of the clusterer's column (x 2.8 to 1,142 um, y 463 to
-1,689 um) was full. Its cells took 51.3% of its area, against 41.0% with
+1,689 um) was full. Its cells took 51.3% of its area by the placed DEF, against 41.0% with
 the old netlist in the same outline, and the placer had reached its target
 density there. The column is an exclusive region, and the calibration
 memories wall the band north and south, so the rest left through the 50 um
@@ -41,7 +42,7 @@ of them queue entries:
 place (from the placed DEF)                flip-flops   mostly
 =========================================  ===========  ===============================
 north edge channel over CAL0 and CAL1      313          queue 1
-west gap beside CAL0                       130          queue 1
+west gaps beside CAL0 and CAL2             131          queue 1
 gaps between CAL0 and CAL1, CAL2 and CAL3  148          upper nodes, queues 4 and 5
 gaps east of CAL1 and CAL3                 71           queue 4
 south edge channel                         55           queue 4
@@ -51,10 +52,10 @@ in the column, north strip                 43
 
 The queues are fed by the calibration pipelines, and those of the odd
 octants read port 1 of their memory, whose capture rows lie in the edge
-channels.
-Every wire from these cells to the band crossed a side gap, which is what
-GRT-1285 counts west of CAL0. The congestion map shows the gaps between the
-memories and the edge channels, and the band's east mouth by CAL3:
+channels. Every wire from these cells to the band crossed a side gap,
+which is what the router counted west of CAL0. The congestion map shows
+the gaps between the memories and the edge channels, and the band's east
+mouth by CAL3:
 
 .. image:: img/run_L3_congestion.png
 
@@ -76,12 +77,9 @@ channels at 2 to 3%, and global routing ended with no gcell edge short of
 tracks. But 1,572 of the order unit's flip-flops still slid past the
 column's ends into the strip: 1,237 south of the column (986 of them in
 queues 4 and 5, 214 in the pair nodes) and 295 north of it, nearly all the
-last node's bank registers. The last node's banks, split
-across the column, set the worst path after global routing::
-
-    Startpoint: u_order.u_last.head[0][4]$_DFFE_PP0P_
-    Endpoint: u_order.u_last.g_input[0].g_bank[13].time_q[7]$_DFF_P_
-                                        -3.616   slack (VIOLATED)
+last node's bank registers. The last node's banks, split across the
+column, set the worst path after global routing, -3.616 ns from the last
+node's head register to a bank register.
 
 **Band region** (``flow/band_region.tcl``). The order unit is held to the
 band west of the column by a region of the column's height, like the
@@ -109,7 +107,7 @@ outline (um)                           3,286.48 x 2,154.24  3,539.48 x 2,154.24 
 order flip-flops outside the band      1,123                1,572                0
 utilization at placement (fpcheck)     n/a                  n/a                  39.5%
 WNS / TNS after the tree (flow)        0.000 / 0.000        -0.197 / -13.652     -0.143 / -1.219
-global route, gcell edges short        6,135 (GRT-0116)     0                    0
+global route, gcell edges short        6,135 (stopped)      0                    0
 WNS / TNS after global route (flow)    not reached          -3.616 / -5,708.4    -2.988 / -424.5
 route: violations, antenna nets        not reached          not run              0, 0
 WNS / TNS after route (flow)           not reached          not run              -1.849 / -387.1
@@ -117,20 +115,21 @@ WNS / TNS after repair (fix)           not reached          not run             
 setup slow, hold fast (slack check)    not reached          not run              -0.996, +0.041 ns
 =====================================  ===================  ===================  ===================
 
-The L6 congestion maps of global routing before and after (L4 for the
-outline alone):
+The congestion map of L6's global routing:
 
 .. image:: img/run_L6_congestion.png
 
-``runs/img/run_L4_congestion.png`` is L4's. In L6 the most crowded squares
+L4's map, with the outline change alone, is
+``runs/img/run_L4_congestion.png``. In L6 the most crowded squares
 lie in the clusterer's column by CB0's write channel (594 tracks over the
 adjusted capacity in a 100 um square), but no gcell edge is short of free
 tracks.
 
 After global routing the flow's figure is worse than its own repair left
-it (-0.138 ns in L6): the second global route and the antenna repair send
-some short nets round the crowded mouth of the gap between CAL2 and CAL3,
-up to 0.49 pF on a net of 130 um, and their slews run to 4.6 ns. Detailed
+it (-0.244 ns in L6): the second global route and the antenna repair send
+some short nets round the crowded mouth of the gap between CAL2 and CAL3
+(0.42 pF on a net whose pins are 52 um apart), and slews there run to
+4.6 ns. Detailed
 routing ended with no violation and no antenna net, and the repair of the
 routed layout took setup from -1.802 to -0.999 ns by its own timer::
 
@@ -140,12 +139,21 @@ routed layout took setup from -1.802 to -0.999 ns by its own timer::
     hold  fast  +0.041 ns       0 failing  worst at u_cluster.g_entry[1].time_q[13]$_DFF_P_/SCD
     PASS: supply connection, VPWR and VGND
 
-Of the 129 failing endpoints, 77 are the clusterer's history (its live
-bits, head and window into the entries), 27 run inside the order unit's
-upper nodes, 5 from the calibration memories into the pipelines of
-octants 4, 6 and 7, and 6 from the register block's match distance into
-the matcher. The worst path has a chain of slew buffers on a detoured net
-in the column.
+The 129 failing endpoints at the slow corner:
+
+========================================================  =========
+paths                                                     endpoints
+========================================================  =========
+clusterer history (live, head, tail, window, entries)     77
+clusterer head to its selection and the last node         11
+order unit's waiting time to the history entries          3
+inside the order unit's upper nodes                       27
+calibration memories to the pipelines of octants 4, 6, 7  5
+register block's match distance to the matcher            6
+========================================================  =========
+
+The worst path, from slot 35's live bit to slot 5's end time, has a chain
+of slew buffers on a detoured net in the column.
 
 Stage times in L6: floorplan to scan stitch 8 s, placement 39 s, clock
 tree 153 s, global route 190 s, route 222 s, repair 14 minutes with its
