@@ -148,7 +148,7 @@ clusterer history (live, head, tail, window, entries)     77
 clusterer head to its selection and the last node         11
 order unit's waiting time to the history entries          3
 inside the order unit's upper nodes                       27
-calibration memories to the pipelines of octants 4, 6, 7  5
+calibration memory CAL3 to octant 7's pipeline             5
 register block's match distance to the matcher            6
 ========================================================  =========
 
@@ -158,6 +158,177 @@ of slew buffers on a detoured net in the column.
 Stage times in L6: floorplan to scan stitch 8 s, placement 39 s, clock
 tree 153 s, global route 190 s, route 222 s, repair 14 minutes with its
 three extractions, slack check 6 minutes.
+
+Setup after the repair
+----------------------
+
+We timed L6's repaired layout as ``make slack CHECK_STAGE=fix/final`` does
+(the repair stage's database, its extracted slow-corner parasitics and the
+flow's constraints, three threads) and read the worst path to each of the
+129 failing endpoints: its clock arrivals, its cells and wires, and where
+its cells lie. Run 23C's repaired layout, run 23 rebuilt by the same flow,
+was timed the same way for comparison.
+
+The timer splits each path's time into logic, buffers, wire and clock.
+Every failing path has 7.6 to 9.5 ns of data delay, of which 1.2 to
+6.4 ns are logic, 0.7 to 5.8 ns the 2 to 26 buffers that the repairs put
+on long nets, and 0.3 to 1.8 ns wire. The late derate is part of these
+and adds about 0.4 ns to a path. The launch clock reaches its register 9.1
+to 9.3 ns after the pin, and the clock costs a path 0.2 to 1.0 ns (launch
+less capture less the reconvergence credit). At most 0.5 ns of that is a
+difference of latency, and the rest is the 5% derate on the part of the
+tree that the two registers do not share.
+
+In the table, the distance runs from the start register to the end
+register, the cell path adds the steps between consecutive cells of the
+path, and the other figures are the group's means in ns:
+
+=====================================  ====  ======  ========  =========  =====  =====  =======  ====
+paths                                  ends  worst   distance  cell path  clock  logic  buffers  wire
+                                                     (um)      (um)
+=====================================  ====  ======  ========  =========  =====  =====  =======  ====
+ring pointers and live bits to the     48    -0.996  426       2,253      0.53   4.5    2.0      1.2
+entries' counts, ends, complete bits
+ring pointers to the head, the         11    -0.437  996       1,823      0.68   4.1    2.5      1.0
+selection and the last node's banks
+ring pointers to the gate copies       6     -0.095  1,224     2,818      1.02   3.5    2.4      1.1
+complete bits to the live bits         16    -0.165  445       1,901      0.73   4.7    1.4      1.1
+window register to the votes           7     -0.155  831       2,592      0.47   3.9    2.7      1.1
+earliest waiting time to the ages      3     -0.117  1,323     1,962      0.78   3.8    3.0      0.5
+output bound inside upper node 1       27    -0.398  393       836        0.71   4.0    2.1      0.7
+CAL3 port 1 to octant 7's calibration  5     -0.461  1,770     1,873      0.89   4.0    2.5      0.4
+``MATCH_DIST`` to the matcher          6     -0.196  1,849     2,251      0.77   6.0    1.1      0.4
+=====================================  ====  ======  ========  =========  =====  =====  =======  ====
+
+The causes, group by group:
+
+- **Ring pointers** (the first four rows, 81 endpoints). The placer put the
+  ring's registers along the column's south edge: the live bits at y 488 to
+  562 um over x 1,531 to 2,020 um, the head and tail beside them. Their
+  free count and taken lanes reach all 48 entries, whose registers spread
+  over the whole column. On the worst path (``u_cluster.live[35]`` at
+  (1,666, 540) um to ``u_cluster.g_entry[5].end_q[5]`` at (1,999, 766)
+  um) the OR of the live bits runs 230 um along the south edge, and the
+  taken lanes then go through a buffer tree (14 buffers on the path) that
+  climbs to y = 1,233 um and comes back down 450 um to the entry. Its ends
+  are 559 um apart, its cells 2,312 um, and its buffers take 3.2 ns and
+  its wire 1.1 ns. On the paths to the gate copies, the copy's clock
+  also leads the launching register's by 0.5 ns.
+- **Window register** (7). ``u_cluster.window`` stands at the column's
+  north end, about 830 um from the entries it feeds.
+- **Earliest waiting time** (3). A long wire from the order unit's ``E``
+  register at the column's west edge (1,402, 1,247) um to the far entries,
+  (2,130, 651) um. This is the path that run 24 gave its own register.
+- **Upper node 1** (27). A deep cone of 15 to 24 gates from its input
+  bound registers to its ``left_time`` keys, with those registers spread
+  over 690 um of the band's south half. The same cone in upper node 0, with
+  its registers within 400 um, meets by 0.048 ns.
+- **CAL3 to octant 7** (5). A long wire across the band. Octant 7's
+  pipeline lies at the west edge, centred at (109, 599) um, 1,760 um from
+  its memory's port 1 capture row, centred at (1,083, 89) um. In run 23C it
+  lay at (663, 458) um and the same endpoints met by 0.23 ns.
+- **``MATCH_DIST``** (6). A long wire from the register block at the
+  strip's south end, (1,952, 470) um, to the matcher's window bounds at
+  (2,715, 1,567) um, in a cycle that also holds 6.4 ns of adder and
+  compare.
+
+No group fails through a high-fanout net alone or through a detour round a
+memory, and the latency differences are small. Every group is a long wire
+and its buffers, several on a deep cone, on top of a clock whose derate
+costs about 0.5 to 0.7 ns.
+
+Against run 23
+~~~~~~~~~~~~~~
+
+============================================  ===========================  ===========================
+figure                                        run 23C                      L6
+============================================  ===========================  ===========================
+clusterer's column, x (um)                    1,082.8 to 1,913.7 (831)     1,395.6 to 2,166.7 (771)
+column, y (um)                                481.3 to 1,567.1 (1,086)     481.3 to 1,670.6 (1,189)
+column width between the calibration rows     386 um                       74 um
+live bits, centre (um)                        (1,118, 1,079), west edge    (1,786, 531), south edge
+live bits to the entries' centres             412 um mean, 632 most        584 um mean, 744 most
+lane register, centre (um)                    (1,306, 1,277)               (1,433, 1,190)
+lane register to the entries' centres         381 um mean, 643 most        545 um mean, 797 most
+last node to the lane register (slack)        met                          +4.589 ns
+lane register to the entries (slack)          +0.123 ns                    -0.385 ns
+tree levels, latency (builder)                10 to 15, 4.67 to 5.40 ns    21 to 25, 7.91 to 8.71 ns
+tree kind (builder)                           far cells joined             deep, 901 single-load
+                                                                           buffers
+============================================  ===========================  ===========================
+
+The column moved 313 um east and grew 103 um taller, and now lies almost
+wholly in the strip. The lanes still enter at its west edge, and the last
+node's wires to them have 4.6 ns to spare. What changed is where the ring's
+registers lie: in run 23C they stood beside the lane register at the
+column's west edge, in L6 at its south edge, so that every broadcast from
+them crosses more of the column. The tree also changed kind. The builder
+made the deep tree that the clock gate record describes (its report has no
+line about joining far cells) where run 23 had the shallower one. Of the
+91 clusterer endpoints, 43 are also within 0.3 ns of failing in run 23C.
+Over those, the slack falls from +0.229 to -0.126 ns on average: the
+clock costs 0.18 ns more and the wire 0.27 ns more, while the logic and
+buffers cost about the same.
+
+The detour after global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 0.42 pF net is ``net104686``, from ``rebuffer113941`` at (762.7,
+418.9) um inside the gap between CAL2 and CAL3 to ``load_slew374229`` at
+the band's edge 52 um north. Its global route ran round CAL2 (guides from x
+48 to 766 um and y 7 to 635 um, about 2.6 mm), because the gcells at the
+gap's mouth were over their capacity (27 to 29 tracks used of 19 at y 462
+to 469 um by both corners of the mouth). The gap holds 374 cells below its
+25 um soft blockage: calibration capture registers, the register block's
+table read gates and repair buffers. Detailed routing took the net
+straight (70 um, 0.020 pF), so it is not among the misses after the
+repair. A routing setting would move the overflow at the mouth onto other
+nets. A placement blockage mends it: a hard one over the gap from the
+band's edge down, which keeps logic out of the gap and leaves it to the
+memories' pin wires. That is judged at global routing by the mouth's
+usage and by the stage's slack after its second route.
+
+Next steps
+~~~~~~~~~~
+
+=====  ===============================================  ==============  ==================================
+step   change                                           gain expected   judged at
+=====  ===============================================  ==============  ==================================
+1      a box for the ring's registers (live, head,      0.4 to 0.7 ns   placement, the registers' place;
+       tail, rest) and the gates that feed only them    on 81 ends      the tree stage's and the global
+       at the column's west edge beside the lane                        route's slack from
+       register, as the placer had them in run 23                       ``u_cluster.live`` and ``head``
+2      a box for each odd octant's calibration          0.5 to 0.7 ns   placement, the distance from
+       pipeline at its memory's port 1 gap, inside      on 5 ends       ``g_cal[3].u_cal.rdata1`` to
+       the band region                                                  ``g_octant[7]``; global route
+3      placement draws (the seed) until the builder     0.15 to 0.2 ns  the tree stage's report: levels,
+       makes the joined tree                            on every end    latency, the joining line
+4      a register stage for ``MATCH_DIST`` beside the   0.5 ns or more  placement and global route, the
+       matcher (a write then takes effect a cycle       on 6 ends       path from the copy to the bounds
+       later, which the interface description must
+       state)
+5      a box for each upper node inside the band        0.2 to 0.4 ns   the tree stage's slack inside
+       region                                           on 27 ends      ``u_order.g_upper[1]``
+6      the hard blockage over the gap between CAL2      none after the  global route, as above
+       and CAL3                                         repair
+=====  ===============================================  ==============  ==================================
+
+We would try steps 1 and 2 first, together, since both are region changes
+in the placement stage and show in a few minutes after the tree stage.
+Step 1 differs from trial P4 of the clusterer placement record, which
+moved all the shared logic and the lanes to the column's centre: it keeps
+the lanes and the selection where the placer puts them and moves only the
+ring's registers next to the lanes. If that placement gives the deep tree
+again, step 3 draws seeds on it. The earliest waiting time's three
+endpoints (-0.117 ns) have no step of their own: they fall within the gain
+of steps 1 and 3, and run 24's register remains the fallback. The gains
+above are estimates from the path figures, not runs.
+
+Not checked here: the fast corner and hold, which pass; the paths behind
+the worst one at each endpoint; the shift mode. The split of the clock's
+cost assumes the 5% derate on the whole clock path, with the latency
+without derate taken as the launch arrival over 1.05 and the capture
+arrival over 0.95.
 
 Not done or left open
 ---------------------
