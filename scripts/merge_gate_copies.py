@@ -5,7 +5,10 @@ registers (flow/gate_split.tcl); a copy is named after its gate with
 "_copyN" appended. For each copy this script checks that its clock, enable
 and test enable come from the same logic as its gate's: the same net,
 reached through buffers and pairs of inverters, or copies of one gate of
-the same kind with the same inputs, up to LOGIC_DEPTH levels of logic. It
+the same kind with the same inputs, up to LOGIC_DEPTH levels of logic. An
+inverting cell counts as its plain kind under an inverter (nand2 as and2,
+a21oi as a21o), because the repair of the routed layout remaps one into the
+other. It
 fails on any copy that does not, or whose gate is missing or of another
 kind. It then writes the netlist with each copy removed and its gated
 clock net joined to its gate's, so that an equivalence check that pairs
@@ -21,6 +24,7 @@ POWER = {"VPWR", "VGND", "VPB", "VNB"}
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO"}
 BUFFERS = re.compile(r"(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)$")
 INVERTERS = re.compile(r"(inv|bufinv|clkinv|clkinvlp)$")
+INVERTING = re.compile(r"^(nand|nor|xnor)(\w*)$|^([ao]\d\w*)(oi|ai)$")
 
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
@@ -29,6 +33,16 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 def kind(cell):
     """Cell function without the library prefix and drive strength."""
     return re.sub(r"_\d+$", "", re.sub(r"^sky130_fd_sc_hd__", "", cell))
+
+
+def plain(cell_kind):
+    """The non-inverting kind of an inverting cell, or None."""
+    match = INVERTING.match(cell_kind)
+    if not match:
+        return None
+    if match.group(1):
+        return {"nand": "and", "nor": "or", "xnor": "xor"}[match.group(1)] + match.group(2)
+    return match.group(3) + match.group(4)[0]
 
 
 def main():
@@ -69,8 +83,11 @@ def main():
             elif "CLK" in pins or "GATE" in pins or cell.startswith("sky130_sram"):
                 result = ("net", net)
             else:
-                result = (cell_kind, drivers[net][2],
-                          tuple(sorted((pin, source(value, depth - 1)) for pin, value in inputs.items())))
+                base = plain(cell_kind)
+                output = "X" if base or drivers[net][2] == "Y" else drivers[net][2]
+                logic = (base or cell_kind, output,
+                         tuple(sorted((pin, source(value, depth - 1)) for pin, value in inputs.items())))
+                result = ("not", logic) if base else logic
         memo[key] = result
         return result
 
