@@ -19,31 +19,28 @@ sustained bench run fails, and for a clusterer that keeps up with it
 release of as many hits as entries are free, and a history of ``W`` + 16
 entries and at least 48.
 
-The RTL of release 1.1 is frozen at commit cba1ebf (the files that
-``design.json`` lists), with the bench's cases of commit c3622e6. On it,
-run 23 meets setup and hold at every corner and mode by the sign-off
-command, whose run of every check on that layout also passed the bench,
-coverage, the mutants (survivors 4, 15 and 25 with their recorded
-reasons, and 24 with a reason that the judge fix record argues but does not
-prove), the gate-level simulation, equivalence and the RTL check. Later
-changes to the RTL need a reason from a report, a review or a failing
-test.
+The RTL of release 1.1 was frozen at commit cba1ebf and is reopened for
+four faults that failing tests showed: hits dropped at eight hits a cycle
+when the hits of consecutive cycles are not in step (Order unit), a history
+too short at ``W`` = 16 (Clusterer), no link-lost record for a stream
+locked when ``run`` falls (Status log), and a jam of ``K`` after a long
+train (Order unit). Changes to the RTL need a reason from a report, a
+review or a failing test.
 
 We keep one sizing parameter, ``W``: the most hits that a candidate counts
 and the number of tracks in the matcher's window. It was chosen from 16 to
 48 in steps of 8 at the first synthesis and is ``W`` = 32, whose cell count
-came nearest 90,000. The clusterer's history holds ``W`` + 16 entries and
-at least 48, a size derived from ``W`` (Clusterer). With the full-rate order unit and this
-clusterer the block synthesizes to 123,520 cells (1.211 mm2), 37% over that
-estimate, and synthesis estimates 0.19 ns of setup slack at the slow corner
-(commit 9fe0795). Splitting the gates by the registers that they feed
-(``scripts/unit_cells.py``), the clusterer takes 50,178 cells (0.425 mm2),
-the order unit 34,411 (0.358 mm2) and the matcher 25,565 (0.273 mm2). The
-clusterer grew by about 18,500 cells from release 1.1's first judge, mostly
-in the window compares of its 16 added entries and the age test of each
-entry against the order unit's earliest waiting hit. At placement the cells
-take 1.557 mm2 (runs 21 and 23), 2.83 mm2 at 55% density, where the
-die-area goal of 5.4 mm2 was set from 1.35 mm2.
+came nearest 90,000. The clusterer's history holds ``W`` + 16 entries and at
+least 48, a size derived from ``W`` (Clusterer). With the order unit with
+spare lanes and this clusterer the block synthesizes to 154,850 cells (1.465
+mm2), 72% over that estimate, and synthesis estimates 0.14 ns of setup slack
+at the slow corner. Splitting the gates by the registers that they feed
+(``scripts/unit_cells.py``), the order unit takes 60,985 cells (0.590 mm2),
+the clusterer 54,505 (0.442 mm2) and the matcher 26,320 (0.279 mm2). The
+order unit's spare lanes added about 26,500 cells, mostly in the
+multiplexers of its stores and queue heads (Order unit, Size). At placement
+the cells take 1.856 mm2, 3.37 mm2 at 55% density, where the die-area goal
+of 5.4 mm2 was set from 1.35 mm2.
 
 Time format
 -----------
