@@ -83,6 +83,42 @@ proc input_drivers {inst} {
     return $found
 }
 
+# A gate belongs to a group of registers when it feeds them within one
+# cycle, traced back from their inputs up to the next registers.
+proc trace_gates {starts} {
+    global is_register
+    set found {}
+    array set seen {}
+    set queue {}
+    foreach inst $starts {
+        lappend queue {*}[input_drivers $inst]
+    }
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        set gate [lindex $queue $index]
+        if {[info exists seen($gate)] || [info exists is_register($gate)]} {
+            continue
+        }
+        set seen($gate) 1
+        lappend found $gate
+        lappend queue {*}[input_drivers $gate]
+    }
+    return $found
+}
+
+# Registers and the gates that feed only them
+proc exclusive_cone {members others} {
+    foreach gate [trace_gates $others] {
+        set feeds_other($gate) 1
+    }
+    set found $members
+    foreach gate [trace_gates $members] {
+        if {![info exists feeds_other($gate)]} {
+            lappend found $gate
+        }
+    }
+    return $found
+}
+
 # GATE OWNERS
 # A gate takes the part of every register that it feeds within one cycle.
 # One that feeds a single slot belongs to it, even where the judge reads it
@@ -198,20 +234,100 @@ if {$column_x0 < $band_x0 + 0.5 * ($band_x1 - $band_x0)} {
     error "cluster_regions: the column needs [format %.0f $column_width] um of the band"
 }
 
-proc make_region {name x0 y0 x1 y1 insts} {
+proc make_region {name boxes insts} {
     global block dbu
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
     set group [odb::dbGroup_create $region $name]
     foreach inst $insts {
         $group addInst $inst
     }
-    puts [format "region: %-16s x %7.1f .. %7.1f  y %7.1f .. %7.1f  %5d cells, %4.0f%% full" \
-        $name $x0 $x1 $y0 $y1 [llength $insts] \
-        [expr {100.0 * [cell_area $insts] / (($x1 - $x0) * ($y1 - $y0))}]]
+    lassign [lindex $boxes 0] x0 y0 x1 y1
+    foreach box $boxes {
+        set x0 [expr {min($x0, [lindex $box 0])}]
+        set y0 [expr {min($y0, [lindex $box 1])}]
+        set x1 [expr {max($x1, [lindex $box 2])}]
+        set y1 [expr {max($y1, [lindex $box 3])}]
+    }
+    puts [format "region: %-16s x %7.1f .. %7.1f  y %7.1f .. %7.1f  %d boxes, %5d cells, %4.0f%% full" \
+        $name $x0 $x1 $y0 $y1 [llength $boxes] [llength $insts] [expr {100.0 * [cell_area $insts] / $area}]]
 }
+
+# A region with holes is made of the rectangles left in each slab between
+# the holes' x edges.
+proc box_minus {box holes} {
+    lassign $box x0 y0 x1 y1
+    set edges [list $x0 $x1]
+    foreach hole $holes {
+        lappend edges [expr {max($x0, min($x1, [lindex $hole 0]))}] [expr {max($x0, min($x1, [lindex $hole 2]))}]
+    }
+    set edges [lsort -real -unique $edges]
+    set pieces {}
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        if {$right - $left < 1e-6} {
+            continue
+        }
+        set cuts {}
+        foreach hole $holes {
+            lassign $hole hx0 hy0 hx1 hy1
+            if {$hx0 < $right - 1e-6 && $hx1 > $left + 1e-6} {
+                lappend cuts [list [expr {max($y0, $hy0)}] [expr {min($y1, $hy1)}]]
+            }
+        }
+        set bottom $y0
+        foreach cut [lsort -real -index 0 $cuts] {
+            lassign $cut cy0 cy1
+            if {$cy0 > $bottom + 1e-6} {
+                lappend pieces [list $left $bottom $right $cy0]
+            }
+            set bottom [expr {max($bottom, $cy1)}]
+        }
+        if {$y1 > $bottom + 1e-6} {
+            lappend pieces [list $left $bottom $right $y1]
+        }
+    }
+    return $pieces
+}
+
+# RING POINTERS
+# The live bits, head, tail and lane count decide the free count and the
+# taken lanes that reach all 48 entries. Left to the placer they went to the
+# column's south edge (trial L6), and the broadcast then crossed the column
+# and missed setup by up to 1.0 ns at 81 endpoints, where in run 23C they lay
+# beside the lane register at the west edge. They get a box of their own at
+# the west edge, halfway up the column, with the gates that feed only them.
+set ring_registers {}
+set other_registers {}
+foreach inst $registers {
+    if {[regexp {^u_cluster\.(live|head|tail|rest)\[\d+\]} [string map {\\ ""} [$inst getName]] -> array]} {
+        lappend ring_registers $inst
+        incr ring_count($array)
+    } else {
+        lappend other_registers $inst
+    }
+}
+foreach array {live head tail rest} {
+    if {![info exists ring_count($array)]} {
+        error "cluster_regions: no ring register u_cluster.$array found"
+    }
+}
+set ring_members [exclusive_cone $ring_registers $other_registers]
+foreach inst $ring_members {
+    set in_ring($inst) 1
+}
+set ring_side [expr {sqrt([cell_area $ring_members] / $cluster_density)}]
+set ring_y0 [expr {($column_y0 + $column_y1 - $ring_side) / 2.0}]
+set ring_box [list $column_x0 $ring_y0 [expr {$column_x0 + $ring_side}] [expr {$ring_y0 + $ring_side}]]
+puts [format "cluster_regions: %d ring registers (live %d, head %d, tail %d, rest %d) and %d gates" \
+    [llength $ring_registers] $ring_count(live) $ring_count(head) $ring_count(tail) $ring_count(rest) \
+    [expr {[llength $ring_members] - [llength $ring_registers]}]]
 
 # COLUMN REGION
 # Slices of one slot across the column spread each slot's compares over the
@@ -219,8 +335,14 @@ proc make_region {name x0 y0 x1 y1 insts} {
 # column is one region and the placer arranges the slots within it.
 set column_members {}
 foreach part [array names members] {
-    lappend column_members {*}$members($part)
+    foreach inst $members($part) {
+        if {![info exists in_ring($inst)]} {
+            lappend column_members $inst
+        }
+    }
 }
-make_region cluster_column $column_x0 $column_y0 $column_x1 $column_y1 $column_members
+make_region cluster_ring [list $ring_box] $ring_members
+make_region cluster_column [box_minus [list $column_x0 $column_y0 $column_x1 $column_y1] [list $ring_box]] \
+    $column_members
 puts [format "cluster_regions: column x %.1f .. %.1f, y %.1f .. %.1f; %d gates also feed other units and stay free" \
     $column_x0 $column_x1 $column_y0 $column_y1 $free_gates]

@@ -314,6 +314,42 @@ soft_blockage $core_x0 $core_y0 $band_x1 [expr {[lindex $box(cal2) 1] - $capture
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
     -halo_width_x $halo -halo_width_y $halo
 
+# GAP BETWEEN CAL2 AND CAL3
+# Global placement filled this gap with 374 cells (capture registers, table
+# read gates and repair buffers), whose wires overflowed its mouth at the
+# band's south edge, 27 to 29 tracks of 19, so that the second global route
+# sent short nets round CAL2 (0.42 pF on one of them, trial L6). A hard
+# blockage keeps the gap for the memories' pin wires. Its rows and taps go
+# too, since a fixed tap under a hard blockage fails the placement check.
+# Of the other side gaps only the space east of CAL3 overflowed, at the
+# memory's corner, and it opens into the strip rather than a closed channel.
+set gap_x0 [expr {round([lindex $box(cal2) 2] * $dbu)}]
+set gap_x1 [expr {round([lindex $box(cal3) 0] * $dbu)}]
+set gap_y0 [expr {round([lindex $box(cal2) 1] * $dbu)}]
+set gap_y1 [expr {round([lindex $box(cal2) 3] * $dbu)}]
+set gap_rows 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] >= $gap_x0 && [$row_box xMax] <= $gap_x1
+            && [$row_box yMax] > $gap_y0 && [$row_box yMin] < $gap_y1} {
+        set gap_y0 [expr {min($gap_y0, [$row_box yMin])}]
+        set gap_y1 [expr {max($gap_y1, [$row_box yMax])}]
+        odb::dbRow_destroy $row
+        incr gap_rows
+    }
+}
+set gap_taps 0
+foreach inst [$block getInsts] {
+    set inst_box [$inst getBBox]
+    if {[string match *tapvpwrvgnd* [[$inst getMaster] getName]] && [$inst_box xMin] >= $gap_x0 && [$inst_box xMax] <= $gap_x1
+            && [$inst_box yMax] > $gap_y0 && [$inst_box yMin] < $gap_y1} {
+        odb::dbInst_destroy $inst
+        incr gap_taps
+    }
+}
+odb::dbBlockage_create $block $gap_x0 $gap_y0 $gap_x1 $gap_y1
+puts "floorplan: gap between CAL2 and CAL3 blocked, $gap_rows rows and $gap_taps taps removed"
+
 # PINS
 proc port_names {patterns} {
     set names {}

@@ -26,7 +26,7 @@ global_placement -timing_driven -density 0.6 {*}$::env(GLOBAL_PLACEMENT_ARGS)
 # global placement.
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
-    if {[string match cluster_* [$region getName]] || [$region getName] eq "band"} {
+    if {[string match cluster_* [$region getName]] || [string match band* [$region getName]]} {
         foreach group [$region getGroups] {
             odb::dbGroup_destroy $group
         }
