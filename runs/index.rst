@@ -98,6 +98,8 @@ L3     (L)           3286 x 2154      global route    n/a        n/a        n/a 
 L4     147a296       3539 x 2154      global route    -3.616     -5708.439  0.000     n/a    0             4,919,416
 L5     (a833d09-)    3539 x 2154      placement       n/a        n/a        n/a       n/a    n/a           n/a
 L6     9d88d91       3539 x 2154      repair stage    -0.999     -21.002    +0.041    0      0             4,938,726
+C7     9c3e79a       3539 x 2154      global route    -5.429     -6171.706  0.000     n/a    5 edges       4,917,042
+L7     b7d594d       3539 x 2154      global route    -1.159     -824.079   0.000     n/a    0             4,990,591
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -204,6 +206,15 @@ reported at the route stage. The slack check on its repaired layout read
 -0.996 ns of setup at the slow corner and +0.041 ns of hold at the fast
 one.
 
+Run L7 of ``order_layout.rst`` added boxes for the clusterer's ring
+registers and the odd octants' calibration pipelines and a hard blockage
+over the gap between CAL2 and CAL3, on the netlist of 0bed1bf (154,850
+cells). C7 is L6's flow on that netlist, as its control. Both stopped
+after global routing, since their trees came out deep. Their WNS and TNS
+are the flow's at the end of global routing, their area the design area
+there, and C7's overflow the gcell edges short of free tracks after its
+second route.
+
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the
 placement report, in tracks. That order unit was not taken into the frozen
@@ -228,8 +239,8 @@ path.
 - ``judge_fix.rst``: the judge fixes, their cases and run 20.
 - ``ci_gates.rst``: run 23C, the CI's slack and supply checks and why they
   judge the repaired layout.
-- ``order_layout.rst``: runs L3 to L6, the outline and the band region for
-  the order unit with headroom.
+- ``order_layout.rst``: runs L3 to L7, the outline and the band region for
+  the order unit with headroom, and the boxes and gap blockage of L7.
 - ``clusterer_placement.rst``: P1 to P4, the outlines and run 21.
 - ``port_buffers.rst``: the port buffers of runs 6 to 12.
 

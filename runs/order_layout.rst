@@ -1,4 +1,4 @@
-Layout of the order unit with headroom (runs L3 to L6)
+Layout of the order unit with headroom (runs L3 to L7)
 ======================================================
 
 The order unit with headroom (pair nodes of four lanes, upper nodes of
@@ -346,3 +346,181 @@ Not done or left open
   overstates the miss. The flow was not changed for it.
 - Only one placement draw (seed 1) was run for each variant, and no
   outline between 3,286.48 and 3,539.48 um wide was tried.
+
+Trial L7: the ring registers, the port 1 pipelines and the gap
+--------------------------------------------------------------
+
+L7 puts steps 1, 2 and 6 of the list above into one run, on the netlist
+of 0bed1bf (154,850 cells, the mended train base), which is not L6's. To
+tell the changes from the netlist, the flow of L6 was also run on this
+netlist through global routing (control C7). Both used eight threads in
+every stage.
+
+- **Ring registers** (``flow/cluster_regions.tcl``). The registers of
+  ``live``, ``head``, ``tail`` and ``rest`` are found by name, and the
+  gates that feed only them are traced as for the column. They get a
+  square box of their own at the column's west edge, halfway up, at the
+  column's density: 64 registers and 966 gates in x 1,380.5 to 1,501.7 um,
+  y 1,015.3 to 1,136.5 um. The column region keeps the rest of its box.
+- **Port 1 pipelines** (``flow/band_region.tcl``). Each odd octant's
+  calibration pipeline (``g_octant[k].u_calib`` and the gates that feed
+  only it, 627 to 652 cells) gets a box at the band's edge facing its
+  memory, centred on the side gap that lies nearest the centre of the
+  memory's ``dout1`` pins and opens into the band. Octants 3 and 7 sit by
+  the gap between the memories (x 696 to 826 um), octants 1 and 5 by the
+  west gap (x 2.8 to 132 um). The even octants read port 0, which faces
+  the band, and are left as they were.
+- **Gap between CAL2 and CAL3** (``flow/floorplan.tcl``). A hard
+  placement blockage over the gap, x 736.0 to 786.1 um and y 46.2 to
+  465.1 um, whose 154 row pieces and their taps are removed, since a fixed
+  tap under a hard blockage fails the placement check. Of the other side
+  gaps only the space east of CAL3 was over capacity in L6 (26 gcells, up
+  to 10 tracks, at the memory's corner), and it opens into the strip, so
+  it was left open. The gaps of the north row were not over capacity.
+
+Placement
+~~~~~~~~~
+
+From the placed DEFs, with centres taken over the flip-flops of each
+group and distances in straight lines between centres (to each of the 48
+entries' centres for the live bits and the lane register). The figures
+of L6 therefore differ from those of the path reading above, which
+measured other cells and distances:
+
+=========================================  ===================  ===================  ===================
+figure                                     L6                   C7                   L7
+=========================================  ===================  ===================  ===================
+live bits, centre (um)                     (1,780, 530)         (1,748, 524)         (1,445, 1,052)
+live bits to the entries, mean, most (um)  478, 556             482, 564             359, 582
+lane register, centre (um)                 (1,439, 1,158)       (1,421, 1,187)       (1,421, 1,408)
+lane register to the entries (um)          382, 602             407, 660             619, 784
+octant 7's pipeline, centre (um)           (103, 598)           (226, 661)           (744, 565)
+CAL3 port 1 capture, centre (um)           (1,079, 88)          (1,156, 123)         (1,335, 86)
+octant 7 to CAL3's capture (um)            1,101                1,074                761
+cells in the gap between CAL2 and CAL3     316                  357                  0
+cells east of CAL3, in the north mid gap   147, 116             165, 187             268, 202
+=========================================  ===================  ===================  ===================
+
+The ring now lies at the west edge as in run 23C, but the lane register
+moved 250 um north of it and now lies further from the entries than in
+L6. CAL3's port 1 capture registers moved east, some of them round CAL3's
+east side, so octant 7's pipeline gained less distance than its box did.
+Of the 357 cells that the gap held in C7, the space east of CAL3 took
+about a hundred more in L7. The others were not traced.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is again the deep kind, and deeper than L6's. The builder's
+report has no line about joining far cells (the lines are in the tools
+folder's log excerpt):
+
+=======================================  ====================  ====================  ====================
+tree of core_clk (builder)               L6                    C7                    L7
+=======================================  ====================  ====================  ====================
+levels                                   21 to 25              19 to 22              23 to 32
+latency (ns)                             7.91 to 8.71          7.32 to 8.14          8.51 to 9.18
+skew (ns)                                0.801                 0.822                 0.671
+buffers, single-load buffers             2,474, 901            2,495, 948            3,575, 913
+WNS / TNS after the tree (flow, ns)      -0.143 / -1.219       -0.225 / -18.891      -0.157 / -6.648
+=======================================  ====================  ====================  ====================
+
+On the same netlist the boxes gave the better slack after the tree
+(-0.157 against -0.225 ns) but a tree of 10 more levels and 1,080 more
+buffers. We timed the tree stage's databases again at the slow corner
+alone, with placement estimates, and grouped the failing endpoints by the
+start and end of their worst paths:
+
+=================================================  =================  =================  =================
+failing endpoints, worst path (ns)                 L6                 C7                 L7
+=================================================  =================  =================  =================
+all                                                20, -0.086         335, -0.268        272, -0.186
+in the last node and from it to the upper nodes    5, -0.056          169, -0.225        123, -0.133
+inside the upper nodes                             0                  66, -0.204         14, -0.116
+from the ring registers into the clusterer         5, -0.020          29, -0.207         28, -0.125
+into the ring registers                            2, -0.034          14, -0.268         3, -0.059
+from the lane register to the entries              4, -0.032          9, -0.065          11, -0.113
+from the capture registers to the pipelines        0                  8, -0.135          13, -0.186
+into the matcher                                   4, -0.086          11, -0.217         29, -0.137
+=================================================  =================  =================  =================
+
+The ring's box took most misses off the ring registers themselves and
+made those that leave them 0.08 ns smaller, but left as many. The worst ring path of L7, ``u_cluster.live[2]``
+to ``g_entry[26].voted_q`` (-0.125 ns), has its launch clock at 9.51 ns
+and its capture clock at 8.34 ns, less 0.49 ns of reconvergence credit,
+so the tree costs it about 0.7 ns. Octant 7's pipeline fails at one
+endpoint in both C7 and L7 (-0.045 and -0.060 ns). Octant 1's, whose box
+lies in the band's north-west corner, has L7's worst calibration path
+(-0.186 ns, to ``product_corr[14]``), where in C7 octants 5 and 6 had the
+worst (-0.135 ns).
+
+Global routing
+~~~~~~~~~~~~~~
+
+=========================================  ===================  ===================  ===================
+figure (flow)                              L6                   C7                   L7
+=========================================  ===================  ===================  ===================
+gcell edges short of free tracks           0                    5                    0
+die over 100%, most, tracks over 115%      10%, 139%, 1,123     9%, 137%, 1,650      11%, 147%, 8,377
+gap mouth between CAL2 and CAL3            107 gcells over,     216 gcells over,     1 gcell over by 1
+                                           up to 9 tracks       up to 10 tracks
+repair in the stage: WNS start, end        -1.217, -0.244       -8.274, -3.691       -0.857, -0.837
+endpoints failing at its end               52                   7,423                1,983
+WNS / TNS after the stage                  -2.988 / -424.5      -5.429 / -6,171.7    -1.159 / -824.1
+=========================================  ===================  ===================  ===================
+
+The congestion figures are those of the second route, after the repair.
+On this netlist the flow of L6 no longer routes cleanly: in C7 the gap
+held 357 cells, its mouth was over capacity at 216 gcells, 5 gcell edges
+were short of free tracks after the second route, and the calibration
+pipelines of octants 4 and 6 and the table read paths set the worst slack
+(-8.274 ns at the start of the repair, -5.429 ns after the stage, from
+``g_cal[0].u_cal.rdata0[8]`` to ``u_regs.ack_rdata[8]``).
+
+In L7 the blockage did what it was for. The gap's mouth is no longer over
+capacity, the table read paths meet, and the fab_clk group's worst path
+ends at +0.610 ns. The repair inside global routing, however, no longer
+closes the clusterer. It starts at -0.857 ns on 499 endpoints and ends at
+-0.837 ns on 1,983. The worst path after the stage lies inside one entry
+(``g_entry[30].time_q[1]`` to ``g_entry[30].voted_q``, -1.159 ns), with
+its launch clock 0.89 ns later than its capture clock. The column's
+congestion also grew, up to 147% near (1,890.6, 993.6) um, with seven
+times as many tracks over 115% as in L6. The next group is a recovery
+path from ``test_mode`` to ``u_match.win_valid[10]`` at -0.480 ns, which
+met by 2.444 ns after the tree and runs through 20 slew buffers. We did
+not find why it grew.
+
+Result
+~~~~~~
+
+Against L6's figures L7 is not better. Global routing is clean and the
+WNS after the stage is better (-1.159 against -2.988 ns), but the figure
+that decides, the repair inside global routing, is worse (-0.837 against
+-0.244 ns), and the tree is the deep kind. Global routing had started
+before the tree's kind was read, so its figures are given, and the run
+stopped there. Detailed routing, ``make fix`` and the slack check were not
+run, and no placement seed was drawn.
+
+L6's figures came from the netlist of 352f0de, however. On the netlist
+that L7 used, the flow of L6 (C7) ends global routing with gcell edges
+short of tracks and with far worse slack than L7, and its tree (19 to 22
+levels) is the deep kind too. Only the column's congestion is higher in
+L7. The three changes together are a gain on this netlist. What remains
+is the clusterer's column: the paths inside the entries and from the ring
+and the lane register to the entries, on a tree whose launch and capture
+arrivals differ by up to 1.2 ns across the column. The ring's box did not
+bring the lane register along, which now lies 250 um north of it.
+
+Not run or checked in L7
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Detailed routing, the repair of the routed layout and the slack check
+  were not run.
+- Hold was read only from the flow's figures, which show no miss after
+  the tree or after global routing.
+- The order unit's misses were counted, not read path by path, and the
+  cells that left the gap were counted by place only.
+- The cause of the deeper tree was not found.
+- How much of the gain over C7 each of the three changes gives was not
+  separated.
+- C7 is a control with the flow of L6 and is not a candidate layout.
