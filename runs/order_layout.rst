@@ -445,8 +445,9 @@ into the matcher                                   4, -0.086          11, -0.217
 =================================================  =================  =================  =================
 
 The ring's box took most misses off the ring registers themselves and
-made those that leave them 0.08 ns smaller, but left as many. The worst ring path of L7, ``u_cluster.live[2]``
-to ``g_entry[26].voted_q`` (-0.125 ns), has its launch clock at 9.51 ns
+made the worst of those that leave them 0.08 ns smaller, but left as many.
+The worst ring path of L7, ``u_cluster.live[2]`` to
+``g_entry[26].voted_q`` (-0.125 ns), has its launch clock at 9.51 ns
 and its capture clock at 8.34 ns, less 0.49 ns of reconvergence credit,
 so the tree costs it about 0.7 ns. Octant 7's pipeline fails at one
 endpoint in both C7 and L7 (-0.045 and -0.060 ns). Octant 1's, whose box
@@ -461,7 +462,7 @@ Global routing
 figure (flow)                              L6                   C7                   L7
 =========================================  ===================  ===================  ===================
 gcell edges short of free tracks           0                    5                    0
-die over 100%, most, tracks over 115%      10%, 139%, 1,123     9%, 137%, 1,650      11%, 147%, 8,377
+die over its fill, most, tracks over 115%  10%, 139%, 1,123     9%, 137%, 1,650      11%, 147%, 8,377
 gap mouth between CAL2 and CAL3            107 gcells over,     216 gcells over,     1 gcell over by 1
                                            up to 9 tracks       up to 10 tracks
 repair in the stage: WNS start, end        -1.217, -0.244       -8.274, -3.691       -0.857, -0.837
@@ -469,7 +470,9 @@ endpoints failing at its end               52                   7,423           
 WNS / TNS after the stage                  -2.988 / -424.5      -5.429 / -6,171.7    -1.159 / -824.1
 =========================================  ===================  ===================  ===================
 
-The congestion figures are those of the second route, after the repair.
+The congestion figures are those of the second route, after the repair,
+and the share of the die is the share that asks for more than detailed
+routing can fill.
 On this netlist the flow of L6 no longer routes cleanly: in C7 the gap
 held 357 cells, its mouth was over capacity at 216 gcells, 5 gcell edges
 were short of free tracks after the second route, and the calibration
@@ -478,8 +481,8 @@ pipelines of octants 4 and 6 and the table read paths set the worst slack
 ``g_cal[0].u_cal.rdata0[8]`` to ``u_regs.ack_rdata[8]``).
 
 In L7 the blockage did what it was for. The gap's mouth is no longer over
-capacity, the table read paths meet, and the fab_clk group's worst path
-ends at +0.610 ns. The repair inside global routing, however, no longer
+capacity, the table read paths are no longer among the worst, and the
+fab_clk group's worst path ends at +0.610 ns (-1.688 ns in L6). The repair inside global routing, however, no longer
 closes the clusterer. It starts at -0.857 ns on 499 endpoints and ends at
 -0.837 ns on 1,983. The worst path after the stage lies inside one entry
 (``g_entry[30].time_q[1]`` to ``g_entry[30].voted_q``, -1.159 ns), with
@@ -506,7 +509,7 @@ that L7 used, the flow of L6 (C7) ends global routing with gcell edges
 short of tracks and with far worse slack than L7, and its tree (19 to 22
 levels) is the deep kind too. Only the column's congestion is higher in
 L7. The three changes together are a gain on this netlist. What remains
-is the clusterer's column: the paths inside the entries and from the ring
+is the clusterer's column, with the paths inside the entries and from the ring
 and the lane register to the entries, on a tree whose launch and capture
 arrivals differ by up to 1.2 ns across the column. The ring's box did not
 bring the lane register along, which now lies 250 um north of it.
