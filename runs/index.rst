@@ -99,7 +99,7 @@ L4     147a296       3539 x 2154      global route    -3.616     -5708.439  0.00
 L5     (a833d09-)    3539 x 2154      placement       n/a        n/a        n/a       n/a    n/a           n/a
 L6     9d88d91       3539 x 2154      repair stage    -0.999     -21.002    +0.041    0      0             4,938,726
 C7     9c3e79a       3539 x 2154      global route    -5.429     -6171.706  0.000     n/a    5 edges       4,917,042
-L7     b7d594d       3539 x 2154      global route    -1.159     -824.079   0.000     n/a    0             4,990,591
+L7     b7d594d       3539 x 2154      repair stage    -0.676     -117.721   +0.032    0      0             4,992,775
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -209,11 +209,11 @@ one.
 Run L7 of ``order_layout.rst`` added boxes for the clusterer's ring
 registers and the odd octants' calibration pipelines and a hard blockage
 over the gap between CAL2 and CAL3, on the netlist of 0bed1bf (154,850
-cells). C7 is L6's flow on that netlist, as its control. Both stopped
-after global routing, since their trees came out deep. Their WNS and TNS
-are the flow's at the end of global routing, their area the design area
-there, and C7's overflow the gcell edges short of free tracks after its
-second route.
+cells). C7 is L6's flow on that netlist, as its control, and stopped
+after global routing. Its WNS and TNS are the flow's there, its area the
+design area there, and its overflow the gcell edges short of free tracks
+after its second route. L7 ran through the repair of the routed layout,
+and its row is given as L6's is. No slack check was run on it.
 
 (**) Run O1 placed the netlist of the full-rate order unit (136,738 cells)
 with three threads; its overflow is that of a trial global route in the

@@ -493,16 +493,40 @@ path from ``test_mode`` to ``u_match.win_valid[10]`` at -0.480 ns, which
 met by 2.444 ns after the tree and runs through 20 slew buffers. We did
 not find why it grew.
 
+Route and repair
+~~~~~~~~~~~~~~~~
+
+Detailed routing and the repair of the routed layout (``make fix
+THREADS=8``) were run on L7 afterwards. The slack check was not.
+
+=========================================  ===================  ===================
+figure                                     L6                   L7
+=========================================  ===================  ===================
+route: violations, antenna nets            0, 0                 0, 0
+WNS / TNS after route (flow)               -1.849 / -387.1      -0.818 / -660.3
+repair (fix): setup WNS start, end         -1.802, -0.999       -0.680, -0.676
+repair (fix): TNS, endpoints at its end    -21.0, n/a           -117.7, 829
+repair (fix): hold at its end              n/a                  +0.032
+=========================================  ===================  ===================
+
+The repair hardly moved the worst path. At its end the worst setup
+paths still run from the ring registers to the entries
+(``u_cluster.head[0]`` to ``g_entry[25].voted_q`` at -0.676 ns,
+``u_cluster.live[18]`` to ``g_entry[16].end_q[4]`` at -0.675 ns), and the
+recovery paths from ``test_mode`` to ``u_match.win_valid`` miss by up to
+0.395 ns. The worst hold path, inside the clusterer's divider, has
++0.032 ns.
+
 Result
 ~~~~~~
 
 Against L6's figures L7 is not better. Global routing is clean and the
 WNS after the stage is better (-1.159 against -2.988 ns), but the figure
 that decides, the repair inside global routing, is worse (-0.837 against
--0.244 ns), and the tree is the deep kind. Global routing had started
-before the tree's kind was read, so its figures are given, and the run
-stopped there. Detailed routing, ``make fix`` and the slack check were not
-run, and no placement seed was drawn.
+-0.244 ns), and the tree is the deep kind. After the repair of the routed
+layout its worst setup path is better than L6's (-0.676 against
+-0.999 ns), but by the same timer it fails at 829 endpoints, where L6's
+slack check found 129, and has over five times L6's TNS. No placement seed was drawn.
 
 L6's figures came from the netlist of 352f0de, however. On the netlist
 that L7 used, the flow of L6 (C7) ends global routing with gcell edges
@@ -517,10 +541,9 @@ bring the lane register along, which now lies 250 um north of it.
 Not run or checked in L7
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Detailed routing, the repair of the routed layout and the slack check
-  were not run.
-- Hold was read only from the flow's figures, which show no miss after
-  the tree or after global routing.
+- The slack check (``make slack supply``) was not run on L7's repaired
+  layout, so its figures are the repair's own timer.
+- Hold was read only from the flow's and the repair's figures.
 - The order unit's misses were counted, not read path by path, and the
   cells that left the gap were counted by place only.
 - The cause of the deeper tree was not found.
