@@ -45,7 +45,7 @@ slow and fast models are estimates.
 Placement and pins
 ------------------
 
-The block is 3,286.48 x 2,053.04 um on main (release 1.0: 2,930.2 x
+The block is 3,539.48 x 2,154.24 um on main (release 1.0: 2,930.2 x
 1,836 um). Its origin is the lower left corner, and
 the core sits 2.76 um inside the west and east edges and 2.72 um inside the
 south and north edges. The data flow runs west to east, and the pins
@@ -72,8 +72,9 @@ The budgets are the specification's. The block's own analysis measures them
 from the mean clock arrival at the registers behind each port, so the
 chip's clock tree must deliver ``core_clk`` and ``fab_clk`` with the
 insertion delay that the block's Liberty view gives. The block's core_clk
-tree reaches its registers 5.3 to 5.9 ns after the pin at the slow corner
-(run 23), and the chip balances its own registers against that latency.
+tree reaches its registers 8.5 to 9.2 ns after the pin at the slow corner
+by the tree builder's estimate (trial L7, not yet measured on extracted
+wires), and the chip balances its own registers against that latency.
 
 ==============  ==========  ===========  ===========================================
 ports           clock       budget       neighbour
@@ -123,13 +124,14 @@ Full scan with nine chains: ``scan_in[7:0]`` and ``scan_out[7:0]`` on
 mode ``scan_en`` and ``test_mode`` are high. ``test_mode`` also bypasses the
 core reset synchronizer, so that the tester controls ``core_rst_n`` directly.
 
-Scan chains and their lengths on run 23 (the project's scan shift
-simulation of its routed netlist, 5,098 shift cycles in all):
+Scan chains and their lengths on the repaired layout of the CI run of the
+grown design (the project's scan shift simulation of its netlist, 5,942
+shift cycles in all):
 
 =========  =========  =============
 chain      clock      flip-flops
 =========  =========  =============
-0 to 7     core_clk   2,549 each
+0 to 7     core_clk   2,970 each
 8          fab_clk    228
 =========  =========  =============
 

@@ -1072,7 +1072,12 @@ cells at placement          1.85 mm2, 39.5% of that (target 55%)
 
   Slices of one slot across the column missed setup by 2.3 ns, and a box
   for the shared logic at the column's centre missed by 1.3 ns
-  (``runs/clusterer_placement.rst``).
+  (``runs/clusterer_placement.rst``). The ring registers (``live``,
+  ``head``, ``tail``, ``rest``) and the gates that feed only them have a
+  box at the column's west edge halfway up, beside the lanes, because
+  placed freely they went to the column's south edge and their broadcast
+  to the entries missed setup by up to 1 ns (trials L6 and L7,
+  ``runs/order_layout.rst``).
 - The order unit, the hit inputs and the calibration pipelines are one
   region over the band west of the clusterer's column, with the same
   height as the column (``flow/band_region.tcl``). Without it the order
@@ -1081,6 +1086,10 @@ cells at placement          1.85 mm2, 39.5% of that (target 55%)
   The global placer keeps other cells out of a region, so the inputs and
   the calibration, which feed the queues, are members too. The memories'
   capture registers stay outside it, in their rows at the macro edges.
+  Each odd octant's calibration pipeline, which reads its memory's port 1
+  in the edge channel, has a box at the band's edge by the side gap
+  nearest those pins; placed freely, octant 7's went to the west edge,
+  1.76 mm from its port.
 - CB0, CB1, SL0 and SL1 follow as a column, with the log memories at the
   south end. The matcher strip, 350 um wide, holds the matcher at about 60%
   density; narrower, the matcher spilled across both columns (runs F1,
@@ -1095,8 +1104,10 @@ cells at placement          1.85 mm2, 39.5% of that (target 55%)
   The channel mouths between memories have soft placement blockages. So
   have the edge channels north of CAL0 and CAL1 and south of CAL2 and
   CAL3 beyond their capture rows, since the band reaches them only through
-  the 50 um side gaps. Side
-  gaps and the gaps to the west and east edges are 50 um.
+  the 50 um side gaps. The gap between CAL2 and CAL3 has a hard blockage
+  and no rows, since 374 cells placed in it overflowed its mouth in global
+  routing (trial L6). Side gaps and the gaps to the west and east edges are
+  50 um.
 
 Channels from pins
 ~~~~~~~~~~~~~~~~~~
