@@ -100,6 +100,7 @@ L5     (a833d09-)    3539 x 2154      placement       n/a        n/a        n/a 
 L6     9d88d91       3539 x 2154      repair stage    -0.999     -21.002    +0.041    0      0             4,938,726
 C7     9c3e79a       3539 x 2154      global route    -5.429     -6171.706  0.000     n/a    5 edges       4,917,042
 L7     b7d594d       3539 x 2154      repair stage    -0.676     -117.721   +0.032    0      0             4,992,775
+25     18f3eb6       3539 x 2154      repair stage    -0.798     -109.400   +0.030    0      0             4,977,282
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),

@@ -550,3 +550,35 @@ Not run or checked in L7
 - How much of the gain over C7 each of the three changes gives was not
   separated.
 - C7 is a control with the flow of L6 and is not a candidate layout.
+
+Run 25: main's layout
+---------------------
+
+The early sign-off's tap check failed in the CI run of 93e20d2, which
+carried L7's flow: two repair buffers at (748.65, 43.52) and (746.81,
+43.52) um lay over 15 um from a tap. They sat in row pieces between the
+halos of CAL2 and CAL3 below the memories, which lie within the halos'
+height and so get no taps, and which the gap's blockage had left in place.
+Commit 18f3eb6 removes every row piece between the two halos up to the halo
+above CAL2 (160 rows and taps, against 154), and the early check passes.
+
+Run 25 is that layout as ``.ci/run`` built it on a clean clone of 18f3eb6
+(eight threads, 29 min 31 s for the whole CI, 16 passed, 0 failed). The
+netlist is L7's, and the removed rows moved the placement enough to change
+the figures:
+
+=============================  ==================  ==================
+figure                         L7                  run 25
+=============================  ==================  ==================
+global route, WNS / TNS        -1.159 / -824.1 ns  -1.229 / -612.9 ns
+route, WNS / TNS               -0.818 / -660.3 ns  -1.054 / -448.4 ns
+repair, setup WNS / TNS        -0.676 / -117.7 ns  -0.798 / -109.4 ns
+repair, failing endpoints      829                 759
+slack check, hold (fast)       +0.032 ns           +0.030 ns
+tree levels                    23 to 32            27 at most
+=============================  ==================  ==================
+
+The worst endpoint is again in the clusterer's entries
+(``u_cluster.g_entry[40].end_q[5]``). The sign-off command has not been run
+on this layout.
+
