@@ -324,7 +324,9 @@ tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
 # That takes every row piece between the two memories' halos, also those
 # below and above the memories, which get no taps because they lie within
 # the halos' height: a repair buffer in one of them lay over 15 um from a
-# tap. The north gap, between CAL0 and CAL1, keeps its rows.
+# tap. A piece counts when it starts below the top of the halo above CAL2,
+# since the last one reaches past it (run 25). The north gap, between CAL0
+# and CAL1, keeps its rows.
 # Of the other side gaps only the space east of CAL3 overflowed, at the
 # memory's corner, and it opens into the strip rather than a closed channel.
 set gap_x0 [expr {round([lindex $box(cal2) 2] * $dbu)}]
@@ -335,7 +337,7 @@ set gap_top [expr {$gap_y1 + round($halo * $dbu)}]
 set gap_rows 0
 foreach row [$block getRows] {
     set row_box [$row getBBox]
-    if {[$row_box xMin] >= $gap_x0 && [$row_box xMax] <= $gap_x1 && [$row_box yMax] <= $gap_top} {
+    if {[$row_box xMin] >= $gap_x0 && [$row_box xMax] <= $gap_x1 && [$row_box yMin] < $gap_top} {
         set gap_y0 [expr {min($gap_y0, [$row_box yMin])}]
         set gap_y1 [expr {max($gap_y1, [$row_box yMax])}]
         odb::dbRow_destroy $row
