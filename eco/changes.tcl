@@ -734,9 +734,11 @@ proc size_slow_drivers {block banned clock_target data_target margin clocks} {
 # 250 um apart go on the path north from the pin's buffer; they and their
 # nets are kept from every later repair. A database that already has the
 # planned repeaters is left as it is.
+# Antenna diodes load no logic and stay where the router put them.
 proc input_loads {net} {
     lmap iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
+        if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
         set iterm
     }
 }
