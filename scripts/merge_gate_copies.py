@@ -8,7 +8,11 @@ reached through buffers and pairs of inverters, or copies of one gate of
 the same kind with the same inputs, up to LOGIC_DEPTH levels of logic. An
 inverting cell counts as its plain kind under an inverter (nand2 as and2,
 a21oi as a21o), because the repair of the routed layout remaps one into the
-other. It
+other. Where the repair rebuilt the logic otherwise (an a21o as two nand2
+and an inverter), the two cones are compared by their truth tables over
+the registers, ports and memory pins that they start from, with the cell
+functions of the kit's Liberty file under $PDK_ROOT, up to CONE_DEPTH
+levels and CONE_INPUTS inputs; a larger cone fails. It
 fails on any copy that does not, or whose gate is missing or of another
 kind. It then writes the netlist with each copy removed and its gated
 clock net joined to its gate's, so that an equivalence check that pairs
@@ -16,10 +20,14 @@ one gate with one gate can compare it with the RTL.
 
 Usage: merge_gate_copies.py NETLIST OUTPUT
 """
+import os
 import re
 import sys
 
 LOGIC_DEPTH = 6
+CONE_DEPTH = 16
+CONE_INPUTS = 16
+LIBERTY = "sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
 POWER = {"VPWR", "VGND", "VPB", "VNB"}
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO"}
 BUFFERS = re.compile(r"(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)$")
@@ -43,6 +51,32 @@ def plain(cell_kind):
     if match.group(1):
         return {"nand": "and", "nor": "or", "xnor": "xor"}[match.group(1)] + match.group(2)
     return match.group(3) + match.group(4)[0]
+
+
+def cell_functions():
+    """Output pin functions of the kit's cells, as Python expressions."""
+    root = os.environ.get("PDK_ROOT")
+    if not root:
+        sys.exit("merge_gate_copies: PDK_ROOT is not set, so the cell functions cannot be read")
+    functions = {}
+    cell = pin = None
+    for line in open(os.path.join(root, LIBERTY)):
+        match = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+        if match:
+            cell, pin = match.group(1), None
+            continue
+        match = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if match and cell and pin:
+            text = match.group(1)
+            if re.fullmatch(r"[\w\s&|!^()]+", text):
+                functions[(cell, pin)] = text.replace("!", "~")
+    if not functions:
+        sys.exit("merge_gate_copies: no cell functions in %s" % os.path.join(root, LIBERTY))
+    return functions
 
 
 def main():
@@ -91,6 +125,61 @@ def main():
         memo[key] = result
         return result
 
+    functions = None
+
+    def cone_nets(net, depth, found):
+        found.add(net)
+        if net in drivers and depth > 0:
+            name, cell, pin = drivers[net]
+            pins = instances[name][1]
+            if (cell, pin) in functions and not ("CLK" in pins or "GATE" in pins):
+                for input_pin, value in pins.items():
+                    if input_pin not in OUTPUTS:
+                        cone_nets(value, depth - 1, found)
+        return found
+
+    def cone(net, depth, leaves, shared=frozenset()):
+        """A net as an expression over the nets where its logic starts, or
+        where it meets the other cone."""
+        if net in drivers and depth > 0 and net not in shared:
+            name, cell, pin = drivers[net]
+            pins = instances[name][1]
+            if (cell, pin) in functions and not ("CLK" in pins or "GATE" in pins):
+                text = functions[(cell, pin)]
+                for input_pin, value in pins.items():
+                    if input_pin not in OUTPUTS:
+                        text = re.sub(r"\b%s\b" % input_pin, "(%s)" % cone(value, depth - 1, leaves, shared), text)
+                return text
+        if depth == 0 and net not in shared:
+            raise ValueError("deeper than %d levels" % CONE_DEPTH)
+        if net not in leaves:
+            leaves[net] = "v%d" % len(leaves)
+        return leaves[net]
+
+    def same_function(first, second):
+        nonlocal functions
+        if functions is None:
+            functions = cell_functions()
+        shared = (cone_nets(first, CONE_DEPTH, set()) & cone_nets(second, CONE_DEPTH, set())) - {first, second}
+        leaves = {}
+        try:
+            expressions = [cone(net, CONE_DEPTH, leaves, shared) for net in (first, second)]
+        except ValueError:
+            return False
+        if len(leaves) > CONE_INPUTS:
+            return False
+        count = len(leaves)
+        mask = (1 << (1 << count)) - 1
+        values = {}
+        for index, name in enumerate(leaves.values()):
+            pattern = 0
+            for row in range(1 << count):
+                if row >> index & 1:
+                    pattern |= 1 << row
+            values[name] = pattern
+        tables = [eval(expression, {"__builtins__": {}}, values) & mask for expression in expressions]
+        return tables[0] == tables[1]
+
     copies = sorted(name for name, (cell, _pins, _span) in instances.items()
                     if kind(cell) == "sdlclkp" and re.search(r"_copy\d+$", name))
     faults = []
@@ -105,7 +194,8 @@ def main():
         for pin in ("CLK", "GATE", "SCE"):
             if pin not in copy_pins or pin not in gate_pins:
                 faults.append("%s: pin %s unconnected" % (copy, pin))
-            elif source(copy_pins[pin], LOGIC_DEPTH) != source(gate_pins[pin], LOGIC_DEPTH):
+            elif (source(copy_pins[pin], LOGIC_DEPTH) != source(gate_pins[pin], LOGIC_DEPTH)
+                  and not same_function(copy_pins[pin], gate_pins[pin])):
                 faults.append("%s: %s (%s) does not come from the logic of %s's (%s)"
                               % (copy, pin, copy_pins[pin], gate, gate_pins[pin]))
         if "GCLK" not in copy_pins or "GCLK" not in gate_pins:
