@@ -582,3 +582,34 @@ The worst endpoint is again in the clusterer's entries
 (``u_cluster.g_entry[40].end_q[5]``). The sign-off command has not been run
 on this layout.
 
+Sign-off of run 25
+------------------
+
+The sign-off command ran every check on run 25 (``signoff run
+signoff/btag.toml -j 8``, 1 h 32 min, 20.9 GB at its peak; excerpt in
+``runs/signoff_run25.txt``). It ended **SIGNOFF FAIL** with 21 checks
+passed, DRC (3 of 3), LVS (11 of 11), IR drop (0.98%), equivalence, the
+gate-level simulation and the bench among them.
+
+============  =============================================  ==========================
+check         finding                                        next
+============  =============================================  ==========================
+slack         -0.796 ns setup, 758 endpoints, ring and       pending row; timing
+              rank registers to the clusterer's entries      closure
+electrical    2 pins at 0.564 and 0.560 ns of slew           pending row; not traced
+antenna       net8073 on met4 into TB1's din0[0], ratio      pending row; the router's
+              3,292.8 against 400                            check saw no antenna net
+crossings     chains 5 and 8 ended on the middle stage of    mended in 27704dd
+              the status log's pointer synchronizers
+placement     a repair buffer 15.64 um from a tap, in the    mended in 2efad34
+              last row piece of the blocked gap
+record        the figures of ``runs/signoff.csv`` are run    the next ``--record`` run
+              23's (setup, cells, areas, wire length)
+============  =============================================  ==========================
+
+Open under their rows: the mutant bar and the die-area goal. The project's
+own checks on run 25 passed the scan shift through all nine chains and the
+four-state simulation of the routed netlist, and missed the clock skew at the slow corner (0.729
+ns, 0.357 ns typical, 0.209 ns fast); the layout targets and the shift
+mode's typical and fast corners were not run.
+
