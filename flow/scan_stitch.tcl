@@ -136,22 +136,6 @@ proc first_stage {flop} {
     return 0
 }
 
-# The stage after a first stage settles too in a three-stage synchronizer,
-# and may feed only the next stage: a chain that ended on the status log's
-# second pointer stage loaded it with a scan output (run 25's crossings).
-proc settling_stage {flop} {
-    if {[first_stage $flop]} {
-        return 1
-    }
-    set data [[$flop findITerm D] getNet]
-    if {$data eq "NULL"} {
-        return 0
-    }
-    lassign [net_driver $data] kind driver
-    return [expr {$kind eq "cell" && [[$driver getInst] findITerm D] ne "NULL"
-        && [first_stage [$driver getInst]]}]
-}
-
 set core_flops {}
 set fabric_flops {}
 foreach flop $flops {
@@ -224,12 +208,12 @@ proc chain_order {flops} {
     set chain [concat $rising $falling]
 
     for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
-        if {![settling_stage [lindex $chain $last]]} {
+        if {![first_stage [lindex $chain $last]]} {
             break
         }
     }
     if {$last < 0} {
-        error "scan_stitch: a chain holds only synchronizer stages"
+        error "scan_stitch: a chain holds only synchronizer first stages"
     }
     set tail [lindex $chain $last]
     return [concat [lreplace $chain $last $last] [list $tail]]
@@ -239,7 +223,7 @@ set first_stages 0
 foreach flop $flops {
     incr first_stages [first_stage $flop]
 }
-puts "scan_stitch: $first_stages synchronizer first stages, which with the stages after them are kept off the chain ends"
+puts "scan_stitch: $first_stages synchronizer first stages kept off the chain ends"
 
 set chains {}
 set core_sorted [lsort -command by_x $core_flops]
