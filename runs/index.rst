@@ -101,6 +101,8 @@ L6     9d88d91       3539 x 2154      repair stage    -0.999     -21.002    +0.0
 C7     9c3e79a       3539 x 2154      global route    -5.429     -6171.706  0.000     n/a    5 edges       4,917,042
 L7     b7d594d       3539 x 2154      repair stage    -0.676     -117.721   +0.032    0      0             4,992,775
 25     18f3eb6       3539 x 2154      repair stage    -0.798     -109.400   +0.030    0      0             4,977,282
+26     05507ce       3539 x 2154      repair stage    -0.579     -49.079    +0.026    0      0             4,942,018
+27     a5dcc23       3539 x 2154      route           n/a        n/a        n/a       7273   0             n/a
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),

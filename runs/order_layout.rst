@@ -599,8 +599,8 @@ slack         -0.796 ns setup, 758 endpoints, ring and       pending row; timing
 electrical    2 pins at 0.564 and 0.560 ns of slew           pending row; not traced
 antenna       net8073 on met4 into TB1's din0[0], ratio      pending row; the router's
               3,292.8 against 400                            check saw no antenna net
-crossings     chains 5 and 8 ended on the middle stage of    mended in 27704dd
-              the status log's pointer synchronizers
+crossings     chains 5 and 8 ended on the middle stage of    pending row; the mend
+              the status log's pointer synchronizers         (27704dd) was reverted
 placement     a repair buffer 15.64 um from a tap, in the    mended in 2efad34
               last row piece of the blocked gap
 record        the figures of ``runs/signoff.csv`` are run    the next ``--record`` run
@@ -612,4 +612,32 @@ own checks on run 25 passed the scan shift through all nine chains and the
 four-state simulation of the routed netlist, and missed the clock skew at the slow corner (0.729
 ns, 0.357 ns typical, 0.209 ns fast); the layout targets and the shift
 mode's typical and fast corners were not run.
+
+Runs 26 and 27
+--------------
+
+The mend of the tap fault (2efad34) moved the placement. Its CI run on a
+clean clone of 05507ce (run 26, eight threads, beside the sign-off run)
+routed with no violation and repaired to -0.578 ns of setup on 266
+endpoints (hold +0.026 ns), so the figure moves by about 0.2 ns between
+placements of one netlist (run 25: -0.798 ns). Its equivalence step failed
+in the gate copy check: the repair had rebuilt the enable cone of four
+matcher gate copies (an a21o under two inverters as two nand2 and an
+inverter), which the structural comparison read as other logic. The check
+now compares such cones by their truth tables (a5dcc23), and the step rerun
+on run 26's build with it ended EQUIVALENT.
+
+The CI of a5dcc23 (run 27) also carried the mend of the chain ends
+(27704dd). Its placement differed again, and detailed routing stopped with
+7,273 violations and 1,216 antenna nets after four rounds, so that run
+failed at the route stage. The chain-end mend was reverted, and main's flow
+is run 26's.
+
+=======  =========  ==============================  ==============================
+run      commit     route stage                     repair (setup, endpoints)
+=======  =========  ==============================  ==============================
+25       18f3eb6    -1.054 ns, 0 violations         -0.798 ns, 759
+26       05507ce    -1.107 ns, 0 violations         -0.579 ns, 266
+27       a5dcc23    7,273 violations                not run
+=======  =========  ==============================  ==============================
 
