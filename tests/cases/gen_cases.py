@@ -1139,6 +1139,16 @@ def window_edge(spread):
     return hits + [(2, 5, 100)]
 
 
+def window_before_later_hit():
+    """The first three hits of octant 3 wait behind an earlier lone hit of
+    octant 2 and leave with it, while a fourth hit of octant 3 still waits.
+    That hit has the time of a window of W hits that all arrived before it,
+    so it leaves behind them and the window is cut without it."""
+    hits = [(1, 3, 70), (2, 3, 71), (3, 3, 72), (5, 2, 69)]
+    window = [(cycle, octant, 100) for cycle in range(6, 11) for octant in (0, 1, 2, 4, 5, 6, 7)]
+    return hits + window[:model.W] + [(11, 3, 100)]
+
+
 # The window register is written out of range and stores 20.
 REVIEW_WINDOW_WRITE = 31
 REVIEW_WINDOW = 20
@@ -1174,6 +1184,7 @@ REVIEW_SCENARIOS = [
     ("J5 eight hits a cycle, sustained, W = 16", full_rate(SUSTAINED_PERIODS), None, "full_rate_w16"),
     ("J7 kaons of 16 hits at eight hits a cycle, W = 16", big_kaons(SUSTAINED_PERIODS, 16),
      (SUSTAINED_PERIODS, 16), "full_rate_w16"),
+    ("window of W hits before a later hit of its time", window_before_later_hit(), (1, model.W), "review"),
 ]
 
 
