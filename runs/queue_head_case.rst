@@ -99,10 +99,9 @@ The other survivors
   hit entered after it, so fewer than ``W`` = 32 entries lie from slot 17
   on, and with that cycle's batch the tail is at most at slot 8. The gap
   to the head is then at least 9 on the RTL and 8 on the mutant, and both
-  give 8 free entries. Slot 16 is empty in the next cycle
-  (it held no incomplete seed, a complete one leaves when nothing is
-  chosen, and the tail cannot reach it), so no seed or candidate end can
-  sit there. We found no state at ``W`` = 32 in which the mutant changes
+  give 8 free entries. Slot 16 is empty in the next cycle (it held no
+  incomplete seed, a complete one leaves when nothing is chosen, and the
+  tail cannot reach it), so no seed or candidate end can sit there. We found no state at ``W`` = 32 in which the mutant changes
   what the clusterer does. This is reasoning on the RTL, not a proof.
 - Survivor 6, queue 5's bound always taken as ``K``. The bound stands for
   an empty queue and is never later than its true value. Every hit that a
@@ -111,14 +110,29 @@ The other survivors
   Further up the tree a lower bound can only hold a hit back, never put it
   out of order, and a held pair node's bound lies behind more than 12
   stored hits. Whether such a hold can ever reach the output, through a
-  shortfall of the last node at eight hits a cycle, was not settled, and no
-  case for it was tried.
+  shortfall of the last node at eight hits a cycle, was not settled by
+  reasoning.
+
+Survivors 6 and 24 were also probed in simulation, on copies of ``rtl/`` under the
+build folder that print the hits entering the clusterer in every cycle
+(valid lanes, times and octants), one unchanged and one with the mutant.
+The stimuli were the twelve bench runs and 200 random stimuli of our own
+(120 at mixed rates with bursts, 80 at eight hits a cycle, windows of 7, 13
+and 20 units), which were not held to the contract's checks. For survivor 6
+the printed hits and the candidates were the same in every run. For
+survivor 24 the copy also printed each cycle in which the mutated slot
+decides the head: 782 such cycles in the bench and 589 in the random
+stimuli, with the same hits and candidates in every run. The smallest gap
+from the next tail to slot 17 in those cycles was 17 in the bench and 33 in
+the random stimuli, where the mutant could change the free count only at 8
+or less.
 
 Not checked
 -----------
 
-- Survivors 6 and 24 rest on the reasoning above, and no probe or proof
-  backs it.
+- Survivors 6 and 24 rest on the reasoning and the probes above, not on a
+  proof, and the probes' random stimuli were not checked against the
+  contract.
 - The scenario was run at ``W`` = 32 only. The review case is not in the
   benches at ``W`` = 16 and 48.
 - Control survivors 96 and 111 were not looked at. The control bar passes
