@@ -56,6 +56,18 @@ if {$round eq "round1"} {
     plan_reset_port $block
 }
 
+# SCAN CHAIN ENDS
+# The frozen design's repair moves chain ends off synchronizer stages here,
+# on the routed layout, so that placement, tree and routes stay as they are.
+if {$round eq "round1" && !$keep_clocks} {
+    source [file dirname [info script]]/../flow/chain_ends.tcl
+    foreach net $chain_end_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 # REPAIR
 # Each round repairs on the wires extracted after the round before. Setup
 # is repaired by sizing in place, because a net whose cells move or that a
