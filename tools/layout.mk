@@ -89,8 +89,8 @@ $(LAYOUT_DIR)/pdn/btag.odb: $(LAYOUT_DIR)/scan_swap/btag.odb flow/pdn.tcl
 	$(call layout_stage,pdn,pdn)
 
 scan_stitch: $(LAYOUT_DIR)/scan_stitch/btag.odb
-$(LAYOUT_DIR)/scan_stitch/btag.odb: $(LAYOUT_DIR)/pdn/btag.odb flow/scan_stitch.tcl flow/cluster_regions.tcl \
-		flow/band_region.tcl
+$(LAYOUT_DIR)/scan_stitch/btag.odb: $(LAYOUT_DIR)/pdn/btag.odb flow/scan_stitch.tcl flow/scan_rules.tcl \
+		flow/cluster_regions.tcl flow/band_region.tcl
 	$(call layout_stage,scan_stitch,scan_stitch)
 
 place: $(LAYOUT_DIR)/place/btag.odb
