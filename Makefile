@@ -111,7 +111,7 @@ bench_w48: $(BENCH_W48_DIR)/bench.pass
 # the supply and slack checks, equivalence and the scan shift read the
 # repaired layout. The flow keeps its own thread count throughout.
 CI_LAYOUT := fix/final
-CI_STEPS := synth place banned fpcheck sources early route fix supply slack $(EQUIVALENCE) four_state scan_shift bench bench_w16 bench_w48
+CI_STEPS := synth place banned fpcheck sources early route fix supply slack antenna $(EQUIVALENCE) four_state scan_shift bench bench_w16 bench_w48
 CI_NETLIST := $(BUILD_DIR)/checks/$(CI_LAYOUT)/btag.v
 CI_LOGS := $(BUILD_DIR)/ci
 CI_BENCH_JOBS := 6
@@ -130,7 +130,7 @@ ci:
 	step synth; step place; \
 	{ step banned; step fpcheck; step sources; step early; } & placed=$$!; \
 	step route; step fix; \
-	{ step supply; step slack; } & judged=$$!; \
+	{ step supply; step slack; step antenna; } & judged=$$!; \
 	$(MAKE) --no-print-directory $(CI_NETLIST) CHECK_STAGE=$(CI_LAYOUT) > $(CI_LOGS)/netlist.log 2>&1; \
 	{ step scan_shift; } & shift=$$!; \
 	step $(EQUIVALENCE); \
