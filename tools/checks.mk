@@ -18,7 +18,7 @@ SRAM_MODELS := $(SRAMS:%=tb/models/%.v)
 SRAM_LEFS := $(SRAMS:%=$(LAYOUT_DIR)/kit/%.lef)
 GATE_SIM := $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads $(THREADS)
 
-.PHONY: checks scan_shift four_state four_state_netlist clock_tree layout_targets layout_banned supply slack
+.PHONY: checks scan_shift four_state four_state_netlist clock_tree layout_targets layout_banned supply slack antenna
 
 checks: scan_shift four_state four_state_netlist clock_tree layout_targets layout_banned fpcheck
 
@@ -134,6 +134,17 @@ supply: $(CHECK_LAYOUT) flow/supply_check.tcl
 		|| (grep -v 'LPN-0001' $(CHECK_DIR)/$(CHECK_STAGE)/supply.log | tail -30; exit 1)
 	grep -E '^(supply|PASS)|PSM-0040' $(CHECK_DIR)/$(CHECK_STAGE)/supply.log
 	tail -1 $(CHECK_DIR)/$(CHECK_STAGE)/supply.log | grep -q '^PASS'
+
+# ANTENNAS
+# The open tool checks the judged layout again from its DEF, since the
+# router's own check passed a net that it fails.
+ANTENNA_DIR := $(CHECK_DIR)/$(CHECK_STAGE)
+antenna: $(CHECK_LAYOUT) flow/antenna_check.tcl $(SRAM_LEFS) $(LAYOUT_DIR)/kit/sky130_fd_sc_hd.lef
+	mkdir -p $(ANTENNA_DIR)
+	BUILD_DIR=$(BUILD_DIR) ANTENNA_DEF=$(CHECK_DEF) ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/antenna_check.tcl > $(ANTENNA_DIR)/antenna.log 2>&1 \
+		|| (grep -E '^antenna|ANT-|rror' $(ANTENNA_DIR)/antenna.log | tail -20; exit 1)
+	grep -E '^antenna' $(ANTENNA_DIR)/antenna.log
 
 # WORST SLACK
 # Setup and hold at the slow and fast corners of the flow's constraints, on
