@@ -36,4 +36,13 @@ foreach corner $corners {
         puts $line
     }
 }
+
+# SLEW
+# Sign-off judges the transition at every pin against the 0.5 ns limit,
+# which the repair can leave broken where it gave up a buffer for slack.
+set line [format "slew max %d failing pins, worst slack %.3f ns" \
+    [sta::max_slew_violation_count] [sta::max_slew_check_slack]]
+puts $channel $line
+puts $line
+report_check_types -max_slew -violators -digits 3
 close $channel

@@ -7,6 +7,7 @@ from pathlib import Path
 CHECKS = ("setup", "hold")
 CORNERS = ("slow", "fast")
 LINE = re.compile(r"^slack (setup|hold) (slow|fast) (-?\d+\.\d+) ns, (\d+) failing endpoints, worst at (\S+)$")
+SLEW = re.compile(r"^slew max (\d+) failing pins, worst slack (-?\d+\.\d+) ns$")
 
 
 def read_report(path):
@@ -14,6 +15,12 @@ def read_report(path):
     faults = []
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip():
+            continue
+        slew = SLEW.match(line)
+        if slew:
+            if "slew" in figures:
+                faults.append(f"{path}:{number}: second slew figure")
+            figures["slew"] = (int(slew.group(1)), float(slew.group(2)))
             continue
         match = LINE.match(line)
         if not match:
@@ -28,22 +35,24 @@ def read_report(path):
         for corner in CORNERS:
             if (check, corner) not in figures:
                 faults.append(f"{path}: no {check} figure at the {corner} corner")
+    if "slew" not in figures:
+        faults.append(f"{path}: no slew figure")
     return figures, faults
 
 
-# Rows keyed flow_slack_setup or flow_slack_hold list a miss of the flow's
-# own timer that stays open.
+# Rows keyed flow_slack_setup, flow_slack_hold or flow_slack_slew list a
+# miss of the flow's own timer that stays open.
 def read_pending(path):
     keys = set()
     for line in path.read_text().splitlines():
         words = line.split()
-        if words and words[0] in (f"flow_slack_{check}" for check in CHECKS):
+        if words and words[0] in (f"flow_slack_{check}" for check in CHECKS + ("slew",)):
             keys.add(words[0][len("flow_slack_"):])
     return keys
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Judge the flow's worst setup and hold slack against signoff/pending.")
+    parser = argparse.ArgumentParser(description="Judge the flow's worst setup and hold slack and its slew against signoff/pending.")
     parser.add_argument("report", type=Path, help="slack report of the judged layout")
     parser.add_argument("--pending", type=Path, required=True, help="signoff/pending")
     args = parser.parse_args()
@@ -78,6 +87,16 @@ def main():
         elif check in listed:
             misses.append(f"{check} is met ({slack:+.3f} ns), so the flow_slack_{check} row of signoff/pending must go")
 
+    if "slew" in figures:
+        count, slack = figures["slew"]
+        print(f"slew max   {slack:+.3f} ns  {count:6d} failing pins")
+        if count > 0 and "slew" in listed:
+            open_rows.append(f"slew {count} pins over the limit, worst by {-slack:.3f} ns, under flow_slack_slew")
+        elif count > 0:
+            misses.append(f"slew {count} pins over the limit, worst by {-slack:.3f} ns, and signoff/pending has no flow_slack_slew row")
+        elif "slew" in listed:
+            misses.append("slew is met, so the flow_slack_slew row of signoff/pending must go")
+
     for fault in faults:
         print(f"FAULT {fault}")
     for miss in misses:
@@ -90,7 +109,7 @@ def main():
     if open_rows:
         print(f"OPEN: slack missed but under {len(open_rows)} of its pending rows")
         return 0
-    print("PASS: setup and hold slack met at both corners")
+    print("PASS: setup and hold slack met at both corners, and no pin over the slew limit")
     return 0
 
 
