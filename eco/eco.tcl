@@ -91,6 +91,22 @@ guard_repair $block $reference $masters 0.005
 build_row_map $block
 size_slow_drivers $block $release_banned 0.4 0.45 0.005 [expr {!$keep_clocks}]
 size_in_place $block $release_banned 0.05 3
+
+# SLEW AGAIN
+# The guard takes out repair buffers on paths that lost slack, and a long
+# net that sizing cannot mend then stays over the limit (13 pins at up to
+# 0.576 ns after run 26's repair). In its last round the frozen design's
+# repair gives the slew repair the last word. In the first round as well it
+# cost 0.14 ns of setup on run 26.
+if {$round eq "final" && !$keep_clocks} {
+    set kept_nets [keep_routed_nets $block 0.45 0.5]
+    repair_design -slew_margin 10
+    if {[llength $kept_nets] > 0} {
+        unset_dont_touch $kept_nets
+    }
+    build_row_map $block
+    size_in_place $block $release_banned 0.05 3
+}
 if {[info commands hook_hold_repair] ne ""} {
     hook_hold_repair
 } else {
