@@ -46,6 +46,22 @@ proc scan_source {net} {
     return ""
 }
 
+# Inverters between a flip-flop's output and a net on its repeater path.
+proc inversions {net flop} {
+    set count 0
+    while {1} {
+        lassign [net_driver $net] kind driver
+        set inst [$driver getInst]
+        if {$inst eq $flop} {
+            return $count
+        }
+        if {[regexp {__(clk)?inv_} [[$inst getMaster] getName]]} {
+            incr count
+        }
+        set net [[repeater_input $inst] getNet]
+    }
+}
+
 # The flip-flop whose scan input follows a flip-flop's output.
 proc scan_follower {flop} {
     set nets [list [[$flop findITerm Q] getNet]]
@@ -89,21 +105,45 @@ for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr inde
         }
     }
 
-    # The flip-flop after the new end takes the scan input that the new end
-    # had, the new end takes the value that left the chain, and the scan
-    # output takes the new end's own output net.
+    # The scan output's path leaves the old end's value where it branches
+    # off, and takes the new end's output there instead. The new end takes
+    # the old end's own output net, and the flip-flop after the new end the
+    # scan input that the new end had.
     set next [scan_follower $tail]
     if {$next eq ""} {
         error "chain_ends: no scan input follows [$tail getName]"
     }
+    set branch [$scan_out getNet]
+    set lead port
+    while {1} {
+        lassign [net_driver $branch] kind driver
+        set inst [$driver getInst]
+        if {$inst eq $last} {
+            break
+        }
+        set input [repeater_input $inst]
+        set lead $input
+        set branch [$input getNet]
+        if {[llength [$branch getITerms]] > 2 || [llength [$branch getBTerms]] > 0} {
+            break
+        }
+    }
+    if {[inversions $branch $last] % 2 != 0} {
+        error "chain_ends: chain $index leaves its end inverted at [$branch getName]"
+    }
+    set last_net [[$last findITerm Q] getNet]
+    set tail_net [[$tail findITerm Q] getNet]
     set before [[$tail findITerm SCD] getNet]
-    set end_net [$scan_out getNet]
     set follower_net [[$next findITerm SCD] getNet]
     [$next findITerm SCD] connect $before
-    [$tail findITerm SCD] connect $end_net
-    $scan_out disconnect
-    $scan_out connect [[$tail findITerm Q] getNet]
-    lappend chain_end_nets $before $end_net $follower_net [[$tail findITerm Q] getNet]
+    [$tail findITerm SCD] connect $last_net
+    if {$lead eq "port"} {
+        $scan_out disconnect
+        $scan_out connect $tail_net
+    } else {
+        $lead connect $tail_net
+    }
+    lappend chain_end_nets $before $follower_net $last_net $branch $tail_net
     puts "chain_ends: chain $index ended on [$last getName], now on [$tail getName]"
     incr moved
 }
