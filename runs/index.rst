@@ -103,6 +103,15 @@ L7     b7d594d       3539 x 2154      repair stage    -0.676     -117.721   +0.0
 25     18f3eb6       3539 x 2154      repair stage    -0.798     -109.400   +0.030    0      0             4,977,282
 26     05507ce       3539 x 2154      repair stage    -0.579     -49.079    +0.026    0      0             4,942,018
 27     a5dcc23       3539 x 2154      route           n/a        n/a        n/a       7273   0             n/a
+28a    (28)          3539 x 2154      global route    -3.001     -4930.993  0.000     n/a    n/a           4,979,617
+28b    (28)          3539 x 2154      detailed route  n/a        n/a        n/a       9990   n/a           n/a
+28f    (28)          3539 x 2154      detailed route  n/a        n/a        n/a       2275   n/a           n/a
+28p    (28)          3539 x 2154      global route    n/a        n/a        n/a       n/a    congested     n/a
+28c    (28)          3539 x 2154      repair stage    -1.072     n/a        +0.009    0      0             n/a
+28d    (28)          3539 x 2154      repair stage    -0.717     n/a        +0.027    0      0             n/a
+28e    cc1da81       3539 x 2154      repair stage    -0.780     n/a        +0.026    0      0             n/a
+29     2decf44       3539 x 2154      final (29)      -0.752     -59.05     +0.027    0      0             4,942,018
+E29    2decf44       3539 x 2154      ECO on run 29   -0.994     -211.106   +0.021    0      n/a           n/a
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -209,6 +218,24 @@ reported at the route stage. The slack check on its repaired layout read
 -0.996 ns of setup at the slow corner and +0.041 ns of hold at the fast
 one.
 
+(28) Runs 28a to 28f are those of ``run25_faults.rst``, with eight threads,
+on the netlist of 05507ce (154,850 cells), by flows that were not kept
+except 28e's. 28a is the flow with the
+chain-end rule at the stitch, its WNS and TNS those after global routing
+and its area the design area there. 28b (ring box at the column's centre,
+seed 2) and 28f (the same box at 30% density, seed 5) stopped in detailed
+routing with the violations given. 28p priced the repairs for speed and
+failed global routing. 28c ran the chain-end rule on the legal placement,
+through the repair stage. 28d and 28e are repairs of run 26's routed
+layout: 28d with the slew repair after the guard in both rounds, 28e the
+flow of cc1da81. Their WNS and hold are the slack check's on the repaired
+layout, at the slow and the fast corner. Run 29 is the CI of a clean clone
+of 2decf44: its WNS, TNS and hold are the sign-off command's run on its
+final layout (``signoff_run29.txt``; -0.754 ns by the CI's slack check),
+its area the design area that the router reported at the route stage, as
+run 26's. E29 is the kit-update ECO on run 29's layout, timed by the
+flow's timer under the release's capacitance.
+
 Run L7 of ``order_layout.rst`` added boxes for the clusterer's ring
 registers and the odd octants' calibration pipelines and a hard blockage
 over the gap between CAL2 and CAL3, on the netlist of 0bed1bf (154,850
@@ -244,6 +271,10 @@ path.
   judge the repaired layout.
 - ``order_layout.rst``: runs L3 to L7, the outline and the band region for
   the order unit with headroom, and the boxes and gap blockage of L7.
+- ``run25_faults.rst``: runs 28a to 28f, the chain ends, antenna and slew
+  faults of run 25's sign-off, and the trials on the clock tree's kind.
+- ``queue_head_case.rst``: the bench case that catches the queue head
+  register's wait, and the other surviving mutants.
 - ``clusterer_placement.rst``: P1 to P4, the outlines and run 21.
 - ``port_buffers.rst``: the port buffers of runs 6 to 12.
 
