@@ -210,6 +210,11 @@ ran the sign-off command's every check on run 29's final layout
 open under their rows. DRC, LVS, antenna, crossings (8 of 8), electrical
 (19 of 19), IR drop (0.97%) and the mutant bar (26 of 30) pass. The clock
 figures are 0.727 ns of skew and 5.69 ns of latency at the slow corner.
+The project's clock check (``make -k clock_tree`` on the final layout)
+reads core_clk skew of 0.763 ns at the slow corner, 0.451 ns at the typical
+and 0.298 ns at the fast one, with 5.62 to 6.38 ns of latency at the slow
+corner, so it fails the specification's 0.5 ns at the slow corner in both
+modes.
 
 The kit-update ECO on the same build (E29, ``make eco``) swapped all 407
 banned cells and changed 603 of 248,936 instances (0.24% against 4%),
