@@ -111,7 +111,7 @@ L7     b7d594d       3539 x 2154      repair stage    -0.676     -117.721   +0.0
 28d    (28)          3539 x 2154      repair stage    -0.717     n/a        +0.027    0      0             n/a
 28e    cc1da81       3539 x 2154      repair stage    -0.780     n/a        +0.026    0      0             n/a
 29     2decf44       3539 x 2154      final (29)      -0.752     -59.05     +0.027    0      0             4,942,018
-E29    2decf44       3539 x 2154      ECO on run 29   -0.994     -211.106   +0.021    0      n/a           n/a
+E29    2decf44       3539 x 2154      ECO on run 29   -0.992     -210       +0.021    0      n/a           n/a
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -233,8 +233,9 @@ layout, at the slow and the fast corner. Run 29 is the CI of a clean clone
 of 2decf44: its WNS, TNS and hold are the sign-off command's run on its
 final layout (``signoff_run29.txt``; -0.754 ns by the CI's slack check),
 its area the design area that the router reported at the route stage, as
-run 26's. E29 is the kit-update ECO on run 29's layout, timed by the
-flow's timer under the release's capacitance.
+run 26's. E29 is the kit-update ECO on run 29's layout, with the sign-off
+command's figures under the release's capacitance
+(``signoff_run29_eco.txt``; -0.994 ns by the flow's timer).
 
 Run L7 of ``order_layout.rst`` added boxes for the clusterer's ring
 registers and the odd octants' calibration pipelines and a hard blockage

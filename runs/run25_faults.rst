@@ -221,7 +221,13 @@ banned cells and changed 603 of 248,936 instances (0.24% against 4%),
 with no banned cell left in the DEF or the netlist and the scaled rules
 exact on the sample nets. Under the release's capacitance its flow's timer
 reads -0.994 ns of setup on 797 endpoints, +0.021 ns of hold and 10 pins
-over the slew limit.
+over the slew limit. ``make eco_signoff SIGNOFF_FLAGS=--record`` then ran
+the sign-off command's every check on it (``signoff_run29_eco.txt``):
+**SIGNOFF OPEN**, 26 checks passed, the frozen-layout check (8 of 8
+items), DRC, LVS, antenna and crossings among them; setup (-0.992 ns on 793
+endpoints), slew (14 pins, worst 0.543 ns at ``load_slew419386/A``, in both
+modes) and the die-area goal are open under their rows. Both levels' rows of
+``signoff.csv`` come from these two runs.
 
 Not done or left open
 ---------------------
