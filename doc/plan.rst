@@ -885,8 +885,9 @@ Each reset alone returns its own domain to idle:
 
 - ``core_rst_n`` clears ``run``, every queue, history, buffer valid bit and
   counter of the core side. A bus transfer to a core resource during the
-  reset, or one that was waiting for the core when it began, ends with ERROR.
-  Hits and tracks are ignored until software sets ``run`` again.
+  reset ends with ERROR. One that was waiting for the core when the reset
+  began ends with ERROR, or with OKAY where the core had acknowledged it
+  before the reset fell. Hits and tracks are ignored until software sets ``run`` again.
 - ``fab_rst_n`` returns the slave to idle and empties the log. A core access
   that the core had already taken completes with its held address and data;
   one whose request was still in the synchronizer is dropped, since it cannot
