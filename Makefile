@@ -105,13 +105,13 @@ bench_w48: $(BENCH_W48_DIR)/bench.pass
 # flow_slack_hold row of signoff/pending. Fill and GDS are left to make
 # layout and sign-off.
 # Steps that do not wait for each other run side by side: the bench, with
-# its mutants and coverage, the benches at W = 16 and W = 48 and the
-# four-state run of the RTL need no layout and use six jobs; the checks of
-# the placed design run while it is routed;
+# its mutants and coverage, the benches at W = 16 and W = 48, the
+# four-state run of the RTL and the run edge case need no layout and use
+# six jobs; the checks of the placed design run while it is routed;
 # the supply and slack checks, equivalence and the scan shift read the
 # repaired layout. The flow keeps its own thread count throughout.
 CI_LAYOUT := fix/final
-CI_STEPS := synth place banned fpcheck sources early route fix supply slack antenna $(EQUIVALENCE) four_state scan_shift bench bench_w16 bench_w48
+CI_STEPS := synth place banned fpcheck sources early route fix supply slack antenna $(EQUIVALENCE) four_state run_edge scan_shift bench bench_w16 bench_w48
 CI_NETLIST := $(BUILD_DIR)/checks/$(CI_LAYOUT)/btag.v
 CI_LOGS := $(BUILD_DIR)/ci
 CI_BENCH_JOBS := 6
@@ -126,7 +126,7 @@ ci:
 			echo FAILED > $(CI_LOGS)/$$1.result; \
 		fi; \
 	}; \
-	{ step bench; step four_state; step bench_w16; step bench_w48; } & beside=$$!; \
+	{ step bench; step four_state; step run_edge; step bench_w16; step bench_w48; } & beside=$$!; \
 	step synth; step place; \
 	{ step banned; step fpcheck; step sources; step early; } & placed=$$!; \
 	step route; step fix; \

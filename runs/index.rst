@@ -276,6 +276,9 @@ path.
   faults of run 25's sign-off, and the trials on the clock tree's kind.
 - ``queue_head_case.rst``: the bench case that catches the queue head
   register's wait, and the other surviving mutants.
+- ``run_edge.rst``: the case for a track dropped in the cycle in which
+  ``run`` falls, on the RTL before and after its mend (simulator runs, no
+  layout).
 - ``clusterer_placement.rst``: P1 to P4, the outlines and run 21.
 - ``port_buffers.rst``: the port buffers of runs 6 to 12.
 
