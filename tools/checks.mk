@@ -18,9 +18,9 @@ SRAM_MODELS := $(SRAMS:%=tb/models/%.v)
 SRAM_LEFS := $(SRAMS:%=$(LAYOUT_DIR)/kit/%.lef)
 GATE_SIM := $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads $(THREADS)
 
-.PHONY: checks scan_shift four_state four_state_netlist clock_tree layout_targets layout_banned supply slack antenna
+.PHONY: checks scan_shift four_state four_state_netlist run_edge clock_tree layout_targets layout_banned supply slack antenna
 
-checks: scan_shift four_state four_state_netlist clock_tree layout_targets layout_banned fpcheck
+checks: scan_shift four_state four_state_netlist run_edge clock_tree layout_targets layout_banned fpcheck
 
 # LAYOUT NETLIST
 $(CHECK_NETLIST): $(CHECK_LAYOUT) $(CHECK_DEF) scripts/write_netlist.tcl $(SRAM_LEFS)
@@ -66,6 +66,20 @@ $(CHECK_DIR)/$(CHECK_STAGE)/four_state.pass: $(CHECK_NETLIST) tb/four_state_tb.s
 		|| (grep -v warning $(@D)/four_state.log | tail -30; exit 1)
 	grep -v warning $(@D)/four_state.log | grep -A20 '^core outputs judged'
 	grep -v warning $(@D)/four_state.log | tail -1 | grep -q '^FOUR STATE PASS'
+	touch $@
+
+# RUN EDGE
+# Tracks still arrive when CTRL is written 0. The simulator exits 1 on the
+# bench's $fatal, and the last line must be RUN EDGE PASS as well.
+run_edge: $(CHECK_DIR)/rtl/run_edge.pass
+$(CHECK_DIR)/rtl/run_edge.pass: $(RTL) tb/run_edge_tb.sv $(SRAM_MODELS)
+	mkdir -p $(@D)
+	rm -f $@
+	$(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= --threads $(THREADS) --top run_edge_tb tb/run_edge_tb.sv $(RTL) $(SRAM_MODELS) \
+		-v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v > $(@D)/run_edge.log 2>&1 \
+		|| (grep -v warning $(@D)/run_edge.log | tail -30; exit 1)
+	grep -v warning $(@D)/run_edge.log | grep -E '^draw [0-9]'
+	grep -v warning $(@D)/run_edge.log | tail -1 | grep -q '^RUN EDGE PASS'
 	touch $@
 
 # TESTBENCH AT W = 16
