@@ -95,10 +95,11 @@ size_in_place $block $release_banned 0.05 3
 # SLEW AGAIN
 # The guard takes out repair buffers on paths that lost slack, and a long
 # net that sizing cannot mend then stays over the limit (13 pins at up to
-# 0.576 ns after run 26's repair). In its last round the frozen design's
-# repair gives the slew repair the last word. In the first round as well it
-# cost 0.14 ns of setup on run 26.
-if {$round eq "final" && !$keep_clocks} {
+# 0.576 ns after run 26's repair, 14 after the ECO on run 29). In its last
+# round the repair, of the frozen design and of the ECO alike, gives the
+# slew repair the last word. In the first round as well it cost 0.14 ns of
+# setup on run 26.
+if {$round eq "final"} {
     set kept_nets [keep_routed_nets $block 0.45 0.5]
     repair_design -slew_margin 10
     if {[llength $kept_nets] > 0} {
