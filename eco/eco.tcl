@@ -68,6 +68,18 @@ if {$round eq "round1" && !$keep_clocks} {
     }
 }
 
+# TRACK DROP MEND
+# The frozen design's repair mends the track input's drop pulse on the
+# routed layout, whose synthesis read the track input as frozen.
+if {$round eq "round1" && !$keep_clocks} {
+    source [file dirname [info script]]/track_drop.tcl
+    foreach net $mend_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 # REPAIR
 # Each round repairs on the wires extracted after the round before. Setup
 # is repaired by sizing in place, because a net whose cells move or that a

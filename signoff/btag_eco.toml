@@ -6,8 +6,8 @@ patience = 4
 [vars]
 build = "build"
 
-# The ECO changes no function, so the synthesized netlist of the frozen
-# design stays the reference of the equivalence check.
+# The ECO changes no function, so the netlist synthesized from the RTL
+# stays the reference of the equivalence check.
 [files]
 synth = "$build/btag/synth/btag.v"
 def = "$build/btag/eco/final/btag.def"
