@@ -68,18 +68,6 @@ if {$round eq "round1" && !$keep_clocks} {
     }
 }
 
-# TRACK DROP MEND
-# The frozen design's repair mends the track input's drop pulse on the
-# routed layout, whose synthesis read the track input as frozen.
-if {$round eq "round1" && !$keep_clocks} {
-    source [file dirname [info script]]/track_drop.tcl
-    foreach net $mend_nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-
 # REPAIR
 # Each round repairs on the wires extracted after the round before. Setup
 # is repaired by sizing in place, because a net whose cells move or that a
@@ -126,6 +114,21 @@ if {[info commands hook_hold_repair] ne ""} {
     repair_timing -hold -hold_margin 0.02
 }
 release_report $round_dir/estimate.txt
+
+# TRACK DROP MEND
+# The frozen design's repair mends the track input's drop pulse on the
+# routed layout, whose synthesis read the track input as frozen. It comes
+# after the last round's repairs, which then size and buffer as they did on
+# run 29: made in the first round, the mend moved those repairs and cost
+# 0.13 ns of setup.
+if {$round eq "final" && !$keep_clocks} {
+    source [file dirname [info script]]/track_drop.tcl
+    foreach net $mend_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
 detailed_placement
 check_placement
 

@@ -2,13 +2,12 @@
 # The layout of release 1.1 was frozen before the track input's drop pulse
 # stopped clearing while run is low. In the frozen netlist the pulse
 # register takes run & active & earlier, and the mend needs active &
-# earlier. Since active already holds the sampled run_q, the gates on the
-# paths from run into that input are copied with run_q in place of run, the
-# register takes the copy, and the frozen gates that then drive nothing are
-# removed. The run_q register lies beside the pulse register in the track
-# input's fence, where run arrives across the die through repeaters. The
-# nets whose pins changed lose their wires and are listed in mend_nets for
-# the router.
+# earlier. The gates on the paths from run into that input are copied with
+# run held high by a tie cell, the register takes the copy, and the frozen
+# gates that then drive nothing are removed. Taken from run_q instead, the
+# copy's pin loaded that register's scan net to the clusterer, which then
+# rose over the slew limit. The nets whose pins changed lose their wires
+# and are listed in mend_nets for the router.
 source [file dirname [info script]]/../flow/scan_rules.tcl
 set block [ord::get_db_block]
 
@@ -50,9 +49,7 @@ proc output_iterm {inst} {
 }
 
 set pulse [find_register $block {u_trk_in.drop_o$*}]
-set sampled [find_register $block {u_trk_in.run_q$*}]
 set source [find_register $block {u_regs.run$*}]
-set sampled_net [[$sampled findITerm Q] getNet]
 
 # RUN AND ITS REPEATERS
 # Each net that carries run through buffers and inverters, with the count
@@ -122,9 +119,12 @@ if {[info exists run_parity([$frozen_net getName])]} {
 
 # COPIES
 # A copy stands in the first free place beside its gate. An input that
-# carries run takes run_q, through a new inverter where run was inverted.
+# carries run takes the tie's high output, or its low one where run was
+# inverted. The tie keeps a free site on each side, as the flow's
+# legalization does for it.
 build_row_map $block
-set mend_names [list [$frozen_net getName] [$sampled_net getName]]
+set mend_names [list [$frozen_net getName]]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set copies 0
 proc place_beside {inst anchor} {
     global block row_cells
@@ -140,8 +140,31 @@ proc place_beside {inst anchor} {
     lappend row_cells([$box yMin]) [list [$box xMin] [$box xMax] [$inst getName]]
 }
 
+proc tie_net {pin} {
+    global block pulse tie site_width row_cells
+    if {![info exists tie]} {
+        set master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+        set tie [odb::dbInst_create $block $master track_drop_mend_tie]
+        set spot [free_spot_near $block $pulse [expr {[$master getWidth] + 2 * $site_width}] 200]
+        if {$spot eq ""} {
+            error "track_drop: no free place near [plain_name $pulse]"
+        }
+        lassign $spot x y orient
+        $tie setOrient $orient
+        $tie setLocation [expr {$x + $site_width}] $y
+        $tie setPlacementStatus PLACED
+        set box [$tie getBBox]
+        lappend row_cells([$box yMin]) [list [expr {[$box xMin] - $site_width}] [expr {[$box xMax] + $site_width}] [$tie getName]]
+    }
+    set iterm [$tie findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create $block track_drop_mend_[string tolower $pin]]
+    }
+    return [$iterm getNet]
+}
+
 proc copy_gate {inst} {
-    global block copy_net run_parity path_gate sampled_net mend_names copies inverted_net pulse
+    global block copy_net run_parity path_gate mend_names copies
     set name [$inst getName]
     if {[info exists copy_net($name)]} {
         return $copy_net($name)
@@ -162,19 +185,7 @@ proc copy_gate {inst} {
             continue
         }
         if {[info exists run_parity([$input getName])]} {
-            if {$run_parity([$input getName]) == 0} {
-                set input $sampled_net
-            } else {
-                if {![info exists inverted_net]} {
-                    set inverter [odb::dbInst_create $block \
-                        [[ord::get_db] findMaster sky130_fd_sc_hd__inv_2] track_drop_mend_inverter]
-                    set inverted_net [odb::dbNet_create $block track_drop_mend_run_n]
-                    place_beside $inverter $pulse
-                    [$inverter findITerm A] connect $sampled_net
-                    [$inverter findITerm Y] connect $inverted_net
-                }
-                set input $inverted_net
-            }
+            set input [tie_net [expr {$run_parity([$input getName]) == 0 ? "HI" : "LO"}]]
         } else {
             lassign [net_driver $input] kind driver
             if {$kind eq "cell" && [info exists path_gate([[$driver getInst] getName])]
@@ -194,6 +205,7 @@ lassign [net_driver $frozen_net] kind driver
 set mended_net [copy_gate [$driver getInst]]
 $pulse_input disconnect
 $pulse_input connect $mended_net
+global_connect
 
 # DEAD GATES
 # Frozen gates of the path that now drive nothing are removed, and their
@@ -238,6 +250,5 @@ foreach name [lsort -unique $mend_names] {
         lappend mend_nets $net
     }
 }
-puts "track_drop: [plain_name $pulse]/D takes $copies copied gates with run_q for run,\
-    [expr {[info exists inverted_net] ? 1 : 0}] inverter, $removed frozen gates removed,\
-    [llength $mend_nets] nets to route again"
+puts "track_drop: [plain_name $pulse]/D takes $copies copied gates with run tied high,\
+    $removed frozen gates removed, [llength $mend_nets] nets to route again"
