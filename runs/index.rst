@@ -112,6 +112,13 @@ L7     b7d594d       3539 x 2154      repair stage    -0.676     -117.721   +0.0
 28e    cc1da81       3539 x 2154      repair stage    -0.780     n/a        +0.026    0      0             n/a
 29     2decf44       3539 x 2154      final (29)      -0.752     -59.05     +0.027    0      0             4,942,018
 E29    2decf44       3539 x 2154      ECO on run 29   -0.992     -210       +0.021    0      n/a           n/a
+30a    (30)          3539 x 2154      detailed route  n/a        n/a        n/a       9949   n/a           n/a
+30b    (30)          3539 x 2154      global route    n/a        n/a        n/a       n/a    congested     n/a
+30c    (30)          3539 x 2154      global route    -1.715     n/a        n/a       n/a    congested     n/a
+30d    (30)          3539 x 2154      detailed route  -1.696     -984.431   n/a       608    0             4,930,590
+30C    ae6ed31       3539 x 2154      repair stage    -0.883     n/a        +0.026    0      0             4,942,018
+30e    (30)          3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
+30     d246ddc       3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -218,6 +225,19 @@ reported at the route stage. The slack check on its repaired layout read
 -0.996 ns of setup at the slow corner and +0.041 ns of hold at the fast
 one.
 
+(30) Runs 30a to 30d are those of ``track_drop_eco.rst``: new placements
+of the netlist of f703b38 (the track drop mend), 30d with the ring
+compares that were not kept, by flows that were not kept. 30a, 30b and 30d
+ran with eight threads; 30c's global route ran with four. Their WNS is the
+worst core_clk path after the repair at global routing, 30d's TNS and
+area the flow's figures there, and their DRC the router's count where it
+stalled (30a) or was stopped (30d). 30C is the CI of a clean clone of
+ae6ed31, with the mend in the repair's first round: its WNS and hold are
+the CI's slack check, and its area run 29's, whose placement it keeps.
+30e (the mend in the last round, from ``run_q``) and 30 (d246ddc, from a
+tie cell) repaired that routed layout again on the same build, and their
+WNS and hold are the same check's.
+
 (28) Runs 28a to 28f are those of ``run25_faults.rst``, with eight threads,
 on the netlist of 05507ce (154,850 cells), by flows that were not kept
 except 28e's. 28a is the flow with the
@@ -276,6 +296,8 @@ path.
   faults of run 25's sign-off, and the trials on the clock tree's kind.
 - ``queue_head_case.rst``: the bench case that catches the queue head
   register's wait, and the other surviving mutants.
+- ``track_drop_eco.rst``: runs 30a to 30d, new placements of the track
+  drop mend, and run 30, the mend as an ECO on run 29's routed layout.
 - ``run_edge.rst``: the case for a track dropped in the cycle in which
   ``run`` falls, on the RTL before and after its mend (simulator runs, no
   layout).
