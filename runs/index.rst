@@ -118,7 +118,8 @@ E29    2decf44       3539 x 2154      ECO on run 29   -0.992     -210       +0.0
 30d    (30)          3539 x 2154      detailed route  -1.696     -984.431   n/a       608    0             4,930,590
 30C    ae6ed31       3539 x 2154      repair stage    -0.883     n/a        +0.026    0      0             4,942,018
 30e    (30)          3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
-30     d246ddc       3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
+30     d246ddc       3539 x 2154      final (30)      -0.748     -59.16     +0.027    0      0             4,942,018
+E30    d246ddc       3539 x 2154      ECO on run 30   -0.986     -209.4     +0.021    0      n/a           n/a
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -235,8 +236,12 @@ stalled (30a) or was stopped (30d). 30C is the CI of a clean clone of
 ae6ed31, with the mend in the repair's first round: its WNS and hold are
 the CI's slack check, and its area run 29's, whose placement it keeps.
 30e (the mend in the last round, from ``run_q``) and 30 (d246ddc, from a
-tie cell) repaired that routed layout again on the same build, and their
-WNS and hold are the same check's.
+tie cell) repaired that routed layout again on the same build; 30e's WNS
+and hold are the same check's (run 30 read -0.750 ns there), and run 30's
+row gives the sign-off command's run on its final layout
+(``signoff_run30.txt``). E30 is the kit-update ECO on run 30's layout,
+with the sign-off command's figures under the release's capacitance
+(``signoff_run30_eco.txt``; -0.988 ns by the flow's timer).
 
 (28) Runs 28a to 28f are those of ``run25_faults.rst``, with eight threads,
 on the netlist of 05507ce (154,850 cells), by flows that were not kept

@@ -109,6 +109,18 @@ ECO slew
 
 The repair's last round ran the slew repair after the slack guard for the
 frozen design only, and the ECO on run 29 left 14 pins over the limit by
-the sign-off command (10 by the flow's timer). With that step in the
-ECO's last round too, a repair of run 29's layout at six threads left 2
-pins by the flow's timer, and setup read -0.993 ns against -0.994 ns.
+the sign-off command (10 by the flow's timer). The ECO's last round now
+runs it too. On run 30's layout (E30) the ECO swapped all 407 banned
+cells and changed 607 of 248,939 instances (0.24%), and the sign-off
+command read 6 pins over the limit: two clock-tree pins on the frozen
+trees, which the ECO keeps, and four data pins, where the flow's timer
+reads 2. Setup stayed where it was::
+
+    E29: setup -0.992 ns (793 endpoints), 14 slew pins, worst 0.543 ns
+    E30: setup -0.986 ns (794 endpoints),  6 slew pins, worst 0.542 ns
+
+Both levels' sign-off runs are in ``signoff_run30.txt`` and
+``signoff_run30_eco.txt``. The frozen level ended SIGNOFF OPEN with 26
+checks passed, with setup (-0.748 ns) and the die-area goal open. The ECO
+level ended SIGNOFF OPEN with 26 checks passed, the frozen-layout check
+among them, with setup, slew and the die-area goal open.
