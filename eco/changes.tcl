@@ -666,27 +666,8 @@ proc size_slow_drivers {block banned clock_target data_target margin clocks} {
         # repeater there only adds latency to its registers (run 17t).
         set detour [detour_ratio $net]
         if {$type eq "CLOCK" && $best_slew > 0.5 && $detour > 2.0} {
-            set load_x 0.0
-            set load_y 0.0
-            set loads 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                set box [[$iterm getInst] getBBox]
-                set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0}]
-                set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0}]
-                incr loads
-            }
-            set dbu [$block getDbUnitsPerMicron]
-            set box [$inst getBBox]
-            set mid_x [expr {([$box xMin] + [$box xMax]) / 4.0 + $load_x / $loads / 2.0}]
-            set mid_y [expr {([$box yMin] + [$box yMax]) / 4.0 + $load_y / $loads / 2.0}]
-            insert_buffer -net $net_name -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
-                -location [list [expr {$mid_x / $dbu}] [expr {$mid_y / $dbu}]] \
-                -buffer_name clock_repeater -net_name ${net_name}_repeated
-            puts "eco: net $net_name [format %.3f $best_slew] ns, routed\
-                [format %.1f $detour] times its span, clkbuf_8 repeater at\
-                ([format %.1f [expr {$mid_x / $dbu}]], [format %.1f [expr {$mid_y / $dbu}]]) um,\
-                [format %.3f [net_slew $net_name]] ns"
+            insert_clock_repeater $block $net $inst
+            puts "eco: net $net_name routed [format %.1f $detour] times its span"
         } elseif {$type eq "CLOCK" && $best_slew > $slew_target} {
             lappend spread_nets [list $net $inst $best_slew]
         }
@@ -722,6 +703,58 @@ proc size_slow_drivers {block banned clock_target data_target margin clocks} {
     }
     puts "eco: $resized drivers resized and $cloned clock drivers doubled for slew"
     return $resized
+}
+
+# CLOCK REPEATER
+# A clkbuf_8 halfway between a clock net's driver and the mean place of its
+# loads.
+proc insert_clock_repeater {block net inst} {
+    set net_name [$net getName]
+    set slew [net_slew $net_name]
+    set load_x 0.0
+    set load_y 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr loads
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    set mid_x [expr {([$box xMin] + [$box xMax]) / 4.0 + $load_x / $loads / 2.0}]
+    set mid_y [expr {([$box yMin] + [$box yMax]) / 4.0 + $load_y / $loads / 2.0}]
+    insert_buffer -net $net_name -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+        -location [list [expr {$mid_x / $dbu}] [expr {$mid_y / $dbu}]] \
+        -buffer_name clock_repeater -net_name ${net_name}_repeated
+    puts "eco: net $net_name [format %.3f $slew] ns, clkbuf_8 repeater at\
+        ([format %.1f [expr {$mid_x / $dbu}]], [format %.1f [expr {$mid_y / $dbu}]]) um,\
+        [format %.3f [net_slew $net_name]] ns"
+}
+
+# CLOCK SLEW
+# The kit-update ECO keeps the frozen clock trees, whose largest permitted
+# buffer is clkbuf_8. A clock net that the release's capacitance takes over
+# the limit gets a repeater halfway along it.
+proc repeat_slow_clock_nets {block limit} {
+    set repeated {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [net_slew [$net getName]] <= $limit} {
+            continue
+        }
+        set drivers [lmap iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set iterm
+        }]
+        if {[llength $drivers] != 1} {
+            puts "eco: clock net [$net getName] has no cell driver"
+            continue
+        }
+        insert_clock_repeater $block $net [[lindex $drivers 0] getInst]
+        lappend repeated $net
+    }
+    return $repeated
 }
 
 # RESET PORT REPEATERS
@@ -841,4 +874,132 @@ proc plan_reset_port {block} {
     puts "eco: core_rst_n, [llength $buffers] repair buffers removed, [format %.0f [expr {$rise + $run}]] um\
         from the pin's buffer to [llength $sinks] reset pins, $repeaters repeaters"
     return [expr {$repeaters + [llength $buffers] + 1}]
+}
+
+# TIE TREES
+# The timer gives a tie cell's level no slew, so the repairs pass over
+# buffers that carry a constant across the die, and sign-off read four of
+# their pins over the limit under the release's capacitance (E30). Each
+# load of such a tree gets a tie cell near it, shared by loads within
+# reach, and the buffers that the repair added, their nets and diodes, and
+# a tie that then drives nothing are removed. Synthesis names begin with
+# an underscore, so its own buffers are loads.
+proc split_tie_trees {block reach} {
+    global row_cells site_width
+    set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+    set dbu [$block getDbUnitsPerMicron]
+    set ties {}
+    set removed 0
+    set roots [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+        set inst
+    }]
+    foreach root $roots {
+        foreach level {HI LO} {
+            set root_net [[$root findITerm $level] getNet]
+            if {$root_net eq "NULL"} {
+                continue
+            }
+
+            # Tree of repair buffers below the tie
+            set buffers {}
+            set nets [list $root_net]
+            set leaves {}
+            for {set i 0} {$i < [llength $nets]} {incr i} {
+                set net [lindex $nets $i]
+                if {[llength [$net getBTerms]] > 0} {
+                    error "eco: tie net [$net getName] reaches a port"
+                }
+                foreach iterm [input_loads $net] {
+                    set inst [$iterm getInst]
+                    if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
+                            && ![string match _* [$inst getName]] && ![$inst isDoNotTouch]} {
+                        lappend buffers $inst
+                        set next [[$inst findITerm X] getNet]
+                        if {$next ne "NULL"} {
+                            lappend nets $next
+                        }
+                    } else {
+                        lappend leaves $iterm
+                    }
+                }
+            }
+            if {[llength $buffers] == 0} {
+                continue
+            }
+
+            # A tie for each group of loads
+            foreach iterm $leaves {
+                set inst [$iterm getInst]
+                lassign [$inst getLocation] x y
+                set tie_net ""
+                foreach entry $ties {
+                    lassign $entry tie_level tie_x tie_y net
+                    if {$tie_level eq $level && abs($tie_x - $x) + abs($tie_y - $y) <= $reach * $dbu} {
+                        set tie_net $net
+                        break
+                    }
+                }
+                if {$tie_net eq ""} {
+                    set count [llength $ties]
+                    set tie [odb::dbInst_create $block $tie_master tie_split_$count]
+                    set spot [free_spot_near $block $inst [expr {[$tie_master getWidth] + 2 * $site_width}] 200]
+                    if {$spot eq ""} {
+                        error "eco: no free place for a tie cell near [$inst getName]"
+                    }
+                    lassign $spot spot_x spot_y orient
+                    $tie setOrient $orient
+                    $tie setLocation [expr {$spot_x + $site_width}] $spot_y
+                    $tie setPlacementStatus PLACED
+                    set box [$tie getBBox]
+                    lappend row_cells([$box yMin]) [list [expr {[$box xMin] - $site_width}] \
+                        [expr {[$box xMax] + $site_width}] [$tie getName]]
+                    set tie_net [odb::dbNet_create $block tie_split_net_$count]
+                    [$tie findITerm $level] connect $tie_net
+                    lappend ties [list $level $x $y $tie_net]
+                }
+                $iterm disconnect
+                $iterm connect $tie_net
+            }
+
+            # Buffers, diodes and nets of the tree
+            foreach inst $buffers {
+                set y [[$inst getBBox] yMin]
+                set row_cells($y) [lsearch -all -inline -not -index 2 -exact $row_cells($y) [$inst getName]]
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+            foreach net [lrange $nets 1 end] {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[string match *diode* [[$inst getMaster] getName]]} {
+                        odb::dbInst_destroy $inst
+                        incr removed
+                    }
+                }
+                odb::dbNet_destroy $net
+            }
+            foreach iterm [$root_net getITerms] {
+                if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                    odb::dbInst_destroy [$iterm getInst]
+                    incr removed
+                }
+            }
+            odb::dbNet_destroy $root_net
+            puts "eco: tie [$root getName] $level, [llength $buffers] buffers and [llength $leaves] loads"
+        }
+        set used 0
+        foreach iterm [$root getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            set y [[$root getBBox] yMin]
+            set row_cells($y) [lsearch -all -inline -not -index 2 -exact $row_cells($y) [$root getName]]
+            odb::dbInst_destroy $root
+            incr removed
+        }
+    }
+    puts "eco: tie trees split, [llength $ties] tie cells added, $removed cells removed"
 }

@@ -68,6 +68,20 @@ if {$round eq "round1" && !$keep_clocks} {
     }
 }
 
+# TIE TREES AND CLOCK SLEW
+# In the kit-update ECO only, so that the frozen design's repair keeps its
+# layout. A net that loses loads to a repeater is routed again whole.
+if {$round eq "round1" && $keep_clocks} {
+    build_row_map $block
+    split_tie_trees $block 30
+    global_connect
+    foreach net [repeat_slow_clock_nets $block 0.5] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 # REPAIR
 # Each round repairs on the wires extracted after the round before. Setup
 # is repaired by sizing in place, because a net whose cells move or that a
@@ -77,8 +91,8 @@ if {$round eq "round1" && !$keep_clocks} {
 # repair aims 10% under the limit, since sign-off read data pins at up to
 # 0.52 ns after a repair aimed at the limit itself. Routed nets that already
 # meet the 0.5 ns limit are left out of it, and a driver that it sizes down
-# gets its size back. The ECO keeps the frozen clock trees, and only
-# the frozen design's repair sizes their drivers.
+# gets its size back. The ECO keeps the frozen clock trees but for the
+# repeaters above, and only the frozen design's repair sizes their drivers.
 set masters [instance_masters $block]
 set kept_nets [keep_routed_nets $block 0.45 0.5]
 repair_design -slew_margin 10
