@@ -120,6 +120,7 @@ E29    2decf44       3539 x 2154      ECO on run 29   -0.992     -210       +0.0
 30e    (30)          3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
 30     d246ddc       3539 x 2154      final (30)      -0.748     -59.16     +0.027    0      0             4,942,018
 E30    d246ddc       3539 x 2154      ECO on run 30   -0.986     -209.4     +0.021    0      n/a           n/a
+E30b   659c193       3539 x 2154      ECO on run 30   -0.990     -217.4     +0.024    0      n/a           n/a
 31     d9c5733       3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
@@ -242,7 +243,9 @@ and hold are the same check's (run 30 read -0.750 ns there), and run 30's
 row gives the sign-off command's run on its final layout
 (``signoff_run30.txt``). E30 is the kit-update ECO on run 30's layout,
 with the sign-off command's figures under the release's capacitance
-(``signoff_run30_eco.txt``; -0.988 ns by the flow's timer). Run 31 is
+(-0.988 ns by the flow's timer). E30b is the same ECO with its tie-tree
+and clock-slew steps (``signoff_run30_eco.txt``; -0.992 ns by the flow's
+timer, no pin over the slew limit). Run 31 is
 the CI of a clean clone of d9c5733 (18 passed, 0 failed, 26 min 31 s),
 whose slack check read run 30's figures exactly.
 

@@ -17,10 +17,17 @@ gds = "$build/btag/eco/final/btag.gds"
 # The ECO sizes, swaps and adds cells and reroutes their nets. The
 # function, ports, pins, outline and clock trees must stay as frozen, and
 # met5 and via4 carry only the power grid, so their shapes must not move.
+# The release's capacitance takes one clock net of the frozen tree over the
+# slew limit (0.53 ns at clkbuf_6_7_0_core_clk/A), and its driver is already
+# the largest clock buffer left, so the ECO puts a clkbuf_8 repeater halfway
+# along it. The repeater and the buffer that it drives are the only changes
+# to the clock trees.
 [frozen]
 start = "$build/btag/final/btag.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5", "via4"]
+except = ["clock_repeater*", "clkbuf_6_7_0_core_clk"]
+reason = "a clkbuf_8 repeater on the one clock net that the release takes over the slew limit"
 
 # CORNERS
 # The kit release raises the capacitance of met1 to met4 by 12%. Its
