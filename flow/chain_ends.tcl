@@ -19,8 +19,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Hold repair puts delay buffers on some scan outputs (a clkdlybuf4s25 on
+# scan_out[6] in run 32b), so they count as repeaters too.
 proc repeater_input {inst} {
-    if {![regexp {__(buf|inv|clkbuf|clkinv|bufinv)_} [[$inst getMaster] getName]]} {
+    if {![regexp {__(buf|inv|clkbuf|clkinv|bufinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} \
+            [[$inst getMaster] getName]]} {
         return "NULL"
     }
     return [$inst findITerm A]
