@@ -122,6 +122,9 @@ E29    2decf44       3539 x 2154      ECO on run 29   -0.992     -210       +0.0
 E30    d246ddc       3539 x 2154      ECO on run 30   -0.986     -209.4     +0.021    0      n/a           n/a
 E30b   659c193       3539 x 2154      ECO on run 30   -0.990     -217.4     +0.024    0      n/a           n/a
 31     d9c5733       3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
+32a    (32)          3539 x 2154      repair stage    -0.541     n/a        +0.075    0      0             5,148,620
+32b    (32)          3539 x 2154      repair stage    -0.967     n/a        -0.175    0      0             5,153,716
+32     a584629       3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -249,6 +252,14 @@ timer, no pin over the slew limit). Run 31 is
 the CI of a clean clone of d9c5733 (18 passed, 0 failed, 26 min 31 s),
 whose slack check read run 30's figures exactly.
 
+(32) Runs 32a and 32b are those of ``clusterer_lane_count.rst``: new
+placements (seeds 1 and 2) of a trial form of the clusterer's entry update
+(179,752 cells), with the flow of 659c193 and the layout's netlist from
+the RTL. Their WNS and hold are the CI's slack check on the repaired
+layout, and their area the design area after routing. Run 32 is the CI of
+a clean clone of a584629 (18 passed, 0 failed, 32 min 54 s), whose slack
+check read run 30's figures exactly.
+
 (28) Runs 28a to 28f are those of ``run25_faults.rst``, with eight threads,
 on the netlist of 05507ce (154,850 cells), by flows that were not kept
 except 28e's. 28a is the flow with the
@@ -309,6 +320,8 @@ path.
   register's wait, and the other surviving mutants.
 - ``track_drop_eco.rst``: runs 30a to 30d, new placements of the track
   drop mend, and run 30, the mend as an ECO on run 29's routed layout.
+- ``clusterer_lane_count.rst``: runs 32a and 32b, the clusterer's entry
+  update with the lane count last (not taken into main), and run 32.
 - ``run_edge.rst``: the case for a track dropped in the cycle in which
   ``run`` falls, on the RTL before and after its mend (simulator runs, no
   layout).
