@@ -68,7 +68,11 @@ by 0.175 ns at the fast corner on 120 endpoints (a hit input's register
 the worst) and by 0.379 ns at the slow corner on 32 (scan inputs), and 6
 pins over the slew limit. Its rounds lost setup: the first started at -0.534 ns and
 ended at -0.740 ns by the flow's estimate, and the second ended at
--0.956 ns. Why the repair lost there was not traced. The repair first
+-0.956 ns. The first round put clkbuf_8 repeaters on two routed clock
+nets near the tree's root (``clknet_1_0_0_core_clk`` at 0.665 ns of slew,
+routed 2.6 times its span, and ``clknet_6_3_0_core_clk`` at 0.623 ns),
+which delay half of the tree against the other half. That is the likely
+cause, but no run without them was made. The repair first
 stopped in run 32b at the step that moves chain ends off synchronizer
 stages, since hold repair had put a delay buffer on ``scan_out[6]``;
 that step now follows delay buffers too (8c5681a).
