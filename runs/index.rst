@@ -125,6 +125,7 @@ E30b   659c193       3539 x 2154      ECO on run 30   -0.990     -217.4     +0.0
 32a    (32)          3539 x 2154      repair stage    -0.541     n/a        +0.075    0      0             5,148,620
 32b    (32)          3539 x 2154      repair stage    -0.967     n/a        -0.175    0      0             5,153,716
 32     a584629       3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
+33     8c5681a       3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -258,7 +259,9 @@ placements (seeds 1 and 2) of a trial form of the clusterer's entry update
 the RTL. Their WNS and hold are the CI's slack check on the repaired
 layout, and their area the design area after routing. Run 32 is the CI of
 a clean clone of a584629 (18 passed, 0 failed, 32 min 54 s), whose slack
-check read run 30's figures exactly.
+check read run 30's figures exactly. Run 33 is the CI of 8c5681a, whose
+chain-end step follows delay buffers too (18 passed, 0 failed, 25 min 35
+s); its repaired DEF equals run 32's byte for byte.
 
 (28) Runs 28a to 28f are those of ``run25_faults.rst``, with eight threads,
 on the netlist of 05507ce (154,850 cells), by flows that were not kept
