@@ -38,15 +38,40 @@ Checks of the form, run and not run:
 - The bench (``make bench``): the design, bench and coverage checks
   passed (14, 16 and 3 items). The mutant check was stopped before it
   ended.
-- Yosys ``equiv_make``, ``equiv_simple`` and ``equiv_induct``, register for
-  register against the RTL of main, with intermediate names hidden and
-  without ``-undef``: at ``W`` = 16, 32 and 48 about 3,250 of 4,532,
-  4,583 and 5,649 equivalences were proven and none failed before the
-  runs were stopped; none reached ``equiv_status``. A copy with one wrong
-  step term failed 122 equivalences in the same check. With ``-undef`` a
-  reduced check failed on bit 0 of the seed count, so the form can give X
-  where the old one does not; the four-state check was not run.
+- Yosys ``equiv_make``, ``equiv_simple``, ``equiv_induct`` and
+  ``equiv_status -assert``, register for register against the RTL of
+  main, with intermediate names hidden and without ``-undef``: it ended
+  with exit status 0 at ``W`` = 16, 32 and 48 (66, 62 and 84 min, one
+  thread each, run quiet, so the counts of proven equivalences were not
+  kept; a first run had proven about 3,250 of 4,532, 4,583 and 5,649 with
+  none failed when it was stopped). A copy with one wrong step term failed
+  122 equivalences in the same check. With ``-undef`` a reduced check
+  failed on bit 0 of the seed count, so the form can give X where the old
+  one does not; the four-state check was not run.
 - The benches at ``W`` = 16 and 48 and the sign-off command were not run.
+
+The equivalence script at ``W`` = 32 follows, run as ``yosys -q -s``.
+``old.sv`` and ``new.sv`` hold the module before and after the patch,
+renamed ``cluster_old`` and ``cluster_new``, and ``cg.sv`` declares
+``btag_clock_gate`` as a black box::
+
+    read_slang cg.sv old.sv new.sv -G W=32 --top cluster_old --top cluster_new
+    proc; opt_clean
+    setattr -mod -unset top cluster_old cluster_new
+    flatten cluster_old cluster_new
+    memory -nomap
+    opt -fast
+    select -set old_keep cluster_old/t:$*dff* %x:+[Q] cluster_old/t:$mem_v2 %x:+[RD_DATA] %u cluster_old/x:* %u cluster_old/w:insert %u cluster_old/w:* %i
+    select -set new_keep cluster_new/t:$*dff* %x:+[Q] cluster_new/t:$mem_v2 %x:+[RD_DATA] %u cluster_new/x:* %u cluster_new/w:insert %u cluster_new/w:* %i
+    rename -hide cluster_old/w:* @old_keep %d
+    rename -hide cluster_new/w:* @new_keep %d
+    async2sync
+    dffunmap
+    equiv_make cluster_old cluster_new equiv
+    hierarchy -top equiv
+    equiv_simple
+    equiv_induct
+    equiv_status -assert
 
 Layout
 ------
@@ -114,7 +139,8 @@ Result
 
 The form was not taken into main. It leaves setup at -0.54 ns on the
 installed kit, to which the release's capacitance adds about 0.24 ns, its
-equivalence with the RTL is not proven, and it grows the design by 15%
+equivalence with the RTL holds in two-valued logic only, and it grows the
+design by 15%
 against a die-area goal that is already 41% over. The lane count arriving
 last did shorten the paths into the entries, but the paths from the
 entries back to the ring lost as much in the larger layout, and the loop's
