@@ -150,9 +150,9 @@ The repeater and the clock buffer behind it are the only changes to the
 frozen clock trees, and the frozen check lists them as its exception.
 Both levels' sign-off runs are in ``signoff_run30.txt`` and
 ``signoff_run30_eco.txt``. The frozen level ended SIGNOFF OPEN with 26
-checks passed, with setup (-0.748 ns) and the die-area goal open. The
-ECO level's whole run (E30b) read the configuration from before the
-exception and failed the frozen check on the repeater and the electrical
-check on the stale slew row. Both checks passed when run again with the
-configuration as it stands, which leaves setup (-0.990 ns) and the
-die-area goal open.
+checks passed, with setup (-0.748 ns) and the die-area goal open. A
+first whole run on the ECO level (E30b) read the configuration from
+before the exception and failed the frozen check on the repeater and the
+electrical check on the stale slew row. With the configuration as it
+stands, the whole run ended SIGNOFF OPEN with 27 checks passed, with
+setup (-0.990 ns) and the die-area goal open.
