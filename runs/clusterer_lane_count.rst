@@ -86,6 +86,7 @@ run         cells        clock tree (latency)        global route  routing     a
 31 (main)   154,850      joined, 4.91 to 5.80 ns     -1.054 ns     -1.107 ns   -0.750 ns (295)  +0.026
 32a seed 1  179,752      joined, 4.98 to 5.75 ns     -0.807 ns     -0.606 ns   -0.541 ns (606)  +0.075
 32b seed 2  179,752      joined, 4.96 to 5.79 ns     -0.928 ns     -0.590 ns   -0.967 ns        -0.175
+32c         (32b)        (32b)                       (32b)         (32b)       -0.535 ns (209)  +0.074
 ==========  ===========  ==========================  ============  ==========  ===============  ========
 
 Run 32b's repair ended at -0.967 ns on 1,710 endpoints, with hold missed
@@ -96,8 +97,14 @@ ended at -0.740 ns by the flow's estimate, and the second ended at
 -0.956 ns. The first round put clkbuf_8 repeaters on two routed clock
 nets near the tree's root (``clknet_1_0_0_core_clk`` at 0.665 ns of slew,
 routed 2.6 times its span, and ``clknet_6_3_0_core_clk`` at 0.623 ns),
-which delay half of the tree against the other half. That is the likely
-cause, but no run without them was made. The repair first
+which delay half of the tree against the other half. Run 32c repaired
+run 32b's routed layout again with that repeater rule switched off in a
+copy of the flow (clock nets over the limit then get a second driver
+where the slack allows): its first round kept -0.534 ns, now on 172
+endpoints, and the slack check read -0.535 ns on 209 endpoints and hold
++0.074 ns, but 6 clock pins stayed over the slew limit (by up to
+0.165 ns), among them the two root nets. So the repeaters cost the
+setup, and the root nets' slew needs a mend in the tree itself. The repair first
 stopped in run 32b at the step that moves chain ends off synchronizer
 stages, since hold repair had put a delay buffer on ``scan_out[6]``;
 that step now follows delay buffers too (8c5681a).

@@ -124,6 +124,7 @@ E30b   659c193       3539 x 2154      ECO on run 30   -0.990     -217.4     +0.0
 31     d9c5733       3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
 32a    (32)          3539 x 2154      repair stage    -0.541     n/a        +0.075    0      0             5,148,620
 32b    (32)          3539 x 2154      repair stage    -0.967     n/a        -0.175    0      0             5,153,716
+32c    (32)          3539 x 2154      repair stage    -0.535     n/a        +0.074    0      0             5,153,716
 32     a584629       3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
 33     8c5681a       3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
@@ -256,7 +257,8 @@ whose slack check read run 30's figures exactly.
 (32) Runs 32a and 32b are those of ``clusterer_lane_count.rst``: new
 placements (seeds 1 and 2) of a trial form of the clusterer's entry update
 (179,752 cells), with the flow of 659c193 and the layout's netlist from
-the RTL. Their WNS and hold are the CI's slack check on the repaired
+the RTL. 32c repaired 32b's routed layout again without the repair's
+series clock repeaters, and left 6 clock pins over the slew limit. Their WNS and hold are the CI's slack check on the repaired
 layout, and their area the design area after routing. Run 32 is the CI of
 a clean clone of a584629 (18 passed, 0 failed, 32 min 54 s), whose slack
 check read run 30's figures exactly. Run 33 is the CI of 8c5681a, whose
