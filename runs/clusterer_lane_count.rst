@@ -99,8 +99,9 @@ nets near the tree's root (``clknet_1_0_0_core_clk`` at 0.665 ns of slew,
 routed 2.6 times its span, and ``clknet_6_3_0_core_clk`` at 0.623 ns),
 which delay half of the tree against the other half. Run 32c repaired
 run 32b's routed layout again with that repeater rule switched off in a
-copy of the flow (clock nets over the limit then get a second driver
-where the slack allows): its first round kept -0.534 ns, now on 172
+copy of the flow (the detour limit in ``size_slow_drivers`` raised from 2
+to 1000; clock nets over the limit then get a second driver where the
+slack allows): its first round kept -0.534 ns, now on 172
 endpoints, and the slack check read -0.535 ns on 209 endpoints and hold
 +0.074 ns, but 6 clock pins stayed over the slew limit (by up to
 0.165 ns), among them the two root nets. So the repeaters cost the
