@@ -1,5 +1,5 @@
-Runs 32a and 32b: the clusterer's entry update with the lane count last
-=========================================================================
+Runs 32a to 32c: the clusterer's entry update with the lane count last
+========================================================================
 
 Run 30 misses setup by 0.75 ns on paths from the clusterer's ring
 registers (``head``, ``tail``, ``rest``, ``live``) and lane registers to
@@ -76,47 +76,47 @@ renamed ``cluster_old`` and ``cluster_new``, and ``cg.sv`` declares
 Layout
 ------
 
-Both runs used eight threads from a clean clone with the patch applied,
-the flow of main unchanged otherwise, and differ only in the placement
-seed.
+Runs 32a and 32b used eight threads from a clean clone with the patch
+applied, the flow of main unchanged otherwise, and differ only in the
+placement seed.
 
 ==========  ===========  ==========================  ============  ==========  ===============  ========
 run         cells        clock tree (latency)        global route  routing     after repair     hold
 ==========  ===========  ==========================  ============  ==========  ===============  ========
 31 (main)   154,850      joined, 4.91 to 5.80 ns     -1.054 ns     -1.107 ns   -0.750 ns (295)  +0.026
 32a seed 1  179,752      joined, 4.98 to 5.75 ns     -0.807 ns     -0.606 ns   -0.541 ns (606)  +0.075
-32b seed 2  179,752      joined, 4.96 to 5.79 ns     -0.928 ns     -0.590 ns   -0.967 ns        -0.175
+32b seed 2  179,752      joined, 4.96 to 5.79 ns     -0.928 ns     -0.590 ns   -0.967 (1710)    -0.175
 32c         (32b)        (32b)                       (32b)         (32b)       -0.535 ns (209)  +0.074
 ==========  ===========  ==========================  ============  ==========  ===============  ========
 
 Run 32b's repair ended at -0.967 ns on 1,710 endpoints, with hold missed
 by 0.175 ns at the fast corner on 120 endpoints (a hit input's register
 the worst) and by 0.379 ns at the slow corner on 32 (scan inputs), and 6
-pins over the slew limit. Its rounds lost setup: the first started at -0.534 ns and
-ended at -0.740 ns by the flow's estimate, and the second ended at
--0.956 ns. The first round put clkbuf_8 repeaters on two routed clock
+pins over the slew limit. Its rounds lost setup: the first started at
+-0.534 ns and ended at -0.740 ns by the flow's estimate, and the second
+ended at -0.956 ns. The first round put clkbuf_8 repeaters on two routed clock
 nets near the tree's root (``clknet_1_0_0_core_clk`` at 0.665 ns of slew,
 routed 2.6 times its span, and ``clknet_6_3_0_core_clk`` at 0.623 ns),
 which delay half of the tree against the other half. Run 32c repaired
 run 32b's routed layout again with that repeater rule switched off in a
 copy of the flow (the detour limit in ``size_slow_drivers`` raised from 2
 to 1000; clock nets over the limit then get a second driver where the
-slack allows): its first round kept -0.534 ns, now on 172
-endpoints, and the slack check read -0.535 ns on 209 endpoints and hold
-+0.074 ns, but 6 clock pins stayed over the slew limit (by up to
-0.165 ns), among them the two root nets. So the repeaters cost the
-setup, and the root nets' slew needs a mend in the tree itself. The repair first
-stopped in run 32b at the step that moves chain ends off synchronizer
-stages, since hold repair had put a delay buffer on ``scan_out[6]``;
-that step now follows delay buffers too (8c5681a).
+slack allows): its first round kept -0.534 ns, now on 172 endpoints,
+and the slack check read -0.535 ns on 209 endpoints and hold +0.074 ns,
+but 6 clock pins stayed over the slew limit (by up to 0.165 ns), among
+them the two root nets. So the repeaters cost the setup, and the root
+nets' slew needs a mend in the tree itself. The repair first stopped in
+run 32b at the step that moves chain ends off synchronizer stages, since
+hold repair had put a delay buffer on ``scan_out[6]``; that step now
+follows delay buffers too (8c5681a).
 
 Cells are synthesis's count of the layout's netlist. Global route and
 routing give the flow's worst core_clk slack there (LPN-0116 and the
 routing stage's report), and the repair column the CI's slack check on
 the repaired layout, with the failing endpoints in brackets. Hold is the
-same check's at the fast corner. Run 32a's
-global routing peaked at 140% near (1,670, 593) um with 13% of the die
-over its tracks, and detailed routing ended with no violation in 294 s.
+same check's at the fast corner. Run 32a's global routing peaked at 140%
+near (1,670, 593) um with 13% of the die over its tracks, and detailed
+routing ended with no violation in 294 s.
 
 Run 32a gains 0.21 ns of worst slack on run 30 but fails twice as many
 endpoints, and its misses no longer lie only in the clusterer. Counted by

@@ -325,7 +325,7 @@ path.
   register's wait, and the other surviving mutants.
 - ``track_drop_eco.rst``: runs 30a to 30d, new placements of the track
   drop mend, and run 30, the mend as an ECO on run 29's routed layout.
-- ``clusterer_lane_count.rst``: runs 32a and 32b, the clusterer's entry
+- ``clusterer_lane_count.rst``: runs 32a to 32c, the clusterer's entry
   update with the lane count last (not taken into main), and run 32.
 - ``run_edge.rst``: the case for a track dropped in the cycle in which
   ``run`` falls, on the RTL before and after its mend (simulator runs, no
