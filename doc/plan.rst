@@ -16,21 +16,25 @@ order unit at eight hits a cycle (Order unit), because release 1.0's order
 unit releases only about 3.2 hits a cycle once its queues back up and its
 sustained bench run fails, and for a clusterer that keeps up with it
 (Clusterer): seeds that age only while no waiting hit can join them, a
-release of as many hits as entries are free, and a history of ``W`` + 16
-entries and at least 48.
+release of as many hits as entries are free, and a history of at least 48
+entries.
 
 The RTL of release 1.1 was frozen at commit cba1ebf and is reopened for
 four faults that failing tests showed: hits dropped at eight hits a cycle
 when the hits of consecutive cycles are not in step (Order unit), a history
 too short at ``W`` = 16 (Clusterer), no link-lost record for a stream
 locked when ``run`` falls (Status log), and a jam of ``K`` after a long
-train (Order unit). Changes to the RTL need a reason from a report, a
-review or a failing test.
+train (Order unit). It is reopened once more for the clusterer's free
+count, which is now a register loaded a cycle ahead, because the loop from
+the judge through the free count to the entries missed setup at the slow
+corner on every layout (Clusterer), and the history grows by eight entries
+for it. Changes to the RTL need a reason from a report, a review or a
+failing test.
 
 We keep one sizing parameter, ``W``: the most hits that a candidate counts
 and the number of tracks in the matcher's window. It was chosen from 16 to
 48 in steps of 8 at the first synthesis and is ``W`` = 32, whose cell count
-came nearest 90,000. The clusterer's history holds ``W`` + 16 entries and at
+came nearest 90,000. The clusterer's history holds ``W`` + 24 entries and at
 least 48, a size derived from ``W`` (Clusterer). With the order unit with
 spare lanes and this clusterer the block synthesizes to 154,850 cells (1.465
 mm2), 72% over that estimate, and synthesis estimates 0.14 ns of setup slack
@@ -538,7 +542,7 @@ stores as they stood at the start of cycle c - 2.
 Clusterer
 ---------
 
-The clusterer keeps the released hits in a history of ``H`` entries, 48 at
+The clusterer keeps the released hits in a history of ``H`` entries, 56 at
 ``W`` = 32 (`Lane register and history depth`_). A hit in the history is a seed, whose window holds the seed and every hit after it in the
 history with a time of at most seed + ``w``, where ``w`` is the ``WINDOW``
 register (7 to 20 units, 1.05 to 3.0 ns). The history is in release order,
@@ -620,13 +624,25 @@ The eight lanes of the last merge node are registered at the clusterer's
 input, so that the node's wires end there and not at the window compares.
 The hits in this lane register are presented to the history as one run of
 lanes in time order. The history is a ring of ``H`` entries, and in every
-cycle the clusterer takes as many presented hits as entries are free, up to
-eight, and writes them behind the newest entry.
+cycle the clusterer takes as many presented hits as the free count allows,
+up to eight, and writes them behind the newest entry.
 Only the hits taken are compared with the entries and with each other.
-An entry is free from the end of the cycle in which its seed is judged or
-in which a candidate uses it. The live entries always form one run from
-the ring's head to its tail, so the free count is taken from those two
-registers at the start of the cycle, and no judge signal lies on its path.
+
+The free count is a register. At the end of every cycle it is loaded with
+the entries outside the run from the head, as it stood at the start of
+that cycle, to the tail after that cycle's insertion, up to eight. The live
+entries always form one run from the head to the tail, and the judge frees
+them from the head, so the count is never more than the entries free. An
+entry that the judge frees in cycle c is counted free from cycle c + 2 and
+can take a hit then. The register is there for timing. With the count taken
+from the head and tail at the start of the cycle, the judge's path to the
+head and the path from the head through the free count, the taken lanes
+and the broadcast to every entry's registers form a loop of two cycles,
+and on run 30's layout that loop missed the slow corner by up to 0.64 ns
+at 38 of the 48 entries (``runs/clusterer_lane_count.rst``). With the
+register the loop has three cycles, and the entries' update starts from
+registers of the lane register and the free count.
+
 Hits that find no free entry stay in the lane register and are presented
 alone in the next cycle. The lane register takes the last node's next
 output, and the node moves on, only in a cycle in which every presented
@@ -639,47 +655,57 @@ The depth follows from the largest candidate at the full rate. Kaons of
 ``W`` = 32 hits, one every four cycles, fill the release at eight hits a
 cycle. A kaon's last hits can come in one batch with seven hits of the next
 kaon, and the kaon's seed, complete at 32 hits, is judged in the following
-cycle and freed at its end. The batch of that cycle needs eight more
-entries, so the history must hold ``W`` + 7 + 8 = 47 hits, and the ring of
-banks of eight makes it ``W`` + 16 = 48. A history of 40 entries held the
-release once a kaon in the model, and the delay from the pins to the
-history grew by a cycle each time: of 40 such kaons only 36 candidates met
-their write deadline. With 48 entries all 40 leave and the delay stays flat
-(case ``full_rate``).
+cycle and freed at its end, and its entries are counted free a cycle later.
+The batches of those two cycles need sixteen more entries, so the history
+must hold ``W`` + 7 + 16 = 55 hits, and the ring of banks of eight makes it
+``W`` + 24 = 56. With the free count of this section, a history of 48
+entries held the release in the model: from the 27th of 40 such kaons on,
+the candidates came out with 24 to 31 hits. With 56 entries all 40 have 32
+hits and the delay from the pins to the history stays at 23 cycles (case
+``full_rate``).
 
-Smaller candidates at a higher rate need 48 entries at any ``W``. At one
-candidate a cycle an entry lives four cycles: a kaon whose hits fill the
+Smaller candidates at a higher rate need 56 entries at any ``W``. At one
+candidate a cycle an entry lives five cycles: a kaon whose hits fill the
 batches of cycles c and c + 1 is completed by the next kaon's first hit in
-cycle c + 2, judged in cycle c + 3, and its entries take the batch of cycle
-c + 4. Three candidates that complete in two cycles put the judge a cycle
-behind and keep eight more entries. With a history of 32 entries such a
-burst held the release, and with a hit on every octant in every cycle a
-hold is never made up. In a pattern of twelve candidates in twelve cycles
-the model with 32 entries gives a delay from the pins to the history that
-grows from 24 to 35 cycles over 12 periods and to 48 over 40, where the
-queues drop 72 hits as full and 464 of the 480 candidates are found. The
-RTL of the earlier order unit with 32 entries dropped 16 hits as full over
-16 periods. With 48 entries, and with 40, the model's delay stays at 23
-cycles over 40 periods.
+cycle c + 2, judged in cycle c + 3, counted free in cycle c + 5, and its
+entries take the batch of that cycle. Three candidates that complete in two
+cycles put the judge a cycle behind and keep eight more entries, so the
+history must hold 40 + 8 = 48 hits. With a hit on every octant in every
+cycle a hold is never made up. In the pattern of twelve candidates in
+twelve cycles at ``W`` = 16 (case ``twelve_w16``, 600 cycles), the model
+with 40 entries gives a delay from the pins to the history that grows from
+23 to 48 cycles, the queues drop 160 hits as full and 579 of the 600
+candidates are found. With 48 entries the delay stays at 23 cycles and all
+600 are found.
 
-``H`` is therefore the larger of ``W`` + 16 and 48:
+A mix of both needs eight more. At ``W`` = 24 a pattern of sixteen kaons
+in sixteen cycles at eight hits a cycle, of 6, 5, 5, 6, 7, 6, 7, 6, 13, 24,
+8, 5, 5, 13, 6 and 6 hits (``WINDOW`` 13), holds a history of 48 entries
+once in about 17 cycles in the model. Over 60 periods the delay to the
+history grows from 23 to 44 cycles, the queues drop 28 hits as full, and
+952 of the 960 candidates are found. With 56 entries nothing is held and
+all 960 are found. With the free count taken from the head and tail at the
+start of the cycle, 48 entries held nothing there.
+
+``H`` is therefore the larger of ``W`` + 24 and 56:
 
 ==========  ==========  ===========
-``W``       ``W`` + 16  ``H``
+``W``       ``W`` + 24  ``H``
 ==========  ==========  ===========
-16          32          48
-24          40          48
-32          48          48
-40          56          56
-48          64          64
+16          40          56
+24          48          56
+32          56          56
+40          64          64
+48          72          72
 ==========  ==========  ===========
 
-At ``W`` = 16 a history of ``W`` + 16 = 32 entries failed both cases of the
-bench run at that width (``make bench_w16``, ``runs/history_w16.rst``):
-twelve kaons of 5 to 11 hits in every twelve cycles at eight hits a cycle
-(case ``twelve_w16``), and the full-rate pattern followed by kaons of 16
-hits (case ``full_rate_w16``). With 48 entries both pass. The totals tree
-adds ``H`` / 8 groups of eight entries, 6 or 8, and has room for eight.
+The bench runs both small-candidate patterns at ``W`` = 16 (``make
+bench_w16``, cases ``twelve_w16`` and ``full_rate_w16``,
+``runs/history_w16.rst``) and the kaons of ``W`` hits at ``W`` = 32 and 48.
+No bench runs ``W`` = 24, so its pattern rests on the model alone. The
+totals tree adds ``H`` / 8 groups of eight entries, 7 to 9. It is three
+levels deep for eight groups, and a group past the eighth (``W`` = 48)
+joins the group eight below it.
 
 A judge that settles two seeds a cycle would keep up with the second
 pattern but not with the first, which is limited by the entries that one

@@ -33,9 +33,9 @@ END_MARKER = (1 << 128) - 1
 
 
 def history_depth(width):
-    """History entries at a W of width. A kaon of W hits needs W + 16 and
-    one candidate a cycle needs 48, whatever W."""
-    return max(width + 16, 48)
+    """History entries at a W of width. A kaon of W hits needs W + 24 and
+    one candidate a cycle needs 56, whatever W."""
+    return max(width + 24, 56)
 
 
 # Cycle assumptions. A hit sampled at the pins in cycle a is checked by the
@@ -509,6 +509,7 @@ def run_hits(hits, window, timing):
     late = 0
     full = 0
     deepest = 0
+    held_cycles = 0
     last_entry = max(entering) if entering else 0
 
     cycle = 0
@@ -538,6 +539,7 @@ def run_hits(hits, window, timing):
                 deepest = max(deepest, len(queues[hit.octant]))
 
         # candidate choice, before this cycle's hits enter
+        before_judge = len(history)
         candidate = judge(history, cycle, window, timing["settle"], timing["limit"])
         if candidate:
             candidates.append(candidate)
@@ -545,6 +547,8 @@ def run_hits(hits, window, timing):
         # The lane register presents its hits, and keeps those that find no
         # free entry, presenting them alone in the next cycle.
         held = len(presented) > free
+        held_cycles += held
+        taken_count = min(len(presented), free)
         for hit in presented[:free]:
             hit.release = cycle
             hit.age = 0
@@ -565,10 +569,12 @@ def run_hits(hits, window, timing):
             if seed.release < cycle and (held or earliest is None
                                          or difference(earliest, seed.time) > window):
                 seed.age += 1
-        free = depth - len(history)
+        # The free count is loaded from the ring before this cycle's judge,
+        # so entries freed now are counted in the cycle after next.
+        free = depth - before_judge - taken_count
         cycle += 1
 
-    return candidates, late, full, deepest
+    return candidates, late, full, deepest, held_cycles
 
 
 # TRACKS AND MATCHER
@@ -635,7 +641,7 @@ def simulate(config, cal, stim, timing=None, width=W):
         raise ModelError("config gives %d cycles, stimulus has %d" % (cycles, len(stim)))
     hits, tracks = decode(stim, cal)
 
-    candidates, late, full, deepest = run_hits(hits, window, settings)
+    candidates, late, full, deepest, held = run_hits(hits, window, settings)
     track_drop = accept_tracks(tracks)
 
     # output slots in choice order
@@ -665,6 +671,7 @@ def simulate(config, cal, stim, timing=None, width=W):
         "counts": [min(late, COUNTER_LIMIT), min(full, COUNTER_LIMIT),
                    min(cand_drop, COUNTER_LIMIT), min(track_drop, COUNTER_LIMIT)],
         "deepest_queue": deepest,
+        "held_cycles": held,
         "write_margin": write_margin,
         "hits": hits,
         "tracks": tracks,

@@ -19,8 +19,8 @@ module btag_cluster #(
     output logic [7:0]   cand_stamp_o
 );
 
-    // A kaon of W hits needs W + 16 entries, one candidate a cycle 48
-    localparam int H = (W + 16 > 48) ? W + 16 : 48;
+    // A kaon of W hits needs W + 24 entries, one candidate a cycle 56
+    localparam int H = (W + 24 > 56) ? W + 24 : 56;
     localparam int IW = $clog2(H);
     localparam int CW = $clog2(W + 1);
     localparam int GROUPS = H / 8;
@@ -239,24 +239,14 @@ module btag_cluster #(
 
     // FREE ENTRIES
 
-    // The live entries are one run from the head up to the tail, so the free
-    // count comes from the pointers alone and no judge result reaches it.
-    logic [IW:0]  gap;
+    // The free count is loaded from the head before this cycle's judge and
+    // the tail after this cycle's insertion. Entries that the judge frees
+    // are counted one cycle late, which keeps the judge and the ring
+    // pointers off the path from the free count to the entries.
     logic [3:0]   taking;
     logic [7:0]   taken;
 
     always_comb begin
-        gap = {1'b0, head} - {1'b0, tail};
-        if (gap[IW]) begin
-            gap = gap + (IW+1)'(H);
-        end
-        if (gap == '0) begin
-            free = (|live) ? 4'd0 : 4'd8;
-        end else if (gap >= (IW+1)'(8)) begin
-            free = 4'd8;
-        end else begin
-            free = gap[3:0];
-        end
         held = rest > free;
         taking = held ? free : rest;
         for (int k = 0; k < 8; k++) begin
@@ -273,6 +263,37 @@ module btag_cluster #(
     assign stop_sum = (IW+2)'(tail) + (IW+2)'(taking);
     assign stop     = wrap_add(tail, taking);
     assign insert   = ring_span(tail, stop, stop_sum >= (IW+2)'(H));
+
+    logic [IW:0] gap;
+    logic [3:0]  free_next;
+
+    always_comb begin
+        gap = {1'b0, head} - {1'b0, stop};
+        if (gap[IW]) begin
+            gap = gap + (IW+1)'(H);
+        end
+        if (gap == '0) begin
+            free_next = ((|live) || taking != 4'd0) ? 4'd0 : 4'd8;
+        end else if (gap >= (IW+1)'(8)) begin
+            free_next = 4'd8;
+        end else begin
+            free_next = gap[3:0];
+        end
+    end
+
+    // The count may lag the ring, but never runs ahead of it
+    assert property (@(posedge clk) run |-> (insert & live) == '0)
+        else $error("slots %h written while live %h", insert, live);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free <= 4'd8;
+        end else if (!run) begin
+            free <= 4'd8;
+        end else begin
+            free <= free_next;
+        end
+    end
 
     // Rank k goes to slot tail + k, so bank b takes rank b - tail
     logic [2:0]  rank_rotate;
@@ -722,7 +743,8 @@ module btag_cluster #(
 
     // TOTALS
 
-    // Groups are padded to eight so that every tree is three levels deep
+    // Groups are padded to eight so that every tree is three levels deep.
+    // Groups past the eighth (W = 48) join the group eight below them.
     logic [9:0] total_level1 [4];
     logic [9:0] total_level2 [2];
     logic [5:0] bins_level1  [3][4];
@@ -731,8 +753,8 @@ module btag_cluster #(
     logic [7:0] stamp_level1 [4];
     logic       has_level2   [2];
     logic [7:0] stamp_level2 [2];
-    logic [7:0] pad_sum      [8];
-    logic [3:0] pad_bins     [8][3];
+    logic [8:0] pad_sum      [8];
+    logic [4:0] pad_bins     [8][3];
     logic       pad_has      [8];
     logic [7:0] pad_stamp    [8];
 
@@ -740,7 +762,9 @@ module btag_cluster #(
         for (int g = 0; g < 8; g++) begin
             if (g < GROUPS) begin
                 pad_sum[g] = group_sum[g];
-                pad_bins[g] = group_bins[g];
+                for (int i = 0; i < 3; i++) begin
+                    pad_bins[g][i] = 5'(group_bins[g][i]);
+                end
                 pad_has[g] = group_has[g];
                 pad_stamp[g] = group_earliest[g];
             end else begin
@@ -748,6 +772,16 @@ module btag_cluster #(
                 pad_bins[g] = '{default: '0};
                 pad_has[g] = 1'b0;
                 pad_stamp[g] = '0;
+            end
+            if (g + 8 < GROUPS) begin
+                pad_sum[g] = pad_sum[g] + 9'(group_sum[g+8]);
+                for (int i = 0; i < 3; i++) begin
+                    pad_bins[g][i] = pad_bins[g][i] + 5'(group_bins[g+8][i]);
+                end
+                if (group_has[g+8] && (!pad_has[g] || earlier(group_earliest[g+8], pad_stamp[g]))) begin
+                    pad_stamp[g] = group_earliest[g+8];
+                end
+                pad_has[g] = pad_has[g] | group_has[g+8];
             end
         end
         for (int p = 0; p < 4; p++) begin

@@ -574,7 +574,10 @@ def build_burst(rng):
     stimulus = Stimulus(rng, cal)
     origin_time = rng.randrange(65536)
     kaons = []
-    bursts = [(20, 40, 14), (200, 40, 14), (380, 49, 14)]
+
+    # The second burst outruns the judge until the history fills and the
+    # release is held.
+    bursts = [(20, 40, 14), (200, 40, 22), (380, 49, 14)]
     for start, spacing, length in bursts:
         group_time = origin_time + UNIT * start
         count = length * UNIT // spacing
@@ -586,7 +589,7 @@ def build_burst(rng):
         place_hits(stimulus, group, [], group_time, start, jitter=0)
         for octant in range(model.OCTANTS):
             arrivals = [cycle for cycle, _ in stimulus.octant_log[octant] if start <= cycle < start + 60]
-            require(len(arrivals) <= 14, "octant %d takes %d hits in one burst" % (octant, len(arrivals)))
+            require(len(arrivals) <= length, "octant %d takes %d hits in one burst" % (octant, len(arrivals)))
         requests = [(kaon.time + rng.randint(-3, 3), kaon.first + rng.randint(0, 50), kaon.first + 64,
                      rng.getrandbits(13), kaon) for kaon in group if rng.random() < 0.6]
         place_tracks(stimulus, requests)
@@ -604,6 +607,9 @@ def build_burst(rng):
         require(counts[2] and len(expected) + counts[2] == len(kaons),
                 "%d candidates and %s drops for %d kaons" % (len(expected), counts[2], len(kaons)))
         require(counts[0] == 0 and counts[1] == 0 and counts[3] == 0, "counters %s" % counts)
+        check_contract(stimulus, notes, nominal)
+        notes["held"] = nominal["held_cycles"]
+        require(notes["held"] > 0, "the release is never held")
 
     return config, cal, stimulus, check, notes
 
@@ -1124,8 +1130,8 @@ def kaons_after_silence(silence, count):
 
 def isolated_kaons(count, gap):
     """Kaons of five hits, each alone, so that every one completes by age.
-    Five and the history's 48 entries have no common factor, so the seeds
-    of 48 kaons fall in every entry once. With a gap of 100 cycles a seed
+    Five and the history's 56 entries have no common factor, so the seeds
+    of 56 kaons fall in every entry once. With a gap of 100 cycles a seed
     that fails to age is completed only by the next kaon, too late for its
     output slot."""
     hits = []
@@ -1174,7 +1180,8 @@ REVIEW_SCENARIOS = [
      "full_rate"),
     ("J8 kaon whose fifth octant follows 32 hits", kaon_behind_later_train(29), (0, None), "judge"),
     ("J8 kaon whose fifth octant is the 32nd hit", kaon_behind_later_train(28), (1, 32), "judge"),
-    ("isolated kaons, a seed in every entry", isolated_kaons(48, 100), (48, 5), "judge"),
+    ("isolated kaons, a seed in every entry", isolated_kaons(model.history_depth(model.W), 100),
+     (model.history_depth(model.W), 5), "judge"),
     ("J6 spread of exactly w", window_edge(REVIEW_WINDOW), (1, 5), "review"),
     ("J6 spread of w + 1", window_edge(REVIEW_WINDOW + 1), (0, None), "review"),
     ("J7 kaons of 32 hits in random pair order", pair_order_kaons(PAIR_ORDER_KAONS, 32, 7),
