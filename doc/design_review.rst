@@ -199,10 +199,11 @@ Later findings
        candidates come out wrong, and the bench run at that width fails. The
        requirements accept ``W`` from 16 to 48.
      - high
-     - The history holds the larger of ``W`` + 16 and 48 entries, 48 at
-       ``W`` = 16 to 32 and 64 at ``W`` = 48 (Clusterer, Lane register and
-       history depth). The model derives its depth and candidate limit from
-       ``W`` in the same way.
+     - The history held the larger of ``W`` + 16 and 48 entries, and since
+       the free count is a register (row F1) it holds the larger of ``W`` +
+       24 and 56, 56 at ``W`` = 16 to 32 and 72 at ``W`` = 48 (Clusterer,
+       Lane register and history depth). The model derives its depth and
+       candidate limit from ``W`` in the same way.
      - ``make bench_w16`` (cases ``twelve_w16`` and ``full_rate_w16``, built
        at ``W`` = 16)
    * - L3
@@ -618,8 +619,9 @@ scenarios are named as in the review case and in ``gen_cases.py
      - medium
      - Fixed in release 1.1 (commit 0f6e7d1) by a history of 48 entries at
        ``W`` = 32 with candidates still limited to ``W`` hits, sized for the
-       kaon of ``W`` hits at the full rate (J7). The pattern needs 48 entries
-       at any ``W`` (L2). The clusterer grew from
+       kaon of ``W`` hits at the full rate (J7). The pattern needed 48
+       entries at any ``W`` (L2), and 56 with the registered free count
+       (F1). The clusterer grew from
        31,733 to 50,178 cells. Run 19's outline overflowed global routing
        over it (run 20), and an outline 1.06 times larger routes (run 21,
        ``runs/clusterer_placement.rst``).
@@ -824,7 +826,7 @@ cycles kept with the order unit one cycle longer.
      - A history of ``W`` + 16 entries at ``W`` = 16 holds the release for
        small candidates at one a cycle and drops hits as full.
      - medium
-     - The history holds the larger of ``W`` + 16 and 48 entries (row L2).
+     - The history holds at least 48 entries, now 56 (rows L2 and F1).
      - ``make bench_w16``
    * - H9
      - The timing estimates of the new node shapes (0.3 and 0.2 ns) read as
@@ -842,3 +844,63 @@ cycles kept with the order unit one cycle longer.
      - Recomputed from the present outline and the model of the present
        order unit.
      - the model; ``case=tests/cases/burst``
+
+Review of the registered free count
+-----------------------------------
+
+The clusterer's free count became a register, loaded a cycle ahead from the
+head before the judge and the tail after the insertion, with a history of
+eight more entries, because the loop from the judge through the free count
+to the entries missed setup on every layout. The change had one independent
+review before it was laid out, given the requirements, the specification
+and the change. It compared the changed model with the released one on
+periodic and random traffic at ``W`` = 16 and 24, and ran the clusterer
+alone in about 70 runs of 20,000 cycles at ``W`` = 16, 32 and 48, with
+random ``run`` drops and resets, checking every cycle that no live slot is
+written, that no more hits are taken than slots are free, and the totals
+tree's sums at ``W`` = 48. None of these checks failed. A full ring and a
+free count of 0 were never reached there, so that branch rests on the
+argument that the head only moves forward inside the live run. The random
+comparisons at ``W`` = 32, 40 and 48 did not finish.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - At ``W`` = 24, with a history of 48 entries, sixteen kaons of 6, 5,
+       5, 6, 7, 6, 7, 6, 13, 24, 8, 5, 5, 13, 6 and 6 hits in every sixteen
+       cycles at eight hits a cycle hold the release once in about 17
+       cycles: over 60 periods 28 hits are dropped as full and 952 of 960
+       candidates are found, where the released free count held nothing.
+     - medium
+     - The history holds the larger of ``W`` + 24 and 56 entries (Clusterer,
+       Lane register and history depth); with 56 the pattern holds nothing.
+     - the model only; no bench runs ``W`` = 24
+   * - F2
+     - The review case ``isolated kaons, a seed in every entry`` sent 48
+       kaons, which seed only 48 of 56 entries.
+     - low
+     - It sends as many kaons as the history has entries.
+     - ``case=tests/cases/judge``
+   * - F3
+     - Figures and sizes of the 48-entry history were left in the README,
+       this table, the case generator and the specification, and the
+       specification gave the totals tree a padding that the RTL does not
+       have.
+     - low
+     - The texts give the sizes and figures of the 56-entry history.
+     - reading
+   * - F4
+     - Nothing in the bench checks that the clusterer never writes a live
+       slot, so a wrong free count would show only as wrong candidates, and
+       only where the ring fills.
+     - low
+     - An assertion in the clusterer checks that no slot is written while
+       live.
+     - every bench run of the RTL
