@@ -16,17 +16,7 @@ NETLIST := $(SYNTH_DIR)/btag.v
 SYNTH_SDC := constraints/btag_flow.sdc constraints/btag_common.sdc
 PLACED_DEF := $(BUILD_DIR)/place/btag.def
 
-# FROZEN LAYOUT
-# Release 1.1's layout was frozen at run 29, before the track input's drop
-# pulse stopped clearing while run is low. The layout's synthesis reads the
-# track input as frozen, which the mend's patch gives in reverse, and the
-# repair of the routed layout makes the mend (eco/track_drop.tcl). The
-# netlist synthesized from the RTL as it stands remains the reference of
-# the equivalence check and of sign-off.
-FROZEN_DIR := $(BUILD_DIR)/synth_frozen
-FROZEN_RTL := $(patsubst rtl/btag_trk_in.sv,$(FROZEN_DIR)/rtl/btag_trk_in.sv,$(RTL))
-FROZEN_NETLIST := $(FROZEN_DIR)/btag.v
-LAYOUT_NETLIST := $(FROZEN_NETLIST)
+LAYOUT_NETLIST := $(NETLIST)
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 # A run after a change that moves the main figures takes SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
@@ -60,16 +50,6 @@ $(SYNTH_DIR)/settings: FORCE
 	@printf 'W=%s\nRTL=%s\n' '$(W)' '$(RTL)' | cmp -s - $@ || printf 'W=%s\nRTL=%s\n' '$(W)' '$(RTL)' > $@
 
 $(NETLIST): $(SYNTH_DIR)/done ;
-
-$(FROZEN_DIR)/settings: FORCE
-	@mkdir -p $(@D)
-	@printf 'W=%s\nRTL=%s\n' '$(W)' '$(FROZEN_RTL)' | cmp -s - $@ || printf 'W=%s\nRTL=%s\n' '$(W)' '$(FROZEN_RTL)' > $@
-
-$(FROZEN_DIR)/rtl/btag_trk_in.sv: rtl/btag_trk_in.sv eco/track_drop.patch
-	mkdir -p $(@D)
-	patch -R -s -o $@ rtl/btag_trk_in.sv < eco/track_drop.patch
-
-$(FROZEN_NETLIST): $(FROZEN_DIR)/done ;
 
 $(SYNTH_DIR)/banned.txt: $(NETLIST) scripts/banned_cells.py
 	$(PYTHON) scripts/banned_cells.py $< > $@ || (cat $@; rm -f $@; exit 1)

@@ -129,20 +129,6 @@ if {[info commands hook_hold_repair] ne ""} {
 }
 release_report $round_dir/estimate.txt
 
-# TRACK DROP MEND
-# The frozen design's repair mends the track input's drop pulse on the
-# routed layout, whose synthesis read the track input as frozen. It comes
-# after the last round's repairs, which then size and buffer as they did on
-# run 29: made in the first round, the mend moved those repairs and cost
-# 0.13 ns of setup.
-if {$round eq "final" && !$keep_clocks} {
-    source [file dirname [info script]]/track_drop.tcl
-    foreach net $mend_nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
 detailed_placement
 check_placement
 
