@@ -32,7 +32,7 @@ define eco_timing
 	cat $(3)
 endef
 
-ECO_SCRIPTS := eco/load.tcl eco/report.tcl eco/changes.tcl eco/eco.tcl tools/hooks/eco.tcl flow/chain_ends.tcl flow/scan_rules.tcl eco/track_drop.tcl
+ECO_SCRIPTS := eco/load.tcl eco/report.tcl eco/changes.tcl eco/eco.tcl tools/hooks/eco.tcl flow/chain_ends.tcl flow/scan_rules.tcl
 
 # TIMING UNDER THE RELEASE
 # Any routed database of the flow that has its DEF beside it can be timed

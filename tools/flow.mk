@@ -19,16 +19,6 @@ $(SYNTH_DIR)/done: $(RTL) $(SYNTH_DIR)/settings tools/synth.tcl $(SYNTH_SDC) $(S
 	cmp -s $(SYNTH_DIR)/run/btag.v $(NETLIST) || cp $(SYNTH_DIR)/run/btag.v $(NETLIST)
 	touch $@
 
-# The layout's netlist, from the RTL as frozen
-$(FROZEN_DIR)/done: $(FROZEN_RTL) $(FROZEN_DIR)/settings tools/synth.tcl $(SYNTH_SDC) $(SRAM_LIBS)
-	rm -rf $(FROZEN_DIR)/run
-	mkdir -p $(FROZEN_DIR)/run
-	SYNTH_OUT=$(FROZEN_DIR)/run THREADS=$(THREADS) W=$(W) SRAM_LIBS="$(SRAM_LIBS)" RTL_FILES="$(FROZEN_RTL)" \
-		$(GATESYN) tools/synth.tcl > $(FROZEN_DIR)/run/synth.log 2>&1 \
-		|| (tail -30 $(FROZEN_DIR)/run/synth.log; exit 1)
-	cmp -s $(FROZEN_DIR)/run/btag.v $(FROZEN_NETLIST) || cp $(FROZEN_DIR)/run/btag.v $(FROZEN_NETLIST)
-	touch $@
-
 # EQUIVALENCE
 # Each proof lies beside the netlist that it proves.
 eqcheck: $(EQ_DIR)/pass
