@@ -19,8 +19,6 @@ set site_width 0.46
 # slot, with the slot as their first index.
 set slot_names {live member_q member_offset member_bins member_stamp select_pick}
 set group_names {group_sum group_bins group_has group_earliest}
-set slots 48
-set groups 6
 
 proc register_key {name} {
     global slot_names group_names
@@ -161,6 +159,17 @@ foreach key [array names registers_of] {
     }
 }
 
+# The history's depth and its sum groups are counted from the registers
+set slots 0
+set groups 0
+foreach key [array names registers_of] {
+    switch -- [lindex $key 0] {
+        entry { set slots [expr {max($slots, [lindex $key 1] + 1)}] }
+        sum { set groups [expr {max($groups, [lindex $key 1] + 1)}] }
+    }
+}
+puts "cluster_regions: $slots history slots, $groups sum groups"
+
 set members(core) $registers_of(core)
 for {set slot 0} {$slot < $slots} {incr slot} {
     set members(entry$slot) [expr {[info exists registers_of([list entry $slot])] ? $registers_of([list entry $slot]) : {}}]
@@ -297,8 +306,8 @@ proc box_minus {box holes} {
 }
 
 # RING POINTERS
-# The live bits, head, tail and lane count decide the free count and the
-# taken lanes that reach all 48 entries. Left to the placer they went to the
+# The live bits, head, tail, free count and lane count decide the taken
+# lanes that reach every entry. Left to the placer they went to the
 # column's south edge (trial L6), and the broadcast then crossed the column
 # and missed setup by up to 1.0 ns at 81 endpoints, where in run 23C they lay
 # beside the lane register at the west edge. They get a box of their own at
@@ -306,14 +315,14 @@ proc box_minus {box holes} {
 set ring_registers {}
 set other_registers {}
 foreach inst $registers {
-    if {[regexp {^u_cluster\.(live|head|tail|rest)\[\d+\]} [string map {\\ ""} [$inst getName]] -> array]} {
+    if {[regexp {^u_cluster\.(live|head|tail|rest|free)\[\d+\]} [string map {\\ ""} [$inst getName]] -> array]} {
         lappend ring_registers $inst
         incr ring_count($array)
     } else {
         lappend other_registers $inst
     }
 }
-foreach array {live head tail rest} {
+foreach array {live head tail rest free} {
     if {![info exists ring_count($array)]} {
         error "cluster_regions: no ring register u_cluster.$array found"
     }
@@ -325,8 +334,9 @@ foreach inst $ring_members {
 set ring_side [expr {sqrt([cell_area $ring_members] / $cluster_density)}]
 set ring_y0 [expr {($column_y0 + $column_y1 - $ring_side) / 2.0}]
 set ring_box [list $column_x0 $ring_y0 [expr {$column_x0 + $ring_side}] [expr {$ring_y0 + $ring_side}]]
-puts [format "cluster_regions: %d ring registers (live %d, head %d, tail %d, rest %d) and %d gates" \
+puts [format "cluster_regions: %d ring registers (live %d, head %d, tail %d, rest %d, free %d) and %d gates" \
     [llength $ring_registers] $ring_count(live) $ring_count(head) $ring_count(tail) $ring_count(rest) \
+    $ring_count(free) \
     [expr {[llength $ring_members] - [llength $ring_registers]}]]
 
 # COLUMN REGION
