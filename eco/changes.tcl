@@ -767,11 +767,23 @@ proc repeat_slow_clock_nets {block limit} {
 # 250 um apart go on the path north from the pin's buffer; they and their
 # nets are kept from every later repair. A database that already has the
 # planned repeaters is left as it is.
-# Antenna diodes load no logic and stay where the router put them.
+# Antenna diodes, and buffers whose output drives nothing (the router's
+# antenna loads, such as antload117 on run 34's reset wire), load no logic
+# and stay where the router put them.
+proc drives_nothing {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc input_loads {net} {
     lmap iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
+        if {[drives_nothing [$iterm getInst]]} continue
         set iterm
     }
 }
