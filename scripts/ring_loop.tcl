@@ -17,10 +17,15 @@ proc worst_slack_between {from to} {
     return [get_property [lindex $paths 0] slack]
 }
 
-set ring [get_cells -hierarchical {u_cluster.head* u_cluster.tail* u_cluster.rest* u_cluster.live*}]
+set ring [get_cells -hierarchical {u_cluster.head* u_cluster.tail* u_cluster.rest* u_cluster.live* u_cluster.free*}]
 set ring_clocks [get_pins -of_objects $ring -filter "is_clock==1"]
 set ring_inputs [get_pins -of_objects $ring -filter "name==D"]
-for {set slot 0} {$slot < 48} {incr slot} {
+set slots [llength [lsort -unique [regexp -all -inline {g_entry\[\d+\]} \
+    [lmap cell [get_cells -hierarchical u_cluster.g_entry*] {string map {\\ ""} [get_full_name $cell]}]]]]
+if {$slots == 0} {
+    error "ring_loop: no history entries"
+}
+for {set slot 0} {$slot < $slots} {incr slot} {
     set entry [get_cells -hierarchical "u_cluster.g_entry\\\[$slot\\\].*_q*"]
     set to_entry [worst_slack_between $ring_clocks [get_pins -of_objects $entry -filter "name==D"]]
     set from_entry [worst_slack_between [get_pins -of_objects $entry -filter "name==CLK"] $ring_inputs]
