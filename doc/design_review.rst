@@ -902,5 +902,9 @@ comparisons at ``W`` = 32, 40 and 48 did not finish.
        only where the ring fills.
      - low
      - An assertion in the clusterer checks that no slot is written while
-       live.
-     - every bench run of the RTL
+       live, and the burst case's second burst holds the release, which no
+       case did before. A count that ignores the cycle's insertion and one
+       that is always eight passed every run of the bench before and fail
+       the burst run now.
+     - ``case=tests/cases/burst`` (5 held cycles in the model); every bench
+       run of the RTL for the assertion

@@ -127,6 +127,7 @@ E30b   659c193       3539 x 2154      ECO on run 30   -0.990     -217.4     +0.0
 32c    (32)          3539 x 2154      repair stage    -0.535     n/a        +0.074    0      0             5,153,716
 32     a584629       3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
 33     8c5681a       3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
+34     (34)          3539 x 2154      repair stage    -0.366     n/a        +0.018    0      0             5,014,942
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -265,6 +266,12 @@ check read run 30's figures exactly. Run 33 is the CI of 8c5681a, whose
 chain-end step follows delay buffers too (18 passed, 0 failed, 25 min 35
 s); its repaired DEF equals run 32's byte for byte.
 
+(34) Run 34 is that of ``free_count.rst``: the clusterer with the
+registered free count and 56 entries (160,826 cells), a new placement
+(seed 1) by the flow of 2abeac5 and 8efd7ac with eight threads, and the
+layout's netlist from the RTL. Its WNS and hold are the CI's slack check on
+the repaired layout, and its area the design area after routing.
+
 (28) Runs 28a to 28f are those of ``run25_faults.rst``, with eight threads,
 on the netlist of 05507ce (154,850 cells), by flows that were not kept
 except 28e's. 28a is the flow with the
@@ -327,6 +334,8 @@ path.
   drop mend, and run 30, the mend as an ECO on run 29's routed layout.
 - ``clusterer_lane_count.rst``: runs 32a to 32c, the clusterer's entry
   update with the lane count last (not taken into main), and run 32.
+- ``free_count.rst``: run 34, the clusterer's free count as a register
+  loaded a cycle ahead, with 56 entries, laid out from a new placement.
 - ``run_edge.rst``: the case for a track dropped in the cycle in which
   ``run`` falls, on the RTL before and after its mend (simulator runs, no
   layout).
