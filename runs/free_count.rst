@@ -118,6 +118,28 @@ The CI of a clean clone of f999df4 (``make ci THREADS=8``) ended 18
 passed, 0 failed, in 61 min 57 s, beside the ECO below, the clock checks
 and an extraction trial. Its routed DEF equals run 34's byte for byte.
 
+Sign-off of run 34
+------------------
+
+``make btag_signoff SIGNOFF_FLAGS=--record`` on the CI's build of f999df4
+ran every check of the sign-off command in about 135 minutes and ended
+SIGNOFF FAIL with 24 checks passed, DRC, LVS, antenna, crossings,
+equivalence, IR drop (1.01%) and the gate-level simulation among them
+(``runs/signoff_run34.txt``)::
+
+    FAIL  electrical   17 of 19 items passed, 2513 s
+            fail slew/func/ss_100C_1v60: 11 pins over; worst load_slew402490/A 0.6161 ns (at most 0.5)
+    OPEN  slack        47 of 48 items passed, 2528 s
+            fail setup/func/ss_100C_1v60: -0.36494 ns (at least 0), u_order.g_queue[6].u_queue.head_time[0][6]
+    FAIL  clocks       15 of 16 items passed, 4516 s
+            fail port_skew/func/ss_100C_1v60/core_clk: 0.81054 ns (at most 0.5); 124 of 375 port registers over
+
+The electrical check finds the 8 clock pins of the flow's slack check and
+three more pins, two of them at 0.616 ns on repair buffers that the flow's
+timer reads under the limit; why the two timers differ there was not
+examined. The port skew follows from the tree's skew. Both items got
+pending rows after the run, which had read the rows of f999df4.
+
 Kit-update ECO (E34)
 --------------------
 

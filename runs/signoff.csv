@@ -6,19 +6,19 @@ btag,bench_kaon_hits_per_kcycle,6161
 btag,bench_max_latency_cycles,93
 btag,bench_random_hits_per_kcycle,6997
 btag,bench_tracks_per_kcycle,1000
-btag,cell_area_um2,2.20228e+06
+btag,cell_area_um2,2.27635e+06
 btag,core_area_um2,7.59326e+06
 btag,die_area_um2,7.62489e+06
-btag,excepted_endpoints,4854
+btag,excepted_endpoints,4940
 btag,exceptions,18
-btag,hold_slack_ns,0.026818
+btag,hold_slack_ns,0.017929
 btag,max_delays_ns,9.6
 btag,period_ns,9.615
-btag,power_mw,259.245
-btag,setup_slack_ns,-0.74809
-btag,synth_cells,156102
-btag,timed_endpoints,123536
-btag,wire_length_um,1.04773e+07
+btag,power_mw,263.108
+btag,setup_slack_ns,-0.36494
+btag,synth_cells,160826
+btag,timed_endpoints,126075
+btag,wire_length_um,1.13529e+07
 btag_eco,bench_candidates_per_kcycle,1000
 btag_eco,bench_cycles,39680
 btag_eco,bench_hits_per_kcycle,8000
