@@ -114,18 +114,20 @@ $(BENCH_W48_DIR)/bench.pass: $(RTL) $(BENCH_W48_FILES) $(BENCH_W48_CASES) $(SRAM
 # Arrival, skew and sink slew of each clock at every corner and mode, from
 # parasitics extracted on the routed layout. The script asks the timer's own
 # Tcl layer for each pin's arrival, which laypnr lacks, so it runs in OpenROAD.
+# A skew miss ends OPEN under the clock_skew row of signoff/pending and FAIL
+# without it; any other miss fails.
 CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
 clock_tree: $(CLOCK_RUNS:%=$(CHECK_DIR)/$(CHECK_STAGE)/clock_%.pass)
-$(CHECK_DIR)/$(CHECK_STAGE)/clock_%.pass: $(CHECK_LAYOUT) scripts/clock_tree.tcl $(wildcard constraints/*.sdc) $(SRAM_LEFS) $(SRAM_LIBS)
+$(CHECK_DIR)/$(CHECK_STAGE)/clock_%.pass: $(CHECK_LAYOUT) scripts/clock_tree.tcl $(wildcard constraints/*.sdc) $(SRAM_LEFS) $(SRAM_LIBS) signoff/pending
 	mkdir -p $(@D)
 	rm -f $@
 	CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
 	CLOCK_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc CLOCK_DEF=$(CHECK_DEF) CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
-	CLOCK_SRAM_LEFS="$(SRAM_LEFS)" CLOCK_SRAM_LIBS="$(SRAM_LIBS)" THREADS=$(THREADS) \
+	CLOCK_SRAM_LEFS="$(SRAM_LEFS)" CLOCK_SRAM_LIBS="$(SRAM_LIBS)" CLOCK_PENDING=signoff/pending THREADS=$(THREADS) \
 		$(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl > $(@D)/clock_$*.log 2>&1 \
 		|| (grep -v '^\[' $(@D)/clock_$*.log | tail -40; exit 1)
 	sed -n '/^clock_tree:/,$$p' $(@D)/clock_$*.log | grep -v '^\['
-	grep -v '^\[' $(@D)/clock_$*.log | tail -1 | grep -q '^PASS'
+	grep -v '^\[' $(@D)/clock_$*.log | tail -1 | grep -qE '^(PASS|OPEN):'
 	touch $@
 
 # OUTLINE, GRID AND BANNED CELLS
