@@ -41,7 +41,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/eco.mk
 
-.PHONY: synth early banned sources bench bench_w16 bench_w48 ci signoff btag_signoff eco_after_btag eco_signoff clean FORCE
+.PHONY: synth early banned sources bench bench_w16 bench_w48 ci signoff btag_signoff eco_signoff clean FORCE
 
 # SYNTHESIS
 # Settings that are not files go into a file that changes only with them.
@@ -149,22 +149,55 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Under make -j the ECO is built while the frozen level is signed off, and
-# its own sign-off run waits for that one, so that one whole run goes at a
-# time.
-signoff: btag_signoff checks eco_after_btag
+# make signoff rebuilds both levels and runs every step to its end, so that a
+# step that fails stops only the steps that need its result. The sign-off
+# command judges the frozen level while the project's checks run on it and
+# the ECO is built and checked; its run on the ECO level starts once the
+# frozen level's run has ended, whatever its verdict, so that one whole run
+# goes at a time. The end of each step's log and its result are printed at
+# the end, and make fails if a step failed. A sign-off run that ends SIGNOFF
+# OPEN and an own check that ends OPEN pass as steps, with their misses
+# printed under their pending rows.
+SIGNOFF_STEPS := synth layout banned sources btag_signoff checks eco eco_checks eco_signoff
+SIGNOFF_LOGS := $(BUILD_DIR)/signoff_steps
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	step() { \
+		echo "$$1 started $$(date -u +%H:%M:%S)"; \
+		if $(MAKE) --no-print-directory $$1 > $(SIGNOFF_LOGS)/$$1.log 2>&1; then \
+			echo passed > $(SIGNOFF_LOGS)/$$1.result; \
+		else \
+			echo FAILED > $(SIGNOFF_LOGS)/$$1.result; \
+		fi; \
+		echo "$$1 $$(cat $(SIGNOFF_LOGS)/$$1.result) $$(date -u +%H:%M:%S)"; \
+	}; \
+	step synth; step layout; step banned; step sources; \
+	{ step btag_signoff; } & frozen=$$!; \
+	{ step checks; } & checked=$$!; \
+	step eco; step eco_checks; \
+	wait $$frozen; \
+	step eco_signoff; \
+	wait $$checked; \
+	passed=0; failed=0; \
+	for name in $(SIGNOFF_STEPS); do \
+		echo "=== $$name (last lines of $(SIGNOFF_LOGS)/$$name.log)"; \
+		tail -n 60 $(SIGNOFF_LOGS)/$$name.log; \
+		result=$$(cat $(SIGNOFF_LOGS)/$$name.result 2>/dev/null || echo FAILED); \
+		echo "=== $$name $$result"; \
+		if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 btag_signoff: synth layout banned sources
 	$(MAKE) $(EQUIVALENCE) EQUIV_NETLIST=$(BUILD_DIR)/final/btag.v
 	$(SIGNOFF_RUN) --out $(SIGNOFF_DIR)/full
 
-eco_after_btag: btag_signoff eco
-	$(MAKE) eco_signoff
-
 # KIT-UPDATE ECO
-# The ECO level is signed off on its own database, with its own checks.
+# The ECO level is signed off on its own database; its own checks are the
+# eco_checks target.
 eco_signoff: eco
-	$(MAKE) eco_checks
 	$(ECO_SIGNOFF_RUN) --out $(ECO_DIR)/signoff/full
 
 # build/ itself may be a link to a cache, so it stays.
