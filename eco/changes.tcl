@@ -895,7 +895,18 @@ proc plan_reset_port {block} {
 # load of such a tree gets a tie cell near it, shared by loads within
 # reach, and the buffers that the repair added, their nets and diodes, and
 # a tie that then drives nothing are removed. Synthesis names begin with
-# an underscore, so its own buffers are loads.
+# an underscore, so its own buffers are loads, and so are cells whose output
+# drives nothing, such as the synthesis buffers that hang on one of run 34's
+# ties: every input pin on the tree but a diode's gets a tie, since the
+# tree's nets are destroyed.
+proc tie_tree_loads {net} {
+    lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+    }
+}
+
 proc split_tie_trees {block reach} {
     global row_cells site_width
     set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
@@ -922,7 +933,7 @@ proc split_tie_trees {block reach} {
                 if {[llength [$net getBTerms]] > 0} {
                     error "eco: tie net [$net getName] reaches a port"
                 }
-                foreach iterm [input_loads $net] {
+                foreach iterm [tie_tree_loads $net] {
                     set inst [$iterm getInst]
                     if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
                             && ![string match _* [$inst getName]] && ![$inst isDoNotTouch]} {
