@@ -17,17 +17,19 @@ gds = "$build/btag/eco/final/btag.gds"
 # The ECO sizes, swaps and adds cells and reroutes their nets. The
 # function, ports, pins, outline and clock trees must stay as frozen, and
 # met5 and via4 carry only the power grid, so their shapes must not move.
-# The release's capacitance takes one clock net of the frozen tree over the
-# slew limit (0.53 ns at clkbuf_6_7_0_core_clk/A), and its driver is already
-# the largest clock buffer left, so the ECO puts a clkbuf_8 repeater halfway
-# along it. The repeater and the buffer that it drives are the only changes
-# to the clock trees.
+# The release's capacitance takes four clock nets of run 34's frozen tree
+# over the slew limit (0.583, 0.517, 0.642 and 0.631 ns by the ECO's timer
+# on clknet_3_0_0, clknet_7_4_0, clknet_7_11_0 and clknet_10_47_0). The
+# ECO keeps the frozen tree, whose largest permitted buffer is clkbuf_8, and
+# puts a clkbuf_8 repeater halfway along each of them. The repeaters and the
+# seven buffers that they now drive are the only changes to the clock trees.
 [frozen]
 start = "$build/btag/final/btag.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["clock_repeater*", "clkbuf_6_7_0_core_clk"]
-reason = "a clkbuf_8 repeater on the one clock net that the release takes over the slew limit"
+except = ["clock_repeater*", "clkbuf_4_0_0_core_clk", "clkbuf_4_1_0_core_clk", "clkbuf_8_10_0_core_clk",
+    "clkbuf_8_11_0_core_clk", "clkbuf_8_24_0_core_clk", "clkbuf_11_80__f_core_clk", "clkbuf_11_81_0_core_clk"]
+reason = "a clkbuf_8 repeater on each of the four clock nets that the release takes over the slew limit, and the buffers that the repeaters drive"
 
 # CORNERS
 # The kit release raises the capacitance of met1 to met4 by 12%. Its
