@@ -128,6 +128,8 @@ E30b   659c193       3539 x 2154      ECO on run 30   -0.990     -217.4     +0.0
 32     a584629       3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
 33     8c5681a       3539 x 2154      repair stage    -0.750     n/a        +0.026    0      0             4,942,018
 34     (34)          3539 x 2154      repair stage    -0.366     n/a        +0.018    0      0             5,014,942
+35     c0e7577       3539 x 2154      repair stage    -0.366     n/a        +0.018    0      0             5,014,942
+E35b   (35)          3539 x 2154      ECO on run 35   -0.808     -704.703   +0.022    0      n/a           n/a
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -272,6 +274,12 @@ registered free count and 56 entries (160,826 cells), a new placement
 layout's netlist from the RTL. Its WNS and hold are the CI's slack check on
 the repaired layout, and its area the design area after routing.
 
+(35) Run 35 is ``make -j3 signoff`` on c0e7577 (``make_signoff.rst``),
+which rebuilt run 34's layout from synthesis with the same figures; its WNS
+and hold are the repair stage's, as for run 34. E35b is the kit-update ECO
+of that layout with the mended tie split (b2ff696), by the flow's timer
+under the release's capacitance.
+
 (28) Runs 28a to 28f are those of ``run25_faults.rst``, with eight threads,
 on the netlist of 05507ce (154,850 cells), by flows that were not kept
 except 28e's. 28a is the flow with the
@@ -336,6 +344,8 @@ path.
   update with the lane count last (not taken into main), and run 32.
 - ``free_count.rst``: run 34, the clusterer's free count as a register
   loaded a cycle ahead, with 56 entries, laid out from a new placement.
+- ``make_signoff.rst``: run 35, ``make signoff`` on run 34's layout, the
+  sign-off of both levels, and E35b, the ECO level's two mends.
 - ``run_edge.rst``: the case for a track dropped in the cycle in which
   ``run`` falls, on the RTL before and after its mend (simulator runs, no
   layout).
