@@ -101,3 +101,16 @@ in the DEF or the netlist; 1,243 instances changed (0.48%: 185 added, 10
 removed, 1,036 resized, 12 moved); the scaled rules on the sample nets
 pass. No instance in its netlist is left without a connection, where E35's
 had nine.
+
+``make eco_signoff SIGNOFF_FLAGS=--record`` on E35b (with the same ``-o``),
+18:42 to 20:20 UTC, ended **SIGNOFF OPEN** with 26 checks passed, structure
+and the frozen-layout check among them, and DRC, LVS, antenna, equivalence,
+IR drop (0.97%) and the gate-level simulation
+(``runs/signoff_run35b_eco.txt``). Open, under their pending rows: setup
+-0.808 ns on 2,625 of 60,960 endpoints, port skew 0.937 ns at the slow
+corner and 0.551 ns at the typical one, 12 pins over the slew limit (worst
+clkbuf_8_24_0_core_clk/A at 0.644 ns) and the die area. Its figures are
+those that ``runs/signoff.csv`` holds for btag_eco.
+
+E35b was signed off from run 35's build, not within one ``make signoff``
+run; a whole ``make signoff`` at b2ff696 or later has not been run.
