@@ -35,7 +35,7 @@ We keep one sizing parameter, ``W``: the most hits that a candidate counts
 and the number of tracks in the matcher's window. It was chosen from 16 to
 48 in steps of 8 at the first synthesis and is ``W`` = 32, whose cell count
 came nearest 90,000. The clusterer's history holds ``W`` + 24 entries and at
-least 48, a size derived from ``W`` (Clusterer). With the order unit with
+least 56, a size derived from ``W`` (Clusterer). With the order unit with
 spare lanes and this clusterer the block synthesizes to 154,850 cells (1.465
 mm2), 72% over that estimate, and synthesis estimates 0.14 ns of setup slack
 at the slow corner. Splitting the gates by the registers that they feed
