@@ -150,40 +150,33 @@ ci:
 
 # SIGN-OFF
 # make signoff rebuilds both levels and runs every step to its end, so that a
-# step that fails stops only the steps that need its result. The sign-off
-# command judges the frozen level while the project's checks run on it and
-# the ECO is built and checked; its run on the ECO level starts once the
-# frozen level's run has ended, whatever its verdict, so that one whole run
-# goes at a time. The end of each step's log and its result are printed at
-# the end, and make fails if a step failed. A sign-off run that ends SIGNOFF
-# OPEN and an own check that ends OPEN pass as steps, with their misses
-# printed under their pending rows.
+# step that fails stops only the steps that need its result. The steps run
+# one after another, because the sign-off command alone takes most of a
+# 24 GB machine: it was killed for memory on such a machine when the
+# project's checks and the ECO ran beside it. The ECO level's run starts
+# once the frozen level's has ended, whatever its verdict. The end of each
+# step's log and its result are printed at the end, and make fails if a step
+# failed. A sign-off run that ends SIGNOFF OPEN and an own check that ends
+# OPEN pass as steps, with their misses printed under their pending rows.
 SIGNOFF_STEPS := synth layout banned sources btag_signoff checks eco eco_checks eco_signoff
 SIGNOFF_LOGS := $(BUILD_DIR)/signoff_steps
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
-	step() { \
-		echo "$$1 started $$(date -u +%H:%M:%S)"; \
-		if $(MAKE) --no-print-directory $$1 > $(SIGNOFF_LOGS)/$$1.log 2>&1; then \
-			echo passed > $(SIGNOFF_LOGS)/$$1.result; \
+	for name in $(SIGNOFF_STEPS); do \
+		echo "$$name started $$(date -u +%H:%M:%S)"; \
+		if $(MAKE) --no-print-directory $$name > $(SIGNOFF_LOGS)/$$name.log 2>&1; then \
+			echo passed > $(SIGNOFF_LOGS)/$$name.result; \
 		else \
-			echo FAILED > $(SIGNOFF_LOGS)/$$1.result; \
+			echo FAILED > $(SIGNOFF_LOGS)/$$name.result; \
 		fi; \
-		echo "$$1 $$(cat $(SIGNOFF_LOGS)/$$1.result) $$(date -u +%H:%M:%S)"; \
-	}; \
-	step synth; step layout; step banned; step sources; \
-	{ step btag_signoff; } & frozen=$$!; \
-	{ step checks; } & checked=$$!; \
-	step eco; step eco_checks; \
-	wait $$frozen; \
-	step eco_signoff; \
-	wait $$checked; \
+		echo "$$name $$(cat $(SIGNOFF_LOGS)/$$name.result) $$(date -u +%H:%M:%S)"; \
+	done; \
 	passed=0; failed=0; \
 	for name in $(SIGNOFF_STEPS); do \
 		echo "=== $$name (last lines of $(SIGNOFF_LOGS)/$$name.log)"; \
 		tail -n 60 $(SIGNOFF_LOGS)/$$name.log; \
-		result=$$(cat $(SIGNOFF_LOGS)/$$name.result 2>/dev/null || echo FAILED); \
+		result=$$(cat $(SIGNOFF_LOGS)/$$name.result); \
 		echo "=== $$name $$result"; \
 		if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
