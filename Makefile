@@ -20,8 +20,12 @@ LAYOUT_NETLIST := $(NETLIST)
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 # A run after a change that moves the main figures takes SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUN := $(SIGNOFF) run signoff/btag.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS)
-ECO_SIGNOFF_RUN := $(SIGNOFF) run signoff/btag_eco.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS)
+# Each job of the sign-off command runs tools of its own beside it, so its
+# memory grows with the job count (runs/signoff_memory.rst). Two jobs is the
+# count at which it got furthest on a machine of 24 GB.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_RUN := $(SIGNOFF) run signoff/btag.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+ECO_SIGNOFF_RUN := $(SIGNOFF) run signoff/btag_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The sign-off bench builds the design at its default W alone. The benches at
 # W = 16 and W = 48 build it through a second top that sets W, and each runs
@@ -82,7 +86,7 @@ sources: $(BUILD_DIR)/pdn/sources.toml scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py signoff/btag.toml $<
 
 early: $(PLACED_DEF)
-	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
+	$(SIGNOFF) run signoff/btag.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
 
 BENCH_JOBS ?= $(THREADS)
 bench:

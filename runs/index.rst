@@ -130,6 +130,13 @@ E30b   659c193       3539 x 2154      ECO on run 30   -0.990     -217.4     +0.0
 34     (34)          3539 x 2154      repair stage    -0.366     n/a        +0.018    0      0             5,014,942
 35     c0e7577       3539 x 2154      repair stage    -0.366     n/a        +0.018    0      0             5,014,942
 E35b   (35)          3539 x 2154      ECO on run 35   -0.808     -704.703   +0.022    0      n/a           n/a
+W1     (W16)         3539 x 2154      global route    n/a        n/a        n/a       n/a    congested     n/a
+T1     (W16)         3539 x 2154      global route    n/a        n/a        n/a       n/a    congested     n/a
+T2     (W16)         3539 x 2154      global route    -2.461     -558.025   0.000     n/a    0             n/a
+V1     (W16)         3539 x 2154      detailed route  -2.005     -1290.694  0.000     1,256  0             n/a
+V2     (W16)         3539 x 2154      global route    n/a        n/a        n/a       n/a    congested     n/a
+V3     (W16)         3539 x 2154      global route    -4.054     -2026.737  0.000     n/a    0             n/a
+V4     (W16)         3539 x 2154      global route    n/a        n/a        n/a       n/a    congested     n/a
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -409,6 +416,14 @@ netlist and trial 18e's layout and ECO exactly. Its WNS and hold are the
 repair stage's last round, as for 18e, and its area is sign-off's cell
 area (1,363,560 um2) and the memories' (2,663,854 um2).
 
+- ``w16_layout.rst``: runs W1 to V4, trial layouts of the netlist at
+  ``W`` = 16 (148,626 cells) from commit e485cb0 with changes that were not
+  committed (W16); their WNS, TNS and hold are those after the repair at
+  global routing, and V1's DRC count is detailed routing's when it was
+  stopped. The record also holds the tree builder's trials on run 35's
+  placement.
+- ``signoff_memory.rst``: the sign-off command's memory on run 35's layout
+  in a group limited to 23.5 GiB.
 - ``release.rst``: runs 18a to 18g, the repair stage's clock repeaters,
   second clock drivers and reset port repeaters, the ECO on 18e, and the
   release run (run 18 and ECO6).
