@@ -102,10 +102,25 @@ further in three more, with setup 0.22 ns worse.
 No option of the builder brings its skew under about 0.65 ns on this die.
 On run 35 the project's check reads 0.689 ns at the tree on estimated wires,
 0.952 ns on the routed layout (latest register 7.490 ns) and 1.256 ns after
-the repair of the routed layout, whose clock repeaters and driver sizing
-for slew took the latest register to 7.799 ns. A tree that
-meets the specification's 0.5 ns needs a structure of its own: a trunk
-with taps built by the flow, and the builder below the taps.
+the repair of the routed layout, whose clock repeaters and driver sizing for
+slew took the latest register to 7.799 ns.
+
+On run 35's final layout (extracted, slow corner, func mode) the 24,369
+core_clk register clock pins arrive between 6.544 and 7.799 ns, with a
+median of 6.935 ns, a 5th percentile of 6.666 ns and a 95th of 7.510 ns. Of
+the 1,466 pins after 7.4 ns, 1,015 lie within 500 um of the west edge
+between y 500 and 750 um: the hit inputs of octants 4 to 6 and the order
+unit's queues there. The launch register of run 34's worst setup path,
+``u_order.g_queue[6].u_queue.head_time[0][6]`` at (353, 661) um, is one of
+them (7.577 ns); its clock runs through two repeaters that the repair of the
+routed layout put on a detoured clock net, and through
+``clkbuf_8_24_0_core_clk`` at 0.53 ns of slew. Whether all of the late pins
+share that branch was not traced. The earliest pins are registers behind the
+order unit's queue clock gates (6.544 ns). The late pins thus lie mostly in
+one region and the earliest behind gates, rather than spread over the die. A
+tree that meets the specification's 0.5 ns needs a structure of its own, a
+trunk with taps built by the flow and the builder below the taps, or a mend
+of that branch that does not lengthen it.
 
 Not done
 --------
