@@ -117,10 +117,16 @@ routed layout put on a detoured clock net, and through
 ``clkbuf_8_24_0_core_clk`` at 0.53 ns of slew. Whether all of the late pins
 share that branch was not traced. The earliest pins are registers behind the
 order unit's queue clock gates (6.544 ns). The late pins thus lie mostly in
-one region and the earliest behind gates, rather than spread over the die. A
-tree that meets the specification's 0.5 ns needs a structure of its own, a
-trunk with taps built by the flow and the builder below the taps, or a mend
-of that branch that does not lengthen it.
+one region and the earliest behind gates, rather than spread over the die.
+All 1,066 register clock pins of that region (x under 500 um, y 500 to 750
+um) arrive on average 0.075 ns before the rest at the tree on estimated
+wires (4.552 against 4.627 ns), 0.229 ns after them on the routed layout
+(7.142 against 6.913 ns) and 0.609 ns after them once the routed layout is
+repaired (7.528 against 6.919 ns). So the builder's tree does not make them
+late: the routing of their clock nets adds about 0.30 ns and the repair
+about 0.38 ns against the rest. A tree that meets the specification's 0.5 ns
+needs a structure of its own, a trunk with taps built by the flow and the
+builder below the taps, or a mend of that branch that does not lengthen it.
 
 Not done
 --------
