@@ -114,8 +114,10 @@ them in the matcher, and its layouts have not routed in this outline
 with the layout would shrink by a like amount, about 1.2 GiB of its 16 GiB,
 which is not the fifth that the runs above call for. Fill, decap and tap
 cells are 57% of the placed instances of run 35, because the outline is
-41% over the die-area goal; a smaller outline would take many of them out
-and would also serve that goal. Neither ``W`` = 16 nor a smaller outline
+41% over the die-area goal, but they weigh less than that share: read into
+the open layout tool, run 35's final DEF takes 0.75 GB of memory, and
+0.57 GB with its fill and decap cells taken out. How much of the command's
+own 16 GiB they account for was not measured. Neither ``W`` = 16 nor a smaller outline
 was measured with a whole sign-off run.
 
 Not done
