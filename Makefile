@@ -1,4 +1,4 @@
-W ?= 32
+W ?= 16
 THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff

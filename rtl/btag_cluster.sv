@@ -1,6 +1,6 @@
 // Hit history of the clusterer, seed windows and candidate choice.
 module btag_cluster #(
-    parameter int W = 32
+    parameter int W = 16
 ) (
     input  logic         clk,
     input  logic         rst_n,
