@@ -690,12 +690,11 @@ entries take the batch of that cycle. Three candidates that complete in two
 cycles put the judge a cycle behind and keep eight more entries, so the
 history must hold 40 + 8 = 48 hits. With a hit on every octant in every
 cycle a hold is never made up. In the pattern of twelve candidates in
-twelve cycles at ``W`` = 16 (case ``twelve_w16`` of commit 5c40690, 600
-cycles), the model with 40 entries gives a delay from the pins to the
-history that grows from 23 to 48 cycles, the queues drop 160 hits as full
-and 579 of the 600 candidates are found. With 48 entries the delay stays at
-23 cycles and all 600 are found. The pattern is now a scenario of case
-``full_rate``, with ``WINDOW`` at 20 and no tracks.
+twelve cycles at ``W`` = 16 (600 cycles, a scenario of case ``full_rate``),
+the model with 40 entries gives a delay from the pins to the history that
+grows from 23 to 48 cycles, the queues drop 160 hits as full and 579 of the
+600 candidates are found. With 48 entries the delay stays at 23 cycles and
+all 600 are found.
 
 A mix of both needs eight more. At ``W`` = 24 a pattern of sixteen kaons
 in sixteen cycles at eight hits a cycle, of 6, 5, 5, 6, 7, 6, 7, 6, 13, 24,
