@@ -82,27 +82,17 @@ if {$round eq "round1" && $keep_clocks} {
     }
 }
 
-# INCREMENTAL GLOBAL ROUTE
-# The nets of new, resized and moved cells are routed again whole, on new
-# global routes. Without them the router found no way through the crowded
-# box east of the clusterer's ring at W = 16: run 36's repair left 688
-# violations there after the first call and 33 after the fourth.
-global_route -start_incremental
-set places [dict create]
-foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
-}
-
 # REPAIR
 # Each round repairs on the wires extracted after the round before. Setup
 # is repaired by sizing in place, because a net whose cells move or that a
 # repair takes apart is routed again whole and detours far round the
-# crowded clusterer. The slew repair aims 10% under the limit, since
-# sign-off read data pins at up to 0.52 ns after a repair aimed at the limit
-# itself. Routed nets that already meet the 0.5 ns limit are left out of it,
-# and a driver that it sizes down gets its size back. The ECO keeps the
-# frozen clock trees but for the repeaters above, and only the frozen
-# design's repair sizes their drivers.
+# crowded clusterer. For the same reason the router is given no incremental
+# global route, which would take the wires off every changed net. The slew
+# repair aims 10% under the limit, since sign-off read data pins at up to
+# 0.52 ns after a repair aimed at the limit itself. Routed nets that already
+# meet the 0.5 ns limit are left out of it, and a driver that it sizes down
+# gets its size back. The ECO keeps the frozen clock trees but for the
+# repeaters above, and only the frozen design's repair sizes their drivers.
 set masters [instance_masters $block]
 set kept_nets [keep_routed_nets $block 0.45 0.5]
 repair_design -slew_margin 10
@@ -141,38 +131,16 @@ release_report $round_dir/estimate.txt
 
 detailed_placement
 check_placement
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-            && [dict get $places $name] eq [$inst getLocation]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed_nets [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $changed_nets] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [dict size $changed_nets] nets of changed cells routed again"
-global_route -end_incremental
 
 # ROUTING
-# The thread count and the router's options are those of the flow's routing
-# stage.
+# The thread count is pinned, as in the flow's routing stage.
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
     -output_drc $round_dir/drc.rpt \
     -bottom_routing_layer met1 \
     -top_routing_layer met4 \
-    {*}$::env(DETAILED_ROUTE_ARGS) \
     -verbose 1
+run_hook route_checks
 
 # FILL AGAIN
 # The frozen design's repair leaves fill to the flow's finishing stage.
@@ -186,24 +154,20 @@ if {$round eq "final" && $finish} {
 # CHECKS
 # A call of the router can stop with a few violations that a new call
 # clears, as in the flow's routing stage, so it is called again while some
-# are left, seven times at most, each with a seed of its own. The wiring is
-# checked once the violations are gone, since the router's last call mends
-# what an earlier one left.
+# are left, three times at most.
 for {set call 1} {1} {incr call} {
     detailed_route -check_only -output_drc $round_dir/drc.rpt
     set channel [open $round_dir/drc.rpt r]
     set violations [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel
     puts "eco: $violations routing violations after call $call"
-    if {$violations == 0 || $call == 8} {
+    if {$violations == 0 || $call == 4} {
         break
     }
     detailed_route \
         -output_drc $round_dir/drc.rpt \
         -bottom_routing_layer met1 \
         -top_routing_layer met4 \
-        {*}$::env(DETAILED_ROUTE_ARGS) \
-        -or_seed $call \
         -verbose 1
 }
 if {$violations != 0} {

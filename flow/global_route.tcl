@@ -20,12 +20,6 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-# CLOCK NET LENGTHS
-# Clock nets that detoured round crowded gcells came out up to 0.3 ns late
-# in the west of the band on run 35. The router's own rule holds each clock
-# net near the span of its pins.
-source $::env(CLOCK_ROUTES_TCL)
-
 # GLOBAL ROUTE
 global_route -congestion_report_file $build_dir/global_route/congestion.rpt
 estimate_parasitics -global_routing

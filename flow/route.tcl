@@ -6,16 +6,11 @@ source [file dirname [info script]]/report.tcl
 
 # DETAILED ROUTE
 # The thread count is pinned, because the router's result depends on it.
-# Global routing lays the upper layers at the closest pitch that their rules
-# allow where the die is crowded, so the router's own options let detailed
-# routing leave the tracks too. Without them it finds no room for those
-# routes in the clusterer's column.
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
     -output_drc $build_dir/route/drc.rpt \
     -bottom_routing_layer met1 \
     -top_routing_layer met4 \
-    {*}$::env(DETAILED_ROUTE_ARGS) \
     -verbose 1
 
 # TIMING REPAIR
@@ -32,7 +27,7 @@ source $::env(POST_DETAIL_ROUTE_TCL)
 # margin, and the route that follows also brings back the router's patches,
 # which extraction drops.
 for {set round 1} {$round <= 4} {incr round} {
-    detailed_route -output_drc $build_dir/route/drc.rpt {*}$::env(DETAILED_ROUTE_ARGS) -verbose 1
+    detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
     set antenna_nets [check_antennas -report_file $build_dir/route/antenna.rpt]
     puts "route: round $round, $antenna_nets antenna nets"
     if {$antenna_nets == 0 || $round == 4} {
