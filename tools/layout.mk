@@ -17,12 +17,7 @@ LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOU
 # The router's own repairs and checks, which the flow sources at these points.
 LAYOUT_ENV += PLACE_REPORT_TCL=tools/hooks/place_report.tcl POST_DETAIL_ROUTE_TCL=tools/hooks/route_repair.tcl \
 	WIRING_CHECK_TCL=tools/hooks/wiring_check.tcl ESTIMATE_RULES_TCL=tools/hooks/estimate_rules.tcl \
-	FILL_CHECK_TCL=tools/hooks/fill_check.tcl CLOCK_ROUTES_TCL=tools/hooks/clock_routes.tcl
-
-# Detailed routing may leave the tracks, as global routing does where the
-# die is crowded.
-DETAILED_ROUTE_ARGS := -spread_off_track
-LAYOUT_ENV += DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)"
+	FILL_CHECK_TCL=tools/hooks/fill_check.tcl
 
 # The placer's seed is an option of its own, so the run repeats exactly.
 LAYOUT_ENV += GLOBAL_PLACEMENT_ARGS="-random_seed 1"
@@ -33,10 +28,9 @@ ROUTE_THREADS ?= 8
 LAYOUT_ENV += ROUTE_THREADS=$(ROUTE_THREADS)
 
 # The tree builder takes the slew aim at the clock pins, the skew bound and
-# the skew that it may spend on setup as options of its own. At W = 16 the
-# useful skew of 0.3 ns left the clusterer's column congested at global
-# routing, and a balanced tree with a bound of 0.4 ns passed it.
-CTS_ARGS ?= -max_slew 0.18 -max_skew 0.4 -useful_skew 0
+# the skew that it may spend on setup as options of its own. A balanced tree
+# without useful skew missed setup by 0.5 ns after routing.
+CTS_ARGS ?= -max_slew 0.18 -max_skew 0.5 -useful_skew 0.3
 LAYOUT_ENV += CTS_ARGS="$(CTS_ARGS)"
 
 # Each stage logs its run time and peak memory beside its database.
@@ -110,7 +104,7 @@ $(LAYOUT_DIR)/cts/btag.odb: $(LAYOUT_DIR)/place/btag.odb $(LAYOUT_SDC) flow/cts.
 
 global_route: $(LAYOUT_DIR)/global_route/btag.odb
 $(LAYOUT_DIR)/global_route/btag.odb: $(LAYOUT_DIR)/cts/btag.odb flow/global_route.tcl flow/report.tcl \
-		tools/hooks/estimate_rules.tcl tools/hooks/clock_routes.tcl
+		tools/hooks/estimate_rules.tcl
 	$(call layout_stage,global_route,global_route)
 
 route: $(LAYOUT_DIR)/route/btag.odb
