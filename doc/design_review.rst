@@ -37,8 +37,8 @@ First review
      - The order unit releases those hits together in time order, a seed
        closes only when a later hit arrives or after ``S`` = 8 cycles, and a
        candidate takes its whole window.
-     - ``case=tests/cases/order`` (kaons of 16 hits at ``W`` = 16, 5 to 7
-       hits in one octant), one candidate per kaon checked against the model
+     - ``case=tests/cases/order`` (18-hit kaons, 5 to 7 hits in one octant),
+       one candidate per kaon checked against the model
    * - R3
      - Eight streams lock in one cycle at spill start and need eight records
        at once.
@@ -204,9 +204,8 @@ Later findings
        24 and 56, 56 at ``W`` = 16 to 32 and 72 at ``W`` = 48 (Clusterer,
        Lane register and history depth). The model derives its depth and
        candidate limit from ``W`` in the same way.
-     - ``case=tests/cases/full_rate`` at the default ``W`` = 16 (the
-       twelve-kaon pattern and the kaons of 16 hits), which ``make
-       bench_w16`` ran before 16 became the default
+     - ``make bench_w16`` (cases ``twelve_w16`` and ``full_rate_w16``, built
+       at ``W`` = 16)
    * - L3
      - A stream is locked when ``CTRL`` is written 0. ``run`` low cleared
        the link state at once, so ``LINK_STATUS`` read 0 and no link-lost
@@ -567,10 +566,8 @@ scenarios are named as in the review case and in ``gen_cases.py
        ``CAND_DROP_COUNT``. A kaon whose fifth octant comes after ``W``
        hits of its window is not a candidate (J8).
      - ``case=tests/cases/review`` (trains of 8 and 12, a rising train);
-       ``case=tests/cases/judge`` (a train of 10, and a kaon split by a
-       train of 10 as one candidate of 16 hits); ``make bench_w32``, case
-       ``judge_w32`` (trains of 10 and 14, and the split kaon as one
-       candidate of 21 hits, which no timing variant of the model now
+       ``case=tests/cases/judge`` (trains of 10 and 14, and the split kaon as
+       one candidate of 21 hits, which no timing variant of the model now
        moves); ``gen_cases.py --requirements`` passes them
    * - J2
      - 32 hits within 16 units arrive in batches of 8, 8, 8, 2 and 6. After
@@ -585,9 +582,8 @@ scenarios are named as in the review case and in ``gen_cases.py
        tail registers. The rest stay presented and the node holds until all
        are taken. The lane register adds a cycle before the history and about
        1,400 cells of lane rotation.
-     - ``case=tests/cases/judge`` (16 hits in batches of 8, 2 and 6, one
-       candidate); ``make bench_w32``, case ``judge_w32`` (one candidate of
-       32 hits); ``gen_cases.py --requirements`` passes both
+     - ``case=tests/cases/judge`` (one candidate of 32 hits);
+       ``gen_cases.py --requirements`` passes it
    * - J3
      - Equal times across batches. Octants 0 and 1 send t, octants 2, 3 and
        4 send t + 5, t + 10 and t + 15, and octant 1 sends 11 more hits at t.
@@ -682,10 +678,9 @@ history depth of the first row is the one that the specification now gives.
      - A history of ``W`` + 16 entries, derived from the kaon of ``W``
        hits, and at least 48 for J5 (Clusterer, Lane register and history
        depth). The model then holds no cycle in either pattern.
-     - ``make bench_w32``, case ``full_rate_w32`` (40 such kaons after the
-       sustained full-rate pattern); ``case=tests/cases/full_rate`` (40
-       kaons of 16 hits at ``W`` = 16); ``gen_cases.py --requirements``,
-       which lists the scenario at ``W`` = 32 as missed with 40 entries
+     - ``case=tests/cases/full_rate`` (40 such kaons after the sustained
+       full-rate pattern); ``gen_cases.py --requirements``, which lists the
+       scenario as missed with 40 entries
    * - J8
      - A kaon on octants 0, 1, 2 and 7 at t and octant 3 at t + 1, behind a
        train of 29 or more hits at t on octant 7. Octant 3's hit is the 33rd
@@ -700,10 +695,9 @@ history depth of the first row is the one that the specification now gives.
        requirements define the compare, holds five octants here, and a
        count of such seeds would also count every long noise train. The
        specification states the rule with this example.
-     - ``case=tests/cases/judge`` (behind a train of 13 no candidate, and
-       behind 12 one candidate of 16 hits); ``make bench_w32``, case
-       ``judge_w32`` (29 and 28, one candidate of 32 hits); the model's
-       variant that releases equal times in the other octant order
+     - ``case=tests/cases/judge`` (behind a train of 29 no candidate, and
+       behind 28 one candidate of 32 hits); the model's variant that
+       releases equal times in the other octant order
    * - J9
      - Octants 0 to 3 at t in cycle 0 and octant 4 at t + 1 alone in cycle
        k. The contract as written allowed any k, but from k = 17 the seeds
@@ -833,8 +827,7 @@ cycles kept with the order unit one cycle longer.
        small candidates at one a cycle and drops hits as full.
      - medium
      - The history holds at least 48 entries, now 56 (rows L2 and F1).
-     - ``case=tests/cases/full_rate`` (the twelve-kaon pattern at the
-       default ``W`` = 16)
+     - ``make bench_w16``
    * - H9
      - The timing estimates of the new node shapes (0.3 and 0.2 ns) read as
        typical-corner figures, and the pair node was said to need 20

@@ -58,11 +58,7 @@ bits         field
 63:58        hits that go to B (zero unless code 10)
 ===========  ================================================================
 
-``cand_data`` is zero in every cycle in which ``cand_valid`` is low. The
-block is built with ``W`` = 16, so a candidate counts at most 16 hits, and
-the hit count and the hits that go to B are at most 16. A seed's window of
-more hits is cut at its first 16 hits in release order (specification,
-Clusterer).
+``cand_data`` is zero in every cycle in which ``cand_valid`` is low.
 
 Hits, tracks and candidates
 ---------------------------

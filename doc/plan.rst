@@ -33,29 +33,18 @@ failing test.
 
 We keep one sizing parameter, ``W``: the most hits that a candidate counts
 and the number of tracks in the matcher's window. It was chosen from 16 to
-48 in steps of 8 at the first synthesis as ``W`` = 32, whose cell count came
-nearest 90,000. The clusterer's history holds ``W`` + 24 entries and at
+48 in steps of 8 at the first synthesis and is ``W`` = 32, whose cell count
+came nearest 90,000. The clusterer's history holds ``W`` + 24 entries and at
 least 56, a size derived from ``W`` (Clusterer). With the order unit with
-spare lanes and the clusterer of 56 entries the block grew to 160,826 cells
-at ``W`` = 32, past the 150,000 synthesized cells at 130 nm up to which the
-sign-off command fits the machine (requirements, Verification and sign-off),
-and on a machine of 24 GB the sign-off run was killed for memory at that
-size (``runs/signoff_memory.rst``). The requirements
-then let the sizing parameter go below its planned value, so ``W`` is now
-16, the least value of the range and the only one under 150,000 cells
-(157,809 at ``W`` = 24). At ``W`` = 16 the history keeps its 56 entries, so
-only the matcher's window and the candidate's hit count shrink.
-
-``make synth`` on commit 82e85be gives 148,626 cells (1.434 mm2) at ``W`` =
-16, 49% over the estimate of 90,000, and synthesis estimates the clock met
-at the slow corner with 0.03 ns to spare. Splitting the gates by the
-registers that they feed (``scripts/unit_cells.py`` on that netlist), the
-order unit takes 59,844 cells (0.589 mm2), the clusterer 58,358 (0.489 mm2)
-and the matcher 17,352 (0.201 mm2, against 27,077 at ``W`` = 32). The order
-unit's spare lanes added about 26,500 cells, mostly in the multiplexers of
-its stores and queue heads (Order unit, Size). At placement the cells of
-the design at ``W`` = 32 took 1.856 mm2, 3.37 mm2 at 55% density, where the
-die-area goal of 5.4 mm2 was set from 1.35 mm2.
+spare lanes and this clusterer the block synthesizes to 154,850 cells (1.465
+mm2), 72% over that estimate, and synthesis estimates 0.14 ns of setup slack
+at the slow corner. Splitting the gates by the registers that they feed
+(``scripts/unit_cells.py``), the order unit takes 60,985 cells (0.590 mm2),
+the clusterer 54,505 (0.442 mm2) and the matcher 26,320 (0.279 mm2). The
+order unit's spare lanes added about 26,500 cells, mostly in the
+multiplexers of its stores and queue heads (Order unit, Size). At placement
+the cells take 1.856 mm2, 3.37 mm2 at 55% density, where the die-area goal
+of 5.4 mm2 was set from 1.35 mm2.
 
 Time format
 -----------
@@ -554,7 +543,7 @@ Clusterer
 ---------
 
 The clusterer keeps the released hits in a history of ``H`` entries, 56 at
-``W`` = 16 (`Lane register and history depth`_). A hit in the history is a seed, whose window holds the seed and every hit after it in the
+``W`` = 32 (`Lane register and history depth`_). A hit in the history is a seed, whose window holds the seed and every hit after it in the
 history with a time of at most seed + ``w``, where ``w`` is the ``WINDOW``
 register (7 to 20 units, 1.05 to 3.0 ns). The history is in release order,
 which is time order, so a hit with the seed's own time that was released in
@@ -618,18 +607,15 @@ drains. ``E`` is two cycles old and leaves out hits between node registers,
 which only makes a seed complete a little early, and ``S`` covers that as
 it covers the contract's lateness.
 
-A seed counts at most ``W`` = 16 hits. A batch that brings its window to 16
-hits or more completes it with its first 16, and the hits after them stay in
+A seed counts at most ``W`` = 32 hits. A batch that brings its window to 32
+hits or more completes it with its first 32, and the hits after them stay in
 the history as seeds of their own. Each hit is thus compared with the last
 ``W`` hits, as the requirements put it, and a kaon whose fifth octant comes
-after 16 hits of its window is not a candidate. A kaon of three octants at
-t and a fifth at t + 2, behind a train of 13 hits at t + 1 on a fourth,
-gives none, and behind a train of 12 it gives one candidate of 16 hits (at
-``W`` = 32, trains of 29 and 28 hits and a candidate of 32). The cut also makes the candidate
-depend on the release order of equal times where they meet the 16th hit,
-which the merge tree leaves free. A kaon of more than 16 hits therefore
-gives a candidate of its first 16 hits in time order, and the rest of its
-hits form seeds of their own.
+after 32 hits of its window is not a candidate. A kaon of three octants at
+t and a fifth at t + 2, behind a train of 29 hits at t + 1 on a fourth,
+gives none, and behind a train of 28 it gives one candidate of 32 hits. The
+cut also makes the candidate depend on the release order of equal times
+where they meet the 32nd hit, which the merge tree leaves free.
 
 Lane register and history depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -662,25 +648,21 @@ alone in the next cycle. The lane register takes the last node's next
 output, and the node moves on, only in a cycle in which every presented
 hit is taken. A cycle that leaves a presented hit behind is a held cycle.
 
-A window of up to ``W`` hits is one candidate, whatever its batches. A
-cluster of 16 hits in batches of 8, 2 and 6 gives one candidate of 16 hits,
-and at ``W`` = 32 a cluster of 32 hits in batches of 8, 8, 8, 2 and 6 gives
-one of 32 hits.
+A window of up to 32 hits is one candidate, whatever its batches. A cluster
+of 32 hits in batches of 8, 8, 8, 2 and 6 gives one candidate of 32 hits.
 
-The depth follows from two patterns at the full rate, the largest
-candidates and the smallest ones at the highest rate. Kaons of ``W`` hits,
-one every ``W``/8 cycles, fill the release at eight hits a cycle. A kaon's
-last hits can come in one batch with seven hits of the next kaon, and the
-kaon's seed, complete at ``W`` hits, is judged in the following cycle and
-freed at its end, and its entries are counted free a cycle later. The
-batches of those two cycles need sixteen more entries, so the history must
-hold ``W`` + 7 + 16 hits, and the ring of banks of eight makes it ``W`` +
-24: 40 at ``W`` = 16 and 56 at ``W`` = 32. At ``W`` = 32, with the free count
-of this section, a history of 48 entries held the release in the model:
-from the 27th of 40 such kaons on, the candidates came out with 24 to 31
-hits. With 56 entries all 40 have 32 hits and the delay from the pins to
-the history stays at 23 cycles (case ``full_rate_w32``). At ``W`` = 16 the
-second pattern below sets the depth.
+The depth follows from the largest candidate at the full rate. Kaons of
+``W`` = 32 hits, one every four cycles, fill the release at eight hits a
+cycle. A kaon's last hits can come in one batch with seven hits of the next
+kaon, and the kaon's seed, complete at 32 hits, is judged in the following
+cycle and freed at its end, and its entries are counted free a cycle later.
+The batches of those two cycles need sixteen more entries, so the history
+must hold ``W`` + 7 + 16 = 55 hits, and the ring of banks of eight makes it
+``W`` + 24 = 56. With the free count of this section, a history of 48
+entries held the release in the model: from the 27th of 40 such kaons on,
+the candidates came out with 24 to 31 hits. With 56 entries all 40 have 32
+hits and the delay from the pins to the history stays at 23 cycles (case
+``full_rate``).
 
 Smaller candidates at a higher rate need 56 entries at any ``W``. At one
 candidate a cycle an entry lives five cycles: a kaon whose hits fill the
@@ -690,11 +672,11 @@ entries take the batch of that cycle. Three candidates that complete in two
 cycles put the judge a cycle behind and keep eight more entries, so the
 history must hold 40 + 8 = 48 hits. With a hit on every octant in every
 cycle a hold is never made up. In the pattern of twelve candidates in
-twelve cycles at ``W`` = 16 (600 cycles, a scenario of case ``full_rate``),
-the model with 40 entries gives a delay from the pins to the history that
-grows from 23 to 48 cycles, the queues drop 160 hits as full and 579 of the
-600 candidates are found. With 48 entries the delay stays at 23 cycles and
-all 600 are found.
+twelve cycles at ``W`` = 16 (case ``twelve_w16``, 600 cycles), the model
+with 40 entries gives a delay from the pins to the history that grows from
+23 to 48 cycles, the queues drop 160 hits as full and 579 of the 600
+candidates are found. With 48 entries the delay stays at 23 cycles and all
+600 are found.
 
 A mix of both needs eight more. At ``W`` = 24 a pattern of sixteen kaons
 in sixteen cycles at eight hits a cycle, of 6, 5, 5, 6, 7, 6, 7, 6, 13, 24,
@@ -717,11 +699,10 @@ start of the cycle, 48 entries held nothing there.
 48          72          72
 ==========  ==========  ===========
 
-The sign-off bench runs both small-candidate patterns and the kaons of
-``W`` hits at ``W`` = 16 (case ``full_rate``). ``make bench_w32`` runs the
-kaons of 32 hits at ``W`` = 32 (case ``full_rate_w32``) and ``make
-bench_w48`` those of 48 at ``W`` = 48. No bench runs ``W`` = 24, so its
-pattern rests on the model alone. The
+The bench runs both small-candidate patterns at ``W`` = 16 (``make
+bench_w16``, cases ``twelve_w16`` and ``full_rate_w16``,
+``runs/history_w16.rst``) and the kaons of ``W`` hits at ``W`` = 32 and 48.
+No bench runs ``W`` = 24, so its pattern rests on the model alone. The
 totals tree adds ``H`` / 8 groups of eight entries, 7 to 9. It is three
 levels deep for eight groups, and a group past the eighth (``W`` = 48)
 joins the group eight below it.
@@ -782,7 +763,7 @@ that is not yet matched. The matcher then:
 
 The track contract is that a track arrives at most 64 cycles after, and at
 most 16 cycles before, the earliest hit of its kaon. Under it, and with at
-most ``W`` tracks (16) within 2 ``MATCH_DIST`` plus 32 cycles of one another,
+most ``W`` tracks within 2 ``MATCH_DIST`` plus 32 cycles of one another,
 the window holds every track that a candidate can be matched to when the
 candidate is compared.
 

@@ -424,9 +424,6 @@ area (1,363,560 um2) and the memories' (2,663,854 um2).
   placement.
 - ``signoff_memory.rst``: the sign-off command's memory on run 35's layout
   in a group limited to 23.5 GiB.
-- ``w16_default.rst``: ``W`` = 16 as the default width, its synthesis, the
-  cases generated again at 16, and the bench, coverage and mutants against
-  those at ``W`` = 32 (synthesis, model and bench runs, no layout).
 - ``release.rst``: runs 18a to 18g, the repair stage's clock repeaters,
   second clock drivers and reset port repeaters, the ECO on 18e, and the
   release run (run 18 and ECO6).
