@@ -82,23 +82,23 @@ $(CHECK_DIR)/rtl/run_edge.pass: $(RTL) tb/run_edge_tb.sv $(SRAM_MODELS)
 	grep -v warning $(@D)/run_edge.log | tail -1 | grep -q '^RUN EDGE PASS'
 	touch $@
 
-# TESTBENCH AT W = 32
+# TESTBENCH AT W = 16
 # The second top sets the design's W by defparam, which the simulator takes
 # across the hierarchy. A failed check prints BENCH FAIL and exits 0, so the
 # last line decides.
-$(BENCH_W32_DIR)/bench.pass: $(RTL) $(BENCH_W32_FILES) $(BENCH_W32_CASES) $(SRAM_MODELS)
+$(BENCH_W16_DIR)/bench.pass: $(RTL) $(BENCH_W16_FILES) $(BENCH_W16_CASES) $(SRAM_MODELS)
 	mkdir -p $(@D)
 	rm -f $@
-	$(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= --threads $(THREADS) --top btag_tb --top btag_tb_w32 \
-		$(BENCH_W32_FILES) $(RTL) $(SRAM_MODELS) -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
-		$(BENCH_W32_ARGS) +period_ns=9.615 > $(@D)/bench.log 2>&1 \
+	$(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= --threads $(THREADS) --top btag_tb --top btag_tb_w16 \
+		$(BENCH_W16_FILES) $(RTL) $(SRAM_MODELS) -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+		$(BENCH_W16_ARGS) +period_ns=9.615 > $(@D)/bench.log 2>&1 \
 		|| (grep -v warning $(@D)/bench.log | tail -30; exit 1)
 	grep -v warning $(@D)/bench.log | tail -4
 	grep -v warning $(@D)/bench.log | tail -1 | grep -q '^BENCH PASS'
 	touch $@
 
 # TESTBENCH AT W = 48
-# As at W = 32, with the second top that sets W = 48.
+# As at W = 16, with the second top that sets W = 48.
 $(BENCH_W48_DIR)/bench.pass: $(RTL) $(BENCH_W48_FILES) $(BENCH_W48_CASES) $(SRAM_MODELS)
 	mkdir -p $(@D)
 	rm -f $@
