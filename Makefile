@@ -1,4 +1,4 @@
-W ?= 16
+W ?= 32
 THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -28,12 +28,12 @@ SIGNOFF_RUN := $(SIGNOFF) run signoff/btag.toml -D build=$(BUILD) -j $(SIGNOFF_J
 ECO_SIGNOFF_RUN := $(SIGNOFF) run signoff/btag_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The sign-off bench builds the design at its default W alone. The benches at
-# W = 32 and W = 48 build it through a second top that sets W, and each runs
+# W = 16 and W = 48 build it through a second top that sets W, and each runs
 # the two cases that were generated at its width.
-BENCH_W32_DIR := $(BUILD_DIR)/bench_w32
-BENCH_W32_FILES := tb/btag_tb.sv tb/btag_tb_w32.sv
-BENCH_W32_CASES := $(wildcard tests/cases/full_rate_w32/*.hex tests/cases/judge_w32/*.hex)
-BENCH_W32_ARGS := +test=random +case=tests/cases/full_rate_w32 +next=tests/cases/judge_w32
+BENCH_W16_DIR := $(BUILD_DIR)/bench_w16
+BENCH_W16_FILES := tb/btag_tb.sv tb/btag_tb_w16.sv
+BENCH_W16_CASES := $(wildcard tests/cases/twelve_w16/*.hex tests/cases/full_rate_w16/*.hex)
+BENCH_W16_ARGS := +test=random +case=tests/cases/twelve_w16 +next=tests/cases/full_rate_w16
 BENCH_W48_DIR := $(BUILD_DIR)/bench_w48
 BENCH_W48_FILES := tb/btag_tb.sv tb/btag_tb_w48.sv
 BENCH_W48_CASES := $(wildcard tests/cases/lex24_w48/*.hex tests/cases/pair_order_w48/*.hex)
@@ -45,7 +45,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/eco.mk
 
-.PHONY: synth early banned sources bench bench_w32 bench_w48 ci signoff btag_signoff eco_signoff clean FORCE
+.PHONY: synth early banned sources bench bench_w16 bench_w48 ci signoff btag_signoff eco_signoff clean FORCE
 
 # SYNTHESIS
 # Settings that are not files go into a file that changes only with them.
@@ -93,7 +93,7 @@ bench:
 	$(SIGNOFF) run signoff/btag.toml -D build=$(BUILD) -j $(BENCH_JOBS) $(SIGNOFF_FLAGS) \
 		--only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/bench
 
-bench_w32: $(BENCH_W32_DIR)/bench.pass
+bench_w16: $(BENCH_W16_DIR)/bench.pass
 
 bench_w48: $(BENCH_W48_DIR)/bench.pass
 
@@ -111,13 +111,13 @@ bench_w48: $(BENCH_W48_DIR)/bench.pass
 # flow_slack_hold row of signoff/pending. Fill and GDS are left to make
 # layout and sign-off.
 # Steps that do not wait for each other run side by side: the bench, with
-# its mutants and coverage, the benches at W = 32 and W = 48, the
+# its mutants and coverage, the benches at W = 16 and W = 48, the
 # four-state run of the RTL and the run edge case need no layout and use
 # six jobs; the checks of the placed design run while it is routed;
 # the supply and slack checks, equivalence and the scan shift read the
 # repaired layout. The flow keeps its own thread count throughout.
 CI_LAYOUT := fix/final
-CI_STEPS := synth place banned fpcheck sources early route fix supply slack antenna $(EQUIVALENCE) four_state run_edge scan_shift bench bench_w32 bench_w48
+CI_STEPS := synth place banned fpcheck sources early route fix supply slack antenna $(EQUIVALENCE) four_state run_edge scan_shift bench bench_w16 bench_w48
 CI_NETLIST := $(BUILD_DIR)/checks/$(CI_LAYOUT)/btag.v
 CI_LOGS := $(BUILD_DIR)/ci
 CI_BENCH_JOBS := 6
@@ -132,7 +132,7 @@ ci:
 			echo FAILED > $(CI_LOGS)/$$1.result; \
 		fi; \
 	}; \
-	{ step bench; step four_state; step run_edge; step bench_w32; step bench_w48; } & beside=$$!; \
+	{ step bench; step four_state; step run_edge; step bench_w16; step bench_w48; } & beside=$$!; \
 	step synth; step place; \
 	{ step banned; step fpcheck; step sources; step early; } & placed=$$!; \
 	step route; step fix; \

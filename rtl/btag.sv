@@ -1,6 +1,6 @@
 // Kaon beam tagger: calibrates, orders and clusters octant hits and tags them with tracks.
 module btag #(
-    parameter int W = 16
+    parameter int W = 32
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,

@@ -1,6 +1,6 @@
 // Hit history of the clusterer, seed windows and candidate choice.
 module btag_cluster #(
-    parameter int W = 16
+    parameter int W = 32
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Track window, nearest-track match and overlap split of each candidate.
 module btag_match #(
-    parameter int W = 16
+    parameter int W = 32
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -251,7 +251,7 @@ def random_spill(stimulus, rng, first_cycle, last_cycle, origin_time, kaon_rate,
         if position > last_cycle:
             break
         time = origin_time + round((position - first_cycle) * UNIT)
-        hit_count = rng.randint(8, min(18, model.W))
+        hit_count = rng.randint(8, 18)
         octant_count = rng.randint(5, 8)
         heavy = 0
         if rng.random() < 0.25:
@@ -516,14 +516,13 @@ def build_order(rng):
         require(not place_tracks(stimulus, requests), "permutation tracks left out")
         groups.append((group_start, group_time, kaons))
 
-    # kaons of 18 hits, or W if fewer, with 5 to 7 hits in one octant
+    # 18-hit kaons with 5 to 7 hits in one octant
     heavy_start = 700
-    heavy_hits = min(18, model.W)
     heavy_kaons = []
     for index in range(20):
         cycle = heavy_start + 12 * index
         time = base(cycle) + rng.randint(0, 30)
-        kaon = Kaon(time, kaon_hits(rng, time, heavy_hits, 8, heavy=5 + index % 3, width=window))
+        kaon = Kaon(time, kaon_hits(rng, time, 18, 8, heavy=5 + index % 3, width=window))
         heavy_kaons.append(kaon)
     place_hits(stimulus, heavy_kaons, [], origin_time, 0, jitter=0)
     requests = [(kaon.time + 4, kaon.first + 10, kaon.first + 64, rng.getrandbits(13), kaon)
@@ -562,7 +561,7 @@ def build_order(rng):
         heavy = between(heavy_start, cycles)
         require(len(heavy) == len(heavy_kaons), "%d candidates for %d heavy kaons" % (len(heavy), len(heavy_kaons)))
         for entry in heavy:
-            require((entry[2] >> 16) & 0x3F == heavy_hits, "heavy kaon counts %d hits" % ((entry[2] >> 16) & 0x3F))
+            require((entry[2] >> 16) & 0x3F == 18, "heavy kaon counts %d hits" % ((entry[2] >> 16) & 0x3F))
         require(counts == [0, 0, 0, 0], "counters %s" % counts)
 
     return config, cal, stimulus, check, notes
@@ -860,7 +859,7 @@ def build_kaons(rng):
     window = 13
     length = 20000
     start = 4
-    most_hits = min(24, model.W)
+    most_hits = 24
     max_lag = 3
     most_lag = 5
     rate = 1.0
@@ -935,31 +934,10 @@ def build_kaons(rng):
 # Every octant delivers a hit in every cycle, four hits of each kaon one a
 # cycle, with times drawn anywhere in the window. Time order then takes more
 # hits of one octant than another in many cycles, and a tree that releases
-# no more than its inputs bring never makes up the difference. A kaon of 32
-# hits gives a candidate of W hits for every W of its hits in time order.
+# no more than its inputs bring never makes up the difference.
 
 STEP_KAONS = 100
 STEP_CYCLES = 4
-
-
-def step_pieces(width):
-    hits = model.OCTANTS * STEP_CYCLES
-    return [min(width, hits - first) for first in range(0, hits, width)]
-
-
-def step_times(rng, time, window, width):
-    """Times of one kaon by octant. The release order of equal times is free,
-    so the times are drawn again while a cut at W hits falls between equal
-    times, or leaves a part of fewer than five octants."""
-    while True:
-        times = [sorted(time + rng.randint(0, window) for _ in range(STEP_CYCLES)) for _ in range(model.OCTANTS)]
-        times[0][0] = time
-        ordered = sorted((hit_time, octant) for octant, own in enumerate(times) for hit_time in own)
-        cuts = range(width, len(ordered), width)
-        parts = [ordered[first:first + width] for first in range(0, len(ordered), width)]
-        if all(ordered[cut - 1][0] != ordered[cut][0] for cut in cuts) and all(
-                len({octant for _, octant in part}) >= 5 for part in parts):
-            return times
 
 
 def build_out_of_step(rng):
@@ -972,7 +950,10 @@ def build_out_of_step(rng):
     for kaon in range(STEP_KAONS):
         first = start + STEP_CYCLES * kaon
         time = origin_time + UNIT * STEP_CYCLES * kaon + rng.randint(0, 20)
-        for octant, times in enumerate(step_times(rng, time, window, model.W)):
+        for octant in range(model.OCTANTS):
+            times = sorted(time + rng.randint(0, window) for _ in range(STEP_CYCLES))
+            if octant == 0:
+                times[0] = time
             for step, hit_time in enumerate(times):
                 stimulus.add_hit(first + step, octant, hit_time)
         stimulus.add_track(first + 10, time + window // 2, rng.getrandbits(13))
@@ -984,7 +965,7 @@ def build_out_of_step(rng):
         check_contract(stimulus, notes, nominal)
         require(counts == [0, 0, 0, 0], "counters %s" % counts)
         sizes = [(entry[2] >> 16) & 0x3F for entry in expected]
-        require(sizes == step_pieces(model.W) * STEP_KAONS,
+        require(sizes == [model.CANDIDATE_LIMIT] * STEP_KAONS,
                 "%d candidates, sizes %s" % (len(sizes), sorted(set(sizes))))
         notes["queue"] = nominal["deepest_queue"]
 
@@ -1081,18 +1062,16 @@ def kaon_behind_later_train(train):
     return hits + [(cycle, 7, 1) for cycle in range(train)]
 
 
-def kaon_split_by_train(train=12, later=(0, 1, 4, 5, 6)):
+def kaon_split_by_train():
     hits = [(0, octant, 0) for octant in (0, 1, 2, 3, 7)]
-    hits += [(cycle, 7, 0) for cycle in range(1, train)]
-    return hits + [(1, octant, 1) for octant in later]
+    hits += [(cycle, 7, 0) for cycle in range(1, 12)]
+    return hits + [(1, octant, 1) for octant in (0, 1, 4, 5, 6)]
 
 
-def window_over_batches(width=model.W):
-    """A window of W hits in batches of eight, then two and six."""
-    full = width // model.OCTANTS - 1
-    hits = [(cycle, octant, 4 * cycle) for cycle in range(full) for octant in range(model.OCTANTS)]
-    hits += [(full, 0, 4 * full), (full, 1, 4 * full)]
-    return hits + [(full + 1, octant, 4 * full + 4) for octant in range(2, 8)]
+def window_over_three_batches():
+    hits = [(cycle, octant, 4 * cycle) for cycle in range(3) for octant in range(model.OCTANTS)]
+    hits += [(3, 0, 12), (3, 1, 12)]
+    return hits + [(4, octant, 16) for octant in range(2, 8)]
 
 
 def equal_times_across_batches():
@@ -1140,15 +1119,13 @@ def big_kaons(count, width=model.W):
     return hits
 
 
-def kaons_after_silence(silence, cycles, width=model.W):
+def kaons_after_silence(silence, count):
     """A kaon of W hits, a silence, then kaons of W hits at eight hits a
-    cycle for the given cycles. Every octant's train takes as its base the
-    first kaon's latest time, which its own times pass by 512 cycles after
-    about 360 cycles."""
-    steps = width // model.OCTANTS
-    start = steps + silence
-    return big_kaons(1, width) + [(start + cycle, octant, UNIT * start + time)
-                                  for cycle, octant, time in big_kaons(cycles // steps, width)]
+    cycle. Every octant's train takes as its base the first kaon's latest
+    time, which its own times pass by 512 cycles after about 360 cycles."""
+    start = model.W // model.OCTANTS + silence
+    return big_kaons(1) + [(start + cycle, octant, UNIT * start + time)
+                           for cycle, octant, time in big_kaons(count)]
 
 
 def isolated_kaons(count, gap):
@@ -1168,45 +1145,14 @@ def window_edge(spread):
     return hits + [(2, 5, 100)]
 
 
-def window_before_later_hit(width=model.W):
+def window_before_later_hit():
     """The first three hits of octant 3 wait behind an earlier lone hit of
     octant 2 and leave with it, while a fourth hit of octant 3 still waits.
     That hit has the time of a window of W hits that all arrived before it,
     so it leaves behind them and the window is cut without it."""
     hits = [(1, 3, 70), (2, 3, 71), (3, 3, 72), (5, 2, 69)]
     window = [(cycle, octant, 100) for cycle in range(6, 11) for octant in (0, 1, 2, 4, 5, 6, 7)]
-    return hits + window[:width] + [(11, 3, 100)]
-
-
-def twelve_kaons(cycles, seed):
-    """Twelve kaons in every twelve cycles at eight hits a cycle.
-
-    The hits fill the lanes in order, so a kaon may start in any lane and
-    run into the next cycle, and every hit is later than every hit of the
-    cycle before. A kaon of 9 to 11 hits repeats an octant in the next
-    cycle. Returns the hits and the size of every kaon.
-    """
-    rng = random.Random(seed)
-    hits = []
-    sizes = []
-    slot = 0
-    while True:
-        size = TWELVE_SIZES[len(sizes) % len(TWELVE_SIZES)]
-        if slot + size > model.OCTANTS * cycles:
-            break
-        offsets = sorted(rng.sample(range(TWELVE_SPREAD), size))
-        offsets[0] = 0
-        for position, offset in enumerate(offsets):
-            cycle, octant = divmod(slot + position, model.OCTANTS)
-            hits.append((cycle, octant, slot * UNIT // model.OCTANTS + offset))
-        sizes.append(size)
-        slot += size
-    return hits, tuple(sizes)
-
-
-def ordinal(number):
-    suffix = "th" if number % 100 in (11, 12, 13) else {1: "st", 2: "nd", 3: "rd"}.get(number % 10, "th")
-    return "%d%s" % (number, suffix)
+    return hits + window[:model.W] + [(11, 3, 100)]
 
 
 # The window register is written out of range and stores 20.
@@ -1214,61 +1160,38 @@ REVIEW_WINDOW_WRITE = 31
 REVIEW_WINDOW = 20
 
 REVIEW_SILENCE = 150
-LONG_TRAIN_CYCLES = 440
-TWELVE_SIZES = [6, 5, 5, 9, 5, 10, 11, 6, 10, 9, 11, 9]
-TWELVE_SPREAD = 13
-TWELVE_CYCLES = 600
-TWELVE_HITS, TWELVE_KAONS = twelve_kaons(TWELVE_CYCLES, 131)
+LONG_TRAIN_KAONS = 110
 
-# name, hits, candidates and hit count that the requirement asks for (a
-# tuple gives the count of every candidate), and the bench case that holds
-# the scenario. The cases named _w32 are built at W = 32 and carry what only
-# that width exercises, the kaons of 32 hits and windows cut at 32.
-W = model.W
-W32 = ", W = 32"
+# name, hits, candidates and hit count that the requirement asks for, and
+# the bench case that holds the scenario.
 REVIEW_SCENARIOS = [
     ("J1 kaon behind a train of 8", kaon_behind_train(8), (1, 12), "review"),
     ("J1 kaon behind a train of 12", kaon_behind_train(12), (1, 16), "review"),
     ("J1 kaon behind a rising train", kaon_behind_rising_train(), (1, 16), "review"),
     ("J1 kaon behind a train of 10", kaon_behind_train(10), (1, 14), "judge"),
-    ("J1 kaon split by a train of 10", kaon_split_by_train(10, (4, 5)), (1, 16), "judge"),
-    ("J2 window of %d hits over batches" % W, window_over_batches(), (1, W), "judge"),
+    ("J1 kaon behind a train of 14", kaon_behind_train(14), (1, 18), "judge"),
+    ("J1 kaon split by a train", kaon_split_by_train(), (1, 21), "judge"),
+    ("J2 window of 32 hits over three batches", window_over_three_batches(), (1, 32), "judge"),
     ("J3 equal times across batches", equal_times_across_batches(), (1, 16), "review"),
     ("J4 noise hit before a kaon", noise_before_kaon(), (1, None), "review"),
     ("J5 eight hits a cycle", full_rate(), None, "review"),
     ("J5 eight hits a cycle, sustained", full_rate(SUSTAINED_PERIODS), None, "full_rate"),
-    ("J7 kaons of %d hits at eight hits a cycle" % W, big_kaons(SUSTAINED_PERIODS), (SUSTAINED_PERIODS, W),
+    ("J7 kaons of 32 hits at eight hits a cycle", big_kaons(SUSTAINED_PERIODS), (SUSTAINED_PERIODS, 32),
      "full_rate"),
-    ("J8 kaon whose fifth octant follows %d hits" % W, kaon_behind_later_train(W - 3), (0, None), "judge"),
-    ("J8 kaon whose fifth octant is the %s hit" % ordinal(W), kaon_behind_later_train(W - 4), (1, W), "judge"),
-    ("isolated kaons, a seed in every entry", isolated_kaons(model.history_depth(W), 100),
-     (model.history_depth(W), 5), "judge"),
+    ("J8 kaon whose fifth octant follows 32 hits", kaon_behind_later_train(29), (0, None), "judge"),
+    ("J8 kaon whose fifth octant is the 32nd hit", kaon_behind_later_train(28), (1, 32), "judge"),
+    ("isolated kaons, a seed in every entry", isolated_kaons(model.history_depth(model.W), 100),
+     (model.history_depth(model.W), 5), "judge"),
     ("J6 spread of exactly w", window_edge(REVIEW_WINDOW), (1, 5), "review"),
     ("J6 spread of w + 1", window_edge(REVIEW_WINDOW + 1), (0, None), "review"),
-    ("J7 kaons of %d hits in random pair order" % W, pair_order_kaons(PAIR_ORDER_KAONS, W, 7),
-     (PAIR_ORDER_KAONS, W), "full_rate"),
-    ("J7 a kaon, a silence and trains of %d cycles" % LONG_TRAIN_CYCLES,
-     kaons_after_silence(REVIEW_SILENCE, LONG_TRAIN_CYCLES),
-     (LONG_TRAIN_CYCLES // (W // model.OCTANTS) + 1, W), "full_rate"),
-    ("L2 twelve kaons in every twelve cycles", TWELVE_HITS, (len(TWELVE_KAONS), TWELVE_KAONS), "full_rate"),
-    ("window of W hits before a later hit of its time", window_before_later_hit(), (1, W), "review"),
-
-    # at W = 32
-    ("J5 eight hits a cycle, sustained" + W32, full_rate(SUSTAINED_PERIODS), None, "full_rate_w32"),
-    ("J7 kaons of 32 hits at eight hits a cycle" + W32, big_kaons(SUSTAINED_PERIODS, 32), (SUSTAINED_PERIODS, 32),
-     "full_rate_w32"),
-    ("J7 kaons of 32 hits in random pair order" + W32, pair_order_kaons(PAIR_ORDER_KAONS, 32, 7),
-     (PAIR_ORDER_KAONS, 32), "full_rate_w32"),
-    ("J7 a kaon, a silence and trains of %d cycles" % LONG_TRAIN_CYCLES + W32,
-     kaons_after_silence(REVIEW_SILENCE, LONG_TRAIN_CYCLES, 32), (LONG_TRAIN_CYCLES // 4 + 1, 32), "full_rate_w32"),
-    ("J1 kaon behind a train of 10" + W32, kaon_behind_train(10), (1, 14), "judge_w32"),
-    ("J1 kaon behind a train of 14" + W32, kaon_behind_train(14), (1, 18), "judge_w32"),
-    ("J1 kaon split by a train" + W32, kaon_split_by_train(), (1, 21), "judge_w32"),
-    ("J2 window of 32 hits over batches" + W32, window_over_batches(32), (1, 32), "judge_w32"),
-    ("J8 kaon whose fifth octant follows 32 hits" + W32, kaon_behind_later_train(29), (0, None), "judge_w32"),
-    ("J8 kaon whose fifth octant is the 32nd hit" + W32, kaon_behind_later_train(28), (1, 32), "judge_w32"),
-    ("isolated kaons, a seed in every entry" + W32, isolated_kaons(model.history_depth(32), 100),
-     (model.history_depth(32), 5), "judge_w32"),
+    ("J7 kaons of 32 hits in random pair order", pair_order_kaons(PAIR_ORDER_KAONS, 32, 7),
+     (PAIR_ORDER_KAONS, 32), "full_rate"),
+    ("J7 a kaon, a silence and trains of 440 cycles", kaons_after_silence(REVIEW_SILENCE, LONG_TRAIN_KAONS),
+     (LONG_TRAIN_KAONS + 1, 32), "full_rate"),
+    ("J5 eight hits a cycle, sustained, W = 16", full_rate(SUSTAINED_PERIODS), None, "full_rate_w16"),
+    ("J7 kaons of 16 hits at eight hits a cycle, W = 16", big_kaons(SUSTAINED_PERIODS, 16),
+     (SUSTAINED_PERIODS, 16), "full_rate_w16"),
+    ("window of W hits before a later hit of its time", window_before_later_hit(), (1, model.W), "review"),
 ]
 
 
@@ -1326,18 +1249,62 @@ def build_full_rate(rng):
     return scenario_case("full_rate", rng)
 
 
-# CASES AT OTHER WIDTHS
-# The design is built at the width of these cases by make bench_w32 and
+# CASES AT W = 16
+# The design is built at the width of these cases by make bench_w16 and
 # make bench_w48.
-CASE_WIDTH = {"full_rate_w32": 32, "judge_w32": 32, "lex24_w48": 48, "pair_order_w48": 48}
+CASE_WIDTH = {"full_rate_w16": 16, "twelve_w16": 16, "lex24_w48": 48, "pair_order_w48": 48}
+TWELVE_SIZES = [6, 5, 5, 9, 5, 10, 11, 6, 10, 9, 11, 9]
+TWELVE_CYCLES = 600
 
 
-def build_full_rate_w32(rng):
-    return scenario_case("full_rate_w32", rng)
+def build_full_rate_w16(rng):
+    return scenario_case("full_rate_w16", rng)
 
 
-def build_judge_w32(rng):
-    return scenario_case("judge_w32", rng)
+def build_twelve_w16(rng):
+    """Twelve kaons in every twelve cycles at eight hits a cycle.
+
+    The hits fill the lanes in order, so a kaon may start in any lane and
+    run into the next cycle, and every hit is later than every hit of the
+    cycle before. A kaon of 9 to 11 hits repeats an octant in the next
+    cycle. Every third kaon gets a track 12 cycles after its first hit.
+    """
+    cal = random_cal(rng)
+    stimulus = Stimulus(rng, cal)
+    stimulus.channels = SUSTAINED_CHANNELS
+    window = 13
+    start = 4
+    origin_time = rng.randrange(65536)
+    slot = 0
+    number = 0
+    while True:
+        size = TWELVE_SIZES[number % len(TWELVE_SIZES)]
+        if slot + size > model.OCTANTS * TWELVE_CYCLES:
+            break
+        time = origin_time + slot * UNIT // model.OCTANTS
+        offsets = sorted(rng.sample(range(window), size))
+        offsets[0] = 0
+        for position, offset in enumerate(offsets):
+            cycle, octant = divmod(slot + position, model.OCTANTS)
+            stimulus.add_hit(start + cycle, octant, time + offset)
+        if number % 3 == 0:
+            mean = time + sum(offsets) // size
+            stimulus.add_track(start + slot // model.OCTANTS + 12, mean + rng.randint(-8, 8), rng.getrandbits(13))
+        slot += size
+        number += 1
+    cycles = stimulus.last_activity() + 20
+    config = [window, 64, 16, cycles]
+    notes = {"kaons": number}
+
+    def check(expected, counts, nominal):
+        check_contract(stimulus, notes, nominal)
+        require(len(nominal["hits"]) == model.OCTANTS * TWELVE_CYCLES, "%d hits" % len(nominal["hits"]))
+        require(counts == [0, 0, 0, 0], "counters %s" % counts)
+        require(len(expected) == number, "%d candidates for %d kaons" % (len(expected), number))
+        require(all(len(candidate.members) == TWELVE_SIZES[position % len(TWELVE_SIZES)]
+                    for position, candidate in enumerate(nominal["candidates"])), "a kaon is split")
+
+    return config, cal, stimulus, check, notes
 
 
 def run_alone(name):
@@ -1378,29 +1345,22 @@ def check_requirements():
             else:
                 candidates = scenario_outcome(name)
                 counts = [candidate.count for candidate in candidates]
-                if isinstance(wanted[1], tuple):
-                    whole = sum(1 for count, size in zip(counts, wanted[1]) if count == size)
-                    result = "%d candidates, %d of them of their kaon's size" % (len(candidates), whole)
-                    met = len(candidates) == wanted[0] and whole == wanted[0]
-                    if not met:
-                        result += "; the requirement gives %d candidates, each of its kaon's size" % wanted[0]
+                if len(counts) > 3 and len(set(counts)) == 1:
+                    sizes = "%d each" % counts[0]
                 else:
-                    if len(counts) > 3 and len(set(counts)) == 1:
-                        sizes = "%d each" % counts[0]
-                    else:
-                        sizes = ", ".join(str(count) for count in counts)
-                    result = "%d candidate%s%s" % (len(candidates), "" if len(candidates) == 1 else "s",
-                                                   " of %s hits" % sizes if sizes else "")
-                    met = len(candidates) == wanted[0] and (
-                        wanted[1] is None or all(candidate.count == wanted[1] for candidate in candidates))
-                    if not met:
-                        result += "; the requirement gives %d candidate%s" % (wanted[0], "" if wanted[0] == 1 else "s")
-                        if wanted[1] is not None:
-                            result += " of %d hits" % wanted[1]
+                    sizes = ", ".join(str(count) for count in counts)
+                result = "%d candidate%s%s" % (len(candidates), "" if len(candidates) == 1 else "s",
+                                               " of %s hits" % sizes if sizes else "")
+                met = len(candidates) == wanted[0] and (
+                    wanted[1] is None or all(candidate.count == wanted[1] for candidate in candidates))
+                if not met:
+                    result += "; the requirement gives %d candidate%s" % (wanted[0], "" if wanted[0] == 1 else "s")
+                    if wanted[1] is not None:
+                        result += " of %d hits" % wanted[1]
         except (CaseError, model.ModelError) as error:
             result = "cannot run: %s" % error
             met = False
-        print("%-52s %s  %s%s" % (name, "PASS" if met else "MISS", result, place))
+        print("%-45s %s  %s%s" % (name, "PASS" if met else "MISS", result, place))
         if not met:
             misses.append(name)
     print("requirements: %d of %d scenarios missed%s" % (
@@ -1411,19 +1371,19 @@ def check_requirements():
 CASES = {
     "workload": (build_workload, 11),
     "random1": (build_random1, 21),
-    "random2": (build_random2, 23),
+    "random2": (build_random2, 22),
     "split": (build_split, 31),
     "order": (build_order, 41),
     "burst": (build_burst, 51),
-    "gaps": (build_gaps, 62),
+    "gaps": (build_gaps, 61),
     "dense": (build_dense, 71),
     "kaons": (build_kaons, 81),
     "review": (build_review, 91),
     "judge": (build_judge, 101),
     "full_rate": (build_full_rate, 111),
     "out_of_step": (build_out_of_step, 124),
-    "full_rate_w32": (build_full_rate_w32, 111),
-    "judge_w32": (build_judge_w32, 101),
+    "full_rate_w16": (build_full_rate_w16, 121),
+    "twelve_w16": (build_twelve_w16, 131),
     "lex24_w48": (build_lex24_w48, 141),
     "pair_order_w48": (build_pair_order_w48, 151),
 }
