@@ -137,6 +137,18 @@ V1     (W16)         3539 x 2154      detailed route  -2.005     -1290.694  0.00
 V2     (W16)         3539 x 2154      global route    n/a        n/a        n/a       n/a    congested     n/a
 V3     (W16)         3539 x 2154      global route    -4.054     -2026.737  0.000     n/a    0             n/a
 V4     (W16)         3539 x 2154      global route    n/a        n/a        n/a       n/a    congested     n/a
+V5     (W16)         3539 x 2154      global route    -1.510     n/a        n/a       n/a    0             n/a
+V6     (W16)         3539 x 2154      global route    -1.740     n/a        n/a       n/a    0             n/a
+V7     (W16)         3539 x 2154      detailed route  n/a        n/a        n/a       2,500  0             n/a
+36     06361aa       3539 x 2154      route stage     -0.737     -365.829   0.000     0      0             n/a
+36a    (36)          3539 x 2154      repair stage    n/a        n/a        n/a       33     0             n/a
+36b    (36)          3539 x 2154      repair stage    n/a        n/a        n/a       5      0             n/a
+36c    (36)          3539 x 2154      repair stage    n/a        n/a        n/a       598    0             n/a
+36d    (36)          3539 x 2154      repair stage    n/a        n/a        n/a       108    0             n/a
+36e    (36)          3539 x 2154      repair stage    n/a        n/a        n/a       0      0             n/a
+36f    (36)          3539 x 2154      repair stage    n/a        n/a        n/a       n/a    0             n/a
+36g    06361aa       3539 x 2154      repair stage    n/a        n/a        n/a       21     0             n/a
+37     (36)          3539 x 2154      route stage     -1.784     -1008.985  0.000     0      0             n/a
 =====  ============  ===============  ==============  =========  =========  ========  =====  ============  ==================
 
 Runs 6 to 12 started from the netlist of the RTL at 0b8e10d (89,084 cells),
@@ -416,12 +428,21 @@ netlist and trial 18e's layout and ECO exactly. Its WNS and hold are the
 repair stage's last round, as for 18e, and its area is sign-off's cell
 area (1,363,560 um2) and the memories' (2,663,854 um2).
 
-- ``w16_layout.rst``: runs W1 to V4, trial layouts of the netlist at
+- ``w16_layout.rst``: runs W1 to V7, trial layouts of the netlist at
   ``W`` = 16 (148,626 cells) from commit e485cb0 with changes that were not
   committed (W16); their WNS, TNS and hold are those after the repair at
-  global routing, and V1's DRC count is detailed routing's when it was
-  stopped. The record also holds the tree builder's trials on run 35's
-  placement.
+  global routing, and the DRC counts of V1 and V7 are detailed routing's
+  when it was stopped. Runs 36 and 37 at ``W`` = 16 on the flow of 06361aa,
+  37 with a clock balancing step that was not committed, and the variants
+  36a to 36g of the first repair round on run 36's routed layout, whose DRC
+  counts are the router's after its last call; 36e's is that of its first
+  round, which closed, and its second round had not ended when this record
+  was written. The record also holds the tree
+  builder's trials on run 35's placement.
+- ``w16_default.rst``: ``W`` = 16 as the default width at 82e85be to
+  6c3a0ab, its synthesis, the cases generated again at 16, and the bench,
+  coverage and mutants against those at ``W`` = 32 (synthesis, model and
+  bench runs, no layout); main is back at 32.
 - ``signoff_memory.rst``: the sign-off command's memory on run 35's layout
   in a group limited to 23.5 GiB.
 - ``release.rst``: runs 18a to 18g, the repair stage's clock repeaters,

@@ -5,8 +5,11 @@ The flat level synthesizes to 160,826 cells at ``W`` = 32, past the
 150,000 synthesized cells at which the sign-off command fits a machine
 (requirements, Verification and sign-off), and the requirements let the
 sizing parameter go below its range in that case. These are the trials of
-a smaller ``W`` made on commit e485cb0. None of them was committed, and
-main keeps ``W`` = 32.
+a smaller ``W``: the trials W1 to V7 made on commit e485cb0 with changes
+that were not committed, and runs 36 and 37 on the flow of 06361aa, where
+``W`` defaulted to 16 (82e85be). Main went back to ``W`` = 32 at 4de476b,
+because the repair of run 36's routed layout did not end within a CI run's
+time (below).
 
 Trial synthesis
 ---------------
@@ -74,6 +77,87 @@ joined in twos to fours). On these placements it gave 13 to 21 levels with
 10.1 ns in three, with the same options in V1 and V3. Its own skew stayed
 between 0.63 and 0.81 ns in every trial.
 
+Routing at W = 16
+-----------------
+
+Three more trials from V1's placement and tree looked for a way through
+the crowded box. Each is V1 with the change given.
+
+=====  ==========================================  ============  =============================================
+trial  change from V1                              tree depth    result
+=====  ==========================================  ============  =============================================
+V5     column at 48% density                       25 to 32      global routing passed with 12,128 tracks over,
+                                                   (9.0-9.7 ns)  -1.510 ns
+V6     V5, global routing takes 60% of met1's      25 to 32      17,284 tracks over, -1.740 ns, not routed
+       tracks, 50% of met2's and 25% of met3's
+       and met4's away in the ring box
+V7     detailed routing off the tracks             13 to 21      about 2,500 violations after 21 iterations,
+                                                                 stopped
+=====  ==========================================  ============  =============================================
+
+A bound of 4% on the tree (in place of 0.4 ns) gave V1's tree exactly.
+
+Run 36 is V1 with two changes. Global routing holds each clock net to 1.3
+times the half perimeter of its pins and 30 um more, so that clock nets are
+routed first and give way last, and detailed routing may leave the tracks,
+as global routing lays the upper layers off them where the die is crowded.
+It ran on the flow of 06361aa with eight threads, the router pinned at
+eight. The tree is V1's (13 to 21 levels, 6.485 to 7.291 ns, 806 ps by the
+builder). Global routing passed with 4,810 tracks over 115% before its
+repair and 6,593 after it, at worst 140% near (1490, 1104) um. Detailed
+routing ended with no violation and no antenna net after 2,675 s, with
+other runs beside it.
+
+Run 37 is run 36 with a balancing step after the tree (delay cells in front
+of the highest tree cell of each early subtree, in two passes). It brought
+the spread of the register clock pins on estimated wires from 0.882 to
+0.412 ns with 34 cells, and setup after the tree's repair from -0.393 to
+-0.142 ns, but routing undid the gain.
+
+=====  ============  ===============  =================  ===============  =============
+run    WNS, tree     global route     WNS, GR            WNS, routed      route stage
+=====  ============  ===============  =================  ===============  =============
+36     -0.393        6,593 over       -1.688             -0.737 (-365.8)  2,675 s
+37     -0.142        7,621 over       -1.858             -1.784 (-1,009)  6,015 s
+=====  ============  ===============  =================  ===============  =============
+
+Run 37 was not taken further.
+
+Repair of run 36's routed layout
+--------------------------------
+
+The repair stage (``make fix``) begins with 1,069 endpoints under setup
+(-0.730 ns), hold met (+0.080 ns) and 246 pins over the slew target, on its
+own extraction. Its first round resizes 366 cells, 134 of them moved within
+their row, and adds 125 cells. In the crowded box east of the ring (x 1,364
+to 1,738 um, y 1,042 to 1,217 um, 7,564 cells) it resizes 22, moves 9 and
+adds 38, all of them slew buffers. The router then cannot wire that box
+again. These variants of the first round ran from run 36's routed database:
+
+=====  ==============================================  ====================================
+run    change to the repair round                      violations after each call
+=====  ==============================================  ====================================
+36a    none (four calls)                               688, 495, 72, 33: fails
+36b    eight calls, each with a seed of its own        688, 466, 54, 15, 10, 5, stopped
+36c    no sizing in place in the gcells that global    598, stopped by a wiring loop that
+       routing left over capacity                      the check after the first call found
+36d    36c with eight seeded calls and the router's    598, 108, stopped
+       mend of its markers after each call
+36e    nets of changed cells given new global routes   84, 21, 9, 3, 1, 0: passed, 5,378 s
+       and routed again whole, with 36d's calls
+36f    36e with 36c's rule                             stopped in the first call
+36g    36e without the mend (06361aa)                  84, 21, stopped
+=====  ==============================================  ====================================
+
+The router's mend of its markers changed nothing (84 and 21 before and
+after it), and 36g followed 36e exactly. New global routes for the changed
+nets brought the first call from 688 to 84 violations, but each later call
+took about ten minutes with other runs beside it. 36e closed the first
+round after six calls, in 5,378 s, and the stage has a second round. A CI
+run of 06361aa would have taken well over two hours against the
+requirements' aim of 30 minutes, so main went back to run 35's design and
+flow at 4de476b.
+
 Tree builder options on run 35's placement
 ------------------------------------------
 
@@ -131,10 +215,12 @@ builder below the taps, or a mend of that branch that does not lengthen it.
 Not done
 --------
 
-- No ``W`` = 16 layout was routed, so neither its sign-off nor the memory
-  of the sign-off command at ``W`` = 16 was measured.
-- The testbench cases regenerated at ``W`` = 16 and the bench at ``W`` = 32
-  that would replace ``make bench_w16`` were built and run beside main,
-  and are not on main.
+- No ``W`` = 16 layout went through the repair stage, so no frozen level
+  at 16 was signed off. The sign-off command's memory at ``W`` = 16 was
+  measured on run 36's routed layout before repair
+  (``signoff_memory.rst``).
+- The crowded box east of the ring was not relieved at placement. That,
+  rather than more calls of the router, is the next step at ``W`` = 16.
+- The kit-update ECO was not run at ``W`` = 16.
 - The trials T2 and V1 to V4 give different trees for reasons that the
   builder does not report; no trial was repeated with another seed.
