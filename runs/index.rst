@@ -436,8 +436,8 @@ area (1,363,560 um2) and the memories' (2,663,854 um2).
   37 with a clock balancing step that was not committed, and the variants
   36a to 36g of the first repair round on run 36's routed layout, whose DRC
   counts are the router's after its last call; 36e's is that of its first
-  round, which closed, and its second round had not ended when this record
-  was written. The record also holds the tree
+  round, which closed, and its second round was stopped at 191 after three
+  calls. The record also holds the tree
   builder's trials on run 35's placement.
 - ``w16_default.rst``: ``W`` = 16 as the default width at 82e85be to
   6c3a0ab, its synthesis, the cases generated again at 16, and the bench,

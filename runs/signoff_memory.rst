@@ -117,14 +117,54 @@ cells are 57% of the placed instances of run 35, because the outline is
 41% over the die-area goal, but they weigh less than that share: read into
 the open layout tool, run 35's final DEF takes 0.75 GB of memory, and
 0.57 GB with its fill and decap cells taken out. How much of the command's
-own 16 GiB they account for was not measured. Neither ``W`` = 16 nor a smaller outline
-was measured with a whole sign-off run.
+own 16 GiB they account for was not measured. A smaller outline was not
+measured with a sign-off run.
+
+At W = 16
+---------
+
+We ran the command the same way, alone, with two jobs, in a group limited
+to 23.5 GiB, on run 36's layout at ``W`` = 16 (148,626 synthesized cells,
+the flow of 06361aa), routed with no violation but before the repair
+stage, with fill from the finishing stage::
+
+    signoff run signoff/btag.toml -D build=build -j 2 --out ...
+
+It started at 15:07 and was killed by the kernel at 18:23, after 3 h 16
+min (exit 137, one kill in the group), once lock, design, size, structure,
+grid, crossings, equivalence, placement, DRC, antenna and bench had passed.
+It was killed during LVS, with the routing, timing and electrical checks
+and others still to run. The group's resident memory was read from its
+statistics every 10 s from the 46th minute on, and its largest processes
+throughout:
+
+========  ===============  =================================================
+time      group, resident  largest processes
+========  ===============  =================================================
+13 min    (not read)       command 12.2 GiB, timer 1.0 GiB
+46 min    15.7 GiB         command 15.1 GiB, DRC 0.8 GiB
+61 min    18.4 GiB         command 15.1 GiB, DRC 3.5 GiB
+2 h 14    22.8 GiB         command 15.1 GiB, DRC 7.9 GiB
+2 h 53    20.4 GiB         command 15.0 GiB, LVS extraction 5.4 GiB
+3 h 16    23.4 GiB         command 15.2 GiB just before the kill, LVS
+                           extraction 6.9 GiB, timer 1.4 GiB
+========  ===============  =================================================
+
+The command's own process peaked at 15.3 GiB at ``W`` = 16, against 16.1
+to 16.6 GiB at ``W`` = 32, and DRC, during which the run at ``W`` = 32 was
+killed, passed beside it (up to 7.9 GiB). The checks of the layout that
+follow, LVS extraction at 6.9 GiB and the routing check's tile processes
+(9.4 GiB each at ``W`` = 32), still do not fit beside a command of 15 GiB
+in 23.5 GiB. The sizing parameter alone does not bring the run within
+such a machine: the command's share follows the layout (its outline, fill
+and wires) more than the synthesized cells.
 
 Not done
 --------
 
-- No whole sign-off run was seen to end within 23.5 GiB.
+- No whole sign-off run was seen to end within 23.5 GiB, at ``W`` = 32 or
+  at ``W`` = 16.
 - The memory of the ECO level's run was not measured here.
 - The README gives the memory that ``make signoff`` needs as more than
-  24 GB, from two runs that did not end; the peak of a whole run on this
-  layout was not measured.
+  24 GB, from three runs that did not end; the peak of a whole run was not
+  measured at either width.

@@ -153,7 +153,10 @@ The router's mend of its markers changed nothing (84 and 21 before and
 after it), and 36g followed 36e exactly. New global routes for the changed
 nets brought the first call from 688 to 84 violations, but each later call
 took about ten minutes with other runs beside it. 36e closed the first
-round after six calls, in 5,378 s, and the stage has a second round. A CI
+round after six calls, in 5,378 s. Its second round, on the first round's
+extraction, resized 91 cells and routed 688 nets again, and its router
+stood at 685, 522 and 191 violations after three calls when it was
+stopped. A CI
 run of 06361aa would have taken well over two hours against the
 requirements' aim of 30 minutes, so main went back to run 35's design and
 flow at 4de476b.
